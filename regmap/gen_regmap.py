@@ -138,9 +138,8 @@ def parse_fields(items, word_bits, where, allow_overlap=False):
         check_name(item.get("name"), where)
         name = f"{where}.{item['name']}"
         msb, lsb = parse_bits(item.get("bits"), word_bits, name)
-        field = Field(item["name"], msb, lsb, str(item.get("description", "")), ())
-        field = Field(field.name, msb, lsb, field.description,
-                      parse_values(item.get("values"), field.width, name))
+        values = parse_values(item.get("values"), msb - lsb + 1, name)
+        field = Field(item["name"], msb, lsb, str(item.get("description", "")), values)
         if not allow_overlap:
             require(used & field.mask == 0, f"{name}: overlaps another field")
         used |= field.mask
@@ -233,7 +232,7 @@ def load_map(path):
 
 
 # ---------------------------------------------------------------------------
-# Common helpers
+# Formatting
 # ---------------------------------------------------------------------------
 
 def aligned(rows, separator=" "):

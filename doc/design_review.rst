@@ -1,0 +1,269 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst : review findings, fixes and covering tests
+.. ---------------------------------------------------------------------------
+
+=====================
+Design review results
+=====================
+
+1 Findings
+==========
+
+The architecture was checked before design work by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Every fault below was shown with a failing case and fixed in the
+architecture. No requirement was eased. The last four rows are later changes
+to the architecture (C1 to C4 in the specification), which were checked in
+the same way.
+
+The table gives, for each finding, the failing case, its severity, the fix,
+the test or run that covers it, and whether that test or run exists at the
+end of this milestone (now) or comes with the next milestone (next). Bench
+runs are runs of ``tb/sqm_chip_tb.sv`` selected by plusarg, and model tests
+are pytest files in ``tests/model/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - When
+   * - R1
+     - Isolated chips cancelled. Isolated +1 and -1 chips (128 of each per
+       code period for PRN 1) were added unsigned into the same words, so
+       the isolated histogram summed to noise. Isolated bins 16 to 39 were
+       never written, because the next transition's rule took every sample
+       after the isolated chip's first half.
+     - high
+     - Isolated chips take precedence within their window (at ``n``, at
+       ``n-1``, or at ``n+1`` with ``f >= 8``), and their sums are signed by the
+       isolated chip's value. The model and the host header give the update
+       count per bin.
+     - ``tests/model/test_iso_bins.py`` (a code period fills all 40 isolated
+       bins with a coherent pulse). ``+test=bins`` (isolated chips of both
+       polarities, frame compared word for word with the model).
+     - now
+   * - R2
+     - No rate margin. An ``adc_clk`` of 30 MHz + 50 ppm against a ``clk`` of
+       120 MHz - 50 ppm filled the 8-word FIFO in about 3 ms and then dropped
+       about 3,000 samples per second. Each drop left every NCO one sample
+       (0.034 chip, half a bin) behind.
+     - medium
+     - A 2-bit drop tag travels with the next stored sample, which advances
+       every NCO by ``1 + tag`` steps. Drops are counted in a ``clk`` register.
+       The integration notes give the clock relation.
+     - ``+test=overflow`` (``adc_clk`` faster than ``clk/4``, drop count read
+       over the ring equals the bench's, NCO phases and histograms equal the
+       model's). ``tests/model/test_drops.py``.
+     - now
+   * - R3
+     - The engine soft reset could not end. With its control in the engine,
+       a level bit could not be cleared, because writes were refused during
+       the reset, and a self-clearing pulse ended within 1 to 2 ns, less than
+       the reset tree's skew.
+     - high
+     - Soft-reset bits and length timers sit in the register file, which only
+       ``rst_n`` resets. Each soft reset ends by itself after its minimum
+       length, and only engine addresses are refused meanwhile.
+     - ``+test=resets`` (each soft reset alone in mid-traffic, a ring access in
+       the first cycle after it, control registers read during it).
+       ``+test=reset_min`` (each reset at its minimum length, alone and
+       together, from a random state and in each cycle of a transfer).
+     - now
+   * - R4
+     - A chip in ``rst_n`` broke the common ring. Its reset shift flip-flops
+       drove a constant ``ring_dout``, so the chips after it executed
+       reset-value commands, and ``rst_n`` rising mid-frame left a partial,
+       misaligned command.
+     - high
+     - The 48 shift flip-flops and ``ring_dout`` are never reset. An all-zero
+       command is a no-op, the first command after ``rst_n`` is answered "not
+       executed", and the status tells a chip that did not answer apart.
+     - ``+test=ring_chain`` (the chip between modelled chips, held in ``rst_n``
+       during frames and released mid-frame, the other chips' commands and
+       responses intact, nothing executed that was not sent).
+     - now
+   * - R5
+     - The FIFO overflow flag and count crossed from ``adc_clk`` to ``clk``
+       without a scheme. A multi-bit count read while it changed could return
+       any value, and a ``clk``-side clear of an ``adc_clk`` flag never
+       completed with ``adc_clk`` stopped.
+     - medium
+     - The drop count travels in the FIFO word (R2), and the count and flag
+       live in ``clk``.
+     - ``+test=overflow``. ``+test=resets`` with ``adc_clk`` stopped. The
+       crossing check of the sign-off run.
+     - bench now, crossing check next
+   * - R6
+     - Halos were counted at about half their area (0.25 mm2 instead of
+       0.463 mm2), so the planned core held 48% to 66% utilization instead of
+       52%, and three 620 um tiles fix the core height.
+     - medium
+     - The area table was redone. The core is 1.95 x 1.86 mm with a
+       0.79 x 0.765 mm notch, and its 1.35 mm2 of free area hold 0.70 mm2 of
+       cells. The die is about 2.5 mm.
+     - ``make floorplan`` with ``flow/check_floorplan.py`` in CI, on the placed
+       design. The die-area goal joins the limits at RTL freeze.
+     - check now, goal at RTL freeze
+   * - R7
+     - Lane 3's tile closed the east end of lane 0's band. That left no room
+       beside it for lane 0's channel state and forced about 120 wires
+       through a 60 um halo channel.
+     - medium
+     - Lane 3's tile moved to the south-east corner. Lanes 0 and 3 share the
+       460 um gap where their bands end, and the far lanes get one more
+       gather register.
+     - Record in ``runs/`` of the first placement: layout picture, congestion
+       map and global-route overflow.
+     - now
+   * - R8
+     - SRAM input hold binds at the slow corner. ``A_DIN`` needs 1.03 to
+       1.20 ns of hold at slow (0.40 to 0.46 ns at fast) and the address
+       0.85 ns, so registers a few microns away miss by about 0.7 ns on 328
+       pins.
+     - medium
+     - Write address, write data and read address are launched from
+       falling-edge registers, which give half a period of hold. Hold is
+       repaired at both corners, and the falling-edge flip-flops stand ahead
+       of the rising-edge ones in the scan chains.
+     - Sign-off slack at the slow and fast corners in func on the routed
+       layout. Scan-shift simulation through every chain.
+     - next
+   * - R9
+     - The readout pads at 10 pF exceed their Liberty limit of about 2 pF,
+       and at 10 pF a pad falls up to 0.62 ns sooner than it rises. A
+       ``rd_clk`` taken at the data registers' level of the tree failed output
+       hold by about 0.35 ns.
+     - medium
+     - The output pads are listed as macro pins in the sign-off configuration,
+       with the reason. ``rd_clk`` comes from the divider output ahead of the
+       ``clk_rd`` tree, and data launch at least 0.7 ns after it.
+     - Sign-off timing (output setup and hold on ``rd_*`` at both corners) and
+       the electrical check on the routed layout.
+     - next
+   * - L1
+     - The ring command rate falls with the chain length. The frame also needs
+       six load cycles besides its ``48 N`` shift cycles.
+     - low
+     - The specification gives ``10,000,000 / (48 N + 6)`` frames per second,
+       and the integration notes tabulate it.
+     - ``+test=ring_chain`` (frames through a chain of several chips).
+     - now
+   * - L2
+     - Rise and fall bins 32 to 39 get about half the updates of bins 0 to 31.
+     - low
+     - None needed in the design. The model and ``sw/sqm_bin_counts.h`` give the
+       count per bin, so the host normalises.
+     - ``+test=bins``, whose frames are compared word for word with the model.
+     - now
+   * - L3
+     - The east side, with 19 outputs into 10 pF, needs more I/O supply than
+       the north.
+     - low
+     - Two I/O supply pairs are on the east, and the north carries core
+       supplies only.
+     - Pad count per side in ``flow/check_floorplan.py``.
+     - now
+   * - L4
+     - About four east signal pads face the notch.
+     - low
+     - Their wires run outside the core, between its edge and the pads.
+     - Notch free of cells in ``flow/check_floorplan.py``. Notch free of
+       routing on the routed layout.
+     - cells now, routing next
+   * - L5
+     - A 32-bit bin sum can reach its limit at full scale within a long
+       integration.
+     - low
+     - Sums saturate with a sticky flag in the block header, and the
+       specification derives the longest safe full-scale integration.
+     - ``tests/model/test_saturation.py``. ``+test=bins`` for the flag in the
+       block header.
+     - now
+   * - L6
+     - An engine reset arrives in mid-packet.
+     - low
+     - The packet is left short and ``rd_valid`` falls on a ``clk_rd`` edge.
+       The host discards a packet shorter than its kind's length.
+     - ``+test=resets`` (engine reset in mid-frame).
+     - now
+   * - L7
+     - Channel state written piecemeal while the NCOs run.
+     - low
+     - Shadow registers and a load at the channel's next sample copy the whole
+       state at once.
+     - ``+test=loads`` (a running channel loaded).
+     - now
+   * - L8
+     - A chip whose ``clk`` is stopped returns the host's own command.
+     - low
+     - Every status has bit 47 set and no command has, so the host tells the
+       two apart.
+     - ``+test=ring_chain`` (``clk`` of the chip held).
+     - now
+   * - L9
+     - The SRAM read-to-capture margin is about 0.8 ns at the slow corner,
+       not 1 ns, and the DOUT wire crosses the pin-side halo.
+     - low
+     - The capture flip-flops stand as close to the pins as pin access allows.
+     - Placed timing of this path in ``runs/``. Sign-off timing on the routed
+       layout.
+     - placed now, routed next
+   * - C1
+     - Every frequency update rewound the channel's phases and code. The only
+       load copied all shadows, so a tracking loop that changed a step at
+       each code period also set phases, chip index and prompt sums back to
+       stale shadow values.
+     - high
+     - ``LOAD_STEPS`` copies only the carrier and code steps, and everything
+       else keeps running.
+     - ``+test=loads`` (step loads on running channels, compared with the
+       model). ``tests/model/test_loads.py``.
+     - now
+   * - C2
+     - Navigation data bits cancelled the histogram sums. A data bit lasts
+       20 ms and can flip the signal's sign at each bit edge, so over an
+       integration the contributions of both signs cancelled.
+     - high
+     - Every contribution is multiplied by the data sign, the sign of the
+       channel's last dumped prompt I sum. A bit change costs one code
+       period of wrong sign.
+     - ``+test=databits``. ``tests/model/test_databits.py``.
+     - now
+   * - C3
+     - A load took effect at an unknown sample, because ``epoch`` entered
+       ``clk`` apart from the samples it referred to.
+     - medium
+     - ``epoch`` is synchronized into ``adc_clk`` and travels as a mark in the
+       FIFO word. ``LOAD_AT_EPOCH`` loads and integrations start exactly at the
+       marked sample.
+     - ``+test=epoch_readout``. ``+test=loads``. ``tests/model/test_loads.py``
+       (an armed load waits for the mark).
+     - now
+   * - C4
+     - A load did not fill the five-chip window, so the first samples after a
+       load were binned with a stale window.
+     - medium
+     - The loaded G1 and G2 are the state at chip ``n-2``, and the window is
+       read from stages 10 to 6 of both registers.
+     - ``+test=loads``. ``tests/model/test_loads.py`` (the window is right at
+       the first sample after a full load).
+     - now
+
+2 Coverage by milestone
+=======================
+
+At the end of this milestone the model tests, the bench runs ``workload``,
+``bins``, ``resets``, ``reset_min``, ``ring_chain``, ``overflow``,
+``epoch_readout``, ``loads`` and ``databits``, the floorplan check in CI and
+the placement records in ``runs/`` exist. The ``workload`` run measures the
+sustained sample rate and gives the activity for the power analysis. The
+routed checks come with the next milestone: sign-off timing at both corners
+(R8, R9, L9), the electrical check of the readout pads (R9), the scan-shift
+simulation through every chain (R8), the crossing check (R5) and the routing
+check of the notch (L4).

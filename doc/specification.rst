@@ -1,0 +1,758 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst : sqm_chip design specification
+.. ---------------------------------------------------------------------------
+
+=======================
+sqm_chip specification
+=======================
+
+1 Design
+========
+
+sqm_chip is the chip-shape reconstruction engine of a GNSS signal-quality
+monitor. It takes 8-bit I and Q samples from an external ADC, wipes off the
+carrier of each tracked satellite, and accumulates the wiped-off samples into
+histograms of the GPS L1 C/A chip shape around every code transition. A
+reference receiver steers the 16 channels over a daisy-chained register ring
+and reads prompt correlations and histogram frames from a 16-bit
+source-synchronous output bus.
+
+The core clock is 120 MHz. Every sample gets four core cycles, and in each
+cycle each of the four lanes serves one of its four channels, so the engine
+sustains exactly 30 Msps. The chip is one flat level with 65 pads, eight
+two-port SRAMs of 512 x 32 bits and about 30,000 standard cells, built in IHP
+SG13G2 with Metal1 to Metal5, TopMetal1 and TopMetal2. The lane count
+``NUM_LANES`` is 4 and sets the size, with ``4 * NUM_LANES`` channels and
+``2 * NUM_LANES`` SRAMs.
+
+1.1 Units
+---------
+
+The units are listed below with their modules and cell estimates. SRAMs,
+clock gates, clock multiplexers and synchronizers stand behind wrappers.
+
+==================  ==================================  ================================================  ===================
+Unit                Modules                             Function                                          Cells (estimate)
+==================  ==================================  ================================================  ===================
+Pad ring            ``sqm_chip``, ``test_mux``          65 pads, scan outputs on the readout pads         pads
+Sample port         ``sample_port``, ``sample_fifo``    capture on ``adc_clk``, 8-word asynchronous FIFO  5,000 with ring and
+                                                                                                          readout
+Channel bank        ``channel_state``, ``ca_code_gen``  carrier and code NCOs, C/A generator, shadows     8,500
+Lanes               ``lane``, ``wipeoff``,              wipe-off, bin and type, read-add-write of two     12,000 for four
+                    ``bin_classify``, ``hist_update``   SRAMs
+Prompt correlators  ``prompt_corr``                     I and Q sums per code period, dump registers      2,700
+Histogram memories  ``hist_ram``                        wrapper of ``RM_IHPSG13_2P_512x32_c2_bm_bist``    two per lane
+Readout             ``readout``, ``readout_tx``         frame sequencer, packets, transmitter             in the ports
+Register ring       ``ring_stage``, ``reg_file``        48-bit shift stage, register file, reset timers   in the ports
+Control             ``engine_ctrl``                     slot counter, sample issue, integration, clear    1,800
+Wrappers            ``clock_gate``, ``clock_mux``,      kit cells behind stable names
+                    ``clock_div2``, ``sync_bit``,
+                    ``reset_sync``
+==================  ==================================  ================================================  ===================
+
+Each lane instance (``u_core/u_lane0`` to ``u_lane3``) holds its four channels'
+state, its prompt correlators, its datapath and its two SRAMs, so that the NCO
+state of a lane is placed beside its own memories. The register map is written
+once in ``regmap/sqm_regs.yaml``. The generator ``regmap/gen_regmap.py`` derives
+the SystemVerilog package, the reference model's table, the host header and
+the register tables in ``doc/registers.rst`` from it.
+
+This specification gives the design, its derivations and its physical plan.
+What is seen at the ports and registers, including the outcome of requests
+that meet on one address or resource, is specified in ``doc/interface.rst``.
+
+2 Engine operation
+==================
+
+2.1 Sample port
+---------------
+
+The ADC's I and Q are captured on every rising edge of ``adc_clk`` and written
+into the FIFO at the next ``adc_clk`` edge. The FIFO holds 8 words of 19 bits
+(mark, 2-bit drop tag, Q, I) and crosses into ``clk`` with Gray-coded 4-bit
+pointers and two-flop synchronizers in each direction. The engine issues at
+most one sample every four ``clk`` cycles, at slot 0, whenever the FIFO is not
+empty. The sample rate is therefore limited to ``clk/4``, which is 30 Msps at
+120 MHz. When the FIFO is empty the slots stay idle and no NCO advances, so
+NCO steps are written per sample, not per unit of time.
+
+When the FIFO is full, the write side drops the sample and counts it in a
+2-bit saturating tag. The tag travels with the next stored sample and is then
+cleared. At that sample every NCO advances by ``1 + tag`` steps, so carrier and
+code phase stay continuous and only the dropped samples' histogram and prompt
+contributions are lost. ``DROP_COUNT`` adds the tag of each issued sample in
+``clk``, so no counter crosses between clocks. Phase stays continuous as long
+as no more than three samples are dropped between two stored ones, which
+holds for any ``adc_clk`` up to the frequency of ``clk``.
+
+``epoch`` is synchronized into ``adc_clk`` and edge-detected. The sample
+captured at the first ``adc_clk`` rising edge after the detector fires carries
+the mark. If that sample is dropped, the mark moves to the next stored sample
+in the same way as the drop tag. A marked sample applies armed epoch loads and
+starts integrations (sections 2.3 and 2.7).
+
+2.2 Channels
+------------
+
+Channel ``ch = 4k + s`` is served by lane ``k`` in slot ``s``. Each channel holds
+the state listed below. The shadows are written over the ring and are reset
+by ``rst_n`` alone. The running state is reset by ``rst_n`` and by the engine
+reset.
+
+==============  =====  =================================================
+State           Bits   Meaning
+==============  =====  =================================================
+``carr_phase``  32     carrier phase, 2^32 is one cycle
+``carr_step``   32     carrier phase step per sample
+``code_phase``  32     fraction of the current chip, 2^32 is one chip
+``code_step``   30     code phase step per sample, below 0.25 chip
+``g1``, ``g2``  10+10  C/A generator registers at chip ``n - 2``
+``chip``        10     chip index ``n``, 0 to 1022
+``prompt_i/q``  32+32  prompt sums of the current code period
+``data_sign``   1      sign of the last dumped prompt I sum (1 means -1)
+==============  =====  =================================================
+
+At each issued sample with tag ``t``, a channel that is not loaded advances its
+carrier phase by ``(1 + t) * carr_step`` modulo 2^32. Its code phase advances by
+``(1 + t) * code_step`` as a 33-bit sum. Since ``code_step`` is below 2^30 and
+``1 + t`` is at most 4, the sum carries at most once. On a carry, G1 and G2 shift once and the chip index
+advances, wrapping from 1022 to 0. That wrap is the code epoch at which the
+channel dumps its prompt sums. The carrier frequency is ``carr_step * fs / 2^32``
+and the code rate ``code_step * fs / 2^32``, so the nominal 1.023 Mchip/s at
+30 Msps is a code step of 146,458,385 (0x08BAC711).
+
+Bit ``k - 1`` of G1 and G2 holds stage ``k``. G1 shifts as
+``g1' = {g1[8:0], g1[2] ^ g1[9]}`` and G2 as
+``g2' = {g2[8:0], g2[1] ^ g2[2] ^ g2[5] ^ g2[7] ^ g2[8] ^ g2[9]}``. The loaded G1
+and G2 are the generator states at chip ``n - 2`` (change C4), and the five-chip
+window is read from their stages 10 to 6 as shown below. The window is
+therefore correct from the first sample after a load and needs no state of its
+own. A chip value of 0 means +1 and 1 means -1.
+
+===========  =================
+Window chip  Value
+===========  =================
+``c[n-2]``   ``g1[9] ^ g2[9]``
+``c[n-1]``   ``g1[8] ^ g2[8]``
+``c[n]``     ``g1[7] ^ g2[7]``
+``c[n+1]``   ``g1[6] ^ g2[6]``
+``c[n+2]``   ``g1[5] ^ g2[5]``
+===========  =================
+
+2.3 Loads
+---------
+
+A channel is never programmed piecemeal while it runs. The host writes the
+shadows and then requests one of the loads below, which takes effect at one
+sample of the channel.
+
+=========  ==============================  =============================================================
+Load       Requested by                    Effect at its sample
+=========  ==============================  =============================================================
+Full load  ``LOAD_NOW`` (next sample) or   phases, chip index, G1, G2 and both steps copied from the
+           ``LOAD_AT_EPOCH`` (next marked  shadows, data sign set to +1, prompt sums restarted, no dump,
+           sample)                         and no NCO advance at this sample
+Step load  ``LOAD_STEPS`` (next sample)    carrier and code steps copied from the shadows, then the
+                                           normal advance with the new steps (change C1)
+=========  ==============================  =============================================================
+
+A full load takes precedence over a step load at the same sample and consumes
+it. The step load lets the host's tracking loops change frequency at every
+code period while phases, chip index, G1, G2, prompt sums and data sign keep
+running. The epoch load applies exactly at the marked sample (change C3), so
+the host knows the sample at which a channel's new state holds. A full load's
+prompt sums hold only the loaded sample's contribution.
+
+2.4 Lane pipeline
+-----------------
+
+A global two-bit slot counter runs in every cycle, and all lanes work in
+lockstep. The stages of one channel update are listed below. Edge ``E`` is the
+edge at which the SRAM latches the read address.
+
+=====  ======================================================================  =====================
+Stage  Work                                                                    Ends at
+=====  ======================================================================  =====================
+S0     load selection, NCO advance, code shift, rotation of the channel state  E-2
+S1     sine and cosine of the carrier phase, wipe-off, bin, type, address      E-1
+S2     SRAM read on port B, address from a falling-edge register               E (launch at E-0.5)
+S3     DOUT captured beside the macro pins                                     E+1
+S4     32-bit saturating add, full cycle                                       E+2
+S5     SRAM write on port A from falling-edge registers                        E+3 (launch at E+2.5)
+=====  ======================================================================  =====================
+
+The same channel's next read is at ``E+4``, one cycle after its write, so the
+memory needs no bypass. The SRAM inputs need up to 1.2 ns of hold at the slow
+corner and 0.46 ns at the fast corner, which the falling-edge launch meets with
+half a period. The channel state lives in a four-deep rotating register per
+lane whose position 0 holds the channel in S0.
+
+Wipe-off uses the top four bits ``p`` of the carrier phase after the load or
+advance, with the tables ``C[p] = round(8 cos(2 pi p / 16))`` and
+``S[p] = round(8 sin(2 pi p / 16))``:
+
+.. code-block:: text
+
+   C = { 8,  7,  6,  3,  0, -3, -6, -7, -8, -7, -6, -3,  0,  3,  6,  7}
+   S = { 0,  3,  6,  7,  8,  7,  6,  3,  0, -3, -6, -7, -8, -7, -6, -3}
+   wi = I*C + Q*S
+   wq = Q*C - I*S
+
+This multiplies the sample by the conjugate of the NCO's carrier. Each product
+fits 12 signed bits, and its magnitude is at most 1536 (128 x (6 + 6)).
+
+2.5 Binning and classification
+------------------------------
+
+Binning uses the window ``c[n-2]`` to ``c[n+2]`` after the load or advance and
+the top four bits ``f`` of the code phase. A chip is isolated when it differs
+from both neighbours, ``iso(m) = c[m] != c[m-1] and c[m] != c[m+1]``. The rules
+below are tried in order, and the first that matches selects the transition
+``m`` and its type.
+
+====  =================================  ============  ====================
+Rule  Condition                          Transition m  Type
+====  =================================  ============  ====================
+a     ``iso(n)``                         n             ISO (2)
+b     ``iso(n-1)``                       n - 1         ISO (2)
+c     ``iso(n+1)`` and ``f >= 8``        n + 1         ISO (2)
+d     ``c[n+1] != c[n]`` and ``f >= 8``  n + 1         RISE (0) or FALL (1)
+e     ``c[n] != c[n-1]``                 n             RISE (0) or FALL (1)
+f     ``c[n-1] != c[n-2]``               n - 1         RISE (0) or FALL (1)
+g     none of the above                  no update
+====  =================================  ============  ====================
+
+For rules d to f the type is RISE when ``c[m] = 0`` (the value goes from -1 to
++1) and FALL when ``c[m] = 1``. The bin is ``8 + 16 * (n - m) + f``, from 0 to 39,
+so the 40 bins of a transition cover half a chip before it to two chips after
+it in steps of 1/16 chip. Rules a to c give the isolated chips precedence
+within their window, so the isolated type fills all 40 bins. Rules b and c need
+``c[n-2]`` and ``c[n+2]``, both in the window.
+
+The number of updates that each bin receives per code period follows from the
+code sequence alone. The reference model computes it, and the host header
+``sw/sqm_bin_counts.h`` lists it per PRN, so that the host can normalise. Rise
+and fall bins 32 to 39 receive about half the updates of bins 0 to 31,
+because they need three equal chips after the transition.
+
+2.6 Histogram accumulation
+--------------------------
+
+An update happens only while the accumulate flag ``a`` of the sample is 1
+(section 2.7) and a bin was chosen. Its sign is
+``data_sign XOR (type == ISO ? c[m] : 0)`` (change C2). The SRAM word address is
+``s * 120 + type * 40 + bin``, so words 0 to 479 of each SRAM are used. The I
+SRAM adds ``wi`` and the Q SRAM adds ``wq``, negated when the sign is 1.
+
+The data sign is the sign of the channel's last dumped prompt I sum, which is
++1 when that sum is at least 0 and -1 when it is negative. It takes the navigation
+data bit off the histogram contributions, so bit changes no longer cancel the
+sums. After a data bit change the histogram is accumulated with the wrong
+sign for one code period, because the sign comes from the period before. With
+20 code periods per data bit, at most one period in twenty subtracts, and the
+coherent sum keeps at least 90% of its value. After a reset and after a full
+load the data sign is +1. The isolated chip's own value is multiplied in as
+well, so pulses of both polarities add up.
+
+Each sum is 32-bit signed and saturates at the limits. A saturating add sets
+the channel's sticky flag, which is reported in the header of its next
+histogram block and cleared when that block is read.
+
+2.7 Prompt correlators and integration
+--------------------------------------
+
+The prompt correlator adds ``wi`` and ``wq`` into the channel's 32-bit sums,
+negated when ``c[n] = 1``. The sums wrap. At the chip wrap from 1022 to 0 the
+sums before this sample move to the dump registers, the data sign is taken
+from the dumped I sum, the pending flag is set, and the sums restart with this
+sample. A dump becomes pending, and is sent on the readout bus, only while
+``CTRL.DUMP_EN`` is 1, but every dump counts in the channel's sequence number.
+
+Integration follows the states below, which ``STATUS.STATE`` reports.
+
+==========  ========================================================  ========================================
+State       Activity                                                  Leaves for
+==========  ========================================================  ========================================
+CLEAR       zero written to all 512 words of every SRAM (512 cycles)  IDLE
+IDLE        NCOs and prompt correlators run, no accumulation          INTEGRATE at a marked sample, RUN = 1
+INTEGRATE   samples accumulate (``a = 1``)                            DRAIN after the last counted sample
+DRAIN       writes in flight land                                     READOUT
+READOUT     frame read and cleared                                    WAIT_EPOCH
+WAIT_EPOCH  as IDLE                                                   INTEGRATE at a marked sample if RUN = 1,
+                                                                      IDLE if RUN = 0
+==========  ========================================================  ========================================
+
+An integration starts at the first marked sample issued in IDLE or WAIT_EPOCH
+with ``RUN = 1``. That sample counts 1 and each later sample counts ``1 + tag``.
+The sample at which the count reaches or passes ``INT_LEN`` is the last with
+``a = 1`` (``INT_LEN = 0`` acts as 1). ``INT_LEN`` is taken at the first sample
+of the integration. NCOs and prompt correlators keep running
+throughout, and a marked sample during DRAIN or READOUT still applies armed
+loads but starts no integration.
+
+3 Readout
+=========
+
+3.1 Bus
+-------
+
+The readout transmitter runs on ``clk_rd``, which is ``clk`` divided by two
+(60 MHz), and forwards it as ``rd_clk``. ``rd_data``, ``rd_valid`` and
+``rd_first`` change on ``clk_rd`` rising edges and are captured by the board on
+the next rising edge of ``rd_clk``. Inside a packet, ``rd_valid`` is high for
+every word and the words follow back to back. ``rd_first`` marks the header.
+Between packets ``rd_valid`` is low for at least one cycle. When idle, all
+three are 0.
+
+3.2 Packets
+-----------
+
+Every packet starts with the header below.
+
+=======  ========  ========================================================================
+Bits     Field     Meaning
+=======  ========  ========================================================================
+[15:14]  kind      01 prompt dump, 10 histogram block
+[13]     flag      in a dump, an earlier dump of this channel was overwritten before it was
+                   sent. In a histogram block, a bin of this block saturated.
+[12:8]   channel   channel number
+[7:0]    sequence  in a dump, the channel's dump count since engine reset, modulo 256, with
+                   the first dump 0. In a histogram block, the frame count since engine
+                   reset, modulo 256, with the first frame 0.
+=======  ========  ========================================================================
+
+The two packet kinds are laid out as follows.
+
+===============  =====  =====================================================================
+Packet           Words  Body after the header
+===============  =====  =====================================================================
+Prompt dump      5      I[31:16], I[15:0], Q[31:16], Q[15:0]
+Histogram block  481    I[31:16], I[15:0], Q[31:16], Q[15:0] of each SRAM word from ``s*120``
+                        to ``s*120 + 119`` (RISE bins 0 to 39, FALL 0 to 39, ISO 0 to 39)
+===============  =====  =====================================================================
+
+A frame is one histogram block per channel, channels 0 to 15 in order. Each
+SRAM word is read on port B and zero is written to it on port A one cycle
+later, so the frame leaves the memories cleared. An SRAM word gives four bus
+words, so the sequencer reads one word every eight ``clk`` cycles. Pending
+dumps go out between histogram blocks, lowest channel first, so a dump waits
+at most one block (8.0 us). A new dump of a channel whose previous dump is
+still pending overwrites it and sets the flag.
+
+4 Register ring
+===============
+
+4.1 Frame
+---------
+
+Each chip contributes one 48-bit shift stage between ``ring_din`` and
+``ring_dout``, and all chips of a chain share ``ring_clk`` and ``ring_load``.
+While ``ring_load`` is 0, the stage shifts at every ``ring_clk`` rising edge,
+most significant bit first, and ``ring_dout`` is its last flip-flop. The 48
+flip-flops and ``ring_dout`` are never reset, so a chip held in ``rst_n`` stays
+a clean 48-bit delay in the chain.
+
+A command holds the operation in bits [47:44], the word address in [43:32] and
+the write data in [31:0]. The response replaces the command in the stage with
+a status in [47:44], the echoed address and the read data. Every status has
+bit 47 set and no command has, so a chip that did not answer leaves the host's
+command in place and is told apart. The codes are listed in
+``doc/registers.rst``, section 5.
+
+4.2 Handshake and ring_load time
+--------------------------------
+
+On the first ``ring_clk`` edge with ``ring_load = 1`` the stage stops shifting and
+toggles a request, holding its 48 bits. In ``clk`` a two-flop synchronizer
+takes the request, the register file executes it, holds the response and
+toggles an acknowledge. A two-flop synchronizer in ``ring_clk`` takes the
+acknowledge, and on the edge at which it is seen, with ``ring_load`` still 1,
+the response is loaded into the stage. The steps and their worst-case times
+are listed below.
+
+==============================================================  ========  =================
+Step                                                            Domain    Worst case
+==============================================================  ========  =================
+request toggled (edge 0)                                        ring_clk  edge 0
+request reaches the first synchronizer flip-flop                clk       1 cycle
+two-flop synchronizer                                           clk       2 cycles
+execute (a read of running state waits for the channel's slot)  clk       8 cycles
+response held, acknowledge toggled                              clk       1 cycle
+clk side in total                                               clk       12 cycles, 100 ns
+acknowledge taken by the first synchronizer flip-flop           ring_clk  edge 2
+second synchronizer flip-flop                                   ring_clk  edge 3
+response loaded                                                 ring_clk  edge 4
+==============================================================  ========  =================
+
+The load needs ``ring_load`` high at edges 0 to 4, five ``ring_clk`` cycles. The
+minimum ``ring_load`` high time is six ``ring_clk`` cycles (600 ns). The sixth
+cycle is a margin of one ``ring_clk`` period, enough for a ``clk`` side of up to
+200 ns. A frame of a chain of ``N`` chips takes ``48 N`` shift cycles and six
+load cycles, so the command rate is ``10,000,000 / (48 N + 6)`` frames per
+second at 10 MHz, one command per chip and frame. A response is shifted out
+with the next frame.
+
+5 Sizes and rates
+=================
+
+5.1 Histogram sums
+------------------
+
+A bin word gets at most one update per sample of its channel, and each update
+is at most 1536 in magnitude. A bin is 1/16 chip wide and lies at a fixed
+offset from its transition (bins 0 to 7 in the half chip before it, 8 to 23 in
+the chip after it and 24 to 39 in the chip after that), so each chip of the code passes a given bin word at most
+once. A bin word's update rate is therefore at most the chip rate times the
+largest number of samples in 1/16 chip. The 32-bit signed sum holds
+2^31 - 1 = 2,147,483,647, which is 1,398,101 full-scale updates. The table
+below gives the worst-case rates at 30 Msps and the longest full-scale
+integration that cannot saturate.
+
+==============================  =============  ===============  ===========  ========================
+Case                            Chip rate      Samples per      Updates per  Longest full-scale
+                                               1/16 chip        bin and s    integration
+==============================  =============  ===============  ===========  ========================
+Largest code step (below 2^30)  < 7.5 Mchip/s  at most 1        < 7.5 M      0.186 s (5.59 M samples)
+Nominal code rate               1.023 Mchip/s  1.83, at most 2  2.05 M       0.683 s (20.5 M samples)
+==============================  =============  ===============  ===========  ========================
+
+A channel whose code stands still (code step 0) puts every sample into one
+bin and reaches the limit after 1,398,101 samples, 46.6 ms at 30 Msps. The
+default ``INT_LEN`` of 30,000,000 samples (1 s) exceeds both limits. It suits
+real signals, which use a small part of the ADC's range, but a strong input
+can reach the limit. Sums therefore saturate instead of wrapping, and the
+sticky flag in the block header tells the host which blocks reached it.
+
+5.2 Prompt sums
+---------------
+
+Prompt sums are 32-bit and wrap. A code period of ``N`` samples adds at most
+``1536 N``, so a period cannot wrap while ``N <= 1,398,101``. At 30 Msps that is a
+code period of up to 46.6 ms, or a code rate of at least 21,952 chip/s (code
+step 3,142,657 or more). The nominal 1 ms period of 30,000 samples uses 1/46 of
+the range.
+
+5.3 Readout and sample rates
+----------------------------
+
+The figures below follow from the packet formats and the clocks.
+
+====================================  ======================================================  =============
+Figure                                Derivation                                              Value
+====================================  ======================================================  =============
+Histogram frame                       16 blocks of 481 words (7,680 data words and 16         128.5 us
+                                      headers) and 16 idle cycles at 60 MHz
+Prompt dumps                          16 packets of 5 words and 16 idle cycles per 1 ms       1.6 us per ms
+                                      code period at 60 MHz
+Samples not accumulated per frame     128.5 us of readout at 30 Msps                          about 3,900
+Dropped samples, free-running clocks  ``adc_clk`` 50 ppm fast against ``clk/4`` 50 ppm slow,  about 3,000/s
+                                      30 Msps x 100 ppm
+Time to fill the FIFO at that rate    8 words / 3,000 per s                                   about 2.7 ms
+Phase per dropped sample if untagged  1.023 / 30 chip                                         0.034 chip
+====================================  ======================================================  =============
+
+Each dropped sample would leave the channel's code half a bin behind. The tag
+makes the next sample advance by the missed steps, so phase stays continuous
+and only the sample's contribution is lost.
+
+6 Clocks
+========
+
+The clocks below are named as the constraints and the limits name them.
+``clk``, ``adc_clk`` and ``ring_clk`` come from pads and are asynchronous to each
+other.
+
+============  ======================================  ===================  =============================================
+Clock         Source                                  Period               Domain
+============  ======================================  ===================  =============================================
+``clk``       pad ``clk``                             8.333 ns (func),     lanes, SRAMs, control, register file, readout
+                                                      50 ns (shift)        sequencer
+``clk_rd``    ``clock_div2`` of ``clk``, then         16.667 ns            readout transmitter and output registers
+              ``clock_mux``
+``rd_clk``    output pad, from the divider output     16.667 ns            board side of the readout
+              ahead of the ``clk_rd`` tree
+``adc_clk``   pad ``adc_clk`` through ``clock_mux``   33.333 ns or longer  capture, FIFO write side, epoch synchronizer
+``ring_clk``  pad ``ring_clk`` through ``clock_mux``  100 ns               ring shift stage and its handshake side
+============  ======================================  ===================  =============================================
+
+The divider is one flip-flop toggling on ``clk`` and is followed by a buffer
+on which the generated clock is defined. ``rd_clk`` is taken from the divider
+output ahead of the ``clk_rd`` tree, because at 10 pF an output pad falls up to
+0.62 ns sooner than it rises. The data registers therefore launch at least
+0.7 ns after ``rd_clk`` leaves, which keeps the board's hold.
+
+Each lane has a ``clock_gate`` (``u_cg``) on its datapath and channel state, and
+the readout transmitter has one. Every gate is enabled from a register and
+takes ``scan_en`` as its test enable. With ``test_mode`` high, the clock
+multiplexers give ``clk_rd``, ``adc_clk`` and ``ring_clk`` the ``clk`` input, so
+every flip-flop shifts on ``clk``.
+
+The FIFO crosses between ``adc_clk`` and ``clk`` with Gray pointers, the drop
+count and the epoch mark travel inside the FIFO word, and the ring command
+crosses as a request toggle with held data and an acknowledge toggle.
+``clk_rd`` is derived from ``clk`` and needs no synchronizer.
+
+7 Resets
+========
+
+7.1 Reset sources
+-----------------
+
+There are three resets. Each one asserts asynchronously and is released by a
+``reset_sync`` (two flip-flops) in each domain it reaches. The table below
+lists what each reset does on its own.
+
+=================  =============================  ==============================================  =========================================
+Reset              Started by                     Clears                                          Keeps
+=================  =============================  ==============================================  =========================================
+``rst_n``          pad, low                       every flip-flop in every domain, including the  the 48 ring shift flip-flops and
+                                                  register file, shadows and soft-reset timers    ``ring_dout``
+Engine reset       write of 1 to                  all ``clk`` and ``clk_rd`` logic outside the    register file (shadows, ``CTRL``,
+                   ``SOFT_RESET.ENGINE``          register file, and the sample port (it applies  ``INT_LEN``, ``SCRATCH``, timers) and the
+                                                  the sample-port reset)                          ring handshake
+Sample-port reset  write of 1 to                  both FIFO sides, the ``adc_clk`` logic          everything else
+                   ``SOFT_RESET.SAMPLE``, or the  (capture, tag, epoch synchronizer) and the
+                   engine reset                   ``clk``-side FIFO read logic
+=================  =============================  ==============================================  =========================================
+
+The soft-reset bits and their timers live in the register file, which only
+``rst_n`` resets. A write of 1 starts a soft reset, the timer holds it for its
+minimum length, and it then ends by itself, so the reset needs no second
+write that it would itself refuse. The engine reset reaches the ``clk`` and
+``clk_rd`` domains through ``reset_sync`` cells whose input is low while either
+``rst_n`` or the engine reset is asserted, so it asserts at once and is
+released on each domain's own edges. The sample-port reset reaches
+``adc_clk`` through its own ``reset_sync``, so it also works with ``adc_clk``
+stopped. The write side leaves reset two
+``adc_clk`` edges after the timer ends.
+
+An engine reset clears the running state of every channel, the prompt sums,
+dump registers, pending flags, armed epoch loads, counters and sequence
+numbers, and the FIFO, whose samples are lost and not counted as drops. The
+shadows keep their values, but the channels stand still with zero steps until
+the host loads them again. After ``rst_n`` and after an engine reset, the clear
+pass writes zero to every SRAM word (512 cycles, 4.3 us) before an integration
+can start. A sample-port reset alone leaves the engine running. The samples
+that it loses are not issued, so every channel's NCOs fall behind by that
+number of samples, and the host reloads the channels at an epoch.
+
+7.2 No transfer into reset
+--------------------------
+
+No port accepts a transfer while the logic behind it is in reset. During the
+sample-port reset, which every engine reset and ``rst_n`` include, no sample
+is written into the FIFO and ``epoch`` is ignored. During ``rst_n`` the ring
+stage keeps shifting, but no command is executed and no response is loaded,
+and the first command after ``rst_n`` is answered "not executed" (0x9) without
+effect. During an engine reset, commands to engine addresses are answered
+0x9, and commands to the register file are executed. The readout sends nothing
+during an engine reset or ``rst_n``. A packet that a reset cuts is left short,
+and ``rd_valid`` falls on a ``clk_rd`` edge.
+
+7.3 Minimum lengths
+-------------------
+
+Since every reset asserts asynchronously, the clear itself needs only the
+reset tree's delay. The minimum length is set by the rule that a reset holds
+through at least two rising edges of the slowest clock that it clears, and
+lasts longer than every pipeline and handshake it must flush. Each domain's
+reset synchronizer then holds the asserted value on its own edges, and no
+transfer started before the reset completes after it. The needs of each reset
+are listed below. The specified length is the largest need or more.
+
+=================  ===================================================  =============================
+Reset              Clock, pipeline or handshake to clear                Need
+=================  ===================================================  =============================
+``rst_n``          ``clk``, two edges                                   16.7 ns
+``rst_n``          ``clk_rd``, whose divider is held in reset           cleared at once
+``rst_n``          ``adc_clk`` at 30 MHz, two edges                     66.7 ns
+``rst_n``          ``ring_clk``, two edges                              200 ns
+``rst_n``          ring request and acknowledge, FIFO pointers          cleared on both sides at once
+Engine reset       ``clk``, two edges                                   2 ``clk`` cycles
+Engine reset       ``clk_rd``, two edges                                4 ``clk`` cycles
+Engine reset       lane pipeline, S0 to the SRAM write at S5            6 ``clk`` cycles
+Engine reset       ``adc_clk`` at 30 MHz, two edges (sample port)       8 ``clk`` cycles
+Sample-port reset  ``adc_clk`` at 30 MHz, two edges                     8 ``clk`` cycles
+Sample-port reset  FIFO pointer synchronizers, two flip-flops each way  cleared on both sides at once
+=================  ===================================================  =============================
+
+The specified lengths cover the largest need of each reset, as the next table
+shows.
+
+=================  ============  =========================  ==========
+Reset              Largest need  Minimum length             Margin
+=================  ============  =========================  ==========
+``rst_n``          200 ns        200 ns                     none
+Engine reset       8 cycles      32 ``clk`` cycles, 267 ns  four times
+Sample-port reset  8 cycles      32 ``clk`` cycles, 267 ns  four times
+=================  ============  =========================  ==========
+
+``rst_n`` must therefore last at least 200 ns, two ``ring_clk`` periods. The
+timers hold each soft reset for exactly 32 ``clk`` cycles. They keep the
+two-edge rule for an ``adc_clk`` down to 7.5 MHz and still clear a slower or
+stopped ``adc_clk`` domain, because the assertion is asynchronous.
+
+8 Floorplan
+===========
+
+8.1 Die and pads
+----------------
+
+The die is about 2.5 mm square. Its height is set by the east side's 25 pads
+of 80 um and two corner cells of 180 um, 2.36 mm, plus the seal ring, and its
+width follows the core. The 65 pads are placed by side as listed below. Inputs
+use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``.
+
+=====  ==============================================================  ==============================  =====
+Side   Signal pads                                                     Supply pads                     Total
+=====  ==============================================================  ==============================  =====
+West   ``adc_clk``, ``adc_i[7:0]``, ``adc_q[7:0]`` (17)                2 VDD, 1 VSS, 1 IOVDD, 1 IOVSS  22
+East   ``rd_clk``, ``rd_valid``, ``rd_first``, ``rd_data[15:0]`` (19)  1 VDD, 1 VSS, 2 IOVDD, 2 IOVSS  25
+South  ``clk``, ``rst_n``, ``epoch``, ``ring_clk``, ``ring_din``,      1 VDD, 2 VSS, 1 IOVDD, 1 IOVSS  14
+       ``ring_dout``, ``ring_load``, ``test_mode``, ``scan_en`` (9)
+North  none                                                            2 VDD, 2 VSS                    4
+=====  ==============================================================  ==============================  =====
+
+The east side carries two I/O supply pairs for its 19 outputs into 10 pF, and
+the north side carries core supplies only.
+
+8.2 Core area
+-------------
+
+The core is an L. Its north-east corner, one sixth of the core rectangle,
+holds no cells and no routing, and is kept for the on-die ADC of the next
+revision so that pinout and board carry over. The core size follows from the
+utilization rule, 52% of the area that SRAMs, halos and the notch leave free.
+The derivation for four lanes is given below. Halos are counted at their full
+area, 30 um on every side of each macro. Where a macro is flush with the core
+edge the real halo is smaller, so the figure is an upper bound.
+
+==================  =========  ========================================================
+Figure              Value      Derivation
+==================  =========  ========================================================
+SRAM area           1.205 mm2  8 x 685.49 x 219.77 um
+Halos               0.463 mm2  8 x (745.49 x 279.77 - 685.49 x 219.77) um2
+Standard-cell area  0.70 mm2   6,000 scan flip-flops at 63.5 um2 (0.381 mm2), 24,000
+                               other cells at about 10 um2 (0.24 mm2), plus clock tree,
+                               hold and repair buffers
+Free area           1.35 mm2   0.70 / 0.52
+Core rectangle      3.63 mm2   (1.205 + 0.463 + 1.35) x 6/5, drawn as 1.95 x 1.86 mm
+Notch               0.60 mm2   one sixth of the rectangle, drawn as 0.79 x 0.765 mm
+L-shaped core       3.02 mm2   rectangle less notch
+Utilization         51.7%      0.70 / (3.627 - 0.604 - 1.205 - 0.463)
+==================  =========  ========================================================
+
+The 2.5 mm die leaves about 0.1 mm east and west and 0.14 mm north and south
+between the pads' inner edge and the core, less the seal ring, for the core
+power ring.
+
+8.3 Placement of the units
+--------------------------
+
+Each lane has a tile of two SRAMs that face each other across a datapath band.
+The lower macro is mirrored so that its pins point up, and the upper one keeps
+its pins down. The band, about 60 um between the halos, holds the DOUT capture
+flip-flops under the data pins, the two 32-bit adders, the falling-edge input
+registers and room for hold buffers. A tile is 745 um wide (685.49 + 2 x 30)
+and 620 um tall (2 x 219.77 + 60 + 4 x 30). Three tiles fill the core height of
+1.86 mm. The regions are listed below in core coordinates, origin at the
+south-west corner.
+
+============  ==============  ==============  ==============================================
+Region        x (um)          y (um)          Contents
+============  ==============  ==============  ==============================================
+Lane 0 tile   0 to 745        0 to 620        SRAMs and band of lane 0
+Lane 1 tile   0 to 745        620 to 1,240    SRAMs and band of lane 1
+Lane 2 tile   0 to 745        1,240 to 1,860  SRAMs and band of lane 2
+Lane 3 tile   1,205 to 1,950  0 to 620        SRAMs and band of lane 3, flush east and south
+South gap     745 to 1,205    0 to 620        channel logic of lanes 0 and 3, control and
+                                              register file near the south pads
+Inner column  745 to 1,160    620 to 1,860    channel logic of lanes 1 and 2, sample FIFO
+Readout       1,160 to 1,950  620 to 1,095    readout beside the east pads
+Notch         1,160 to 1,950  1,095 to 1,860  empty of cells and routing
+============  ==============  ==============  ==============================================
+
+The 460 um gap between the tiles of lanes 0 and 3 takes both lanes' channel
+state, wipe-off, binning and prompt correlators where the ends of their bands
+meet. The sample pads feed the FIFO through the channel between the tiles of
+lanes 0 and 1, which is kept for wires. Each lane registers its 64-bit gather
+word at the end of its band, and the two farthest lanes (0 and 2) get one
+more pipeline register on the way to the readout. Soft placement blockages in
+the channels between macros keep their mouths routable.
+
+Signal routing uses Metal1 to Metal5. The SRAMs block Metal1 to Metal4, so
+wires cross them only on Metal5. TopMetal1 and TopMetal2 carry the power grid
+alone.
+
+9 Power
+=======
+
+The core ring and mesh are on TopMetal1 and TopMetal2 and are fed from the
+twelve core supply pads (six VDD, six VSS) on all four sides. Metal5 straps
+cross the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``), and
+the standard-cell rows use Metal1 rails with Metal4 and Metal5 straps.
+Parallel TopMetal2 lines wider than 5 um keep 5 um apart where they run side
+by side for more than 50 um, rings and straps included.
+
+The static drop may be at most 2% on VDD and on VSS at 1.25 times the power of
+the peak workload, which is all 16 channels accumulating at 30 Msps while
+prompt dumps stream out. Drop scales with current, so the limit at the
+workload's own power is 2% / 1.25 = 1.6%, or 19.2 mV at 1.2 V. The design is
+one flat level, so this level takes the whole limit. The targets for decap and
+spare cells are listed below.
+
+===========  =================================================  ================================================
+Item         Target                                             Size at 0.70 mm2 of cells
+===========  =================================================  ================================================
+Decap        at least 4% of standard-cell area, in every        at least 0.028 mm2
+             region of logic, placed before detailed routing
+Spare cells  groups of flip-flops, gates and buffers with tied  about 0.014 mm2 in about 40 groups on a pitch of
+             inputs, about 2% of cell area, one group within    at most 283 um (200 um x sqrt 2)
+             200 um of every flip-flop
+===========  =================================================  ================================================
+
+10 Test
+=======
+
+Every flip-flop is a scan flip-flop in one of eight chains whose lengths
+differ by at most 10%. With about 6,000 flip-flops a chain holds about 750, and
+one load takes 37.5 us at the 20 MHz shift clock. Chains are stitched by
+location after a first global placement, and no chain ends on a synchronizer's
+first stage. Under ``test_mode``, ``adc_i[7:0]`` are scan inputs 0 to 7 and
+``rd_data[7:0]`` are scan outputs 0 to 7 through the ``test_mux`` cells. The
+reset synchronizers pass ``rst_n`` straight through, and every domain runs on
+``clk``.
+
+The falling-edge registers at the SRAM inputs stand ahead of all rising-edge
+flip-flops in their chains. A falling-edge flip-flop placed after a rising-edge
+one would take that flip-flop's new value half a cycle later, so a bit would
+move two places in one shift cycle. In front, every flip-flop keeps its own
+shift position.
+
+11 Design notes
+===============
+
+The lesser points of the design review are answered as follows.
+
+- The ring command rate falls with the chain length, and section 4.2 gives it
+  as ``10,000,000 / (48 N + 6)`` frames per second.
+- Rise and fall bins 32 to 39 get about half the updates of bins 0 to 31, and
+  the reference model and ``sw/sqm_bin_counts.h`` give the exact counts.
+- The east side needs more I/O supply than the north, so two I/O supply pairs
+  are on the east and the north carries core supplies only.
+- About four east signal pads face the notch, and their wires run outside the
+  core between its edge and the pads.
+- A 32-bit bin sum can reach its limit at full scale well within a default
+  integration, so sums saturate with a sticky flag and section 5.1 gives the
+  longest safe integration.
+- An engine reset in mid-packet leaves the packet short with ``rd_valid``
+  falling on a ``clk_rd`` edge, and the host discards a packet shorter than its
+  kind's length.
+- Channel state is never loaded piecemeal while the NCOs run, because shadows
+  and a load at the channel's next sample copy it at once.
+- A chip whose ``clk`` is stopped returns the host's own command, which the
+  response status field tells apart from an answer.
+- The SRAM read-to-capture margin at the slow corner is about 0.8 ns
+  (8.333 - 6.65 - 0.33 for 5% OCV - 0.25 uncertainty - 0.30 setup), and the DOUT
+  wire crosses the pin-side halo, so the capture flip-flops stand as close to
+  the pins as pin access allows.

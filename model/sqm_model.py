@@ -36,6 +36,10 @@ STATE_READOUT    = regs.STATUS_STATE_READOUT
 STATE_WAIT_EPOCH = regs.STATUS_STATE_WAIT_EPOCH
 
 
+def next_chip(chip):
+    return 0 if chip >= LAST_CHIP else chip + 1
+
+
 def to_signed32(value):
     value &= MASK32
     return value - (1 << 32) if value >> 31 else value
@@ -113,16 +117,24 @@ class Channel:
         self.hist_i     = [0] * SLOT_WORDS
         self.hist_q     = [0] * SLOT_WORDS
 
-    def full_load(self):
+    # The loaded state refers to the marked sample; a sample that arrives
+    # with tag t comes t sample periods after it, so it is advanced by t
+    # steps. A carry here never dumps, since the sums restart anyway.
+    def full_load(self, tag):
         carr_step, carr_phase, code_step, code_phase, code_state = self.shadow
         self.carr_step  = carr_step
-        self.carr_phase = carr_phase
         self.code_step  = code_step
-        self.code_phase = code_phase
+        self.carr_phase = (carr_phase + tag * carr_step) & MASK32
+        code_sum        = code_phase + tag * code_step
+        self.code_phase = code_sum & MASK32
         self.g1         = code_state & 0x3FF
         self.g2         = (code_state >> 10) & 0x3FF
         self.chip       = (code_state >> 20) & 0x3FF
-        self.data_sign  = 0
+        if code_sum >> 32:
+            self.g1   = shift_g1(self.g1)
+            self.g2   = shift_g2(self.g2)
+            self.chip = next_chip(self.chip)
+        self.data_sign  = (code_state >> 30) & 1
         self.prompt_i   = 0
         self.prompt_q   = 0
 
@@ -255,7 +267,7 @@ class Engine:
 
             # Load or advance
             if self.load_now & bit or (mark and self.armed & bit):
-                channel.full_load()
+                channel.full_load(tag)
                 self.load_now   &= ~bit
                 self.load_steps &= ~bit
                 if mark:
@@ -271,11 +283,9 @@ class Engine:
                 if code_sum >> 32:
                     channel.g1 = shift_g1(channel.g1)
                     channel.g2 = shift_g2(channel.g2)
-                    if channel.chip == LAST_CHIP:
-                        channel.chip = 0
+                    if channel.chip >= LAST_CHIP:
                         self._dump(channel)
-                    else:
-                        channel.chip = (channel.chip + 1) & 0x3FF
+                    channel.chip = next_chip(channel.chip)
 
             # Wipe-off
             phase = channel.carr_phase >> 28

@@ -145,6 +145,9 @@ CODE_STATE_G2_MASK             = 0x000FFC00
 CODE_STATE_CHIP_LSB            = 20
 CODE_STATE_CHIP_WIDTH          = 10
 CODE_STATE_CHIP_MASK           = 0x3FF00000
+CODE_STATE_DATA_SIGN_LSB       = 30
+CODE_STATE_DATA_SIGN_WIDTH     = 1
+CODE_STATE_DATA_SIGN_MASK      = 0x40000000
 
 CARR_PHASE_NOW_PHASE_LSB       = 0
 CARR_PHASE_NOW_PHASE_WIDTH     = 32
@@ -319,6 +322,7 @@ CHANNEL_BLOCK = (
             Field('G1', 0, 10, 'G1 register at chip n-2 (bit k-1 holds stage k)', ()),
             Field('G2', 10, 10, 'G2 register at chip n-2 (bit k-1 holds stage k)', ()),
             Field('CHIP', 20, 10, 'chip index n (0 to 1022)', ()),
+            Field('DATA_SIGN', 30, 1, 'data sign taken by a full load (1 = -1)', ()),
         )),
     Register('CARR_PHASE_NOW', 0x008, 'ro', None, True, 'running carrier phase after the last processed sample', (
             Field('PHASE', 0, 32, 'carrier phase', ()),

@@ -123,6 +123,9 @@ package sqm_regs_pkg;
   localparam int CODE_STATE_G2_WIDTH            = 10;
   localparam int CODE_STATE_CHIP_LSB            = 20;
   localparam int CODE_STATE_CHIP_WIDTH          = 10;
+  localparam int CODE_STATE_DATA_SIGN_LSB       = 30;
+  localparam int CODE_STATE_DATA_SIGN_WIDTH     = 1;
+  localparam int CODE_STATE_DATA_SIGN_BIT       = 30;
 
   localparam int CARR_PHASE_NOW_PHASE_LSB       = 0;
   localparam int CARR_PHASE_NOW_PHASE_WIDTH     = 32;

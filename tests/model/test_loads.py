@@ -112,3 +112,42 @@ def test_full_load_consumes_step_load():
     program(engine, channel, prn=5, chip=3, code_step=0x400000, carr_step=600)
     engine.sample(0, 0)
     assert now_state(engine, channel)[:2] == (300, 0x200000)
+
+
+def test_load_on_tagged_sample_refers_to_mark():
+    channel = 2
+    engine = running_engine()
+    program(engine, channel, prn=9, chip=1022, code_step=0x30000000,
+            code_phase=0xF0000000, carr_step=0x1000, carr_phase=0x100)
+    engine.write_reg(regs.ADDR_LOAD_AT_EPOCH, 1 << channel)
+
+    # The marked sample was dropped, so the mark comes with a tag of 2
+    engine.sample(10, 0, tag=2, mark=True)
+    carr_phase, code_phase, state = now_state(engine, channel)
+    assert carr_phase == 0x100 + 2 * 0x1000
+    assert code_phase == (0xF0000000 + 2 * 0x30000000) & MASK32
+    assert (state >> regs.CODE_STATE_NOW_CHIP_LSB) & 0x3FF == 0
+    assert engine.dumps[channel] == []
+
+
+def test_load_takes_data_sign():
+    channel = 0
+    engine = running_engine()
+    program(engine, channel, prn=4, chip=10, code_step=0x100000)
+    base = regs.channel_address(channel, 0)
+    state = engine.read_reg(base + regs.CH_CODE_STATE)
+    engine.write_reg(base + regs.CH_CODE_STATE, state | (1 << regs.CODE_STATE_DATA_SIGN_LSB))
+    engine.write_reg(regs.ADDR_LOAD_NOW, 1 << channel)
+    engine.sample(10, 0)
+    assert now_state(engine, channel)[2] >> 30 & 1 == 1
+
+
+def test_chip_index_above_last_wraps_with_dump():
+    channel = 1
+    engine = running_engine()
+    program(engine, channel, prn=3, chip=1023, code_step=0x3FFFFFFF, code_phase=0xC0000001)
+    engine.write_reg(regs.ADDR_LOAD_NOW, 1 << channel)
+    engine.sample(10, 0)
+    engine.sample(10, 0)
+    assert (now_state(engine, channel)[2] >> regs.CODE_STATE_NOW_CHIP_LSB) & 0x3FF == 0
+    assert len(engine.dumps[channel]) == 1

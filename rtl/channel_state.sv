@@ -1,0 +1,281 @@
+// ---------------------------------------------------------------------------
+// channel_state.sv : rotating NCO and code state of four channels
+// ---------------------------------------------------------------------------
+module channel_state
+  import sqm_cfg_pkg::*;
+  import sqm_regs_pkg::*;
+(
+  input  logic             clk,
+  input  logic             gated_clk,
+  input  logic             rst_n,
+  input  logic             cfg_rst_n,
+
+  input  logic [1:0]       slot,
+  input  logic [1:0]       next_slot,
+  input  logic             sample_valid,
+  input  logic [1:0]       sample_tag,
+  input  logic             sample_mark,
+
+  input  logic             sh_we,
+  input  logic [1:0]       sh_ch,
+  input  logic [2:0]       sh_sel,
+  input  logic [31:0]      sh_wdata,
+
+  input  logic [SLOTS-1:0] load_now,
+  input  logic [SLOTS-1:0] load_steps,
+  input  logic [SLOTS-1:0] load_epoch_arm,
+  output logic [SLOTS-1:0] armed,
+  output logic             load_pending,
+
+  input  logic             prompt_negative,
+  output logic             dump,
+  output logic             restart,
+
+  output logic [31:0]      now_carr_phase,
+  output logic [31:0]      now_code_phase,
+  output logic [31:0]      now_code_state,
+
+  output logic [3:0]       carrier_index,
+  output logic [3:0]       code_fraction,
+  output logic [4:0]       chip_window,
+  output logic             data_sign
+);
+
+  typedef struct packed {
+    logic [31:0] carr_phase;
+    logic [31:0] carr_step;
+    logic [31:0] code_phase;
+    logic [29:0] code_step;
+    logic [9:0]  chip;
+    logic [9:0]  g2;
+    logic [9:0]  g1;
+    logic        data_sign;
+  } channel_t;
+
+  typedef struct packed {
+    logic [31:0] carr_step;
+    logic [31:0] carr_phase;
+    logic [29:0] code_step;
+    logic [31:0] code_phase;
+    logic [9:0]  chip;
+    logic [9:0]  g2;
+    logic [9:0]  g1;
+  } shadow_t;
+
+  function automatic logic [31:0] majority(
+    input logic [31:0] first,
+    input logic [31:0] second,
+    input logic [31:0] third
+  );
+    return (first & second) | (first & third) | (second & third);
+  endfunction
+
+  // Phase plus (1 + tag) steps. The step, the step masked by tag bit 0 and
+  // twice the step masked by tag bit 1 go through two carry-save rows, so
+  // one carry chain remains.
+  function automatic logic [32:0] advance_sum(
+    input logic [32:0] phase,
+    input logic [32:0] step,
+    input logic [1:0]  tag
+  );
+    logic [32:0] once;
+    logic [32:0] twice;
+    logic [32:0] sum_first;
+    logic [32:0] carry_first;
+    logic [32:0] sum_second;
+    logic [32:0] carry_second;
+    once         = tag[0] ? step               : '0;
+    twice        = tag[1] ? {step[31:0], 1'b0} : '0;
+    sum_first    = phase ^ step ^ once;
+    carry_first  = {majority(phase[31:0], step[31:0], once[31:0]), 1'b0};
+    sum_second   = sum_first ^ carry_first ^ twice;
+    carry_second = {majority(sum_first[31:0], carry_first[31:0], twice[31:0]), 1'b0};
+    return sum_second + carry_second;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Shadow registers
+  // ---------------------------------------------------------------------------
+
+  shadow_t shadow      [SLOTS];
+  shadow_t shadow_next [SLOTS];
+
+  always_comb begin
+    shadow_next = shadow;
+    if (sh_we) begin
+      case ({1'b0, sh_sel})
+        CH_CARR_STEP:  shadow_next[sh_ch].carr_step  = sh_wdata;
+        CH_CARR_PHASE: shadow_next[sh_ch].carr_phase = sh_wdata;
+        CH_CODE_STEP:  shadow_next[sh_ch].code_step  = sh_wdata[CODE_STEP_STEP_LSB +: CODE_STEP_STEP_WIDTH];
+        CH_CODE_PHASE: shadow_next[sh_ch].code_phase = sh_wdata;
+        CH_CODE_STATE: begin
+          shadow_next[sh_ch].chip = sh_wdata[CODE_STATE_CHIP_LSB +: CODE_STATE_CHIP_WIDTH];
+          shadow_next[sh_ch].g2   = sh_wdata[CODE_STATE_G2_LSB   +: CODE_STATE_G2_WIDTH];
+          shadow_next[sh_ch].g1   = sh_wdata[CODE_STATE_G1_LSB   +: CODE_STATE_G1_WIDTH];
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      for (int c = 0; c < SLOTS; c++) begin
+        shadow[c] <= '0;
+      end
+    end else begin
+      shadow <= shadow_next;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Load requests
+  // ---------------------------------------------------------------------------
+
+  logic [SLOTS-1:0] now_request;
+  logic [SLOTS-1:0] steps_request;
+  logic [SLOTS-1:0] steps_request_next;
+  logic [SLOTS-1:0] epoch_armed;
+  logic [SLOTS-1:0] served;
+
+  always_comb begin
+    served       = '0;
+    served[slot] = sample_valid;
+  end
+
+  // A request pulse in the cycle of its own channel's S0 stays pending for the
+  // next sample, because the set term wins over the clear.
+  assign steps_request_next = load_steps | (steps_request & ~served);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      now_request   <= '0;
+      steps_request <= '0;
+      epoch_armed   <= '0;
+    end else begin
+      now_request   <= load_now       | (now_request   & ~served);
+      steps_request <= steps_request_next;
+      epoch_armed   <= load_epoch_arm | (epoch_armed   & ~(served & {SLOTS{sample_mark}}));
+    end
+  end
+
+  assign armed        = epoch_armed;
+  assign load_pending = |{now_request, steps_request};
+
+  // ---------------------------------------------------------------------------
+  // S0 load selection and advance
+  // ---------------------------------------------------------------------------
+
+  channel_t position [SLOTS];
+  channel_t current;
+  channel_t next;
+  shadow_t  loaded;
+
+  assign current = position[0];
+  assign loaded  = shadow[slot];
+
+  // Step operands of the next S0 are chosen a cycle ahead, from the channel
+  // at position 1, to keep the slot select and the step load off the adder
+  // path. The lane clock gate closes only for whole idle rotations, so the
+  // channel at position 1 is always the next one that takes a sample.
+  logic        step_load_ahead;
+  logic [31:0] carr_step_used;
+  logic [29:0] code_step_used;
+
+  assign step_load_ahead = steps_request_next[next_slot];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carr_step_used <= '0;
+      code_step_used <= '0;
+    end else begin
+      carr_step_used <= step_load_ahead ? shadow_next[next_slot].carr_step : position[1].carr_step;
+      code_step_used <= step_load_ahead ? shadow_next[next_slot].code_step : position[1].code_step;
+    end
+  end
+
+  logic        full_load;
+  logic        advance;
+  logic [31:0] carr_sum;
+  logic [32:0] code_sum;
+
+  assign full_load      = sample_valid & (now_request[slot] | (epoch_armed[slot] & sample_mark));
+  assign advance        = sample_valid & ~full_load;
+
+  assign carr_sum       = 32'(advance_sum({1'b0, current.carr_phase}, {1'b0, carr_step_used}, sample_tag));
+  assign code_sum       = advance_sum({1'b0, current.code_phase}, {3'b0, code_step_used}, sample_tag);
+
+  logic [9:0] g1_next;
+  logic [9:0] g2_next;
+  logic [9:0] chip_next;
+  logic       epoch_wrap;
+
+  ca_code_gen u_code (
+    .g1         (current.g1),
+    .g2         (current.g2),
+    .chip       (current.chip),
+    .advance    (advance & code_sum[32]),
+    .g1_next    (g1_next),
+    .g2_next    (g2_next),
+    .chip_next  (chip_next),
+    .epoch_wrap (epoch_wrap)
+  );
+
+  always_comb begin
+    next = current;
+    if (full_load) begin
+      next.carr_phase = loaded.carr_phase;
+      next.carr_step  = loaded.carr_step;
+      next.code_phase = loaded.code_phase;
+      next.code_step  = loaded.code_step;
+      next.chip       = loaded.chip;
+      next.g2         = loaded.g2;
+      next.g1         = loaded.g1;
+      next.data_sign  = 1'b0;
+    end else if (advance) begin
+      next.carr_phase = carr_sum;
+      next.carr_step  = carr_step_used;
+      next.code_phase = code_sum[31:0];
+      next.code_step  = code_step_used;
+      next.chip       = chip_next;
+      next.g2         = g2_next;
+      next.g1         = g1_next;
+      next.data_sign  = epoch_wrap ? prompt_negative : current.data_sign;
+    end
+  end
+
+  assign dump    = epoch_wrap;
+  assign restart = epoch_wrap | full_load;
+
+  // ---------------------------------------------------------------------------
+  // Rotation
+  // ---------------------------------------------------------------------------
+
+  // Position 0 holds the channel in S0. Its new state enters the last
+  // position and is back at position 0 four edges later.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int p = 0; p < SLOTS; p++) begin
+        position[p] <= '0;
+      end
+    end else begin
+      for (int p = 0; p < SLOTS-1; p++) begin
+        position[p] <= position[p+1];
+      end
+      position[SLOTS-1] <= next;
+    end
+  end
+
+  // NOW read values. Behind the input stage the channel of the slot counter
+  // is the one at position 1, complete up to its last sample.
+  assign now_carr_phase = position[1].carr_phase;
+  assign now_code_phase = position[1].code_phase;
+  assign now_code_state = {1'b0, position[1].data_sign, position[1].chip, position[1].g2, position[1].g1};
+
+  // S1 view of the channel just updated
+  assign carrier_index  = position[SLOTS-1].carr_phase[31:28];
+  assign code_fraction  = position[SLOTS-1].code_phase[31:28];
+  assign chip_window    = position[SLOTS-1].g1[9:5] ^ position[SLOTS-1].g2[9:5];
+  assign data_sign      = position[SLOTS-1].data_sign;
+
+endmodule

@@ -1,0 +1,316 @@
+// ---------------------------------------------------------------------------
+// engine_ctrl.sv : slot counter, sample issue and integration control
+// ---------------------------------------------------------------------------
+module engine_ctrl
+  import sqm_cfg_pkg::*;
+  import sqm_regs_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // Sample FIFO
+  input  logic [FIFO_WORD_W-1:0] fifo_sample,
+  input  logic                   fifo_empty,
+  output logic                   fifo_pop,
+
+  // Configuration
+  input  logic                   run,
+  input  logic [31:0]            int_len,
+
+  // Issued sample to the lanes
+  output logic [1:0]             slot,
+  output logic                   smp_valid,
+  output logic [7:0]             smp_i,
+  output logic [7:0]             smp_q,
+  output logic [1:0]             smp_tag,
+  output logic                   smp_mark,
+  output logic                   smp_accum,
+
+  // Lane clock gates
+  output logic                   lane_clk_en,
+  input  logic [NUM_LANES-1:0]   lane_busy,
+  input  logic                   lane_request,
+
+  // Histogram memory access
+  output logic                   ext_en,
+  output logic [NUM_LANES-1:0]   ext_rd_en,
+  output logic [HIST_ADDR_W-1:0] ext_rd_addr,
+  output logic [NUM_LANES-1:0]   ext_wr_en,
+  output logic [HIST_ADDR_W-1:0] ext_wr_addr,
+
+  // Readout
+  output logic                   frame_start,
+  input  logic                   frame_done,
+  input  logic                   readout_rd_en,
+  input  logic [LANE_W-1:0]      readout_rd_lane,
+  input  logic [HIST_ADDR_W-1:0] readout_rd_addr,
+  input  logic                   readout_wr_en,
+  input  logic [LANE_W-1:0]      readout_wr_lane,
+  input  logic [HIST_ADDR_W-1:0] readout_wr_addr,
+
+  // Status
+  output logic [2:0]             state,
+  output logic                   clear_done,
+  output logic [31:0]            drop_count,
+  output logic [31:0]            sample_count,
+  output logic [31:0]            frame_count
+);
+
+  localparam int DRAIN_LEN = 16;
+  localparam int TAIL_LEN  = 2;
+
+  logic                   boundary;
+  logic                   head_mark;
+  logic                   start_allowed;
+  logic                   accum_next;
+  logic                   issued;
+  logic [2:0]             weight;
+  logic                   last_sample;
+  logic                   start;
+  logic                   length_step;
+  logic [16:0]            remaining_low;
+  logic [15:0]            remaining_high;
+  logic [31:0]            remaining;
+
+  logic                   count_step;
+  logic [16:0]            sample_low;
+  logic [16:0]            drop_low;
+  logic                   frame_step;
+  logic [16:0]            frame_low;
+
+  logic [HIST_ADDR_W-1:0] clear_count;
+  logic [3:0]             drain_count;
+  logic [1:0]             tail_count;
+  logic                   busy_any;
+  logic                   gate_on;
+
+  // -------------------------------------------------------------------------
+  // Slot counter and sample issue
+  // -------------------------------------------------------------------------
+  assign boundary      = (slot == 2'd3);
+  assign fifo_pop      = boundary && !fifo_empty;
+  assign head_mark     = fifo_sample[18];
+  assign start_allowed = run && ((state == STATUS_STATE_IDLE) || (state == STATUS_STATE_WAIT_EPOCH));
+  assign accum_next    = (state == STATUS_STATE_INTEGRATE) || (start_allowed && head_mark);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot      <= '0;
+      smp_valid <= 1'b0;
+      smp_accum <= 1'b0;
+      issued    <= 1'b0;
+    end else begin
+      slot   <= slot + 1'b1;
+      issued <= fifo_pop;
+      if (boundary) begin
+        smp_valid <= !fifo_empty;
+        smp_accum <= !fifo_empty && accum_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      smp_i    <= '0;
+      smp_q    <= '0;
+      smp_tag  <= '0;
+      smp_mark <= 1'b0;
+    end else if (fifo_pop) begin
+      smp_i    <= fifo_sample[7:0];
+      smp_q    <= fifo_sample[15:8];
+      smp_tag  <= fifo_sample[17:16];
+      smp_mark <= fifo_sample[18];
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Counters
+  // -------------------------------------------------------------------------
+
+  // Every count moves in two steps, the low half first and the carry into the
+  // high half one cycle later, which keeps every adder within 16 bits.
+  // Samples are four cycles apart and frames far more. The steps never
+  // overlap, and a read sees a counter either before or after its update.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_step   <= 1'b0;
+      sample_low   <= '0;
+      drop_low     <= '0;
+      sample_count <= '0;
+      drop_count   <= '0;
+    end else begin
+      count_step <= issued;
+      if (issued) begin
+        sample_low <= {1'b0, sample_count[15:0]} + 17'd1;
+        drop_low   <= {1'b0, drop_count[15:0]} + 17'(smp_tag);
+      end
+      if (count_step) begin
+        sample_count <= {sample_count[31:16] + 16'(sample_low[16]), sample_low[15:0]};
+        if (drop_low[16] && (&drop_count[31:16])) begin
+          drop_count <= '1;
+        end else begin
+          drop_count <= {drop_count[31:16] + 16'(drop_low[16]), drop_low[15:0]};
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_step  <= 1'b0;
+      frame_low   <= '0;
+      frame_count <= '0;
+    end else begin
+      frame_step <= (state == STATUS_STATE_READOUT) && frame_done;
+      if ((state == STATUS_STATE_READOUT) && frame_done) begin
+        frame_low <= {1'b0, frame_count[15:0]} + 17'd1;
+      end
+      if (frame_step) begin
+        frame_count <= {frame_count[31:16] + 16'(frame_low[16]), frame_low[15:0]};
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Integration length
+  // -------------------------------------------------------------------------
+
+  // The first sample of an integration counts 1, later ones 1 plus their tag
+  assign weight      = {1'b0, smp_tag} + 3'd1;
+  assign start       = issued && smp_accum && (state != STATUS_STATE_INTEGRATE);
+  assign last_sample = start ? (int_len[31:1] == '0)
+                             : ((remaining[31:3] == '0) && (remaining[2:0] <= weight));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      length_step    <= 1'b0;
+      remaining_low  <= '0;
+      remaining_high <= '0;
+      remaining      <= '0;
+    end else begin
+      length_step <= start || (issued && (state == STATUS_STATE_INTEGRATE));
+      if (start) begin
+        remaining_low  <= {1'b0, int_len[15:0]} - 17'd1;
+        remaining_high <= int_len[31:16];
+      end else if (issued) begin
+        remaining_low  <= {1'b0, remaining[15:0]} - 17'(weight);
+        remaining_high <= remaining[31:16];
+      end
+      if (length_step) begin
+        remaining <= {remaining_high - 16'(remaining_low[16]), remaining_low[15:0]};
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Integration state machine
+  // -------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state       <= STATUS_STATE_CLEAR;
+      clear_count <= '0;
+      drain_count <= '0;
+      frame_start <= 1'b0;
+    end else begin
+      frame_start <= 1'b0;
+      unique case (state)
+        STATUS_STATE_CLEAR: begin
+          clear_count <= clear_count + 1'b1;
+          if (clear_count == HIST_ADDR_W'(CLEAR_LEN-1)) begin
+            state <= STATUS_STATE_IDLE;
+          end
+        end
+        STATUS_STATE_IDLE,
+        STATUS_STATE_WAIT_EPOCH: begin
+          drain_count <= 4'(DRAIN_LEN-1);
+          if (start) begin
+            state <= last_sample ? STATUS_STATE_DRAIN : STATUS_STATE_INTEGRATE;
+          end else if (!run) begin
+            state <= STATUS_STATE_IDLE;
+          end
+        end
+        STATUS_STATE_INTEGRATE: begin
+          if (issued && last_sample) begin
+            state <= STATUS_STATE_DRAIN;
+          end
+        end
+        STATUS_STATE_DRAIN: begin
+          drain_count <= drain_count - 1'b1;
+          if (drain_count == '0) begin
+            state       <= STATUS_STATE_READOUT;
+            frame_start <= 1'b1;
+          end
+        end
+        STATUS_STATE_READOUT: begin
+          if (frame_done) begin
+            state <= STATUS_STATE_WAIT_EPOCH;
+          end
+        end
+        default: begin
+          state <= STATUS_STATE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign clear_done = (state != STATUS_STATE_CLEAR);
+
+  // -------------------------------------------------------------------------
+  // Lane clock enable
+  // -------------------------------------------------------------------------
+
+  // The enable changes only where slot 3 ends. A gated lane then misses whole
+  // sample periods and its rotation stays in step with the slot.
+  assign gate_on = !fifo_empty
+                || (tail_count != '0)
+                || busy_any
+                || lane_request
+                || (state == STATUS_STATE_CLEAR)
+                || (state == STATUS_STATE_DRAIN)
+                || (state == STATUS_STATE_READOUT);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_clk_en <= 1'b1;
+      tail_count  <= '0;
+      busy_any    <= 1'b0;
+    end else begin
+      busy_any <= |lane_busy;
+      if (boundary) begin
+        lane_clk_en <= gate_on;
+        if (!fifo_empty) begin
+          tail_count <= 2'(TAIL_LEN);
+        end else if (tail_count != '0) begin
+          tail_count <= tail_count - 1'b1;
+        end
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Histogram memory access, clear pass or readout
+  // -------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ext_en      <= 1'b0;
+      ext_rd_en   <= '0;
+      ext_rd_addr <= '0;
+      ext_wr_en   <= '0;
+      ext_wr_addr <= '0;
+    end else if (state == STATUS_STATE_CLEAR) begin
+      ext_en      <= 1'b1;
+      ext_rd_en   <= '0;
+      ext_wr_en   <= '1;
+      ext_wr_addr <= clear_count;
+    end else begin
+      ext_en      <= (state == STATUS_STATE_READOUT);
+      ext_rd_addr <= readout_rd_addr;
+      ext_wr_addr <= readout_wr_addr;
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        ext_rd_en[lane] <= readout_rd_en && (readout_rd_lane == LANE_W'(lane));
+        ext_wr_en[lane] <= readout_wr_en && (readout_wr_lane == LANE_W'(lane));
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,422 @@
+// ---------------------------------------------------------------------------
+// reg_file.sv : ring command execution, registers and soft resets
+// ---------------------------------------------------------------------------
+module reg_file
+  import sqm_cfg_pkg::*;
+  import sqm_regs_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       engine_rst_n,
+
+  // Ring handshake
+  input  logic [RING_FRAME_BITS-1:0] ring_command,
+  input  logic                       ring_request,
+  output logic [RING_FRAME_BITS-1:0] ring_response,
+  output logic                       ring_acknowledge,
+
+  // Control
+  output logic                       run,
+  output logic                       dump_en,
+  output logic [31:0]                int_len,
+  output logic                       engine_reset,
+  output logic                       sample_reset,
+
+  // Engine status
+  input  logic [2:0]                 engine_state,
+  input  logic                       clear_done,
+  input  logic [31:0]                drop_count,
+  input  logic [31:0]                sample_count,
+  input  logic [31:0]                frame_count,
+  input  logic [NUM_CH-1:0]          dump_pending,
+  input  logic [NUM_CH-1:0]          armed,
+
+  // Running channel state
+  input  logic [1:0]                 slot,
+  input  logic                       lane_clk_en,
+  output logic                       lane_request,
+  input  logic [NUM_LANES-1:0][31:0] now_carr_phase,
+  input  logic [NUM_LANES-1:0][31:0] now_code_phase,
+  input  logic [NUM_LANES-1:0][31:0] now_code_state,
+
+  // Lane writes
+  output logic [NUM_LANES-1:0]       sh_we,
+  output logic [1:0]                 sh_ch,
+  output logic [2:0]                 sh_sel,
+  output logic [31:0]                sh_wdata,
+  output logic [NUM_CH-1:0]          load_now,
+  output logic [NUM_CH-1:0]          load_steps,
+  output logic [NUM_CH-1:0]          load_epoch_arm
+);
+
+  typedef enum logic [2:0] {
+    STEP_IDLE,
+    STEP_DECODE,
+    STEP_EXECUTE,
+    STEP_NOW_WAIT,
+    STEP_ANSWER
+  } step_t;
+
+  step_t                      step;
+
+  // Command
+  logic                       request_sync;
+  logic                       request_seen;
+  logic                       command_seen;
+  logic                       first_command;
+  logic [RING_FRAME_BITS-1:0] command;
+  logic [3:0]                 command_op;
+  logic [11:0]                command_addr;
+  logic [31:0]                command_data;
+
+  // Decode
+  logic [11:0]                channel_addr;
+  logic                       is_global;
+  logic                       is_channel;
+  logic [3:0]                 index;
+  logic [CH_W-1:0]            channel;
+  logic                       global_mapped;
+  logic                       channel_mapped;
+  logic                       engine_address;
+  logic                       engine_busy;
+  logic [3:0]                 verdict;
+  logic [31:0]                global_value;
+  logic [31:0]                status_word;
+
+  // Registered decode
+  logic [3:0]                 decoded_status;
+  logic                       decoded_write;
+  logic                       decoded_now;
+  logic                       decoded_global;
+  logic [3:0]                 decoded_index;
+  logic [CH_W-1:0]            decoded_channel;
+  logic [31:0]                decoded_value;
+
+  // Registers
+  logic [31:0]                scratch;
+  logic [4:0]                 engine_timer;
+  logic [4:0]                 sample_timer;
+  logic                       start_engine;
+  logic                       start_sample;
+
+  // NOW capture
+  logic [31:0]                now_value;
+  logic                       now_ready;
+
+  // -------------------------------------------------------------------------
+  // Request detect
+  // -------------------------------------------------------------------------
+  sync_bit u_sync_request (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (ring_request),
+    .q     (request_sync)
+  );
+
+  assign command_op   = command[RING_OP_LSB   +: RING_OP_WIDTH];
+  assign command_addr = command[RING_ADDR_LSB +: RING_ADDR_WIDTH];
+  assign command_data = command[RING_DATA_LSB +: RING_DATA_WIDTH];
+
+  // -------------------------------------------------------------------------
+  // Address decode
+  // -------------------------------------------------------------------------
+  assign channel_addr = command_addr - ADDR_CH_BASE;
+  assign is_global    = (command_addr[11:4] == '0);
+  assign is_channel   = (command_addr >= ADDR_CH_BASE) && (channel_addr < 12'(NUM_CH*CH_STRIDE));
+  assign index        = command_addr[3:0];
+  assign channel      = channel_addr[4 +: CH_W];
+
+  always_comb begin
+    unique case (index)
+      ADDR_ID[3:0],
+      ADDR_CTRL[3:0],
+      ADDR_SOFT_RESET[3:0],
+      ADDR_STATUS[3:0],
+      ADDR_INT_LEN[3:0],
+      ADDR_DROP_COUNT[3:0],
+      ADDR_SAMPLE_COUNT[3:0],
+      ADDR_FRAME_COUNT[3:0],
+      ADDR_LOAD_NOW[3:0],
+      ADDR_LOAD_AT_EPOCH[3:0],
+      ADDR_LOAD_STEPS[3:0],
+      ADDR_DUMP_PENDING[3:0],
+      ADDR_SCRATCH[3:0]: global_mapped = 1'b1;
+      default:           global_mapped = 1'b0;
+    endcase
+  end
+
+  always_comb begin
+    unique case (index)
+      CH_CARR_STEP,
+      CH_CARR_PHASE,
+      CH_CODE_STEP,
+      CH_CODE_PHASE,
+      CH_CODE_STATE,
+      CH_CARR_PHASE_NOW,
+      CH_CODE_PHASE_NOW,
+      CH_CODE_STATE_NOW: channel_mapped = 1'b1;
+      default:           channel_mapped = 1'b0;
+    endcase
+  end
+
+  always_comb begin
+    engine_address = 1'b0;
+    if (is_global) begin
+      unique case (index)
+        ADDR_DROP_COUNT[3:0],
+        ADDR_SAMPLE_COUNT[3:0],
+        ADDR_FRAME_COUNT[3:0],
+        ADDR_LOAD_NOW[3:0],
+        ADDR_LOAD_AT_EPOCH[3:0],
+        ADDR_LOAD_STEPS[3:0],
+        ADDR_DUMP_PENDING[3:0]: engine_address = 1'b1;
+        default:                engine_address = 1'b0;
+      endcase
+    end else begin
+      engine_address = index[3];
+    end
+  end
+
+  // Engine addresses stay refused until the engine has left its reset
+  assign engine_busy = engine_reset || !engine_rst_n;
+
+  always_comb begin
+    if (first_command) begin
+      verdict = STATUS_NOT_EXECUTED;
+    end else if ((command_op != OP_READ) && (command_op != OP_WRITE)) begin
+      verdict = STATUS_NOOP;
+    end else if (!((is_global && global_mapped) || (is_channel && channel_mapped))) begin
+      verdict = STATUS_UNMAPPED;
+    end else if (engine_address && engine_busy) begin
+      verdict = STATUS_NOT_EXECUTED;
+    end else begin
+      verdict = STATUS_DONE;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Global read values
+  // -------------------------------------------------------------------------
+  always_comb begin
+    status_word                            = '0;
+    status_word[STATUS_CLEAR_DONE_BIT]     = clear_done;
+    status_word[STATUS_INTEGRATING_BIT]    = (engine_state == STATUS_STATE_INTEGRATE);
+    status_word[STATUS_READOUT_BIT]        = (engine_state == STATUS_STATE_READOUT);
+    status_word[STATUS_ENGINE_RESET_BIT]   = engine_reset;
+    status_word[STATUS_SAMPLE_RESET_BIT]   = sample_reset;
+    status_word[STATUS_DROPPED_BIT]        = (drop_count != '0);
+    status_word[STATUS_STATE_LSB +: STATUS_STATE_WIDTH] = engine_state;
+  end
+
+  always_comb begin
+    global_value = '0;
+    unique case (index)
+      ADDR_ID[3:0]:            global_value = {ID_RESET[31:8], 8'(NUM_CH)};
+      ADDR_CTRL[3:0]:          global_value = {30'd0, dump_en, run};
+      ADDR_SOFT_RESET[3:0]:    global_value = {30'd0, sample_reset, engine_reset};
+      ADDR_STATUS[3:0]:        global_value = status_word;
+      ADDR_INT_LEN[3:0]:       global_value = int_len;
+      ADDR_DROP_COUNT[3:0]:    global_value = drop_count;
+      ADDR_SAMPLE_COUNT[3:0]:  global_value = sample_count;
+      ADDR_FRAME_COUNT[3:0]:   global_value = frame_count;
+      ADDR_LOAD_AT_EPOCH[3:0]: global_value = 32'(armed);
+      ADDR_DUMP_PENDING[3:0]:  global_value = 32'(dump_pending);
+      ADDR_SCRATCH[3:0]:       global_value = scratch;
+      default:                 global_value = '0;
+    endcase
+  end
+
+  // -------------------------------------------------------------------------
+  // Command sequencer
+  // -------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step             <= STEP_IDLE;
+      request_seen     <= 1'b0;
+      command_seen     <= 1'b0;
+      first_command    <= 1'b0;
+      command          <= '0;
+      decoded_status   <= '0;
+      decoded_write    <= 1'b0;
+      decoded_now      <= 1'b0;
+      decoded_global   <= 1'b0;
+      decoded_index    <= '0;
+      decoded_channel  <= '0;
+      decoded_value    <= '0;
+      lane_request     <= 1'b0;
+      ring_response    <= '0;
+      ring_acknowledge <= 1'b0;
+    end else begin
+      unique case (step)
+        STEP_IDLE: begin
+          if (request_sync != request_seen) begin
+            step          <= STEP_DECODE;
+            request_seen  <= request_sync;
+            command_seen  <= 1'b1;
+            first_command <= !command_seen;
+            command       <= ring_command;
+          end
+        end
+        STEP_DECODE: begin
+          step            <= STEP_EXECUTE;
+          decoded_status  <= verdict;
+          decoded_write   <= (verdict == STATUS_DONE) && (command_op == OP_WRITE);
+          decoded_now     <= (verdict == STATUS_DONE) && (command_op == OP_READ) && is_channel && index[3];
+          decoded_global  <= is_global;
+          decoded_index   <= index;
+          decoded_channel <= channel;
+          decoded_value   <= is_global ? global_value : '0;
+        end
+        STEP_EXECUTE: begin
+          if (decoded_now) begin
+            step         <= STEP_NOW_WAIT;
+            lane_request <= 1'b1;
+          end else begin
+            step <= STEP_ANSWER;
+            if (decoded_status == STATUS_NOOP) begin
+              ring_response <= {STATUS_NOOP, 44'd0};
+            end else if ((decoded_status == STATUS_DONE) && (command_op == OP_READ)) begin
+              ring_response <= {STATUS_DONE, command_addr, decoded_value};
+            end else begin
+              ring_response <= {decoded_status, command_addr, 32'd0};
+            end
+          end
+        end
+        STEP_NOW_WAIT: begin
+          if (now_ready) begin
+            step          <= STEP_ANSWER;
+            lane_request  <= 1'b0;
+            ring_response <= {STATUS_DONE, command_addr, now_value};
+          end
+        end
+        default: begin
+          step             <= STEP_IDLE;
+          ring_acknowledge <= !ring_acknowledge;
+        end
+      endcase
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // NOW capture
+  // -------------------------------------------------------------------------
+
+  // A lane shows the channel of the current slot only while its clock runs
+  assign now_ready = lane_clk_en && (slot == decoded_channel[1:0]);
+
+  always_comb begin
+    now_value = '0;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      if (decoded_channel[CH_W-1:2] == (CH_W-2)'(lane)) begin
+        unique case (decoded_index)
+          CH_CARR_PHASE_NOW: now_value = now_carr_phase[lane];
+          CH_CODE_PHASE_NOW: now_value = now_code_phase[lane];
+          default:           now_value = now_code_state[lane];
+        endcase
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Register writes
+  // -------------------------------------------------------------------------
+  assign start_engine = decoded_write && decoded_global && (decoded_index == ADDR_SOFT_RESET[3:0])
+                     && command_data[SOFT_RESET_ENGINE_BIT];
+  assign start_sample = start_engine
+                     || (decoded_write && decoded_global && (decoded_index == ADDR_SOFT_RESET[3:0])
+                         && command_data[SOFT_RESET_SAMPLE_BIT]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run     <= CTRL_RESET[CTRL_RUN_BIT];
+      dump_en <= CTRL_RESET[CTRL_DUMP_EN_BIT];
+      int_len <= INT_LEN_RESET;
+      scratch <= SCRATCH_RESET;
+    end else if ((step == STEP_EXECUTE) && decoded_write && decoded_global) begin
+      unique case (decoded_index)
+        ADDR_CTRL[3:0]: begin
+          run     <= command_data[CTRL_RUN_BIT];
+          dump_en <= command_data[CTRL_DUMP_EN_BIT];
+        end
+        ADDR_INT_LEN[3:0]: begin
+          int_len <= command_data;
+        end
+        ADDR_SCRATCH[3:0]: begin
+          scratch <= command_data;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Lane requests are one-cycle pulses
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sh_we          <= '0;
+      sh_ch          <= '0;
+      sh_sel         <= '0;
+      sh_wdata       <= '0;
+      load_now       <= '0;
+      load_steps     <= '0;
+      load_epoch_arm <= '0;
+    end else begin
+      sh_we          <= '0;
+      load_now       <= '0;
+      load_steps     <= '0;
+      load_epoch_arm <= '0;
+      if ((step == STEP_EXECUTE) && decoded_write) begin
+        if (decoded_global) begin
+          unique case (decoded_index)
+            ADDR_LOAD_NOW[3:0]:      load_now       <= command_data[NUM_CH-1:0];
+            ADDR_LOAD_STEPS[3:0]:    load_steps     <= command_data[NUM_CH-1:0];
+            ADDR_LOAD_AT_EPOCH[3:0]: load_epoch_arm <= command_data[NUM_CH-1:0];
+            default: begin
+            end
+          endcase
+        end else if (!decoded_index[3]) begin
+          for (int lane = 0; lane < NUM_LANES; lane++) begin
+            sh_we[lane] <= (decoded_channel[CH_W-1:2] == (CH_W-2)'(lane));
+          end
+          sh_ch    <= decoded_channel[1:0];
+          sh_sel   <= decoded_index[2:0];
+          sh_wdata <= ((decoded_index == CH_CODE_STEP) || (decoded_index == CH_CODE_STATE))
+                    ? {2'b00, command_data[29:0]}
+                    : command_data;
+        end
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Soft-reset timers
+  // -------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_reset <= 1'b0;
+      engine_timer <= '0;
+      sample_reset <= 1'b0;
+      sample_timer <= '0;
+    end else begin
+      if ((step == STEP_EXECUTE) && start_engine) begin
+        engine_reset <= 1'b1;
+        engine_timer <= 5'(SOFT_RESET_LEN-1);
+      end else if (engine_reset) begin
+        engine_timer <= engine_timer - 1'b1;
+        if (engine_timer == '0) begin
+          engine_reset <= 1'b0;
+        end
+      end
+      if ((step == STEP_EXECUTE) && start_sample) begin
+        sample_reset <= 1'b1;
+        sample_timer <= 5'(SOFT_RESET_LEN-1);
+      end else if (sample_reset) begin
+        sample_timer <= sample_timer - 1'b1;
+        if (sample_timer == '0) begin
+          sample_reset <= 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,18 @@
+// ---------------------------------------------------------------------------
+// test_mux.sv : scan output multiplexer on a shared pad
+// ---------------------------------------------------------------------------
+module test_mux (
+  input  logic func_in,
+  input  logic test_in,
+  input  logic test_mode,
+  output logic out
+);
+
+  sg13g2_mux2_2 u_cell (
+    .A0 (func_in),
+    .A1 (test_in),
+    .S  (test_mode),
+    .X  (out)
+  );
+
+endmodule

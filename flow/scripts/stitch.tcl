@@ -1,0 +1,96 @@
+# ---------------------------------------------------------------------------
+# stitch.tcl : eight scan chains stitched by location
+# ---------------------------------------------------------------------------
+source [file dirname [info script]]/common.tcl
+
+load_checkpoint 5_place
+read_constraints
+
+set block  [ord::get_db_block]
+set chains 8
+
+# ---------------------------------------------------------------------------
+# Flops by clock edge
+# ---------------------------------------------------------------------------
+# In shift mode every flop runs on clk. Falling-edge flops go first in each
+# chain, so that no bit passes two flops in one shift cycle.
+set falling {}
+foreach cell [all_registers -fall_clock [all_clocks] -cells] {
+  dict set falling [string map {\\ ""} [get_full_name $cell]] 1
+}
+set flops(fall) {}
+set flops(rise) {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  set edge [expr {[dict exists $falling [string map {\\ ""} [$inst getName]]] ? "fall" : "rise"}]
+  lappend flops($edge) [list $inst $x $y]
+}
+
+# Each edge's flops are cut into eight bands by height, and each band is
+# walked from west to east, from the scan input pads to the scan outputs.
+proc bands {entries count} {
+  set sorted [lsort -integer -index 2 $entries]
+  set total [llength $sorted]
+  set result {}
+  for {set band 0} {$band < $count} {incr band} {
+    set first [expr {$band * $total / $count}]
+    set last  [expr {($band + 1) * $total / $count - 1}]
+    lappend result [lsort -integer -index 1 [lrange $sorted $first $last]]
+  }
+  return $result
+}
+set fall_bands [bands $flops(fall) $chains]
+set rise_bands [bands $flops(rise) $chains]
+
+# ---------------------------------------------------------------------------
+# Stitching
+# ---------------------------------------------------------------------------
+proc output_net {inst} {
+  set term [$inst findITerm Q]
+  set net  [$term getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+    $term connect $net
+  }
+  return $net
+}
+
+set report [open $reports/scan_chains.txt w]
+puts $report [format "%-6s %7s %7s  %-40s %s" chain falling length head tail]
+set tie_net [$block findNet scan_tie_low]
+$tie_net setDoNotTouch false
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set members [concat [lindex $fall_bands $chain] [lindex $rise_bands $chain]]
+  set insts [lmap entry $members {lindex $entry 0}]
+
+  # No chain may end on the first stage of a synchronizer
+  if {[string match *sync_first* [[lindex $insts end] getName]]} {
+    set insts [lreplace $insts end-1 end [lindex $insts end] [lindex $insts end-1]]
+  }
+
+  set pad [$block findInst u_pad_adc_i_$chain]
+  set previous [[$pad findITerm p2c] getNet]
+  foreach inst $insts {
+    set term [$inst findITerm SCD]
+    $term disconnect
+    $term connect $previous
+    set previous [output_net $inst]
+  }
+
+  set test_input [[$block findInst u_test_mux_$chain.u_cell] findITerm A1]
+  $test_input disconnect
+  $test_input connect $previous
+  puts $report [format "%-6d %7d %7d  %-40s %s" $chain [llength [lindex $fall_bands $chain]] \
+    [llength $insts] [[lindex $insts 0] getName] [[lindex $insts end] getName]]
+}
+close $report
+
+# The shift-data tie and the old scan-output tie have nothing left to drive
+if {[llength [$tie_net getITerms]] == 1} {
+  odb::dbInst_destroy [$block findInst u_scan_tie]
+  odb::dbNet_destroy $tie_net
+}
+
+check_constraints stitch
+save_checkpoint 6_stitch

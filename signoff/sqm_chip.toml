@@ -1,0 +1,128 @@
+# ---------------------------------------------------------------------------
+# sqm_chip.toml : sign-off configuration of sqm_chip
+# ---------------------------------------------------------------------------
+include  = "signoff/sqm_chip.limits.toml"
+design   = "design.json"
+patience = 3
+
+# ---------------------------------------------------------------------------
+# Files
+# ---------------------------------------------------------------------------
+# The layout is the last checkpoint of the flow so far (legal placement).
+[files]
+synth = "build/flow/1_synth.v"
+def   = "build/flow/7_dplace.def"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc", "constraints/func_scan.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Corners
+# ---------------------------------------------------------------------------
+# Pads and SRAMs add their own Liberty at each corner. The kit has the
+# SRAM's fast view only at -55 C, so the fast corner uses that view.
+[[corner]]
+name      = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib",
+             "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib",
+             "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib",
+             "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib"]
+
+# ---------------------------------------------------------------------------
+# Kit views
+# ---------------------------------------------------------------------------
+# The layout is built from the kit's own LEF views, whose via rules it uses.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# ---------------------------------------------------------------------------
+# Pad pins
+# ---------------------------------------------------------------------------
+# The board load of 10 pF lies above the output pads' Liberty limit of about
+# 2 pF, but inside their delay tables, which reach 15 pF.
+[[timing.macro_pin]]
+name   = ["u_pad_rd_clk/pad", "u_pad_rd_valid/pad", "u_pad_rd_first/pad",
+          "u_pad_rd_data_*/pad", "u_pad_ring_dout/pad"]
+reason = "10 pF board load on the output pads, beyond their 2 pF Liberty limit but within their delay tables"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["epoch"]
+reason = "outside pin, two-flop synchronizer on adc_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "outside reset, asserted at once and released by a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test mode bypasses the reset synchronizers and the tester holds rst_n high while shifting"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core.u_reg_file.sample_reset"]
+reason = "sample-port soft reset from the register file, released by the adc_clk reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_sample_port.u_fifo.write_gray", "u_core.u_sample_port.u_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one two-flop synchronizer a bit"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_sample_port.u_fifo.storage*"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_ring_stage.request", "u_core.u_reg_file.ring_acknowledge"]
+reason = "ring request and acknowledge toggles"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_ring_stage.stage", "u_core.u_reg_file.ring_response"]
+reason = "ring command and response, held while the toggle that qualifies them crosses"
+
+[[crossing]]
+scheme = "static"
+from   = ["test_mode", "scan_en"]
+reason = "test pins, held for a whole test and constant in each mode"
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+stage  = "layout"
+reason = "scan flops and chains are added by the flow after synthesis; functional mode holds the test pins low"

@@ -18,6 +18,12 @@ PICTURE_RUN     = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $
 SIM            := poppy
 SIM_RUN         = $(SIM) sim
 
+# Simulation of the scan and four-state checks on two threads, called as
+# $(call SIM_CHECK_RUN,TOP). FUNCTIONAL selects the SRAM model without
+# timing, and netlists run at zero delay without timing checks.
+SIM_CHECK_RUN   = $(SIM) sim --threads 2 --build-threads 2 --timescale 1ns/1ps +define+FUNCTIONAL --top $(1)
+SIM_GATE_RUN    = $(call SIM_CHECK_RUN,$(1)) -nospecify
+
 # Equivalence
 EQCHECK        := eqcheck
 EQCHECK_RUN     = $(EQCHECK) --config

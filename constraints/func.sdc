@@ -141,3 +141,14 @@ set_false_path -hold -from $ring_command -to [get_clocks clk]
 set ring_response [get_cells {u_core.u_reg_file.ring_response*}]
 set_max_delay 16.0 -ignore_clock_latency -from $ring_response -to [get_clocks ring_clk]
 set_false_path -hold -from $ring_response -to [get_clocks ring_clk]
+
+# The stage's holding flag and ring_load itself qualify a request in clk,
+# each through its own two-flop synchronizer. ring_load arrives up to 50 ns
+# after ring_clk at the pin, so its bound adds one clk period to that.
+set holding_sync [get_pins {u_core.u_reg_file.u_sync_holding.sync_first*/D}]
+set_max_delay 8.0 -ignore_clock_latency -to $holding_sync
+set_false_path -hold -to $holding_sync
+
+set ring_load_sync [get_pins {u_core.u_reg_file.u_sync_load.sync_first*/D}]
+set_max_delay 58.0 -ignore_clock_latency -from [get_ports ring_load] -to $ring_load_sync
+set_false_path -hold -to $ring_load_sync

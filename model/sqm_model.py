@@ -205,6 +205,7 @@ class Engine:
         self.sample_count  = 0
         self.frame_count   = 0
         self.count         = 0
+        self.length        = 1
         self.state         = STATE_IDLE
         self.sample_reset()
 
@@ -223,9 +224,10 @@ class Engine:
         elif mark and self.ctrl & regs.CTRL_RUN_MASK and self.state in (STATE_IDLE, STATE_WAIT_EPOCH):
             self.state = STATE_INTEGRATE
             self.count = 1
+            self.length = max(self.int_len, 1)
         else:
             return False, False
-        return True, self.count >= max(self.int_len, 1)
+        return True, self.count >= self.length
 
     def frame_done(self):
         if self.state != STATE_READOUT:
@@ -347,7 +349,8 @@ class Engine:
         channel.dump_count += 1
         channel.prompt_i   = 0
         channel.prompt_q   = 0
-        self.pending |= channel.bit
+        if self.ctrl & regs.CTRL_DUMP_EN_MASK:
+            self.pending |= channel.bit
 
     def dump_sent(self, channel):
         self.pending &= ~(1 << channel)

@@ -23,8 +23,8 @@ module ca_code_gen (
   assign g1_shifted   = {g1[8:0], g1[2] ^ g1[9]};
   assign g2_shifted   = {g2[8:0], g2[1] ^ g2[2] ^ g2[5] ^ g2[7] ^ g2[8] ^ g2[9]};
 
-  // Chip index
-  assign last_chip    = (chip == LAST_CHIP);
+  // Chip index. An index of 1023, which only a load can set, wraps like 1022.
+  assign last_chip    = (chip >= LAST_CHIP);
   assign chip_counted = last_chip ? '0 : chip + 10'd1;
 
   assign g1_next      = advance ? g1_shifted   : g1;

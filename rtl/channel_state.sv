@@ -13,13 +13,15 @@ module channel_state
   input  logic [1:0]       slot,
   input  logic [1:0]       next_slot,
   input  logic             sample_valid,
-  input  logic [1:0]       sample_tag,
   input  logic             sample_mark,
+  input  logic [1:0]       next_tag,
+  input  logic             next_mark,
 
   input  logic             sh_we,
   input  logic [1:0]       sh_ch,
   input  logic [2:0]       sh_sel,
   input  logic [31:0]      sh_wdata,
+  output logic [31:0]      sh_rdata,
 
   input  logic [SLOTS-1:0] load_now,
   input  logic [SLOTS-1:0] load_steps,
@@ -57,6 +59,7 @@ module channel_state
     logic [31:0] carr_phase;
     logic [29:0] code_step;
     logic [31:0] code_phase;
+    logic        data_sign;
     logic [9:0]  chip;
     logic [9:0]  g2;
     logic [9:0]  g1;
@@ -70,27 +73,24 @@ module channel_state
     return (first & second) | (first & third) | (second & third);
   endfunction
 
-  // Phase plus (1 + tag) steps. The step, the step masked by tag bit 0 and
-  // twice the step masked by tag bit 1 go through two carry-save rows, so
-  // one carry chain remains.
+  // Phase plus count steps, count 0 to 4. The single step of an odd count
+  // and the doubled or quadrupled step go through one carry-save row, so one
+  // carry chain remains.
   function automatic logic [32:0] advance_sum(
     input logic [32:0] phase,
     input logic [32:0] step,
-    input logic [1:0]  tag
+    input logic [2:0]  count
   );
-    logic [32:0] once;
-    logic [32:0] twice;
-    logic [32:0] sum_first;
-    logic [32:0] carry_first;
-    logic [32:0] sum_second;
-    logic [32:0] carry_second;
-    once         = tag[0] ? step               : '0;
-    twice        = tag[1] ? {step[31:0], 1'b0} : '0;
-    sum_first    = phase ^ step ^ once;
-    carry_first  = {majority(phase[31:0], step[31:0], once[31:0]), 1'b0};
-    sum_second   = sum_first ^ carry_first ^ twice;
-    carry_second = {majority(sum_first[31:0], carry_first[31:0], twice[31:0]), 1'b0};
-    return sum_second + carry_second;
+    logic [32:0] single;
+    logic [32:0] multiple;
+    logic [32:0] sum;
+    logic [32:0] carry;
+    single   = count[0] ? step : '0;
+    multiple = count[1] ? {step[31:0], 1'b0}  :
+               count[2] ? {step[30:0], 2'b00} : '0;
+    sum      = phase ^ single ^ multiple;
+    carry    = {majority(phase[31:0], single[31:0], multiple[31:0]), 1'b0};
+    return sum + carry;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -109,9 +109,10 @@ module channel_state
         CH_CODE_STEP:  shadow_next[sh_ch].code_step  = sh_wdata[CODE_STEP_STEP_LSB +: CODE_STEP_STEP_WIDTH];
         CH_CODE_PHASE: shadow_next[sh_ch].code_phase = sh_wdata;
         CH_CODE_STATE: begin
-          shadow_next[sh_ch].chip = sh_wdata[CODE_STATE_CHIP_LSB +: CODE_STATE_CHIP_WIDTH];
-          shadow_next[sh_ch].g2   = sh_wdata[CODE_STATE_G2_LSB   +: CODE_STATE_G2_WIDTH];
-          shadow_next[sh_ch].g1   = sh_wdata[CODE_STATE_G1_LSB   +: CODE_STATE_G1_WIDTH];
+          shadow_next[sh_ch].data_sign = sh_wdata[CODE_STATE_DATA_SIGN_BIT];
+          shadow_next[sh_ch].chip      = sh_wdata[CODE_STATE_CHIP_LSB +: CODE_STATE_CHIP_WIDTH];
+          shadow_next[sh_ch].g2        = sh_wdata[CODE_STATE_G2_LSB   +: CODE_STATE_G2_WIDTH];
+          shadow_next[sh_ch].g1        = sh_wdata[CODE_STATE_G1_LSB   +: CODE_STATE_G1_WIDTH];
         end
         default: ;
       endcase
@@ -128,14 +129,41 @@ module channel_state
     end
   end
 
+  // Shadow read-back
+  shadow_t     selected;
+  logic [31:0] read_value;
+
+  assign selected = shadow[sh_ch];
+
+  always_comb begin
+    case ({1'b0, sh_sel})
+      CH_CARR_STEP:  read_value = selected.carr_step;
+      CH_CARR_PHASE: read_value = selected.carr_phase;
+      CH_CODE_STEP:  read_value = {2'b00, selected.code_step};
+      CH_CODE_PHASE: read_value = selected.code_phase;
+      CH_CODE_STATE: read_value = {1'b0, selected.data_sign, selected.chip, selected.g2, selected.g1};
+      default:       read_value = '0;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      sh_rdata <= '0;
+    end else begin
+      sh_rdata <= read_value;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Load requests
   // ---------------------------------------------------------------------------
 
   logic [SLOTS-1:0] now_request;
+  logic [SLOTS-1:0] now_request_next;
   logic [SLOTS-1:0] steps_request;
   logic [SLOTS-1:0] steps_request_next;
   logic [SLOTS-1:0] epoch_armed;
+  logic [SLOTS-1:0] epoch_armed_next;
   logic [SLOTS-1:0] served;
 
   always_comb begin
@@ -145,7 +173,9 @@ module channel_state
 
   // A request pulse in the cycle of its own channel's S0 stays pending for the
   // next sample, because the set term wins over the clear.
-  assign steps_request_next = load_steps | (steps_request & ~served);
+  assign now_request_next   = load_now       | (now_request   & ~served);
+  assign steps_request_next = load_steps     | (steps_request & ~served);
+  assign epoch_armed_next   = load_epoch_arm | (epoch_armed   & ~(served & {SLOTS{sample_mark}}));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -153,9 +183,9 @@ module channel_state
       steps_request <= '0;
       epoch_armed   <= '0;
     end else begin
-      now_request   <= load_now       | (now_request   & ~served);
+      now_request   <= now_request_next;
       steps_request <= steps_request_next;
-      epoch_armed   <= load_epoch_arm | (epoch_armed   & ~(served & {SLOTS{sample_mark}}));
+      epoch_armed   <= epoch_armed_next;
     end
   end
 
@@ -169,41 +199,62 @@ module channel_state
   channel_t position [SLOTS];
   channel_t current;
   channel_t next;
-  shadow_t  loaded;
 
   assign current = position[0];
-  assign loaded  = shadow[slot];
 
-  // Step operands of the next S0 are chosen a cycle ahead, from the channel
-  // at position 1, to keep the slot select and the step load off the adder
-  // path. The lane clock gate closes only for whole idle rotations, so the
-  // channel at position 1 is always the next one that takes a sample.
+  // Adder operands of the next S0 are chosen a cycle ahead, from the channel
+  // at position 1 or from its shadow, to keep the slot select and the load
+  // decision off the adder path. The lane clock gate closes only for whole
+  // idle rotations, so the channel at position 1 is always the next one that
+  // takes a sample. A load adds tag steps to the shadow phases, so that the
+  // loaded state refers to the marked sample, and an advance adds 1 + tag.
+  logic        load_ahead;
   logic        step_load_ahead;
+  logic [2:0]  step_count_ahead;
+  logic [2:0]  step_count;
+  logic [31:0] carr_phase_used;
   logic [31:0] carr_step_used;
+  logic [31:0] code_phase_used;
   logic [29:0] code_step_used;
 
+  assign load_ahead      = now_request_next[next_slot] | (epoch_armed_next[next_slot] & next_mark);
   assign step_load_ahead = steps_request_next[next_slot];
+
+  assign step_count_ahead = {1'b0, next_tag} + {2'b00, !load_ahead};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      carr_step_used <= '0;
-      code_step_used <= '0;
+      step_count      <= '0;
+      carr_phase_used <= '0;
+      carr_step_used  <= '0;
+      code_phase_used <= '0;
+      code_step_used  <= '0;
     end else begin
-      carr_step_used <= step_load_ahead ? shadow_next[next_slot].carr_step : position[1].carr_step;
-      code_step_used <= step_load_ahead ? shadow_next[next_slot].code_step : position[1].code_step;
+      step_count      <= step_count_ahead;
+      carr_phase_used <= load_ahead ? shadow_next[next_slot].carr_phase : position[1].carr_phase;
+      code_phase_used <= load_ahead ? shadow_next[next_slot].code_phase : position[1].code_phase;
+      carr_step_used  <= (load_ahead || step_load_ahead) ? shadow_next[next_slot].carr_step : position[1].carr_step;
+      code_step_used  <= (load_ahead || step_load_ahead) ? shadow_next[next_slot].code_step : position[1].code_step;
     end
   end
 
   logic        full_load;
-  logic        advance;
   logic [31:0] carr_sum;
   logic [32:0] code_sum;
 
-  assign full_load      = sample_valid & (now_request[slot] | (epoch_armed[slot] & sample_mark));
-  assign advance        = sample_valid & ~full_load;
+  assign full_load = sample_valid & (now_request[slot] | (epoch_armed[slot] & sample_mark));
 
-  assign carr_sum       = 32'(advance_sum({1'b0, current.carr_phase}, {1'b0, carr_step_used}, sample_tag));
-  assign code_sum       = advance_sum({1'b0, current.code_phase}, {3'b0, code_step_used}, sample_tag);
+  assign carr_sum  = 32'(advance_sum({1'b0, carr_phase_used}, {1'b0, carr_step_used}, step_count));
+  assign code_sum  = advance_sum({1'b0, code_phase_used}, {3'b0, code_step_used}, step_count);
+
+  // Code state at the start of the sample
+  logic [9:0] g1_base;
+  logic [9:0] g2_base;
+  logic [9:0] chip_base;
+
+  assign g1_base   = full_load ? shadow[slot].g1   : current.g1;
+  assign g2_base   = full_load ? shadow[slot].g2   : current.g2;
+  assign chip_base = full_load ? shadow[slot].chip : current.chip;
 
   logic [9:0] g1_next;
   logic [9:0] g2_next;
@@ -211,28 +262,24 @@ module channel_state
   logic       epoch_wrap;
 
   ca_code_gen u_code (
-    .g1         (current.g1),
-    .g2         (current.g2),
-    .chip       (current.chip),
-    .advance    (advance & code_sum[32]),
+    .g1         (g1_base),
+    .g2         (g2_base),
+    .chip       (chip_base),
+    .advance    (sample_valid & code_sum[32]),
     .g1_next    (g1_next),
     .g2_next    (g2_next),
     .chip_next  (chip_next),
     .epoch_wrap (epoch_wrap)
   );
 
+  // A carry at a load moves the chip on but never dumps, because the prompt
+  // sums restart anyway.
+  assign dump    = epoch_wrap & ~full_load;
+  assign restart = dump | full_load;
+
   always_comb begin
     next = current;
-    if (full_load) begin
-      next.carr_phase = loaded.carr_phase;
-      next.carr_step  = loaded.carr_step;
-      next.code_phase = loaded.code_phase;
-      next.code_step  = loaded.code_step;
-      next.chip       = loaded.chip;
-      next.g2         = loaded.g2;
-      next.g1         = loaded.g1;
-      next.data_sign  = 1'b0;
-    end else if (advance) begin
+    if (sample_valid) begin
       next.carr_phase = carr_sum;
       next.carr_step  = carr_step_used;
       next.code_phase = code_sum[31:0];
@@ -240,12 +287,13 @@ module channel_state
       next.chip       = chip_next;
       next.g2         = g2_next;
       next.g1         = g1_next;
-      next.data_sign  = epoch_wrap ? prompt_negative : current.data_sign;
+      if (full_load) begin
+        next.data_sign = shadow[slot].data_sign;
+      end else if (dump) begin
+        next.data_sign = prompt_negative;
+      end
     end
   end
-
-  assign dump    = epoch_wrap;
-  assign restart = epoch_wrap | full_load;
 
   // ---------------------------------------------------------------------------
   // Rotation

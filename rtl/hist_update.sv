@@ -7,6 +7,7 @@ module hist_update
   input  logic                     clk,
   input  logic                     gated_clk,
   input  logic                     rst_n,
+  input  logic                     ram_rst_n,
 
   input  logic                     update,
   input  logic [HIST_ADDR_W-1:0]   update_addr,
@@ -50,15 +51,20 @@ module hist_update
   // The SRAM wants up to 1.2 ns of hold at the slow corner, so its inputs are
   // launched half a period ahead of the edge that samples them. These
   // registers run on clk, not on the lane clock, so that a request in the
-  // first cycle after the gate opens still reaches the SRAM edge.
-  always_ff @(negedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rd_en   <= 1'b0;
-      rd_addr <= '0;
+  // first cycle after the gate opens still reaches the SRAM edge. Only the
+  // enables are reset, by ram_rst_n, which is released on the falling edge.
+  // The engine reset, released on the rising edge, would leave half a cycle
+  // of recovery time at every one of these registers.
+  always_ff @(negedge clk or negedge ram_rst_n) begin
+    if (!ram_rst_n) begin
+      rd_en <= 1'b0;
     end else begin
-      rd_en   <= read_en;
-      rd_addr <= read_addr;
+      rd_en <= read_en;
     end
+  end
+
+  always_ff @(negedge clk) begin
+    rd_addr <= read_addr;
   end
 
   // ---------------------------------------------------------------------------
@@ -186,18 +192,18 @@ module hist_update
   // the next read of the same channel, the only one that can hit the word,
   // comes at E+4. It always finds the new sum, so no bypass is needed. A
   // write moved to E+4 or later needs a bypass.
-  always_ff @(negedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      wr_en     <= 1'b0;
-      wr_addr   <= '0;
-      wr_data_i <= '0;
-      wr_data_q <= '0;
+  always_ff @(negedge clk or negedge ram_rst_n) begin
+    if (!ram_rst_n) begin
+      wr_en <= 1'b0;
     end else begin
-      wr_en     <= ext_en ? ext_wr_en   : sum_update;
-      wr_addr   <= ext_en ? ext_wr_addr : sum_addr;
-      wr_data_i <= ext_en ? '0          : sum_i;
-      wr_data_q <= ext_en ? '0          : sum_q;
+      wr_en <= ext_en ? ext_wr_en : sum_update;
     end
+  end
+
+  always_ff @(negedge clk) begin
+    wr_addr   <= ext_en ? ext_wr_addr : sum_addr;
+    wr_data_i <= ext_en ? '0          : sum_i;
+    wr_data_q <= ext_en ? '0          : sum_q;
   end
 
   // ---------------------------------------------------------------------------

@@ -12,6 +12,7 @@ module lane
   input  logic        clk,
   input  logic        rst_n,
   input  logic        cfg_rst_n,
+  input  logic        ram_rst_n,
   input  logic        scan_en,
   input  logic        lane_clk_en,
 
@@ -44,6 +45,8 @@ module lane
   output logic [31:0] now_carr_phase,
   output logic [31:0] now_code_phase,
   output logic [31:0] now_code_state,
+
+  output logic [31:0] sh_rdata,
 
   output logic [3:0]  armed,
   output logic        busy,
@@ -78,13 +81,14 @@ module lane
 
   // Every control input is registered at the lane border, so the lane runs one
   // cycle behind the slot counter. The NCO adders then start from local flops
-  // instead of wires from the controller. The stage runs on clk because
-  // shadow writes and load requests must never be lost to a closed gate.
+  // instead of wires from the controller. Only the operand registers of the
+  // channel state take slot, smp_tag and smp_mark directly, a cycle ahead.
+  // The stage runs on clk because shadow writes and load requests must never
+  // be lost to a closed gate.
   logic              in_valid;
   logic [1:0]        in_slot;
   logic [7:0]        in_i;
   logic [7:0]        in_q;
-  logic [1:0]        in_tag;
   logic              in_mark;
   logic              in_accum;
   logic [3:0]        in_load_now;
@@ -97,7 +101,6 @@ module lane
       in_slot           <= '0;
       in_i              <= '0;
       in_q              <= '0;
-      in_tag            <= '0;
       in_mark           <= 1'b0;
       in_accum          <= 1'b0;
       in_load_now       <= '0;
@@ -108,7 +111,6 @@ module lane
       in_slot           <= slot;
       in_i              <= smp_i;
       in_q              <= smp_q;
-      in_tag            <= smp_tag;
       in_mark           <= smp_mark;
       in_accum          <= smp_accum;
       in_load_now       <= load_now;
@@ -165,12 +167,14 @@ module lane
     .slot            (in_slot),
     .next_slot       (slot),
     .sample_valid    (sample_valid),
-    .sample_tag      (in_tag),
     .sample_mark     (in_mark),
+    .next_tag        (smp_tag),
+    .next_mark       (smp_mark),
     .sh_we           (in_sh_we),
     .sh_ch           (in_sh_ch),
     .sh_sel          (in_sh_sel),
     .sh_wdata        (in_sh_wdata),
+    .sh_rdata        (sh_rdata),
     .load_now        (in_load_now),
     .load_steps      (in_load_steps),
     .load_epoch_arm  (in_load_epoch_arm),
@@ -355,6 +359,7 @@ module lane
     .clk           (clk),
     .gated_clk     (lane_clk),
     .rst_n         (rst_n),
+    .ram_rst_n     (ram_rst_n),
     .update        (s2_update),
     .update_addr   (s2_addr),
     .update_slot   (s2_slot),

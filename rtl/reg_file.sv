@@ -12,6 +12,8 @@ module reg_file
   // Ring handshake
   input  logic [RING_FRAME_BITS-1:0] ring_command,
   input  logic                       ring_request,
+  input  logic                       ring_load,
+  input  logic                       ring_holding,
   output logic [RING_FRAME_BITS-1:0] ring_response,
   output logic                       ring_acknowledge,
 
@@ -39,11 +41,14 @@ module reg_file
   input  logic [NUM_LANES-1:0][31:0] now_code_phase,
   input  logic [NUM_LANES-1:0][31:0] now_code_state,
 
-  // Lane writes
+  // Shadows
   output logic [NUM_LANES-1:0]       sh_we,
   output logic [1:0]                 sh_ch,
   output logic [2:0]                 sh_sel,
   output logic [31:0]                sh_wdata,
+  input  logic [NUM_LANES-1:0][31:0] sh_rdata,
+
+  // Load requests
   output logic [NUM_CH-1:0]          load_now,
   output logic [NUM_CH-1:0]          load_steps,
   output logic [NUM_CH-1:0]          load_epoch_arm
@@ -54,6 +59,7 @@ module reg_file
     STEP_DECODE,
     STEP_EXECUTE,
     STEP_NOW_WAIT,
+    STEP_SHADOW_WAIT,
     STEP_ANSWER
   } step_t;
 
@@ -61,6 +67,10 @@ module reg_file
 
   // Command
   logic                       request_sync;
+  logic                       load_sync;
+  logic                       holding_sync;
+  logic                       request_live;
+  logic                       execute;
   logic                       request_seen;
   logic                       command_seen;
   logic                       first_command;
@@ -87,6 +97,7 @@ module reg_file
   logic [3:0]                 decoded_status;
   logic                       decoded_write;
   logic                       decoded_now;
+  logic                       decoded_shadow;
   logic                       decoded_global;
   logic [3:0]                 decoded_index;
   logic [CH_W-1:0]            decoded_channel;
@@ -103,6 +114,19 @@ module reg_file
   logic [31:0]                now_value;
   logic                       now_ready;
 
+  // Shadow read
+  logic [1:0]                 shadow_wait;
+  logic [31:0]                shadow_value;
+
+  // Load masks
+  logic                       deliver;
+  logic [NUM_CH-1:0]          write_now;
+  logic [NUM_CH-1:0]          write_steps;
+  logic [NUM_CH-1:0]          write_arm;
+  logic [NUM_CH-1:0]          held_now;
+  logic [NUM_CH-1:0]          held_steps;
+  logic [NUM_CH-1:0]          held_arm;
+
   // -------------------------------------------------------------------------
   // Request detect
   // -------------------------------------------------------------------------
@@ -112,6 +136,29 @@ module reg_file
     .d     (ring_request),
     .q     (request_sync)
   );
+
+  // A request runs only while the stage still holds its command. Both flags
+  // are sampled at the edge that captures the command. A high ring_load
+  // proves the word whole, because the stage moves only at the ring_clk edge
+  // after ring_load falls, and the holding flag refuses a request whose frame
+  // has already passed. A refused request is acknowledged with the command
+  // as its response, in case the stage loads it.
+  sync_bit u_sync_load (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (ring_load),
+    .q     (load_sync)
+  );
+
+  sync_bit u_sync_holding (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (ring_holding),
+    .q     (holding_sync)
+  );
+
+  assign request_live = load_sync && holding_sync;
+  assign execute      = (step == STEP_EXECUTE) && request_live;
 
   assign command_op   = command[RING_OP_LSB   +: RING_OP_WIDTH];
   assign command_addr = command[RING_ADDR_LSB +: RING_ADDR_WIDTH];
@@ -239,10 +286,12 @@ module reg_file
       decoded_status   <= '0;
       decoded_write    <= 1'b0;
       decoded_now      <= 1'b0;
+      decoded_shadow   <= 1'b0;
       decoded_global   <= 1'b0;
       decoded_index    <= '0;
       decoded_channel  <= '0;
       decoded_value    <= '0;
+      shadow_wait      <= '0;
       lane_request     <= 1'b0;
       ring_response    <= '0;
       ring_acknowledge <= 1'b0;
@@ -252,7 +301,6 @@ module reg_file
           if (request_sync != request_seen) begin
             step          <= STEP_DECODE;
             request_seen  <= request_sync;
-            command_seen  <= 1'b1;
             first_command <= !command_seen;
             command       <= ring_command;
           end
@@ -262,16 +310,26 @@ module reg_file
           decoded_status  <= verdict;
           decoded_write   <= (verdict == STATUS_DONE) && (command_op == OP_WRITE);
           decoded_now     <= (verdict == STATUS_DONE) && (command_op == OP_READ) && is_channel && index[3];
+          decoded_shadow  <= (verdict == STATUS_DONE) && (command_op == OP_READ) && is_channel && !index[3];
           decoded_global  <= is_global;
           decoded_index   <= index;
           decoded_channel <= channel;
           decoded_value   <= is_global ? global_value : '0;
         end
         STEP_EXECUTE: begin
-          if (decoded_now) begin
+          if (!request_live) begin
+            step          <= STEP_ANSWER;
+            ring_response <= command;
+          end else if (decoded_now) begin
             step         <= STEP_NOW_WAIT;
+            command_seen <= 1'b1;
             lane_request <= 1'b1;
+          end else if (decoded_shadow) begin
+            step         <= STEP_SHADOW_WAIT;
+            command_seen <= 1'b1;
+            shadow_wait  <= 2'd2;
           end else begin
+            command_seen <= 1'b1;
             step <= STEP_ANSWER;
             if (decoded_status == STATUS_NOOP) begin
               ring_response <= {STATUS_NOOP, 44'd0};
@@ -287,6 +345,13 @@ module reg_file
             step          <= STEP_ANSWER;
             lane_request  <= 1'b0;
             ring_response <= {STATUS_DONE, command_addr, now_value};
+          end
+        end
+        STEP_SHADOW_WAIT: begin
+          shadow_wait <= shadow_wait - 1'b1;
+          if (shadow_wait == '0) begin
+            step          <= STEP_ANSWER;
+            ring_response <= {STATUS_DONE, command_addr, shadow_value};
           end
         end
         default: begin
@@ -318,6 +383,21 @@ module reg_file
   end
 
   // -------------------------------------------------------------------------
+  // Shadow read
+  // -------------------------------------------------------------------------
+
+  // sh_ch and sh_sel are set in STEP_DECODE. The lanes register the shadow
+  // they pick, and the lane word is registered here, so it is ready three
+  // cycles after STEP_EXECUTE.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shadow_value <= '0;
+    end else begin
+      shadow_value <= sh_rdata[decoded_channel[CH_W-1:2]];
+    end
+  end
+
+  // -------------------------------------------------------------------------
   // Register writes
   // -------------------------------------------------------------------------
   assign start_engine = decoded_write && decoded_global && (decoded_index == ADDR_SOFT_RESET[3:0])
@@ -332,7 +412,7 @@ module reg_file
       dump_en <= CTRL_RESET[CTRL_DUMP_EN_BIT];
       int_len <= INT_LEN_RESET;
       scratch <= SCRATCH_RESET;
-    end else if ((step == STEP_EXECUTE) && decoded_write && decoded_global) begin
+    end else if (execute && decoded_write && decoded_global) begin
       unique case (decoded_index)
         ADDR_CTRL[3:0]: begin
           run     <= command_data[CTRL_RUN_BIT];
@@ -350,41 +430,66 @@ module reg_file
     end
   end
 
-  // Lane requests are one-cycle pulses
+  // Shadow select and write pulse
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sh_we          <= '0;
-      sh_ch          <= '0;
-      sh_sel         <= '0;
-      sh_wdata       <= '0;
-      load_now       <= '0;
-      load_steps     <= '0;
-      load_epoch_arm <= '0;
+      sh_we    <= '0;
+      sh_ch    <= '0;
+      sh_sel   <= '0;
+      sh_wdata <= '0;
     end else begin
-      sh_we          <= '0;
+      sh_we <= '0;
+      if (step == STEP_DECODE) begin
+        sh_ch  <= channel[1:0];
+        sh_sel <= index[2:0];
+      end
+      if (execute && decoded_write && !decoded_global && !decoded_index[3]) begin
+        for (int lane = 0; lane < NUM_LANES; lane++) begin
+          sh_we[lane] <= (decoded_channel[CH_W-1:2] == (CH_W-2)'(lane));
+        end
+        sh_wdata <= command_data;
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Load masks
+  // -------------------------------------------------------------------------
+
+  // A written mask is held and reaches the lanes in the slot-3 cycle, the
+  // cycle in which the next sample is popped. Every channel of the mask then
+  // acts at the same sample, the first one popped after the cycle in which
+  // the write executes. A write in a pop cycle acts at the sample after.
+  assign deliver     = (slot == 2'd2);
+  assign write_now   = (execute && decoded_write && decoded_global && (decoded_index == ADDR_LOAD_NOW[3:0]))
+                     ? command_data[NUM_CH-1:0] : '0;
+  assign write_steps = (execute && decoded_write && decoded_global && (decoded_index == ADDR_LOAD_STEPS[3:0]))
+                     ? command_data[NUM_CH-1:0] : '0;
+  assign write_arm   = (execute && decoded_write && decoded_global && (decoded_index == ADDR_LOAD_AT_EPOCH[3:0]))
+                     ? command_data[NUM_CH-1:0] : '0;
+
+  always_ff @(posedge clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
+      held_now       <= '0;
+      held_steps     <= '0;
+      held_arm       <= '0;
       load_now       <= '0;
       load_steps     <= '0;
       load_epoch_arm <= '0;
-      if ((step == STEP_EXECUTE) && decoded_write) begin
-        if (decoded_global) begin
-          unique case (decoded_index)
-            ADDR_LOAD_NOW[3:0]:      load_now       <= command_data[NUM_CH-1:0];
-            ADDR_LOAD_STEPS[3:0]:    load_steps     <= command_data[NUM_CH-1:0];
-            ADDR_LOAD_AT_EPOCH[3:0]: load_epoch_arm <= command_data[NUM_CH-1:0];
-            default: begin
-            end
-          endcase
-        end else if (!decoded_index[3]) begin
-          for (int lane = 0; lane < NUM_LANES; lane++) begin
-            sh_we[lane] <= (decoded_channel[CH_W-1:2] == (CH_W-2)'(lane));
-          end
-          sh_ch    <= decoded_channel[1:0];
-          sh_sel   <= decoded_index[2:0];
-          sh_wdata <= ((decoded_index == CH_CODE_STEP) || (decoded_index == CH_CODE_STATE))
-                    ? {2'b00, command_data[29:0]}
-                    : command_data;
-        end
-      end
+    end else if (deliver) begin
+      held_now       <= '0;
+      held_steps     <= '0;
+      held_arm       <= '0;
+      load_now       <= held_now   | write_now;
+      load_steps     <= held_steps | write_steps;
+      load_epoch_arm <= held_arm   | write_arm;
+    end else begin
+      held_now       <= held_now   | write_now;
+      held_steps     <= held_steps | write_steps;
+      held_arm       <= held_arm   | write_arm;
+      load_now       <= '0;
+      load_steps     <= '0;
+      load_epoch_arm <= '0;
     end
   end
 
@@ -398,7 +503,7 @@ module reg_file
       sample_reset <= 1'b0;
       sample_timer <= '0;
     end else begin
-      if ((step == STEP_EXECUTE) && start_engine) begin
+      if (execute && start_engine) begin
         engine_reset <= 1'b1;
         engine_timer <= 5'(SOFT_RESET_LEN-1);
       end else if (engine_reset) begin
@@ -407,7 +512,7 @@ module reg_file
           engine_reset <= 1'b0;
         end
       end
-      if ((step == STEP_EXECUTE) && start_sample) begin
+      if (execute && start_sample) begin
         sample_reset <= 1'b1;
         sample_timer <= 5'(SOFT_RESET_LEN-1);
       end else if (sample_reset) begin

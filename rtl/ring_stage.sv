@@ -13,6 +13,7 @@ module ring_stage
   // Handshake with the register file
   output logic [RING_FRAME_BITS-1:0] command,
   output logic                       request,
+  output logic                       holding,
   input  logic [RING_FRAME_BITS-1:0] response,
   input  logic                       acknowledge
 );
@@ -53,6 +54,11 @@ module ring_stage
 
   assign acknowledge_edge = (acknowledge_sync != acknowledge_seen);
   assign load_response    = acknowledge_edge && waiting && ring_load;
+
+  // The stage holds the requested command while waiting is set. waiting
+  // falls at the edge that first finds ring_load low, the edge that moves the
+  // stage, and the register file then drops a request not yet executed.
+  assign holding          = waiting;
 
   // A new request is raised only when the previous one has been answered
   always_ff @(posedge ring_clk or negedge rst_n) begin

@@ -38,7 +38,12 @@ module sample_port
   // -------------------------------------------------------------------------
   // Epoch detect
   // -------------------------------------------------------------------------
-  sync_bit u_sync_epoch (
+
+  // The synchronizer and the edge detector reset to 1, so that an epoch level
+  // that is already high when the reset ends is not taken as an edge.
+  sync_bit #(
+    .RESET_VALUE (1'b1)
+  ) u_sync_epoch (
     .clk   (adc_clk),
     .rst_n (adc_rst_n),
     .d     (epoch),
@@ -52,7 +57,7 @@ module sample_port
   // -------------------------------------------------------------------------
   always_ff @(posedge adc_clk or negedge adc_rst_n) begin
     if (!adc_rst_n) begin
-      epoch_previous <= 1'b0;
+      epoch_previous <= 1'b1;
       capture_valid  <= 1'b0;
       capture_i      <= '0;
       capture_q      <= '0;

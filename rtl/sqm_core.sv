@@ -38,6 +38,7 @@ module sqm_core
   logic                             ring_clk_muxed;
   logic                             rst_clk_n;
   logic                             rst_engine_n;
+  logic                             rst_ram_n;
   logic                             rst_rd_n;
   logic                             rst_adc_n;
   logic                             rst_ring_n;
@@ -73,6 +74,7 @@ module sqm_core
   // Register ring
   logic [RING_FRAME_BITS-1:0]       ring_command;
   logic                             ring_request;
+  logic                             ring_holding;
   logic [RING_FRAME_BITS-1:0]       ring_response;
   logic                             ring_acknowledge;
 
@@ -81,6 +83,7 @@ module sqm_core
   logic [1:0]                       sh_ch;
   logic [2:0]                       sh_sel;
   logic [31:0]                      sh_wdata;
+  logic [NUM_LANES-1:0][31:0]       sh_rdata;
   logic [NUM_CH-1:0]                load_now;
   logic [NUM_CH-1:0]                load_steps;
   logic [NUM_CH-1:0]                load_epoch_arm;
@@ -179,6 +182,16 @@ module sqm_core
     .rst_n_out (rst_engine_n)
   );
 
+  // Falling-edge release for the lanes' SRAM enables
+  reset_sync #(
+    .FALLING_EDGE (1'b1)
+  ) u_rst_ram (
+    .clk       (clk),
+    .rst_n_in  (engine_rst_in_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_ram_n)
+  );
+
   reset_sync u_rst_rd (
     .clk       (clk_rd),
     .rst_n_in  (engine_rst_in_n),
@@ -267,6 +280,7 @@ module sqm_core
     .clk            (clk),
     .rst_n          (rst_engine_n),
     .cfg_rst_n      (rst_clk_n),
+    .ram_rst_n      (rst_ram_n),
     .scan_en        (scan_en),
     .lane_clk_en    (lane_clk_en),
     .slot           (slot),
@@ -292,6 +306,7 @@ module sqm_core
     .now_carr_phase (now_carr_phase[0]),
     .now_code_phase (now_code_phase[0]),
     .now_code_state (now_code_state[0]),
+    .sh_rdata       (sh_rdata[0]),
     .armed          (armed[3:0]),
     .busy           (lane_busy[0]),
     .gather_i       (gather_i[0]),
@@ -309,6 +324,7 @@ module sqm_core
     .clk            (clk),
     .rst_n          (rst_engine_n),
     .cfg_rst_n      (rst_clk_n),
+    .ram_rst_n      (rst_ram_n),
     .scan_en        (scan_en),
     .lane_clk_en    (lane_clk_en),
     .slot           (slot),
@@ -334,6 +350,7 @@ module sqm_core
     .now_carr_phase (now_carr_phase[1]),
     .now_code_phase (now_code_phase[1]),
     .now_code_state (now_code_state[1]),
+    .sh_rdata       (sh_rdata[1]),
     .armed          (armed[7:4]),
     .busy           (lane_busy[1]),
     .gather_i       (gather_i[1]),
@@ -351,6 +368,7 @@ module sqm_core
     .clk            (clk),
     .rst_n          (rst_engine_n),
     .cfg_rst_n      (rst_clk_n),
+    .ram_rst_n      (rst_ram_n),
     .scan_en        (scan_en),
     .lane_clk_en    (lane_clk_en),
     .slot           (slot),
@@ -376,6 +394,7 @@ module sqm_core
     .now_carr_phase (now_carr_phase[2]),
     .now_code_phase (now_code_phase[2]),
     .now_code_state (now_code_state[2]),
+    .sh_rdata       (sh_rdata[2]),
     .armed          (armed[11:8]),
     .busy           (lane_busy[2]),
     .gather_i       (gather_i[2]),
@@ -393,6 +412,7 @@ module sqm_core
     .clk            (clk),
     .rst_n          (rst_engine_n),
     .cfg_rst_n      (rst_clk_n),
+    .ram_rst_n      (rst_ram_n),
     .scan_en        (scan_en),
     .lane_clk_en    (lane_clk_en),
     .slot           (slot),
@@ -418,6 +438,7 @@ module sqm_core
     .now_carr_phase (now_carr_phase[3]),
     .now_code_phase (now_code_phase[3]),
     .now_code_state (now_code_state[3]),
+    .sh_rdata       (sh_rdata[3]),
     .armed          (armed[15:12]),
     .busy           (lane_busy[3]),
     .gather_i       (gather_i[3]),
@@ -484,6 +505,7 @@ module sqm_core
     .ring_dout   (ring_dout),
     .command     (ring_command),
     .request     (ring_request),
+    .holding     (ring_holding),
     .response    (ring_response),
     .acknowledge (ring_acknowledge)
   );
@@ -494,6 +516,8 @@ module sqm_core
     .engine_rst_n     (rst_engine_n),
     .ring_command     (ring_command),
     .ring_request     (ring_request),
+    .ring_load        (ring_load),
+    .ring_holding     (ring_holding),
     .ring_response    (ring_response),
     .ring_acknowledge (ring_acknowledge),
     .run              (run),
@@ -518,6 +542,7 @@ module sqm_core
     .sh_ch            (sh_ch),
     .sh_sel           (sh_sel),
     .sh_wdata         (sh_wdata),
+    .sh_rdata         (sh_rdata),
     .load_now         (load_now),
     .load_steps       (load_steps),
     .load_epoch_arm   (load_epoch_arm)

@@ -62,6 +62,7 @@ def test_frame_layout_and_states():
 def test_dump_packets():
     engine = Engine(num_lanes=1)
     channel = 3
+    engine.write_reg(regs.ADDR_CTRL, regs.CTRL_DUMP_EN_MASK)
     program(engine, channel, prn=6, chip=1022, code_step=0x3FFFFFFF, code_phase=0xC0000000)
     engine.write_reg(regs.ADDR_LOAD_NOW, 1 << channel)
 
@@ -90,3 +91,28 @@ def test_dump_packets():
     assert [entry[2] for entry in engine.dump_log] == [False, True, False]
     assert [header_fields(packet[0])["sequence"] for packet in engine.dumps[channel]] == [0, 1, 2]
     assert all(packet[0] & FLAG_BIT == 0 for packet in engine.all_dumps)
+
+
+def test_no_pending_dump_without_dump_enable():
+    engine = Engine(num_lanes=1)
+    program(engine, 0, prn=6, chip=1022, code_step=0x3FFFFFFF, code_phase=0xC0000000)
+    engine.write_reg(regs.ADDR_LOAD_NOW, 1)
+    for _ in range(3):
+        engine.sample(1, 1)
+    assert len(engine.dumps[0]) == 1
+    assert engine.read_reg(regs.ADDR_DUMP_PENDING) == 0
+
+
+def test_integration_length_taken_at_start():
+    engine = Engine(num_lanes=1)
+    engine.write_reg(regs.ADDR_INT_LEN, 100)
+    engine.write_reg(regs.ADDR_CTRL, regs.CTRL_RUN_MASK)
+    engine.sample(1, 1, mark=True)
+    for _ in range(10):
+        engine.sample(1, 1)
+    engine.write_reg(regs.ADDR_INT_LEN, 5)
+    for _ in range(88):
+        engine.sample(1, 1)
+    assert engine.frames == []
+    engine.sample(1, 1)
+    assert len(engine.frames) == 1

@@ -255,7 +255,215 @@ are pytest files in ``tests/model/``.
        the first sample after a full load).
      - now
 
-2 Coverage by milestone
+2 Review of the changed architecture
+=====================================
+
+The architecture with the four later changes was checked again in the same
+way. The table below gives each fault that was shown, its severity, the fix
+or the reason for none, and the covering test or run. Rows marked open are
+also listed in ``signoff/pending`` under project keys.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - When
+   * - V1
+     - In shift mode a 1 shifting through a soft-reset timer flop started
+       that soft reset, which cleared every flop of its domain in the middle
+       of the shift.
+     - high
+     - Soft resets are blocked under ``test_mode``. Only ``rst_n`` reaches
+       flops in shift mode.
+     - ``make scan-shift`` (every chain, timer flops included, flushes a
+       pseudo-random pattern unchanged).
+     - now
+   * - V2
+     - The gap between the tiles of lanes 0 and 3 could not hold all the
+       logic the plan put there.
+     - high
+     - The placer spreads each lane's logic from its band into the inner
+       region at 52% of the free area. No density target is set per region.
+     - Placement and congestion map in ``runs/``. A density check per region
+       is not run (open).
+     - now
+   * - V3
+     - A lane clock gate that closed in the middle of a rotation left the
+       rotating channel state one position off the slot counter.
+     - high
+     - The lane gate opens and closes only at rotation boundaries and stays
+       open for two rotations after the last sample, a pending NOW read or an
+       SRAM access. Load flags and the falling-edge SRAM registers are on the
+       ungated clock.
+     - Every bench run has idle gaps in the sample stream and compares
+       histograms, dumps and NOW registers with the model.
+     - now
+   * - V4
+     - The plan counted 6,000 flops, while the register map and the pipelines
+       give about 10,100, so the planned core reached 72% utilization.
+     - medium
+     - The core is sized from the synthesized area at 52% of the free area
+       (2.35 x 1.86 mm) and the die follows (3.09 x 2.70 mm).
+     - ``runs/r01_lane_count.rst``, placement record,
+       ``flow/check_floorplan.py``.
+     - now
+   * - V5
+     - A prompt add late in the pipeline would dump a sum without the last
+       sample of the period and set the wrong data sign.
+     - medium
+     - The prompt add of a sample completes before the same channel's next
+       S0, so the dump holds every sample of the period.
+     - ``+test=workload`` and ``+test=databits`` (dumps compared with the
+       model).
+     - now
+   * - V6
+     - An engine reset cleared the readout outputs asynchronously, up to 10
+       ns after a ``clk_rd`` edge, inside the board's capture window.
+     - medium
+     - The output registers are reset only by ``rst_n``. The engine reset
+       ends a packet on a ``clk_rd`` edge.
+     - ``+test=epoch_readout`` (engine reset in the middle of a packet).
+     - now
+   * - V7
+     - A DRAIN state that waited for the lanes' busy flag also waited for
+       pending loads, so an armed load lost an epoch or a stopped ``adc_clk``
+       hung the readout.
+     - medium
+     - DRAIN is a fixed wait of 16 cycles after the last accumulated sample,
+       independent of load requests.
+     - No dedicated bench run (open).
+     - next
+   * - V8
+     - An ``epoch`` pulse shorter than one ``adc_clk`` period could fall
+       between two edges and be missed.
+     - medium
+     - The interface gives the minimum ``epoch`` high and low times of two
+       ``adc_clk`` periods.
+     - No bench run with short pulses (open).
+     - next
+   * - V9
+     - A chip whose ``clk`` stopped during a frame could execute a half-
+       shifted word of a later frame when ``clk`` returned.
+     - medium
+     - The ``clk`` side executes a request only while the synchronized
+       ``ring_load`` and the stage's holding flag are both high.
+     - ``+test=ring_chain`` (``clk`` held during a frame).
+     - now
+   * - V10
+     - An ``epoch`` level already high at the end of a sample-port reset was
+       taken as a rising edge and marked a sample.
+     - low
+     - The epoch synchronizer and its edge detector reset to 1.
+     - No top-level run (open).
+     - next
+   * - V11
+     - A load whose marked sample was dropped applied the epoch's phases to a
+       later sample, so the channel started ``t`` samples late.
+     - low
+     - A full load on a sample with drop tag ``t`` takes the shadow advanced
+       by ``t`` steps.
+     - ``tests/model/test_loads.py`` (tagged load). No bench run forces a
+       drop on the marked sample (open).
+     - now
+   * - V12
+     - A load mask written during a sample's slots loaded some channels at
+       this sample and the rest at the next.
+     - low
+     - The register file hands each mask to the lanes in the pop cycle, so
+       every channel of a mask loads at the same sample.
+     - ``+test=loads``.
+     - now
+   * - V13
+     - An equality test of the integration count could miss ``INT_LEN`` when
+       a tag stepped past it.
+     - low
+     - The integration ends at the first sample whose count reaches or passes
+       ``INT_LEN``, which is taken at the first sample.
+     - ``tests/model/test_readout_format.py`` (``INT_LEN`` taken at the
+       start).
+     - now
+   * - V14
+     - A loaded chip index of 1023 skipped the dump of its period.
+     - low
+     - The chip index wraps with a dump at 1022 or above. G1 and G2 must be
+       nonzero, which the interface states.
+     - ``tests/model/test_loads.py`` (chip 1023 wraps with a dump).
+     - now
+   * - V15
+     - Three NOW reads of a running channel come from samples about 160
+       apart, so they give no coherent snapshot.
+     - low
+     - Not fixed. The host hands over a channel by a load at a marked sample,
+       whose state it knows.
+     - None (open).
+     - next
+   * - V16
+     - A dump packet read from live registers could carry I and Q of
+       different periods.
+     - low
+     - The readout takes I, Q and the header in one cycle at the packet
+       start.
+     - ``+test=epoch_readout`` (a dump while a block is sent).
+     - now
+   * - V17
+     - ``ring_dout`` is unknown after reset until 48 bits have shifted, by
+       design.
+     - low
+     - Stated in the specification. The four-state check reads ``ring_dout``
+       after 48 known bits.
+     - ``make fourstate``.
+     - now
+   * - V18
+     - An input delay without ``-min`` checked input hold against the latest
+       change only.
+     - low
+     - Every input has ``-min 0`` at the pin.
+     - ``make early`` (constraints), sign-off hold at the fast corner.
+     - next
+   * - V19
+     - A sample-port reset drops up to about 18 samples that advance no NCO
+       and are not counted.
+     - low
+     - Stated in the interface. The host reloads its channels at the next
+       epoch after a sample-port reset.
+     - ``+test=resets`` (sample-port reset in mid-traffic).
+     - now
+   * - V20
+     - The 0x9 refusal during a soft reset cannot be reached through the
+       ring, since a reset ends before the next frame.
+     - low
+     - Stated in the specification. The first access after a reset is tested
+       through the sample port and the readout.
+     - ``+test=resets``. Coverage exclusions come with coverage.
+     - next
+   * - V21
+     - A testbench ``adc_clk`` a few ppm faster than ``clk/4`` drops samples
+       and lowers the measured rate.
+     - low
+     - The workload run makes ``adc_clk`` exactly four ``clk`` periods.
+     - ``+test=workload`` (prints ``FIGURE sustained_msps 30.0``).
+     - now
+   * - V22
+     - The kit has no SRAM view at -40 C, so the fast corner mixes views.
+     - low
+     - The fast corner uses the SRAM's -55 C view, stated in the sign-off
+       configuration.
+     - Sign-off timing at the fast corner.
+     - next
+   * - V23
+     - A full load always set the data sign to +1, so a load during a -1 data
+       bit summed its first period with the wrong sign.
+     - low
+     - ``CODE_STATE`` bit 30 gives the data sign that a full load takes.
+     - ``tests/model/test_loads.py`` (load takes the data sign).
+     - now
+
+3 Coverage by milestone
 =======================
 
 At the end of this milestone the model tests, the bench runs ``workload``,

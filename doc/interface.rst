@@ -177,7 +177,10 @@ below.
      - any value, for ring tests
    * - Shadows (+0 to +4)
      - written at any time, including during an engine reset, and copied into
-       the running state only by a load. ``CODE_STEP`` keeps bits [29:0].
+       the running state only by a load. A read returns the shadow as
+       written: ``CODE_STEP`` keeps bits [29:0] and ``CODE_STATE`` bits [30:0],
+       with ``DATA_SIGN`` in bit 30, which a full load copies into the data
+       sign.
    * - Running (+8 to +10)
      - the channel's state after its last processed sample. A read waits for
        the channel's slot, at most 8 ``clk`` cycles.
@@ -204,9 +207,11 @@ a channel's sample is the cycle in which the sample is in S0 for that channel.
        that shadow
      - The load takes the old shadow value. The new value is kept and used by
        the next load.
-   * - ``LOAD_NOW`` or ``LOAD_STEPS`` written in the cycle of the channel's
-       sample
-     - The load applies at the following sample of the channel.
+   * - ``LOAD_NOW``, ``LOAD_STEPS`` or ``LOAD_AT_EPOCH`` written while a sample
+       is in the lanes
+     - Every channel of the mask acts at the first sample popped from the FIFO
+       in a cycle after the write executes. A write that executes in a pop
+       cycle acts at the sample after that one, for all channels of the mask.
    * - ``LOAD_AT_EPOCH`` written in the cycle of a marked sample of the channel
      - The load is armed for the next marked sample and does not apply at
        this one.
@@ -257,10 +262,11 @@ a channel's sample is the cycle in which the sample is in S0 for that channel.
    * - A write of 1 to a soft-reset bit while that reset lasts
      - The reset lasts until 32 cycles after the last such write.
    * - ``ring_load`` falls before the response is loaded
-     - The command is executed, because the request is taken at the first edge
-       with ``ring_load`` high. The response is dropped, and the stage shifts on
-       with the command as it was, so the host sees no answer. The handshake
-       completes before the next frame can load.
+     - The command is executed only if ``ring_load`` and the stage's holding
+       flag are both still high, after synchronization into ``clk``, when the
+       command is captured. Otherwise it is not executed. In either case no
+       response is loaded, and the stage shifts on with the command as it was,
+       so the host sees no answer.
    * - A command while ``rst_n`` is low
      - Nothing is executed and nothing is loaded into the stage, which keeps
        shifting. The first command after ``rst_n`` rises is answered 0x9 and not

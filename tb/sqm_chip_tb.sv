@@ -1,0 +1,2249 @@
+// ---------------------------------------------------------------------------
+// sqm_chip_tb.sv : self-checking top-level testbench of sqm_chip
+// ---------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module sqm_chip_tb;
+
+  import sqm_regs_pkg::*;
+  import sqm_tb_pkg::*;
+
+  // =========================================================================
+  // Ports and clocks
+  // =========================================================================
+
+  logic        clk;
+  logic        rst_n;
+  logic        epoch;
+  logic        ring_clk;
+  logic        ring_load;
+  logic        test_mode;
+  logic        scan_en;
+  logic        adc_clk;
+  logic [7:0]  adc_i;
+  logic [7:0]  adc_q;
+  wire         rd_clk;
+  wire         rd_valid;
+  wire         rd_first;
+  wire  [15:0] rd_data;
+  wire         dut_ring_din;
+  wire         dut_ring_dout;
+
+  string       test_name;
+  logic        verbose;
+  real         clk_period_ns;
+  real         clk_high_ns;
+  real         clk_low_ns;
+  logic        clk_hold;
+  real         ring_skew_ns;
+
+  initial begin
+    clk           = 1'b0;
+    rst_n         = 1'b1;
+    epoch         = 1'b0;
+    ring_clk      = 1'b0;
+    ring_load     = 1'b0;
+    test_mode     = 1'b0;
+    scan_en       = 1'b0;
+    adc_clk       = 1'b0;
+    adc_i         = '0;
+    adc_q         = '0;
+    clk_hold      = 1'b0;
+    ring_skew_ns  = 0.0;
+    clk_period_ns = 8.333;
+    test_name     = "workload";
+    verbose       = $test$plusargs("verbose");
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    clk_high_ns = half_period_ns(int'(clk_period_ns * 1000.0 + 0.5));
+    clk_low_ns  = clk_period_ns - clk_high_ns;
+  end
+
+  // Half periods in whole picoseconds, so that two halves make the period
+  function automatic real half_period_ns(input int period_ps);
+    return (period_ps / 2) / 1000.0;
+  endfunction
+
+  // Core clock, stopped low while clk_hold is set
+  initial begin
+    #1;
+    forever begin
+      if (clk_hold)
+        wait (!clk_hold);
+      #(clk_low_ns) clk = 1'b1;
+      #(clk_high_ns) clk = 1'b0;
+    end
+  end
+
+  // Ring clock, 10 MHz with an optional one-time phase shift
+  initial begin
+    forever begin
+      #50 ring_clk = 1'b1;
+      #50 ring_clk = 1'b0;
+      if (ring_skew_ns > 0.0) begin
+        #(ring_skew_ns);
+        ring_skew_ns = 0.0;
+      end
+    end
+  end
+
+  // =========================================================================
+  // Chip and ring chain
+  // =========================================================================
+
+  logic       chain_mode;
+  int         chain_length;
+  int         dut_position;
+  logic       host_din;
+  wire        host_dout;
+  wire [3:0]  neighbour_dout;
+  logic [3:0] neighbour_answering;
+  logic       neighbour_restart;
+
+  initial begin
+    chain_mode          = 1'b0;
+    chain_length        = 1;
+    dut_position        = 0;
+    host_din            = 1'b0;
+    neighbour_answering = 4'hF;
+    neighbour_restart   = 1'b0;
+  end
+
+  sqm_chip dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .epoch     (epoch),
+    .ring_clk  (ring_clk),
+    .ring_din  (dut_ring_din),
+    .ring_load (ring_load),
+    .ring_dout (dut_ring_dout),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .adc_clk   (adc_clk),
+    .adc_i     (adc_i),
+    .adc_q     (adc_q),
+    .rd_clk    (rd_clk),
+    .rd_valid  (rd_valid),
+    .rd_first  (rd_first),
+    .rd_data   (rd_data)
+  );
+
+  // Chain order from the host: neighbour 0, neighbour 1, chip, neighbour 2, neighbour 3
+  ring_neighbour u_neighbour0 (
+    .ring_clk  (ring_clk),
+    .ring_load (ring_load),
+    .ring_din  (host_din),
+    .ring_dout (neighbour_dout[0]),
+    .answering (neighbour_answering[0]),
+    .restart   (neighbour_restart)
+  );
+
+  ring_neighbour u_neighbour1 (
+    .ring_clk  (ring_clk),
+    .ring_load (ring_load),
+    .ring_din  (neighbour_dout[0]),
+    .ring_dout (neighbour_dout[1]),
+    .answering (neighbour_answering[1]),
+    .restart   (neighbour_restart)
+  );
+
+  ring_neighbour u_neighbour2 (
+    .ring_clk  (ring_clk),
+    .ring_load (ring_load),
+    .ring_din  (dut_ring_dout),
+    .ring_dout (neighbour_dout[2]),
+    .answering (neighbour_answering[2]),
+    .restart   (neighbour_restart)
+  );
+
+  ring_neighbour u_neighbour3 (
+    .ring_clk  (ring_clk),
+    .ring_load (ring_load),
+    .ring_din  (neighbour_dout[2]),
+    .ring_dout (neighbour_dout[3]),
+    .answering (neighbour_answering[3]),
+    .restart   (neighbour_restart)
+  );
+
+  assign dut_ring_din = chain_mode ? neighbour_dout[1] : host_din;
+  assign host_dout    = chain_mode ? neighbour_dout[3] : dut_ring_dout;
+
+  // =========================================================================
+  // Errors and the end of a run
+  // =========================================================================
+
+  int    error_count;
+  string first_error;
+  logic  finished;
+
+  initial begin
+    error_count = 0;
+    first_error = "";
+    finished    = 1'b0;
+  end
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    print_summary();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors, first: %s", error_count, first_error);
+    end
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    if (finished)
+      return;
+    error_count++;
+    if (error_count == 1)
+      first_error = message;
+    if (error_count <= 30)
+      $display("ERROR %0.3f us [%s] %s", $realtime / 1000.0, test_name, message);
+    if (error_count >= 30)
+      finish_run();
+  endtask
+
+  task automatic abort(input string message);
+    fail(message);
+    finish_run();
+  endtask
+
+  // Watchdog, set per run
+  real watchdog_us;
+
+  initial begin
+    watchdog_us = 3000.0;
+    #1;
+    while ($realtime < watchdog_us * 1000.0)
+      #1000;
+    abort($sformatf("watchdog expired after %0.0f us", watchdog_us));
+  end
+
+  // =========================================================================
+  // Ring host
+  // =========================================================================
+
+  // A response is shifted out with the next frame, so each chip keeps the
+  // expectation of the frame before until that frame has been shifted.
+  logic [47:0] ring_command   [CHAIN_MAX];
+  logic [47:0] ring_answer    [CHAIN_MAX];
+  logic [47:0] expect_now     [CHAIN_MAX];
+  logic [47:0] expect_now_mask[CHAIN_MAX];
+  logic [47:0] expect_now_alt [CHAIN_MAX];
+  logic        expect_now_has_alt[CHAIN_MAX];
+  logic        expect_now_check[CHAIN_MAX];
+  logic [47:0] expect_next    [CHAIN_MAX];
+  logic [47:0] expect_next_mask[CHAIN_MAX];
+  logic [47:0] expect_next_alt[CHAIN_MAX];
+  logic        expect_next_has_alt[CHAIN_MAX];
+  logic        expect_next_check[CHAIN_MAX];
+  logic        answer_was_alt [CHAIN_MAX];
+  int          load_cycles;
+
+  initial begin
+    load_cycles    = LOAD_CYCLES;
+    for (int chip = 0; chip < CHAIN_MAX; chip++) begin
+      ring_command[chip]        = '0;
+      ring_answer[chip]         = '0;
+      expect_now[chip]          = '0;
+      expect_now_mask[chip]     = '0;
+      expect_now_alt[chip]      = '0;
+      expect_now_has_alt[chip]  = 1'b0;
+      expect_now_check[chip]    = 1'b0;
+      expect_next[chip]         = '0;
+      expect_next_mask[chip]    = '0;
+      expect_next_alt[chip]     = '0;
+      expect_next_has_alt[chip] = 1'b0;
+      expect_next_check[chip]   = 1'b0;
+      answer_was_alt[chip]      = 1'b0;
+    end
+  end
+
+  // Expectation for the command now in ring_command[chip]
+  task automatic expect_answer(input int chip, input logic [47:0] value, input logic [47:0] mask);
+    expect_next[chip]         = value;
+    expect_next_mask[chip]    = mask;
+    expect_next_has_alt[chip] = 1'b0;
+    expect_next_check[chip]   = 1'b1;
+  endtask
+
+  task automatic expect_either(input int chip, input logic [47:0] value, input logic [47:0] mask,
+                               input logic [47:0] other);
+    expect_answer(chip, value, mask);
+    expect_next_alt[chip]     = other;
+    expect_next_has_alt[chip] = 1'b1;
+  endtask
+
+  task automatic expect_nothing(input int chip);
+    expect_next_check[chip]   = 1'b0;
+    expect_next_has_alt[chip] = 1'b0;
+  endtask
+
+  task automatic check_answers();
+    for (int chip = 0; chip < chain_length; chip++) begin
+      answer_was_alt[chip] = 1'b0;
+      if (expect_now_check[chip]) begin
+        if (((ring_answer[chip] ^ expect_now[chip]) & expect_now_mask[chip]) != 48'h0) begin
+          if (expect_now_has_alt[chip] && ring_answer[chip] == expect_now_alt[chip])
+            answer_was_alt[chip] = 1'b1;
+          else
+            fail($sformatf("ring answer of chip %0d: expected %012h (mask %012h%s), seen %012h",
+                           chip, expect_now[chip], expect_now_mask[chip],
+                           expect_now_has_alt[chip] ? $sformatf(" or %012h", expect_now_alt[chip]) : "",
+                           ring_answer[chip]));
+        end
+      end
+    end
+  endtask
+
+  // Shift the commands in and the previous answers out, most significant bit
+  // first. ring_load stays high from the last load until the first bit, so
+  // that no edge shifts the answer before it is read.
+  task automatic ring_shift();
+    for (int chip = chain_length - 1; chip >= 0; chip--) begin
+      for (int bit_index = 47; bit_index >= 0; bit_index--) begin
+        @(negedge ring_clk);
+        ring_load = 1'b0;
+        ring_answer[chip][bit_index] = host_dout;
+        host_din = ring_command[chip][bit_index];
+      end
+    end
+    check_answers();
+    for (int chip = 0; chip < chain_length; chip++) begin
+      expect_now[chip]         = expect_next[chip];
+      expect_now_mask[chip]    = expect_next_mask[chip];
+      expect_now_alt[chip]     = expect_next_alt[chip];
+      expect_now_has_alt[chip] = expect_next_has_alt[chip];
+      expect_now_check[chip]   = expect_next_check[chip];
+    end
+  endtask
+
+  task automatic ring_load_pulse(input int cycles);
+    @(negedge ring_clk);
+    ring_load = 1'b1;
+    repeat (cycles)
+      @(negedge ring_clk);
+  endtask
+
+  task automatic ring_frame();
+    ring_shift();
+    ring_load_pulse(load_cycles);
+  endtask
+
+  // Shift zeros without a load, so that the last answers are read now
+  task automatic ring_flush();
+    for (int chip = 0; chip < chain_length; chip++) begin
+      ring_command[chip] = '0;
+      expect_answer(chip, 48'h0, {48{1'b1}});
+    end
+    ring_shift();
+  endtask
+
+  // Single-chip commands
+  task automatic chip_command(input logic [47:0] command, input logic [47:0] value, input logic [47:0] mask);
+    note_command(command);
+    ring_command[dut_position] = command;
+    expect_answer(dut_position, value, mask);
+    ring_frame();
+  endtask
+
+  task automatic chip_write(input logic [11:0] address, input logic [31:0] data);
+    chip_command(ring_write_word(address, data), ring_response(STATUS_DONE, address, 32'h0), {48{1'b1}});
+  endtask
+
+  task automatic chip_check(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask);
+    chip_command(ring_read_word(address), ring_response(STATUS_DONE, address, value), {16'hFFFF, mask});
+  endtask
+
+  task automatic chip_read(input logic [11:0] address, output logic [3:0] status, output logic [31:0] data);
+    ring_command[dut_position] = ring_read_word(address);
+    expect_nothing(dut_position);
+    ring_frame();
+    ring_flush();
+    status = ring_answer[dut_position][47:44];
+    data   = ring_answer[dut_position][31:0];
+    if (ring_answer[dut_position][43:32] != address)
+      fail($sformatf("ring read of %03h echoed address %03h", address, ring_answer[dut_position][43:32]));
+  endtask
+
+  task automatic chip_read_done(input logic [11:0] address, output logic [31:0] data);
+    logic [3:0] status;
+    chip_read(address, status, data);
+    if (status != STATUS_DONE)
+      fail($sformatf("ring read of %03h answered status %h", address, status));
+  endtask
+
+  // =========================================================================
+  // Sample stream
+  // =========================================================================
+
+  // Entry: [16] mark, [15:8] Q, [7:0] I. A sample is captured at the edge
+  // after its data is set and written into the FIFO at the edge after that.
+  localparam int MARK_EDGES = 3;
+
+  logic [19:0] stream       [STREAM_MAX];
+  realtime     sent_time    [STREAM_MAX];
+  int          stream_sent;
+  longint      edges_sent;
+  logic        player_busy;
+  int          player_period_ps;
+  int          epoch_hold;
+
+  initial begin
+    player_period_ps = 33333;
+    stream_sent = 0;
+    edges_sent  = 0;
+    player_busy = 1'b0;
+    epoch_hold  = 0;
+    for (int index = 0; index < STREAM_MAX; index++) begin
+      stream[index]    = '0;
+      sent_time[index] = 0;
+    end
+  end
+
+  // The epoch rises between the third and the second edge before the marked
+  // sample's edge, so that its synchronizer output rises at the edge before.
+  // A period of 0 is four clk periods exactly, the rate of the engine
+  task automatic play(input int first, input int count, input int period);
+    real high_ns;
+    real low_ns;
+    int  period_ps;
+    period_ps   = period > 0 ? period : 4 * int'(clk_period_ns * 1000.0 + 0.5);
+    high_ns     = half_period_ns(period_ps);
+    low_ns      = period_ps / 1000.0 - high_ns;
+    player_busy      = 1'b1;
+    player_period_ps = period_ps;
+    for (int index = first; index < first + count; index++) begin
+      adc_i = stream[index][7:0];
+      adc_q = stream[index][15:8];
+      if (index + MARK_EDGES - 1 < STREAM_MAX && stream[index + MARK_EDGES - 1][16]) begin
+        epoch      = 1'b1;
+        epoch_hold = 4;
+      end else if (epoch_hold > 0) begin
+        epoch_hold--;
+        if (epoch_hold == 0)
+          epoch = 1'b0;
+      end
+      #(low_ns) adc_clk = 1'b1;
+      sent_time[index] = $realtime;
+      stream_sent      = index + 1;
+      edges_sent++;
+      #(high_ns) adc_clk = 1'b0;
+    end
+    player_busy = 1'b0;
+  endtask
+
+  task automatic play_background(input int first, input int count, input int period_ps);
+    player_busy = 1'b1;
+    fork
+      play(first, count, period_ps);
+    join_none
+  endtask
+
+  task automatic wait_player();
+    while (player_busy)
+      @(negedge adc_clk);
+  endtask
+
+  // Constant samples at a given rate, for runs without a stream file
+  task automatic play_constant(input logic [7:0] value_i, input logic [7:0] value_q, input int count,
+                               input int period_ps);
+    real high_ns;
+    real low_ns;
+    high_ns = half_period_ns(period_ps);
+    low_ns  = period_ps / 1000.0 - high_ns;
+    adc_i   = value_i;
+    adc_q   = value_q;
+    repeat (count) begin
+      #(low_ns) adc_clk = 1'b1;
+      edges_sent++;
+      #(high_ns) adc_clk = 1'b0;
+    end
+  endtask
+
+  logic constant_stream_on;
+  int   constant_period_ps;
+
+  initial begin
+    constant_stream_on = 1'b0;
+    constant_period_ps = 33333;
+  end
+
+  task automatic constant_stream_start(input int period_ps);
+    constant_period_ps = period_ps;
+    constant_stream_on = 1'b1;
+    fork
+      while (constant_stream_on)
+        play_constant(8'd5, 8'd3, 1, constant_period_ps);
+    join_none
+  endtask
+
+  task automatic constant_stream_stop();
+    constant_stream_on = 1'b0;
+    #(constant_period_ps / 1000.0 * 2);
+  endtask
+
+  // =========================================================================
+  // Readout monitor
+  // =========================================================================
+
+  logic [63:0]  expected_frame [FRAME_MAX * FRAME_STRIDE];
+  logic [127:0] expected_dump  [DUMP_MAX];
+  logic [95:0]  candidate      [CAND_MAX];
+  int           candidate_match[8];
+
+  logic         monitor_on;
+  logic         compare_frames;
+  logic         cut_allowed;
+  int           cuts_seen;
+  int           frames_expected;
+  int           frame_index;
+  int           frames_complete;
+  int           frames_cut;
+  int           next_block;
+  int           frame_generation;
+  int           frame_errors;
+  int           generation;
+  realtime      generation_time;
+  logic [15:0]  packet [BLOCK_LENGTH];
+  int           packet_words;
+  int           packet_length_now;
+  logic         gap_needed;
+  realtime      packet_start;
+  int           block_headers;
+  realtime      block_time [LOG_MAX];
+  int           dumps_logged;
+  int           log_channel [LOG_MAX];
+  int           log_sequence[LOG_MAX];
+  int           log_generation[LOG_MAX];
+  logic         log_generation_loose[LOG_MAX];
+  logic [31:0]  log_i [LOG_MAX];
+  logic [31:0]  log_q [LOG_MAX];
+  realtime      log_time [LOG_MAX];
+  int           last_sequence [NUM_CH];
+  int           last_generation[NUM_CH];
+  logic         gap_allowed[NUM_CH];
+  logic         dumps_enabled;
+  logic         dump_latency_check;
+
+  initial begin
+    monitor_on         = 1'b0;
+    compare_frames     = 1'b0;
+    cut_allowed        = 1'b0;
+    cuts_seen          = 0;
+    frames_expected    = 0;
+    frame_index        = 0;
+    frames_complete    = 0;
+    frames_cut         = 0;
+    next_block         = 0;
+    frame_generation   = 0;
+    frame_errors       = 0;
+    generation         = 0;
+    generation_time    = 0;
+    packet_words       = 0;
+    packet_length_now  = 0;
+    gap_needed         = 1'b0;
+    packet_start       = 0;
+    block_headers      = 0;
+    dumps_logged       = 0;
+    dump_latency_check = 1'b0;
+    for (int index = 0; index < BLOCK_LENGTH; index++)
+      packet[index] = '0;
+    for (int index = 0; index < FRAME_MAX * FRAME_STRIDE; index++)
+      expected_frame[index] = '0;
+    for (int index = 0; index < DUMP_MAX; index++)
+      expected_dump[index] = '0;
+    for (int index = 0; index < CAND_MAX; index++)
+      candidate[index] = '0;
+    for (int index = 0; index < 8; index++)
+      candidate_match[index] = -1;
+    for (int index = 0; index < LOG_MAX; index++) begin
+      block_time[index]           = 0;
+      log_channel[index]          = 0;
+      log_sequence[index]         = 0;
+      log_generation[index]       = 0;
+      log_generation_loose[index] = 1'b0;
+      log_i[index]                = '0;
+      log_q[index]                = '0;
+      log_time[index]             = 0;
+    end
+    dumps_enabled = 1'b0;
+    for (int channel = 0; channel < NUM_CH; channel++) begin
+      last_sequence[channel]   = -1;
+      last_generation[channel] = -1;
+      gap_allowed[channel]     = 1'b1;
+    end
+  end
+
+  // Engine resets start a new generation of sequence numbers. A packet that
+  // ends within a microsecond of the reset's load may belong to either side.
+  task automatic new_generation();
+    generation++;
+    generation_time = $realtime;
+  endtask
+
+  function automatic logic generation_loose();
+    return $realtime - generation_time < 1000.0;
+  endfunction
+
+  task automatic check_block();
+    int          channel;
+    int          base;
+    logic [63:0] word;
+    logic [15:0] header;
+    int          mismatches;
+    channel = packet[0][12:8];
+    if (next_block != 0 && frame_generation != generation) begin
+      frame_index++;
+      frames_cut++;
+      next_block = 0;
+    end
+    if (next_block == 0)
+      frame_generation = generation;
+    if (frame_index >= frames_expected) begin
+      fail($sformatf("histogram block of channel %0d in frame %0d, which the model does not produce",
+                     channel, frame_index));
+      return;
+    end
+    if (channel != next_block)
+      fail($sformatf("frame %0d: block of channel %0d where channel %0d was due", frame_index, channel, next_block));
+    base       = frame_index * FRAME_STRIDE + channel * BLOCK_STRIDE;
+    header     = expected_frame[base + HEADER_SLOT][15:0];
+    mismatches = 0;
+    if (packet[0] != header) begin
+      fail($sformatf("frame %0d channel %0d: header %04h, model %04h", frame_index, channel, packet[0], header));
+      mismatches++;
+    end
+    for (int address = 0; address < HIST_WORDS; address++) begin
+      word = expected_frame[base + address];
+      if ({packet[1 + 4 * address], packet[2 + 4 * address], packet[3 + 4 * address], packet[4 + 4 * address]}
+          != word) begin
+        mismatches++;
+        if (frame_errors < 12)
+          fail($sformatf("frame %0d channel %0d word %0d: I %08h Q %08h, model I %08h Q %08h",
+                         frame_index, channel, address,
+                         {packet[1 + 4 * address], packet[2 + 4 * address]},
+                         {packet[3 + 4 * address], packet[4 + 4 * address]}, word[63:32], word[31:0]));
+        frame_errors++;
+      end
+    end
+    if (mismatches > 0 && frame_errors >= 12)
+      fail($sformatf("frame %0d channel %0d: %0d words differ from the model", frame_index, channel, mismatches));
+    next_block = channel + 1;
+    if (next_block == NUM_CH) begin
+      next_block = 0;
+      frame_index++;
+      frames_complete++;
+    end
+  endtask
+
+  task automatic log_dump();
+    int   channel;
+    int   sequence_number;
+    int   expected_sequence;
+    logic flag;
+    channel         = packet[0][12:8];
+    sequence_number = packet[0][7:0];
+    flag            = packet[0][13];
+    if (dumps_logged >= LOG_MAX) begin
+      fail("dump log full");
+      return;
+    end
+    if (channel >= NUM_CH) begin
+      fail($sformatf("dump of channel %0d", channel));
+      return;
+    end
+    log_channel[dumps_logged]          = channel;
+    log_sequence[dumps_logged]         = sequence_number;
+    log_generation[dumps_logged]       = generation;
+    log_generation_loose[dumps_logged] = generation_loose();
+    log_i[dumps_logged]                = {packet[1], packet[2]};
+    log_q[dumps_logged]                = {packet[3], packet[4]};
+    log_time[dumps_logged]             = packet_start;
+    dumps_logged++;
+
+    // The flag tells that a pending dump was overwritten, so a sequence
+    // number was skipped. Dumps made while DUMP_EN is 0 are never pending and
+    // leave a gap without the flag.
+    if (!generation_loose()) begin
+      if (last_generation[channel] != generation)
+        expected_sequence = 0;
+      else
+        expected_sequence = (last_sequence[channel] + 1) % 256;
+      if (flag && sequence_number == expected_sequence)
+        fail($sformatf("dump of channel %0d sequence %0d: flag without a skipped sequence", channel,
+                       sequence_number));
+      if (!flag && sequence_number != expected_sequence && !gap_allowed[channel])
+        fail($sformatf("dump of channel %0d sequence %0d after sequence %0d without the flag", channel,
+                       sequence_number, last_generation[channel] == generation ? last_sequence[channel] : -1));
+    end
+    last_sequence[channel]   = sequence_number;
+    last_generation[channel] = generation;
+    gap_allowed[channel]     = !dumps_enabled;
+  endtask
+
+  // CTRL.DUMP_EN as the bench wrote it
+  task automatic note_command(input logic [47:0] command);
+    if (command[47:44] == OP_WRITE && command[43:32] == ADDR_CTRL) begin
+      dumps_enabled = command[CTRL_DUMP_EN_LSB];
+      if (!dumps_enabled)
+        for (int channel = 0; channel < NUM_CH; channel++)
+          gap_allowed[channel] = 1'b1;
+    end
+  endtask
+
+  task automatic end_packet();
+    if (verbose)
+      $display("INFO %0.3f us packet %04h, %0d words", packet_start / 1000.0, packet[0], packet_words);
+    if (packet[0][15:14] == KIND_HIST) begin
+      if (compare_frames)
+        check_block();
+      else
+        count_block();
+    end else begin
+      log_dump();
+    end
+  endtask
+
+  // Without a model, blocks are only checked for their order
+  task automatic count_block();
+    int channel;
+    channel = packet[0][12:8];
+    if (next_block != 0 && frame_generation != generation)
+      next_block = 0;
+    if (next_block == 0)
+      frame_generation = generation;
+    if (channel != next_block)
+      fail($sformatf("block of channel %0d where channel %0d was due", channel, next_block));
+    next_block = channel + 1;
+    if (next_block == NUM_CH) begin
+      next_block = 0;
+      frames_complete++;
+    end
+  endtask
+
+  task automatic cut_packet();
+    if (!cut_allowed)
+      fail($sformatf("packet with header %04h cut after %0d of %0d words", packet[0], packet_words,
+                     packet_length_now));
+    cuts_seen++;
+    if (packet[0][15:14] == KIND_HIST && (frame_index < frames_expected || !compare_frames)) begin
+      frame_index++;
+      frames_cut++;
+      next_block = 0;
+    end
+  endtask
+
+  // Words are taken at the rising edge of rd_clk, before the chip changes them
+  always @(posedge rd_clk) begin
+    if (monitor_on) begin
+      if (packet_words > 0) begin
+        if (rd_valid && !rd_first) begin
+          packet[packet_words] = rd_data;
+          packet_words++;
+          if (packet_words == packet_length_now) begin
+            end_packet();
+            packet_words = 0;
+            gap_needed   = 1'b1;
+          end
+        end else begin
+          if (rd_first)
+            fail($sformatf("rd_first inside a packet after %0d words", packet_words));
+          cut_packet();
+          packet_words = 0;
+          gap_needed   = 1'b0;
+        end
+      end else if (rd_valid) begin
+        if (!rd_first)
+          fail($sformatf("rd_valid without rd_first, data %04h", rd_data));
+        if (gap_needed)
+          fail("no idle cycle between packets");
+        packet_length_now = packet_length(rd_data);
+        if (packet_length_now == 0) begin
+          fail($sformatf("header %04h of an unknown kind", rd_data));
+          packet_length_now = DUMP_LENGTH;
+        end
+        packet[0]    = rd_data;
+        packet_words = 1;
+        packet_start = $realtime;
+        gap_needed   = 1'b0;
+        if (rd_data[15:14] == KIND_HIST && block_headers < LOG_MAX) begin
+          block_time[block_headers] = $realtime;
+          block_headers++;
+        end
+      end else begin
+        gap_needed = 1'b0;
+        if (rd_first || rd_data != 16'h0)
+          fail($sformatf("idle bus with rd_first %0d rd_data %04h", rd_first, rd_data));
+      end
+    end
+  end
+
+  // rd_valid changes only with a rising edge of clk_rd, also when a soft reset cuts a packet
+  realtime last_rd_rise;
+
+  initial
+    last_rd_rise = 0;
+
+  always @(posedge rd_clk)
+    last_rd_rise = $realtime;
+
+  always @(negedge rd_valid) begin
+    if (monitor_on && rst_n && $realtime != last_rd_rise)
+      fail($sformatf("rd_valid fell %0.3f ns after the last rising edge of rd_clk", $realtime - last_rd_rise));
+  end
+
+  // The bus is quiet while rst_n holds the chip
+  always @(negedge rst_n) begin
+    if (monitor_on) begin
+      #1;
+      if (rd_valid !== 1'b0 || rd_first !== 1'b0)
+        fail("readout still valid 1 ns into rst_n");
+    end
+  end
+
+  task automatic print_summary();
+    $display("INFO %0d frames (%0d cut), %0d dumps, %0d packets cut, %0d errors", frames_complete, frames_cut,
+             dumps_logged, cuts_seen, error_count);
+  endtask
+
+  // =========================================================================
+  // Expected dumps
+  // =========================================================================
+
+  // Entry: [127:120] generation, [119:112] candidate group (FF none),
+  // [111:104] candidate, [103:96] channel, [95:88] sequence,
+  // [87:64] stream entry that produced it, [63:32] I, [31:0] Q
+  int dumps_expected;
+
+  initial
+    dumps_expected = 0;
+
+  function automatic logic dump_entry_applies(input int entry, input int log_index, input int gen);
+    logic [127:0] item;
+    int           group;
+    item  = expected_dump[entry];
+    group = item[119:112];
+    if (item[127:120] != 8'(gen) || item[103:96] != 8'(log_channel[log_index])
+        || item[95:88] != 8'(log_sequence[log_index]))
+      return 1'b0;
+    if (group == 8'hFF)
+      return 1'b1;
+    return candidate_match[group] == int'(item[111:104]);
+  endfunction
+
+  task automatic check_dumps();
+    logic         found;
+    logic [127:0] item;
+    int           entry_index;
+    realtime      made;
+    int           blocks_between;
+    for (int log_index = 0; log_index < dumps_logged; log_index++) begin
+      found       = 1'b0;
+      entry_index = -1;
+      for (int entry = 0; entry < dumps_expected && !found; entry++) begin
+        if (dump_entry_applies(entry, log_index, log_generation[log_index])
+            || (log_generation_loose[log_index] && dump_entry_applies(entry, log_index,
+                                                                      log_generation[log_index] - 1))) begin
+          found       = 1'b1;
+          entry_index = entry;
+        end
+      end
+      if (!found) begin
+        fail($sformatf("dump of channel %0d sequence %0d (generation %0d) at %0.3f us is not in the model",
+                       log_channel[log_index], log_sequence[log_index], log_generation[log_index],
+                       log_time[log_index] / 1000.0));
+        continue;
+      end
+      item = expected_dump[entry_index];
+      if (log_i[log_index] != item[63:32] || log_q[log_index] != item[31:0])
+        fail($sformatf("dump of channel %0d sequence %0d: I %08h Q %08h, model I %08h Q %08h",
+                       log_channel[log_index], log_sequence[log_index], log_i[log_index], log_q[log_index],
+                       item[63:32], item[31:0]));
+
+      // A dump waits at most one block: no block may start between its sample's write and the dump
+      if (dump_latency_check && item[87:64] + 1 < stream_sent) begin
+        made           = sent_time[item[87:64] + 1] + 300.0;
+        blocks_between = 0;
+        for (int block = 0; block < block_headers; block++)
+          if (block_time[block] > made && block_time[block] < log_time[log_index])
+            blocks_between++;
+        if (blocks_between > 0)
+          fail($sformatf("dump of channel %0d sequence %0d waited past %0d block starts", log_channel[log_index],
+                         log_sequence[log_index], blocks_between));
+      end
+    end
+  endtask
+
+  function automatic logic dump_seen(input int channel, input int sequence_number, input int gen);
+    for (int log_index = 0; log_index < dumps_logged; log_index++)
+      if (log_channel[log_index] == channel && log_sequence[log_index] == sequence_number
+          && log_generation[log_index] == gen)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // =========================================================================
+  // Common sequences
+  // =========================================================================
+
+  task automatic pin_reset(input real low_ns);
+    cut_allowed   = 1'b1;
+    dumps_enabled = 1'b0;
+    rst_n         = 1'b0;
+    #(low_ns);
+    rst_n = 1'b1;
+    new_generation();
+  endtask
+
+  task automatic wait_clear_done();
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    do begin
+      chip_read_done(ADDR_STATUS, status);
+      polls++;
+      if (polls > 40)
+        abort("clear pass did not finish");
+    end while (!status[STATUS_CLEAR_DONE_LSB]);
+  endtask
+
+  // Power-on reset, pulsed twice. From a random start, a reset synchronizer
+  // whose output is already low gives its domain no falling reset edge, and
+  // clk_rd does not run during rst_n. After the first release every
+  // synchronizer output is high, so the second pulse reaches every
+  // flip-flop as an edge.
+  task automatic power_on_reset();
+    rst_n = 1'b0;
+    #(RST_MIN_NS * 2);
+    rst_n = 1'b1;
+    #(RST_MIN_NS * 3);
+    rst_n = 1'b0;
+    #(RST_MIN_NS);
+    rst_n = 1'b1;
+    start_monitor();
+  endtask
+
+  task automatic power_on();
+    power_on_reset();
+    repeat (3)
+      @(posedge ring_clk);
+    chip_command(ring_read_word(ADDR_ID), ring_response(STATUS_NOT_EXECUTED, ADDR_ID, 32'h0), {48{1'b1}});
+    chip_check(ADDR_ID, ID_RESET, 32'hFFFF_FFFF);
+  endtask
+
+  // From a random start, a flip-flop on clk_rd whose reset net was already
+  // low gets no reset edge and is cleared only at its first clock edges, so
+  // the bus is judged from the fourth rising edge of rd_clk on.
+  task automatic start_monitor();
+    fork
+      begin
+        repeat (4)
+          @(posedge rd_clk);
+        #1;
+        monitor_on = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic wait_frames(input int count, input real limit_us);
+    realtime start;
+    start = $realtime;
+    while (frames_complete + frames_cut < count) begin
+      #1000;
+      if ($realtime - start > limit_us * 1000.0)
+        abort($sformatf("only %0d of %0d frames after %0.0f us", frames_complete + frames_cut, count, limit_us));
+    end
+  endtask
+
+  task automatic wait_bus_idle(input real quiet_ns);
+    realtime quiet_since;
+    quiet_since = $realtime;
+    while ($realtime - quiet_since < quiet_ns) begin
+      #100;
+      if (rd_valid || packet_words > 0)
+        quiet_since = $realtime;
+    end
+  endtask
+
+  // =========================================================================
+  // Script runs
+  // =========================================================================
+
+  // Line: [95:88] operation, [87:64] a, [63:32] b, [31:0] c
+  localparam logic [7:0] S_END          = 8'h00;
+  localparam logic [7:0] S_WAIT_NS      = 8'h02;
+  localparam logic [7:0] S_RING         = 8'h03;
+  localparam logic [7:0] S_RING_AT      = 8'h04;
+  localparam logic [7:0] S_POLL         = 8'h05;
+  localparam logic [7:0] S_PLAY         = 8'h06;
+  localparam logic [7:0] S_PLAY_BG      = 8'h07;
+  localparam logic [7:0] S_PLAY_WAIT    = 8'h08;
+  localparam logic [7:0] S_CHECK_NOW    = 8'h09;
+  localparam logic [7:0] S_WAIT_FRAMES  = 8'h0A;
+  localparam logic [7:0] S_DUMP_SEEN    = 8'h0B;
+  localparam logic [7:0] S_WINDOW_START = 8'h0C;
+  localparam logic [7:0] S_WINDOW_END   = 8'h0D;
+  localparam logic [7:0] S_CUT_ALLOW    = 8'h0E;
+  localparam logic [7:0] S_CUTS         = 8'h0F;
+  localparam logic [7:0] S_FRAMES       = 8'h11;
+  localparam logic [7:0] S_IN_READOUT   = 8'h12;
+  localparam logic [7:0] S_LATENCY      = 8'h13;
+  localparam logic [7:0] S_WATCHDOG     = 8'h15;
+
+  logic [95:0] script [SCRIPT_MAX];
+  logic [31:0] window_samples;
+  logic [31:0] window_drops;
+  longint      window_edges;
+
+  initial begin
+    window_samples = '0;
+    window_drops   = '0;
+    window_edges   = 0;
+    for (int index = 0; index < SCRIPT_MAX; index++)
+      script[index] = '0;
+  end
+
+  task automatic load_case();
+    string folder;
+    folder = {"tests/cases/", test_name, "/"};
+    $readmemh({folder, "script.hex"}, script);
+    $readmemh({folder, "stream.hex"}, stream);
+    $readmemh({folder, "frames.hex"}, expected_frame);
+    $readmemh({folder, "dumps.hex"}, expected_dump);
+    $readmemh({folder, "candidates.hex"}, candidate);
+  endtask
+
+  task automatic script_ring(input logic [23:0] a, input logic [31:0] b, input logic [31:0] c, input int at_entry);
+    logic [3:0]  op;
+    logic [3:0]  status;
+    logic [11:0] address;
+    logic [47:0] command;
+    logic [47:0] answer;
+    logic [47:0] mask;
+    int          ahead;
+    op      = a[19:16];
+    status  = a[23:20];
+    address = a[11:0];
+    command = {op, address, (op == OP_WRITE) ? b : 32'h0};
+    answer  = {status, address, (op == OP_READ && status == STATUS_DONE) ? b : 32'h0};
+    mask    = {16'hFFFF, (op == OP_READ && status == STATUS_DONE) ? c : 32'hFFFF_FFFF};
+    note_command(command);
+    ring_command[dut_position] = command;
+    expect_answer(dut_position, answer, mask);
+
+    // The stage shifts while ring_load is low, so the frame is started one
+    // frame time ahead of the entry at which its load is due.
+    if (at_entry >= 0) begin
+      ahead = 48 * 100000 / player_period_ps + 1;
+      if (stream_sent > at_entry - ahead)
+        fail($sformatf("script: entry %0d already sent when its command was due", at_entry - ahead));
+      while (stream_sent < at_entry - ahead)
+        @(posedge adc_clk);
+    end
+    ring_shift();
+    ring_load_pulse(load_cycles);
+    if (op == OP_WRITE && address == ADDR_SOFT_RESET && b[SOFT_RESET_ENGINE_LSB] && status == STATUS_DONE)
+      new_generation();
+  endtask
+
+  task automatic script_poll(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask);
+    logic [31:0] data;
+    int          polls;
+    polls = 0;
+    do begin
+      chip_read_done(address, data);
+      polls++;
+      if (polls > 200)
+        abort($sformatf("poll of %03h for %08h (mask %08h) ended at %08h", address, value, mask, data));
+    end while ((data & mask) != value);
+  endtask
+
+  task automatic script_check_now(input int channel, input int group, input int base, input int count);
+    logic [31:0] carrier;
+    logic [31:0] code;
+    logic [31:0] state;
+    int          matched;
+    chip_read_done(channel_address(channel, CH_CARR_PHASE_NOW), carrier);
+    chip_read_done(channel_address(channel, CH_CODE_PHASE_NOW), code);
+    chip_read_done(channel_address(channel, CH_CODE_STATE_NOW), state);
+    matched = -1;
+    for (int index = 0; index < count && matched < 0; index++)
+      if (candidate[base + index] == {carrier, code, state})
+        matched = index;
+    if (count > 1)
+      candidate_match[group] = matched;
+    if (matched < 0) begin
+      if (count == 1)
+        fail($sformatf("channel %0d running state %08h %08h %08h, model %08h %08h %08h", channel, carrier, code,
+                       state, candidate[base][95:64], candidate[base][63:32], candidate[base][31:0]));
+      else
+        fail($sformatf("channel %0d running state %08h %08h %08h matches none of %0d model states", channel,
+                       carrier, code, state, count));
+    end else if (count > 1) begin
+      $display("INFO channel %0d load landed at candidate %0d of %0d", channel, matched, count);
+    end
+  endtask
+
+  task automatic script_window_end(input logic [23:0] mode);
+    logic [31:0] samples;
+    logic [31:0] drops;
+    longint      edges;
+    longint      issued;
+    longint      dropped;
+    real         figure;
+    chip_read_done(ADDR_SAMPLE_COUNT, samples);
+    chip_read_done(ADDR_DROP_COUNT, drops);
+    edges   = edges_sent - window_edges;
+    issued  = longint'(samples - window_samples);
+    dropped = longint'(drops - window_drops);
+    $display("INFO window: %0d samples sent, %0d issued, %0d dropped", edges, issued, dropped);
+    if (issued + dropped != edges)
+      fail($sformatf("window: %0d sent but %0d issued and %0d counted as dropped", edges, issued, dropped));
+    if (mode[1] && dropped != 0)
+      fail($sformatf("window: %0d drops where none were due", dropped));
+    if (mode[2] && dropped == 0)
+      fail("window: no drops although adc_clk ran faster than clk/4");
+    if (mode[0]) begin
+      figure = 30.0 * issued / edges;
+      $display("FIGURE sustained_msps %0.3f", figure);
+    end
+  endtask
+
+  task automatic run_script();
+    logic [95:0] line;
+    logic [7:0]  op;
+    logic [23:0] a;
+    logic [31:0] b;
+    logic [31:0] c;
+    int          pc;
+    realtime     start;
+    load_case();
+    compare_frames = 1'b1;
+    power_on();
+    pc = 0;
+    forever begin
+      line = script[pc];
+      op   = line[95:88];
+      a    = line[87:64];
+      b    = line[63:32];
+      c    = line[31:0];
+      pc++;
+      case (op)
+        S_END: begin
+          ring_flush();
+          wait_bus_idle(20000.0);
+          check_dumps();
+          if (frames_complete + frames_cut != frames_expected)
+            fail($sformatf("%0d frames seen (%0d cut), model has %0d", frames_complete + frames_cut, frames_cut,
+                           frames_expected));
+          finish_run();
+        end
+        S_WAIT_NS: begin
+          #(real'(b));
+        end
+        S_RING: begin
+          script_ring(a, b, c, -1);
+        end
+        S_RING_AT: begin
+          script_ring(a, b, 32'hFFFF_FFFF, int'(c));
+        end
+        S_POLL: begin
+          script_poll(a[11:0], b, c);
+        end
+        S_PLAY: begin
+          play(int'(b), int'(a), int'(c));
+        end
+        S_PLAY_BG: begin
+          play_background(int'(b), int'(a), int'(c));
+        end
+        S_PLAY_WAIT: begin
+          wait_player();
+        end
+        S_CHECK_NOW: begin
+          script_check_now(a[7:0], a[15:8], int'(b), int'(c));
+        end
+        S_WAIT_FRAMES: begin
+          wait_frames(int'(a), 2000.0);
+        end
+        S_DUMP_SEEN: begin
+          start = $realtime;
+          while (!dump_seen(a[7:0], int'(b), a[15:8])) begin
+            #1000;
+            if ($realtime - start > 300000.0)
+              abort($sformatf("dump of channel %0d sequence %0d never arrived", a[7:0], b));
+          end
+        end
+        S_WINDOW_START: begin
+          chip_read_done(ADDR_SAMPLE_COUNT, window_samples);
+          chip_read_done(ADDR_DROP_COUNT, window_drops);
+          window_edges = edges_sent;
+        end
+        S_WINDOW_END: begin
+          script_window_end(a);
+        end
+        S_CUT_ALLOW: begin
+          cut_allowed = a[0];
+        end
+        S_CUTS: begin
+          if (cuts_seen != int'(a))
+            fail($sformatf("%0d packets cut, %0d expected", cuts_seen, a));
+        end
+        S_FRAMES: begin
+          frames_expected = int'(a);
+          dumps_expected  = int'(b);
+        end
+        S_IN_READOUT: begin
+          if (!(next_block > 0 || packet_words > 0))
+            fail("script: the readout was not in a frame where the case needs it");
+        end
+        S_LATENCY: begin
+          dump_latency_check = a[0];
+        end
+        S_WATCHDOG: begin
+          watchdog_us = real'(b);
+        end
+        default: begin
+          abort($sformatf("script line %0d: unknown operation %02h", pc - 1, op));
+        end
+      endcase
+    end
+  endtask
+
+  // =========================================================================
+  // Clock hold and paused ring frames
+  // =========================================================================
+
+  // The soft resets last 32 clk cycles, far less than one ring frame, so
+  // clk is held between frames to place ring commands inside them and in
+  // the cycles around their end.
+  task automatic clk_stop();
+    @(posedge clk);
+    clk_hold = 1'b1;
+    #(clk_high_ns + 0.5);
+  endtask
+
+  task automatic clk_run_cycles(input int cycles);
+    clk_hold = 1'b0;
+    repeat (cycles)
+      @(posedge clk);
+    clk_hold = 1'b1;
+    #(clk_high_ns + 0.5);
+  endtask
+
+  task automatic clk_start();
+    clk_hold = 1'b0;
+  endtask
+
+  // With clk held: load, let the request settle, run clk for a number of
+  // cycles, then give the acknowledge time to load the answer.
+  task automatic ring_frame_held(input int cycles);
+    ring_shift();
+    @(negedge ring_clk);
+    ring_load = 1'b1;
+    repeat (2)
+      @(negedge ring_clk);
+    clk_run_cycles(cycles);
+    repeat (load_cycles)
+      @(negedge ring_clk);
+  endtask
+
+  task automatic epoch_pulse();
+    @(negedge adc_clk);
+    epoch = 1'b1;
+    repeat (4)
+      @(negedge adc_clk);
+    epoch = 1'b0;
+  endtask
+
+  task automatic stop_and_drain();
+    constant_stream_stop();
+    #2000;
+  endtask
+
+  // =========================================================================
+  // Resets run
+  // =========================================================================
+
+  localparam logic [31:0] TRAFFIC_STEP = 32'h0123_4567;
+
+  // Channels 0 to 3 running with dumps, samples flowing and a frame on the bus
+  task automatic start_traffic(input logic with_frame);
+    for (int channel = 0; channel < 4; channel++) begin
+      chip_write(channel_address(channel, CH_CARR_STEP), TRAFFIC_STEP * (channel + 1));
+      chip_write(channel_address(channel, CH_CODE_STEP), 32'h3F00_0000);
+      chip_write(channel_address(channel, CH_CODE_STATE), {2'b00, 10'(1015 + channel), 20'h5_A5A5});
+    end
+    chip_write(ADDR_INT_LEN, 32'd200);
+    chip_write(ADDR_CTRL, 32'h3);
+    chip_write(ADDR_LOAD_NOW, 32'h000F);
+    if (!constant_stream_on)
+      constant_stream_start(33333);
+    if (with_frame) begin
+      wait_clear_done();
+      epoch_pulse();
+      wait_block_start();
+    end
+  endtask
+
+  task automatic wait_block_start();
+    realtime start;
+    start = $realtime;
+    while (!(packet_words > 0 && packet[0][15:14] == KIND_HIST)) begin
+      @(posedge rd_clk or negedge rst_n);
+      if ($realtime - start > 300000.0)
+        abort("no histogram block on the bus");
+    end
+  endtask
+
+  task automatic check_reset_values();
+    chip_check(ADDR_CTRL, CTRL_RESET, 32'hFFFF_FFFF);
+    chip_check(ADDR_INT_LEN, INT_LEN_RESET, 32'hFFFF_FFFF);
+    chip_check(ADDR_SCRATCH, 32'h0, 32'hFFFF_FFFF);
+    chip_check(ADDR_SOFT_RESET, 32'h0, 32'hFFFF_FFFF);
+    chip_check(ADDR_LOAD_AT_EPOCH, 32'h0, 32'hFFFF_FFFF);
+    chip_check(ADDR_FRAME_COUNT, 32'h0, 32'hFFFF_FFFF);
+    chip_check(ADDR_DROP_COUNT, 32'h0, 32'hFFFF_FFFF);
+    chip_check(channel_address(1, CH_CARR_STEP), 32'h0, 32'hFFFF_FFFF);
+    chip_check(channel_address(1, CH_CODE_STATE), 32'h0, 32'hFFFF_FFFF);
+    chip_check(channel_address(1, CH_CARR_PHASE_NOW), 32'h0, 32'hFFFF_FFFF);
+    chip_check(channel_address(1, CH_CODE_STATE_NOW), 32'h0, 32'hFFFF_FFFF);
+  endtask
+
+  // Samples issued since the last release must not exceed the edges sent since
+  task automatic check_samples_flow(input longint edges_before);
+    logic [31:0] first_count;
+    logic [31:0] second_count;
+    logic [31:0] drops;
+    chip_read_done(ADDR_SAMPLE_COUNT, first_count);
+    #3000;
+    chip_read_done(ADDR_SAMPLE_COUNT, second_count);
+    chip_read_done(ADDR_DROP_COUNT, drops);
+    if (second_count == first_count)
+      fail("samples do not flow after the reset");
+    if (edges_before >= 0 && longint'(first_count) > edges_sent - edges_before)
+      fail($sformatf("%0d samples issued but only %0d sent since the reset", first_count,
+                     edges_sent - edges_before));
+    if (drops != 0)
+      fail($sformatf("DROP_COUNT %0d after a reset at 30 Msps", drops));
+  endtask
+
+  // The frame whose load meets rst_n is not answered, answered before the
+  // reset, or taken after the release as the first command (0x9), which
+  // then is used up.
+  task automatic first_command_used(input logic [47:0] own, input logic [47:0] done, input string where,
+                                    output logic used);
+    logic [47:0] refused;
+    refused = {STATUS_NOT_EXECUTED, own[43:32], 32'h0};
+    used    = ring_answer[dut_position] == refused;
+    if (!used && ring_answer[dut_position] != own && ring_answer[dut_position] != done)
+      fail($sformatf("%s: answer %012h, neither %012h, %012h nor %012h", where, ring_answer[dut_position], own,
+                     done, refused));
+  endtask
+
+  // A frame with rst_n released at a given offset from its first load edge
+  task automatic frame_across_reset(input logic [47:0] own, input real release_offset);
+    ring_command[dut_position] = own;
+    expect_nothing(dut_position);
+    @(posedge ring_clk);
+    fork
+      begin
+        ring_shift();
+        ring_load_pulse(load_cycles);
+      end
+      begin
+        #(4900.0 + release_offset - RST_MIN_NS);
+        pin_reset(RST_MIN_NS);
+      end
+    join
+  endtask
+
+  // The command after a reset frame: 0x9 unless the frame used it up. When
+  // rst_n ends while ring_load is high, the chip may take the held command
+  // as the first one and drop its answer when ring_load falls, so the next
+  // command may then be answered 0x8 although the frame came back unchanged.
+  task automatic command_after_reset(input logic [47:0] own, input logic [47:0] done, input logic load_high,
+                                     input string where);
+    logic used;
+    logic [47:0] refused;
+    logic [47:0] executed;
+    ring_command[dut_position] = ring_read_word(ADDR_SCRATCH);
+    expect_nothing(dut_position);
+    ring_frame();
+    first_command_used(own, done, where, used);
+    ring_flush();
+    refused  = ring_response(STATUS_NOT_EXECUTED, ADDR_SCRATCH, 32'h0);
+    executed = ring_response(STATUS_DONE, ADDR_SCRATCH, 32'h0);
+    if (used) begin
+      if (ring_answer[dut_position] != executed)
+        fail($sformatf("%s: second command after rst_n answered %012h", where, ring_answer[dut_position]));
+    end else if (ring_answer[dut_position] == executed && load_high) begin
+      $display("INFO %s: the held command was taken as the first command", where);
+    end else if (ring_answer[dut_position] != refused) begin
+      fail($sformatf("%s: first command after rst_n answered %012h", where, ring_answer[dut_position]));
+    end
+  endtask
+
+  // rst_n alone in mid-traffic, at its minimum length
+  task automatic reset_pin_in_traffic();
+    longint edges_at_release;
+    start_traffic(1'b1);
+    frame_across_reset(ring_read_word(ADDR_ID), 350.0);
+    edges_at_release = edges_sent;
+    command_after_reset(ring_read_word(ADDR_ID), ring_response(STATUS_DONE, ADDR_ID, ID_RESET), 1'b1,
+                        "rst_n in traffic");
+    cut_allowed = 1'b0;
+    check_reset_values();
+    check_samples_flow(edges_at_release);
+    wait_clear_done();
+    chip_check(ADDR_STATUS, 32'h0000_0101, 32'h0000_073F);
+    wait_bus_idle(2000.0);
+  endtask
+
+  // Loads from 400 ns before to 300 ns after the release of rst_n
+  task automatic reset_pin_sweep();
+    logic [47:0] own;
+    real         release_offset;
+    for (int step = 0; step < 16; step++) begin
+      chip_write(ADDR_SCRATCH, 32'h100 + step);
+      own            = ring_read_word(ADDR_SCRATCH);
+      release_offset = -400.0 + 47.0 * step;
+      frame_across_reset(own, release_offset);
+      command_after_reset(own, ring_response(STATUS_DONE, ADDR_SCRATCH, 32'h100 + step),
+                          release_offset > -250.0,
+                          $sformatf("rst_n released %0.0f ns from the load", release_offset));
+    end
+    cut_allowed = 1'b0;
+  endtask
+
+  // Engine reset alone in mid-traffic, with the readout in a block
+  task automatic reset_engine_in_traffic();
+    int          cuts_before;
+    longint      edges_at_write;
+    logic [31:0] count;
+    chip_write(ADDR_SCRATCH, 32'h5A5A_0001);
+    start_traffic(1'b1);
+    chip_write(ADDR_LOAD_AT_EPOCH, 32'h0000_0020);
+    wait_block_start();
+    cuts_before = cuts_seen;
+    cut_allowed = 1'b1;
+    edges_at_write = edges_sent;
+    chip_write(ADDR_SOFT_RESET, 32'h1);
+    new_generation();
+    #2000;
+    cut_allowed = 1'b0;
+    if (cuts_seen != cuts_before + 1)
+      fail($sformatf("engine reset in a block cut %0d packets", cuts_seen - cuts_before));
+    chip_check(ADDR_SOFT_RESET, 32'h0, 32'hFFFF_FFFF);
+    chip_check(ADDR_CTRL, 32'h3, 32'hFFFF_FFFF);
+    chip_check(ADDR_INT_LEN, 32'd200, 32'hFFFF_FFFF);
+    chip_check(ADDR_SCRATCH, 32'h5A5A_0001, 32'hFFFF_FFFF);
+    chip_check(channel_address(2, CH_CARR_STEP), TRAFFIC_STEP * 3, 32'hFFFF_FFFF);
+    chip_check(ADDR_LOAD_AT_EPOCH, 32'h0, 32'hFFFF_FFFF);
+    chip_check(ADDR_DUMP_PENDING, 32'h0, 32'hFFFF_FFFF);
+    chip_check(ADDR_FRAME_COUNT, 32'h0, 32'hFFFF_FFFF);
+    chip_check(ADDR_DROP_COUNT, 32'h0, 32'hFFFF_FFFF);
+    chip_check(channel_address(2, CH_CARR_PHASE_NOW), 32'h0, 32'hFFFF_FFFF);
+    chip_check(channel_address(2, CH_CODE_STATE_NOW), 32'h0, 32'hFFFF_FFFF);
+    chip_read_done(ADDR_SAMPLE_COUNT, count);
+    if (longint'(count) > edges_sent - edges_at_write)
+      fail($sformatf("SAMPLE_COUNT %0d after the engine reset, %0d samples sent since", count,
+                     edges_sent - edges_at_write));
+    wait_clear_done();
+    wait_bus_idle(10000.0);
+  endtask
+
+  // Register file answers during the engine reset, engine addresses are refused
+  task automatic reset_engine_reads();
+    logic [47:0] commands[10];
+    logic [47:0] answers [10];
+    logic [47:0] masks   [10];
+    chip_write(ADDR_SCRATCH, 32'h0BAD_CAFE);
+    chip_write(channel_address(1, CH_CARR_STEP), 32'h1357_9BDF);
+    commands[0] = ring_read_word(ADDR_STATUS);
+    answers[0]  = ring_response(STATUS_DONE, ADDR_STATUS, 32'h0000_0018);
+    masks[0]    = {16'hFFFF, 32'h0000_0018};
+    commands[1] = ring_read_word(ADDR_SOFT_RESET);
+    answers[1]  = ring_response(STATUS_DONE, ADDR_SOFT_RESET, 32'h3);
+    masks[1]    = {48{1'b1}};
+    commands[2] = ring_read_word(ADDR_CTRL);
+    answers[2]  = ring_response(STATUS_DONE, ADDR_CTRL, 32'h3);
+    masks[2]    = {48{1'b1}};
+    commands[3] = ring_read_word(ADDR_SCRATCH);
+    answers[3]  = ring_response(STATUS_DONE, ADDR_SCRATCH, 32'h0BAD_CAFE);
+    masks[3]    = {48{1'b1}};
+    commands[4] = ring_read_word(channel_address(1, CH_CARR_STEP));
+    answers[4]  = ring_response(STATUS_DONE, channel_address(1, CH_CARR_STEP), 32'h1357_9BDF);
+    masks[4]    = {48{1'b1}};
+    commands[5] = ring_read_word(ADDR_SAMPLE_COUNT);
+    answers[5]  = ring_response(STATUS_NOT_EXECUTED, ADDR_SAMPLE_COUNT, 32'h0);
+    masks[5]    = {48{1'b1}};
+    commands[6] = ring_write_word(ADDR_LOAD_AT_EPOCH, 32'h0000_0004);
+    answers[6]  = ring_response(STATUS_NOT_EXECUTED, ADDR_LOAD_AT_EPOCH, 32'h0);
+    masks[6]    = {48{1'b1}};
+    commands[7] = ring_read_word(channel_address(1, CH_CODE_STATE_NOW));
+    answers[7]  = ring_response(STATUS_NOT_EXECUTED, channel_address(1, CH_CODE_STATE_NOW), 32'h0);
+    masks[7]    = {48{1'b1}};
+    commands[8] = ring_write_word(channel_address(1, CH_CARR_PHASE), 32'h2468_ACE0);
+    answers[8]  = ring_response(STATUS_DONE, channel_address(1, CH_CARR_PHASE), 32'h0);
+    masks[8]    = {48{1'b1}};
+    commands[9] = ring_read_word(ADDR_INT_LEN);
+    answers[9]  = ring_response(STATUS_DONE, ADDR_INT_LEN, 32'd200);
+    masks[9]    = {48{1'b1}};
+    for (int index = 0; index < 10; index++) begin
+      clk_stop();
+      ring_command[dut_position] = ring_write_word(ADDR_SOFT_RESET, 32'h1);
+      expect_answer(dut_position, ring_response(STATUS_DONE, ADDR_SOFT_RESET, 32'h0), {48{1'b1}});
+      ring_frame_held(12);
+      new_generation();
+      ring_command[dut_position] = commands[index];
+      expect_answer(dut_position, answers[index], masks[index]);
+      ring_frame_held(12);
+      clk_start();
+      ring_flush();
+    end
+    chip_check(ADDR_LOAD_AT_EPOCH, 32'h0, 32'hFFFF_FFFF);
+    chip_check(channel_address(1, CH_CARR_PHASE), 32'h2468_ACE0, 32'hFFFF_FFFF);
+    chip_check(ADDR_SOFT_RESET, 32'h0, 32'hFFFF_FFFF);
+    wait_clear_done();
+  endtask
+
+  // An engine address written in the cycles around the end of the engine
+  // reset: refused before, executed from the first cycle after, never both
+  task automatic reset_engine_sweep();
+    logic        refused[25];
+    logic [31:0] armed;
+    int          first_executed;
+    for (int step = 0; step < 25; step++) begin
+      clk_stop();
+      ring_command[dut_position] = ring_write_word(ADDR_SOFT_RESET, 32'h1);
+      expect_answer(dut_position, ring_response(STATUS_DONE, ADDR_SOFT_RESET, 32'h0), {48{1'b1}});
+      ring_frame_held(20 + step);
+      new_generation();
+      ring_command[dut_position] = ring_write_word(ADDR_LOAD_AT_EPOCH, 32'h0000_0080);
+      expect_either(dut_position, ring_response(STATUS_DONE, ADDR_LOAD_AT_EPOCH, 32'h0), {48{1'b1}},
+                    ring_response(STATUS_NOT_EXECUTED, ADDR_LOAD_AT_EPOCH, 32'h0));
+      ring_frame_held(14);
+      clk_start();
+      ring_command[dut_position] = ring_read_word(ADDR_LOAD_AT_EPOCH);
+      expect_nothing(dut_position);
+      ring_frame();
+      refused[step] = answer_was_alt[dut_position];
+      ring_flush();
+      armed = ring_answer[dut_position][31:0];
+      if (armed != (refused[step] ? 32'h0 : 32'h80))
+        fail($sformatf("LOAD_AT_EPOCH %08h after a write answered %s", armed, refused[step] ? "0x9" : "0x8"));
+    end
+    first_executed = -1;
+    for (int step = 0; step < 25; step++) begin
+      if (!refused[step] && first_executed < 0)
+        first_executed = step;
+      if (refused[step] && first_executed >= 0)
+        fail($sformatf("engine write refused %0d cycles after the reset write, executed at %0d", 20 + step,
+                       20 + first_executed));
+    end
+    if (first_executed <= 0)
+      fail($sformatf("the sweep does not reach across the end of the engine reset (first executed at step %0d)",
+                     first_executed));
+    else
+      $display("INFO engine address executed from %0d held cycles on", 20 + first_executed);
+    chip_write(ADDR_SOFT_RESET, 32'h1);
+    new_generation();
+    wait_clear_done();
+  endtask
+
+  // SOFT_RESET read a number of held clk cycles after the write that starts
+  // a reset, optionally after an earlier write that the second one restarts.
+  // Returns the first number at which the bit reads 0.
+  task automatic soft_reset_length(input logic [31:0] bits, input logic rewrite, output int first_clear);
+    logic [31:0] value;
+    first_clear = -1;
+    for (int cycles = 24; cycles <= 44; cycles++) begin
+      clk_stop();
+      if (rewrite) begin
+        ring_command[dut_position] = ring_write_word(ADDR_SOFT_RESET, bits);
+        expect_answer(dut_position, ring_response(STATUS_DONE, ADDR_SOFT_RESET, 32'h0), {48{1'b1}});
+        ring_frame_held(16);
+      end
+      ring_command[dut_position] = ring_write_word(ADDR_SOFT_RESET, bits);
+      expect_answer(dut_position, ring_response(STATUS_DONE, ADDR_SOFT_RESET, 32'h0), {48{1'b1}});
+      ring_frame_held(cycles);
+      ring_command[dut_position] = ring_read_word(ADDR_SOFT_RESET);
+      expect_nothing(dut_position);
+      ring_frame_held(12);
+      clk_start();
+      if (bits[0])
+        new_generation();
+      ring_flush();
+      value = ring_answer[dut_position][31:0];
+      if (value[31:2] != 0 || (bits[0] && value[1] != value[0]) || (!bits[0] && value[0]))
+        fail($sformatf("SOFT_RESET read %08h during a reset started with %08h", value, bits));
+      if ((value & bits) == 0 && first_clear < 0)
+        first_clear = cycles;
+      if ((value & bits) != 0 && first_clear >= 0)
+        fail($sformatf("SOFT_RESET bit %08h set again %0d cycles after the write, clear at %0d", bits, cycles,
+                       first_clear));
+    end
+    if (first_clear <= 24)
+      fail($sformatf("soft reset %08h: the sweep does not reach across its end", bits));
+  endtask
+
+  // Both soft resets last the same 32 cycles, and a second write restarts the count
+  task automatic reset_lengths();
+    int engine_end;
+    int sample_end;
+    int restart_end;
+    soft_reset_length(32'h1, 1'b0, engine_end);
+    soft_reset_length(32'h2, 1'b0, sample_end);
+    soft_reset_length(32'h2, 1'b1, restart_end);
+    $display("INFO SOFT_RESET reads 0 from %0d (engine), %0d (sample port), %0d (restarted) held cycles on",
+             engine_end, sample_end, restart_end);
+    if (sample_end != engine_end || restart_end != engine_end)
+      fail($sformatf("soft resets end after %0d (engine), %0d (sample port) and %0d (restarted) cycles",
+                     engine_end, sample_end, restart_end));
+    wait_clear_done();
+  endtask
+
+  // Sample-port reset alone with samples flowing; the engine keeps running
+  task automatic reset_sample_in_traffic();
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [31:0] phase_before;
+    logic [31:0] phase_after;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    longint      edges_start;
+    longint      lost;
+    stop_and_drain();
+    chip_read_done(ADDR_SAMPLE_COUNT, count_before);
+    chip_read_done(channel_address(2, CH_CARR_PHASE_NOW), phase_before);
+    chip_read_done(ADDR_DROP_COUNT, drops_before);
+    edges_start = edges_sent;
+    constant_stream_start(33333);
+    #3000;
+    chip_write(ADDR_SOFT_RESET, 32'h2);
+    #3000;
+    stop_and_drain();
+    chip_read_done(ADDR_SAMPLE_COUNT, count_after);
+    chip_read_done(channel_address(2, CH_CARR_PHASE_NOW), phase_after);
+    chip_read_done(ADDR_DROP_COUNT, drops_after);
+    lost = (edges_sent - edges_start) - longint'(count_after - count_before);
+    $display("INFO sample-port reset lost %0d of %0d samples", lost, edges_sent - edges_start);
+    if (lost < 7 || lost > 24)
+      fail($sformatf("sample-port reset lost %0d samples, 7 to 24 expected", lost));
+    if (drops_after != drops_before)
+      fail($sformatf("sample-port reset changed DROP_COUNT from %0d to %0d", drops_before, drops_after));
+    if (phase_after - phase_before != TRAFFIC_STEP * 3 * (count_after - count_before))
+      fail($sformatf("carrier phase moved %08h over %0d issued samples", phase_after - phase_before,
+                     count_after - count_before));
+
+    // Reads during the sample-port reset: engine addresses are answered
+    clk_stop();
+    ring_command[dut_position] = ring_write_word(ADDR_SOFT_RESET, 32'h2);
+    expect_answer(dut_position, ring_response(STATUS_DONE, ADDR_SOFT_RESET, 32'h0), {48{1'b1}});
+    ring_frame_held(12);
+    ring_command[dut_position] = ring_read_word(ADDR_STATUS);
+    expect_answer(dut_position, ring_response(STATUS_DONE, ADDR_STATUS, 32'h0000_0010), {16'hFFFF, 32'h0000_0018});
+    ring_frame_held(12);
+    clk_start();
+    ring_flush();
+    clk_stop();
+    ring_command[dut_position] = ring_write_word(ADDR_SOFT_RESET, 32'h2);
+    expect_answer(dut_position, ring_response(STATUS_DONE, ADDR_SOFT_RESET, 32'h0), {48{1'b1}});
+    ring_frame_held(12);
+    ring_command[dut_position] = ring_read_word(ADDR_SOFT_RESET);
+    expect_answer(dut_position, ring_response(STATUS_DONE, ADDR_SOFT_RESET, 32'h2), {48{1'b1}});
+    ring_frame_held(12);
+    clk_start();
+    ring_command[dut_position] = ring_read_word(ADDR_SAMPLE_COUNT);
+    expect_answer(dut_position, ring_response(STATUS_DONE, ADDR_SAMPLE_COUNT, count_after), {48{1'b1}});
+    ring_frame();
+    ring_flush();
+    chip_check(ADDR_SOFT_RESET, 32'h0, 32'hFFFF_FFFF);
+  endtask
+
+  // Soft and pin resets with adc_clk stopped after drops and a rising epoch
+  task automatic reset_with_adc_stopped(input int kind);
+    logic [31:0] drops_before;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [31:0] drops_after;
+    longint      edges_start;
+    chip_write(ADDR_LOAD_AT_EPOCH, 32'h0000_0200);
+    play_constant(8'd9, 8'd7, 40, 10000);
+    epoch = 1'b1;
+    play_constant(8'd9, 8'd7, 1, 10000);
+    #2000;
+    chip_read_done(ADDR_DROP_COUNT, drops_before);
+    chip_read_done(ADDR_SAMPLE_COUNT, count_before);
+    if (drops_before == 0)
+      fail("no drops in a burst at 100 MHz");
+    case (kind)
+      0: chip_write(ADDR_SOFT_RESET, 32'h2);
+      1: begin
+        chip_write(ADDR_SOFT_RESET, 32'h1);
+        new_generation();
+      end
+      default: begin
+        pin_reset(RST_MIN_NS);
+        cut_allowed = 1'b0;
+        chip_command(ring_read_word(ADDR_ID), ring_response(STATUS_NOT_EXECUTED, ADDR_ID, 32'h0), {48{1'b1}});
+        chip_write(ADDR_LOAD_AT_EPOCH, 32'h0000_0200);
+      end
+    endcase
+    if (kind != 0) begin
+      count_before = 0;
+      drops_before = 0;
+    end
+    #1000;
+    chip_check(ADDR_STATUS, 32'h0, 32'h0000_0018);
+    chip_check(ADDR_SOFT_RESET, 32'h0, 32'hFFFF_FFFF);
+    if (kind == 1)
+      chip_write(ADDR_LOAD_AT_EPOCH, 32'h0000_0200);
+
+    // epoch stays high across the restart: a level that is high from reset on is no edge
+    edges_start = edges_sent;
+    play_constant(8'd2, 8'd1, 20, 33333);
+    epoch = 1'b0;
+    #2000;
+    chip_read_done(ADDR_SAMPLE_COUNT, count_after);
+    chip_read_done(ADDR_DROP_COUNT, drops_after);
+    chip_check(ADDR_LOAD_AT_EPOCH, 32'h0000_0200, 32'hFFFF_FFFF);
+    if (kind == 0 && drops_after != drops_before)
+      fail($sformatf("DROP_COUNT %0d after the reset, %0d before", drops_after, drops_before));
+    if (kind != 0 && drops_after != 0)
+      fail($sformatf("DROP_COUNT %0d after a reset that clears it", drops_after));
+    if (count_after - count_before > 18 || count_after - count_before < 16)
+      fail($sformatf("%0d samples issued from 20 edges after a reset with adc_clk stopped",
+                     count_after - count_before));
+  endtask
+
+  task automatic run_resets();
+    watchdog_us = 4000.0;
+    power_on();
+    wait_clear_done();
+    reset_pin_in_traffic();
+    reset_pin_sweep();
+    wait_clear_done();
+    reset_engine_in_traffic();
+    reset_engine_reads();
+    reset_engine_sweep();
+    reset_lengths();
+    start_traffic(1'b0);
+    reset_sample_in_traffic();
+    for (int kind = 0; kind < 3; kind++)
+      reset_with_adc_stopped(kind);
+    ring_flush();
+    finish_run();
+  endtask
+
+  // =========================================================================
+  // Minimum-length resets run
+  // =========================================================================
+
+  // The chip works after a reset: ID and SCRATCH read back, samples issued
+  task automatic check_alive(input logic [31:0] scratch, input longint edges_before);
+    logic [31:0] first_count;
+    logic [31:0] second_count;
+    chip_check(ADDR_ID, ID_RESET, 32'hFFFF_FFFF);
+    chip_check(ADDR_SCRATCH, scratch, 32'hFFFF_FFFF);
+    chip_read_done(ADDR_SAMPLE_COUNT, first_count);
+    chip_read_done(ADDR_SAMPLE_COUNT, second_count);
+    if (second_count == first_count)
+      fail("samples do not flow after the reset");
+    if (edges_before >= 0 && longint'(first_count) > edges_sent - edges_before)
+      fail($sformatf("%0d samples issued but only %0d sent since the reset", first_count,
+                     edges_sent - edges_before));
+  endtask
+
+  // A frame whose load meets rst_n, and the chip's state after it
+  task automatic pin_reset_at(input real reset_offset, input string where);
+    logic [47:0] own;
+    longint      edges_at_release;
+    own = ring_read_word(ADDR_SCRATCH);
+    frame_across_reset(own, reset_offset + RST_MIN_NS);
+    edges_at_release = edges_sent;
+    command_after_reset(own, ring_response(STATUS_DONE, ADDR_SCRATCH, 32'h600D_0000), 1'b1, where);
+    cut_allowed = 1'b0;
+    check_alive(32'h0, edges_at_release);
+    chip_write(ADDR_SCRATCH, 32'h600D_0000);
+  endtask
+
+  // rst_n at a given delay after the current time, with ring_load low
+  task automatic pin_reset_alone(input real delay, input string where);
+    longint edges_at_release;
+    #(delay);
+    pin_reset(RST_MIN_NS);
+    edges_at_release = edges_sent;
+    repeat (3)
+      @(posedge ring_clk);
+    cut_allowed = 1'b0;
+    chip_command(ring_read_word(ADDR_ID), ring_response(STATUS_NOT_EXECUTED, ADDR_ID, 32'h0), {48{1'b1}});
+    check_alive(32'h0, edges_at_release);
+    chip_write(ADDR_SCRATCH, 32'h600D_0000);
+    ring_flush();
+  endtask
+
+  task automatic frame_on_bus();
+    chip_write(ADDR_INT_LEN, 32'd1);
+    chip_write(ADDR_CTRL, 32'h1);
+    ring_flush();
+    wait_clear_done();
+    ring_flush();
+    epoch_pulse();
+    wait_block_start();
+  endtask
+
+  // A soft reset written at a ring phase shifted by a fraction of a clk cycle
+  task automatic soft_reset_at(input logic [31:0] bits, input real skew, input logic [31:0] scratch);
+    int cuts_before;
+    ring_skew_ns = skew;
+    cuts_before  = cuts_seen;
+    cut_allowed  = bits[0];
+    chip_write(ADDR_SOFT_RESET, bits);
+    if (bits[0])
+      new_generation();
+    #1000;
+    cut_allowed = 1'b0;
+    if (!bits[0] && cuts_seen != cuts_before)
+      fail("a sample-port reset cut a packet");
+    chip_check(ADDR_SOFT_RESET, 32'h0, 32'hFFFF_FFFF);
+    check_alive(scratch, -1);
+    chip_check(ADDR_DROP_COUNT, 32'h0, 32'hFFFF_FFFF);
+    wait_clear_done();
+  endtask
+
+  task automatic run_reset_min();
+    real offset;
+    watchdog_us = 5000.0;
+    power_on();
+    wait_clear_done();
+    chip_write(ADDR_SCRATCH, 32'h600D_0000);
+    constant_stream_start(33333);
+
+    // rst_n across a ring command: densely over its clk side, sparsely over its ring side
+    for (int step = 0; step < 14; step++)
+      pin_reset_at(40.0 + 8.7 * step, $sformatf("ring command, rst_n %0.1f ns after the load", 40.0 + 8.7 * step));
+    for (int step = 0; step < 10; step++) begin
+      offset = -150.0 + 61.0 * step;
+      pin_reset_at(offset, $sformatf("ring command, rst_n %0.1f ns after the load", offset));
+    end
+
+    // rst_n across FIFO writes and reads, over one adc_clk period
+    ring_flush();
+    for (int step = 0; step < 8; step++) begin
+      @(posedge adc_clk);
+      pin_reset_alone(0.5 + 4.17 * step, "FIFO transfer");
+    end
+
+    // rst_n across readout words, over two clk_rd cycles
+    for (int step = 0; step < 6; step++) begin
+      frame_on_bus();
+      @(posedge rd_clk);
+      pin_reset_alone(0.3 + clk_period_ns / 2.0 * step, "readout word");
+    end
+
+    // Engine resets in readout words and sample-port resets in FIFO transfers
+    chip_write(ADDR_SCRATCH, 32'h600D_0001);
+    for (int step = 0; step < 6; step++) begin
+      frame_on_bus();
+      soft_reset_at(32'h1, 3.1 * step, 32'h600D_0001);
+    end
+    for (int step = 0; step < 6; step++)
+      soft_reset_at(32'h2, 2.3 * step, 32'h600D_0001);
+
+    // Resets together: both soft resets in one write, during a frame
+    frame_on_bus();
+    soft_reset_at(32'h3, 0.0, 32'h600D_0001);
+
+    // One soft reset starting inside the other, with clk held between the writes
+    clk_stop();
+    ring_command[dut_position] = ring_write_word(ADDR_SOFT_RESET, 32'h2);
+    expect_answer(dut_position, ring_response(STATUS_DONE, ADDR_SOFT_RESET, 32'h0), {48{1'b1}});
+    ring_frame_held(12);
+    ring_command[dut_position] = ring_write_word(ADDR_SOFT_RESET, 32'h1);
+    expect_answer(dut_position, ring_response(STATUS_DONE, ADDR_SOFT_RESET, 32'h0), {48{1'b1}});
+    ring_frame_held(12);
+    new_generation();
+    clk_start();
+    ring_flush();
+    check_alive(32'h600D_0001, -1);
+    wait_clear_done();
+
+    // rst_n falling inside a soft reset
+    for (int step = 0; step < 4; step++) begin
+      chip_write(ADDR_SCRATCH, 32'h600D_0000);
+      frame_across_reset(ring_write_word(ADDR_SOFT_RESET, step % 2 ? 32'h2 : 32'h1), 100.0 + 50.0 * step + RST_MIN_NS);
+      command_after_reset(ring_write_word(ADDR_SOFT_RESET, step % 2 ? 32'h2 : 32'h1),
+                          ring_response(STATUS_DONE, ADDR_SOFT_RESET, 32'h0), 1'b1, "rst_n inside a soft reset");
+      cut_allowed = 1'b0;
+      check_alive(32'h0, -1);
+      wait_clear_done();
+    end
+
+    constant_stream_stop();
+    ring_flush();
+    finish_run();
+  endtask
+
+  // =========================================================================
+  // Register map run
+  // =========================================================================
+
+  // CODE_STEP holds bits [29:0] and CODE_STATE bits [30:0]
+  function automatic logic [31:0] shadow_bits(input int offset);
+    if (offset == int'(CH_CODE_STEP))
+      return 32'h3FFF_FFFF;
+    if (offset == int'(CH_CODE_STATE))
+      return 32'h7FFF_FFFF;
+    return 32'hFFFF_FFFF;
+  endfunction
+
+  function automatic logic [31:0] shadow_pattern(input int channel, input int offset, input logic invert);
+    logic [31:0] value;
+    value = 32'h9E37_79B9 * (channel * 8 + offset + 1);
+    value = value ^ (value >> 13);
+    return invert ? ~value : value;
+  endfunction
+
+  task automatic check_unmapped(input logic [11:0] address);
+    chip_command(ring_read_word(address), ring_response(STATUS_UNMAPPED, address, 32'h0), {48{1'b1}});
+    chip_command(ring_write_word(address, 32'hFFFF_FFFF), ring_response(STATUS_UNMAPPED, address, 32'h0),
+                 {48{1'b1}});
+  endtask
+
+  task automatic run_registers();
+    logic [11:0] gaps[7];
+    watchdog_us = 4000.0;
+    power_on();
+
+    // Reset values
+    chip_check(ADDR_CTRL, CTRL_RESET, 32'hFFFF_FFFF);
+    chip_check(ADDR_SOFT_RESET, SOFT_RESET_RESET, 32'hFFFF_FFFF);
+    chip_check(ADDR_INT_LEN, INT_LEN_RESET, 32'hFFFF_FFFF);
+    chip_check(ADDR_DROP_COUNT, DROP_COUNT_RESET, 32'hFFFF_FFFF);
+    chip_check(ADDR_SAMPLE_COUNT, SAMPLE_COUNT_RESET, 32'hFFFF_FFFF);
+    chip_check(ADDR_FRAME_COUNT, FRAME_COUNT_RESET, 32'hFFFF_FFFF);
+    chip_check(ADDR_LOAD_AT_EPOCH, LOAD_AT_EPOCH_RESET, 32'hFFFF_FFFF);
+    chip_check(ADDR_DUMP_PENDING, DUMP_PENDING_RESET, 32'hFFFF_FFFF);
+    chip_check(ADDR_SCRATCH, SCRATCH_RESET, 32'hFFFF_FFFF);
+    wait_clear_done();
+    chip_check(ADDR_STATUS, 32'h0000_0101, 32'hFFFF_FFFF);
+    for (int channel = 0; channel < NUM_CH; channel += 5)
+      for (int offset = 0; offset < 5; offset++)
+        chip_check(channel_address(channel, 4'(offset)), 32'h0, 32'hFFFF_FFFF);
+
+    // Every shadow of every channel with a pattern and then its complement,
+    // all written before any is read, so that a write that reaches another
+    // register shows
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int channel = 0; channel < NUM_CH; channel++)
+        for (int offset = 0; offset < 5; offset++)
+          chip_write(channel_address(channel, 4'(offset)), shadow_pattern(channel, offset, pass[0]));
+      for (int channel = 0; channel < NUM_CH; channel++)
+        for (int offset = 0; offset < 5; offset++)
+          chip_check(channel_address(channel, 4'(offset)),
+                     shadow_pattern(channel, offset, pass[0]) & shadow_bits(offset), 32'hFFFF_FFFF);
+    end
+
+
+    // Fields: bits outside them read 0 and are ignored
+    chip_write(ADDR_CTRL, 32'hFFFF_FFFC);
+    chip_check(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF);
+    chip_write(ADDR_CTRL, 32'h0000_0002);
+    chip_check(ADDR_CTRL, 32'h0000_0002, 32'hFFFF_FFFF);
+    chip_write(ADDR_CTRL, 32'h0);
+    chip_write(ADDR_INT_LEN, 32'hA5A5_5A5A);
+    chip_check(ADDR_INT_LEN, 32'hA5A5_5A5A, 32'hFFFF_FFFF);
+    chip_write(ADDR_SCRATCH, 32'hFFFF_FFFF);
+    chip_check(ADDR_SCRATCH, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+    chip_write(ADDR_SOFT_RESET, 32'hFFFF_FFFC);
+    chip_check(ADDR_SOFT_RESET, 32'h0, 32'hFFFF_FFFF);
+    chip_check(ADDR_STATUS, 32'h0000_0101, 32'hFFFF_FFFF);
+    chip_write(ADDR_LOAD_AT_EPOCH, 32'hFFFF_0000);
+    chip_check(ADDR_LOAD_AT_EPOCH, 32'h0, 32'hFFFF_FFFF);
+    chip_write(ADDR_LOAD_AT_EPOCH, 32'h0001_8001);
+    chip_write(ADDR_LOAD_AT_EPOCH, 32'h0000_0000);
+    chip_check(ADDR_LOAD_AT_EPOCH, 32'h0000_8001, 32'hFFFF_FFFF);
+
+    // Read-only writes have no effect, write-only registers read 0
+    chip_write(ADDR_ID, 32'h0);
+    chip_check(ADDR_ID, ID_RESET, 32'hFFFF_FFFF);
+    chip_write(ADDR_DROP_COUNT, 32'hFFFF_FFFF);
+    chip_check(ADDR_DROP_COUNT, 32'h0, 32'hFFFF_FFFF);
+    chip_write(ADDR_SAMPLE_COUNT, 32'hFFFF_FFFF);
+    chip_check(ADDR_SAMPLE_COUNT, 32'h0, 32'hFFFF_FFFF);
+    chip_write(ADDR_FRAME_COUNT, 32'hFFFF_FFFF);
+    chip_check(ADDR_FRAME_COUNT, 32'h0, 32'hFFFF_FFFF);
+    chip_write(ADDR_DUMP_PENDING, 32'hFFFF_FFFF);
+    chip_check(ADDR_DUMP_PENDING, 32'h0, 32'hFFFF_FFFF);
+    chip_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    chip_check(ADDR_STATUS, 32'h0000_0101, 32'hFFFF_FFFF);
+    chip_write(channel_address(9, CH_CARR_PHASE_NOW), 32'hFFFF_FFFF);
+    chip_check(channel_address(9, CH_CARR_PHASE_NOW), 32'h0, 32'hFFFF_FFFF);
+    chip_write(channel_address(9, CH_CODE_STATE_NOW), 32'hFFFF_FFFF);
+    chip_check(channel_address(9, CH_CODE_STATE_NOW), 32'h0, 32'hFFFF_FFFF);
+    chip_check(ADDR_LOAD_NOW, 32'h0, 32'hFFFF_FFFF);
+    chip_check(ADDR_LOAD_STEPS, 32'h0, 32'hFFFF_FFFF);
+
+    // Addresses outside the map
+    gaps = '{12'h00C, 12'h00E, 12'h010, 12'h0FF, 12'h200, 12'hFFF, 12'h800};
+    for (int index = 0; index < 7; index++)
+      check_unmapped(gaps[index]);
+    for (int offset = 5; offset < 16; offset++)
+      if (offset != int'(CH_CARR_PHASE_NOW) && offset != int'(CH_CODE_PHASE_NOW)
+          && offset != int'(CH_CODE_STATE_NOW))
+        check_unmapped(channel_address(offset, 4'(offset)));
+
+    // A full load takes the data sign from CODE_STATE bit 30
+    chip_write(channel_address(9, CH_CODE_STATE), {2'b01, 10'd500, 20'h1_2345});
+    chip_write(channel_address(9, CH_CODE_STEP), 32'h0);
+    chip_write(ADDR_LOAD_NOW, 32'h0000_0200);
+    play_constant(8'd1, 8'd1, 10, 33333);
+    #1000;
+    chip_check(channel_address(9, CH_CODE_STATE_NOW), {2'b01, 10'd500, 20'h1_2345}, 32'hFFFF_FFFF);
+    chip_write(channel_address(9, CH_CODE_STATE), {2'b00, 10'd501, 20'h5_4321});
+    chip_write(ADDR_LOAD_NOW, 32'h0000_0200);
+    play_constant(8'd1, 8'd1, 2, 33333);
+    #1000;
+    chip_check(channel_address(9, CH_CODE_STATE_NOW), {2'b00, 10'd501, 20'h5_4321}, 32'hFFFF_FFFF);
+
+    // The armed mask and the shadows after an engine reset
+    chip_write(ADDR_SOFT_RESET, 32'h1);
+    new_generation();
+    chip_check(ADDR_LOAD_AT_EPOCH, 32'h0, 32'hFFFF_FFFF);
+    chip_check(ADDR_INT_LEN, 32'hA5A5_5A5A, 32'hFFFF_FFFF);
+    for (int offset = 0; offset < 5; offset++)
+      chip_check(channel_address(13, 4'(offset)), shadow_pattern(13, offset, 1'b1) & shadow_bits(offset),
+                 32'hFFFF_FFFF);
+    ring_flush();
+    finish_run();
+  endtask
+
+  // =========================================================================
+  // Ring chain run
+  // =========================================================================
+
+  // Model of the neighbours as the host sees them: chain positions 0, 1, 3, 4
+  logic [31:0] neighbour_scratch[4];
+  logic        neighbour_first  [4];
+
+  initial begin
+    for (int index = 0; index < 4; index++) begin
+      neighbour_scratch[index] = '0;
+      neighbour_first[index]   = 1'b1;
+    end
+  end
+
+  function automatic int neighbour_of(input int chip);
+    return chip < 2 ? chip : chip - 1;
+  endfunction
+
+  // Expectations of the neighbours for the commands now in ring_command
+  task automatic expect_neighbours();
+    int          index;
+    logic [31:0] scratch;
+    for (int chip = 0; chip < chain_length; chip++) begin
+      if (chip == dut_position)
+        continue;
+      index = neighbour_of(chip);
+      if (!neighbour_answering[index]) begin
+        expect_answer(chip, ring_command[chip], {48{1'b1}});
+        continue;
+      end
+      scratch = neighbour_scratch[index];
+      expect_answer(chip, neighbour_answer(ring_command[chip], neighbour_first[index], scratch), {48{1'b1}});
+      neighbour_scratch[index] = scratch;
+      neighbour_first[index]   = 1'b0;
+    end
+  endtask
+
+  // One frame: a command for every neighbour and one for the chip
+  task automatic chain_frame(input logic [47:0] neighbour_command[4], input logic [47:0] command,
+                             input logic [47:0] value, input logic [47:0] mask);
+    for (int chip = 0; chip < chain_length; chip++)
+      ring_command[chip] = (chip == dut_position) ? command : neighbour_command[neighbour_of(chip)];
+    expect_neighbours();
+    expect_answer(dut_position, value, mask);
+    ring_frame();
+  endtask
+
+  task automatic run_ring_chain();
+    logic [47:0] others[4];
+    logic [47:0] all_ones;
+    all_ones     = {48{1'b1}};
+    watchdog_us  = 2000.0;
+    chain_mode   = 1'b1;
+    chain_length = 5;
+    dut_position = 2;
+    neighbour_restart = 1'b1;
+    #10;
+    neighbour_restart = 1'b0;
+    power_on_reset();
+    repeat (3)
+      @(posedge ring_clk);
+
+    // First commands of every chip are refused
+    for (int index = 0; index < 4; index++)
+      others[index] = ring_read_word(ADDR_ID);
+    chain_frame(others, ring_read_word(ADDR_ID), ring_response(STATUS_NOT_EXECUTED, ADDR_ID, 32'h0), all_ones);
+
+    // Every chip keeps its own scratch value
+    for (int index = 0; index < 4; index++)
+      others[index] = ring_write_word(ADDR_SCRATCH, 32'h1111_0000 * (index + 1));
+    chain_frame(others, ring_write_word(ADDR_SCRATCH, 32'hA5A5_0001),
+                ring_response(STATUS_DONE, ADDR_SCRATCH, 32'h0), all_ones);
+    for (int index = 0; index < 4; index++)
+      others[index] = ring_read_word(ADDR_SCRATCH);
+    chain_frame(others, ring_read_word(ADDR_ID), ring_response(STATUS_DONE, ADDR_ID, ID_RESET), all_ones);
+    chain_frame(others, ring_read_word(ADDR_SCRATCH), ring_response(STATUS_DONE, ADDR_SCRATCH, 32'hA5A5_0001),
+                all_ones);
+
+    // No-ops: all zero, another operation, and unmapped, read-only and write-only accesses
+    for (int index = 0; index < 4; index++)
+      others[index] = 48'h0;
+    chain_frame(others, 48'h0, {STATUS_NOOP, 44'h0}, all_ones);
+    for (int index = 0; index < 4; index++)
+      others[index] = {OP_RAW_NOOP, 12'h00F, 32'hDEAD_BEEF};
+    chain_frame(others, {OP_RAW_NOOP, ADDR_SCRATCH, 32'hDEAD_BEEF}, {STATUS_NOOP, 44'h0}, all_ones);
+    chain_frame(others, {4'h7, ADDR_SCRATCH, 32'h0BAD_0BAD}, {STATUS_NOOP, 44'h0}, all_ones);
+    chain_frame(others, ring_read_word(12'h00C), ring_response(STATUS_UNMAPPED, 12'h00C, 32'h0), all_ones);
+    chain_frame(others, ring_write_word(12'h0F0, 32'h1234_5678), ring_response(STATUS_UNMAPPED, 12'h0F0, 32'h0),
+                all_ones);
+    chain_frame(others, ring_read_word(12'h200), ring_response(STATUS_UNMAPPED, 12'h200, 32'h0), all_ones);
+    chain_frame(others, ring_write_word(ADDR_ID, 32'h0), ring_response(STATUS_DONE, ADDR_ID, 32'h0), all_ones);
+    chain_frame(others, ring_read_word(ADDR_LOAD_NOW), ring_response(STATUS_DONE, ADDR_LOAD_NOW, 32'h0), all_ones);
+    chain_frame(others, ring_read_word(ADDR_ID), ring_response(STATUS_DONE, ADDR_ID, ID_RESET), all_ones);
+    chain_frame(others, ring_read_word(ADDR_SCRATCH), ring_response(STATUS_DONE, ADDR_SCRATCH, 32'hA5A5_0001),
+                all_ones);
+
+    // The chip held in rst_n over whole frames and released in the middle of
+    // one. The neighbours' commands are writes that the chip would execute if
+    // its stage slipped, so the chip's registers show any such slip.
+    rst_n = 1'b0;
+    others[0] = ring_write_word(ADDR_SCRATCH, 32'h0BAD_0001);
+    others[1] = ring_write_word(ADDR_CTRL, 32'h0000_0003);
+    others[2] = ring_write_word(ADDR_INT_LEN, 32'h0BAD_0003);
+    others[3] = ring_write_word(ADDR_SCRATCH, 32'h0BAD_0004);
+    chain_frame(others, ring_write_word(ADDR_SCRATCH, 32'h0BAD_0000), ring_write_word(ADDR_SCRATCH, 32'h0BAD_0000),
+                all_ones);
+    chain_frame(others, ring_write_word(ADDR_CTRL, 32'h0000_0002), ring_write_word(ADDR_CTRL, 32'h0000_0002),
+                all_ones);
+    for (int chip = 0; chip < chain_length; chip++)
+      ring_command[chip] = (chip == dut_position) ? ring_read_word(ADDR_SCRATCH) : others[neighbour_of(chip)];
+    expect_neighbours();
+    expect_answer(dut_position, ring_response(STATUS_NOT_EXECUTED, ADDR_SCRATCH, 32'h0), all_ones);
+    fork
+      ring_shift();
+      begin
+        repeat (100)
+          @(negedge ring_clk);
+        rst_n = 1'b1;
+      end
+    join
+    ring_load_pulse(load_cycles);
+    for (int index = 0; index < 4; index++)
+      others[index] = ring_read_word(ADDR_SCRATCH);
+    chain_frame(others, ring_read_word(ADDR_SCRATCH), ring_response(STATUS_DONE, ADDR_SCRATCH, 32'h0), all_ones);
+    chain_frame(others, ring_read_word(ADDR_CTRL), ring_response(STATUS_DONE, ADDR_CTRL, 32'h0), all_ones);
+    chain_frame(others, ring_read_word(ADDR_INT_LEN), ring_response(STATUS_DONE, ADDR_INT_LEN, INT_LEN_RESET),
+                all_ones);
+
+    // rst_n during a load: the chip answers before the reset or not at all
+    chain_frame(others, ring_write_word(ADDR_SCRATCH, 32'h7777_0001), ring_response(STATUS_DONE, ADDR_SCRATCH, 32'h0),
+                all_ones);
+    for (int chip = 0; chip < chain_length; chip++)
+      ring_command[chip] = (chip == dut_position) ? ring_read_word(ADDR_SCRATCH) : others[neighbour_of(chip)];
+    expect_neighbours();
+    expect_either(dut_position, ring_response(STATUS_DONE, ADDR_SCRATCH, 32'h7777_0001), all_ones,
+                  ring_read_word(ADDR_SCRATCH));
+    ring_shift();
+    fork
+      ring_load_pulse(load_cycles);
+      begin
+        #180;
+        rst_n = 1'b0;
+      end
+    join
+    chain_frame(others, ring_read_word(ADDR_ID), ring_read_word(ADDR_ID), all_ones);
+    for (int chip = 0; chip < chain_length; chip++)
+      ring_command[chip] = (chip == dut_position) ? ring_read_word(ADDR_ID) : others[neighbour_of(chip)];
+    expect_neighbours();
+    expect_answer(dut_position, ring_response(STATUS_NOT_EXECUTED, ADDR_ID, 32'h0), all_ones);
+    fork
+      ring_shift();
+      begin
+        repeat (30)
+          @(negedge ring_clk);
+        rst_n = 1'b1;
+      end
+    join
+    ring_load_pulse(load_cycles);
+    chain_frame(others, ring_read_word(ADDR_SCRATCH), ring_response(STATUS_DONE, ADDR_SCRATCH, 32'h0), all_ones);
+
+    // clk held: the chip does not answer and the host sees its own command.
+    // The frame after it is shifted without a load before clk runs again, so
+    // that the chip holds nothing that it could take for a command.
+    chain_frame(others, ring_write_word(ADDR_SCRATCH, 32'h2222_0001), ring_response(STATUS_DONE, ADDR_SCRATCH, 32'h0),
+                all_ones);
+    clk_stop();
+    chain_frame(others, ring_write_word(ADDR_SCRATCH, 32'h2222_0002), ring_write_word(ADDR_SCRATCH, 32'h2222_0002),
+                all_ones);
+    for (int chip = 0; chip < chain_length; chip++) begin
+      ring_command[chip] = 48'h0;
+      expect_answer(chip, 48'h0, all_ones);
+    end
+    ring_shift();
+    clk_start();
+    repeat (20)
+      @(posedge ring_clk);
+
+    // ring_load fell before clk took the write. Whether it is executed is
+    // open between the documents, but it is executed whole or not at all.
+    for (int chip = 0; chip < chain_length; chip++)
+      ring_command[chip] = (chip == dut_position) ? ring_read_word(ADDR_SCRATCH) : others[neighbour_of(chip)];
+    expect_neighbours();
+    expect_either(dut_position, ring_response(STATUS_DONE, ADDR_SCRATCH, 32'h2222_0002), all_ones,
+                  ring_response(STATUS_DONE, ADDR_SCRATCH, 32'h2222_0001));
+    ring_frame();
+    chain_frame(others, ring_read_word(ADDR_ID), ring_response(STATUS_DONE, ADDR_ID, ID_RESET), all_ones);
+
+    // A neighbour that does not answer leaves its command for the host
+    neighbour_answering[1] = 1'b0;
+    chain_frame(others, ring_read_word(ADDR_SCRATCH), ring_response(STATUS_DONE, ADDR_SCRATCH, 32'h2222_0001),
+                all_ones);
+    neighbour_answering[1] = 1'b1;
+    chain_frame(others, ring_read_word(ADDR_CTRL), ring_response(STATUS_DONE, ADDR_CTRL, 32'h0), all_ones);
+    chain_frame(others, ring_read_word(ADDR_INT_LEN), ring_response(STATUS_DONE, ADDR_INT_LEN, INT_LEN_RESET),
+                all_ones);
+    ring_flush();
+    finish_run();
+  endtask
+
+  // =========================================================================
+  // Run selection
+  // =========================================================================
+
+  initial begin
+    #2;
+    case (test_name)
+      "workload", "bins", "overflow", "loads", "databits", "epoch_readout":
+        run_script();
+      "resets":
+        run_resets();
+      "ring_chain":
+        run_ring_chain();
+      "reset_min":
+        run_reset_min();
+      "registers":
+        run_registers();
+      default:
+        abort($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+endmodule

@@ -14,6 +14,9 @@ PNR            := laypnr
 PNR_RUN         = $(PNR) -exit -no_splash -threads $(THREADS)
 PICTURE_RUN     = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
 
+# Commands of the layout tool that OpenROAD lacks, sourced by every stage
+export PNR_HOOKS := $(abspath tools/layout_hooks.tcl)
+
 # Simulation
 SIM            := poppy
 SIM_RUN         = $(SIM) sim

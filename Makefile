@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# Makefile : sqm_chip flow from synthesis to placement, and its checks
+# Makefile : sqm_chip flow from synthesis to GDS, and its checks
 # ---------------------------------------------------------------------------
 include tools/tools.mk
 
@@ -9,7 +9,8 @@ REPORTS    := $(FLOW)/reports
 LOGS       := $(FLOW)/logs
 STAMPS     := $(FLOW)/stamps
 SDC_FUNC   := constraints/func.sdc
-SETTINGS   := flow/settings.tcl flow/scripts/common.tcl $(FLOW)/1_synth.sdc constraints/func_scan.sdc
+SETTINGS   := flow/settings.tcl flow/scripts/common.tcl tools/layout_hooks.tcl $(FLOW)/1_synth.sdc \
+              constraints/func_scan.sdc
 RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 ifeq ($(RTL_FILES),)
 RTL_FILES  := rtl/sqm_cfg_pkg.sv rtl/sqm_regs_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -20,9 +21,10 @@ export FLOW_THREADS := $(THREADS)
 export SDC          := $(abspath $(FLOW))/1_synth.sdc
 export NETLIST      := $(abspath $(FLOW))/1_synth.v
 export SDC_SCAN     := $(abspath constraints/func_scan.sdc)
+export SDC_SHIFT    := $(abspath constraints/shift.sdc)
 
-.PHONY: all synth floorplan scan pdn place stitch dplace check-floorplan \
-        check-floorplan-test early equiv picture clean FORCE
+.PHONY: all synth floorplan scan pdn place stitch dplace cts grt route gds \
+        check-floorplan check-floorplan-test early equiv picture clean FORCE
 
 all: dplace check-floorplan
 
@@ -50,6 +52,20 @@ define layout_stage
 	$(call timed,$(1),$(PNR_RUN) flow/scripts/$(2).tcl)
 	@if grep -E '$(PNR_NO_MATCH)' $(LOGS)/$(1).log; then echo "$(1): a constraint matches nothing"; exit 1; fi
 	@if grep -E '$(PNR_SUPPLY)' $(LOGS)/$(1).log; then echo "$(1): supply fault"; exit 1; fi
+endef
+
+# Timing of a checkpoint behind the clock tree, each mode and corner in a
+# session of its own
+define timing_reports
+	@for mode in func shift; do for corner in slow fast; do \
+	  start=$$(date +%s); \
+	  REPORT_STAGE=$(1) REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_WIRES=$(2) \
+	    $(PNR_RUN) flow/scripts/report.tcl > $(LOGS)/$(1)_$${mode}_$${corner}.log 2>&1 \
+	    || { tail -20 $(LOGS)/$(1)_$${mode}_$${corner}.log; exit 1; }; \
+	  echo "$(1)_$${mode}_$${corner} $$(( $$(date +%s) - start )) s" >> $(REPORTS)/runtimes.txt; \
+	  grep -E "^(setup|hold) (WNS|TNS)" $(REPORTS)/$(1)_$${mode}_$${corner}.txt \
+	    | sed "s/^/$(1) $$mode $$corner: /"; \
+	done; done
 endef
 
 # ---------------------------------------------------------------------------
@@ -109,6 +125,70 @@ $(STAMPS)/dplace.hash: $(FLOW)/6_stitch.odb flow/scripts/dplace.tcl $(SETTINGS) 
 $(FLOW)/7_dplace.odb: $(STAMPS)/dplace.hash
 	$(call layout_stage,7_dplace,dplace)
 
+cts:       $(FLOW)/8_cts.odb
+
+$(STAMPS)/cts.hash: $(FLOW)/7_dplace.odb flow/scripts/cts.tcl $(SETTINGS) FORCE
+	$(stamp)
+$(FLOW)/8_cts.odb: $(STAMPS)/cts.hash
+	$(call layout_stage,8_cts,cts)
+	$(call timing_reports,8_cts,placement)
+
+grt:       $(FLOW)/9_grt.odb
+
+$(STAMPS)/grt.hash: $(FLOW)/8_cts.odb flow/scripts/grt.tcl $(SETTINGS) FORCE
+	$(stamp)
+$(FLOW)/9_grt.odb: $(STAMPS)/grt.hash
+	$(call layout_stage,9_grt,grt)
+	@cat $(REPORTS)/grt_summary.txt
+	$(call timing_reports,9_grt,routes)
+
+route:     $(FLOW)/10_route.odb
+
+$(STAMPS)/route.hash: $(FLOW)/9_grt.odb flow/scripts/route.tcl $(SETTINGS) FORCE
+	$(stamp)
+$(FLOW)/10_route.odb: $(STAMPS)/route.hash
+	$(call layout_stage,10_route,route)
+	@cat $(REPORTS)/route_summary.txt
+	$(call timing_reports,10_route,extracted)
+
+# ---------------------------------------------------------------------------
+# GDS
+# ---------------------------------------------------------------------------
+# The routed DEF is streamed with the kit's layouts, then the kit's seal ring
+# is added. The kit's Activ and GatPoly fill does not end on a die of this
+# size, so fill_feol.py fills those two layers, and the kit's fill script
+# then fills the metals only.
+gds:       $(FLOW)/11_final.gds
+
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KIT_KLAYOUT  = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+GDS_DIR     := $(abspath $(FLOW))
+
+$(STAMPS)/gds.hash: $(FLOW)/10_route.odb flow/gds.py flow/fill_feol.py FORCE
+	$(stamp)
+$(FLOW)/11_final.gds: $(STAMPS)/gds.hash
+	$(call timed,11_stream,klayout -b -r flow/gds.py \
+	  -rd def_path=$(GDS_DIR)/10_route.def -rd out_path=$(GDS_DIR)/11_stream.gds)
+	@# The seal ring cell's w parameter spans y and its l parameter x.
+	$(call timed,11_seal,set -- $$(awk '/^DIEAREA/ {print $$7 / 1000 " " $$8 / 1000}' $(FLOW)/10_route.def); \
+	  $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$2 -rd height=$$1 \
+	  -rd input=$(GDS_DIR)/11_stream.gds -rd output=$(GDS_DIR)/11_seal.gds)
+	$(call timed,11_feol_fill,klayout -b -r flow/fill_feol.py \
+	  -rd in_path=$(GDS_DIR)/11_seal.gds -rd out_path=$(GDS_DIR)/11_feol_fill.gds)
+	$(call timed,11_metal_fill,$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ \
+	  -rd output_file=$(GDS_DIR)/11_final.gds $(GDS_DIR)/11_feol_fill.gds)
+	@grep -h -E "^(gds|fill):" $(LOGS)/11_stream.log $(LOGS)/11_feol_fill.log
+
+# ---------------------------------------------------------------------------
+# Pictures of the routed layout and of global-route congestion
+# ---------------------------------------------------------------------------
+.PHONY: pictures
+pictures: $(FLOW)/10_route.odb
+	PICTURE_DEF=$(abspath $(FLOW))/10_route.def PICTURE_PNG=$(abspath $(REPORTS))/routed.png \
+	  PICTURE_RESOLUTION=2.5 $(PICTURE_RUN) flow/scripts/picture.tcl > $(LOGS)/picture_routed.log 2>&1
+	PICTURE_DEF=$(abspath $(FLOW))/9_grt.def PICTURE_PNG=$(abspath $(REPORTS))/grt_congestion.png \
+	  PICTURE_RESOLUTION=2.5 $(PICTURE_RUN) flow/scripts/congestion.tcl > $(LOGS)/picture_congestion.log 2>&1
+
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
@@ -137,3 +217,65 @@ clean:
 	rm -rf $(FLOW)/*
 
 FORCE:
+
+# ---------------------------------------------------------------------------
+# Scan shift and four-state simulation
+# ---------------------------------------------------------------------------
+NETLIST_FINAL   ?= $(FLOW)/7_dplace.v
+SCAN_BUILD      := build/scan
+FOURSTATE_BUILD := build/fourstate
+KIT_LIBS        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS     := $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                   $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                   $(KIT_LIBS)/sg13g2_io/verilog/sg13g2_io.v \
+                   $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                   $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+
+SCAN_SHIFT      = python3 checks/scan_shift/scan_shift.py --report $(REPORTS)/scan_chains.txt \
+                  --simulator "$(call SIM_GATE_RUN,scan_shift_tb)"
+FOURSTATE       = python3 checks/fourstate/fourstate.py
+BAD_RTL         := $(FOURSTATE_BUILD)/cases/rd_valid_reset
+
+.PHONY: scan-shift scan-shift-test fourstate fourstate-test
+
+scan-shift:
+	$(SCAN_SHIFT) --netlist $(NETLIST_FINAL) --work $(SCAN_BUILD)/run $(CELL_MODELS)
+
+# Each broken netlist must fail the check, and for its own fault
+scan-shift-test:
+	python3 tests/cases/scan_bad_netlists.py $(NETLIST_FINAL) $(SCAN_BUILD)/cases
+	@test -s $(SCAN_BUILD)/cases/cases.txt
+	@while IFS=$$'\t' read -r name expected; do \
+	  log=$(SCAN_BUILD)/cases/$$name.log; \
+	  if $(SCAN_SHIFT) --netlist $(SCAN_BUILD)/cases/$$name.v --work $(SCAN_BUILD)/cases/$$name \
+	       $(CELL_MODELS) > $$log 2>&1; then \
+	    echo "$$name: the check passed a broken netlist, see $$log"; exit 1; \
+	  fi; \
+	  if ! grep -Eq "$$expected" $$log; then \
+	    echo "$$name: the check failed without '$$expected', see $$log"; exit 1; \
+	  fi; \
+	  echo "$$name: failed as it must, $$(grep -Em1 "$$expected" $$log | sed 's/^ *//')"; \
+	done < $(SCAN_BUILD)/cases/cases.txt
+
+fourstate:
+	$(FOURSTATE) --simulator "$(call SIM_CHECK_RUN,fourstate_tb)" --work $(FOURSTATE_BUILD)/rtl \
+	  $(CELL_MODELS) $(RTL_FILES)
+	$(FOURSTATE) --simulator "$(call SIM_GATE_RUN,fourstate_tb)" --work $(FOURSTATE_BUILD)/netlist \
+	  $(CELL_MODELS) $(NETLIST_FINAL)
+
+fourstate-test:
+	python3 tests/cases/fourstate_bad_rtl.py $(BAD_RTL) $(RTL_FILES)
+	@log=$(BAD_RTL).log; \
+	if $(FOURSTATE) --simulator "$(call SIM_CHECK_RUN,fourstate_tb)" --work $(BAD_RTL)/run $(CELL_MODELS) \
+	     $(addprefix $(BAD_RTL)/,$(RTL_FILES)) > $$log 2>&1; then \
+	  echo "rd_valid_reset: the check passed a broken RTL, see $$log"; exit 1; \
+	fi; \
+	if ! grep -q "fourstate: rd_valid is x" $$log; then \
+	  echo "rd_valid_reset: the check failed without an unknown rd_valid, see $$log"; exit 1; \
+	fi; \
+	echo "rd_valid_reset: failed as it must, $$(grep -m1 'fourstate: rd_valid is x' $$log)"
+
+# ---------------------------------------------------------------------------
+# Test command
+# ---------------------------------------------------------------------------
+include ci.mk

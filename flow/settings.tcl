@@ -15,6 +15,10 @@ set slow_libs [list \
   $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit_ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $kit_ref/sg13g2_sram/lib/${sram_cell}_slow_1p08V_125C.lib]
+set fast_libs [list \
+  $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit_ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $kit_ref/sg13g2_sram/lib/${sram_cell}_fast_1p32V_m55C.lib]
 set site_name     CoreSite
 set site_width    0.48
 set row_height    3.78
@@ -53,6 +57,8 @@ set macro_orient  {i MX q R0}
 # Notch (north-east corner of the core): a sixth of the core rectangle
 set notch_share   [expr {1.0 / 6.0}]
 set notch_height  765.0
+# Cell-free band along the notch's west and south edges, about two gcells
+set notch_channel 15.0
 
 # Pads by side, listed from south to north (west, east) or west to east (south, north)
 set pads(west) {
@@ -64,16 +70,17 @@ set pads(west) {
   u_pad_adc_i_4 u_pad_adc_i_5 u_pad_adc_i_6 u_pad_adc_i_7
   u_pad_vdd_w1 u_pad_iovdd_w0
 }
+# The upper east pads face the notch, which carries no wires, so their nets
+# must climb the channel between the core and the pads. The supply pads take
+# those places and the signal pads sit as low as the side allows.
 set pads(east) {
   u_pad_iovdd_e0
   u_pad_rd_data_0 u_pad_rd_data_1 u_pad_rd_data_2 u_pad_rd_data_3
-  u_pad_iovss_e0
   u_pad_rd_data_4 u_pad_rd_data_5 u_pad_rd_data_6 u_pad_rd_data_7
-  u_pad_vdd_e0 u_pad_rd_clk u_pad_rd_valid u_pad_rd_first
+  u_pad_rd_clk u_pad_rd_valid u_pad_rd_first
   u_pad_rd_data_8 u_pad_rd_data_9 u_pad_rd_data_10 u_pad_rd_data_11
-  u_pad_iovdd_e1
   u_pad_rd_data_12 u_pad_rd_data_13 u_pad_rd_data_14 u_pad_rd_data_15
-  u_pad_iovss_e1 u_pad_vss_e0
+  u_pad_iovss_e0 u_pad_vdd_e0 u_pad_iovdd_e1 u_pad_iovss_e1 u_pad_vss_e0
 }
 set pads(south) {
   u_pad_vss_s0 u_pad_iovdd_s0 u_pad_test_mode u_pad_scan_en
@@ -100,6 +107,9 @@ set ring_width    10.0
 set ring_spacing  5.0
 set ring_offset   4.0
 set pad_feed_width 20.0
+# Room between a pad feed and the other supply net: TopMetal1's spacing
+# rule with some margin, and on TopMetal2 the 5 um that wide lines need
+set pad_feed_clearance {TopMetal1 2.0 TopMetal2 5.0}
 set rail_width    0.44
 set m4_width      1.8
 set m4_pitch      50.4
@@ -116,4 +126,154 @@ set sram_m5_pitch 20.0
 # Placement
 # ---------------------------------------------------------------------------
 set place_seed    1
-set place_density 0.60
+# The tree, hold buffers, spare cells and decap add about 7% to the placed
+# area. At a target density of 0.60 the logic beside lane 3's tile packed
+# past 70% and overflowed at global route, so the placer spreads further.
+set place_density 0.55
+
+# Readout output stage: transmitter, divider and scan-out muxes stay in a
+# region above lane 3's tile and below the notch, beside the readout pads.
+# Left free, the placer pulls them to the notch's west edge at the height of
+# their pads, and their wires then cut across the notch.
+set readout_width 320.0
+set readout_cells {u_core.u_readout_tx.* u_core.u_div_rd.* u_core.u_mux_rd.*
+                   u_core.u_rst_rd.* u_test_mux_*}
+
+# ---------------------------------------------------------------------------
+# Wires
+# ---------------------------------------------------------------------------
+# Layer values (kohm and pF per um) are those of the kit's LibreLane set-up.
+# Metal1 carries no signal wires, so its capacitance is left near zero.
+set rcx_rules     $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set layer_rc {
+  Metal1  8.54576e-03 1.0e-10
+  Metal2  2.53519e-03 1.69121e-04
+  Metal3  1.54329e-03 1.82832e-04
+  Metal4  6.31424e-04 1.66454e-04
+  Metal5  6.84051e-04 8.57431e-05
+}
+set via_rc {
+  Via1    2.0e-03
+  Via2    2.0e-03
+  Via3    2.0e-03
+  Via4    2.0e-03
+  TopVia1 4.0e-04
+  TopVia2 2.2e-04
+}
+set signal_rc     {2.07259e-03 1.73072e-04}
+set clock_rc      {2.48603e-03 1.44812e-04}
+
+# Cells that repair and the tree builder must not add
+set layout_dont_use {
+  sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner
+  sg13g2_sdf* sg13g2_dfrbp* sg13g2_lgcp_1 sg13g2_slgcp_1
+  sg13g2_dlh* sg13g2_dll* sg13g2_sighold sg13g2_antennanp
+  sg13g2_ebufn* sg13g2_einvn* sg13g2_decap* sg13g2_fill*
+}
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# Liberty's fanout limit of 8 binds clock nets as well, so leaves hold at
+# most eight sinks. No distance between tree buffers is given: the tree
+# builder then spaces them by itself, and a set distance of 160 um doubled
+# the latency of clk (5.0 against 2.9 ns) for 800 more buffers.
+set cts_cluster_size    8
+set cts_max_skew        0.20
+set cts_max_slew        0.25
+set cts_buffers         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_muxes         {u_core.u_mux_adc.u_cell u_core.u_mux_ring.u_cell u_core.u_mux_rd.u_cell}
+set sram_clock_levels   2
+set sram_clock_buffer   sg13g2_buf_8
+set clock_test_buffer   sg13g2_buf_16
+
+# Scan shift holds port registers within 1.5 ns of the mean clock arrival;
+# the divider, a port register of rd_clk, is kept within 1.2 ns.
+set divider_clock        u_core.u_div_rd.divided*/CLK
+set divider_skew         1.2
+set divider_clock_buffer sg13g2_buf_2
+
+# Readout bus: the output registers launch this long after rd_clk leaves the
+# divider, counted at the fast corner (0.7 ns and 0.05 ns for the routes)
+set rd_clk_source       u_core.u_div_rd.u_buf/X
+set readout_registers   u_core.u_readout_tx.rd_*
+set readout_mux_input   u_core.u_mux_rd.u_cell/A0
+set readout_lag         0.75
+set readout_delay_cell  sg13g2_dlygate4sd3_1
+set clock_leaf_buffer   sg13g2_buf_4
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
+# Hold is repaired to 0.1 ns in hand, the margin that hold into the kit's
+# SRAMs is known to need.
+set setup_margin  0.05
+set hold_margin   0.10
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# Groups are dropped on flops until every flop has one within spare_radius,
+# which leaves 20 um for legalization under the 200 um rule. Each group
+# holds two flops, eight gates and two buffers (about 300 um2).
+set spare_radius   180.0
+set spare_limit    200.0
+set spare_group {
+  sg13g2_sdfrbpq_1 2
+  sg13g2_nand2_2   2
+  sg13g2_nor2_2    2
+  sg13g2_inv_4     1
+  sg13g2_mux2_2    1
+  sg13g2_a21oi_2   1
+  sg13g2_xor2_1    1
+  sg13g2_buf_4     1
+  sg13g2_buf_8     1
+}
+set tie_low        sg13g2_tielo
+set tie_high       sg13g2_tiehi
+set tie_fanout     8
+
+# ---------------------------------------------------------------------------
+# Decap
+# ---------------------------------------------------------------------------
+# Decap fills the row gaps and is then thinned evenly to decap_share of the
+# standard-cell area. Every bin of decap_bin with logic must keep some.
+set decap_cells    {sg13g2_decap_8 sg13g2_decap_4}
+set gap_cells      {sg13g2_fill_2 sg13g2_fill_1}
+set decap_share    0.045
+set decap_minimum  0.04
+set decap_bin      200.0
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+# Metal2 carries most pin access, so global routing keeps more of its tracks
+# free than of the layers above. A cut of 0.65 left five gcells over capacity
+# in lane 3's channel state, and the router here finishes in seconds either
+# way, so the cut is 0.55.
+set layer_adjustments {
+  Metal2 0.55
+  Metal3 0.50
+  Metal4 0.15
+  Metal5 0.15
+}
+
+# Antenna repair keeps this share (in percent) below the kit's ratios
+set diode_cell     sg13g2_antennanp
+set antenna_margin 30
+
+# ---------------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------------
+set antenna_rounds 3
+set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Metal fill between the routes: strips along each layer's direction, from
+# 0.3 um wide, 0.45 um from other metal and other fill (MFil.c and MnFil.b
+# ask 0.42). The kit's fill script adds its larger shapes in the open areas
+# later, but alone it leaves Metal2 at 21% in 800 um windows over the logic,
+# where MnFil.h asks 25%.
+set metal_fill_layers  {Metal2 10 vertical Metal3 30 horizontal Metal4 50 vertical Metal5 67 horizontal}
+set metal_fill_widths  {0.6 0.4 0.3}
+set metal_fill_lengths {5.0 2.0 1.0 0.6}
+set metal_fill_space   0.45

@@ -8,10 +8,12 @@ patience = 3
 # ---------------------------------------------------------------------------
 # Files
 # ---------------------------------------------------------------------------
-# The layout is the last checkpoint of the flow so far (legal placement).
+# The routed layout, with fill cells and metal fill, and its GDS with seal
+# ring and fill
 [files]
 synth = "build/flow/1_synth.v"
-def   = "build/flow/7_dplace.def"
+def   = "build/flow/10_route.def"
+gds   = "build/flow/11_final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes

@@ -14,6 +14,9 @@ proc fail {message} {
   exit 1
 }
 
+# Commands that only the layout tool has
+source $::env(PNR_HOOKS)
+
 proc um {dbu} { return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}] }
 proc dbu {um} { return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}] }
 
@@ -31,12 +34,53 @@ proc read_libraries {} {
   }
 }
 
+# Both corners in one session, for repair after the clock tree
+proc read_corner_libraries {corners} {
+  global tech_lef cell_lef pad_lef sram_lef slow_libs fast_libs
+  read_lef $tech_lef
+  read_lef $cell_lef
+  read_lef $pad_lef
+  read_lef $sram_lef
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [set ${corner}_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc set_wire_parasitics {} {
+  global layer_rc via_rc signal_rc clock_rc
+  foreach {layer resistance capacitance} $layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+  foreach {via resistance} $via_rc {
+    set_layer_rc -via $via -resistance $resistance
+  }
+  set_wire_rc -signal -resistance [lindex $signal_rc 0] -capacitance [lindex $signal_rc 1]
+  set_wire_rc -clock  -resistance [lindex $clock_rc 0]  -capacitance [lindex $clock_rc 1]
+}
+
+proc set_layer_adjustments {} {
+  global layer_adjustments signal_layers clock_layers
+  foreach {layer share} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+  }
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
 # ---------------------------------------------------------------------------
 # Checkpoints
 # ---------------------------------------------------------------------------
 proc load_checkpoint {name} {
   global build
   read_libraries
+  read_db $build/$name.odb
+}
+
+proc load_corner_checkpoint {name corners} {
+  global build
+  read_corner_libraries $corners
   read_db $build/$name.odb
 }
 
@@ -59,6 +103,22 @@ proc read_constraints {} {
       return
     }
   }
+}
+
+# Behind the clock tree: functional mode at both corners, and scan shift
+# beside it so that repairs see the chains as well
+proc read_modes {} {
+  global slow_libs fast_libs
+  set ::clock_tree_built 1
+  set_mode func
+  read_constraints
+  set_propagated_clock [all_clocks]
+  read_sdc -mode shift $::env(SDC_SHIFT)
+  set_mode shift
+  set_propagated_clock [all_clocks]
+  define_scene shift_slow -mode shift -liberty $slow_libs
+  define_scene shift_fast -mode shift -liberty $fast_libs
+  set_mode func
 }
 
 # Every endpoint must be timed: an unconstrained one fails the stage.

@@ -120,8 +120,20 @@ connect_by_abutment
 global_connect
 remove_io_rows
 
-# Chip ports sit on their pads' bond pins
+# Chip ports sit on their pads' bond pins. The bond pin has the same strip
+# on every metal, and the port takes the one on the top signal layer, since
+# no signal may lie above it.
 place_io_terminals [get_pins u_pad_*/pad]
+set port_layer [[ord::get_db_tech] findLayer [lindex [split $signal_layers -] 1]]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] eq $port_layer} continue
+      odb::dbBox_create $bpin $port_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      odb::dbBox_destroy $box
+    }
+  }
+}
 
 # ---------------------------------------------------------------------------
 # SRAM tiles
@@ -194,6 +206,14 @@ foreach row [$block getRows] {
   }
 }
 create_blockage -region [list [um $notch_x0] [um $notch_y0] [um $notch_x1] [um $notch_y1]]
+
+# Nets between the readout and the lanes turn around the notch's south-west
+# corner, whose gcells the notch already half fills. A band without cells
+# along its west and south edges leaves those gcells to the wires.
+create_blockage -region [list [expr {[um $notch_x0] - $notch_channel}] [expr {[um $notch_y0] - $notch_channel}] \
+  [um $notch_x0] [um $notch_y1]]
+create_blockage -region [list [um $notch_x0] [expr {[um $notch_y0] - $notch_channel}] \
+  [um $notch_x1] [um $notch_y0]]
 foreach layer_name $all_layers {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   odb::dbObstruction_create $block $layer $notch_x0 $notch_y0 $notch_x1 $notch_y1

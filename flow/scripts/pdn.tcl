@@ -61,19 +61,22 @@ set tm1   [$tech findLayer TopMetal1]
 set tm2   [$tech findLayer TopMetal2]
 set feed  [dbu $pad_feed_width]
 
-proc pad_band {inst pin} {
-  # TopMetal1 band of a pad's supply pin, in die coordinates
-  set box  [$inst getBBox]
-  foreach mpin [[[$inst getMaster] findMTerm $pin] getMPins] {
-    foreach shape [$mpin getGeometry] {
-      if {[[$shape getTechLayer] getName] ne "TopMetal1" || [$shape yMin] < [dbu 100]} continue
-      if {[$inst getOrient] eq "R0"} {
-        return [list [expr {[$box yMin] + [$shape yMin]}] [expr {[$box yMin] + [$shape yMax]}]]
-      }
-      return [list [expr {[$box yMax] - [$shape yMax]}] [expr {[$box yMax] - [$shape yMin]}]]
+proc pad_pin {inst pin layers} {
+  # Inner shape of a pad's supply pin on the first of the layers that has
+  # one, in die coordinates, kept 5 um inside the pad's sides. The shapes at
+  # the bond edge of the pad are passed over.
+  set box [$inst getBBox]
+  set outer [expr {[$inst getOrient] eq "R0" ? [$box yMin] : [$box yMax]}]
+  foreach layer_name $layers {
+    foreach pair [[$inst findITerm $pin] getGeometries] {
+      lassign $pair layer rect
+      if {[$layer getName] ne $layer_name} continue
+      if {abs(([$rect yMin] + [$rect yMax]) / 2 - $outer) < [dbu 100]} continue
+      return [list [expr {max([$rect xMin], [$box xMin] + [dbu 5])}] [$rect yMin] \
+                   [expr {min([$rect xMax], [$box xMax] - [dbu 5])}] [$rect yMax]]
     }
   }
-  fail "pdn: [$inst getName] has no TopMetal1 $pin band"
+  fail "pdn: [$inst getName] has no $pin shape on $layers"
 }
 
 proc ring_line {net side} {
@@ -92,29 +95,33 @@ proc ring_line {net side} {
 }
 
 proc layer_free {other layer x0 y0 x1 y1} {
-  # No shape of the other supply net on this layer in the box
-  foreach net [list $other] {
-    foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
-      foreach shape [$wire getWires] {
-        if {[$shape isVia] || [$shape getTechLayer] ne $layer} continue
-        if {[$shape xMin] < $x1 && $x0 < [$shape xMax] && [$shape yMin] < $y1 && $y0 < [$shape yMax]} { return 0 }
-      }
+  # No shape of the other supply net on this layer within the clearance
+  set clearance [dbu [dict get $::pad_feed_clearance [$layer getName]]]
+  foreach wire [[[ord::get_db_block] findNet $other] getSWires] {
+    foreach shape [$wire getWires] {
+      if {[$shape isVia] || [$shape getTechLayer] ne $layer} continue
+      if {[$shape xMin] < $x1 + $clearance && $x0 - $clearance < [$shape xMax]
+          && [$shape yMin] < $y1 + $clearance && $y0 - $clearance < [$shape yMax]} { return 0 }
     }
   }
   return 1
 }
 
-proc add_feed {wire other layer inst y0 y1 width taken} {
-  # Feed of the given width inside the pad, clear of other supply shapes
-  set box [$inst getBBox]
-  for {set x [expr {[$box xMin] + [dbu 5]}]} {$x + $width <= [$box xMax] - [dbu 5]} {incr x [dbu 5]} {
-    if {$taken ne "" && $x < [lindex $taken 1] && [lindex $taken 0] < $x + $width} continue
-    if {[layer_free $other $layer $x $y0 [expr {$x + $width}] $y1]} {
-      odb::dbSBox_create $wire $layer $x $y0 [expr {$x + $width}] $y1 STRIPE
-      return [list $x [expr {$x + $width}]]
+proc add_feed {wire other layer pin y0 y1 width taken} {
+  # Feed of the given width inside the pin's span, clear of other supply
+  # shapes. Outside the pin it would cross the pad's obstruction.
+  # A place beside the other net's feed comes first, one under it second.
+  lassign $pin pin_x0 pin_y0 pin_x1 pin_y1
+  foreach avoid [list $taken {}] {
+    for {set x $pin_x0} {$x + $width <= $pin_x1} {incr x [dbu 1]} {
+      if {$avoid ne "" && $x < [lindex $avoid 1] && [lindex $avoid 0] < $x + $width} continue
+      if {[layer_free $other $layer $x $y0 [expr {$x + $width}] $y1]} {
+        odb::dbSBox_create $wire $layer $x $y0 [expr {$x + $width}] $y1 STRIPE
+        return [list $x [expr {$x + $width}]]
+      }
     }
   }
-  fail "pdn: no room for a [$layer getName] feed on [$inst getName]"
+  fail "pdn: no room for a [$layer getName] feed between [um $pin_x0] and [um $pin_x1]"
 }
 
 set vdd_feeds [odb::dbSWire_create [$block findNet VDD] ROUTED]
@@ -125,18 +132,21 @@ foreach side {south north} {
   set vss_line [ring_line VSS $side]
   foreach name $pads($side) {
     set inst [$block findInst $name]
-    lassign [pad_band $inst vdd] vdd_low vdd_high
-    lassign [pad_band $inst vss] vss_low vss_high
+    # A VDD pad has its own TopMetal2 pin under an obstruction that covers
+    # the rest of the pad, so its feed lands on that pin. Other pads take
+    # the feed on their TopMetal1 band.
+    set vdd_pin [pad_pin $inst vdd {TopMetal2 TopMetal1}]
+    set vss_pin [pad_pin $inst vss TopMetal1]
     # The VDD ring wire is the outer one, so the VDD feed stops at it.
     if {$side eq "south"} {
-      set vdd_span [list $vdd_low [lindex $vdd_line 1]]
-      set vss_span [list $vss_low [lindex $vss_line 1]]
+      set vdd_span [list [lindex $vdd_pin 1] [lindex $vdd_line 1]]
+      set vss_span [list [lindex $vss_pin 1] [lindex $vss_line 1]]
     } else {
-      set vdd_span [list [lindex $vdd_line 0] $vdd_high]
-      set vss_span [list [lindex $vss_line 0] $vss_high]
+      set vdd_span [list [lindex $vdd_line 0] [lindex $vdd_pin 3]]
+      set vss_span [list [lindex $vss_line 0] [lindex $vss_pin 3]]
     }
-    set used [add_feed $vdd_feeds VSS $tm2 $inst {*}$vdd_span $feed {}]
-    add_feed $vss_feeds VDD $tm1 $inst {*}$vss_span $feed $used
+    set used [add_feed $vdd_feeds VSS $tm2 $vdd_pin {*}$vdd_span $feed {}]
+    add_feed $vss_feeds VDD $tm1 $vss_pin {*}$vss_span $feed $used
     incr fed
   }
 }

@@ -11,6 +11,33 @@ check_constraints place
 set_dont_touch [get_nets scan_tie_low]
 
 # ---------------------------------------------------------------------------
+# Readout region
+# ---------------------------------------------------------------------------
+# From the top of lane 3's halo to the notch, along the east core edge
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set lane3_top 0
+dict for {side inst} [dict get [sram_instances] $lane_corner] {
+  set lane3_top [expr {max($lane3_top, [[$inst getBBox] yMax] + [dbu $macro_halo])}]
+}
+lassign [notch_box] notch_x0 notch_y0
+set region [odb::dbRegion_create $block readout]
+odb::dbBox_create $region [expr {[$core xMax] - [dbu $readout_width]}] $lane3_top [$core xMax] $notch_y0
+set group [odb::dbGroup_create $region readout]
+set members 0
+foreach inst [$block getInsts] {
+  foreach pattern $readout_cells {
+    if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
+      $group addInst $inst
+      incr members
+      break
+    }
+  }
+}
+if {$members == 0} { fail "place: no cell matches the readout region" }
+puts "place: $members cells in the readout region"
+
+# ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density -random_seed $place_seed

@@ -1,0 +1,25 @@
+# ---------------------------------------------------------------------------
+# ci.mk : test command of the repository and the whole sign-off run
+# ---------------------------------------------------------------------------
+PYTHON  ?= python3
+JOBS    ?= 8
+SIGNOFF := signoff run signoff/sqm_chip.toml -j $(JOBS)
+
+.PHONY: ci generated model-tests function
+
+# Continuous integration, from an empty build folder
+ci: check-tools generated model-tests function all check-floorplan-test \
+    equiv early scan-shift scan-shift-test fourstate fourstate-test
+
+# Generated files equal what their generators write
+generated:
+	$(PYTHON) regmap/gen_regmap.py --check
+	$(PYTHON) model/gen_bin_counts.py --check
+	$(PYTHON) tb/gen_cases.py --check
+
+model-tests:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model
+
+# Lock, design, testbench and mutants of the sign-off command
+function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function

@@ -1,0 +1,318 @@
+# ---------------------------------------------------------------------------
+# grt.tcl : spare cells, decap, global route and antenna repair
+# ---------------------------------------------------------------------------
+source [file dirname [info script]]/common.tcl
+
+load_corner_checkpoint 8_cts {slow fast}
+read_modes
+check_constraints grt
+set_wire_parasitics
+set_dont_use $layout_dont_use
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc logic_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [string match sg13g2_decap* [$master getName]]} continue
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  return $area
+}
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    lappend flops [centre $inst]
+  }
+}
+
+# Groups go onto flops, west to east, until every flop is covered
+set groups {}
+foreach flop [lsort -real -index 1 [lsort -real -index 0 $flops]] {
+  lassign $flop x y
+  set covered 0
+  foreach group $groups {
+    if {hypot([lindex $group 0] - $x, [lindex $group 1] - $y) <= $spare_radius} {
+      set covered 1
+      break
+    }
+  }
+  if {!$covered} { lappend groups $flop }
+}
+
+# Ties for a list of input pins, at most tie_fanout pins a tie cell
+proc tie_pins {prefix master pins x y} {
+  global tie_fanout
+  set block [ord::get_db_block]
+  set made {}
+  for {set first 0} {$first < [llength $pins]} {incr first $tie_fanout} {
+    set name ${prefix}_[expr {$first / $tie_fanout}]
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $tie setLocation [dbu $x] [dbu $y]
+    $tie setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    foreach term [$tie getITerms] {
+      if {[$term isOutputSignal]} { $term connect $net }
+    }
+    foreach term [lrange $pins $first [expr {$first + $tie_fanout - 1}]] {
+      $term connect $net
+    }
+    lappend made $name
+  }
+  return $made
+}
+
+set spare_cells {}
+set index 0
+foreach group $groups {
+  lassign $group x y
+  set low  {}
+  set high {}
+  foreach {master count} $spare_group {
+    for {set k 0} {$k < $count} {incr k} {
+      set name spare_${index}_[string range $master 7 end]_$k
+      set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+      $inst setLocation [dbu $x] [dbu $y]
+      $inst setPlacementStatus PLACED
+      foreach term [$inst getITerms] {
+        if {![$term isInputSignal]} continue
+        if {[[$term getMTerm] getName] eq "RESET_B"} {
+          lappend high $term
+        } else {
+          lappend low $term
+        }
+      }
+      if {![string match sg13g2_sdf* $master]} {
+        lappend spare_cells $name
+      }
+    }
+  }
+  lappend spare_cells {*}[tie_pins spare_${index}_low $tie_low $low $x $y]
+  lappend spare_cells {*}[tie_pins spare_${index}_high $tie_high $high $x $y]
+  incr index
+}
+
+# Spare gates and ties stay as they are. Spare flops are left free, since
+# a flop under dont_touch stops later tree and repair steps.
+foreach name $spare_cells {
+  set_dont_touch [get_cells $name]
+}
+foreach net [$block getNets] {
+  if {[string match spare_* [$net getName]]} { set_dont_touch [get_nets [$net getName]] }
+}
+
+detailed_placement
+if {[catch {check_placement -verbose} message]} {
+  fail "grt: placement is not legal after the spare cells: $message"
+}
+
+# Every flop of the design within spare_limit of a group
+set sums {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_} [$inst getName] -> group]} continue
+  lassign [centre $inst] cx cy
+  lassign [expr {[dict exists $sums $group] ? [dict get $sums $group] : {0.0 0.0 0}}] sx sy members
+  dict set sums $group [list [expr {$sx + $cx}] [expr {$sy + $cy}] [expr {$members + 1}]]
+}
+set group_centres {}
+dict for {group sum} $sums {
+  lassign $sum sx sy members
+  lappend group_centres [list [expr {$sx / $members}] [expr {$sy / $members}]]
+}
+set farthest 0.0
+foreach flop $flops {
+  lassign $flop x y
+  set nearest 1e9
+  foreach group $group_centres {
+    set nearest [expr {min($nearest, hypot([lindex $group 0] - $x, [lindex $group 1] - $y))}]
+  }
+  set farthest [expr {max($farthest, $nearest)}]
+}
+if {$farthest > $spare_limit} {
+  fail [format "grt: a flop lies %.1f um from the nearest spare group" $farthest]
+}
+set spare_area 0.0
+set spare_count 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  incr spare_count
+}
+set cell_area [logic_area]
+puts [format "grt: %d spare groups, %d cells, %.0f um2 (%.2f%% of cell area), farthest flop %.1f um" \
+        $index $spare_count $spare_area [expr {100.0 * $spare_area / $cell_area}] $farthest]
+
+# ---------------------------------------------------------------------------
+# Decap
+# ---------------------------------------------------------------------------
+# Placed before detailed routing, decap cells route clean. Placed after,
+# they break the Metal1 spacing rule M1.b against the wires.
+# Gaps too narrow for decap take plain fill cells for the moment, so that
+# every gap is filled, and those are removed again at once.
+filler_placement -prefix DECAP_ [concat $decap_cells $gap_cells]
+foreach inst [$block getInsts] {
+  if {[string match DECAP_* [$inst getName]] && [[$inst getMaster] getName] ni $decap_cells} {
+    odb::dbInst_destroy $inst
+  }
+}
+
+# Logic and decap area in bins over the core
+set core [$block getCoreArea]
+set bin  [dbu $decap_bin]
+proc bin_of {inst} {
+  upvar core core bin bin
+  lassign [$inst getLocation] x y
+  return [expr {($x - [$core xMin]) / $bin}],[expr {($y - [$core yMin]) / $bin}]
+}
+set logic_bins {}
+set decap_bins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set key  [bin_of $inst]
+  if {[string match DECAP_* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    dict lappend decap_bins $key [list $inst $area $y $x]
+  } elseif {[$master getType] ne "CORE"} {
+    continue
+  } elseif {[dict exists $logic_bins $key]} {
+    dict set logic_bins $key [expr {[dict get $logic_bins $key] + $area}]
+  } else {
+    dict set logic_bins $key $area
+  }
+}
+
+# Each bin with logic keeps decap_share of its logic area, spread evenly
+# along its rows, and at least one cell
+dict for {key entries} $decap_bins {
+  set logic [expr {[dict exists $logic_bins $key] ? [dict get $logic_bins $key] : 0.0}]
+  set available 0.0
+  foreach entry $entries { set available [expr {$available + [lindex $entry 1]}] }
+  set ratio [expr {min(1.0, $decap_share * $logic / $available)}]
+  set share [expr {$logic > 0 ? 1.0 : 0.0}]
+  foreach entry [lsort -integer -index 3 [lsort -integer -index 2 $entries]] {
+    if {$share >= 1.0} {
+      set share [expr {$share - 1.0}]
+    } else {
+      odb::dbInst_destroy [lindex $entry 0]
+    }
+    set share [expr {$share + $ratio}]
+  }
+}
+
+set decap_area 0.0
+set decap_count 0
+set kept_bins {}
+foreach inst [$block getInsts] {
+  if {![string match DECAP_* [$inst getName]]} continue
+  set master [$inst getMaster]
+  set decap_area [expr {$decap_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  dict set kept_bins [bin_of $inst] 1
+  incr decap_count
+}
+set empty_bins 0
+foreach key [dict keys $logic_bins] {
+  if {![dict exists $kept_bins $key]} { incr empty_bins }
+}
+set decap_ratio [expr {$decap_area / $cell_area}]
+puts [format "grt: %d decap cells, %.0f um2 (%.2f%% of cell area), %d of %d logic bins without decap" \
+        $decap_count $decap_area [expr {100.0 * $decap_ratio}] $empty_bins [dict size $logic_bins]]
+if {$decap_ratio < $decap_minimum} {
+  fail [format "grt: decap is %.2f%% of the cell area" [expr {100.0 * $decap_ratio}]]
+}
+if {$empty_bins} { fail "grt: $empty_bins bins with logic have no decap" }
+
+global_connect
+check_supply_pins grt
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+# Detailed routing starts only from global routes without overflow. The
+# router may end with gcells over their adjusted capacity where tracks are
+# still free, so its congestion report is counted as well. A few nets from
+# cells at the notch's west edge keep guides across the obstructed notch,
+# which the router does not count as overflow. They are counted apart: the
+# detailed router takes them round the notch, and the floorplan check of
+# the routed DEF finds any wire left inside it.
+set_layer_adjustments
+global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
+lassign [notch_box] notch_x0 notch_y0 notch_x1 notch_y1
+set overflow 0
+set notch_guides 0
+set channel [open $reports/grt_congestion.rpt]
+while {[gets $channel line] >= 0} {
+  if {![regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> x0 y0 x1 y1]} continue
+  if {[dbu $x1] > $notch_x0 && [dbu $x0] < $notch_x1 && [dbu $y1] > $notch_y0 && [dbu $y0] < $notch_y1} {
+    incr notch_guides
+  } else {
+    incr overflow
+  }
+}
+close $channel
+puts "grt: $overflow gcells overflow, $notch_guides gcells of guides across the notch"
+if {$overflow} { fail "grt: $overflow gcells overflow, see $reports/grt_congestion.rpt" }
+
+# ---------------------------------------------------------------------------
+# Antennas
+# ---------------------------------------------------------------------------
+repair_antennas $diode_cell -ratio_margin $antenna_margin
+if {[catch {check_placement -verbose} message]} {
+  fail "grt: placement is not legal after antenna repair: $message"
+}
+set antennas [check_antennas -report_file $reports/grt_antennas.rpt]
+puts "grt: $antennas antenna violations left on the global routes"
+
+# ---------------------------------------------------------------------------
+# Timing on the global routes
+# ---------------------------------------------------------------------------
+# Hold is repaired again on the routes' parasitics, which are closer to the
+# extracted ones than the placement's: the hold margin kept after the tree
+# came out some 0.1 ns smaller on the detailed routes.
+estimate_parasitics -global_routing
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "grt: setup %.3f ns, hold %.3f ns over both modes and corners" $setup $hold]
+global_route -start_incremental
+if {$setup < 0} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+global_connect
+check_supply_pins grt
+check_macros grt
+check_constraints grt
+
+# ---------------------------------------------------------------------------
+# Summary
+# ---------------------------------------------------------------------------
+set summary [open $reports/grt_summary.txt w]
+puts $summary [format "%-28s %12d"       "spare groups"     $index]
+puts $summary [format "%-28s %12d"       "spare cells"      $spare_count]
+puts $summary [format "%-28s %12.2f %%"  "spare share"      [expr {100.0 * $spare_area / $cell_area}]]
+puts $summary [format "%-28s %12.1f um"  "farthest flop"    $farthest]
+puts $summary [format "%-28s %12d"       "decap cells"      $decap_count]
+puts $summary [format "%-28s %12.2f %%"  "decap share"      [expr {100.0 * $decap_ratio}]]
+puts $summary [format "%-28s %12d"       "overflow gcells"  $overflow]
+puts $summary [format "%-28s %12d"       "notch guide gcells" $notch_guides]
+puts $summary [format "%-28s %12d"       "antenna left"     $antennas]
+puts $summary [format "%-28s %12.3f ns"  "setup WNS"        [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $summary [format "%-28s %12.3f ns"  "hold WNS"         [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+close $summary
+
+save_checkpoint 9_grt

@@ -15,7 +15,9 @@ ci: check-tools generated model-tests function all check-floorplan-test \
 generated:
 	$(PYTHON) regmap/gen_regmap.py --check
 	$(PYTHON) model/gen_bin_counts.py --check
-	$(PYTHON) tb/gen_cases.py --check
+	rm -rf build/cases_check
+	$(PYTHON) tb/gen_cases.py --out build/cases_check
+	for case in build/cases_check/*; do diff -r $$case tests/cases/$$(basename $$case) || exit 1; done
 
 model-tests:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model

@@ -149,6 +149,7 @@ set holding_sync [get_pins {u_core.u_reg_file.u_sync_holding.sync_first*/D}]
 set_max_delay 8.0 -ignore_clock_latency -to $holding_sync
 set_false_path -hold -to $holding_sync
 
+# ring_load into its clk synchronizer, bounded from the pin
 set ring_load_sync [get_pins {u_core.u_reg_file.u_sync_load.sync_first*/D}]
 set_max_delay 58.0 -ignore_clock_latency -from [get_ports ring_load] -to $ring_load_sync
 set_false_path -hold -to $ring_load_sync

@@ -61,7 +61,7 @@ proc tie_pins {prefix master pins x y} {
     set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     $tie setLocation [dbu $x] [dbu $y]
     $tie setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     foreach term [$tie getITerms] {
       if {[$term isOutputSignal]} { $term connect $net }
     }

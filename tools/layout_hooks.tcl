@@ -5,7 +5,7 @@
 # Clock trees, with the tree builder's own bounds on skew and on leaf slew.
 # Without a skew bound the tree builder spends skew on data paths.
 proc build_clock_trees {buffers cluster_size max_skew max_slew} {
-  clock_tree_synthesis -buf_list $buffers -sink_clustering_size $cluster_size \
+  clock_tree_synthesis -buf_list $buffers -sink_clustering_size $cluster_size -no_gate_clones \
     -max_skew $max_skew -max_slew $max_slew
 }
 

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# fill_feol.py : Activ and GatPoly fill outside every cell
+# fill_feol.py : Activ and GatPoly fill, SRAM keep-out for metal fill
 # ---------------------------------------------------------------------------
 # The kit's own Activ and GatPoly fill works on the flat front end of the
 # whole die and does not finish at this size, so this script fills only the
@@ -11,6 +11,7 @@ import pya
 ACTIV_FILL = (1, 22)
 POLY_FILL = (5, 22)
 EDGE_SEAL = (39, 0)
+SRAM_NOFILL = [(8, 23), (10, 23), (30, 23), (50, 23)]
 
 # Tile of 11.0 x 5.8 um: an Activ square and a GatPoly square of 5.0 um
 # (the largest fill width, AFil.a and GFil.a) side by side, 0.5 um apart.
@@ -74,6 +75,22 @@ area = free.area() * dbu * dbu / 1e6
 print(f"fill: {tiles} tiles over {area:.3f} mm2 of free area")
 if tiles == 0:
     fail("no fill tile placed")
+
+# ---------------------------------------------------------------------------
+# SRAM keep-out for the metal fill
+# ---------------------------------------------------------------------------
+# The kit's SRAM layouts hold no bit cells, so the metal fill that follows
+# would find room on Metal1 to Metal4 over the arrays, where the real macro
+# has its own metal. No-fill markers over each SRAM keep it off those layers.
+srams = pya.Region()
+for instance in top.each_inst():
+    if instance.cell.name.startswith("RM_IHPSG13"):
+        srams.insert(instance.bbox())
+if srams.is_empty():
+    fail("no SRAM in the layout")
+for marker in SRAM_NOFILL:
+    top.shapes(layout.layer(*marker)).insert(srams)
+print(f"fill: no-fill markers over {srams.count()} SRAMs")
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False

@@ -117,6 +117,11 @@ from   = ["u_core.u_ring_stage.stage", "u_core.u_reg_file.ring_response"]
 reason = "ring command and response, held while the toggle that qualifies them crosses"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["ring_load", "u_core.u_ring_stage.waiting"]
+reason = "ring_load and the stage's holding flag, each through a two-flop synchronizer, qualify a ring request in clk"
+
+[[crossing]]
 scheme = "static"
 from   = ["test_mode", "scan_en"]
 reason = "test pins, held for a whole test and constant in each mode"
@@ -128,3 +133,13 @@ reason = "test pins, held for a whole test and constant in each mode"
 hold   = { scan_en = 0, test_mode = 0 }
 stage  = "layout"
 reason = "scan flops and chains are added by the flow after synthesis; functional mode holds the test pins low"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+# The core grid is fed at the twelve core supply pads, at the point of the
+# ring or feed nearest to each pad.
+[power]
+# Written by flow/power_sources.py from the routed DEF
+sources.VDD = [["TopMetal2", 2820.000, 2152.995], ["TopMetal2", 765.500, 2418.500], ["TopMetal2", 1781.500, 2418.500], ["TopMetal2", 1611.500, 281.500], ["TopMetal1", 350.400, 466.000], ["TopMetal1", 350.400, 2233.000]]
+sources.VSS = [["TopMetal2", 2800.000, 2261.655], ["TopMetal1", 1291.000, 2400.000], ["TopMetal1", 2307.000, 2400.000], ["TopMetal1", 444.000, 300.000], ["TopMetal1", 2645.000, 300.000], ["TopMetal2", 300.000, 1309.655]]

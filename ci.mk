@@ -25,3 +25,17 @@ model-tests:
 # Lock, design, testbench and mutants of the sign-off command
 function:
 	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+
+# ---------------------------------------------------------------------------
+# Whole sign-off
+# ---------------------------------------------------------------------------
+# The chip from its sources to GDS, then the sign-off command and the
+# project's own checks on the routed netlist. The command's verdict comes
+# last, so that every own check has run when it fails.
+ROUTED := build/flow/10_route.v
+
+.PHONY: signoff
+signoff: gds check-floorplan
+	$(MAKE) scan-shift NETLIST_FINAL=$(ROUTED)
+	$(MAKE) fourstate NETLIST_FINAL=$(ROUTED)
+	$(SIGNOFF)

@@ -29,19 +29,44 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk",      "period_ns": 8.333,  "target_ns": 8.333},
-    {"port": "adc_clk",  "period_ns": 33.333, "target_ns": 33.333},
-    {"port": "ring_clk", "period_ns": 100.0,  "target_ns": 100.0}
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "adc_clk",
+      "period_ns": 33.333,
+      "target_ns": 33.333
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "sqm_chip_tb",
-    "files": ["tb/sqm_tb_pkg.sv", "tb/ring_neighbour.sv", "tb/sqm_chip_tb.sv"],
+    "files": [
+      "rtl/sqm_regs_pkg.sv",
+      "tb/sqm_tb_pkg.sv",
+      "tb/ring_neighbour.sv",
+      "tb/sqm_chip_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
     "timescale": "1ns/1ps",
-    "defines": ["FUNCTIONAL"],
+    "defines": [
+      "FUNCTIONAL"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=bins",
@@ -51,14 +76,28 @@
       "+test=overflow",
       "+test=epoch_readout",
       "+test=loads",
-      "+test=databits"
+      "+test=databits",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/sqm_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_sustained_msps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sustained_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

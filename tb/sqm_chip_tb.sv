@@ -914,14 +914,15 @@ module sqm_chip_tb;
 
   // Power-on reset, pulsed twice. From a random start, a reset synchronizer
   // whose output is already low gives its domain no falling reset edge, and
-  // clk_rd does not run during rst_n. After the first release every
-  // synchronizer output is high, so the second pulse reaches every
-  // flip-flop as an edge.
+  // neither clk_rd nor a stopped adc_clk has an edge during rst_n. adc_clk
+  // runs between the pulses, so that every synchronizer output is high after
+  // the first and the second reaches every flip-flop as an edge.
   task automatic power_on_reset();
     rst_n = 1'b0;
     #(RST_MIN_NS * 2);
     rst_n = 1'b1;
-    #(RST_MIN_NS * 3);
+    play_constant(8'd0, 8'd0, 6, 33333);
+    #(RST_MIN_NS * 2);
     rst_n = 1'b0;
     #(RST_MIN_NS);
     rst_n = 1'b1;
@@ -1916,6 +1917,47 @@ module sqm_chip_tb;
                  {48{1'b1}});
   endtask
 
+  // Under test_mode every domain runs on clk and the reset synchronizers
+  // pass rst_n straight through, so the ring stage shifts on clk edges.
+  task automatic ring_frame_on_clk(input logic [47:0] command, output logic [47:0] answer);
+    for (int bit_index = 47; bit_index >= 0; bit_index--) begin
+      @(negedge clk);
+      ring_load = 1'b0;
+      answer[bit_index] = dut_ring_dout;
+      host_din = command[bit_index];
+    end
+    @(negedge clk);
+    ring_load = 1'b1;
+    repeat (40)
+      @(negedge clk);
+  endtask
+
+  task automatic test_mode_ring();
+    logic [47:0] answer;
+    monitor_on = 1'b0;
+    ring_flush();
+    test_mode  = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (4)
+      @(negedge clk);
+    rst_n = 1'b1;
+    ring_frame_on_clk(ring_read_word(ADDR_ID), answer);
+    ring_frame_on_clk(ring_read_word(ADDR_SCRATCH), answer);
+    if (answer != ring_response(STATUS_NOT_EXECUTED, ADDR_ID, 32'h0))
+      fail($sformatf("test_mode: first command after rst_n answered %012h", answer));
+    ring_frame_on_clk(ring_write_word(ADDR_SCRATCH, 32'h7E57_0001), answer);
+    if (answer != ring_response(STATUS_DONE, ADDR_SCRATCH, 32'h0))
+      fail($sformatf("test_mode: read of SCRATCH answered %012h", answer));
+    ring_frame_on_clk(ring_read_word(ADDR_SCRATCH), answer);
+    ring_frame_on_clk(48'h0, answer);
+    if (answer != ring_response(STATUS_DONE, ADDR_SCRATCH, 32'h7E57_0001))
+      fail($sformatf("test_mode: SCRATCH read back as %012h", answer));
+    repeat (60)
+      @(negedge clk);
+    test_mode = 1'b0;
+  endtask
+
   task automatic run_registers();
     logic [11:0] gaps[7];
     watchdog_us = 4000.0;
@@ -1938,12 +1980,13 @@ module sqm_chip_tb;
         chip_check(channel_address(channel, 4'(offset)), 32'h0, 32'hFFFF_FFFF);
 
     // Every shadow of every channel with a pattern and then its complement,
-    // all written before any is read, so that a write that reaches another
-    // register shows
+    // all written before any is read and in both orders, so that a write
+    // that reaches another register shows
     for (int pass = 0; pass < 2; pass++) begin
       for (int channel = 0; channel < NUM_CH; channel++)
-        for (int offset = 0; offset < 5; offset++)
-          chip_write(channel_address(channel, 4'(offset)), shadow_pattern(channel, offset, pass[0]));
+        for (int step = 0; step < 5; step++)
+          chip_write(channel_address(channel, 4'(pass ? 4 - step : step)),
+                     shadow_pattern(channel, pass ? 4 - step : step, pass[0]));
       for (int channel = 0; channel < NUM_CH; channel++)
         for (int offset = 0; offset < 5; offset++)
           chip_check(channel_address(channel, 4'(offset)),
@@ -2020,6 +2063,18 @@ module sqm_chip_tb;
     for (int offset = 0; offset < 5; offset++)
       chip_check(channel_address(13, 4'(offset)), shadow_pattern(13, offset, 1'b1) & shadow_bits(offset),
                  32'hFFFF_FFFF);
+
+    // The ring under test_mode, then a functional reset with ring_load low
+    test_mode_ring();
+    expect_now_check[dut_position] = 1'b0;
+    expect_nothing(dut_position);
+    ring_command[dut_position] = 48'h0;
+    ring_shift();
+    power_on_reset();
+    repeat (3)
+      @(posedge ring_clk);
+    chip_command(ring_read_word(ADDR_ID), ring_response(STATUS_NOT_EXECUTED, ADDR_ID, 32'h0), {48{1'b1}});
+    chip_check(ADDR_SCRATCH, 32'h0, 32'hFFFF_FFFF);
     ring_flush();
     finish_run();
   endtask
@@ -2202,14 +2257,9 @@ module sqm_chip_tb;
     repeat (20)
       @(posedge ring_clk);
 
-    // ring_load fell before clk took the write. Whether it is executed is
-    // open between the documents, but it is executed whole or not at all.
-    for (int chip = 0; chip < chain_length; chip++)
-      ring_command[chip] = (chip == dut_position) ? ring_read_word(ADDR_SCRATCH) : others[neighbour_of(chip)];
-    expect_neighbours();
-    expect_either(dut_position, ring_response(STATUS_DONE, ADDR_SCRATCH, 32'h2222_0002), all_ones,
-                  ring_response(STATUS_DONE, ADDR_SCRATCH, 32'h2222_0001));
-    ring_frame();
+    // ring_load fell before clk took the write, so it is not executed
+    chain_frame(others, ring_read_word(ADDR_SCRATCH), ring_response(STATUS_DONE, ADDR_SCRATCH, 32'h2222_0001),
+                all_ones);
     chain_frame(others, ring_read_word(ADDR_ID), ring_response(STATUS_DONE, ADDR_ID, ID_RESET), all_ones);
 
     // A neighbour that does not answer leaves its command for the host

@@ -6,7 +6,7 @@ package sqm_tb_pkg;
   import sqm_regs_pkg::*;
 
   // Sizes
-  localparam int NUM_CH        = sqm_cfg_pkg::NUM_CH;
+  localparam int NUM_CH        = int'(ID_RESET[7:0]);
   localparam int CHAIN_MAX     = 5;
   localparam int STREAM_MAX    = 16384;
   localparam int SCRIPT_MAX    = 2048;

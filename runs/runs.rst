@@ -1,0 +1,28 @@
+.. ---------------------------------------------------------------------------
+.. runs.rst : table of flow and sign-off runs
+.. ---------------------------------------------------------------------------
+
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command, at the slow
+corner (1.08 V, 125 C) for setup and the fast corner (1.32 V, -40 C) for
+hold, with 5% derates and the specification's uncertainty. Slack before the
+clock tree is with ideal clocks; after it, with the built trees. Overflow
+is in gcells at global route. Area is the standard-cell area without fill.
+
+=====  =======  ==================  =======  ======  ======  ========  =====  ==========  ======
+Run    Commit   Stage reached       WNS ns   TNS ns  Hold    Overflow  DRC    Area mm2    Cells
+=====  =======  ==================  =======  ======  ======  ========  =====  ==========  ======
+R01    cbc519b  synthesis           n/a      n/a     n/a     n/a       n/a    n/a         38,650
+R02    c5262f4  detailed placement  +0.363   0.000   n/a     139       n/a    1.084       51,881
+R03    6b3a10c  detailed route      +0.610   0.000   +0.026  0         0      1.153       57,589
+S1     8d968cb  whole sign-off      +0.694   0.000   +0.014  0         fill   1.154       57,589
+=====  =======  ==================  =======  ======  ======  ========  =====  ==========  ======
+
+R01 counts logic cells of the synthesized netlist; R02 and R03 count placed
+cells, buffers, tree, decap and spare cells included. R03's slack is the
+sign-off command's, on its own extraction of the routed layout (setup and
+hold at every corner in both modes passed). Records: ``r01_lane_count.rst``,
+``r02_first_placement.rst``, ``r03_first_route.rst``, ``s1_first_signoff.rst``.
+S1's DRC markers all lie on fill shapes.

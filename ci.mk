@@ -22,9 +22,9 @@ generated:
 model-tests:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model
 
-# Lock, design, testbench and mutants of the sign-off command
+# Lock, design, testbench, coverage and mutants of the sign-off command
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # ---------------------------------------------------------------------------
 # Whole sign-off

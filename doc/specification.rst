@@ -150,8 +150,9 @@ sample of the channel.
 Load       Requested by                    Effect at its sample
 =========  ==============================  =============================================================
 Full load  ``LOAD_NOW`` (next sample) or   phases, chip index, G1, G2 and both steps copied from the
-           ``LOAD_AT_EPOCH`` (next marked  shadows, data sign set to +1, prompt sums restarted, no dump,
-           sample)                         and no NCO advance at this sample
+           ``LOAD_AT_EPOCH`` (next marked  shadows, data sign from ``CODE_STATE`` bit 30, prompt sums
+           sample)                         restarted, no dump; on a sample with drop tag ``t`` both
+                                           phases are the shadows advanced by ``t`` steps
 Step load  ``LOAD_STEPS`` (next sample)    carrier and code steps copied from the shadows, then the
                                            normal advance with the new steps (change C1)
 =========  ==============================  =============================================================
@@ -250,8 +251,9 @@ data bit off the histogram contributions, so bit changes no longer cancel the
 sums. After a data bit change the histogram is accumulated with the wrong
 sign for one code period, because the sign comes from the period before. With
 20 code periods per data bit, at most one period in twenty subtracts, and the
-coherent sum keeps at least 90% of its value. After a reset and after a full
-load the data sign is +1. The isolated chip's own value is multiplied in as
+coherent sum keeps at least 90% of its value. After a reset the data sign is
++1, and a full load takes it from ``CODE_STATE`` bit 30, which the host sets
+from its own tracking. The isolated chip's own value is multiplied in as
 well, so pulses of both polarities add up.
 
 Each sum is 32-bit signed and saturates at the limits. A saturating add sets
@@ -646,7 +648,36 @@ The 2.5 mm die leaves about 0.1 mm east and west and 0.14 mm north and south
 between the pads' inner edge and the core, less the seal ring, for the core
 power ring.
 
-8.3 Placement of the units
+8.3 Outline at RTL freeze
+-------------------------
+
+The plan's figures above rest on an estimate of 6,000 flip-flops. The RTL
+at freeze has 11,566 flip-flops, because every channel keeps 157 running
+bits, 156 shadow bits and 128 prompt and dump bits, and the lane pipelines
+add about 1,900. The outline was therefore drawn again from the synthesized
+and placed area, as the table below derives. Halos are counted as drawn,
+smaller where a macro is flush with the core edge.
+
+======================  ===============  ===================================================
+Figure                  Value            Derivation
+======================  ===============  ===================================================
+Cell area, placed       1.095 mm2        scan flops, clock gates, placement buffers (R03)
+Free area at 52%        2.105 mm2        1.095 / 0.52
+Free area drawn         2.089 mm2        rectangle less notch, SRAMs and halos
+SRAM area               1.205 mm2        8 x 685.49 x 219.77 um
+Halos                   0.350 mm2        30 um, less where flush with the core edge
+Core rectangle          4.372 mm2        2.346 x 1.860 mm
+Notch                   0.727 mm2        0.953 x 0.764 mm, 16.6% of the rectangle
+Utilization, placed     52.4%            1.095 / 2.089
+Die                     3.10 x 2.70 mm   core plus 50 um core ring channel, 180 um pads and
+                                         140 um for bond pads and seal ring on every side
+======================  ===============  ===================================================
+
+The core height stays 1.86 mm, set by the three tiles of the west column,
+and the width grows to 2.346 mm. The die is therefore 3.10 x 2.70 mm in
+place of the plan's 2.5 mm.
+
+8.4 Placement of the units
 --------------------------
 
 Each lane has a tile of two SRAMs that face each other across a datapath band.

@@ -234,7 +234,10 @@ def main():
             faults += trace_faults or compare(chain, flops, rows[chain])
             inverted.append(inversions % 2)
             print(f"chain {chain}: {len(flops)} flops traced, {rows[chain]['length']} in the report")
-        every_flop = {name for name, (cell, _) in cells.items() if SCAN_FLOP.match(cell)}
+        # Spare flops have every input tied and join no chain until an ECO
+        # uses them
+        every_flop = {name for name, (cell, _) in cells.items()
+                      if SCAN_FLOP.match(cell) and not name.startswith("spare_")}
         missing = sorted(every_flop - on_chain)
         if missing:
             faults.append(f"{len(missing)} scan flops are on no chain, for example {missing[0]}")

@@ -54,6 +54,12 @@ gate-level checks, the flow from synthesis to a GDS with seal ring and
 fill, timing at both corners in both modes, LVS, antennas, equivalence of
 the routed netlist with the RTL, and the scan-shift and four-state checks.
 
+**RTL freeze** is declared at commit `0f16820`, after the first full pass to
+GDS and sign-off found no RTL fault. The core and die outline that the 52%
+rule gives is derived in the specification, section 8.3. A later RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit message.
+
 Open, each with its figure and cause in `signoff/pending`: the control
 mutants (65% of the 70% bar), the clock-tree copies of the test clock
 multiplexers left with an open test input in S1's layout (fixed in the flow

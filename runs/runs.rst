@@ -18,6 +18,7 @@ R01    cbc519b  synthesis           n/a      n/a     n/a     n/a       n/a    n/
 R02    c5262f4  detailed placement  +0.363   0.000   n/a     139       n/a    1.084       51,881
 R03    6b3a10c  detailed route      +0.610   0.000   +0.026  0         0      1.153       57,589
 S1     8d968cb  whole sign-off      +0.694   0.000   +0.014  0         fill   1.154       57,589
+S2     0a12ebe  sign-off groups     +0.729   0.000   +0.101  0         n/a    n/a         n/a
 =====  =======  ==================  =======  ======  ======  ========  =====  ==========  ======
 
 R01 counts logic cells of the synthesized netlist; R02 and R03 count placed
@@ -25,4 +26,5 @@ cells, buffers, tree, decap and spare cells included. R03's slack is the
 sign-off command's, on its own extraction of the routed layout (setup and
 hold at every corner in both modes passed). Records: ``r01_lane_count.rst``,
 ``r02_first_placement.rst``, ``r03_first_route.rst``, ``s1_first_signoff.rst``.
-S1's DRC markers all lie on fill shapes.
+S1's DRC markers all lie on fill shapes. S2 ran only structure, crossings,
+grid, power, IR, slack and clocks (``s2_layout_recheck.rst``).

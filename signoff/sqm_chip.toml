@@ -118,8 +118,14 @@ reason = "ring command and response, held while the toggle that qualifies them c
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["ring_load", "u_core.u_ring_stage.waiting"]
-reason = "ring_load and the stage's holding flag, each through a two-flop synchronizer, qualify a ring request in clk"
+from   = ["ring_load"]
+to     = ["u_core.u_reg_file.u_sync_load.sync_first"]
+reason = "ring_load, timed against ring_clk at the stage, reaches clk only through its two-flop synchronizer to qualify a request"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_ring_stage.waiting"]
+reason = "the stage's holding flag qualifies a ring request in clk through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "static"

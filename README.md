@@ -15,7 +15,7 @@ frames from a 16-bit bus with a forwarded 60 MHz clock. The core runs at
 ## Targets and results
 
 The figures below come from the whole sign-off run S1 of commit
-`8d968cb` (all groups, both modes, all three corners; record
+`8d968cb` and the partial run S2 ([runs/s2_layout_recheck.rst](runs/s2_layout_recheck.rst)) (all groups, both modes, all three corners; record
 [runs/s1_first_signoff.rst](runs/s1_first_signoff.rst)) unless a row names
 another run. The chip is **not signed off**: S1 ended in SIGNOFF FAIL, and
 every miss stands in [signoff/pending](signoff/pending).
@@ -23,8 +23,8 @@ every miss stands in [signoff/pending](signoff/pending).
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Power at the workload | no limit | 71.1 mW | S1 power |
-| Core clock, setup at slow 1.08 V 125 C with 5% OCV, 250 ps uncertainty | 8.333 ns, slack >= 0 | +0.694 ns, worst of both modes | S1 slack |
-| Hold at fast 1.32 V -40 C, 50 ps uncertainty | slack >= 0 | +0.014 ns, worst of both modes | S1 slack |
+| Core clock, setup at slow 1.08 V 125 C with 5% OCV, 250 ps uncertainty | 8.333 ns, slack >= 0 | +0.694 ns (S1), +0.729 ns (S2), worst of both modes | S1, S2 slack |
+| Hold at fast 1.32 V -40 C, 50 ps uncertainty | slack >= 0 | +0.014 ns (S1), +0.101 ns (S2), worst of both modes | S1, S2 slack |
 | Sustained sample rate | 30 Msps | 30.0 Msps | S1 bench, `bench_sustained_msps` |
 | Sample inputs, ring, readout port budgets | 14 ns, 50 ns, 7.5 ns into 10 pF | met at every corner | S1 slack, sdc, electrical |
 | Standard cells | about 30,000 (ceiling 60,000) | 44,915 synthesized (logic cells 40,889), 57,589 placed | S1 size, R03 |
@@ -35,7 +35,7 @@ every miss stands in [signoff/pending](signoff/pending).
 | Scan | 8 chains within 10% | 8 chains of 1,445 to 1,447 flops; flush passes | `make scan-shift` |
 | Decap | >= 4% of cell area, every region | 4.53%, in all 75 logic bins of 200 um | R03 |
 | Spare cells | about 2%, one group within 200 um of every flop | 2.01%, farthest flop 165 um | R03 |
-| Static IR drop | <= 1.6% at the workload's power | not measured: no supply sources in S1 | S1 ir (error) |
+| Static IR drop | <= 1.6% at the workload's power | 0.381% VDD, 0.342% VSS | S2 ir |
 | Antennas | 0 | 0 | S1 antenna |
 | DRC, LVS with pads, seal ring and fill | clean | LVS clean; DRC fails on fill shapes only | S1 drc, lvs |
 | Metal density after fill | within rules on every layer | within rules (kit density deck) | R03 |
@@ -61,11 +61,15 @@ needs a reason from a report, a review or a failing test, named in its
 commit message.
 
 Open, each with its figure and cause in `signoff/pending`: the control
-mutants (65% of the 70% bar), the clock-tree copies of the test clock
-multiplexers left with an open test input in S1's layout (fixed in the flow
-since, not yet signed off on a new layout), the supply feed points and the
-static IR drop, the I/O supply nets' feed check, DRC, and the rows of the
-design review marked open in [doc/design_review.rst](doc/design_review.rst).
+mutants (65% against the 70% bar), DRC markers on fill shapes (metal fill
+narrower than 1 um, Activ and GatPoly fill too close to Activ), the feed of
+the I/O supply nets, which run only inside the pad ring, the figure record
+`runs/signoff.csv`, and the rows of the design review marked open in
+[doc/design_review.rst](doc/design_review.rst). S1 also failed on open test
+inputs of clock-mux copies, two unlisted crossings and missing supply
+sources; the layout and configuration of S2 pass those checks, but S2 ran
+only the groups that S1 failed on, with timing and power, so no whole run
+has been made on the layout of S2 yet.
 
 The register map is written once and every view is generated from it,
 with a check that fails when a committed view drifts from the map, as the

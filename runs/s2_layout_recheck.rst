@@ -11,7 +11,7 @@ the core supply feed points and the ring_load crossing entries. The chip
 was rebuilt to GDS from commit ``0a12ebe`` and the groups that S1 failed
 on, with timing and power, were run again on it (``--only structure,
 crossings, grid, power, ir, slack, clocks``), with the configuration of
-commit ``S2_COMMIT``.
+commit ``36e132a``.
 
 ===============================  ===========  ===========
 Figure                           S1           S2

@@ -133,7 +133,8 @@ are pytest files in ``tests/model/``.
        of the rising-edge ones in the scan chains.
      - Sign-off slack at the slow and fast corners in func on the routed
        layout. Scan-shift simulation through every chain.
-     - next
+     - now (S1: slack passed at every corner in both modes; scan-shift
+       check passes on the routed netlist of S2)
    * - R9
      - The readout pads at 10 pF exceed their Liberty limit of about 2 pF,
        and at 10 pF a pad falls up to 0.62 ns sooner than it rises. A
@@ -145,7 +146,7 @@ are pytest files in ``tests/model/``.
        ``clk_rd`` tree, and data launch at least 0.7 ns after it.
      - Sign-off timing (output setup and hold on ``rd_*`` at both corners) and
        the electrical check on the routed layout.
-     - next
+     - now (S1: slack, sdc and electrical passed)
    * - L1
      - The ring command rate falls with the chain length. The frame also needs
        six load cycles besides its ``48 N`` shift cycles.
@@ -424,7 +425,7 @@ also listed in ``signoff/pending`` under project keys.
      - low
      - Every input has ``-min 0`` at the pin.
      - ``make early`` (constraints), sign-off hold at the fast corner.
-     - next
+     - now (S1: hold passed at the fast corner)
    * - V19
      - A sample-port reset drops up to about 18 samples that advance no NCO
        and are not counted.
@@ -440,7 +441,7 @@ also listed in ``signoff/pending`` under project keys.
      - Stated in the specification. The first access after a reset is tested
        through the sample port and the readout.
      - ``+test=resets``. Coverage exclusions come with coverage.
-     - next
+     - now (coverage passed in S1 without exclusions)
    * - V21
      - A testbench ``adc_clk`` a few ppm faster than ``clk/4`` drops samples
        and lowers the measured rate.
@@ -454,7 +455,7 @@ also listed in ``signoff/pending`` under project keys.
      - The fast corner uses the SRAM's -55 C view, stated in the sign-off
        configuration.
      - Sign-off timing at the fast corner.
-     - next
+     - now (S1: corners and slack passed)
    * - V23
      - A full load always set the data sign to +1, so a load during a -1 data
        bit summed its first period with the wrong sign.
@@ -463,15 +464,17 @@ also listed in ``signoff/pending`` under project keys.
      - ``tests/model/test_loads.py`` (load takes the data sign).
      - now
 
-3 Coverage by milestone
-=======================
+3 Coverage
+==========
 
-At the end of this milestone the model tests, the bench runs ``workload``,
-``bins``, ``resets``, ``reset_min``, ``ring_chain``, ``overflow``,
-``epoch_readout``, ``loads`` and ``databits``, the floorplan check in CI and
-the placement records in ``runs/`` exist. The ``workload`` run measures the
-sustained sample rate and gives the activity for the power analysis. The
-routed checks come with the next milestone: sign-off timing at both corners
-(R8, R9, L9), the electrical check of the readout pads (R9), the scan-shift
-simulation through every chain (R8), the crossing check (R5) and the routing
-check of the notch (L4).
+The model tests, the ten bench runs (``workload``, ``bins``, ``resets``,
+``reset_min``, ``ring_chain``, ``overflow``, ``epoch_readout``, ``loads``,
+``databits`` and ``registers``), the floorplan check in CI and the records in
+``runs/`` exist. The ``workload`` run measures the sustained sample rate and
+gives the activity for the power analysis. The routed checks were made in
+the whole sign-off run S1 and the partial run S2: timing at both corners
+(R8, R9, L9), the electrical check of the readout pads (R9), the crossing
+check (R5, passed in S2), the routing check with the notch free of wires
+(L4), and the scan-shift simulation through every chain of the routed
+netlist (R8, on the layout of S2). Rows whose coverage is still missing are
+marked open and listed in ``signoff/pending``.

@@ -132,3 +132,9 @@ against   = "pin"
 [[goal]]
 figure = "bench_sustained_msps"
 min    = 30.0
+
+# Die outline at RTL freeze: the core at 52% of the area that SRAMs, halos
+# and the notch leave free, with the pad ring around it (3.10 x 2.70 mm)
+[[goal]]
+figure = "die_area_um2"
+max    = 8370000

@@ -279,3 +279,5 @@ fourstate-test:
 # Test command
 # ---------------------------------------------------------------------------
 include ci.mk
+include views.mk
+include checks.mk

@@ -8,8 +8,9 @@ SIGNOFF := signoff run signoff/sqm_chip.toml -j $(JOBS)
 .PHONY: ci generated model-tests function
 
 # Continuous integration, from an empty build folder
-ci: check-tools generated model-tests function all check-floorplan-test \
-    equiv early scan-shift scan-shift-test fourstate fourstate-test
+ci: check-tools generated model-tests function all pins-check check-floorplan-test \
+    equiv early scan-shift scan-shift-test fourstate fourstate-test \
+    route check-layout check-layout-test
 
 # Generated files equal what their generators write
 generated:
@@ -29,13 +30,19 @@ function:
 # ---------------------------------------------------------------------------
 # Whole sign-off
 # ---------------------------------------------------------------------------
-# The chip from its sources to GDS, then the sign-off command and the
-# project's own checks on the routed netlist. The command's verdict comes
-# last, so that every own check has run when it fails.
+# The chip from its sources to GDS, the project's own checks on the routed
+# layout and netlist, the sign-off command and the hand-off views. Every
+# step runs before the target fails on any of them.
 ROUTED := build/flow/10_route.v
 
 .PHONY: signoff
-signoff: gds check-floorplan
-	$(MAKE) scan-shift NETLIST_FINAL=$(ROUTED)
-	$(MAKE) fourstate NETLIST_FINAL=$(ROUTED)
-	$(SIGNOFF)
+signoff: gds
+	@status=0; \
+	  $(MAKE) check-floorplan || status=1; \
+	  $(MAKE) check-layout || status=1; \
+	  $(MAKE) check-layout-test || status=1; \
+	  $(MAKE) scan-shift NETLIST_FINAL=$(ROUTED) || status=1; \
+	  $(MAKE) fourstate NETLIST_FINAL=$(ROUTED) || status=1; \
+	  $(SIGNOFF) || status=1; \
+	  $(MAKE) views VIEWS_RUN=build/signoff/sqm_chip || status=1; \
+	  exit $$status

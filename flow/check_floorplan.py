@@ -9,6 +9,16 @@ import sys
 
 ORIENT_DEF = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+NOT_LOGIC_CLASSES = {"SPACER", "ANTENNACELL", "WELLTAP", "ENDCAP"}
+NOT_LOGIC_NAMES = r"sg13g2_(fill|decap|antenna|tap)"
+BUFFER_NAMES = r"sg13g2_(buf|dlygate\w*)_\d+$"
+INVERTER_NAMES = r"sg13g2_inv_\d+$"
+FLOP_NAMES = r"sg13g2_s?df"
+
+# Density windows of 100 um hold about 26 rows and 14 gcells a side, so a
+# window averages over the bin-to-bin spread that global placement leaves.
+DENSITY_WINDOW = 100.0
+DENSITY_MIN_FREE = 0.25
 
 
 # ---------------------------------------------------------------------------
@@ -28,18 +38,37 @@ def read_settings(path):
 
 
 def read_lef_sizes(paths):
-    sizes = {}
+    return {name: macro["size"] for name, macro in read_lef_macros(paths).items()}
+
+
+def read_lef_macros(paths):
+    """Size, class and signal pin directions of every macro."""
+    macros = {}
     for path in paths:
-        macro = None
+        macro, pin = None, None
         for line in open(path):
             words = line.split()
             if words[:1] == ["MACRO"]:
-                macro = words[1]
-            elif macro and words[:1] == ["SIZE"]:
-                sizes[macro] = (float(words[1]), float(words[3]))
-            elif macro and words[:1] == ["END"] and words[1:2] == [macro]:
-                macro = None
-    return sizes
+                macro = {"size": None, "class": [], "pins": {}}
+                macros[words[1]] = macro
+                name = words[1]
+            elif macro is None:
+                continue
+            elif words[:1] == ["CLASS"] and pin is None:
+                macro["class"] = [word for word in words[1:] if word != ";"]
+            elif words[:1] == ["SIZE"]:
+                macro["size"] = (float(words[1]), float(words[3]))
+            elif words[:1] == ["PIN"]:
+                pin = words[1]
+            elif pin and words[:1] == ["DIRECTION"]:
+                macro["pins"][pin] = words[1]
+            elif pin and words[:1] == ["USE"] and words[1] in ("POWER", "GROUND"):
+                macro["pins"].pop(pin, None)
+            elif words[:1] == ["END"] and words[1:2] == [pin]:
+                pin = None
+            elif words[:1] == ["END"] and words[1:2] == [name]:
+                macro, pin = None, None
+    return macros
 
 
 def records(lines):
@@ -54,11 +83,29 @@ def records(lines):
 
 def read_def(path):
     layout = {"rows": [], "components": {}, "obstructions": {}, "placement": [],
-              "soft": [], "nets": {}, "special": []}
-    section, lines = None, []
+              "soft": [], "nets": {}, "special": [], "fills": []}
+    section, lines, statement = None, [], ""
     for line in open(path):
         words = line.split()
         if not words:
+            continue
+        if section == "FILLS":
+            # Metal fill runs to millions of shapes, and only TopMetal2 is
+            # kept, for the wide-line spacing rule. A polygon counts as its
+            # bounding box, which can only add findings.
+            if words[0] == "END" and words[1:2] == ["FILLS"]:
+                section = None
+                continue
+            statement += line
+            if not line.rstrip().endswith(";"):
+                continue
+            if re.match(r"\s*- LAYER TopMetal2\b", statement):
+                for shape in re.split(r"\b(?=RECT|POLYGON)", statement)[1:]:
+                    numbers = [int(value) for value in re.findall(r"-?\d+", shape)]
+                    xs, ys = numbers[0::2], numbers[1::2]
+                    if xs and ys:
+                        layout["fills"].append(("TopMetal2", [min(xs), min(ys), max(xs), max(ys)]))
+            statement = ""
             continue
         if words[0] == "UNITS":
             layout["units"] = int(words[3])
@@ -68,6 +115,8 @@ def read_def(path):
         elif words[0] == "ROW":
             x, y, count, step = int(words[3]), int(words[4]), int(words[7]), int(words[11])
             layout["rows"].append((x, y, count * step))
+        elif words[0] == "FILLS" and section is None:
+            section = "FILLS"
         elif words[0] in ("COMPONENTS", "BLOCKAGES", "NETS", "SPECIALNETS") and section is None:
             section, lines = words[0], []
         elif words[0] == "END" and words[1:2] == [section]:
@@ -126,6 +175,12 @@ def overlap(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def overlap_area(a, b):
+    width = min(a[2], b[2]) - max(a[0], b[0])
+    height = min(a[3], b[3]) - max(a[1], b[1])
+    return width * height if width > 0 and height > 0 else 0
+
+
 def inside(point, box):
     return box[0] < point[0] < box[2] and box[1] < point[1] < box[3]
 
@@ -136,6 +191,125 @@ def component_box(component, sizes, units):
     if orient in ("W", "E", "FW", "FE"):
         width, height = height, width
     return [x, y, x + round(width * units), y + round(height * units)]
+
+
+# ---------------------------------------------------------------------------
+# Cells and connectivity
+# ---------------------------------------------------------------------------
+def is_logic(master, macros):
+    """Standard cells that carry logic: fill, decap, tap and antenna cells do not."""
+    kind = macros.get(master, {}).get("class", [])
+    if kind[:1] != ["CORE"] or set(kind[1:]) & NOT_LOGIC_CLASSES:
+        return False
+    return not re.match(NOT_LOGIC_NAMES, master)
+
+
+def connectivity(layout, macros):
+    """Net of every instance pin, and the driving pin of every net."""
+    components = layout["components"]
+    pin_net = {}
+    driver = {}
+    for net, (pins, layers, points) in layout["nets"].items():
+        for inst, pin in pins:
+            pin_net[(inst, pin)] = net
+            if inst == "PIN":
+                driver.setdefault(net, (inst, pin))
+            elif inst in components:
+                direction = macros.get(components[inst][0], {}).get("pins", {}).get(pin)
+                if direction == "OUTPUT":
+                    driver[net] = (inst, pin)
+    return pin_net, driver
+
+
+def input_pins(master, macros):
+    return [pin for pin, direction in macros.get(master, {}).get("pins", {}).items() if direction == "INPUT"]
+
+
+def is_tie(master, settings):
+    return master in (settings.get("tie_low"), settings.get("tie_high"))
+
+
+def trace_back(net, layout, macros, pin_net, driver):
+    """Driving pin of a net seen through buffers and inverters, and the inverters passed."""
+    components = layout["components"]
+    inversions = 0
+    for _ in range(64):
+        source = driver.get(net)
+        if source is None or source[0] not in components:
+            return source, inversions
+        master = components[source[0]][0]
+        inverter = re.match(INVERTER_NAMES, master)
+        if not (inverter or re.match(BUFFER_NAMES, master)):
+            return source, inversions
+        inputs = input_pins(master, macros)
+        net = pin_net.get((source[0], inputs[0])) if len(inputs) == 1 else None
+        if net is None:
+            return source, inversions
+        inversions += 1 if inverter else 0
+    return None, inversions
+
+
+# ---------------------------------------------------------------------------
+# Placement density
+# ---------------------------------------------------------------------------
+def free_boxes(layout, row_height):
+    """Row area less hard placement blockages, as boxes."""
+    boxes = []
+    for x, y, length in layout["rows"]:
+        pieces = [[x, y, x + length, y + row_height]]
+        for block in layout["placement"]:
+            cut = []
+            for piece in pieces:
+                if not overlap(piece, block):
+                    cut.append(piece)
+                    continue
+                if piece[0] < block[0]:
+                    cut.append([piece[0], piece[1], block[0], piece[3]])
+                if block[2] < piece[2]:
+                    cut.append([block[2], piece[1], piece[2], piece[3]])
+            pieces = cut
+        boxes += pieces
+    return boxes
+
+
+def window_density(free, cells, origin, window):
+    """Cell area over free area in a grid of square windows."""
+    free_area, cell_area = {}, {}
+    for target, boxes in ((free_area, free), (cell_area, cells)):
+        for box in boxes:
+            for i in range((box[0] - origin[0]) // window, (box[2] - 1 - origin[0]) // window + 1):
+                for j in range((box[1] - origin[1]) // window, (box[3] - 1 - origin[1]) // window + 1):
+                    frame = [origin[0] + i * window, origin[1] + j * window,
+                             origin[0] + (i + 1) * window, origin[1] + (j + 1) * window]
+                    target[(i, j)] = target.get((i, j), 0) + overlap_area(box, frame)
+    return {key: (cell_area.get(key, 0) / area, area / window**2) for key, area in free_area.items() if area > 0}
+
+
+def floorplan_regions(tiles, settings, core, notch, halo):
+    """Bands of the lane tiles and the open regions between the tiles and the notch."""
+    regions = {}
+    for lane, sides in sorted(tiles.items()):
+        if "i" in sides and "q" in sides:
+            low, high = sorted((sides["i"], sides["q"]), key=lambda box: box[1])
+            regions[f"band {lane}"] = [min(low[0], high[0]) - halo, low[3] + halo,
+                                       max(low[2], high[2]) + halo, high[1] - halo]
+    column = [tiles[lane] for lane in settings["lane_column"].split() if lane in tiles]
+    corner = tiles.get(settings["lane_corner"], {})
+    if column and corner:
+        west = max(box[2] for sides in column for box in sides.values()) + halo
+        east = min(box[0] for box in corner.values()) - halo
+        top = max(box[3] for box in corner.values()) + halo
+        regions["south gap"] = [west, core[1], east, top]
+        regions["inner column"] = [west, top, notch[0], core[3]]
+        regions["readout"] = [notch[0], top, core[2], notch[1]]
+    return regions
+
+
+def region_of(point, regions):
+    for name, box in regions.items():
+        if box[0] <= point[0] < box[2] and box[1] <= point[1] < box[3]:
+            return name
+    return "west channels"
 
 
 # ---------------------------------------------------------------------------
@@ -159,7 +333,8 @@ def main():
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
-    sizes = read_lef_sizes([settings["cell_lef"], settings["pad_lef"], settings["sram_lef"]])
+    macros = read_lef_macros([settings["cell_lef"], settings["pad_lef"], settings["sram_lef"]])
+    sizes = {name: macro["size"] for name, macro in macros.items()}
     layout = read_def(args.def_file)
     units = layout["units"]
     row_height = round(float(settings["row_height"]) * units)
@@ -194,21 +369,28 @@ def main():
     checker.result("notch in the north-east corner", notch[2] == core[2] and notch[3] == core[3],
                    f"notch ({notch[0] / units:.1f} {notch[1] / units:.1f}) to ({notch[2] / units:.1f} {notch[3] / units:.1f})")
 
-    # Utilization of the free area
+    # Utilization of the free area, logic cells only. Spare cells are placed
+    # in the global-route stage and stay unused, so they are given apart.
     cell_area = 0
+    spare_area = 0
     cells = {}
     for name, value in components.items():
-        master = value[0]
-        if master.startswith("sg13g2_") and not master.startswith(("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner")):
-            if value[1] is not None:
-                cells[name] = component_box(value, sizes, units)
-            width, height = sizes[master]
+        if not is_logic(value[0], macros):
+            continue
+        if value[1] is not None:
+            cells[name] = component_box(value, sizes, units)
+        width, height = sizes[value[0]]
+        if name.startswith("spare_"):
+            spare_area += width * height
+        else:
             cell_area += width * height
     free_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in row_boxes) / units**2
     utilization = 100.0 * cell_area / free_area
     target = 100.0 * float(settings["target_util"])
     checker.result("utilization of the free area", abs(utilization - target) <= 3.0,
-                   f"{utilization:.1f}% ({cell_area:.0f} of {free_area:.0f} um2), target {target:.0f} +/- 3")
+                   f"{utilization:.1f}% ({cell_area:.0f} of {free_area:.0f} um2), target {target:.0f} +/- 3, "
+                   f"logic cells only (fill, decap, tap, antenna and spare cells aside; "
+                   f"{100.0 * (cell_area + spare_area) / free_area:.1f}% with spares)")
 
     # Nothing in the notch. Cells count by their centre, since global
     # placement leaves them up to half a cell off the rows until legalized.
@@ -227,21 +409,30 @@ def main():
              if any(inside(point, notch) for point in points)]
     checker.result("notch free of signal wires", not wired, f"{len(wired)} nets" + (f", such as {wired[0]}" if wired else " (none routed yet)" if not any(value[1] for value in layout["nets"].values()) else ""))
 
-    # TopMetal2 lines wider than 5 um keep 5 um apart where they run side by
-    # side for more than 50 um (TM2.bR)
-    wide = [box for layer, box in layout["special"] if layer == "TopMetal2"
-            and min(box[2] - box[0], box[3] - box[1]) > 5 * units]
-    close = 0
-    for index, first in enumerate(wide):
-        for second in wide[index + 1:]:
+    # TopMetal2 lines keep 5 um apart where one of them is wider than 5 um
+    # and they run side by side for more than 50 um (TM2.bR). Rings, straps
+    # and pad feeds are supply shapes, and TopMetal2 fill counts as well.
+    lines = [box for layer, box in layout["special"] + layout["fills"] if layer == "TopMetal2"]
+    wide = [box for box in lines if min(box[2] - box[0], box[3] - box[1]) > 5 * units]
+    close = set()
+    for first in wide:
+        for second in lines:
+            if second is first:
+                continue
             for axis in (0, 1):
                 other = 1 - axis
                 run = min(first[2 + axis], second[2 + axis]) - max(first[axis], second[axis])
                 gap = max(first[other], second[other]) - min(first[2 + other], second[2 + other])
                 if run > 50 * units and 0 < gap < 5 * units:
-                    close += 1
-    checker.result("TopMetal2 wide-line spacing", close == 0,
-                   f"{close} pairs closer than 5 um over 50 um, of {len(wide)} wide lines")
+                    close.add(tuple(sorted((tuple(first), tuple(second)))))
+    example = ""
+    if close:
+        first, second = sorted(close)[0]
+        example = (f", such as ({first[0] / units:.1f} {first[1] / units:.1f}) and "
+                   f"({second[0] / units:.1f} {second[1] / units:.1f})")
+    checker.result("TopMetal2 wide-line spacing", not close,
+                   f"{len(close)} pairs closer than 5 um over 50 um, of {len(wide)} wide lines "
+                   f"and {len(lines) - len(wide)} others{example}")
 
     # Halos
     halo = round(float(settings["macro_halo"]) * units)
@@ -279,6 +470,37 @@ def main():
         misplaced.append(f"lane {corner_lane} is not in the south-east corner")
     checker.result("SRAM tiles as set", not misplaced, "; ".join(misplaced) or "three tiles west, one south-east")
 
+    # Placement density by window and by region
+    # The placer spreads the logic to place_density of the free area and
+    # leaves the rest to wires and later cells. The limit lies halfway from
+    # that target to full rows, (1 + 0.55) / 2 = 77.5%, so a window may give
+    # half of its whitespace to repair, the tree, hold buffers and spares.
+    limit = (1.0 + float(settings["place_density"])) / 2.0
+    window = round(DENSITY_WINDOW * units)
+    free = free_boxes(layout, row_height)
+    density = window_density(free, list(cells.values()), core[:2], window)
+    counted = {key: value for key, value in density.items() if value[1] >= DENSITY_MIN_FREE}
+    regions = floorplan_regions(tiles, settings, core, notch, halo)
+    if counted:
+        worst = max(counted, key=lambda key: counted[key][0])
+        corner_point = (core[0] + worst[0] * window, core[1] + worst[1] * window)
+        centre = (corner_point[0] + window / 2, corner_point[1] + window / 2)
+        over = sorted({region_of((core[0] + (key[0] + 0.5) * window, core[1] + (key[1] + 0.5) * window), regions)
+                       for key, value in counted.items() if value[0] > limit})
+        by_region = []
+        for name, box in regions.items():
+            area = sum(overlap_area(piece, box) for piece in free)
+            if area:
+                used = sum(overlap_area(cell, box) for cell in cells.values() if overlap(cell, box))
+                by_region.append(f"{name} {100.0 * used / area:.0f}%")
+        checker.result("placement density by region", not over,
+                       f"{100.0 * counted[worst][0]:.1f}% at most in {DENSITY_WINDOW:.0f} um windows, at "
+                       f"({corner_point[0] / units:.0f} {corner_point[1] / units:.0f}) in {region_of(centre, regions)}, "
+                       f"limit {100.0 * limit:.1f}%" + (f", over in {', '.join(over)}" if over else "")
+                       + "; " + ", ".join(by_region))
+    else:
+        checker.result("placement density by region", False, "no window with free rows")
+
     # Pads on their sides
     side_names = {"west": "pads(west)", "east": "pads(east)", "south": "pads(south)", "north": "pads(north)"}
     off_side = []
@@ -313,39 +535,64 @@ def main():
                    f"settings {' and '.join(ranges)}, {len(high)} nets above Metal5")
 
     # Scan flops and chains
-    flops = {name: value[0] for name, value in components.items() if re.match(r"sg13g2_s?df", value[0])}
+    flops = {name: value[0] for name, value in components.items() if re.match(FLOP_NAMES, value[0])}
     plain = [name for name, master in flops.items() if not master.startswith("sg13g2_sdf")]
     checker.result("every flop a scan flop", not plain and bool(flops), f"{len(flops)} flops, {len(plain)} without scan")
-    scan_inputs = {}
-    driver = {}
-    for net, (pins, layers, points) in layout["nets"].items():
-        for inst, pin in pins:
-            if pin == "SCD" and inst in flops:
-                scan_inputs[inst] = net
-            if pin == "Q" and inst in flops:
-                driver[net] = inst
-    tie_fed = [inst for inst, net in scan_inputs.items() if net not in driver]
-    if len(tie_fed) == len(flops):
-        checker.result("scan chains", True, "not stitched yet (every SCD tied)")
-    else:
-        successors = {}
-        for inst, net in scan_inputs.items():
-            if net in driver:
-                successors.setdefault(driver[net], []).append(inst)
-        lengths = []
-        for head in tie_fed:
-            length, inst = 1, head
-            while len(successors.get(inst, [])) == 1:
-                inst = successors[inst][0]
-                length += 1
-            lengths.append(length)
-        covered = sum(lengths)
-        balanced = lengths and max(lengths) <= 1.1 * min(lengths)
-        checker.result("scan chains", len(lengths) == args.chains and covered == len(flops) and balanced,
-                       f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, {covered} of {len(flops)} flops")
+    checker.result("scan chains", *scan_chains(layout, macros, settings, flops, args.chains))
 
     print(f"{checker.failures} failed")
     return 1 if checker.failures else 0
+
+
+def scan_chains(layout, macros, settings, flops, expected):
+    """Chains of flops, each linked from a flop's Q to the next flop's SCD
+    through buffers or pairs of inverters, as repair leaves them."""
+    components = layout["components"]
+    pin_net, driver = connectivity(layout, macros)
+
+    def tied(inst, pin):
+        source, inversions = trace_back(pin_net.get((inst, pin)), layout, macros, pin_net, driver)
+        return source is not None and source[0] in components and is_tie(components[source[0]][0], settings)
+
+    spares = {name for name in flops if tied(name, "SCD") and tied(name, "D")}
+    chained = [name for name in flops if name not in spares]
+    predecessor = {}
+    inverted = 0
+    tie_fed = 0
+    for inst in chained:
+        source, inversions = trace_back(pin_net.get((inst, "SCD")), layout, macros, pin_net, driver)
+        if source is None or source[0] not in flops or source[1] != "Q":
+            tie_fed += source is not None and source[0] in components and is_tie(components[source[0]][0], settings)
+            continue
+        if inversions % 2:
+            inverted += 1
+            continue
+        predecessor[inst] = source[0]
+    if chained and tie_fed == len(chained):
+        return True, "not stitched yet (every SCD tied)"
+
+    successors = {}
+    for inst, previous in predecessor.items():
+        successors.setdefault(previous, []).append(inst)
+    lengths = []
+    for head in (inst for inst in chained if inst not in predecessor):
+        length, inst, seen = 1, head, {head}
+        while len(successors.get(inst, [])) == 1 and successors[inst][0] not in seen:
+            inst = successors[inst][0]
+            seen.add(inst)
+            length += 1
+        lengths.append(length)
+    if not lengths:
+        return False, f"no chain head among {len(chained)} flops"
+    covered = sum(lengths)
+    balanced = max(lengths) <= 1.1 * min(lengths)
+    passed = len(lengths) == expected and covered == len(chained) and balanced and not inverted
+    detail = f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, {covered} of {len(chained)} flops"
+    if spares:
+        detail += f", {len(spares)} spare flops with tied inputs aside"
+    if inverted:
+        detail += f", {inverted} links through an odd number of inverters"
+    return passed, detail
 
 
 if __name__ == "__main__":

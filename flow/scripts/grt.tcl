@@ -194,14 +194,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each bin with logic keeps decap_share of its logic area, spread evenly
-# along its rows, and at least one cell
+# Each bin keeps decap_share of its logic area, spread evenly along its
+# rows, and at least one cell. Bins without logic keep one as well, since
+# hold repair after global routing places buffers in them.
 dict for {key entries} $decap_bins {
   set logic [expr {[dict exists $logic_bins $key] ? [dict get $logic_bins $key] : 0.0}]
   set available 0.0
   foreach entry $entries { set available [expr {$available + [lindex $entry 1]}] }
   set ratio [expr {min(1.0, $decap_share * $logic / $available)}]
-  set share [expr {$logic > 0 ? 1.0 : 0.0}]
+  set share 1.0
   foreach entry [lsort -integer -index 3 [lsort -integer -index 2 $entries]] {
     if {$share >= 1.0} {
       set share [expr {$share - 1.0}]
@@ -214,18 +215,31 @@ dict for {key entries} $decap_bins {
 
 set decap_area 0.0
 set decap_count 0
-set kept_bins {}
 foreach inst [$block getInsts] {
   if {![string match DECAP_* [$inst getName]]} continue
   set master [$inst getMaster]
   set decap_area [expr {$decap_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-  dict set kept_bins [bin_of $inst] 1
   incr decap_count
 }
-set empty_bins 0
-foreach key [dict keys $logic_bins] {
-  if {![dict exists $kept_bins $key]} { incr empty_bins }
+proc empty_decap_bins {} {
+  # Bins with logic and no decap cell
+  upvar core core bin bin
+  set logic {}
+  set decap {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match DECAP_* [$inst getName]]} {
+      dict set decap [bin_of $inst] 1
+    } elseif {[[$inst getMaster] getType] eq "CORE"} {
+      dict set logic [bin_of $inst] 1
+    }
+  }
+  set empty 0
+  foreach key [dict keys $logic] {
+    if {![dict exists $decap $key]} { incr empty }
+  }
+  return $empty
 }
+set empty_bins [empty_decap_bins]
 set decap_ratio [expr {$decap_area / $cell_area}]
 puts [format "grt: %d decap cells, %.0f um2 (%.2f%% of cell area), %d of %d logic bins without decap" \
         $decap_count $decap_area [expr {100.0 * $decap_ratio}] $empty_bins [dict size $logic_bins]]
@@ -293,6 +307,8 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+set empty_bins [empty_decap_bins]
+if {$empty_bins} { fail "grt: $empty_bins bins with logic have no decap after hold repair" }
 global_connect
 check_supply_pins grt
 check_macros grt

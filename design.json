@@ -77,7 +77,9 @@
       "+test=epoch_readout",
       "+test=loads",
       "+test=databits",
-      "+test=registers"
+      "+test=registers",
+      "+test=epochs",
+      "+test=exact_cycles"
     ]
   },
   "spec": "doc/specification.rst",

@@ -190,6 +190,37 @@ section 2.3. The three running-state registers of a channel are read by three
 commands. While samples flow they come from different samples, and they form
 one consistent set only while ``adc_clk`` is stopped.
 
+5.1 Reading the running state
+-----------------------------
+
+Each running-state register holds the channel's state after the last sample
+that the channel processed before the read executed. A read returns the whole
+register from that one sample. The three registers of a channel are read by
+three commands, so while samples flow each value comes from another sample,
+and the three values are no snapshot of the channel. Reads in consecutive
+frames lie one frame period apart. For ``N`` chips on the chain and
+``ring_load`` high for ``H`` cycles of ``ring_clk``, that is
+``(48 N + H) * 100 ns * fs`` samples at a sample rate ``fs``, as the table
+below shows for one chip at 30 Msps.
+
+=====  ===================  ===============================
+Chips  ``ring_load`` high   Samples between the states read
+=====  ===================  ===============================
+1      6 cycles (minimum)   162
+1      7 cycles             165
+=====  ===================  ===============================
+
+The host obtains a coherent state of a running channel in one of two ways:
+
+1. By a full load at a marked sample (``LOAD_AT_EPOCH``). The channel's state
+   at the marked sample is then the shadows, with both phases advanced by
+   ``t`` steps if that sample carries drop tag ``t``, and from there every
+   issued sample advances the phases by ``1 + tag`` steps. The load has
+   applied once the channel's bit of ``LOAD_AT_EPOCH`` reads 0.
+2. By reading the three registers while ``adc_clk`` is stopped. No sample is
+   issued then, so the three reads return the state after the last issued
+   sample.
+
 6 Requests that meet
 ====================
 

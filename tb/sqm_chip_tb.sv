@@ -392,13 +392,17 @@ module sqm_chip_tb;
   logic        player_busy;
   int          player_period_ps;
   int          epoch_hold;
+  int          epoch_width;
+  logic        epoch_forced;
 
   initial begin
     player_period_ps = 33333;
-    stream_sent = 0;
-    edges_sent  = 0;
-    player_busy = 1'b0;
-    epoch_hold  = 0;
+    stream_sent  = 0;
+    edges_sent   = 0;
+    player_busy  = 1'b0;
+    epoch_hold   = 0;
+    epoch_width  = 4;
+    epoch_forced = 1'b0;
     for (int index = 0; index < STREAM_MAX; index++) begin
       stream[index]    = '0;
       sent_time[index] = 0;
@@ -407,7 +411,8 @@ module sqm_chip_tb;
 
   // The epoch rises between the third and the second edge before the marked
   // sample's edge, so that its synchronizer output rises at the edge before.
-  // A period of 0 is four clk periods exactly, the rate of the engine
+  // It stays high for epoch_width edges. A period of 0 is four clk periods
+  // exactly, the rate of the engine.
   task automatic play(input int first, input int count, input int period);
     real high_ns;
     real low_ns;
@@ -420,9 +425,11 @@ module sqm_chip_tb;
     for (int index = first; index < first + count; index++) begin
       adc_i = stream[index][7:0];
       adc_q = stream[index][15:8];
-      if (index + MARK_EDGES - 1 < STREAM_MAX && stream[index + MARK_EDGES - 1][16]) begin
+      if (epoch_forced) begin
+        epoch_hold = 0;
+      end else if (index + MARK_EDGES - 1 < STREAM_MAX && stream[index + MARK_EDGES - 1][16]) begin
         epoch      = 1'b1;
-        epoch_hold = 4;
+        epoch_hold = epoch_width;
       end else if (epoch_hold > 0) begin
         epoch_hold--;
         if (epoch_hold == 0)
@@ -995,6 +1002,12 @@ module sqm_chip_tb;
   localparam logic [7:0] S_IN_READOUT   = 8'h12;
   localparam logic [7:0] S_LATENCY      = 8'h13;
   localparam logic [7:0] S_WATCHDOG     = 8'h15;
+  localparam logic [7:0] S_CLK_STOP     = 8'h16;
+  localparam logic [7:0] S_CLK_START    = 8'h17;
+  localparam logic [7:0] S_STATUS_STEP  = 8'h18;
+  localparam logic [7:0] S_EPOCH        = 8'h19;
+  localparam logic [7:0] S_EPOCH_WIDTH  = 8'h1A;
+  localparam logic [7:0] S_NOW_FLOW     = 8'h1B;
 
   logic [95:0] script [SCRIPT_MAX];
   logic [31:0] window_samples;
@@ -1017,6 +1030,8 @@ module sqm_chip_tb;
     $readmemh({folder, "frames.hex"}, expected_frame);
     $readmemh({folder, "dumps.hex"}, expected_dump);
     $readmemh({folder, "candidates.hex"}, candidate);
+    if (script[0][95:88] != S_WATCHDOG)
+      abort({"no script in ", folder});
   endtask
 
   task automatic script_ring(input logic [23:0] a, input logic [31:0] b, input logic [31:0] c, input int at_entry);
@@ -1115,6 +1130,95 @@ module sqm_chip_tb;
     end
   endtask
 
+  // With clk held, STATUS is read in windows of a fixed number of clk
+  // cycles, so the reads are exactly that many cycles apart. The answer of a
+  // read comes out with the next frame. Stops at READOUT.
+  task automatic script_status_steps(input int window, input int drain_expected, input int limit);
+    logic [2:0] state;
+    int         drain_reads;
+    int         reads;
+    drain_reads = 0;
+    reads       = 0;
+    state       = '0;
+    ring_command[dut_position] = ring_read_word(ADDR_STATUS);
+    expect_nothing(dut_position);
+    ring_frame_held(window);
+    while (state != STATUS_STATE_READOUT) begin
+      if (reads >= limit) begin
+        fail($sformatf("STATUS stepped %0d times without reaching READOUT", reads));
+        break;
+      end
+      ring_frame_held(window);
+      reads++;
+      if (ring_answer[dut_position][47:44] != STATUS_DONE)
+        fail($sformatf("STATUS read with clk held answered %012h", ring_answer[dut_position]));
+      state = ring_answer[dut_position][STATUS_STATE_LSB +: STATUS_STATE_WIDTH];
+      if (state == STATUS_STATE_DRAIN)
+        drain_reads++;
+    end
+    ring_command[dut_position] = 48'h0;
+    expect_nothing(dut_position);
+    ring_shift();
+    $display("INFO DRAIN seen in %0d of %0d STATUS reads %0d cycles apart", drain_reads, reads, window);
+    if (drain_reads != drain_expected)
+      fail($sformatf("DRAIN seen in %0d STATUS reads %0d cycles apart, %0d expected", drain_reads, window,
+                     drain_expected));
+  endtask
+
+  // CARR_PHASE_NOW, CODE_PHASE_NOW and CODE_STATE_NOW read in three
+  // consecutive frames while samples flow. Candidate k is the channel's state
+  // after the k-th issued sample of the segment. Each read must equal the
+  // state after one sample, and the three samples lie one frame apart.
+  task automatic script_now_flow(input int channel, input int base, input int count);
+    logic [31:0] value [3];
+    int          earliest_sample [3];
+    int          latest_sample [3];
+    int          gap;
+    int          frame_samples;
+    for (int index = 0; index < 4; index++) begin
+      ring_command[dut_position] = index < 3 ? ring_read_word(channel_address(channel, CH_CARR_PHASE_NOW + 4'(index)))
+                                             : 48'h0;
+      expect_nothing(dut_position);
+      if (index < 3)
+        ring_frame();
+      else
+        ring_shift();
+      if (index > 0) begin
+        value[index - 1] = ring_answer[dut_position][31:0];
+        if (ring_answer[dut_position][47:44] != STATUS_DONE)
+          fail($sformatf("running-state read answered %012h", ring_answer[dut_position]));
+      end
+    end
+    for (int field = 0; field < 3; field++) begin
+      earliest_sample[field] = -1;
+      latest_sample[field]  = -1;
+      for (int index = 0; index < count; index++) begin
+        if (candidate[base + index][95 - 32 * field -: 32] == value[field]) begin
+          if (earliest_sample[field] < 0)
+            earliest_sample[field] = index;
+          latest_sample[field] = index;
+        end
+      end
+      if (earliest_sample[field] < 0)
+        fail($sformatf("channel %0d running-state register %0d read %08h, the state after no sample", channel,
+                       field, value[field]));
+    end
+    if (earliest_sample[0] >= 0 && earliest_sample[1] >= 0 && earliest_sample[2] >= 0) begin
+      frame_samples = (48 * chain_length + 1 + load_cycles) * 100000 / player_period_ps;
+      $display("INFO channel %0d running state read after samples %0d, %0d, %0d to %0d (frame of %0d samples)",
+               channel, earliest_sample[0], earliest_sample[1], earliest_sample[2], latest_sample[2], frame_samples);
+      gap = earliest_sample[1] - latest_sample[0];
+      if (earliest_sample[0] != latest_sample[0] || earliest_sample[1] != latest_sample[1])
+        fail("running phases match more than one sample");
+      if (gap < frame_samples - 2 || gap > frame_samples + 2)
+        fail($sformatf("CODE_PHASE_NOW read %0d samples after CARR_PHASE_NOW, one frame is %0d", gap,
+                       frame_samples));
+      if (latest_sample[2] < earliest_sample[1] + frame_samples - 2 || earliest_sample[2] > earliest_sample[1] + frame_samples + 2)
+        fail($sformatf("CODE_STATE_NOW matches samples %0d to %0d, one frame after sample %0d", earliest_sample[2],
+                       latest_sample[2], earliest_sample[1]));
+    end
+  endtask
+
   task automatic run_script();
     logic [95:0] line;
     logic [7:0]  op;
@@ -1207,6 +1311,26 @@ module sqm_chip_tb;
         end
         S_WATCHDOG: begin
           watchdog_us = real'(b);
+        end
+        S_CLK_STOP: begin
+          clk_stop();
+        end
+        S_CLK_START: begin
+          clk_start();
+        end
+        S_STATUS_STEP: begin
+          script_status_steps(int'(a), int'(b), int'(c));
+        end
+        S_EPOCH: begin
+          epoch_forced = (a != 24'd2);
+          epoch_hold   = 0;
+          epoch        = (a == 24'd1);
+        end
+        S_EPOCH_WIDTH: begin
+          epoch_width = int'(a);
+        end
+        S_NOW_FLOW: begin
+          script_now_flow(int'(a), int'(b), int'(c));
         end
         default: begin
           abort($sformatf("script line %0d: unknown operation %02h", pc - 1, op));
@@ -2275,13 +2399,213 @@ module sqm_chip_tb;
   endtask
 
   // =========================================================================
+  // Exact cycles run
+  // =========================================================================
+
+  longint clk_edges;
+
+  initial
+    clk_edges = 0;
+
+  always @(posedge clk)
+    clk_edges++;
+
+  // Held on an edge that is a multiple of four from power-on, so that the
+  // slot counter and the clk_rd divider stand in the same phase every time
+  task automatic clk_stop_aligned();
+    do
+      @(posedge clk);
+    while (clk_edges % 4 != 0);
+    clk_hold = 1'b1;
+    #(clk_high_ns + 0.5);
+  endtask
+
+  // The ring logic leaves rst_n at the second rising edge of ring_clk after
+  // rst_n rises, so a ring_load already high at the first and second edges
+  // starts the request at the third. clk runs only between the second and
+  // the third edge, where a request started early would be executed.
+  task automatic ring_release_edge(input logic window_after);
+    logic [47:0] own;
+    own = ring_read_word(ADDR_SCRATCH);
+    rst_n = 1'b0;
+    new_generation();
+    #(RST_MIN_NS);
+    clk_stop();
+    ring_command[dut_position] = own;
+    expect_nothing(dut_position);
+    ring_shift();
+    @(posedge ring_clk);
+    #10;
+    rst_n = 1'b1;
+    clk_run_cycles(4);
+    fork
+      ring_load_pulse(load_cycles);
+      begin
+        repeat (2)
+          @(posedge ring_clk);
+        #5;
+        clk_run_cycles(8);
+        if (window_after) begin
+          @(posedge ring_clk);
+          #5;
+          clk_run_cycles(8);
+        end
+      end
+    join
+    ring_command[dut_position] = ring_read_word(ADDR_ID);
+    expect_nothing(dut_position);
+    fork
+      ring_shift();
+      begin
+        wait (!ring_load);
+        #5;
+        clk_start();
+      end
+    join
+    if (window_after) begin
+      if (ring_answer[dut_position] != ring_response(STATUS_NOT_EXECUTED, ADDR_SCRATCH, 32'h0))
+        fail($sformatf("ring_load from the first edge after rst_n, clk run after the third edge: answer %012h",
+                       ring_answer[dut_position]));
+    end else if (ring_answer[dut_position] != own) begin
+      fail($sformatf("ring_load from the first edge after rst_n, clk run before the third edge only: answer %012h",
+                     ring_answer[dut_position]));
+    end
+    ring_load_pulse(load_cycles);
+    ring_flush();
+    if (ring_answer[dut_position] != (window_after ? ring_response(STATUS_DONE, ADDR_ID, ID_RESET)
+                                                   : ring_response(STATUS_NOT_EXECUTED, ADDR_ID, 32'h0)))
+      fail($sformatf("command after the %s frame answered %012h", window_after ? "answered" : "unanswered",
+                     ring_answer[dut_position]));
+  endtask
+
+  // After rst_n, a request that the clk side sees while ring_load is still
+  // high, but whose ring_load falls before the command is captured, is not
+  // executed and does not use up the refusal of the first command
+  task automatic first_command_after_drop();
+    logic [47:0] own;
+    own = ring_read_word(ADDR_SCRATCH);
+    pin_reset(RST_MIN_NS);
+    cut_allowed = 1'b0;
+    repeat (3)
+      @(posedge ring_clk);
+    clk_stop();
+    ring_command[dut_position] = own;
+    expect_nothing(dut_position);
+    ring_shift();
+    @(negedge ring_clk);
+    ring_load = 1'b1;
+    @(negedge ring_clk);
+    clk_run_cycles(2);
+    ring_command[dut_position] = ring_read_word(ADDR_ID);
+    expect_nothing(dut_position);
+    fork
+      ring_shift();
+      begin
+        wait (!ring_load);
+        #5;
+        clk_run_cycles(20);
+      end
+    join
+    clk_start();
+    if (ring_answer[dut_position] != own)
+      fail($sformatf("request dropped before its capture answered %012h", ring_answer[dut_position]));
+    ring_load_pulse(load_cycles);
+    ring_flush();
+    if (ring_answer[dut_position] != ring_response(STATUS_NOT_EXECUTED, ADDR_ID, 32'h0))
+      fail($sformatf("first command after a dropped request answered %012h", ring_answer[dut_position]));
+    chip_check(ADDR_ID, ID_RESET, 32'hFFFF_FFFF);
+    ring_flush();
+  endtask
+
+  // One frame from a held clock: five samples with the third marked go into
+  // the FIFO, clk then runs a given number of cycles, and one register is
+  // read in a held window. Every probe starts in the same phase, so the
+  // frame runs in the same cycles each time.
+  task automatic frame_probe(input int cycles, input logic [11:0] address, output logic [31:0] value);
+    int first;
+    int frames_before;
+    first         = stream_sent;
+    frames_before = frames_complete;
+    for (int index = 0; index < 5; index++)
+      stream[first + index] = {3'b000, index == 3, 8'(index + 1), 8'(index + 3)};
+    clk_stop_aligned();
+    play(first, 5, 33333);
+    epoch = 1'b0;
+    clk_run_cycles(cycles);
+    ring_command[dut_position] = ring_read_word(address);
+    expect_nothing(dut_position);
+    ring_frame_held(8);
+    clk_start();
+    ring_flush();
+    value = ring_answer[dut_position][31:0];
+    wait_frames(frames_before + 1, 400.0);
+    wait_bus_idle(1000.0);
+  endtask
+
+  // FRAME_COUNT is up to date from the cycle after STATUS leaves READOUT
+  task automatic frame_count_cycle();
+    logic [31:0] value;
+    logic [31:0] count_before;
+    int          low;
+    int          high;
+    int          middle;
+    chip_write(ADDR_INT_LEN, 32'd1);
+    chip_write(ADDR_CTRL, 32'h1);
+    wait_clear_done();
+    play_constant(8'd0, 8'd0, 8, 33333);
+    chip_read_done(ADDR_FRAME_COUNT, count_before);
+    low  = 2000;
+    high = 24000;
+    frame_probe(low, ADDR_FRAME_COUNT, value);
+    if (value != count_before)
+      fail($sformatf("FRAME_COUNT %0d at %0d cycles into a frame, %0d before it", value, low, count_before));
+    count_before++;
+    frame_probe(high, ADDR_FRAME_COUNT, value);
+    if (value != count_before + 1)
+      fail($sformatf("FRAME_COUNT %0d at %0d cycles into a frame, %0d expected", value, high, count_before + 1));
+    count_before++;
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      frame_probe(middle, ADDR_FRAME_COUNT, value);
+      if (value == count_before + 1)
+        high = middle;
+      else if (value == count_before)
+        low = middle;
+      else
+        abort($sformatf("FRAME_COUNT %0d in frame %0d", value, count_before));
+      count_before++;
+    end
+    frame_probe(high - 1, ADDR_STATUS, value);
+    if (value[STATUS_STATE_LSB +: STATUS_STATE_WIDTH] != STATUS_STATE_WAIT_EPOCH
+        && value[STATUS_STATE_LSB +: STATUS_STATE_WIDTH] != STATUS_STATE_READOUT)
+      fail($sformatf("STATUS %08h in the cycle before FRAME_COUNT counts", value));
+    frame_probe(high - 2, ADDR_STATUS, value);
+    if (value[STATUS_STATE_LSB +: STATUS_STATE_WIDTH] != STATUS_STATE_READOUT)
+      fail($sformatf("STATUS %08h two cycles before FRAME_COUNT counts, READOUT expected", value));
+    $display("INFO FRAME_COUNT counts %0d cycles after the probe start", high);
+  endtask
+
+  task automatic run_exact_cycles();
+    watchdog_us = 6000.0;
+    power_on();
+    wait_clear_done();
+    ring_release_edge(1'b0);
+    ring_release_edge(1'b1);
+    first_command_after_drop();
+    wait_clear_done();
+    frame_count_cycle();
+    ring_flush();
+    finish_run();
+  endtask
+
+  // =========================================================================
   // Run selection
   // =========================================================================
 
   initial begin
     #2;
     case (test_name)
-      "workload", "bins", "overflow", "loads", "databits", "epoch_readout":
+      "workload", "bins", "overflow", "loads", "databits", "epoch_readout", "epochs":
         run_script();
       "resets":
         run_resets();
@@ -2291,6 +2615,8 @@ module sqm_chip_tb;
         run_reset_min();
       "registers":
         run_registers();
+      "exact_cycles":
+        run_exact_cycles();
       default:
         abort($sformatf("unknown test %s", test_name));
     endcase

@@ -15,7 +15,7 @@ package sqm_tb_pkg;
   localparam int BLOCK_STRIDE  = 128;
   localparam int HEADER_SLOT   = 127;
   localparam int DUMP_MAX      = 512;
-  localparam int CAND_MAX      = 256;
+  localparam int CAND_MAX      = 2048;
   localparam int LOG_MAX       = 1024;
   localparam int HIST_WORDS    = 120;
   localparam int BLOCK_LENGTH  = 481;

@@ -156,15 +156,16 @@ $(FLOW)/10_route.odb: $(STAMPS)/route.hash
 # ---------------------------------------------------------------------------
 # The routed DEF is streamed with the kit's layouts, then the kit's seal ring
 # is added. The kit's Activ and GatPoly fill does not end on a die of this
-# size, so fill_feol.py fills those two layers, and the kit's fill script
-# then fills the metals only.
+# size, so fill_feol.py fills those two layers. fill_metal.py fills Metal1
+# to Metal5 in the gaps between the wires, and the kit's fill script then
+# fills TopMetal1 and TopMetal2.
 gds:       $(FLOW)/11_final.gds
 
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT  = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 GDS_DIR     := $(abspath $(FLOW))
 
-$(STAMPS)/gds.hash: $(FLOW)/10_route.odb flow/gds.py flow/fill_feol.py FORCE
+$(STAMPS)/gds.hash: $(FLOW)/10_route.odb flow/gds.py flow/fill_feol.py flow/fill_metal.py FORCE
 	$(stamp)
 $(FLOW)/11_final.gds: $(STAMPS)/gds.hash
 	$(call timed,11_stream,klayout -b -r flow/gds.py \
@@ -175,9 +176,11 @@ $(FLOW)/11_final.gds: $(STAMPS)/gds.hash
 	  -rd input=$(GDS_DIR)/11_stream.gds -rd output=$(GDS_DIR)/11_seal.gds)
 	$(call timed,11_feol_fill,klayout -b -r flow/fill_feol.py \
 	  -rd in_path=$(GDS_DIR)/11_seal.gds -rd out_path=$(GDS_DIR)/11_feol_fill.gds)
-	$(call timed,11_metal_fill,$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ \
-	  -rd output_file=$(GDS_DIR)/11_final.gds $(GDS_DIR)/11_feol_fill.gds)
-	@grep -h -E "^(gds|fill):" $(LOGS)/11_stream.log $(LOGS)/11_feol_fill.log
+	$(call timed,11_metal_fill,klayout -b -r flow/fill_metal.py \
+	  -rd in_path=$(GDS_DIR)/11_feol_fill.gds -rd out_path=$(GDS_DIR)/11_metal_fill.gds)
+	$(call timed,11_top_fill,$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd no_metal \
+	  -rd output_file=$(GDS_DIR)/11_final.gds $(GDS_DIR)/11_metal_fill.gds)
+	@grep -h -E "^(gds|fill):" $(LOGS)/11_stream.log $(LOGS)/11_feol_fill.log $(LOGS)/11_metal_fill.log
 
 # ---------------------------------------------------------------------------
 # Pictures of the routed layout and of global-route congestion

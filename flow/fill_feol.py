@@ -8,6 +8,8 @@ import sys
 
 import pya
 
+ACTIV = (1, 0)
+POLY = (5, 0)
 ACTIV_FILL = (1, 22)
 POLY_FILL = (5, 22)
 EDGE_SEAL = (39, 0)
@@ -57,6 +59,13 @@ for instance in top.each_inst():
         outlines.insert(instance.bbox())
 outlines.merge()
 free = inside - outlines.sized(round(MARGIN / dbu))
+
+# The seal ring's own Activ reaches inside its EdgeSeal outline at the
+# corners, so every drawn Activ and GatPoly shape is kept clear as well.
+for layer in (ACTIV, POLY):
+    index = layout.find_layer(*layer)
+    if index is not None:
+        free -= pya.Region(top.begin_shapes_rec(index)).sized(round(MARGIN / dbu))
 
 # ---------------------------------------------------------------------------
 # Fill

@@ -268,12 +268,3 @@ set antenna_margin 30
 set antenna_rounds 3
 set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# Metal fill between the routes: strips along each layer's direction, from
-# 0.3 um wide, 0.45 um from other metal and other fill (MFil.c and MnFil.b
-# ask 0.42). The kit's fill script adds its larger shapes in the open areas
-# later, but alone it leaves Metal2 at 21% in 800 um windows over the logic,
-# where MnFil.h asks 25%.
-set metal_fill_layers  {Metal2 10 vertical Metal3 30 horizontal Metal4 50 vertical Metal5 67 horizontal}
-set metal_fill_widths  {0.6 0.4 0.3}
-set metal_fill_lengths {5.0 2.0 1.0 0.6}
-set metal_fill_space   0.45

@@ -143,9 +143,7 @@ reason = "scan flops and chains are added by the flow after synthesis; functiona
 # ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------
-# The core grid is fed at the twelve core supply pads, at the point of the
-# ring or feed nearest to each pad.
-[power]
-# Written by flow/power_sources.py from the routed DEF
-sources.VDD = [["TopMetal2", 2820.000, 2152.995], ["TopMetal2", 765.500, 2418.500], ["TopMetal2", 1781.500, 2418.500], ["TopMetal2", 1611.500, 281.500], ["TopMetal1", 350.400, 466.000], ["TopMetal1", 350.400, 2233.000]]
-sources.VSS = [["TopMetal2", 2800.000, 2261.655], ["TopMetal1", 1291.000, 2400.000], ["TopMetal1", 2307.000, 2400.000], ["TopMetal1", 444.000, 300.000], ["TopMetal1", 2645.000, 300.000], ["TopMetal2", 300.000, 1309.655]]
+# Every supply net has chip ports on the bond pins of its own pads, and the
+# drop is taken from them, where the bond wires land. Feed points at the
+# ring nearest to each pad read the same drop (0.381% against 0.377% on
+# VDD, runs/r04_supply_feed.rst), so no [power] sources are listed.

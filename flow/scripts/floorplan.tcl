@@ -135,6 +135,37 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Supply ports on the bond pins of the supply pads, on TopMetal2, so that
+# each supply net is fed where its bond wires land
+set supply_layer [[ord::get_db_tech] findLayer TopMetal2]
+set supply_pins {sg13g2_IOPadVdd vdd sg13g2_IOPadVss vss sg13g2_IOPadIOVdd iovdd sg13g2_IOPadIOVss iovss}
+foreach inst [pad_instances] {
+  if {![dict exists $supply_pins [[$inst getMaster] getName]]} continue
+  set pin [dict get $supply_pins [[$inst getMaster] getName]]
+  set net [[$inst findITerm $pin] getNet]
+  set bterm [$block findBTerm [$net getName]]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net [$net getName]]
+    $bterm setSigType [$net getSigType]
+    $bterm setIoType INOUT
+  }
+  set transform [$inst getTransform]
+  set found 0
+  foreach mpin [[[$inst getMaster] findMTerm $pin] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box yMin] != 0 || [$box getTechLayer] ne $supply_layer} continue
+      set rect [odb::Rect]
+      $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      $transform apply $rect
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $supply_layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+      $bpin setPlacementStatus FIRM
+      incr found
+    }
+  }
+  if {!$found} { fail "floorplan: [$inst getName] has no bond pin on TopMetal2" }
+}
+
 # ---------------------------------------------------------------------------
 # SRAM tiles
 # ---------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# route.tcl : detailed route, antennas, fill cells and metal fill
+# route.tcl : detailed route, antennas and fill cells
 # ---------------------------------------------------------------------------
 source [file dirname [info script]]/common.tcl
 
@@ -38,29 +38,6 @@ while {$antennas > 0 && $rounds < $antenna_rounds} {
 filler_placement -prefix FILL_ $fill_cells
 global_connect
 
-# ---------------------------------------------------------------------------
-# Metal fill
-# ---------------------------------------------------------------------------
-set rules [open $build/metal_fill.json w]
-set entries {}
-foreach {layer number direction} $metal_fill_layers {
-  set across [join $metal_fill_widths ", "]
-  set along  [join $metal_fill_lengths ", "]
-  if {$direction eq "vertical"} {
-    set width $across
-    set height $along
-  } else {
-    set width $along
-    set height $across
-  }
-  lappend entries [format {    "%s": {"layer": %d, "datatype": 0, "name": "%s", "space_to_outline": 0,
-      "non-opc": {"datatype": 22, "width": [%s], "height": [%s],
-                  "space_to_fill": %s, "space_to_non_fill": %s}}} \
-    $layer $number $layer $width $height $metal_fill_space $metal_fill_space]
-}
-puts $rules "{\n  \"layers\": {\n[join $entries ",\n"]\n  }\n}"
-close $rules
-density_fill -rules $build/metal_fill.json
 check_supply_pins route
 if {[catch {check_placement -verbose} message]} {
   fail "route: placement is not legal: $message"

@@ -205,10 +205,11 @@ set clock_leaf_buffer   sg13g2_buf_4
 # ---------------------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------------------
-# Hold is repaired to 0.1 ns in hand, the margin that hold into the kit's
-# SRAMs is known to need.
+# Hold is repaired at global route to 0.15 ns in hand. Detailed routing
+# took 0.035 ns of a 0.10 ns margin on the readout's clk to rd_clk paths,
+# and hold into the kit's SRAMs needs 0.1 ns at least.
 set setup_margin  0.05
-set hold_margin   0.10
+set hold_margin   0.15
 
 # ---------------------------------------------------------------------------
 # Spare cells

@@ -463,6 +463,18 @@ also listed in ``signoff/pending`` under project keys.
      - ``CODE_STATE`` bit 30 gives the data sign that a full load takes.
      - ``tests/model/test_loads.py`` (load takes the data sign).
      - now
+   * - V24
+     - A load whose marked sample is dropped after earlier drops of the same
+       burst starts early. The next stored sample carries the tag of the
+       whole burst, and the load advances the shadows by that tag, so the
+       channel starts ahead by the drops before the mark. Found by reading
+       the drop-tag rule, not by a run.
+     - low
+     - Not fixed. Drops need ``adc_clk`` faster than ``clk/4`` (R2), and the
+       host reloads its channels after a drop count change.
+     - None. ``+test=epochs`` drops the marked sample only as the first drop
+       of its burst (V11).
+     - open
 
 3 Coverage
 ==========

@@ -894,8 +894,8 @@ def databits():
     case.dumps_sent()
 
     # RUN cleared during the integration: it runs to its end, and a later
-    # epoch starts none. Dumps stay pending while DUMP_EN is 0 and the newer
-    # one overwrites the older.
+    # epoch starts none. Dumps made while DUMP_EN is 0 are not made pending,
+    # so none is sent once DUMP_EN is set again.
     case.write(regs.ADDR_CTRL, 0)
     case.op(S_LATENCY, 0)
     case.play(6600)

@@ -16,7 +16,9 @@ NO_METAL_FILL = (160, 0)
 
 # Fill rules of the kit: shapes 1.0 to 5.0 um (MnFil.a1, MFil.a2), 0.42 um
 # apart and from metal (MnFil.b, MFil.c), 1.0 um from TRANS (MnFil.d).
-# Spacing carries 0.02 um of margin against rounding to the grid.
+# Spacing carries 0.02 um of margin against rounding to the 5 nm grid
+# (GRID, in database units of 1 nm).
+GRID = 5
 SPACE = 0.44
 TRANS_SPACE = 1.02
 MIN_WIDTH = 1.0
@@ -46,6 +48,8 @@ layout = pya.Layout()
 layout.read(in_path)  # noqa: F821
 top = layout.top_cell()
 dbu = layout.dbu
+if round(dbu * 1000) != 1:
+    fail(f"database unit {dbu} um, the grid assumes 0.001 um")
 
 
 def region(number, datatype):
@@ -96,6 +100,19 @@ for name, number, direction in LAYERS:
     print(f"fill: {name:<7} {placed / 1e6:8.4f} mm2 of fill")
 
 # ---------------------------------------------------------------------------
+# Grid
+# ---------------------------------------------------------------------------
+# The fill takes each polygon's origin as it finds best, often off the kit's
+# 5 nm drawing grid. Every fill instance is moved to the nearest grid point,
+# which the 0.02 um of spacing margin absorbs.
+for instance in list(top.each_inst()):
+    if instance.cell.name.startswith("sqm_fill_"):
+        offset = instance.trans.disp
+        snapped = pya.Vector(round(offset.x / GRID) * GRID, round(offset.y / GRID) * GRID)
+        if snapped != offset:
+            instance.transform(pya.Trans(snapped - offset))
+
+# ---------------------------------------------------------------------------
 # Spacing repair
 # ---------------------------------------------------------------------------
 # The fill places each free polygon on a grid of its own, so shapes of two
@@ -124,16 +141,18 @@ for name, number, _ in LAYERS:
     fill = region(number, FILL).merged()
     metal = region(number, DRAWING) + region(number, PIN)
     narrow = fill.width_check(um(MIN_WIDTH)).count()
+    off_grid = fill.grid_check(GRID, GRID).count()
     close = fill.space_check(um(SPACE - 0.02)).count()
     near = fill.separation_check(metal, um(SPACE - 0.02)).count()
     large = sum(1 for polygon in fill.each()
                 if max(polygon.bbox().width(), polygon.bbox().height()) > um(MAX_WIDTH))
-    if narrow or close or near or large:
-        faults.append(f"{name}: {narrow} narrow, {close} close, {near} near metal, {large} too large")
+    if narrow or close or near or large or off_grid:
+        faults.append(f"{name}: {narrow} narrow, {close} close, {near} near metal, {large} too large, "
+                      f"{off_grid} off the grid")
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
 if faults:
     layout.write(out_path + ".failed.gds", options)  # noqa: F821
     fail("; ".join(faults))
-print(f"fill: {total / 1e6:.3f} mm2 of metal fill, widths, spacing and size checked")
+print(f"fill: {total / 1e6:.3f} mm2 of metal fill, widths, spacing, size and grid checked")
 layout.write(out_path, options)  # noqa: F821

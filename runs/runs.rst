@@ -19,6 +19,8 @@ R02    c5262f4  detailed placement  +0.363   0.000   n/a     139       n/a    1.
 R03    6b3a10c  detailed route      +0.610   0.000   +0.026  0         0      1.153       57,589
 S1     8d968cb  whole sign-off      +0.694   0.000   +0.014  0         fill   1.154       57,589
 S2     0a12ebe  sign-off groups     +0.729   0.000   +0.101  0         n/a    n/a         n/a
+R04    ca19b77  grid and IR         n/a      n/a     n/a     0         n/a    n/a         n/a
+S3     ca19b77  whole sign-off      +0.683   0.000   +0.064  0         grid   1.159       58,065
 =====  =======  ==================  =======  ======  ======  ========  =====  ==========  ======
 
 R01 counts logic cells of the synthesized netlist; R02 and R03 count placed
@@ -27,4 +29,6 @@ sign-off command's, on its own extraction of the routed layout (setup and
 hold at every corner in both modes passed). Records: ``r01_lane_count.rst``,
 ``r02_first_placement.rst``, ``r03_first_route.rst``, ``s1_first_signoff.rst``.
 S1's DRC markers all lie on fill shapes. S2 ran only structure, crossings,
-grid, power, IR, slack and clocks (``s2_layout_recheck.rst``).
+grid, power, IR, slack and clocks (``s2_layout_recheck.rst``). R04 ran grid
+and IR with the supply ports at the bond pins (``r04_supply_feed.rst``). S3's
+DRC markers all lie on metal fill off the 5 nm grid (``s3_closure.rst``).

@@ -1,84 +1,92 @@
 # sqm_chip
 
 sqm_chip is the chip-shape reconstruction engine of a GNSS signal-quality
-monitor, built as a full IHP SG13G2 chip with a pad ring of 65 pads. It
-takes 8-bit I and Q samples from an external ADC at up to 30 Msps, wipes off
-the carrier of 16 tracked GPS L1 C/A satellites and accumulates the samples
-into histograms of the chip shape around every code transition, in eight
-512 x 32 two-port SRAMs. A reference receiver steers the channels over a
-daisy-chained register ring and reads prompt correlations and histogram
-frames from a 16-bit bus with a forwarded 60 MHz clock. The core runs at
-120 MHz.
+monitor, built as a full IHP SG13G2 chip with a pad ring of 65 pads, seal
+ring and fill. It takes 8-bit I and Q samples from an external ADC at up to
+30 Msps, wipes off the carrier of 16 tracked GPS L1 C/A satellites and
+accumulates the samples into histograms of the chip shape around every code
+transition, in eight 512 x 32 two-port SRAMs. A reference receiver steers
+the channels over a daisy-chained register ring and reads prompt
+correlations and histogram frames from a 16-bit bus with a forwarded 60 MHz
+clock. The core runs at 120 MHz.
+
+**Status: not signed off.** The latest whole sign-off run, S3 of commit
+`ca19b77`, ended in SIGNOFF FAIL on two checks: `drc` (1,569,092 markers,
+all of rule 3.1, metal fill off the 5 nm grid) and `record` (ten main
+figures missing from `runs/signoff.csv`). Both are fixed on `main` and wait
+for the next whole run. Every other check of the command, and every own
+check, passed in S3.
 
 ![Routed layout](runs/routed.png)
 
 ## Targets and results
 
-The figures below come from the whole sign-off run S1 of commit
-`8d968cb` and the partial run S2 ([runs/s2_layout_recheck.rst](runs/s2_layout_recheck.rst)) (all groups, both modes, all three corners; record
-[runs/s1_first_signoff.rst](runs/s1_first_signoff.rst)) unless a row names
-another run. The chip is **not signed off**: S1 ended in SIGNOFF FAIL, and
-every miss stands in [signoff/pending](signoff/pending).
+Each row gives a target of the specification against the figure measured
+in S3 ([runs/s3_closure.rst](runs/s3_closure.rst)), one `make signoff` from a
+clean checkout of commit `ca19b77`, unless the row names another run.
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Power at the workload | no limit | 71.1 mW | S1 power |
-| Core clock, setup at slow 1.08 V 125 C with 5% OCV, 250 ps uncertainty | 8.333 ns, slack >= 0 | +0.694 ns (S1), +0.729 ns (S2), worst of both modes | S1, S2 slack |
-| Hold at fast 1.32 V -40 C, 50 ps uncertainty | slack >= 0 | +0.014 ns (S1), +0.101 ns (S2), worst of both modes | S1, S2 slack |
-| Sustained sample rate | 30 Msps | 30.0 Msps | S1 bench, `bench_sustained_msps` |
-| Sample inputs, ring, readout port budgets | 14 ns, 50 ns, 7.5 ns into 10 pF | met at every corner | S1 slack, sdc, electrical |
-| Standard cells | about 30,000 (ceiling 60,000) | 44,915 synthesized (logic cells 40,889), 57,589 placed | S1 size, R03 |
-| Lanes, channels, SRAMs | 4 to 5 lanes | 4 lanes, 16 channels, 8 SRAMs | R01 |
-| Utilization of the free area | 52% | 52.4% placed, 55.2% routed | R03, `make check-floorplan` |
-| Die | about 2.5 mm square | 3.09 x 2.70 mm | R02 |
-| Notch (north-east sixth of the core) | empty of cells and routing | empty | `make check-floorplan` |
-| Scan | 8 chains within 10% | 8 chains of 1,445 to 1,447 flops; flush passes | `make scan-shift` |
-| Decap | >= 4% of cell area, every region | 4.53%, in all 75 logic bins of 200 um | R03 |
-| Spare cells | about 2%, one group within 200 um of every flop | 2.01%, farthest flop 165 um | R03 |
-| Static IR drop | <= 1.6% at the workload's power | 0.381% VDD, 0.342% VSS | S2 ir |
-| Antennas | 0 | 0 | S1 antenna |
-| DRC, LVS with pads, seal ring and fill | clean | LVS clean; DRC fails on fill shapes only | S1 drc, lvs |
-| Metal density after fill | within rules on every layer | within rules (kit density deck) | R03 |
-| TopMetal2 spacing of wide parallel lines | 5 um over 50 um runs | 0 pairs closer | `make check-floorplan` |
-| Mutants | 85% of 30, 70% of 20 control | 90%, 60% (65% with the bench of commit `6c41088`) | S1 mutants |
-| Coverage | 90% lines and branches | 99.2% lines, 97.9% branches | S1 coverage |
-
+| Core clock `clk` | 120 MHz (8.333 ns), setup at slow 1.08 V 125 C with 5% OCV | +0.683 ns worst setup, every mode and corner | S3 slack |
+| Readout clock `rd_clk` (`clk_rd`) | 60 MHz (16.667 ns) | met, worst `clk_rd` setup +1.819 ns | S3 slack |
+| Sample clock `adc_clk` | 30 MHz (33.333 ns) | met, worst +16.125 ns | S3 slack |
+| Ring clock `ring_clk` | 10 MHz (100 ns) | met, worst +41.415 ns | S3 slack |
+| Hold at fast 1.32 V -40 C | slack >= 0 | +0.064 ns (func), +0.100 ns (shift) | S3 slack |
+| Port budgets | `adc_i`/`adc_q` 14 ns, ring 50 ns, `rd_*` 7.5 ns into 10 pF | met at every corner; `rd_data` output setup +4.893 ns | S3 slack, electrical |
+| Modes | func and scan shift (20 MHz) | both timed at all three corners | S3 slack, corners |
+| Scan chains | 8, balanced within 10% | 8 chains of 1,445 to 1,447 flops, flushed through the routed netlist | S3 `make scan-shift`, check-layout |
+| Clock gates | one per lane and one on the readout | 5 gates (`u_lane0` to `u_lane3`, `u_readout_tx`); every gated register takes a clock of the SDC, clock slew at most 120.7 ps | RTL; S3 crossings, clocks |
+| Epoch and reset | synchronized | `epoch` through one synchronizer into `adc_clk`, `rst_n` through reset synchronizers (6 crossings), no unlisted crossing | S3 crossings |
+| Die outline | at most 8,370,000 um2 (3.10 x 2.70 mm) | 8,370,000 um2 | S3 goals |
+| Notch | north-east sixth of the core, empty | 16.6% of the core, no cells, rows, grid or wires | S3 check-layout |
+| Utilization | 52% of the free area | 52.4% placed; 54.4% routed (55.5% with spares) | S3 check-floorplan, check-layout |
+| Pads | signals by side; 12 core and 8 I/O supply pads | 65 pads on their sides (22 W, 25 E, 14 S, 4 N) | S3 check-layout, [doc/pins.rst](doc/pins.rst) |
+| Routing layers | signals Metal2 to Metal5, supplies to TopMetal2 | 0 nets above Metal5 | S3 routing, check-layout |
+| Static IR drop | at most 1.6% at the workload's power | 0.377% VDD, 0.341% VSS, fed at the bond pins | S3 ir |
+| Decap | at least 4% of cell area, every region | 4.53%, in all 75 logic bins of 200 um | S3 check-layout |
+| Spare cells | about 2%, a group within 200 um of every flop, inputs tied | 2.00%, farthest flop 165.1 um, 2,204 of 2,204 inputs tied | S3 check-layout |
+| Antennas | none | none | S3 antenna |
+| Metal density | 35 to 60% global, 25 to 75% in 800 um windows | 41.8 to 47.5% global, lowest window 28.5% (Metal2) | S3 drc, `flow/density_map.py` |
+| DRC with pads, seal ring and fill | clean | 1,569,092 markers of rule 3.1 on metal fill; fixed on `main`, not yet run | S3 drc |
+| LVS with pads, seal ring and fill | clean | clean | S3 lvs |
+| Throughput | 30 Msps sustained | 30.0 Msps | S3 bench |
+| Size | about 30,000 cells (ceiling 60,000) | 44,915 synthesized (41,245 logic), 58,065 placed | S3 size, placement |
+| Power at the workload | no limit | 71.3 mW | S3 power |
+| Mutants | 85% of 30, 70% of 20 control | 93.3%, 85.0% | S3 mutants |
+| Coverage | 90% lines and branches | 99.2% lines, 97.9% branches | S3 coverage |
 
 ## State
 
-Closed in this state: the specification, interface and register map
-(generated into RTL, model and C header from one source), the bit-exact
-reference model, the full RTL at four lanes, the self-checking testbench
-with ten runs that pass in both simulators and in the sign-off bench and
-gate-level checks, the flow from synthesis to a GDS with seal ring and
-fill, timing at both corners in both modes, LVS, antennas, equivalence of
-the routed netlist with the RTL, and the scan-shift and four-state checks.
+Closed: the specification, interface and register map (generated into
+RTL, model, C header and register tables from one source), the bit-exact
+reference model, the full RTL at four lanes (**RTL freeze** at commit
+`0f16820`), the self-checking testbench with twelve runs, the flow from
+synthesis to a GDS with pads, seal ring and fill, and in S3 every check of
+the sign-off command but `drc` and `record`, with every own check on the
+routed layout.
 
-**RTL freeze** is declared at commit `0f16820`, after the first full pass to
-GDS and sign-off found no RTL fault. The core and die outline that the 52%
-rule gives is derived in the specification, section 8.3. A later RTL change
-needs a reason from a report, a review or a failing test, named in its
-commit message.
+Open:
 
-Open, each with its figure and cause in `signoff/pending`: the control
-mutants (65% against the 70% bar), DRC markers on fill shapes (metal fill
-narrower than 1 um, Activ and GatPoly fill too close to Activ), the feed of
-the I/O supply nets, which run only inside the pad ring, the figure record
-`runs/signoff.csv`, and the rows of the design review marked open in
-[doc/design_review.rst](doc/design_review.rst). S1 also failed on open test
-inputs of clock-mux copies, two unlisted crossings and missing supply
-sources; the layout and configuration of S2 pass those checks, but S2 ran
-only the groups that S1 failed on, with timing and power, so no whole run
-has been made on the layout of S2 yet.
+- DRC: metal fill off the 5 nm grid in S3, fixed in `flow/fill_metal.py`
+  and not yet run in a whole run.
+- Record: `runs/signoff.csv` now written by the command's record option,
+  not yet run in a whole run.
+- Design review row V24 (`signoff/pending`): a load whose marked sample is
+  dropped after earlier drops of the same burst starts early; found by
+  reading, no bench run forces it.
+- Mutant 2 of the all draw (a capture flag without reset) survives and has
+  not been analysed; mutants 5, 95, 97 and 102 change nothing at the ports.
 
-The register map is written once and every view is generated from it,
-with a check that fails when a committed view drifts from the map, as the
-background documents on register-map generation describe ("SystemRDL by the
-example of PeakRDL: consistent registers in RTL, verification and
-documentation", on one description for RTL, verification and documents;
-"Axion-HDL Outputs", section Output Summary, on the outputs generated from a
-single definition).
+## Hand-off
 
+- `make views` writes the GDS, LEF abstract, Liberty models at three
+  corners, netlists, SPEF, the SDC of each mode and timing and IR excerpts
+  into build/views/, with a manifest, and reads each view back.
+- [doc/pins.rst](doc/pins.rst): the 65 pads and the board timing.
+- [doc/registers.rst](doc/registers.rst) and `sw/sqm_regs.h`: the register
+  map. [doc/interface.rst](doc/interface.rst) and
+  [doc/integration.rst](doc/integration.rst): behaviour at the ports and
+  the host sequences, each with the testbench run that performs it.
 
 ## Use
 
@@ -87,21 +95,21 @@ The test command, which CI runs from an empty build folder:
     make ci
 
 It checks the generated files, runs the model tests, runs the sign-off
-command's lock, design, bench and mutant checks, takes the flow from
-synthesis through global placement, scan stitching and detailed placement,
-holds the placed design to the floorplan and scan targets, proves the
-placed netlist equal to the RTL and runs the early sign-off check on the
-placed DEF.
+command's lock, design, bench, coverage and mutant checks, takes the flow
+from synthesis to detailed route, holds the placed and routed design to the
+floorplan, scan, decap and spare targets with a failure demonstration of
+each check, checks the pin table for drift, proves the placed netlist equal
+to the RTL, runs the early sign-off check on the placed DEF, and runs the
+scan-shift and four-state checks with their failure demonstrations.
 
 | Target | What it does |
 |---|---|
-| `make synth` ... `make dplace` | one flow stage each: synthesis, floorplan, scan swap, power grid, placement, stitching, detailed placement |
-| `make cts`, `make grt`, `make route`, `make gds` | clock trees and repair, global route, detailed route, GDS with seal ring and fill |
-| `make check-floorplan` | floorplan and scan targets on the placed design |
-| `make equiv` | equivalence of the flow's last netlist with the RTL |
-| `make early` | sign-off constraints check on the placed DEF |
+| `make synth` ... `make route`, `make gds` | one flow stage each, then the GDS with seal ring and fill |
+| `make check-floorplan`, `make check-layout` | own checks on the placed and the routed layout |
+| `make equiv`, `make early` | equivalence with the RTL, sign-off constraints check on the placed DEF |
 | `make scan-shift`, `make fourstate` | scan flush through every chain, four-state reset check |
-| `make signoff` | the whole chip from a clean checkout to GDS, then the sign-off command and the project's own checks |
+| `make views`, `make pins` | hand-off views with read-back checks, pin table |
+| `make signoff` | the whole chip to GDS, every own check, the sign-off command and the views |
 
 build/ is a link to a folder under /var/cache made by hand; CI makes its own.
 
@@ -114,6 +122,14 @@ and equivalence tools, their versions and the steps each one runs are in
 OpenROAD, KLayout, Python 3 with pytest and PyYAML, and the IHP SG13G2 kit
 in `$PDK_ROOT`.
 
+The register map is written once and every view is generated from it,
+with a check that fails when a committed view drifts from the map, as the
+background documents on register-map generation describe ("SystemRDL by the
+example of PeakRDL: consistent registers in RTL, verification and
+documentation", on one description for RTL, verification and documents;
+"Axion-HDL Outputs", section Output Summary, on the outputs generated from a
+single definition).
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -124,10 +140,10 @@ in `$PDK_ROOT`.
 | tb/ | self-checking top-level testbench and its case generator |
 | tests/ | model tests, generated test cases and bad inputs of the checks |
 | constraints/ | SDC by mode |
-| flow/ | one Tcl script per stage, settings, floorplan check |
+| flow/ | one Tcl script per stage, settings, fill, views and layout checks |
 | checks/ | scan-shift and four-state checks |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 | signoff/ | locked limits, sign-off configuration, pending items |
-| doc/ | specification, interface, registers, integration notes, design review |
-| runs/ | table of runs and records |
+| doc/ | specification, interface, registers, pins, integration notes, design review |
+| runs/ | table of runs, records and report excerpts |
 | sw/ | C headers for the host |

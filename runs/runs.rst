@@ -21,6 +21,8 @@ S1     8d968cb  whole sign-off      +0.694   0.000   +0.014  0         fill   1.
 S2     0a12ebe  sign-off groups     +0.729   0.000   +0.101  0         n/a    n/a         n/a
 R04    ca19b77  grid and IR         n/a      n/a     n/a     0         n/a    n/a         n/a
 S3     ca19b77  whole sign-off      +0.683   0.000   +0.064  0         grid   1.159       58,065
+S4     95f7c69  own checks          +0.702   0.000   +0.128  0         n/a    1.179       n/a
+S5     33a0b2b  whole sign-off      +0.683   0.000   +0.064  0         0      1.159       58,065
 =====  =======  ==================  =======  ======  ======  ========  =====  ==========  ======
 
 R01 counts logic cells of the synthesized netlist; R02 and R03 count placed
@@ -32,3 +34,8 @@ S1's DRC markers all lie on fill shapes. S2 ran only structure, crossings,
 grid, power, IR, slack and clocks (``s2_layout_recheck.rst``). R04 ran grid
 and IR with the supply ports at the bond pins (``r04_supply_feed.rst``). S3's
 DRC markers all lie on metal fill off the 5 nm grid (``s3_closure.rst``).
+S4 stopped at the layout check, its routed utilization over the target; its
+slack comes from a sign-off run of the slack group on the same layout
+(``s4_hold_margin.rst``). S5 is the release run of release 1.0, SIGNOFF PASS
+(``s5_release.rst``), with its timing and IR excerpts in
+``s5_timing_ir.txt``.

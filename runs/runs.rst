@@ -23,6 +23,7 @@ R04    ca19b77  grid and IR         n/a      n/a     n/a     0         n/a    n/
 S3     ca19b77  whole sign-off      +0.683   0.000   +0.064  0         grid   1.159       58,065
 S4     95f7c69  own checks          +0.702   0.000   +0.128  0         n/a    1.179       n/a
 S5     33a0b2b  whole sign-off      +0.683   0.000   +0.064  0         0      1.159       58,065
+S5R    33a0b2b  release bars        +0.683   0.000   +0.064  0         0      1.159       58,065
 =====  =======  ==================  =======  ======  ======  ========  =====  ==========  ======
 
 R01 counts logic cells of the synthesized netlist; R02 and R03 count placed
@@ -38,4 +39,5 @@ S4 stopped at the layout check, its routed utilization over the target; its
 slack comes from a sign-off run of the slack group on the same layout
 (``s4_hold_margin.rst``). S5 is the release run of release 1.0, SIGNOFF PASS
 (``s5_release.rst``), with its timing and IR excerpts in
-``s5_timing_ir.txt``.
+``s5_timing_ir.txt``. S5R is the command's release bars on the same
+checkout, SIGNOFF PASS, recorded with S5.

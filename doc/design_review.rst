@@ -472,16 +472,95 @@ project keys.
      - A load whose marked sample is dropped after earlier drops of the same
        burst starts early. The next stored sample carries the tag of the
        whole burst, and the load advances the shadows by that tag, so the
-       channel starts ahead by the drops before the mark. Found by reading
-       the drop-tag rule, not by a run.
+       channel starts ahead by the drops before the mark. A load on a marked
+       sample that is stored after drops starts ahead by its whole tag.
+       Found by reading the drop-tag rule.
      - low
-     - Not fixed. Drops need ``adc_clk`` faster than ``clk/4`` (R2), and the
-       host reloads its channels after a drop count change.
-     - None. ``+test=epochs`` drops the marked sample only as the first drop
-       of its burst (V11).
-     - none (open)
+     - Not fixed. Change C5 (section 3) is the fix.
+     - ``tests/model/test_mark_offset.py``; ``+test=epochs`` (a mark on the
+       second drop of a burst, a mark on the first sample stored after a
+       burst, an integration started at the third drop of a burst).
+     - fails, 30 errors
 
-3 Coverage
+3 Review of change C5
+=====================
+
+Change C5 gives a mark that moves past dropped samples a 2-bit offset from
+the epoch's own sample, so that loads and integrations at the mark refer to
+that sample (specification section 2.1). The changed specification was
+checked against the requirements in the same way. The table below gives
+each fault that was shown and its disposition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Last passed
+   * - V25
+     - A load advanced by ``u`` steps whose code phase carries copied the
+       chip index, G1 and G2 unadvanced in the text, which would leave the
+       code one chip late.
+     - medium
+     - Section 2.3 states that the shadows advance as a running channel
+       does, so a carry shifts G1 and G2 and moves the chip index on
+       without a dump. The design already did so.
+     - ``tests/model/test_loads.py`` (a moved mark whose advance carries from
+       chip 1022 to 0).
+     - model tests
+   * - V26
+     - A pending mark across a sample-port reset was not defined, so a stale
+       mark could apply an armed load at a sample after the reset.
+     - medium
+     - The sample-port reset clears a pending mark and its offset with the
+       tag (sections 2.1 and 7.1). The design resets them with the rest of
+       the ``adc_clk`` logic.
+     - none
+     - none (open)
+   * - V27
+     - A second epoch whose own sample is the stored one met two rules, the
+       merge and ``u = 0``.
+     - low
+     - The merge takes precedence and ``u`` counts from the first epoch
+       (section 2.1). Two epochs within one run of drops need ``epoch``
+       pulses shorter than the two ``adc_clk`` periods of interface
+       section 1, so the case stays outside normal operation.
+     - ``tests/model/test_mark_offset.py`` (merged marks).
+     - model tests
+   * - V28
+     - The text said an integration covers ``INT_LEN`` samples from the
+       epoch, while a last sample with a tag can take the count past
+       ``INT_LEN``.
+     - low
+     - Section 2.7 says the count runs from the epoch's own sample, and that
+       the sample which reaches or passes ``INT_LEN`` is accumulated.
+     - ``tests/model/test_mark_offset.py`` (integration from a moved mark);
+       ``+test=epochs`` (the same on the chip).
+     - fails with V24
+   * - V29
+     - An ``epoch`` already high when a sample-port reset ends could be taken
+       as an edge.
+     - low
+     - Section 2.1 states that the synchronizer and the detector's history
+       reset to 1, as the design does (V10).
+     - ``+test=epochs`` (``epoch`` high across a sample-port reset).
+     - S5 bench
+   * - V30
+     - The claim that phase stays continuous for any ``adc_clk`` up to
+       ``clk`` fails above three quarters of ``clk``, where the write side can
+       see five edges between two freed words.
+     - low
+     - Section 2.1 bounds the claim at three quarters of ``clk`` (90 MHz) and
+       derives it. The port's limit is 30 MHz.
+     - Derivation only. ``+test=overflow`` runs ``adc_clk`` bursts at 10 to
+       31 ns without checking this bound.
+     - none needed
+
+4 Coverage
 ==========
 
 The model tests, the twelve bench runs (``workload``, ``bins``, ``resets``,
@@ -494,4 +573,5 @@ at every corner in both modes (R8, R9, L9), the electrical check of the
 readout pads (R9), the crossing check (R5), the routing check and the
 layout check with the notch free of wires (L4), the region density (V2) and
 the scan-shift simulation through every chain of the routed netlist (R8,
-V1). V24 has no covering test and stays listed in ``signoff/pending``.
+V1). V24 fails its bench cases until the design takes change C5, and V26
+has no bench run. Both stay listed in ``signoff/pending``.

@@ -269,9 +269,11 @@ Step update        ``LOAD_STEPS``            at the channel's next sample, steps
 ``+test=loads`` moves running channels to other satellites in the same way,
 and ``+test=epochs`` arms two groups of channels for two epoch pulses at the
 shortest high and low times. A marked sample during a readout still applies
-the armed loads (``+test=epoch_readout``). When the marked sample carries a
-drop tag ``t``, the channel takes its shadows advanced by ``t`` steps, which
-``+test=epochs`` forces by dropping the marked sample.
+the armed loads (``+test=epoch_readout``). The shadows always give the state
+at the epoch's own sample. Where that sample was dropped, the mark moves to
+the next stored sample, and the channel takes its shadows advanced by the
+drops from the marked sample on. ``+test=epochs`` forces this by dropping the
+marked sample.
 
 ``epoch`` is synchronized into ``adc_clk``. The runs change it at a falling
 edge of ``adc_clk``, and the marked sample is then the one captured two
@@ -322,7 +324,8 @@ at a marked sample, as ``+test=epochs`` does.
 =============
 
 An integration starts at the first marked sample that finds the engine in
-IDLE or WAIT_EPOCH with ``CTRL.RUN`` set, and that sample counts 1. Each later
+IDLE or WAIT_EPOCH with ``CTRL.RUN`` set, and that sample counts 1, or 1 plus
+the drops from the epoch's own sample where that was dropped. Each later
 sample counts 1 plus its drop tag, and the sample at which the count
 reaches or passes ``INT_LEN`` is the last one accumulated. ``INT_LEN`` is
 taken at the first sample, so a write during an integration applies to the
@@ -412,11 +415,9 @@ saturates and is cleared only by ``rst_n`` and the engine reset. Samples lost
 in a sample-port reset are not counted (``+test=resets``).
 
 Up to three drops in a row are bridged, because the next stored sample
-advances every NCO by the missed steps. A load whose marked sample is
-dropped after earlier drops of the same burst starts early by those drops,
-because the stored sample carries the tag of the whole burst. The host
-therefore reloads its channels at the next epoch after ``DROP_COUNT``
-changes. No run forces that case, which stands in ``signoff/pending``.
+advances every NCO by the missed steps. A mark moved past drops keeps its
+offset from the epoch's own sample, so loads and integrations at the epoch
+are exact across drops as well.
 
 9 Resets in operation
 =====================

@@ -55,7 +55,10 @@ sample is issued, and that sample advances every NCO by the missed steps, so
 phases stay continuous. Up to three drops in a row are counted and bridged.
 
 The first sample captured after ``epoch`` rises, as seen through its
-synchronizer in ``adc_clk``, is the marked sample. ``SAMPLE_COUNT`` counts the
+synchronizer in ``adc_clk``, is the marked sample. If it is dropped, the mark
+moves to the next stored sample with its offset ``u``, the number of samples
+from the epoch's own sample to that one (up to 3), so that loads and
+integrations at the mark still refer to the epoch's own sample. ``SAMPLE_COUNT`` counts the
 issued samples, so with ``DROP_COUNT`` it accounts for every captured sample
 except those lost in a sample-port reset.
 
@@ -213,8 +216,9 @@ Chips  ``ring_load`` high   Samples between the states read
 The host obtains a coherent state of a running channel in one of two ways:
 
 1. By a full load at a marked sample (``LOAD_AT_EPOCH``). The channel's state
-   at the marked sample is then the shadows, with both phases advanced by
-   ``t`` steps if that sample carries drop tag ``t``, and from there every
+   at the epoch's own sample is then the shadows. Where that sample was
+   dropped, the stored sample that carries the mark takes the shadows with
+   both phases advanced by its mark offset ``u``, and from there every
    issued sample advances the phases by ``1 + tag`` steps. The load has
    applied once the channel's bit of ``LOAD_AT_EPOCH`` reads 0.
 2. By reading the three registers while ``adc_clk`` is stopped. No sample is
@@ -310,9 +314,16 @@ a channel's sample is the cycle in which the sample is in S0 for that channel.
        (up to 3), every NCO advances by the missed steps at that sample, and
        ``DROP_COUNT`` adds the count when it is issued.
    * - An epoch whose marked sample is dropped
-     - The mark moves to the next stored sample.
+     - The mark moves to the next stored sample with its offset ``u``, the
+       drops from the marked sample on. A load there takes the shadows
+       advanced by ``u`` steps and an integration's first sample counts
+       ``1 + u``; drops before the marked sample change neither.
+   * - A marked sample that is stored with drop tag ``t``
+     - Its mark offset is 0: the drops came before the epoch. A load takes
+       the shadows unadvanced and the NCOs of other channels advance
+       ``1 + t``.
    * - A second epoch before the first mark is stored
-     - The two marks merge into one.
+     - The two marks merge into one, whose offset counts from the first.
    * - An epoch or a sample during a sample-port reset
      - Both are ignored. The samples are not counted as drops, and the NCOs do
        not advance for them.

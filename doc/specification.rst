@@ -68,8 +68,8 @@ that meet on one address or resource, is specified in ``doc/interface.rst``.
 ---------------
 
 The ADC's I and Q are captured on every rising edge of ``adc_clk`` and written
-into the FIFO at the next ``adc_clk`` edge. The FIFO holds 8 words of 19 bits
-(mark, 2-bit drop tag, Q, I) and crosses into ``clk`` with Gray-coded 4-bit
+into the FIFO at the next ``adc_clk`` edge. The FIFO holds 8 words of 21 bits
+(2-bit mark offset, mark, 2-bit drop tag, Q, I) and crosses into ``clk`` with Gray-coded 4-bit
 pointers and two-flop synchronizers in each direction. The engine issues at
 most one sample every four ``clk`` cycles, at slot 0, whenever the FIFO is not
 empty. The sample rate is therefore limited to ``clk/4``, which is 30 Msps at
@@ -82,14 +82,28 @@ cleared. At that sample every NCO advances by ``1 + tag`` steps, so carrier and
 code phase stay continuous and only the dropped samples' histogram and prompt
 contributions are lost. ``DROP_COUNT`` adds the tag of each issued sample in
 ``clk``, so no counter crosses between clocks. Phase stays continuous as long
-as no more than three samples are dropped between two stored ones, which
-holds for any ``adc_clk`` up to the frequency of ``clk``.
+as no more than three samples are dropped between two stored ones. The
+engine frees a word every four ``clk`` cycles, and the write side sees it up
+to one ``adc_clk`` period late, so this holds for any ``adc_clk`` up to three
+quarters of ``clk`` (90 MHz at 120 MHz), far above the port's 30 MHz.
 
-``epoch`` is synchronized into ``adc_clk`` and edge-detected. The sample
+``epoch`` is synchronized into ``adc_clk`` and edge-detected. The
+synchronizer and the detector's history reset to 1, so an ``epoch`` that is
+already high when the sample-port reset ends is no edge. The sample
 captured at the first ``adc_clk`` rising edge after the detector fires carries
 the mark. If that sample is dropped, the mark moves to the next stored sample
-in the same way as the drop tag. A marked sample applies armed epoch loads and
-starts integrations (sections 2.3 and 2.7).
+in the same way as the drop tag, and takes with it a 2-bit mark offset ``u``
+(change C5):
+the number of samples from the epoch's own sample to the stored one, which is
+the number of drops from the marked sample on (saturating at 3). A sample that
+is captured marked and stored has ``u = 0``, whatever its tag, since the drops
+in its tag came before the epoch. A second epoch before the first mark is
+stored merges with it, and ``u`` counts from the first, also where the second
+epoch's own sample is the stored one. A sample-port reset clears a pending
+mark with the tag. A marked sample
+applies armed epoch loads and starts integrations (sections 2.3 and 2.7), and
+both refer to the epoch's own sample: a load advances the shadows by ``u``
+steps, and an integration's first sample counts ``1 + u``.
 
 2.2 Channels
 ------------
@@ -151,8 +165,11 @@ Load       Requested by                    Effect at its sample
 =========  ==============================  =============================================================
 Full load  ``LOAD_NOW`` (next sample) or   phases, chip index, G1, G2 and both steps copied from the
            ``LOAD_AT_EPOCH`` (next marked  shadows, data sign from ``CODE_STATE`` bit 30, prompt sums
-           sample)                         restarted, no dump; on a sample with drop tag ``t`` both
-                                           phases are the shadows advanced by ``t`` steps
+           sample)                         restarted, no dump; on a marked sample with mark offset
+                                           ``u`` the shadows are advanced by ``u`` steps, on an
+                                           unmarked sample with drop tag ``t`` by ``t`` steps, as a
+                                           running channel advances (a carry shifts G1 and G2 and
+                                           moves the chip index on, without a dump)
 Step load  ``LOAD_STEPS`` (next sample)    carrier and code steps copied from the shadows, then the
                                            normal advance with the new steps (change C1)
 =========  ==============================  =============================================================
@@ -161,8 +178,10 @@ A full load takes precedence over a step load at the same sample and consumes
 it. The step load lets the host's tracking loops change frequency at every
 code period while phases, chip index, G1, G2, prompt sums and data sign keep
 running. The epoch load applies exactly at the marked sample (change C3), so
-the host knows the sample at which a channel's new state holds. A full load's
-prompt sums hold only the loaded sample's contribution.
+the host knows the sample at which a channel's new state holds: the epoch's
+own sample, even where that sample was dropped. A load at an unmarked sample
+refers to the first sample captured after the previous issued one. A full
+load's prompt sums hold only the loaded sample's contribution.
 
 2.4 Lane pipeline
 -----------------
@@ -285,9 +304,12 @@ WAIT_EPOCH  as IDLE                                                   INTEGRATE 
 ==========  ========================================================  ========================================
 
 An integration starts at the first marked sample issued in IDLE or WAIT_EPOCH
-with ``RUN = 1``. That sample counts 1 and each later sample counts ``1 + tag``.
+with ``RUN = 1``. That sample counts ``1 + u`` (its mark offset, section 2.1)
+and each later sample counts ``1 + tag``, so the count runs from the epoch's
+own sample.
 The sample at which the count reaches or passes ``INT_LEN`` is the last with
-``a = 1`` (``INT_LEN = 0`` acts as 1). ``INT_LEN`` is taken at the first sample
+``a = 1`` (``INT_LEN = 0`` acts as 1), also where its tag or offset takes the
+count past ``INT_LEN``. ``INT_LEN`` is taken at the first sample
 of the integration. NCOs and prompt correlators keep running
 throughout, and a marked sample during DRAIN or READOUT still applies armed
 loads but starts no integration.
@@ -490,7 +512,7 @@ multiplexers give ``clk_rd``, ``adc_clk`` and ``ring_clk`` the ``clk`` input, so
 every flip-flop shifts on ``clk``.
 
 The FIFO crosses between ``adc_clk`` and ``clk`` with Gray pointers, the drop
-count and the epoch mark travel inside the FIFO word, and the ring command
+count, the epoch mark and its offset travel inside the FIFO word, and the ring command
 crosses as a request toggle with held data and an acknowledge toggle.
 ``clk_rd`` is derived from ``clk`` and needs no synchronizer.
 
@@ -513,8 +535,9 @@ Engine reset       write of 1 to                  all ``clk`` and ``clk_rd`` log
                    ``SOFT_RESET.ENGINE``          register file, and the sample port (it applies  ``INT_LEN``, ``SCRATCH``, timers) and the
                                                   the sample-port reset)                          ring handshake
 Sample-port reset  write of 1 to                  both FIFO sides, the ``adc_clk`` logic          everything else
-                   ``SOFT_RESET.SAMPLE``, or the  (capture, tag, epoch synchronizer) and the
-                   engine reset                   ``clk``-side FIFO read logic
+                   ``SOFT_RESET.SAMPLE``, or the  (capture, tag, pending mark, epoch
+                   engine reset                   synchronizer) and the ``clk``-side FIFO read
+                                                  logic
 =================  =============================  ==============================================  =========================================
 
 The soft-reset bits and their timers live in the register file, which only

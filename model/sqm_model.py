@@ -117,15 +117,15 @@ class Channel:
         self.hist_i     = [0] * SLOT_WORDS
         self.hist_q     = [0] * SLOT_WORDS
 
-    # The loaded state refers to the marked sample; a sample that arrives
-    # with tag t comes t sample periods after it, so it is advanced by t
-    # steps. A carry here never dumps, since the sums restart anyway.
-    def full_load(self, tag):
+    # The shadows hold the state at the sample that the load refers to, which
+    # comes steps sample periods before the issued one. A carry here never
+    # dumps, since the sums restart anyway.
+    def full_load(self, steps):
         carr_step, carr_phase, code_step, code_phase, code_state = self.shadow
         self.carr_step  = carr_step
         self.code_step  = code_step
-        self.carr_phase = (carr_phase + tag * carr_step) & MASK32
-        code_sum        = code_phase + tag * code_step
+        self.carr_phase = (carr_phase + steps * carr_step) & MASK32
+        code_sum        = code_phase + steps * code_step
         self.code_phase = code_sum & MASK32
         self.g1         = code_state & 0x3FF
         self.g2         = (code_state >> 10) & 0x3FF
@@ -218,12 +218,12 @@ class Engine:
     # Integration control
     # -----------------------------------------------------------------------
 
-    def _integration_step(self, tag, mark):
+    def _integration_step(self, tag, mark, offset):
         if self.state == STATE_INTEGRATE:
             self.count += 1 + tag
         elif mark and self.ctrl & regs.CTRL_RUN_MASK and self.state in (STATE_IDLE, STATE_WAIT_EPOCH):
             self.state = STATE_INTEGRATE
-            self.count = 1
+            self.count = 1 + offset
             self.length = max(self.int_len, 1)
         else:
             return False, False
@@ -256,20 +256,27 @@ class Engine:
     # Samples
     # -----------------------------------------------------------------------
 
-    def sample(self, i, q, tag=0, mark=False):
+    def sample(self, i, q, tag=0, mark=False, offset=0):
         if not 0 <= tag <= 3:
             raise ValueError(f"tag {tag} outside 0..3")
+        if not 0 <= offset <= tag or (offset and not mark):
+            raise ValueError(f"mark offset {offset} with tag {tag} and mark {mark}")
         i = to_signed8(i)
         q = to_signed8(q)
         steps = 1 + tag
-        accumulate, last = self._integration_step(tag, mark)
+        accumulate, last = self._integration_step(tag, mark, offset)
+
+        # A load at a marked sample refers to the epoch's own sample, offset
+        # samples back, and one at an unmarked sample to the first sample
+        # after the previous issued one, tag samples back.
+        load_advance = offset if mark else tag
 
         for channel in self.channels:
             bit = channel.bit
 
             # Load or advance
             if self.load_now & bit or (mark and self.armed & bit):
-                channel.full_load(tag)
+                channel.full_load(load_advance)
                 self.load_now   &= ~bit
                 self.load_steps &= ~bit
                 if mark:

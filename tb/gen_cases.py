@@ -32,7 +32,7 @@ NUM_CH       = regs.NUM_CHANNELS
 MASK32       = 0xFFFFFFFF
 STREAM_MAX   = 16384
 SCRIPT_MAX   = 2048
-FRAME_MAX    = 4
+FRAME_MAX    = 5
 FRAME_STRIDE = 4096
 BLOCK_STRIDE = 128
 HEADER_SLOT  = 127
@@ -183,6 +183,8 @@ class Case:
         self.played = 0
         self.leftover = None
         self.fed = []
+        self.marks_fed = []
+        self.frame_ends = []
         self.generation = 0
         self.dumps = []
         self.dump_marks = 0
@@ -280,11 +282,19 @@ class Case:
         self.leftover = first + PREROLL - 1
         self.duration_ns += PREROLL * ADC_PERIOD_PS / 1000.0
 
-    def feed(self, entry, tag=0, mark=False):
+    def feed(self, entry, tag=0, offset=None):
+        """Issues one entry. offset is that of a mark moved onto it, else None."""
         i, q, own_mark = self.stream[entry]
+        mark = own_mark or offset is not None
+        offset = min(3, offset or 0)
+        frames = len(self.engines()[0].frames)
         for engine in self.engines():
-            engine.sample(i, q, tag, own_mark or mark)
+            engine.sample(i, q, tag, mark, offset)
         self.fed.append(entry)
+        if mark:
+            self.marks_fed.append((entry, tag, offset))
+        if len(self.engines()[0].frames) > frames:
+            self.frame_ends.append(entry)
         self.collect_dumps()
         if self.trace is not None:
             channel = self.engine.channels[self.trace]
@@ -307,11 +317,14 @@ class Case:
         self.op(S_PLAY, count, self.played, period_ps)
         order = self.segment_order(count)
         if self.drop_carry is not None:
-            drops, mark = self.drop_carry
+            drops, offset = self.drop_carry
             self.drop_carry = None
             lost = order.pop(0)
-            mark = mark or self.stream[lost][2]
-            self.feed(order.pop(0), min(3, drops + 1), mark)
+            if offset is not None:
+                offset += 1
+            elif self.stream[lost][2]:
+                offset = 1
+            self.feed(order.pop(0), min(3, drops + 1), offset)
         for entry in order:
             self.feed(entry)
         self.duration_ns += count * (period_ps or ADC_PERIOD_PS) / 1000.0
@@ -320,7 +333,9 @@ class Case:
         """A burst with clk held that overfills the FIFO.
 
         The burst stores the leftover and its first seven entries, drops the
-        rest, and the next segment loses its first entry as well.
+        rest, and the next segment loses its first entry as well. A dropped
+        mark moves on with the count of drops from the marked entry on, and a
+        later mark merges with it.
         """
         if self.leftover is None or not FIFO_WORDS <= count <= FIFO_WORDS + 1:
             raise RuntimeError(f"{self.name}: held burst of {count} entries")
@@ -334,7 +349,8 @@ class Case:
         for entry in [self.leftover] + list(range(first, first + FIFO_WORDS - 1)):
             self.feed(entry)
         dropped = range(first + FIFO_WORDS - 1, first + count)
-        self.drop_carry = (len(dropped), any(self.stream[entry][2] for entry in dropped))
+        marked = [entry for entry in dropped if self.stream[entry][2]]
+        self.drop_carry = (len(dropped), first + count - marked[0] if marked else None)
         self.played = first + count
         self.leftover = None
         self.wait_ns(1000)
@@ -479,6 +495,20 @@ class Case:
         code_value, channel, base, _ = self.ops[index]
         self.ops[index] = (code_value, channel, base, len(self.candidates) - base)
         self.trace = None
+
+    def expect_mark(self, entry, tag, offset):
+        """The last marked sample issued to the model, with its tag and offset."""
+        if not self.marks_fed or self.marks_fed[-1] != (entry, tag, offset):
+            raise RuntimeError(f"{self.name}: last mark {self.marks_fed[-1:]}, expected {(entry, tag, offset)}")
+
+    def expect_tracking(self, channel, satellite):
+        """The channel follows the satellite at the last issued entry."""
+        shadows = satellite.shadows(self.fed[-1])
+        state = self.engine.channels[channel]
+        own = (state.carr_phase, state.code_phase, state.code_state_now() & 0x3FFFFFFF)
+        expected = (shadows[regs.CH_CARR_PHASE], shadows[regs.CH_CODE_PHASE], shadows[regs.CH_CODE_STATE])
+        if own != expected:
+            raise RuntimeError(f"{self.name}: channel {channel} off its satellite at entry {self.fed[-1]}")
 
     def check_now(self, channel):
         base = len(self.candidates)
@@ -999,7 +1029,7 @@ def epoch_readout():
 
 
 def epochs():
-    """Epoch pulses, loads across the end of an integration, a drop on the marked sample."""
+    """Epoch pulses, loads across the end of an integration, drops around the marked sample."""
     case = Case("epochs")
     generator = random.Random(7)
     case.wait_clear()
@@ -1120,6 +1150,76 @@ def epochs():
     case.play_wait()
     case.now_flow_end(index)
     case.check_now(6)
+
+    # The marked entries below are dropped after earlier drops of their
+    # burst, or stored just after them, and each load must still take the
+    # satellites' state at the epoch's own entry
+    group_f = (4, 9, 12, 13)
+    spare = {}
+    for index, channel in enumerate(group_f + group_f):
+        spare.setdefault(channel, []).append(
+            Satellite(prn=7 + 3 * index, amplitude=0.0,
+                      code_step=dense(0x3A000000 + 0x00C00000 * index, generator),
+                      carrier_step=dense((0x00600000 * (index - 3)) & MASK32, generator, 20)))
+        spare[channel][-1].align(0, chip=(130 * index + 600) % CODE_LENGTH, fraction=0x0D000000 * index)
+
+    def move(targets, entry):
+        for channel, target in zip(group_f, targets):
+            case.program(channel, target.shadows(entry))
+        case.write(regs.ADDR_LOAD_AT_EPOCH, mask(group_f))
+
+    def check_group(targets, others):
+        case.read(regs.ADDR_LOAD_AT_EPOCH)
+        for channel, target in zip(group_f, targets):
+            case.check_now(channel)
+            case.expect_tracking(channel, target)
+        for channel in others:
+            case.check_now(channel)
+            case.expect_tracking(channel, satellites[channel])
+
+    # The mark on the second drop moves on with offset 2 beside the tag of 3
+    first = len(case.stream)
+    targets = [spare[channel][0] for channel in group_f]
+    move(targets, first + 8)
+    segment(9, marks={8})
+    case.held_burst(9)
+    segment(100)
+    case.play(100)
+    case.expect_mark(first + 10, 3, 2)
+    case.read(regs.ADDR_DROP_COUNT)
+    check_group(targets, (0, 1, 14))
+
+    # A mark on the first stored entry after the drops has offset 0 beside
+    # the tag of 3. The player raises its epoch at the burst's last edge.
+    first = len(case.stream)
+    targets = [spare[channel][1] for channel in group_f]
+    move(targets, first + 10)
+    segment(9)
+    case.held_burst(9)
+    segment(100, marks={1})
+    case.play(100, earliest=1)
+    case.expect_mark(first + 10, 3, 0)
+    check_group(targets, (3, 5, 15))
+
+    # An integration from a mark on the third drop, whose first sample counts
+    # 1 + 1, so the frame holds the 40 entries from the epoch's own on. Group
+    # F moves to the visible satellites at the same mark.
+    case.write(regs.ADDR_INT_LEN, 40)
+    case.write(regs.ADDR_CTRL, regs.CTRL_RUN_MASK)
+    first = len(case.stream)
+    targets = [satellites[channel] for channel in (1, 14, 3, 5)]
+    move(targets, first + 9)
+    segment(9)
+    case.held_burst(9)
+    segment(120, marks={0})
+    case.play(120, earliest=0)
+    case.expect_mark(first + 10, 3, 1)
+    if case.frame_ends[-1] != first + 9 + 39:
+        raise RuntimeError(f"epochs: integration ended at entry {case.frame_ends[-1]}")
+    case.wait_frames()
+    case.read(regs.ADDR_FRAME_COUNT)
+    case.write(regs.ADDR_CTRL, 0)
+    check_group(targets, (1, 14))
     case.finish()
     return case
 

@@ -38,3 +38,29 @@ def replica(prn, code_step, count, amplitude, data=lambda period: 1):
         period, chip = divmod(position, CODE_LENGTH)
         value = amplitude * (1 - 2 * chips[chip]) * data(period)
         yield value, 0
+
+
+# Sample port in front of the engine
+#
+# A dropped sample adds to the tag of the next stored one. A dropped mark
+# moves on with an offset that counts the drops from the marked sample on,
+# and a later mark merges with it. Indices count from first, and the result
+# holds (index, tag, mark, offset) of every stored sample.
+def issue(engine, samples, marks=(), dropped=(), first=0):
+    stored = []
+    tag = 0
+    offset = None
+    for index, (i, q) in enumerate(samples, first):
+        if offset is None and index in marks:
+            offset = 0
+        if index in dropped:
+            tag = min(3, tag + 1)
+            if offset is not None:
+                offset = min(3, offset + 1)
+            continue
+        mark = offset is not None
+        engine.sample(i, q, tag=tag, mark=mark, offset=offset or 0)
+        stored.append((index, tag, mark, offset or 0))
+        tag = 0
+        offset = None
+    return stored

@@ -114,20 +114,40 @@ def test_full_load_consumes_step_load():
     assert now_state(engine, channel)[:2] == (300, 0x200000)
 
 
-def test_load_on_tagged_sample_refers_to_mark():
+def test_load_at_moved_mark_refers_to_epoch_sample():
     channel = 2
     engine = running_engine()
     program(engine, channel, prn=9, chip=1022, code_step=0x30000000,
             code_phase=0xF0000000, carr_step=0x1000, carr_phase=0x100)
     engine.write_reg(regs.ADDR_LOAD_AT_EPOCH, 1 << channel)
 
-    # The marked sample was dropped, so the mark comes with a tag of 2
-    engine.sample(10, 0, tag=2, mark=True)
+    # The marked sample was the first of two drops, so the mark moves on
+    # with offset 2 beside the tag of 2
+    engine.sample(10, 0, tag=2, mark=True, offset=2)
     carr_phase, code_phase, state = now_state(engine, channel)
     assert carr_phase == 0x100 + 2 * 0x1000
     assert code_phase == (0xF0000000 + 2 * 0x30000000) & MASK32
     assert (state >> regs.CODE_STATE_NOW_CHIP_LSB) & 0x3FF == 0
     assert engine.dumps[channel] == []
+
+
+def test_load_at_marked_sample_with_tag_is_unadvanced():
+    channel = 2
+    engine = running_engine()
+    program(engine, channel, prn=9, chip=1022, code_step=0x30000000,
+            code_phase=0xF0000000, carr_step=0x1000, carr_phase=0x100)
+    engine.write_reg(regs.ADDR_LOAD_AT_EPOCH, 1 << channel)
+
+    # The two drops came before the epoch, and the marked sample was stored
+    engine.sample(10, 0, tag=2, mark=True)
+    assert now_state(engine, channel) == (0x100, 0xF0000000, code_state(9, 1022))
+
+
+@pytest.mark.parametrize("tag, offset, mark", [(0, 1, True), (1, 2, True), (1, 1, False), (4, 0, False)])
+def test_offset_outside_rule_is_refused(tag, offset, mark):
+    engine = Engine(num_lanes=1)
+    with pytest.raises(ValueError):
+        engine.sample(0, 0, tag=tag, mark=mark, offset=offset)
 
 
 def test_load_takes_data_sign():

@@ -476,11 +476,14 @@ project keys.
        sample that is stored after drops starts ahead by its whole tag.
        Found by reading the drop-tag rule.
      - low
-     - Not fixed. Change C5 (section 3) is the fix.
+     - Change C5 (section 3). The write side counts the drops from the
+       marked sample on in an offset that travels in the FIFO word, a load
+       at a marked sample advances the shadows by it, and an integration's
+       first sample counts 1 plus it.
      - ``tests/model/test_mark_offset.py``; ``+test=epochs`` (a mark on the
        second drop of a burst, a mark on the first sample stored after a
        burst, an integration started at the third drop of a burst).
-     - fails, 30 errors
+     - C5 bench
 
 3 Review of change C5
 =====================
@@ -540,7 +543,7 @@ each fault that was shown and its disposition.
        the sample which reaches or passes ``INT_LEN`` is accumulated.
      - ``tests/model/test_mark_offset.py`` (integration from a moved mark);
        ``+test=epochs`` (the same on the chip).
-     - fails with V24
+     - C5 bench
    * - V29
      - An ``epoch`` already high when a sample-port reset ends could be taken
        as an edge.
@@ -573,5 +576,6 @@ at every corner in both modes (R8, R9, L9), the electrical check of the
 readout pads (R9), the crossing check (R5), the routing check and the
 layout check with the notch free of wires (L4), the region density (V2) and
 the scan-shift simulation through every chain of the routed netlist (R8,
-V1). V24 fails its bench cases until the design takes change C5, and V26
-has no bench run. Both stay listed in ``signoff/pending``.
+V1). "C5 bench" is the sign-off command's lock, design and bench checks on
+the design with change C5, before its whole run. V26 has no bench run and
+stays listed in ``signoff/pending``.

@@ -16,6 +16,7 @@ module channel_state
   input  logic             sample_mark,
   input  logic [1:0]       next_tag,
   input  logic             next_mark,
+  input  logic [1:0]       next_offset,
 
   input  logic             sh_we,
   input  logic [1:0]       sh_ch,
@@ -206,8 +207,9 @@ module channel_state
   // at position 1 or from its shadow, to keep the slot select and the load
   // decision off the adder path. The lane clock gate closes only for whole
   // idle rotations, so the channel at position 1 is always the next one that
-  // takes a sample. A load adds tag steps to the shadow phases, so that the
-  // loaded state refers to the marked sample, and an advance adds 1 + tag.
+  // takes a sample. A load at a marked sample adds the mark offset to the
+  // shadow phases, so that the loaded state refers to the epoch's own sample,
+  // and a load elsewhere adds the tag. An advance adds 1 + tag.
   logic        load_ahead;
   logic        step_load_ahead;
   logic [2:0]  step_count_ahead;
@@ -220,7 +222,9 @@ module channel_state
   assign load_ahead      = now_request_next[next_slot] | (epoch_armed_next[next_slot] & next_mark);
   assign step_load_ahead = steps_request_next[next_slot];
 
-  assign step_count_ahead = {1'b0, next_tag} + {2'b00, !load_ahead};
+  assign step_count_ahead = !load_ahead ? {1'b0, next_tag} + 3'd1
+                          : next_mark   ? {1'b0, next_offset}
+                          :               {1'b0, next_tag};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -24,6 +24,7 @@ module engine_ctrl
   output logic [7:0]             smp_q,
   output logic [1:0]             smp_tag,
   output logic                   smp_mark,
+  output logic [1:0]             smp_offset,
   output logic                   smp_accum,
 
   // Lane clock gates
@@ -65,6 +66,7 @@ module engine_ctrl
   logic                   accum_next;
   logic                   issued;
   logic [2:0]             weight;
+  logic [2:0]             first_weight;
   logic                   last_sample;
   logic                   start;
   logic                   length_step;
@@ -113,13 +115,15 @@ module engine_ctrl
     if (!rst_n) begin
       smp_i    <= '0;
       smp_q    <= '0;
-      smp_tag  <= '0;
-      smp_mark <= 1'b0;
+      smp_tag    <= '0;
+      smp_mark   <= 1'b0;
+      smp_offset <= '0;
     end else if (fifo_pop) begin
-      smp_i    <= fifo_sample[7:0];
-      smp_q    <= fifo_sample[15:8];
-      smp_tag  <= fifo_sample[17:16];
-      smp_mark <= fifo_sample[18];
+      smp_i      <= fifo_sample[7:0];
+      smp_q      <= fifo_sample[15:8];
+      smp_tag    <= fifo_sample[17:16];
+      smp_mark   <= fifo_sample[18];
+      smp_offset <= fifo_sample[20:19];
     end
   end
 
@@ -175,11 +179,13 @@ module engine_ctrl
   // Integration length
   // -------------------------------------------------------------------------
 
-  // The first sample of an integration counts 1, later ones 1 plus their tag
-  assign weight      = {1'b0, smp_tag} + 3'd1;
-  assign start       = issued && smp_accum && (state != STATUS_STATE_INTEGRATE);
-  assign last_sample = start ? (int_len[31:1] == '0)
-                             : ((remaining[31:3] == '0) && (remaining[2:0] <= weight));
+  // The first sample of an integration counts 1 plus its mark offset, later
+  // ones 1 plus their tag
+  assign weight       = {1'b0, smp_tag} + 3'd1;
+  assign first_weight = {1'b0, smp_offset} + 3'd1;
+  assign start        = issued && smp_accum && (state != STATUS_STATE_INTEGRATE);
+  assign last_sample  = start ? ((int_len[31:3] == '0) && (int_len[2:0] <= first_weight))
+                              : ((remaining[31:3] == '0) && (remaining[2:0] <= weight));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -190,7 +196,7 @@ module engine_ctrl
     end else begin
       length_step <= start || (issued && (state == STATUS_STATE_INTEGRATE));
       if (start) begin
-        remaining_low  <= {1'b0, int_len[15:0]} - 17'd1;
+        remaining_low  <= {1'b0, int_len[15:0]} - 17'(first_weight);
         remaining_high <= int_len[31:16];
       end else if (issued) begin
         remaining_low  <= {1'b0, remaining[15:0]} - 17'(weight);

@@ -23,6 +23,7 @@ module lane
   input  logic [7:0]  smp_q,
   input  logic [1:0]  smp_tag,
   input  logic        smp_mark,
+  input  logic [1:0]  smp_offset,
   input  logic        smp_accum,
 
   input  logic        sh_we,
@@ -82,7 +83,8 @@ module lane
   // Every control input is registered at the lane border, so the lane runs one
   // cycle behind the slot counter. The NCO adders then start from local flops
   // instead of wires from the controller. Only the operand registers of the
-  // channel state take slot, smp_tag and smp_mark directly, a cycle ahead.
+  // channel state take slot, smp_tag, smp_mark and smp_offset directly, a
+  // cycle ahead.
   // The stage runs on clk because shadow writes and load requests must never
   // be lost to a closed gate.
   logic              in_valid;
@@ -170,6 +172,7 @@ module lane
     .sample_mark     (in_mark),
     .next_tag        (smp_tag),
     .next_mark       (smp_mark),
+    .next_offset     (smp_offset),
     .sh_we           (in_sh_we),
     .sh_ch           (in_sh_ch),
     .sh_sel          (in_sh_sel),

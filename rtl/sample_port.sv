@@ -31,6 +31,7 @@ module sample_port
 
   logic [1:0]             drop_tag;
   logic                   mark_pending;
+  logic [1:0]             mark_offset;
   logic                   full;
   logic                   store;
   logic [FIFO_WORD_W-1:0] store_word;
@@ -74,19 +75,28 @@ module sample_port
   // -------------------------------------------------------------------------
   // Drop tag and pending mark
   // -------------------------------------------------------------------------
+
+  // A mark that moves on past dropped samples counts them in its offset, so
+  // that the stored sample still refers to the epoch's own sample. Drops
+  // ahead of the marked sample stay in the tag alone.
   assign store      = capture_valid && !full;
-  assign store_word = {capture_mark || mark_pending, drop_tag, capture_q, capture_i};
+  assign store_word = {mark_offset, capture_mark || mark_pending, drop_tag, capture_q, capture_i};
 
   always_ff @(posedge adc_clk or negedge adc_rst_n) begin
     if (!adc_rst_n) begin
       drop_tag     <= '0;
       mark_pending <= 1'b0;
+      mark_offset  <= '0;
     end else if (store) begin
       drop_tag     <= '0;
       mark_pending <= 1'b0;
+      mark_offset  <= '0;
     end else if (capture_valid) begin
       drop_tag     <= (drop_tag == 2'd3) ? 2'd3 : drop_tag + 1'b1;
       mark_pending <= mark_pending || capture_mark;
+      if (mark_pending || capture_mark) begin
+        mark_offset <= (mark_offset == 2'd3) ? 2'd3 : mark_offset + 1'b1;
+      end
     end
   end
 

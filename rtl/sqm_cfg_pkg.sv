@@ -24,7 +24,7 @@ package sqm_cfg_pkg;
   // Sample FIFO
   localparam int FIFO_DEPTH       = 8;
   localparam int FIFO_PTR_W       = 4;
-  localparam int FIFO_WORD_W      = 19;
+  localparam int FIFO_WORD_W      = 21;
 
   // Readout packet buffer, one entry is a header or a 64-bit word
   localparam int TX_DEPTH         = 4;

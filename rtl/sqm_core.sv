@@ -57,6 +57,7 @@ module sqm_core
   logic [7:0]                       smp_q;
   logic [1:0]                       smp_tag;
   logic                             smp_mark;
+  logic [1:0]                       smp_offset;
   logic                             smp_accum;
 
   // Control
@@ -247,6 +248,7 @@ module sqm_core
     .smp_q           (smp_q),
     .smp_tag         (smp_tag),
     .smp_mark        (smp_mark),
+    .smp_offset      (smp_offset),
     .smp_accum       (smp_accum),
     .lane_clk_en     (lane_clk_en),
     .lane_busy       (lane_busy),
@@ -289,6 +291,7 @@ module sqm_core
     .smp_q          (smp_q),
     .smp_tag        (smp_tag),
     .smp_mark       (smp_mark),
+    .smp_offset     (smp_offset),
     .smp_accum      (smp_accum),
     .sh_we          (sh_we[0]),
     .sh_ch          (sh_ch),
@@ -333,6 +336,7 @@ module sqm_core
     .smp_q          (smp_q),
     .smp_tag        (smp_tag),
     .smp_mark       (smp_mark),
+    .smp_offset     (smp_offset),
     .smp_accum      (smp_accum),
     .sh_we          (sh_we[1]),
     .sh_ch          (sh_ch),
@@ -377,6 +381,7 @@ module sqm_core
     .smp_q          (smp_q),
     .smp_tag        (smp_tag),
     .smp_mark       (smp_mark),
+    .smp_offset     (smp_offset),
     .smp_accum      (smp_accum),
     .sh_we          (sh_we[2]),
     .sh_ch          (sh_ch),
@@ -421,6 +426,7 @@ module sqm_core
     .smp_q          (smp_q),
     .smp_tag        (smp_tag),
     .smp_mark       (smp_mark),
+    .smp_offset     (smp_offset),
     .smp_accum      (smp_accum),
     .sh_we          (sh_we[3]),
     .sh_ch          (sh_ch),

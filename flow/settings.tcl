@@ -252,11 +252,13 @@ set decap_bin      200.0
 # Metal2 carries most pin access, so global routing keeps more of its tracks
 # free than of the layers above. A cut of 0.65 left five gcells over capacity
 # in lane 3's channel state, and 0.55 left one gcell over once the clock
-# tree stopped copying the test clock muxes, so the cut is 0.50.
+# tree stopped copying the test clock muxes, so the cut is 0.50. Lane 2's
+# channel state then came out one vertical track short in two gcells, and
+# Metal4, the other vertical layer, gives up fewer of its tracks.
 set layer_adjustments {
   Metal2 0.50
   Metal3 0.50
-  Metal4 0.15
+  Metal4 0.10
   Metal5 0.15
 }
 

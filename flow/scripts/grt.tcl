@@ -161,14 +161,16 @@ puts [format "grt: %d spare groups, %d cells, %.0f um2 (%.2f%% of cell area), fa
 # they break the Metal1 spacing rule M1.b against the wires.
 # Gaps too narrow for decap take plain fill cells for the moment, so that
 # every gap is filled, and those are removed again at once.
-filler_placement -prefix DECAP_ [concat $decap_cells $gap_cells]
-foreach inst [$block getInsts] {
-  if {[string match DECAP_* [$inst getName]] && [[$inst getMaster] getName] ni $decap_cells} {
-    odb::dbInst_destroy $inst
+proc place_decap {} {
+  upvar decap_cells decap_cells gap_cells gap_cells
+  filler_placement -prefix DECAP_ [concat $decap_cells $gap_cells]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match DECAP_* [$inst getName]] && [[$inst getMaster] getName] ni $decap_cells} {
+      odb::dbInst_destroy $inst
+    }
   }
 }
 
-# Logic and decap area in bins over the core
 set core [$block getCoreArea]
 set bin  [dbu $decap_bin]
 proc bin_of {inst} {
@@ -176,6 +178,62 @@ proc bin_of {inst} {
   lassign [$inst getLocation] x y
   return [expr {($x - [$core xMin]) / $bin}],[expr {($y - [$core yMin]) / $bin}]
 }
+
+proc empty_decap_bins {} {
+  # Bins with logic and no decap cell, each with its first logic cell
+  upvar core core bin bin
+  set logic {}
+  set decap {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set key [bin_of $inst]
+    if {[string match DECAP_* [$inst getName]]} {
+      dict set decap $key 1
+    } elseif {[[$inst getMaster] getType] eq "CORE" && ![dict exists $logic $key]} {
+      dict set logic $key $inst
+    }
+  }
+  set empty {}
+  dict for {key inst} $logic {
+    if {![dict exists $decap $key]} { dict set empty $key $inst }
+  }
+  return $empty
+}
+
+place_decap
+
+# A bin whose few rows of logic are packed full has no gap for decap, and
+# buffers from repairs can land in a bin without decap. One decap cell is
+# put over the bin's first logic cell and held there while the detailed
+# placer moves that cell to a free gap.
+proc seed_decap {empty} {
+  upvar decap_cells decap_cells
+  set block [ord::get_db_block]
+  set seeds {}
+  dict for {key inst} $empty {
+    set master [[ord::get_db] findMaster [lindex $decap_cells end]]
+    set seed [odb::dbInst_create $block $master DECAP_bin_[string map {, _} $key]_[llength [$block getInsts]]]
+    $seed setOrient [$inst getOrient]
+    $seed setLocation {*}[$inst getLocation]
+    $seed setPlacementStatus FIRM
+    lappend seeds $seed
+  }
+  detailed_placement
+  foreach seed $seeds { $seed setPlacementStatus PLACED }
+  puts "grt: decap put into bins [join [dict keys $empty] { }]"
+}
+
+# Before any decap is thinned, the seeded bins get the decap taken out and
+# placed again around the moved cells.
+set empty [empty_decap_bins]
+if {[dict size $empty]} {
+  foreach inst [$block getInsts] {
+    if {[string match DECAP_* [$inst getName]]} { odb::dbInst_destroy $inst }
+  }
+  seed_decap $empty
+  place_decap
+}
+
+# Logic and decap area in bins over the core
 set logic_bins {}
 set decap_bins {}
 foreach inst [$block getInsts] {
@@ -221,25 +279,7 @@ foreach inst [$block getInsts] {
   set decap_area [expr {$decap_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   incr decap_count
 }
-proc empty_decap_bins {} {
-  # Bins with logic and no decap cell
-  upvar core core bin bin
-  set logic {}
-  set decap {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match DECAP_* [$inst getName]]} {
-      dict set decap [bin_of $inst] 1
-    } elseif {[[$inst getMaster] getType] eq "CORE"} {
-      dict set logic [bin_of $inst] 1
-    }
-  }
-  set empty 0
-  foreach key [dict keys $logic] {
-    if {![dict exists $decap $key]} { incr empty }
-  }
-  return $empty
-}
-set empty_bins [empty_decap_bins]
+set empty_bins [dict size [empty_decap_bins]]
 set decap_ratio [expr {$decap_area / $cell_area}]
 puts [format "grt: %d decap cells, %.0f um2 (%.2f%% of cell area), %d of %d logic bins without decap" \
         $decap_count $decap_area [expr {100.0 * $decap_ratio}] $empty_bins [dict size $logic_bins]]
@@ -305,10 +345,15 @@ if {$setup < 0} {
 }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+set empty [empty_decap_bins]
+if {[dict size $empty]} { seed_decap $empty }
 global_route -end_incremental
 estimate_parasitics -global_routing
-set empty_bins [empty_decap_bins]
-if {$empty_bins} { fail "grt: $empty_bins bins with logic have no decap after hold repair" }
+set empty [empty_decap_bins]
+dict for {key inst} $empty {
+  puts "grt: bin $key has logic and no decap, first cell [$inst getName] ([[$inst getMaster] getName])"
+}
+if {[dict size $empty]} { fail "grt: [dict size $empty] bins with logic have no decap after hold repair" }
 global_connect
 check_supply_pins grt
 check_macros grt

@@ -56,6 +56,40 @@ proc output_net {inst} {
   return $net
 }
 
+# A flop that drives a generated clock's source cell lies on that clock's
+# source path, where hold repair adds no buffer. Its chain successor takes
+# the shift data through a delay cell instead.
+set clock_drivers {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set inst [$block findInst [get_full_name [get_property $source instance]]]
+    if {$inst eq "NULL"} continue
+    foreach term [$inst getITerms] {
+      if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+      foreach driver [[$term getNet] getITerms] {
+        if {[$driver isOutputSignal] && [string match sg13g2_sdf* [[[$driver getInst] getMaster] getName]]} {
+          dict set clock_drivers [[$driver getInst] getName] 1
+        }
+      }
+    }
+  }
+}
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+proc scan_output {inst} {
+  upvar clock_drivers clock_drivers delay_master delay_master
+  set net [output_net $inst]
+  if {![dict exists $clock_drivers [$inst getName]]} { return $net }
+  set block [ord::get_db_block]
+  set delay [odb::dbInst_create $block $delay_master "[$inst getName]_scan_delay"]
+  $delay setLocation {*}[$inst getLocation]
+  $delay setPlacementStatus PLACED
+  [$delay findITerm A] connect $net
+  set delayed [odb::dbNet_create $block "[$inst getName]_scan_delayed"]
+  [$delay findITerm X] connect $delayed
+  puts "stitch: [$inst getName] drives a clock source, its shift data goes through [$delay getName]"
+  return $delayed
+}
+
 set report [open $reports/scan_chains.txt w]
 puts $report [format "%-6s %7s %7s  %-40s %s" chain falling length head tail]
 set tie_net [$block findNet scan_tie_low]
@@ -75,7 +109,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set term [$inst findITerm SCD]
     $term disconnect
     $term connect $previous
-    set previous [output_net $inst]
+    set previous [scan_output $inst]
   }
 
   set test_input [[$block findInst u_test_mux_$chain.u_cell] findITerm A1]

@@ -522,8 +522,10 @@ each fault that was shown and its disposition.
      - The sample-port reset clears a pending mark and its offset with the
        tag (sections 2.1 and 7.1). The design resets them with the rest of
        the ``adc_clk`` logic.
-     - none
-     - none (open)
+     - ``+test=epochs`` (a sample-port reset while the mark of an armed load
+       is pending: the load stays armed, no integration starts, and the next
+       epoch applies it).
+     - C5 bench
    * - V27
      - A second epoch whose own sample is the stored one met two rules, the
        merge and ``u = 0``.
@@ -577,5 +579,4 @@ readout pads (R9), the crossing check (R5), the routing check and the
 layout check with the notch free of wires (L4), the region density (V2) and
 the scan-shift simulation through every chain of the routed netlist (R8,
 V1). "C5 bench" is the sign-off command's lock, design and bench checks on
-the design with change C5, before its whole run. V26 has no bench run and
-stays listed in ``signoff/pending``.
+the design with change C5, before its whole run.

@@ -32,7 +32,7 @@ NUM_CH       = regs.NUM_CHANNELS
 MASK32       = 0xFFFFFFFF
 STREAM_MAX   = 16384
 SCRIPT_MAX   = 2048
-FRAME_MAX    = 5
+FRAME_MAX    = 6
 FRAME_STRIDE = 4096
 BLOCK_STRIDE = 128
 HEADER_SLOT  = 127
@@ -225,9 +225,12 @@ class Case:
         self.duration_ns += RING_FRAME_NS
         if op == regs.OP_WRITE and address == regs.ADDR_SOFT_RESET and data & regs.SOFT_RESET_ENGINE_MASK:
             self.generation += 1
+
+        # Either reset clears the capture register, the drop tag and a pending mark
+        if op == regs.OP_WRITE and address == regs.ADDR_SOFT_RESET and data & (
+                regs.SOFT_RESET_ENGINE_MASK | regs.SOFT_RESET_SAMPLE_MASK):
             self.leftover = None
-        if op == regs.OP_WRITE and address == regs.ADDR_SOFT_RESET and data & regs.SOFT_RESET_SAMPLE_MASK:
-            self.leftover = None
+            self.drop_carry = None
         return answer
 
     def write(self, address, data):
@@ -1029,7 +1032,7 @@ def epoch_readout():
 
 
 def epochs():
-    """Epoch pulses, loads across the end of an integration, drops around the marked sample."""
+    """Epoch pulses, loads across the end of an integration, drops around the marked sample, resets."""
     case = Case("epochs")
     generator = random.Random(7)
     case.wait_clear()
@@ -1220,6 +1223,50 @@ def epochs():
     case.read(regs.ADDR_FRAME_COUNT)
     case.write(regs.ADDR_CTRL, 0)
     check_group(targets, (1, 14))
+
+    # A sample-port reset with adc_clk stopped clears a mark left pending by
+    # a held burst. The engine reset first stops every channel, so that the
+    # prerolls issue zero samples that move no NCO.
+    group_g = (1, 6, 14, 3)
+    others = (0, 11)
+    case.write(regs.ADDR_SOFT_RESET, regs.SOFT_RESET_ENGINE_MASK)
+    case.wait_clear()
+    case.preroll()
+    first = len(case.stream)
+    program(group_g, first + 7)
+    case.write(regs.ADDR_INT_LEN, 24)
+    case.write(regs.ADDR_CTRL, regs.CTRL_RUN_MASK)
+    case.write(regs.ADDR_LOAD_AT_EPOCH, mask(group_g))
+    segment(9, marks={7})
+    case.held_burst(9)
+    case.write(regs.ADDR_SOFT_RESET, regs.SOFT_RESET_SAMPLE_MASK)
+    case.preroll()
+    segment(60)
+    case.play(60)
+    case.read(regs.ADDR_LOAD_AT_EPOCH)
+    case.read(regs.ADDR_STATUS, regs.STATUS_STATE_MASK | regs.STATUS_INTEGRATING_MASK)
+    case.read(regs.ADDR_FRAME_COUNT)
+    case.read(regs.ADDR_DROP_COUNT)
+    for channel in group_g + others:
+        case.check_now(channel)
+    if case.marks_fed[-1][0] >= first:
+        raise RuntimeError("epochs: the mark outlived the sample-port reset")
+
+    # The next epoch applies the still armed loads and starts the integration
+    first = len(case.stream)
+    program(group_g, first + 10)
+    segment(60, marks={10})
+    case.play(60)
+    case.expect_mark(first + 10, 0, 0)
+    case.read(regs.ADDR_LOAD_AT_EPOCH)
+    for channel in group_g:
+        case.check_now(channel)
+        case.expect_tracking(channel, satellites[channel])
+    for channel in others:
+        case.check_now(channel)
+    case.wait_frames()
+    case.read(regs.ADDR_FRAME_COUNT)
+    case.write(regs.ADDR_CTRL, 0)
     case.finish()
     return case
 

@@ -10,7 +10,7 @@ package sqm_tb_pkg;
   localparam int CHAIN_MAX     = 5;
   localparam int STREAM_MAX    = 16384;
   localparam int SCRIPT_MAX    = 2048;
-  localparam int FRAME_MAX     = 5;
+  localparam int FRAME_MAX     = 6;
   localparam int FRAME_STRIDE  = 4096;
   localparam int BLOCK_STRIDE  = 128;
   localparam int HEADER_SLOT   = 127;

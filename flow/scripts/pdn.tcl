@@ -107,6 +107,24 @@ proc layer_free {other layer x0 y0 x1 y1} {
   return 1
 }
 
+proc own_net_apart {net layer x0 y0 x1 y1} {
+  # Shapes of the feed's own net on this layer either overlap the feed or
+  # keep the clearance, since a narrower gap breaks the space and notch rule
+  # (TM1.b) between two wires of one net.
+  set clearance [dbu [dict get $::pad_feed_clearance [$layer getName]]]
+  foreach wire [$net getSWires] {
+    foreach shape [$wire getWires] {
+      if {[$shape isVia] || [$shape getTechLayer] ne $layer} continue
+      set near [expr {[$shape xMin] < $x1 + $clearance && $x0 - $clearance < [$shape xMax]
+                      && [$shape yMin] < $y1 + $clearance && $y0 - $clearance < [$shape yMax]}]
+      set touching [expr {[$shape xMin] <= $x1 && $x0 <= [$shape xMax]
+                          && [$shape yMin] <= $y1 && $y0 <= [$shape yMax]}]
+      if {$near && !$touching} { return 0 }
+    }
+  }
+  return 1
+}
+
 proc add_feed {wire other layer pin y0 y1 width taken} {
   # Feed of the given width inside the pin's span, clear of other supply
   # shapes. Outside the pin it would cross the pad's obstruction.
@@ -115,7 +133,8 @@ proc add_feed {wire other layer pin y0 y1 width taken} {
   foreach avoid [list $taken {}] {
     for {set x $pin_x0} {$x + $width <= $pin_x1} {incr x [dbu 1]} {
       if {$avoid ne "" && $x < [lindex $avoid 1] && [lindex $avoid 0] < $x + $width} continue
-      if {[layer_free $other $layer $x $y0 [expr {$x + $width}] $y1]} {
+      if {[layer_free $other $layer $x $y0 [expr {$x + $width}] $y1]
+          && [own_net_apart [$wire getNet] $layer $x $y0 [expr {$x + $width}] $y1]} {
         odb::dbSBox_create $wire $layer $x $y0 [expr {$x + $width}] $y1 STRIPE
         return [list $x [expr {$x + $width}]]
       }

@@ -83,5 +83,6 @@ puts $summary [format "%-28s %12.0f um2" "cell area" $cell_area]
 puts $summary [format "%-28s %12.2f %%"  "decap share" [expr {100.0 * $decap_area / $cell_area}]]
 puts $summary [format "%-28s %12.1f %%"  "utilization of free area" [expr {100.0 * $cell_area / $row_area}]]
 close $summary
+if {$violations} { fail "route: $violations router violations left, see $reports/route_check.rpt" }
 
 save_checkpoint 10_route

@@ -24,6 +24,8 @@ S3     ca19b77  whole sign-off      +0.683   0.000   +0.064  0         grid   1.
 S4     95f7c69  own checks          +0.702   0.000   +0.128  0         n/a    1.179       n/a
 S5     33a0b2b  whole sign-off      +0.683   0.000   +0.064  0         0      1.159       58,065
 S5R    33a0b2b  release bars        +0.683   0.000   +0.064  0         0      1.159       58,065
+S6     bb3b343  whole sign-off      +0.624   0.000   +0.095  0         1      1.153       57,269
+S6C    bb3b343  figures recorded    +0.624   0.000   +0.095  0         n/a    1.153       57,269
 =====  =======  ==================  =======  ======  ======  ========  =====  ==========  ======
 
 R01 counts logic cells of the synthesized netlist; R02 and R03 count placed
@@ -40,4 +42,8 @@ slack comes from a sign-off run of the slack group on the same layout
 (``s4_hold_margin.rst``). S5 is the release run of release 1.0, SIGNOFF PASS
 (``s5_release.rst``), with its timing and IR excerpts in
 ``s5_timing_ir.txt``. S5R is the command's release bars on the same
-checkout, SIGNOFF PASS, recorded with S5.
+checkout, SIGNOFF PASS, recorded with S5. S6 is the whole run after change
+C5, SIGNOFF FAIL on one TopMetal1 space marker and on the figure record
+(``s6_mark_offset.rst``). S6C is the sign-off command's record option on the
+same checkout (lock, design, bench, size, placement, routing, power, slack,
+constrained, exceptions and goals), which wrote ``signoff.csv``.

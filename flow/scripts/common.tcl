@@ -14,6 +14,23 @@ proc fail {message} {
   exit 1
 }
 
+proc congestion_lines {report} {
+  # The router writes its congestion report only when it stores markers.
+  # A missing report counts as no congestion only where the block holds no
+  # global-route marker either.
+  if {![file exists $report]} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category ne "NULL" && [$category getMarkerCount] > 0} {
+      fail "no congestion report $report, though the block holds [$category getMarkerCount] global-route markers"
+    }
+    return {}
+  }
+  set channel [open $report]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  return $lines
+}
+
 # Commands that only the layout tool has
 source $::env(PNR_HOOKS)
 

@@ -302,12 +302,12 @@ check_supply_pins grt
 # detailed router takes them round the notch, and the floorplan check of
 # the routed DEF finds any wire left inside it.
 set_layer_adjustments
+file delete $reports/grt_congestion.rpt
 global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
 lassign [notch_box] notch_x0 notch_y0 notch_x1 notch_y1
 set overflow 0
 set notch_guides 0
-set channel [open $reports/grt_congestion.rpt]
-while {[gets $channel line] >= 0} {
+foreach line [congestion_lines $reports/grt_congestion.rpt] {
   if {![regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> x0 y0 x1 y1]} continue
   if {[dbu $x1] > $notch_x0 && [dbu $x0] < $notch_x1 && [dbu $y1] > $notch_y0 && [dbu $y0] < $notch_y1} {
     incr notch_guides
@@ -315,7 +315,6 @@ while {[gets $channel line] >= 0} {
     incr overflow
   }
 }
-close $channel
 puts "grt: $overflow gcells overflow, $notch_guides gcells of guides across the notch"
 if {$overflow} { fail "grt: $overflow gcells overflow, see $reports/grt_congestion.rpt" }
 

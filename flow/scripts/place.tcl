@@ -106,6 +106,7 @@ close $summary
 # ---------------------------------------------------------------------------
 # Ideal clock nets and the shift-data tie are left out: the tree and the
 # stitch step replace them.
+file delete $reports/place_congestion.rpt
 global_route -congestion_iterations 30 -allow_congestion -skip_large_fanout_nets 1000 \
   -congestion_report_file $reports/place_congestion.rpt
 
@@ -113,8 +114,7 @@ global_route -congestion_iterations 30 -allow_congestion -skip_large_fanout_nets
 set markers {horizontal 0 vertical 0}
 set excess 0
 set worst 0
-set channel [open $reports/place_congestion.rpt]
-while {[gets $channel line] >= 0} {
+foreach line [congestion_lines $reports/place_congestion.rpt] {
   if {[regexp {violation type: (Horizontal|Vertical) congestion} $line -> direction]} {
     dict incr markers [string tolower $direction]
   }
@@ -123,7 +123,6 @@ while {[gets $channel line] >= 0} {
     set worst [expr {max($worst, $usage - $capacity)}]
   }
 }
-close $channel
 set summary [open $reports/place_summary.txt a]
 puts $summary [format "%-28s %12d" "overflow gcells horizontal" [dict get $markers horizontal]]
 puts $summary [format "%-28s %12d" "overflow gcells vertical"   [dict get $markers vertical]]

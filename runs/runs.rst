@@ -26,6 +26,7 @@ S5     33a0b2b  whole sign-off      +0.683   0.000   +0.064  0         0      1.
 S5R    33a0b2b  release bars        +0.683   0.000   +0.064  0         0      1.159       58,065
 S6     bb3b343  whole sign-off      +0.624   0.000   +0.095  0         1      1.153       57,269
 S6C    bb3b343  figures recorded    +0.624   0.000   +0.095  0         n/a    1.153       57,269
+S7     e5e1e08  placement           n/a      n/a     n/a     n/a       n/a    n/a         n/a
 =====  =======  ==================  =======  ======  ======  ========  =====  ==========  ======
 
 R01 counts logic cells of the synthesized netlist; R02 and R03 count placed
@@ -46,4 +47,6 @@ checkout, SIGNOFF PASS, recorded with S5. S6 is the whole run after change
 C5, SIGNOFF FAIL on one TopMetal1 space marker and on the figure record
 (``s6_mark_offset.rst``). S6C is the sign-off command's record option on the
 same checkout (lock, design, bench, size, placement, routing, power, slack,
-constrained, exceptions and goals), which wrote ``signoff.csv``.
+constrained, exceptions and goals), which wrote ``signoff.csv``. S7 stopped
+in the placement stage on a congestion report that the router had not
+written (``s7_congestion_report.rst``).

@@ -160,6 +160,10 @@ set via_rc {
   TopVia1 4.0e-04
   TopVia2 2.2e-04
 }
+# Sign-off extracts nominal RC and takes 1.12 times its capacitance at the
+# slow corner and 0.88 times at the fast one. The flow's estimates do the
+# same, or long nets with small drivers look 0.3 ns faster than signed off.
+set corner_cap_scale {slow 1.12 fast 0.88}
 set signal_rc     {2.07259e-03 1.73072e-04}
 set clock_rc      {2.48603e-03 1.44812e-04}
 
@@ -209,7 +213,10 @@ set clock_leaf_buffer   sg13g2_buf_4
 # SRAMs is known to need. A margin of 0.15 ns kept 0.128 ns at sign-off,
 # where 0.1 ns keeps 0.064 ns on the readout's clk to clk_rd paths, but its
 # 20,000 um2 of hold buffers took the routed utilization to 55.3%.
-set setup_margin  0.05
+# Setup is repaired to 0.75 ns in hand at the tree and at global route, and
+# hold repair keeps that much: with 0.05 ns, sign-off found the slowest path
+# 0.38 ns from its end, a gather word from lane 1 across to the readout.
+set setup_margin  0.75
 set hold_margin   0.10
 
 # ---------------------------------------------------------------------------

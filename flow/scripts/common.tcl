@@ -67,15 +67,21 @@ proc read_corner_libraries {corners} {
 }
 
 proc set_wire_parasitics {} {
-  global layer_rc via_rc signal_rc clock_rc
-  foreach {layer resistance capacitance} $layer_rc {
-    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  # Each corner takes the wire capacitance that sign-off's extraction gives
+  # it, the nominal values scaled by corner_cap_scale.
+  global layer_rc via_rc signal_rc clock_rc corner_cap_scale
+  foreach corner [sta::corners] {
+    set name  [$corner name]
+    set scale [expr {[dict exists $corner_cap_scale $name] ? [dict get $corner_cap_scale $name] : 1.0}]
+    foreach {layer resistance capacitance} $layer_rc {
+      set_layer_rc -corner $name -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+    foreach {via resistance} $via_rc {
+      set_layer_rc -corner $name -via $via -resistance $resistance
+    }
+    set_wire_rc -corner $name -signal -resistance [lindex $signal_rc 0] -capacitance [expr {[lindex $signal_rc 1] * $scale}]
+    set_wire_rc -corner $name -clock  -resistance [lindex $clock_rc 0]  -capacitance [expr {[lindex $clock_rc 1] * $scale}]
   }
-  foreach {via resistance} $via_rc {
-    set_layer_rc -via $via -resistance $resistance
-  }
-  set_wire_rc -signal -resistance [lindex $signal_rc 0] -capacitance [lindex $signal_rc 1]
-  set_wire_rc -clock  -resistance [lindex $clock_rc 0]  -capacitance [lindex $clock_rc 1]
 }
 
 proc set_layer_adjustments {} {

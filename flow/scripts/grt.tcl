@@ -339,10 +339,10 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "grt: setup %.3f ns, hold %.3f ns over both modes and corners" $setup $hold]
 global_route -start_incremental
-if {$setup < 0} {
+if {$setup < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 set empty [empty_decap_bins]
 if {[dict size $empty]} { seed_decap $empty }

@@ -27,6 +27,8 @@ S5R    33a0b2b  release bars        +0.683   0.000   +0.064  0         0      1.
 S6     bb3b343  whole sign-off      +0.624   0.000   +0.095  0         1      1.153       57,269
 S6C    bb3b343  figures recorded    +0.624   0.000   +0.095  0         n/a    1.153       57,269
 S7     e5e1e08  placement           n/a      n/a     n/a     n/a       n/a    n/a         n/a
+S8     a10864a  whole sign-off      +0.376   0.000   +0.107  0         0      1.155       57,194
+S8C    3e478fd  figures recorded    +0.728   0.000   +0.069  0         n/a    1.168       58,193
 =====  =======  ==================  =======  ======  ======  ========  =====  ==========  ======
 
 R01 counts logic cells of the synthesized netlist; R02 and R03 count placed
@@ -49,4 +51,8 @@ C5, SIGNOFF FAIL on one TopMetal1 space marker and on the figure record
 same checkout (lock, design, bench, size, placement, routing, power, slack,
 constrained, exceptions and goals), which wrote ``signoff.csv``. S7 stopped
 in the placement stage on a congestion report that the router had not
-written (``s7_congestion_report.rst``).
+written (``s7_congestion_report.rst``). S8 failed the figure record alone,
+its setup +0.376 ns on a long net that the flow had estimated 0.37 ns faster
+(``s8_setup_estimate.rst``). S8C is the record option on a build of commit
+``3e478fd``, whose flow corners take sign-off's capacitance scaling; it
+wrote ``signoff.csv``.

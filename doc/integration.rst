@@ -22,8 +22,8 @@ board and the host need beyond them.
 Every sequence given here is one that a run of the top-level testbench
 performs (``+test=NAME``), or that ``make scan-shift`` performs for the scan
 test, and the run is named with it. The chip is signed off (section 14).
-Figures of the layout come from S5, the whole sign-off run of release 1.0,
-which built commit ``33a0b2b`` from a clean checkout and ran the sign-off
+Figures of the layout come from S9, the whole sign-off run of release 1.1,
+which built commit ``842a2c0`` from a clean checkout and ran the sign-off
 command and the project's own checks on it. Figures that rest on a
 typical-only or abstract model are marked as estimates.
 
@@ -40,9 +40,9 @@ Channels, SRAMs            16, eight of 512 x 32 bits              specification
 Supplies                   1.2 V core, 3.3 V I/O                   pin table
 Pads                       65 (45 signal, 20 supply)               pin table
 Die                        3.10 x 2.70 mm                          pin table
-Power at the workload      71.3 mW (estimate)                      S5
-Setup and hold slack       +0.683 ns and +0.064 ns                 S5
-Static drop                0.377% VDD, 0.341% VSS (estimate)       S5
+Power at the workload      71.7 mW (estimate)                      S9
+Setup and hold slack       +0.728 ns and +0.069 ns                 S9
+Static drop                0.376% VDD, 0.333% VSS (estimate)       S9
 =========================  ======================================  ======================
 
 2 Clocks
@@ -58,7 +58,7 @@ ADC. ``adc_clk`` is then exactly ``clk/4``. The FIFO level stays constant and
 absorbs up to seven sample periods (233 ns) of phase wander between the two
 clocks without a drop. The ``+test=workload`` run plays samples at exactly
 four ``clk`` periods and counts no drop. It measured a sustained rate of
-30.0 Msps in S5.
+30.0 Msps in S9.
 
 With independent oscillators the FIFO fills whenever ``adc_clk`` runs faster
 than ``clk/4``. The table below gives the drop rate for some tolerances at a
@@ -206,12 +206,12 @@ all 16 channels in each 1 ms code period takes 33 frames (section 5.3), so a
 chain of up to six chips carries it.
 
 The ring's input and output budgets of the pin table are 50 ns each in the
-100 ns period. In S5 ``ring_dout`` changed at most 8.0 ns after
+100 ns period. In S9 ``ring_dout`` changed at most 7.1 ns after
 ``ring_clk`` rose at the pins (slow corner, into 10 pF), and its hold slack
-at the fast corner was 2.44 ns. ``ring_din`` needed no hold beyond the
-rising edge, with a hold slack of +0.24 ns at the fast corner for an input
+at the fast corner was 2.26 ns. ``ring_din`` needed no hold beyond the
+rising edge, with a hold slack of +0.29 ns at the fast corner for an input
 that changes at the edge. Between neighbouring chips the hold is therefore
-the limit. The board must deliver ``ring_clk`` to a chip less than 2.4 ns,
+the limit. The board must deliver ``ring_clk`` to a chip less than 2.2 ns,
 plus the delay of the ``ring_dout`` trace that feeds it, after it reaches the
 chip upstream. A ``ring_clk`` matched to every chip, or routed against the
 direction of the data, keeps that rule, since setup has tens of nanoseconds
@@ -359,9 +359,9 @@ samples, so these figures follow from the rules above and are not simulated.
 The readout bus is source-synchronous. ``rd_data``, ``rd_valid`` and
 ``rd_first`` change with the rising edge of ``rd_clk`` and the board captures
 them at the next rising edge, as the testbench's monitor does in every run.
-The budget at the pins is that of the pin table. In S5 the outputs changed
-0.47 ns (fast corner) to 4.3 ns (slow corner) after ``rd_clk`` rose at the
-pins, into 10 pF, so a receiver has about 12 ns of setup and 0.47 ns of hold
+The budget at the pins is that of the pin table. In S9 the outputs changed
+0.51 ns (fast corner) to 4.5 ns (slow corner) after ``rd_clk`` rose at the
+pins, into 10 pF, so a receiver has about 12 ns of setup and 0.51 ns of hold
 before trace skew. ``rd_clk`` should be routed with the bus and matched to it.
 
 7.2 Packets
@@ -460,8 +460,8 @@ host reloads the channels at the next epoch.
 
 Under ``test_mode`` every domain runs on ``clk``, the reset synchronizers pass
 ``rst_n`` straight through and the soft resets are blocked. Eight chains run
-from ``adc_i[k]`` to ``rd_data[k]`` and hold 1,445 to 1,447 flip-flops (own
-checks of S5 on the routed layout). ``make scan-shift`` traces
+from ``adc_i[k]`` to ``rd_data[k]`` and hold 1,448 to 1,449 flip-flops (own
+checks of S9 on the routed layout). ``make scan-shift`` traces
 every chain in the netlist and shifts it with the conditions below, from
 flip-flops at unknown values.
 
@@ -477,16 +477,16 @@ Signal                               Condition
 inputs
 ===================================  =========================================================
 
-Each chain is fed three times the longest chain's length (4,341 cycles), and
+Each chain is fed three times the longest chain's length (4,347 cycles), and
 a chain of ``L`` flip-flops must give out every bit exactly ``L`` cycles after
-it went in. One load of the longest chain takes 72.4 us. The first flip-flop
+it went in. One load of the longest chain takes 72.45 us. The first flip-flop
 of each chain is clocked on the falling edge, so a scan input must be stable
 across the falling edge of ``clk``. The simulation has no cell delays, and its
 output strobe at 10 ns stands for any time after the outputs settle. On a
 tester the timing follows the shift-mode constraints, in which a scan input
 may change up to 20 ns after the rising edge and a scan output is valid in
 the last 20 ns before the next one. The flush passed on the routed netlist
-of S5. The check covers shifting only. Capture cycles and test patterns are
+of S9. The check covers shifting only. Capture cycles and test patterns are
 not simulated, and shift timing is left to static timing.
 
 11 Board load and pads
@@ -501,8 +501,8 @@ output pad as a board load (``[[timing.macro_pin]]``), and the electrical
 check holds it to the range of its tables in place of the limit. The delays
 at 10 pF are read within the characterized range, not extrapolated, and the
 output budgets hold with them at every corner. The readout's setup slack was
-+4.89 ns at the slow corner and its hold slack +0.47 ns at the fast corner
-(S5), and the electrical check passed in S5. The pad's
++4.68 ns at the slow corner and its hold slack +0.51 ns at the fast corner
+(S9), and the electrical check passed in S9. The pad's
 tables give rise and fall times of about 3.5 to 3.8 ns at 10 pF at the slow
 corner, which the receivers on the board must accept.
 
@@ -517,7 +517,7 @@ keeps the board's hold (specification, section 6).
 12.1 Power
 ----------
 
-Power was computed in S5 on the routed netlist with extracted parasitics and
+Power was computed in S9 on the routed netlist with extracted parasitics and
 the activity of ``+test=workload``, at the typical corner (1.2 V, 25 C). It is
 an estimate, for three reasons. The analysis uses the typical corner only.
 The SRAM power comes from the kit's scalar energies per access, and the
@@ -528,11 +528,11 @@ out. The split is listed below.
 Group                      Power
 =========================  =========
 Sequential cells           42.6 mW
-Clock network              13.3 mW
+Clock network              13.5 mW
 Pads                       12.0 mW
-Combinational cells        2.7 mW
+Combinational cells        2.9 mW
 SRAMs                      0.7 mW
-Total                      71.3 mW
+Total                      71.7 mW
 =========================  =========
 
 The figure is the mean over the whole run of 651.9 us, which includes the
@@ -545,15 +545,15 @@ all channels accumulate is not reported on its own.
 
 The limit is 2% of the supply at 1.25 times the workload's power, which is
 1.6% at the workload's own power. The design is one flat level and takes the
-whole limit. S5 fed VDD and VSS at the bond pins of their six supply pads
+whole limit. S9 fed VDD and VSS at the bond pins of their six supply pads
 each, where the bond wires land, and found the drops below at the
 workload's power of section 12.1.
 
 ======  ==============  =======  =====
 Net     Drop            Limit    Run
 ======  ==============  =======  =====
-VDD     0.377%, 4.5 mV  1.6%     S5
-VSS     0.341%, 4.1 mV  1.6%     S5
+VDD     0.376%, 4.5 mV  1.6%     S9
+VSS     0.333%, 4.0 mV  1.6%     S9
 ======  ==============  =======  =====
 
 The drop is static and rests on the estimated power. It scales with the
@@ -564,17 +564,17 @@ no drop is computed for them.
 12.3 Decap and spare cells
 --------------------------
 
-``make check-layout`` on the routed layout of S5 gives the figures below.
+``make check-layout`` on the routed layout of S9 gives the figures below.
 
 =================================  ==================================  ===============================
 Item                               Measured                            Target
 =================================  ==================================  ===============================
-Decap share of cell area           4.53%                               at least 4%
-Decap in 200 um bins with logic    in all 75 bins, least 3.8% of the   present in every region of
+Decap share of cell area           4.52%                               at least 4%
+Decap in 200 um bins with logic    in all 83 bins, least 1.0% of the   present in every region of
                                    bin's logic                         logic
-Spare cells                        2.00% of cell area in 76 groups     about 2%
-Farthest flip-flop from a group    165.1 um                            at most 200 um
-Spare inputs tied                  2,204 of 2,204                      all
+Spare cells                        1.93% of cell area in 74 groups     about 2%
+Farthest flip-flop from a group    179.5 um                            at most 200 um
+Spare inputs tied                  2,146 of 2,146                      all
 =================================  ==================================  ===============================
 
 12.4 Corners
@@ -584,16 +584,16 @@ Timing is checked at slow (1.08 V, 125 C) for setup and at fast (1.32 V,
 -40 C) for hold, and the typical corner is run as well. The kit gives the SRAM's
 fast view only at -55 C, so the fast corner uses that view for the SRAMs.
 Hold at the SRAM pins at the fast corner therefore rests on a view 15 C
-colder than the rest of the corner. The worst hold path of S5 at the fast
-corner (+0.064 ns) touches no SRAM, and the least hold slack of a path that
-starts or ends at an SRAM pin was +2.17 ns.
+colder than the rest of the corner. The worst hold path of S9 at the fast
+corner (+0.069 ns) touches no SRAM, and the least hold slack of a path that
+starts or ends at an SRAM pin was +2.11 ns.
 
 13 Reserved notch
 =================
 
-The core is an L. Its north-east corner, 0.953 x 0.764 mm or 16.6% of the
+The core is an L. Its north-east corner, 0.954 x 0.764 mm or 16.6% of the
 core rectangle, holds no cells, rows, power grid or routing and is
-obstructed from Metal1 to TopMetal2 (own checks of S5 on the routed
+obstructed from Metal1 to TopMetal2 (own checks of S9 on the routed
 layout). It is kept for the on-die ADC of the next revision, so
 that the pinout and the board carry over (specification, section 8). About
 four east signal pads face the notch, and their wires run outside the core.
@@ -620,7 +620,8 @@ Start and end of an integration                ``workload``, ``epochs``, ``datab
                                                ``epoch_readout``, ``exact_cycles``
 Prompt dumps and histogram frames              ``workload``, ``bins``, ``databits``,    7
                                                ``epoch_readout``
-Drop count                                     ``workload``, ``overflow``, ``resets``   8
+Drop count                                     ``workload``, ``overflow``, ``resets``,  8
+                                               ``epochs``
 Resets in operation                            ``resets``, ``reset_min``,               9
                                                ``epoch_readout``, ``epochs``
 Scan shift                                     ``make scan-shift``                      10
@@ -639,21 +640,20 @@ The following are needed by the board or the host, and no run performs them:
 - integrations at the default ``INT_LEN`` of 30,000,000, or epochs one second
   apart
 - a bin that saturates, with the flag in its block header
-- a marked sample dropped after earlier drops of the same burst
 - scan capture cycles and test patterns
 
-14.3 Sign-off run S5
+14.3 Sign-off run S9
 --------------------
 
-The chip is signed off. S5 is one ``make signoff`` from a clean checkout
-of commit ``33a0b2b``, release 1.0. It ran the flow from synthesis to the
+The chip is signed off. S9 is one ``make signoff`` from a clean checkout
+of commit ``842a2c0``, release 1.1. It ran the flow from synthesis to the
 final GDS, the project's own checks on the placed and routed layout, the
 scan shift and four-state checks on the routed netlist, the sign-off
-command and the hand-off views. The command ended in SIGNOFF PASS with 30
-checks passed. Four checks do not apply to this configuration (``frozen``,
-``rebuilt``, ``levels`` and ``faults``). Every own check passed.
+command and the hand-off views. The command ended in SIGNOFF PASS with
+30 checks passed. Four checks do not apply to this configuration
+(``frozen``, ``rebuilt``, ``levels`` and ``faults``). Every own check passed.
 
-The results of S5 are listed below.
+The results of S9 are listed below.
 
 ===================================  ======  ===================================================
 Check                                Result  Figure
@@ -661,17 +661,17 @@ Check                                Result  Figure
 Testbench on the RTL                 passed  12 runs, 30.0 Msps sustained
 Gate-level runs                      passed  12 runs on the synthesized and the final netlist,
                                              each from four start states
-Coverage                             passed  lines 99.2%, branches 97.9%
-Mutants                              passed  93.3% of all (28 of 30), 85.0% of control (17 of 20)
-Equivalence to synthesis and RTL     passed  20 outputs and 11,570 registers, functional mode
-Clock-domain crossings               passed  277 crossings, each listed
-Setup and hold, both modes           passed  +0.683 ns (slow corner), +0.064 ns (fast corner)
-Clock trees and port skew            passed  clock slew at most 120.7 ps, limit 150 ps
+Coverage                             passed  lines 99.2%, branches 97.7%
+Mutants                              passed  93.3% of all, 85.0% of control
+Equivalence to synthesis and RTL     passed  20 outputs and 11,590 registers, functional mode
+Clock-domain crossings               passed  293 crossings, each listed
+Setup and hold, both modes           passed  +0.728 ns (slow corner), +0.069 ns (fast corner)
+Clock trees and port skew            passed  clock slew at most 117.3 ps, limit 150 ps
 Slew, capacitance and fanout         passed  no pin over its limit
 Placement, routing and antennas      passed  0 router violations, 0 antenna violations
-Power grid and static IR drop        passed  0.377% VDD, 0.341% VSS (estimate)
-Power                                passed  71.3 mW (estimate)
-LVS                                  passed  157,485 instances, 58,642 nets, 49 ports
+Power grid and static IR drop        passed  0.376% VDD, 0.333% VSS (estimate)
+Power                                passed  71.7 mW (estimate)
+LVS                                  passed  155,681 instances, 58,769 nets, 49 ports
 DRC with pads, seal ring and fill    passed  0 markers, density within rules on every layer
 Figure record                        passed  16 of 16 items against ``runs/signoff.csv``
 Floorplan, decap and spare checks    passed  sections 12.3 and 13, each also shown failing on a
@@ -680,25 +680,23 @@ Scan shift and four-state check      passed  8 chains, outputs known from 300 ns
 Hand-off views                       passed  LEF, Liberty and SPEF of every corner read back
 ===================================  ======  ===================================================
 
-S5 has the routed layout of the earlier whole run S3 (commit ``ca19b77``),
-which failed on two checks. Its metal fill lay off the 5 nm drawing grid
-(rule 3.1, 1,569,092 markers), and ``runs/signoff.csv`` lacked ten of the
-fourteen recorded figures. The fill now moves every shape to the nearest
-grid point, and the file is written by the sign-off command's record
-option. Neither change touches the routed netlist, so every figure of the
-layout above is the same in S3 and S5.
+S9 follows the failed whole runs S6 (one TopMetal1 space marker between a
+pad feed and a stripe of the same net, and the figure record), S7 (stopped
+in the placement stage) and S8 (the figure record, with setup at +0.376 ns
+on a long net that the flow had estimated 0.37 ns faster). The records are
+in ``runs/``.
 
 14.4 Open items
 ---------------
 
-The items below are open after S5.
+The items below are open after S9.
 
 ======================================  ==============  ================================================
 Item                                    State           Reason
 ======================================  ==============  ================================================
-Drop in a burst before the mark         no run          Row V24 of ``signoff/pending`` (section 8).
-Mutant 2 of the all draw                not analysed    It leaves one capture flag of lane 1
-                                                        (``capture_ext``) without reset.
+Mutant 2 of the all draw                argued          It leaves one capture flag of lane 1
+                                        equivalent      (``capture_ext``) without reset, which is 0 one
+                                                        clock into any reset of the specified length.
 Mutants 5 and 102                       not seen at     They hold a lane clock gate open, which changes
                                         the ports       power only.
 Mutants 95 and 97                       not seen at     They change a timer and a counter that still

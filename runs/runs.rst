@@ -29,6 +29,7 @@ S6C    bb3b343  figures recorded    +0.624   0.000   +0.095  0         n/a    1.
 S7     e5e1e08  placement           n/a      n/a     n/a     n/a       n/a    n/a         n/a
 S8     a10864a  whole sign-off      +0.376   0.000   +0.107  0         0      1.155       57,194
 S8C    3e478fd  figures recorded    +0.728   0.000   +0.069  0         n/a    1.168       58,193
+S9     842a2c0  whole sign-off      +0.728   0.000   +0.069  0         0      1.168       58,193
 =====  =======  ==================  =======  ======  ======  ========  =====  ==========  ======
 
 R01 counts logic cells of the synthesized netlist; R02 and R03 count placed
@@ -55,4 +56,5 @@ written (``s7_congestion_report.rst``). S8 failed the figure record alone,
 its setup +0.376 ns on a long net that the flow had estimated 0.37 ns faster
 (``s8_setup_estimate.rst``). S8C is the record option on a build of commit
 ``3e478fd``, whose flow corners take sign-off's capacitance scaling; it
-wrote ``signoff.csv``.
+wrote ``signoff.csv``. S9 is the release run of release 1.1, SIGNOFF PASS
+(``s9_release.rst``), with its timing and IR excerpts in ``s9_timing_ir.txt``.

@@ -24,7 +24,11 @@ simulation, size, equivalence, RTL match, structure, crossings, placement,
 macros, grid, routing, antennas, power, IR drop, DRC and LVS with pads, seal
 ring and fill, corners, parasitics, slack, clocks, electrical, SDC,
 constraints, exceptions, goals and record), and every own check of the
-project passed on the placed and routed layout.
+project passed on the placed and routed layout. The release bars,
+``signoff run signoff/sqm_chip.toml --release`` on the same checkout right
+after S9 (run S9R), also gave SIGNOFF PASS with 30 checks passed. In that
+mode the sign-off command leaves out the kit's extra DRC rules for a design
+of over 10,000 cells. S9 ran them, with 0 markers.
 
 2 Changes since release 1.0
 ===========================

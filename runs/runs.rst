@@ -30,6 +30,7 @@ S7     e5e1e08  placement           n/a      n/a     n/a     n/a       n/a    n/
 S8     a10864a  whole sign-off      +0.376   0.000   +0.107  0         0      1.155       57,194
 S8C    3e478fd  figures recorded    +0.728   0.000   +0.069  0         n/a    1.168       58,193
 S9     842a2c0  whole sign-off      +0.728   0.000   +0.069  0         0      1.168       58,193
+S9R    842a2c0  release bars        +0.728   0.000   +0.069  0         0      1.168       58,193
 =====  =======  ==================  =======  ======  ======  ========  =====  ==========  ======
 
 R01 counts logic cells of the synthesized netlist; R02 and R03 count placed
@@ -58,3 +59,5 @@ its setup +0.376 ns on a long net that the flow had estimated 0.37 ns faster
 ``3e478fd``, whose flow corners take sign-off's capacitance scaling; it
 wrote ``signoff.csv``. S9 is the release run of release 1.1, SIGNOFF PASS
 (``s9_release.rst``), with its timing and IR excerpts in ``s9_timing_ir.txt``.
+S9R is the command's release bars on the same checkout, SIGNOFF PASS,
+recorded with S9.

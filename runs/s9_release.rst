@@ -49,6 +49,15 @@ The group lines of the report::
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS sqm_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+The release bars (``signoff run signoff/sqm_chip.toml --release``, run on the
+same checkout right after S9, run S9R) also gave SIGNOFF PASS with 30
+checks passed. In that mode the command leaves out the kit's extra DRC
+rules for a design of over 10,000 cells, which S9 ran with 0 markers::
+
+    PASS  drc          3 of 3 items passed, 1816 s
+          note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    SIGNOFF PASS sqm_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 1 Fixes since S5
 ----------------
 

@@ -13,6 +13,10 @@ clock. The core runs at 120 MHz.
 **Release 1.1, signed off.** Release 1.1 is commit `842a2c0`. One `make
 signoff` from a clean checkout of that commit (run S9) gave **SIGNOFF
 PASS**, with every own check of the project passed on the routed layout.
+The release bars of the command, `signoff run --release` on the same
+checkout right after (run S9R), also gave **SIGNOFF PASS** (30 checks; in
+that mode the kit's extra DRC rules are left out for a design of this size,
+and S9 ran them with 0 markers).
 Release 1.1 adds change C5 to release 1.0 (commit `33a0b2b`):
 an epoch mark that moves past dropped samples keeps its offset from the
 epoch's own sample, so loads and integrations at the epoch are exact across

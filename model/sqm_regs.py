@@ -23,6 +23,7 @@ ADDR_LOAD_NOW      = 0x008
 ADDR_LOAD_AT_EPOCH = 0x009
 ADDR_LOAD_STEPS    = 0x00A
 ADDR_DUMP_PENDING  = 0x00B
+ADDR_LOAD_CANCEL   = 0x00C
 ADDR_SCRATCH       = 0x00F
 
 # Channel block
@@ -116,6 +117,10 @@ DUMP_PENDING_MASK_LSB          = 0
 DUMP_PENDING_MASK_WIDTH        = 16
 DUMP_PENDING_MASK_MASK         = 0x0000FFFF
 
+LOAD_CANCEL_MASK_LSB           = 0
+LOAD_CANCEL_MASK_WIDTH         = 16
+LOAD_CANCEL_MASK_MASK          = 0x0000FFFF
+
 SCRATCH_VALUE_LSB              = 0
 SCRATCH_VALUE_WIDTH            = 32
 SCRATCH_VALUE_MASK             = 0xFFFFFFFF
@@ -179,7 +184,7 @@ STATUS_STATE_READOUT    = 4
 STATUS_STATE_WAIT_EPOCH = 5
 
 # Reset values
-ID_RESET            = 0x534D0110
+ID_RESET            = 0x534D0210
 CTRL_RESET          = 0x00000000
 SOFT_RESET_RESET    = 0x00000000
 INT_LEN_RESET       = 0x01C9C380
@@ -253,9 +258,9 @@ class Register:
 
 
 GLOBAL_REGISTERS = (
-    Register('ID', 0x000, 'ro', 0x534D0110, False, 'chip identification', (
+    Register('ID', 0x000, 'ro', 0x534D0210, False, 'chip identification', (
             Field('CHANNELS', 0, 8, 'number of channels (4 per lane)', ()),
-            Field('VERSION', 8, 8, 'register map version 0x01', ()),
+            Field('VERSION', 8, 8, 'register map version 0x02', ()),
             Field('DEVICE', 16, 16, 'device code 0x534D', ()),
         )),
     Register('CTRL', 0x001, 'rw', 0x00000000, False, 'engine control', (
@@ -298,6 +303,9 @@ GLOBAL_REGISTERS = (
         )),
     Register('DUMP_PENDING', 0x00B, 'ro', 0x00000000, True, 'prompt dumps waiting for the readout bus', (
             Field('MASK', 0, 16, 'channel mask', ()),
+        )),
+    Register('LOAD_CANCEL', 0x00C, 'wo', None, True, 'cancels armed epoch loads', (
+            Field('MASK', 0, 16, 'a write disarms the armed epoch loads of the set bits, a written 0 leaves a channel as it is', ()),
         )),
     Register('SCRATCH', 0x00F, 'rw', 0x00000000, False, 'scratch register for ring tests', (
             Field('VALUE', 0, 32, 'any value', ()),

@@ -27,6 +27,7 @@ module channel_state
   input  logic [SLOTS-1:0] load_now,
   input  logic [SLOTS-1:0] load_steps,
   input  logic [SLOTS-1:0] load_epoch_arm,
+  input  logic [SLOTS-1:0] load_cancel,
   output logic [SLOTS-1:0] armed,
   output logic             load_pending,
 
@@ -176,7 +177,9 @@ module channel_state
   // next sample, because the set term wins over the clear.
   assign now_request_next   = load_now       | (now_request   & ~served);
   assign steps_request_next = load_steps     | (steps_request & ~served);
-  assign epoch_armed_next   = load_epoch_arm | (epoch_armed   & ~(served & {SLOTS{sample_mark}}));
+  // A cancel clears the armed flag ahead of the S0 operand choice, so a
+  // load that the flag would start at the next marked sample is never begun.
+  assign epoch_armed_next   = (load_epoch_arm | (epoch_armed & ~(served & {SLOTS{sample_mark}}))) & ~load_cancel;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -34,6 +34,7 @@ module lane
   input  logic [3:0]  load_now,
   input  logic [3:0]  load_steps,
   input  logic [3:0]  load_epoch_arm,
+  input  logic [3:0]  load_cancel,
 
   input  logic        ext_en,
   input  logic        ext_rd_en,
@@ -86,7 +87,8 @@ module lane
   // channel state take slot, smp_tag, smp_mark and smp_offset directly, a
   // cycle ahead.
   // The stage runs on clk because shadow writes and load requests must never
-  // be lost to a closed gate.
+  // be lost to a closed gate. The cancel mask bypasses the stage and reaches
+  // the request flags, which also run on clk, in its own cycle.
   logic              in_valid;
   logic [1:0]        in_slot;
   logic [7:0]        in_i;
@@ -181,6 +183,7 @@ module lane
     .load_now        (in_load_now),
     .load_steps      (in_load_steps),
     .load_epoch_arm  (in_load_epoch_arm),
+    .load_cancel     (load_cancel),
     .armed           (armed),
     .load_pending    (load_pending),
     .prompt_negative (prompt_negative),

@@ -51,7 +51,8 @@ module reg_file
   // Load requests
   output logic [NUM_CH-1:0]          load_now,
   output logic [NUM_CH-1:0]          load_steps,
-  output logic [NUM_CH-1:0]          load_epoch_arm
+  output logic [NUM_CH-1:0]          load_epoch_arm,
+  output logic [NUM_CH-1:0]          load_cancel
 );
 
   typedef enum logic [2:0] {
@@ -187,6 +188,7 @@ module reg_file
       ADDR_LOAD_AT_EPOCH[3:0],
       ADDR_LOAD_STEPS[3:0],
       ADDR_DUMP_PENDING[3:0],
+      ADDR_LOAD_CANCEL[3:0],
       ADDR_SCRATCH[3:0]: global_mapped = 1'b1;
       default:           global_mapped = 1'b0;
     endcase
@@ -216,7 +218,8 @@ module reg_file
         ADDR_LOAD_NOW[3:0],
         ADDR_LOAD_AT_EPOCH[3:0],
         ADDR_LOAD_STEPS[3:0],
-        ADDR_DUMP_PENDING[3:0]: engine_address = 1'b1;
+        ADDR_DUMP_PENDING[3:0],
+        ADDR_LOAD_CANCEL[3:0]:  engine_address = 1'b1;
         default:                engine_address = 1'b0;
       endcase
     end else begin
@@ -466,6 +469,12 @@ module reg_file
   assign write_steps = (execute && decoded_write && decoded_global && (decoded_index == ADDR_LOAD_STEPS[3:0]))
                      ? command_data[NUM_CH-1:0] : '0;
   assign write_arm   = (execute && decoded_write && decoded_global && (decoded_index == ADDR_LOAD_AT_EPOCH[3:0]))
+                     ? command_data[NUM_CH-1:0] : '0;
+
+  // A cancel is not held for the slot-3 cycle. It reaches the request flags
+  // of the lanes in the cycle in which the write executes. Its address comes
+  // from the command register, which holds it from the decode step on.
+  assign load_cancel = (execute && decoded_write && decoded_global && (index == ADDR_LOAD_CANCEL[3:0]))
                      ? command_data[NUM_CH-1:0] : '0;
 
   always_ff @(posedge clk or negedge engine_rst_n) begin

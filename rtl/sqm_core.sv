@@ -88,6 +88,7 @@ module sqm_core
   logic [NUM_CH-1:0]                load_now;
   logic [NUM_CH-1:0]                load_steps;
   logic [NUM_CH-1:0]                load_epoch_arm;
+  logic [NUM_CH-1:0]                load_cancel;
 
   // Lane outputs
   logic [NUM_LANES-1:0][31:0]       now_carr_phase;
@@ -300,6 +301,7 @@ module sqm_core
     .load_now       (load_now[3:0]),
     .load_steps     (load_steps[3:0]),
     .load_epoch_arm (load_epoch_arm[3:0]),
+    .load_cancel    (load_cancel[3:0]),
     .ext_en         (ext_en),
     .ext_rd_en      (ext_rd_en[0]),
     .ext_rd_addr    (ext_rd_addr),
@@ -345,6 +347,7 @@ module sqm_core
     .load_now       (load_now[7:4]),
     .load_steps     (load_steps[7:4]),
     .load_epoch_arm (load_epoch_arm[7:4]),
+    .load_cancel    (load_cancel[7:4]),
     .ext_en         (ext_en),
     .ext_rd_en      (ext_rd_en[1]),
     .ext_rd_addr    (ext_rd_addr),
@@ -390,6 +393,7 @@ module sqm_core
     .load_now       (load_now[11:8]),
     .load_steps     (load_steps[11:8]),
     .load_epoch_arm (load_epoch_arm[11:8]),
+    .load_cancel    (load_cancel[11:8]),
     .ext_en         (ext_en),
     .ext_rd_en      (ext_rd_en[2]),
     .ext_rd_addr    (ext_rd_addr),
@@ -435,6 +439,7 @@ module sqm_core
     .load_now       (load_now[15:12]),
     .load_steps     (load_steps[15:12]),
     .load_epoch_arm (load_epoch_arm[15:12]),
+    .load_cancel    (load_cancel[15:12]),
     .ext_en         (ext_en),
     .ext_rd_en      (ext_rd_en[3]),
     .ext_rd_addr    (ext_rd_addr),
@@ -551,7 +556,8 @@ module sqm_core
     .sh_rdata         (sh_rdata),
     .load_now         (load_now),
     .load_steps       (load_steps),
-    .load_epoch_arm   (load_epoch_arm)
+    .load_epoch_arm   (load_epoch_arm),
+    .load_cancel      (load_cancel)
   );
 
   // -------------------------------------------------------------------------

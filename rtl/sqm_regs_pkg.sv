@@ -21,6 +21,7 @@ package sqm_regs_pkg;
   localparam logic [11:0] ADDR_LOAD_AT_EPOCH = 12'h009;
   localparam logic [11:0] ADDR_LOAD_STEPS    = 12'h00A;
   localparam logic [11:0] ADDR_DUMP_PENDING  = 12'h00B;
+  localparam logic [11:0] ADDR_LOAD_CANCEL   = 12'h00C;
   localparam logic [11:0] ADDR_SCRATCH       = 12'h00F;
 
   // Channel block
@@ -102,6 +103,9 @@ package sqm_regs_pkg;
   localparam int DUMP_PENDING_MASK_LSB          = 0;
   localparam int DUMP_PENDING_MASK_WIDTH        = 16;
 
+  localparam int LOAD_CANCEL_MASK_LSB           = 0;
+  localparam int LOAD_CANCEL_MASK_WIDTH         = 16;
+
   localparam int SCRATCH_VALUE_LSB              = 0;
   localparam int SCRATCH_VALUE_WIDTH            = 32;
 
@@ -152,7 +156,7 @@ package sqm_regs_pkg;
   localparam logic [2:0] STATUS_STATE_WAIT_EPOCH = 3'd5;
 
   // Reset values
-  localparam logic [31:0] ID_RESET            = 32'h534D_0110;
+  localparam logic [31:0] ID_RESET            = 32'h534D_0210;
   localparam logic [31:0] CTRL_RESET          = 32'h0000_0000;
   localparam logic [31:0] SOFT_RESET_RESET    = 32'h0000_0000;
   localparam logic [31:0] INT_LEN_RESET       = 32'h01C9_C380;

@@ -24,6 +24,7 @@
 #define SQM_ADDR_LOAD_AT_EPOCH 0x009u
 #define SQM_ADDR_LOAD_STEPS    0x00Au
 #define SQM_ADDR_DUMP_PENDING  0x00Bu
+#define SQM_ADDR_LOAD_CANCEL   0x00Cu
 #define SQM_ADDR_SCRATCH       0x00Fu
 
 /* Channel block */
@@ -119,6 +120,10 @@
 #define SQM_DUMP_PENDING_MASK_WIDTH        16u
 #define SQM_DUMP_PENDING_MASK_MASK         0x0000FFFFu
 
+#define SQM_LOAD_CANCEL_MASK_SHIFT         0u
+#define SQM_LOAD_CANCEL_MASK_WIDTH         16u
+#define SQM_LOAD_CANCEL_MASK_MASK          0x0000FFFFu
+
 #define SQM_SCRATCH_VALUE_SHIFT            0u
 #define SQM_SCRATCH_VALUE_WIDTH            32u
 #define SQM_SCRATCH_VALUE_MASK             0xFFFFFFFFu
@@ -182,7 +187,7 @@
 #define SQM_STATUS_STATE_WAIT_EPOCH 5u
 
 /* Reset values */
-#define SQM_ID_RESET            0x534D0110u
+#define SQM_ID_RESET            0x534D0210u
 #define SQM_CTRL_RESET          0x00000000u
 #define SQM_SOFT_RESET_RESET    0x00000000u
 #define SQM_INT_LEN_RESET       0x01C9C380u

@@ -159,28 +159,36 @@ $(FLOW)/10_route.odb: $(STAMPS)/route.hash
 # size, so fill_feol.py fills those two layers. fill_metal.py fills Metal1
 # to Metal5 in the gaps between the wires, and the kit's fill script then
 # fills TopMetal1 and TopMetal2.
-gds:       $(FLOW)/11_final.gds
+# A metal-only change streams its own DEF through the same steps:
+# 'make gds FLOW=DIR GDS_FROM=NAME GDS_STEP=N'.
+GDS_FROM    ?= 10_route
+GDS_STEP    ?= 11
+GDS_FINAL   := $(FLOW)/$(GDS_STEP)_final.gds
+
+gds:       $(GDS_FINAL)
 
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT  = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 GDS_DIR     := $(abspath $(FLOW))
+GDS          = $(GDS_DIR)/$(GDS_STEP)
 
-$(STAMPS)/gds.hash: $(FLOW)/10_route.odb flow/gds.py flow/fill_feol.py flow/fill_metal.py FORCE
+$(STAMPS)/gds.hash: $(FLOW)/$(GDS_FROM).odb flow/gds.py flow/fill_feol.py flow/fill_metal.py FORCE
 	$(stamp)
-$(FLOW)/11_final.gds: $(STAMPS)/gds.hash
-	$(call timed,11_stream,klayout -b -r flow/gds.py \
-	  -rd def_path=$(GDS_DIR)/10_route.def -rd out_path=$(GDS_DIR)/11_stream.gds)
+$(GDS_FINAL): $(STAMPS)/gds.hash
+	$(call timed,$(GDS_STEP)_stream,klayout -b -r flow/gds.py \
+	  -rd def_path=$(GDS_DIR)/$(GDS_FROM).def -rd out_path=$(GDS)_stream.gds)
 	@# The seal ring cell's w parameter spans y and its l parameter x.
-	$(call timed,11_seal,set -- $$(awk '/^DIEAREA/ {print $$7 / 1000 " " $$8 / 1000}' $(FLOW)/10_route.def); \
+	$(call timed,$(GDS_STEP)_seal,set -- $$(awk '/^DIEAREA/ {print $$7 / 1000 " " $$8 / 1000}' $(FLOW)/$(GDS_FROM).def); \
 	  $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$2 -rd height=$$1 \
-	  -rd input=$(GDS_DIR)/11_stream.gds -rd output=$(GDS_DIR)/11_seal.gds)
-	$(call timed,11_feol_fill,klayout -b -r flow/fill_feol.py \
-	  -rd in_path=$(GDS_DIR)/11_seal.gds -rd out_path=$(GDS_DIR)/11_feol_fill.gds)
-	$(call timed,11_metal_fill,klayout -b -r flow/fill_metal.py \
-	  -rd in_path=$(GDS_DIR)/11_feol_fill.gds -rd out_path=$(GDS_DIR)/11_metal_fill.gds)
-	$(call timed,11_top_fill,$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd no_metal \
-	  -rd output_file=$(GDS_DIR)/11_final.gds $(GDS_DIR)/11_metal_fill.gds)
-	@grep -h -E "^(gds|fill):" $(LOGS)/11_stream.log $(LOGS)/11_feol_fill.log $(LOGS)/11_metal_fill.log
+	  -rd input=$(GDS)_stream.gds -rd output=$(GDS)_seal.gds)
+	$(call timed,$(GDS_STEP)_feol_fill,klayout -b -r flow/fill_feol.py \
+	  -rd in_path=$(GDS)_seal.gds -rd out_path=$(GDS)_feol_fill.gds)
+	$(call timed,$(GDS_STEP)_metal_fill,klayout -b -r flow/fill_metal.py \
+	  -rd in_path=$(GDS)_feol_fill.gds -rd out_path=$(GDS)_metal_fill.gds)
+	$(call timed,$(GDS_STEP)_top_fill,$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd no_metal \
+	  -rd output_file=$(GDS)_final.gds $(GDS)_metal_fill.gds)
+	@grep -h -E "^(gds|fill):" $(LOGS)/$(GDS_STEP)_stream.log $(LOGS)/$(GDS_STEP)_feol_fill.log \
+	  $(LOGS)/$(GDS_STEP)_metal_fill.log
 
 # ---------------------------------------------------------------------------
 # Pictures of the routed layout and of global-route congestion
@@ -284,3 +292,4 @@ fourstate-test:
 include ci.mk
 include views.mk
 include checks.mk
+include eco.mk

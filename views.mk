@@ -2,6 +2,8 @@
 # views.mk : hand-off views of the routed chip and the pin table
 # ---------------------------------------------------------------------------
 VIEWS_RUN     ?= build/signoff/sqm_chip
+VIEWS_STAGE   ?= 10_route
+VIEWS_GDS     ?= $(FLOW)/11_final.gds
 VIEWS_DIR     ?= build/views
 VIEWS_TEST    ?= build/views_test
 VIEWS_WORK     = $(VIEWS_DIR)/logs
@@ -13,7 +15,7 @@ VIEWS_FOLDERS := gds lef lib netlist spef sdc reports logs
 VIEWS_SDC_func  := constraints/func.sdc constraints/func_scan.sdc
 VIEWS_SDC_shift := constraints/shift.sdc
 
-VIEWS_ENV   = VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_WORK=$(abspath $(VIEWS_WORK)) \
+VIEWS_ENV   = VIEWS_STAGE=$(VIEWS_STAGE) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_WORK=$(abspath $(VIEWS_WORK)) \
               VIEWS_MODES="$(VIEWS_MODES)" VIEWS_SDC_func="$(abspath $(VIEWS_SDC_func))" \
               VIEWS_SDC_shift="$(abspath $(VIEWS_SDC_shift))"
 VIEWS_CHECK = python3 flow/check_views.py --tool "$(PNR_RUN)" --work $(VIEWS_WORK)
@@ -25,14 +27,14 @@ VIEWS_PORTS = --rtl rtl/sqm_chip.sv --netlist $(VIEWS_DIR)/netlist/sqm_chip.v
 # Views
 # ---------------------------------------------------------------------------
 views:
-	@for file in $(FLOW)/10_route.odb $(FLOW)/10_route.def $(FLOW)/11_final.gds $(VIEWS_RUN)/report.json; do \
+	@for file in $(FLOW)/$(VIEWS_STAGE).odb $(FLOW)/$(VIEWS_STAGE).def $(VIEWS_GDS) $(VIEWS_RUN)/report.json; do \
 	  test -f $$file || { echo "views: $$file is missing"; exit 1; }; \
 	done
 	rm -rf $(addprefix $(VIEWS_DIR)/,$(VIEWS_FOLDERS) excerpts.txt manifest.json)
 	mkdir -p $(VIEWS_WORK) $(VIEWS_DIR)/gds
-	python3 flow/views_signoff.py --run $(VIEWS_RUN) --route-def $(FLOW)/10_route.def --gds $(FLOW)/11_final.gds \
+	python3 flow/views_signoff.py --run $(VIEWS_RUN) --route-def $(FLOW)/$(VIEWS_STAGE).def --gds $(VIEWS_GDS) \
 	  --corners "$(VIEWS_CORNERS)" --modes "$(VIEWS_MODES)" --out $(VIEWS_DIR)
-	cp $(FLOW)/11_final.gds $(VIEWS_DIR)/gds/sqm_chip.gds
+	cp $(VIEWS_GDS) $(VIEWS_DIR)/gds/sqm_chip.gds
 	@$(VIEWS_ENV) $(PNR_RUN) flow/scripts/views.tcl > $(VIEWS_WORK)/views.log 2>&1 \
 	  || { tail -20 $(VIEWS_WORK)/views.log; echo "views: failed, see $(VIEWS_WORK)/views.log"; exit 1; }
 	@if grep -E '$(PNR_NO_MATCH)' $(VIEWS_WORK)/views.log; then echo "views: a constraint matches nothing"; exit 1; fi

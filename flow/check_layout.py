@@ -19,6 +19,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--used", help="spare cells that a metal-only change has taken, one a line")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -98,21 +99,41 @@ def main():
         detail += f", such as {far_flop}"
     checker.result("spare group near every flop", bool(groups) and bool(flops) and farthest / units <= limit, detail)
 
-    # Every signal input of a spare gate or flop on a tie cell
+    # Groups that a change has left whole, for the next change
+    used = set(open(args.used).read().split()) if args.used else set()
+    unknown = sorted(used - set(spare_cells))
+    whole = [centre for centre, members in zip(group_centres, groups.values()) if not used & set(members)]
+    farthest_whole = max((min((math.hypot(gx - centres[name][0], gy - centres[name][1]) for gx, gy in whole),
+                              default=math.inf) for name in flops), default=math.inf)
+    print(f"NOTE  {'unused spare group near every flop':<34} farthest flop {farthest_whole / units:.1f} um "
+          f"from a group that no change has used, {len(whole)} of {len(groups)} groups unused")
+
+    # Every signal input of an unused spare on a tie cell, and none of a
+    # used one
     pin_net, driver = connectivity(layout, macros)
-    inputs, open_inputs = 0, []
+    inputs, open_inputs, used_inputs, tied_used = 0, [], 0, []
     for name in spare_cells:
         master = placed[name][0]
         if is_tie(master, settings):
             continue
         for pin in input_pins(master, macros):
-            inputs += 1
             source = driver.get(pin_net.get((name, pin)))
-            if source is None or source[0] not in components or not is_tie(components[source[0]][0], settings):
+            tied = source is not None and source[0] in components and is_tie(components[source[0]][0], settings)
+            if name in used:
+                used_inputs += 1
+                if tied or source is None:
+                    tied_used.append(f"{name}/{pin}")
+                continue
+            inputs += 1
+            if not tied:
                 open_inputs.append(f"{name}/{pin}")
     checker.result("spare inputs tied", inputs > 0 and not open_inputs,
                    f"{inputs - len(open_inputs)} of {inputs} inputs on tie cells"
                    + (f", not {open_inputs[0]}" if open_inputs else ""))
+    checker.result("used spares off their ties", not tied_used and not unknown,
+                   f"{len(used)} used spares, {used_inputs - len(tied_used)} of {used_inputs} inputs on logic"
+                   + (f", not {tied_used[0]}" if tied_used else "")
+                   + (f", {unknown[0]} is no spare" if unknown else ""))
 
     print(f"{checker.failures} failed")
     return 1 if checker.failures else 0

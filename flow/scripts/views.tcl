@@ -9,7 +9,7 @@ foreach folder {netlist sdc lef} {
   file mkdir $views/$folder
 }
 
-load_checkpoint 10_route
+load_checkpoint $::env(VIEWS_STAGE)
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------------

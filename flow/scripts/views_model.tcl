@@ -28,7 +28,7 @@ read_lef $sram_lef
 foreach lib $libs {
   read_liberty $lib
 }
-read_db $build/10_route.odb
+read_db $build/$::env(VIEWS_STAGE).odb
 read_spef $::env(VIEWS_SPEF)
 
 # ---------------------------------------------------------------------------

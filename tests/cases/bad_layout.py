@@ -13,6 +13,7 @@ from bad_floorplan import SETTINGS, CHECK_FLOORPLAN, check_floorplan, detach_pin
 
 CHECK_LAYOUT = ["python3", "flow/check_layout.py", "--settings", SETTINGS, "--def"]
 SPARE_NAMES = r"spare_(\d+)_"
+USED = set()
 
 
 def decap_bins(context):
@@ -74,12 +75,33 @@ def remove_spares(text, context):
 
 
 def open_spare_input(text, context):
-    """One input of a spare gate taken off its tie cell."""
+    """One input of an unused spare gate taken off its tie cell."""
     macros = context["macros"]
     for name, value in sorted(context["layout"]["components"].items()):
+        if name in USED:
+            continue
         if re.match(SPARE_NAMES, name) and re.match(r"sg13g2_(nand|nor)", value[0]):
             pin = check_floorplan.input_pins(value[0], macros)[0]
             return detach_pin(text, name, pin)
+    return text, 0
+
+
+def tie_used_spare(text, context):
+    """One input of a spare that the change uses put back on its group's tie cell."""
+    components = context["layout"]["components"]
+    for name in sorted(USED):
+        match = re.match(SPARE_NAMES, name)
+        if not match or not re.match(r"sg13g2_(nand|nor)", components.get(name, ("",))[0]):
+            continue
+        pin = check_floorplan.input_pins(components[name][0], context["macros"])[0]
+        tie = f"spare_{match.group(1)}_low_0"
+        net = next((net for net, (pins, layers, points) in context["layout"]["nets"].items()
+                    if (tie, "L_LO") in pins), None)
+        if net is None:
+            continue
+        text, count = detach_pin(text, name, pin)
+        pattern = re.compile(r"^(\s*- " + re.escape(net) + r"\b.*?)( ;|$)", re.M)
+        return pattern.sub(lambda line: f"{line.group(1)} ( {name} {pin} ){line.group(2)}", text, count=1), count
     return text, 0
 
 
@@ -101,7 +123,14 @@ CASES = {
 
 
 def main():
-    return bad_floorplan.run_cases(sys.argv[1], sys.argv[2], CASES, [CHECK_FLOORPLAN, CHECK_LAYOUT])
+    # An optional third argument lists the spares that a metal-only change uses
+    check_layout = CHECK_LAYOUT
+    cases = dict(CASES)
+    if len(sys.argv) > 3:
+        USED.update(open(sys.argv[3]).read().split())
+        check_layout = CHECK_LAYOUT[:-1] + ["--used", sys.argv[3], "--def"]
+        cases["used_spare_tied"] = (tie_used_spare, "used spares off their ties")
+    return bad_floorplan.run_cases(sys.argv[1], sys.argv[2], cases, [CHECK_FLOORPLAN, check_layout])
 
 
 if __name__ == "__main__":

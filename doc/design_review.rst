@@ -565,7 +565,107 @@ each fault that was shown and its disposition.
        31 ns without checking this bound.
      - none needed
 
-4 Coverage
+4 Review of change C6
+=====================
+
+Change C6 adds ``LOAD_CANCEL``, a write-only register at 0x00C whose 16-bit
+mask disarms armed epoch loads, and raises ``ID.VERSION`` to 0x02
+(specification section 2.3, interface sections 5 and 6). The changed
+specification and interface were checked against the requirements in the
+same way, and the lane clock gate of specification section 6.1 with them.
+The table below gives each fault that was shown and its disposition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Last passed
+   * - V31
+     - The S0 operand registers on ``clk`` read position 1 of a rotation
+       that the lane gate has stopped. The case let the rotation stop with
+       channel 3 at position 0 while the slot counter ran on, so that the
+       first S0 after the gate opened wrote the operands of channels 0, 4,
+       8 and 12 into channels 3, 7, 11 and 15, also around a running-state
+       read with ``adc_clk`` stopped.
+     - none (text)
+     - Not a fault of the design. The gate passes or blocks whole
+       rotations, so a stopped rotation is in step with the slot counter
+       when the gate opens, the slot-3 S0 that follows the last closed cycle
+       never has a sample, and an S0 without a sample writes its channel
+       back unchanged. Sections 6.1 and 2.4 now state this.
+     - The seven script runs (``workload``, ``bins``, ``overflow``, ``loads``,
+       ``databits``, ``epoch_readout``, ``epochs``) read running state with
+       ``adc_clk`` stopped, after the gate has closed and a read has opened
+       it, and compare it with the model.
+     - S9 bench
+   * - V32
+     - With channels 0 to 7 armed, a ``LOAD_CANCEL`` of 0x00FF that executes
+       three cycles after the pop of the marked sample lets channels 0, 1,
+       4 and 5 load and disarms the others. The response is 0x8 and
+       ``LOAD_AT_EPOCH`` then reads 0 for all eight, so the host cannot tell
+       which channels took the shadows, and no delay from ``epoch`` to the
+       marked sample was given that would let it keep its cancels clear.
+     - medium
+     - No change of the design, since C6 is released as a metal-only change.
+       Specification section 2.3 derives the delay from ``epoch`` to the
+       marked sample's S0 cycle, 125 ns to 433 ns at 30 Msps (533 ns for a
+       mark moved past three drops). Interface section 5.2 and integration
+       notes section 5.5 state that the response does not tell and give the
+       host's rule. A cancel that must act is sent in a frame that ends
+       before the epoch, or the host waits for the epoch, reads
+       ``LOAD_AT_EPOCH`` and, if it must know, the running state with
+       ``adc_clk`` stopped.
+     - ``+test=loads``, cancels swept across the epoch (each channel either
+       loaded or did not, never a mix).
+     - pending
+   * - V33
+     - An armed slot-3 channel whose marked sample was popped in ``P - 4`` is
+       in S0 in ``P + 1``. A ``LOAD_AT_EPOCH`` write for it that executes in
+       ``P - 4`` to ``P - 1`` reaches the flag at the edge that ends ``P + 1``,
+       where the marked sample clears it. The specification gave no
+       priority, and if the clear won, the new arm was lost while its bit
+       read 0 as if applied.
+     - medium
+     - Specification section 2.3 and interface section 6 state that the arm
+       wins over the clear by the marked sample and a cancel wins over both.
+       The design already lets the set term win.
+     - none (open). No run executes an arm in the cycles between the pop of
+       a marked sample and a slot-3 channel's S0.
+     - none
+   * - V34
+     - Channel 5 is armed, and a ``LOAD_NOW`` for it waits for a sample with
+       ``adc_clk`` at 100 kHz while new shadows and then ``LOAD_CANCEL`` are
+       written. The ``LOAD_NOW`` takes the new shadows, while the C6 rows said
+       that shadows written after the ``LOAD_NOW`` stay out of the running
+       state.
+     - low
+     - Specification section 2.3, interface section 6 and integration notes
+       section 5.5 qualify the rule with "once the ``LOAD_NOW`` has applied",
+       and state that a pending ``LOAD_NOW`` takes the shadows as they are at
+       its own sample, also a marked one.
+     - ``tests/model/test_cancel.py`` (a cancel after the ``LOAD_NOW`` has
+       applied keeps its state). The pending case has no test.
+     - pending
+   * - V35
+     - The row for a shadow write against a load copy named no cycle. A
+       testbench that took the copy cycle as ``M`` expected a write that
+       executes in ``M - 1`` or ``M - 2`` to be taken, while S0 chooses its
+       operands in ``M - 1`` from shadows that a write reaches two cycles
+       after it executes.
+     - low
+     - Interface section 6 states that a shadow write that executes in
+       ``M - 3`` or earlier is taken by the load at ``M`` and one in ``M - 2``
+       or later is not, as the register file's write pulse and the lane's
+       input stage give.
+     - none (open)
+     - none
+
+5 Coverage
 ==========
 
 The model tests, the twelve bench runs (``workload``, ``bins``, ``resets``,

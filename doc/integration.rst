@@ -111,7 +111,7 @@ Step  Action                                                      Result
 3     ``rst_n`` low for 200 ns, then high                         second reset at the minimum
 4     wait for three rising edges of ``ring_clk``                 ring logic out of reset
 5     one frame with a read of ``ID``                             answered 0x9, not executed
-6     one frame with a read of ``ID``                             0x534D0110
+6     one frame with a read of ``ID``                             0x534D0210
 7     read ``STATUS`` until ``CLEAR_DONE`` is 1                   0x00000101, state IDLE
 ====  ==========================================================  ============================
 
@@ -248,6 +248,9 @@ Step update        ``LOAD_STEPS``            at the channel's next sample, steps
                                              only
 =================  ========================  ======================================  ===================================
 
+An acquisition load that is armed can be withdrawn before its epoch with
+``LOAD_CANCEL`` (section 5.5).
+
 5.2 Acquisition load at an epoch
 --------------------------------
 
@@ -319,6 +322,39 @@ update and a full load at one sample give the full load, and two
 The running-state registers confirm a load. They are read as the interface
 document, section 5.1, describes, with ``adc_clk`` stopped or after a load
 at a marked sample, as ``+test=epochs`` does.
+
+5.5 Cancel an armed load
+------------------------
+
+An acquisition load that is armed but no longer wanted is withdrawn before
+its epoch with ``LOAD_CANCEL``. ``+test=loads`` cancels armed channels in
+this way while samples flow:
+
+1. Write ``LOAD_CANCEL`` with the bits of the channels to disarm. Bits
+   written 0 leave their channels as they are.
+2. Read ``LOAD_AT_EPOCH``. The bits of the cancelled channels read 0, and
+   the other armed channels keep theirs.
+3. Pulse ``epoch``. The cancelled channels run on from their running state,
+   and the channels still armed load at the marked sample.
+
+A cancel is always in time when the ``ring_load`` time of its frame ends
+before ``epoch`` rises, because the marked sample reaches the lanes after a
+delay that the specification derives in section 2.3. A cancel that executes
+in the cycle of a channel's marked sample or later comes too late and the
+load applies. The response is 0x8 and ``LOAD_AT_EPOCH`` reads 0 after the
+epoch in both cases, so neither tells the host whether the cancel acted. The
+host therefore sends a cancel that must act in a frame that ends before the
+epoch. Where it cannot, it lets the epoch pass and reads ``LOAD_AT_EPOCH``,
+and where it must know whether a channel loaded, it reads that channel's
+running state with ``adc_clk`` stopped, as the interface document, section
+5.2, describes.
+
+A cancel leaves ``LOAD_NOW`` and ``LOAD_STEPS`` requests alone. A channel that
+was loaded with ``LOAD_NOW`` while armed keeps that state when it is
+cancelled once the ``LOAD_NOW`` has applied, while a ``LOAD_NOW`` still
+pending takes the shadows as they are at its own sample. The interface
+document, section 6, gives the outcome where a cancel meets a marked
+sample, an arm or a reset.
 
 6 Integration
 =============
@@ -616,6 +652,7 @@ Ring frames on a chain, no-ops, silent chips   ``ring_chain``                   
 Acquisition load at an epoch                   ``workload``, ``loads``, ``epochs``      5.2
 Step update during tracking                    ``loads``                                5.3
 Load with ``adc_clk`` stopped                  ``loads``, ``epochs``                    5.4
+Cancel of an armed load                        ``loads``                                5.5
 Start and end of an integration                ``workload``, ``epochs``, ``databits``,  6
                                                ``epoch_readout``, ``exact_cycles``
 Prompt dumps and histogram frames              ``workload``, ``bins``, ``databits``,    7

@@ -126,10 +126,10 @@ The register map, with addresses, fields, access types and reset values, is
 generated into ``doc/registers.rst``. Bits outside the listed fields read as 0
 and are ignored on write. The engine addresses are ``DROP_COUNT``,
 ``SAMPLE_COUNT``, ``FRAME_COUNT``, ``LOAD_NOW``, ``LOAD_AT_EPOCH``, ``LOAD_STEPS``,
-``DUMP_PENDING`` and the three running-state registers of every channel. Every
-other mapped register belongs to the register file, which only ``rst_n``
-resets. The behaviour of each register, as seen over the ring, is given
-below.
+``DUMP_PENDING``, ``LOAD_CANCEL`` and the three running-state registers of
+every channel. Every other mapped register belongs to the register file,
+which only ``rst_n`` resets. The behaviour of each register, as seen over the
+ring, is given below.
 
 .. list-table::
    :header-rows: 1
@@ -138,7 +138,7 @@ below.
    * - Register
      - Behaviour
    * - ``ID``
-     - constant 0x534D0110 (device 0x534D, version 1, 16 channels)
+     - constant 0x534D0210 (device 0x534D, version 2, 16 channels)
    * - ``CTRL``
      - ``RUN`` allows integrations to start. It is sampled at each marked
        sample in IDLE and WAIT_EPOCH, and clearing it never stops a running
@@ -170,12 +170,19 @@ below.
    * - ``LOAD_AT_EPOCH``
      - each set bit arms a full load at the next marked sample. A written 0
        leaves a bit as it was. A read returns the armed mask, and a bit clears
-       when its load applies or at an engine reset.
+       when its load applies, when ``LOAD_CANCEL`` disarms it, or at an engine
+       reset.
    * - ``LOAD_STEPS``
      - each set bit requests a step load at that channel's next sample
    * - ``DUMP_PENDING``
      - a bit is set when its channel dumps and cleared when the readout takes
        that dump into a packet
+   * - ``LOAD_CANCEL``
+     - each set bit disarms that channel's armed epoch load, so that its bit
+       of ``LOAD_AT_EPOCH`` reads 0. A written 0 leaves a channel as it is.
+       ``LOAD_NOW`` and ``LOAD_STEPS`` requests are not touched. The mask acts
+       in the cycle in which the write executes and does not wait for a
+       sample. A read returns 0.
    * - ``SCRATCH``
      - any value, for ring tests
    * - Shadows (+0 to +4)
@@ -219,11 +226,35 @@ The host obtains a coherent state of a running channel in one of two ways:
    at the epoch's own sample is then the shadows. Where that sample was
    dropped, the stored sample that carries the mark takes the shadows with
    both phases advanced by its mark offset ``u``, and from there every
-   issued sample advances the phases by ``1 + tag`` steps. The load has
-   applied once the channel's bit of ``LOAD_AT_EPOCH`` reads 0.
+   issued sample advances the phases by ``1 + tag`` steps. Unless the host
+   cancelled it (section 5.2), the load has applied once the channel's bit
+   of ``LOAD_AT_EPOCH`` reads 0.
 2. By reading the three registers while ``adc_clk`` is stopped. No sample is
    issued then, so the three reads return the state after the last issued
    sample.
+
+5.2 Cancelling an armed load
+----------------------------
+
+A ``LOAD_CANCEL`` write is answered 0x8 whether or not it came in time for
+the marked sample, and ``LOAD_AT_EPOCH`` reads 0 after the epoch in both
+cases. Neither the response nor the register therefore tells the host
+whether a cancel that met an epoch stopped the load. The marked sample
+reaches each channel's S0 within a window after ``epoch`` rises whose
+shortest and longest delay the specification derives in section 2.3, and
+inside that window each channel of the mask loads or not on its own
+(section 6). A cancel that must act is handled by one of these rules:
+
+1. The frame that carries the cancel ends, with ``ring_load`` low again,
+   before the ``epoch`` whose load it stops rises. A cancel answered 0x8 in
+   such a frame has disarmed every channel of its mask.
+2. Where the host cannot keep to that, it lets the epoch pass, waits for the
+   longest delay and then reads ``LOAD_AT_EPOCH``. A bit that reads 1 is
+   still armed and can be cancelled by rule 1 before the next epoch. A bit
+   that reads 0 means that the channel either loaded at the epoch or was
+   cancelled. Where the host must know which, it reads the channel's running
+   state with ``adc_clk`` stopped (section 5.1, method 2), which shows
+   whether the channel took the shadows at the epoch.
 
 6 Requests that meet
 ====================
@@ -238,10 +269,13 @@ a channel's sample is the cycle in which the sample is in S0 for that channel.
 
    * - Case
      - Outcome
-   * - A ring write to a channel's shadow in the cycle in which a load copies
-       that shadow
-     - The load takes the old shadow value. The new value is kept and used by
-       the next load.
+   * - A ring write to a channel's shadow near a load of that channel at the
+       channel's sample ``M``
+     - A write that executes in cycle ``M - 3`` or earlier is taken by the
+       load at ``M``. A write that executes in ``M - 2`` or later is not, so
+       the load takes the old shadow value, and the new value is kept for
+       the next load. The write reaches the lane's shadows two cycles after
+       it executes, and S0 chooses the load's operands in ``M - 1``.
    * - ``LOAD_NOW``, ``LOAD_STEPS`` or ``LOAD_AT_EPOCH`` written while a sample
        is in the lanes
      - Every channel of the mask acts at the first sample popped from the FIFO
@@ -250,12 +284,63 @@ a channel's sample is the cycle in which the sample is in S0 for that channel.
    * - ``LOAD_AT_EPOCH`` written in the cycle of a marked sample of the channel
      - The load is armed for the next marked sample and does not apply at
        this one.
+   * - ``LOAD_AT_EPOCH`` for an armed channel, executed in or after the pop
+       cycle of the channel's marked sample and before that sample's S0
+     - The load applies at the marked sample, and the channel stays armed for
+       the next marked sample. For a channel in slot 3 the arm reaches the
+       armed bit in the same cycle as the clear by the marked sample, and the
+       arm wins. A cancel that reaches the bit in that cycle wins over both
+       and leaves it at 0.
    * - ``LOAD_AT_EPOCH`` and ``LOAD_NOW`` for the same channel
      - Each applies at its own sample. If both fall on the same sample, one
        full load applies and both are consumed. The armed bit clears only at
-       a marked sample.
+       a marked sample or by a cancel.
    * - A step load and a full load at the same sample
      - The full load applies and consumes the step load.
+   * - ``LOAD_CANCEL`` for an armed channel, executed in any cycle before the
+       cycle of the channel's marked sample
+     - The channel is disarmed, and the marked sample loads nothing. The
+       channel's bit of ``LOAD_AT_EPOCH`` reads 0 from the cycle after the
+       write executes.
+   * - ``LOAD_CANCEL`` for an armed channel, executed in the cycle of the
+       channel's marked sample
+     - The cancel comes too late. The full load applies at that sample,
+       whose operands were chosen in the cycle before, and the armed bit is 0
+       afterwards.
+   * - ``LOAD_CANCEL`` executed while a marked sample passes through S0
+     - Each channel of the mask follows the two rows above on its own. The
+       channels whose sample comes in a later cycle are disarmed, and the
+       others load. A cancel does not wait for a sample boundary as the other
+       load masks do.
+   * - ``LOAD_CANCEL`` for a channel that is not armed
+     - No effect, answered 0x8.
+   * - ``LOAD_AT_EPOCH`` and then ``LOAD_CANCEL`` for the same channel, both
+       before its marked sample
+     - The channel is disarmed. Two ring commands execute too far apart for
+       an arm and a cancel to reach the armed bit in the same cycle
+       (specification, section 2.3).
+   * - ``LOAD_CANCEL`` and then ``LOAD_AT_EPOCH`` for the same channel
+     - The channel is armed for the next marked sample.
+   * - ``LOAD_CANCEL`` for a channel with a pending ``LOAD_NOW`` or
+       ``LOAD_STEPS`` request
+     - The request is kept and applies at the channel's next sample.
+   * - ``LOAD_NOW`` for an armed channel, then ``LOAD_CANCEL`` once the
+       ``LOAD_NOW`` has applied at the channel's next sample and before its
+       marked sample
+     - The channel runs on from the state of the ``LOAD_NOW`` load. The marked
+       sample loads nothing, so shadows written after the ``LOAD_NOW`` has
+       applied stay out of the running state.
+   * - ``LOAD_NOW`` for an armed channel, then new shadows and ``LOAD_CANCEL``
+       while the ``LOAD_NOW`` is still pending
+     - The ``LOAD_NOW`` applies at the channel's next sample with the shadows
+       as they are at that sample, also where that sample is marked.
+   * - ``LOAD_CANCEL`` during an engine reset or as the first command after
+       ``rst_n``
+     - Answered 0x9 and not executed. No armed load remains to cancel,
+       because both resets clear every armed bit.
+   * - ``LOAD_CANCEL`` during a sample-port reset
+     - Executed and answered 0x8. The sample-port reset keeps the armed bits,
+       so the cancel disarms the channels of its mask.
    * - Two writes of ``LOAD_NOW`` or ``LOAD_STEPS`` before the channel's sample
      - One load applies, with the shadows as they are at that sample.
    * - A read of ``DROP_COUNT``, ``SAMPLE_COUNT`` or ``FRAME_COUNT`` in the cycle

@@ -183,6 +183,103 @@ own sample, even where that sample was dropped. A load at an unmarked sample
 refers to the first sample captured after the previous issued one. A full
 load's prompt sums hold only the loaded sample's contribution.
 
+An armed epoch load can be withdrawn before its marked sample by a write to
+``LOAD_CANCEL`` (change C6). Each channel has one armed flag, which
+``LOAD_AT_EPOCH`` reads back. The events that change it are listed below.
+
+=============================================  ===================================================
+Event                                          Armed flag
+=============================================  ===================================================
+``LOAD_AT_EPOCH`` written with the channel's   1 from the third to the sixth cycle after the write
+bit set                                        executes, when the held mask reaches the lanes
+the channel's marked sample                    0 after the sample, unless an arm reaches the flag
+                                               in the same cycle, and the full load applies
+``LOAD_CANCEL`` written with the channel's     0 from the cycle after the write executes, also
+bit set                                        where an arm or a marked sample meets it
+engine reset or ``rst_n``                      0
+sample-port reset                              unchanged
+=============================================  ===================================================
+
+The masks of ``LOAD_NOW``, ``LOAD_STEPS`` and ``LOAD_AT_EPOCH`` are held in the
+register file until the next slot-3 cycle, in which the engine pops a sample
+from the FIFO, so that every channel of a mask acts at the same sample. A
+cancel is not held. Its mask reaches the armed flags of every lane in the
+cycle in which the write executes. The S0 stage chooses its adder operands,
+the running state or the shadows, one cycle ahead of the channel's sample,
+and it reads the armed flag as it will be in that sample. For an armed
+channel the outcome therefore depends on the cycle in which the cancel
+executes:
+
+- In any cycle before the cycle of the channel's marked sample, the channel
+  is disarmed and the marked sample loads nothing.
+- In the cycle of the marked sample, the cancel comes too late. The load
+  applies, because its operands were chosen in the cycle before, and the
+  flag is 0 afterwards in either case.
+
+The four channels of a lane reach S0 in four consecutive cycles, so a cancel
+that executes while a marked sample passes through S0 can stop the load of
+some channels of its mask and not of the others. A cancel of a channel that
+is not armed has no effect. A cancel never touches a ``LOAD_NOW`` or
+``LOAD_STEPS`` request. A channel that the host loads with ``LOAD_NOW`` while
+it is armed, and cancels once the ``LOAD_NOW`` has applied at the channel's
+next sample, runs on from the ``LOAD_NOW`` state, and the next marked sample
+no longer copies the shadows into it. A ``LOAD_NOW`` that is still pending
+takes the shadows as they are at its own sample, also where that sample is
+marked.
+
+An arm and a cancel of one channel act in the order in which their commands
+execute. An arm has reached the flag at most six cycles after its write
+executes. The ring stage raises no new request before the previous
+acknowledge has crossed into ``ring_clk`` and ``ring_load`` has risen again, so
+two commands execute more than two ``ring_clk`` periods (24 cycles) apart. An
+arm and a cancel therefore never reach a flag in the same cycle. If they
+did, the cancel would win.
+
+An arm can meet the clear by a marked sample, however. The mask held for a
+pop cycle ``P`` reaches the flags at the edge that ends ``P + 1``, which is the
+S0 cycle of the slot-3 channels for the sample popped in ``P - 4``. Where that
+sample is marked and the channel is armed, the arm wins over the clear. The
+load applies at the marked sample, and the flag stays 1 for the next marked
+sample, because a write that executes in or after the pop cycle of a sample
+acts at a later sample. A cancel that reaches the flag in the same cycle
+wins over both and leaves it at 0, although the load at the marked sample
+still applies.
+
+A cancel is in time for a channel only if it executes before the cycle ``M``
+in which the channel's marked sample is in S0. The delay from the rise of
+``epoch`` to the start of ``M`` is derived below for an ``adc_clk`` period
+``Ta``, a ``clk`` period ``Tc`` and a channel in slot ``s``.
+
+=========================================================  =================  =====================
+Step                                                       Shortest           Longest
+=========================================================  =================  =====================
+``epoch`` taken by the first synchronizer flip-flop        0                  ``Ta``
+second flip-flop and edge detector, capture of the marked  ``2 Ta``           ``2 Ta``
+sample
+write into the FIFO                                        ``Ta``             ``Ta``
+mark moved past ``d`` dropped samples (section 2.1)        0                  ``d Ta``, ``d <= 3``
+write to the start of the pop cycle ``P``                  ``Tc``             ``31 Tc``
+``P`` to ``M = P + 2 + s``                                 ``2 Tc``           ``5 Tc``
+total                                                      ``3 Ta + 3 Tc``    ``(4 + d) Ta + 36 Tc``
+=========================================================  =================  =====================
+
+The write pointer crosses into ``clk`` through two flip-flops, so the read
+side sees the new word in the second or third cycle that begins after the
+write, and ``P`` is the first slot-3 cycle in which it is seen with no word
+ahead of it. The write side stores a word only while its lagging copy of the
+read pointer shows at most seven words in the FIFO, so at most seven words
+are ahead of the marked one. They leave one per slot-3 cycle, and the marked
+word leaves at the latest in the eighth slot-3 cycle that ends after the
+write, which starts at most 31 cycles after it. The FIFO holds that many
+words only while ``adc_clk`` runs faster than ``clk/4``, as it can within the
+clocks' tolerance (section 5.3).
+
+At 30 Msps and 120 MHz the marked sample reaches S0 between 125 ns and
+433 ns after ``epoch`` rises, or up to 533 ns where the mark has moved past
+three drops. A cancel that executes before ``epoch`` rises is therefore
+always in time, and one that executes after the longest delay is always too
+late.
+
 2.4 Lane pipeline
 -----------------
 
@@ -205,7 +302,12 @@ The same channel's next read is at ``E+4``, one cycle after its write, so the
 memory needs no bypass. The SRAM inputs need up to 1.2 ns of hold at the slow
 corner and 0.46 ns at the fast corner, which the falling-edge launch meets with
 half a period. The channel state lives in a four-deep rotating register per
-lane whose position 0 holds the channel in S0.
+lane whose position 0 holds the channel in S0. Each lane registers the
+sample, the slot and the load masks in an input stage, so the channel of
+slot ``s`` is in S0 in the cycle after the slot counter shows ``s``. Only the
+mask of ``LOAD_CANCEL`` bypasses the input stage (section 2.3). An S0 cycle
+without a sample writes its channel back to the rotation unchanged, whatever
+the operand registers hold.
 
 Wipe-off uses the top four bits ``p`` of the carrier phase after the load or
 advance, with the tables ``C[p] = round(8 cos(2 pi p / 16))`` and
@@ -505,16 +607,75 @@ output ahead of the ``clk_rd`` tree, because at 10 pF an output pad falls up to
 0.62 ns sooner than it rises. The data registers therefore launch at least
 0.7 ns after ``rd_clk`` leaves, which keeps the board's hold.
 
-Each lane has a ``clock_gate`` (``u_cg``) on its datapath and channel state, and
-the readout transmitter has one. Every gate is enabled from a register and
-takes ``scan_en`` as its test enable. With ``test_mode`` high, the clock
-multiplexers give ``clk_rd``, ``adc_clk`` and ``ring_clk`` the ``clk`` input, so
+With ``test_mode`` high, the clock multiplexers give ``clk_rd``, ``adc_clk``
+and ``ring_clk`` the ``clk`` input, and ``scan_en`` opens every clock gate, so
 every flip-flop shifts on ``clk``.
 
 The FIFO crosses between ``adc_clk`` and ``clk`` with Gray pointers, the drop
 count, the epoch mark and its offset travel inside the FIFO word, and the ring command
 crosses as a request toggle with held data and an acknowledge toggle.
 ``clk_rd`` is derived from ``clk`` and needs no synchronizer.
+
+6.1 Clock gates
+---------------
+
+Each lane has a ``clock_gate`` (``u_cg``), and the readout transmitter has
+one. Every gate is enabled from a register on its own clock and takes
+``scan_en`` as its test enable. A gate passes the rising edge that ends a
+cycle exactly when its enable is 1 in that cycle.
+
+A lane's gate clocks the rotation of its channel state, the stages S1 to S4,
+the prompt correlators and the two SRAMs. The input stage, the shadows, the
+load request and armed flags, the S0 operand registers and the falling-edge
+SRAM input registers run on ``clk``, so a shadow write, a load request or a
+cancel is never lost to a closed gate. The four lanes share one enable,
+``lane_clk_en``, a register in ``engine_ctrl``. It is 1 after ``rst_n`` and
+after every engine reset, and it changes only at the edge that ends a slot-3
+cycle, so a lane gets or misses the four edges of a whole rotation. At that
+edge the enable becomes 1 if any of the conditions below holds in the slot-3
+cycle, and 0 otherwise.
+
+===============================================  ===============================================================
+Condition in the slot-3 cycle                    Meaning
+===============================================  ===============================================================
+FIFO not empty                                   a sample is popped in this cycle
+a sample popped in one of the two previous       a tail of two rotations after the last sample
+slot-3 cycles
+a lane busy in the previous cycle                the registered OR of the four lanes' ``busy`` outputs
+a NOW read waiting                               from the cycle after the read executes to the cycle in which
+                                                 the lane shows the channel
+engine state CLEAR, DRAIN or READOUT             the clear pass and the readout own the SRAM ports
+===============================================  ===============================================================
+
+A lane is busy while a ``LOAD_NOW`` or ``LOAD_STEPS`` request is in its input
+stage or pending for one of its channels, while a sample with ``a = 1`` is in
+its input stage or in S1, and while a histogram update is in S2 to S4 and
+not yet written. Armed epoch loads and cancels do not make a lane busy,
+because the armed flags run on ``clk``.
+
+The lanes run one cycle behind the slot counter, so the four edges of one
+enable period end the S0 cycles of slots 3, 0, 1 and 2, in that order. A
+closed gate therefore stops the rotation with the slot-3 channel at position
+0 and the slot-0 channel at position 1, where it stands in every cycle in
+which the slot counter shows 0, and the rotation is in step with the counter
+when the gate opens again. The S0 operand registers run on ``clk`` and take
+position 1, or a shadow for a load, in every cycle, so in the last closed
+cycle they take the slot-0 channel for the slot-3 S0 that follows. That S0 never has a sample. Its
+sample would have been popped in the slot-3 cycle that closed the gate, and
+a pop in that cycle opens it. The S0 without a sample writes the slot-3
+channel back unchanged (section 2.4). The first S0 with a sample is that of
+slot 0, in the second cycle of the period that the pop opens, and its
+operands are taken in the first cycle from position 1, which holds the
+slot-0 channel. A
+stopped rotation therefore leaves every channel as it was, however long the
+gate stays closed and whatever opens it again.
+
+The transmitter's enable is a register on ``clk_rd``, which is 1 after
+``rst_n``. At every ``clk_rd`` edge it becomes 1 if, before the edge, the
+packet buffer holds an entry that the transmitter has not released, a packet
+is being sent or ``rd_valid`` is 1, and 0 otherwise. The engine reset does not
+reset the enable, so a packet that the reset cuts still gets the edge at
+which ``rd_valid`` returns to 0.
 
 7 Resets
 ========

@@ -436,6 +436,8 @@ class Engine:
             self.armed |= data & self.channel_mask
         elif name == "LOAD_STEPS":
             self.load_steps |= data & self.channel_mask
+        elif name == "LOAD_CANCEL":
+            self.armed &= ~data
         elif name == "SCRATCH":
             self.scratch = data
 

@@ -15,7 +15,7 @@ def command(op, address, data=0):
 def test_reset_values_and_access():
     engine = Engine()
     assert engine.read_reg(regs.ADDR_ID) == regs.ID_RESET
-    assert Engine(num_lanes=5).read_reg(regs.ADDR_ID) == 0x534D0114
+    assert Engine(num_lanes=5).read_reg(regs.ADDR_ID) == 0x534D0214
     assert engine.read_reg(regs.ADDR_INT_LEN) == 30_000_000
 
     code_step = regs.channel_address(4, regs.CH_CODE_STEP)
@@ -38,7 +38,7 @@ def test_ring_status():
     assert engine.command(scratch) == (0x8 << 44) | (regs.ADDR_SCRATCH << 32)
     assert engine.command(command(regs.OP_READ, regs.ADDR_SCRATCH)) == command(0x8, regs.ADDR_SCRATCH, 0x1234)
     assert engine.command(command(0x5, 0x123, 0x77)) == 0xC << 44
-    assert engine.command(command(regs.OP_READ, 0x00C)) == command(0xA, 0x00C)
+    assert engine.command(command(regs.OP_READ, 0x00D)) == command(0xA, 0x00D)
     assert engine.command(command(regs.OP_READ, 0x140)) == command(0xA, 0x140)
     assert engine.command(command(regs.OP_READ, 0x107)) == command(0xA, 0x107)
 

@@ -146,8 +146,14 @@ def change_c6(netlist):
     # operations and the engine reset
     decode_global_n, write_n, read_n = "_006607_", "_006874_", "_006070_"
     engine_reset_n, engine_run = "_006634_", "net10347"
-    index_low_zero = "_006624_"
-    expect(netlist, index_low_zero, [cmd[32], cmd[33]], lambda a, b: not a and not b, "address bits 1:0 zero")
+    index_low_zero, index_high_c_n, id_decode = "_006624_", "_006870_", "_006799_"
+    index = [cmd[bit] for bit in range(32, 36)]
+    expect(netlist, index_low_zero, index[:2], lambda a, b: not a and not b, "address bits 1:0 zero")
+    expect(netlist, index_high_c_n, index, lambda a, b, c, d: not (c and d and not (a and b)),
+           "not (address bits 3:2 set and 1:0 not both set)")
+    expect(netlist, id_decode, step + index + [cmd[bit] for bit in range(36, 44)],
+           lambda s0, s1, s2, *address: s0 and not s1 and not s2 and not any(address),
+           "DECODE and address 0x000")
     op = [cmd[bit] for bit in range(44, 48)]
     expect(netlist, write_n, op, lambda a, b, c, d: not (not a and b and not c and not d), "op != WRITE")
     expect(netlist, read_n, op, lambda a, b, c, d: not (a and not b and not c and not d), "op != READ")
@@ -162,8 +168,7 @@ def change_c6(netlist):
     near_decode = [status0, status1, write_flop]
     high_flops = [netlist.flop(f"{REG}command[35]"), netlist.flop(f"{REG}command[34]")]
     gates += [
-        gate("index_high_n", "nand2", high_flops, A=cmd[35], B=cmd[34]),
-        gate("index_c_first", "nor2", near_decode, A=new("index_high_n"), B=first),
+        gate("index_c_first", "nor2", near_decode, A=index_high_c_n, B=first),
         gate("index_c_n", "nand2", near_decode, A=index_low_zero, B=new("index_c_first")),
         gate("cancel_decode", "nor2", near_decode, A=new("index_c_n"), B=decode_global_n),
         gate("op_valid", "nand2", near_decode, A=write_n, B=read_n),
@@ -183,11 +188,8 @@ def change_c6(netlist):
     # ID.VERSION 0x01 to 0x02: bits 8 and 9 of the value read at address 0,
     # which were 1 and 0, are toggled
     gates += [
-        gate("index_high_zero", "nor2", high_flops, A=cmd[35], B=cmd[34]),
-        gate("index_0_n", "nand2", [value8, value9], A=new("index_high_zero"), B=index_low_zero),
-        gate("id_decode", "nor2", [value8, value9], A=new("index_0_n"), B=decode_global_n),
-        gate("value8_next", "xor2", [value8], A=netlist.net(value8, "D"), B=new("id_decode")),
-        gate("value9_next", "xor2", [value9], A=netlist.net(value9, "D"), B=new("id_decode")),
+        gate("value8_next", "xor2", [value8], A=netlist.net(value8, "D"), B=id_decode),
+        gate("value9_next", "xor2", [value9], A=netlist.net(value9, "D"), B=id_decode),
     ]
     rewires += [(value8, "D", new("value8_next")), (value9, "D", new("value9_next"))]
 
@@ -205,6 +207,7 @@ def change_c6(netlist):
         gate("strobe_low_zero", "nor2", [flop_of[cmd[33]], flop_of[cmd[32]]], A=cmd[33], B=cmd[32]),
         gate("request_index_n", "nand2", ["request_write", "strobe_low_zero"],
              A=new("request_write"), B=new("strobe_low_zero")),
+        gate("index_high_n", "nand2", high_flops, A=cmd[35], B=cmd[34]),
         gate("step_ends_zero", "nor2", [flop_of[step[0]], flop_of[step[2]]], A=step[0], B=step[2]),
         gate("execute_n", "nand2", ["step_ends_zero", flop_of[step[1]]], A=new("step_ends_zero"), B=step[1]),
         gate("execute_index", "nor2", ["execute_n", "index_high_n"], A=new("execute_n"), B=new("index_high_n")),
@@ -240,7 +243,7 @@ def change_c6(netlist):
                         rewires.append((load[0], load[1], next_net))
             else:
                 loads = netlist.loads[next_net]
-                gates.append(gate(f"armed_next_n_{channel}", "inv", [flop, inst], A=next_net))
+                gates.append(gate(f"armed_next_n_{channel}", "inv", [name], A=next_net))
                 gates.append(gate(name, "a21oi", [flop, inst], A1=strobe, A2=cmd[channel],
                                   B1=new(f"armed_next_n_{channel}")))
                 for load in loads:
@@ -249,6 +252,8 @@ def change_c6(netlist):
     # Lane gates first, since they sit on the operand choice of S0, then the
     # strobe that reaches them, then the rest
     def rank(item):
+        if item["name"].startswith("armed_next_n"):
+            return 1
         if item["name"].startswith("armed_next"):
             return 0
         if item["name"] in STROBE_GATES:
@@ -332,6 +337,58 @@ class Spares:
                 self.unused_near[flop] -= 1
         return group, name, lost_cover
 
+    def match(self, kind, targets):
+        """One spare a target, the farthest as near as can be, then the sum."""
+        cells = [(group, name) for wanted in SPARE_KINDS[kind] for group, name in self.cells.get(wanted, [])
+                 if name not in self.taken]
+        distance = [[math.dist(self.centres[name], point) for group, name in cells] for point in targets]
+
+        def matching(limit):
+            owner = {}
+
+            def augment(row, seen):
+                for column, value in enumerate(distance[row]):
+                    if value <= limit and column not in seen:
+                        seen.add(column)
+                        if column not in owner or augment(owner[column], seen):
+                            owner[column] = row
+                            return True
+                return False
+
+            if all(augment(row, set()) for row in range(len(targets))):
+                return {row: column for column, row in owner.items()}
+            return None
+
+        limits = sorted({value for row in distance for value in row})
+        low, high = 0, len(limits) - 1
+        while low < high:
+            middle = (low + high) // 2
+            if matching(limits[middle]) is None:
+                low = middle + 1
+            else:
+                high = middle
+        limit = limits[low]
+        assignment = matching(limit)
+        improved = True
+        while improved:
+            improved = False
+            for first, second in itertools.combinations(range(len(targets)), 2):
+                a, b = assignment[first], assignment[second]
+                if (distance[first][b] <= limit and distance[second][a] <= limit
+                        and distance[first][b] + distance[second][a] < distance[first][a] + distance[second][b] - 1e-9):
+                    assignment[first], assignment[second] = b, a
+                    improved = True
+        result = []
+        for row in range(len(targets)):
+            group, name = cells[assignment[row]]
+            self.taken.add(name)
+            if group not in self.used_groups:
+                self.used_groups.add(group)
+                for flop in self.cover[group]:
+                    self.unused_near[flop] -= 1
+            result.append((group, name))
+        return result
+
     def farthest_from_unused(self):
         free = [centre for group, centre in self.group_centre.items() if group not in self.used_groups]
         farthest, where = 0.0, None
@@ -345,12 +402,22 @@ class Spares:
 def place_gates(gates, centres, spares):
     """Chooses a spare for every gate, nearest to the cells and gates it is near."""
     chosen = {}
+    lane_gates = [item for item in gates if item["cell"] == "a21oi"]
+    for item, (group, name) in zip(lane_gates, spares.match("a21oi", [target(item, centres, chosen)
+                                                                      for item in lane_gates])):
+        chosen[item["name"]] = (group, name, target(item, centres, chosen), False)
     for item in gates:
-        anchors = [centres[chosen[name][1]] if name in chosen else centres[name] for name in item["near"]]
-        target = (sum(x for x, y in anchors) / len(anchors), sum(y for x, y in anchors) / len(anchors))
-        group, name, lost_cover = spares.take(item["cell"], target)
-        chosen[item["name"]] = (group, name, target, lost_cover)
+        if item["name"] in chosen:
+            continue
+        point = target(item, centres, chosen)
+        group, name, lost_cover = spares.take(item["cell"], point)
+        chosen[item["name"]] = (group, name, point, lost_cover)
     return chosen
+
+
+def target(item, centres, chosen):
+    anchors = [centres[chosen[name][1]] if name in chosen else centres[name] for name in item["near"]]
+    return (sum(x for x, y in anchors) / len(anchors), sum(y for x, y in anchors) / len(anchors))
 
 
 # ---------------------------------------------------------------------------

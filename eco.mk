@@ -17,7 +17,7 @@ ECO_ENV          = FLOW_BUILD=$(abspath $(ECO)) SDC=$(abspath $(SDC_FUNC)) SDC_S
 ECO_SETTINGS    := flow/settings.tcl flow/scripts/common.tcl tools/layout_hooks.tcl $(SDC_FUNC) \
                    constraints/func_scan.sdc constraints/shift.sdc
 
-.PHONY: base base-gds eco eco-gds eco-masks
+.PHONY: base base-gds eco eco-gds eco-masks eco-masks-test
 
 define eco_timed
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
@@ -90,3 +90,20 @@ $(ECO)/12_eco.odb: $(ECO)/stamps/eco.hash
 # and metal fill of Metal1 to Metal5 must come out as in release 1.1.
 eco-gds: $(ECO)/12_eco.odb
 	$(MAKE) gds FLOW=$(ECO) GDS_FROM=12_eco GDS_STEP=13
+
+# ---------------------------------------------------------------------------
+# Masks that change
+# ---------------------------------------------------------------------------
+# Each GDS layer of release 1.2 against release 1.1. The base layers, the
+# pads' and seal ring's own layers and the top metals with their fill and
+# vias must be identical.
+ECO_FROZEN_LAYERS := Substrate NWell Activ GatPoly pSD nSD SalBlock ThickGateOx Cont EXTBlock Recog \
+                     DigiBnd SRAM Passiv dfpad EdgeSeal TopVia1 TopMetal1 TopVia2 TopMetal2
+
+eco-masks: eco-gds base-gds
+	python3 flow/gds_masks.py $(BASE_FLOW)/11_final.gds $(ECO)/13_final.gds --threads 4 \
+	  --report $(ECO_REPORTS)/masks.txt --identical $(ECO_FROZEN_LAYERS)
+
+# A copy with a Metal3 shape added or moved must fail with Metal3 frozen
+eco-masks-test: eco-gds
+	python3 tests/cases/bad_gds.py $(ECO)/13_final.gds $(ECO)/tests/gds --threads 4

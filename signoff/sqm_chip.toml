@@ -8,12 +8,25 @@ patience = 3
 # ---------------------------------------------------------------------------
 # Files
 # ---------------------------------------------------------------------------
-# The routed layout, with fill cells and metal fill, and its GDS with seal
-# ring and fill
+# Release 1.2: the routed layout of release 1.1 with change C6 on its spare
+# cells, and its GDS with seal ring and fill. The netlist synthesized from
+# the changed RTL is the reference of the equivalence check, register by
+# register.
 [files]
 synth = "build/flow/1_synth.v"
-def   = "build/flow/10_route.def"
-gds   = "build/flow/11_final.gds"
+def   = "build/eco/12_eco.def"
+gds   = "build/eco/13_final.gds"
+
+# ---------------------------------------------------------------------------
+# Metal-only change
+# ---------------------------------------------------------------------------
+# The start is the routed DEF of release 1.1, rebuilt from its commit by its
+# own flow and checked against the sha256 that its sign-off run read.
+[frozen]
+start  = "build/base/src/build/flow/10_route.def"
+keep   = ["base_layers", "ports", "pins", "outline", "clock_tree"]
+layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
+reason = "release 1.2 changes the metal layers below TopMetal1 only, on spare cells placed in release 1.1"
 
 # ---------------------------------------------------------------------------
 # Modes

@@ -534,6 +534,14 @@ def main():
             report.write(f"  {master:20s} {kinds[master]:3d}\n")
         report.write(f"farthest flop from an unused group {farthest:.1f} um ({where}), "
                      f"limit {spares.limit:.0f} um\n")
+        by_group = {}
+        for item in gates:
+            group, spare = chosen[item["name"]][:2]
+            by_group.setdefault(group, []).append(netlist.master(spare)[len("sg13g2_"):])
+        report.write(f"{'group':>5s} {'centre um':>14s}  spares used\n")
+        for group in sorted(by_group):
+            x, y = spares.group_centre[group]
+            report.write(f"{group:5d} {x:7.0f}{y:7.0f}  {' '.join(sorted(by_group[group]))}\n")
         report.write(f"{'gate':26s} {'spare':28s} {'group':>5s} {'from target':>11s}\n")
         for item in gates:
             group, spare, target, lost_cover = chosen[item["name"]]

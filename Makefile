@@ -242,7 +242,8 @@ CELL_MODELS     := $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                    $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                    $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
 
-SCAN_SHIFT      = python3 checks/scan_shift/scan_shift.py --report $(REPORTS)/scan_chains.txt \
+SCAN_REPORT    ?= $(REPORTS)/scan_chains.txt
+SCAN_SHIFT      = python3 checks/scan_shift/scan_shift.py --report $(SCAN_REPORT) \
                   --simulator "$(call SIM_GATE_RUN,scan_shift_tb)"
 FOURSTATE       = python3 checks/fourstate/fourstate.py
 BAD_RTL         := $(FOURSTATE_BUILD)/cases/rd_valid_reset

@@ -44,7 +44,8 @@ signoff: synth
 	@status=0; \
 	  $(MAKE) check-layout $(ECO_LAYOUT) || status=1; \
 	  $(MAKE) check-layout-test $(ECO_LAYOUT) || status=1; \
-	  $(MAKE) scan-shift NETLIST_FINAL=$(ECO_NETLIST) || status=1; \
+	  $(MAKE) scan-shift NETLIST_FINAL=$(ECO_NETLIST) SCAN_REPORT=$(BASE_FLOW)/reports/scan_chains.txt \
+	    || status=1; \
 	  $(MAKE) fourstate NETLIST_FINAL=$(ECO_NETLIST) || status=1; \
 	  $(MAKE) pins-check PINS_DEF=$(ECO)/12_eco.def || status=1; \
 	  $(MAKE) eco-masks || status=1; \

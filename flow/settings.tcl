@@ -196,6 +196,8 @@ set clock_test_buffer   sg13g2_buf_16
 set divider_clock        u_core.u_div_rd.divided*/CLK
 set divider_skew         1.2
 set divider_clock_buffer sg13g2_buf_2
+# Three buffers served release 1.1; the netlist of change C6 needed more
+set divider_buffers_max  8
 
 # Readout bus: the output registers launch this long after rd_clk leaves the
 # divider, counted at the fast corner (0.7 ns and 0.05 ns for the routes)

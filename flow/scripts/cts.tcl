@@ -137,7 +137,9 @@ set divider_buffers 0
 estimate_parasitics -placement
 set skew [divider_skew]
 while {$skew > $divider_skew} {
-  if {$divider_buffers == 4} { fail "cts: the divider is clocked [format %.3f $skew] ns ahead of the mean" }
+  if {$divider_buffers == $divider_buffers_max} {
+    fail "cts: the divider is clocked [format %.3f $skew] ns ahead of the mean"
+  }
   set cell [insert_buffer -load_pins [get_pins $divider_clock] -buffer_cell $divider_clock_buffer \
               -buffer_name divider_clock -net_name divider_clock]
   set_dont_touch $cell

@@ -8,6 +8,7 @@ read_constraints
 
 set block  [ord::get_db_block]
 set chains 8
+set strips 4
 
 # ---------------------------------------------------------------------------
 # Flops by clock edge
@@ -18,30 +19,66 @@ set falling {}
 foreach cell [all_registers -fall_clock [all_clocks] -cells] {
   dict set falling [string map {\\ ""} [get_full_name $cell]] 1
 }
+
+# The clock branch of a flop is the first cell ahead of its clock pin that
+# is not a buffer or an inverter: the clock pad, a clock gate or a mux.
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver [$term getInst] }
+    }
+    if {$driver eq ""} { return [$net getName] }
+    if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} { return [$driver getName] }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 set flops(fall) {}
 set flops(rise) {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
   lassign [$inst getLocation] x y
   set edge [expr {[dict exists $falling [string map {\\ ""} [$inst getName]]] ? "fall" : "rise"}]
-  lappend flops($edge) [list $inst $x $y]
+  lappend flops($edge) [list $inst $x $y [clock_branch $inst]]
 }
 
-# Each edge's flops are cut into eight bands by height, and each band is
-# walked from west to east, from the scan input pads to the scan outputs.
-proc bands {entries count} {
+# Each edge's flops are cut into eight bands by height, one a chain, and
+# each band into strips. In a strip the flops of each clock branch are
+# walked in turn, alternately from west to east and from east to west.
+# Neighbours in a chain then mostly share the lower buffers of the tree.
+# A link between branches shares only the root of the tree, and its hold
+# check in shift mode carries the derates of both branches and their skew.
+# Such links drew most of the hold buffers.
+proc bands {entries count strips} {
   set sorted [lsort -integer -index 2 $entries]
-  set total [llength $sorted]
+  set parts  [expr {$count * $strips}]
+  set total  [llength $sorted]
   set result {}
   for {set band 0} {$band < $count} {incr band} {
-    set first [expr {$band * $total / $count}]
-    set last  [expr {($band + 1) * $total / $count - 1}]
-    lappend result [lsort -integer -index 1 [lrange $sorted $first $last]]
+    set walk {}
+    set eastward 1
+    for {set part [expr {$band * $strips}]} {$part < ($band + 1) * $strips} {incr part} {
+      set first [expr {$part * $total / $parts}]
+      set last  [expr {($part + 1) * $total / $parts - 1}]
+      set branches {}
+      foreach entry [lrange $sorted $first $last] {
+        dict lappend branches [lindex $entry 3] $entry
+      }
+      foreach branch [lsort [dict keys $branches]] {
+        set row [lsort -integer -index 1 [dict get $branches $branch]]
+        lappend walk {*}[expr {$eastward ? $row : [lreverse $row]}]
+        set eastward [expr {!$eastward}]
+      }
+    }
+    lappend result $walk
   }
   return $result
 }
-set fall_bands [bands $flops(fall) $chains]
-set rise_bands [bands $flops(rise) $chains]
+set fall_bands [bands $flops(fall) $chains $strips]
+set rise_bands [bands $flops(rise) $chains $strips]
 
 # ---------------------------------------------------------------------------
 # Stitching

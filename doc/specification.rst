@@ -399,7 +399,7 @@ State       Activity                                                  Leaves for
 CLEAR       zero written to all 512 words of every SRAM (512 cycles)  IDLE
 IDLE        NCOs and prompt correlators run, no accumulation          INTEGRATE at a marked sample, RUN = 1
 INTEGRATE   samples accumulate (``a = 1``)                            DRAIN after the last counted sample
-DRAIN       writes in flight land                                     READOUT
+DRAIN       writes in flight land (16 cycles)                         READOUT
 READOUT     frame read and cleared                                    WAIT_EPOCH
 WAIT_EPOCH  as IDLE                                                   INTEGRATE at a marked sample if RUN = 1,
                                                                       IDLE if RUN = 0

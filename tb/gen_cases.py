@@ -64,6 +64,10 @@ S_STATUS_STEP  = 0x18
 S_EPOCH        = 0x19
 S_EPOCH_WIDTH  = 0x1A
 S_NOW_FLOW     = 0x1B
+S_CLK_STOP_AT  = 0x1C
+S_CLK_RUN      = 0x1D
+S_RING_HELD    = 0x1E
+S_CANCEL_CHECK = 0x1F
 
 ADC_PERIOD_PS  = 33333
 RING_FRAME_NS  = 5400
@@ -163,6 +167,9 @@ def signal(satellites, first, count, noise, generator):
     return samples
 
 
+# The cancel sweep has its own candidate group, apart from those of command_at
+CANCEL_GROUP = 7
+
 # ---------------------------------------------------------------------------
 # Case builder
 # ---------------------------------------------------------------------------
@@ -223,6 +230,10 @@ class Case:
         if emit:
             self.op(S_RING, (status << 20) | (op << 16) | address, data, mask)
         self.duration_ns += RING_FRAME_NS
+        self.soft_reset_written(op, address, data)
+        return answer
+
+    def soft_reset_written(self, op, address, data):
         if op == regs.OP_WRITE and address == regs.ADDR_SOFT_RESET and data & regs.SOFT_RESET_ENGINE_MASK:
             self.generation += 1
 
@@ -231,7 +242,29 @@ class Case:
                 regs.SOFT_RESET_ENGINE_MASK | regs.SOFT_RESET_SAMPLE_MASK):
             self.leftover = None
             self.drop_carry = None
-        return answer
+
+    def command_held(self, op, address, data, cycles, refused=False, value=None, mask=0):
+        """A command in a frame with clk held, which then runs for cycles.
+
+        A refused command leaves the model as it is. value and mask give a
+        read that the model cannot answer, such as STATUS in a soft reset.
+        """
+        if refused:
+            status, data = regs.STATUS_NOT_EXECUTED, 0 if op == regs.OP_READ else data
+        elif value is not None:
+            status, data = regs.STATUS_DONE, value
+        else:
+            if op != regs.OP_WRITE:
+                raise RuntimeError(f"{self.name}: held read without an expected value")
+            word = (op << 44) | (address << 32) | (data & MASK32)
+            status = self.engines()[0].command(word) >> 44
+            for engine in self.engines()[1:]:
+                engine.command(word)
+            self.soft_reset_written(op, address, data)
+        if mask >> 24:
+            raise RuntimeError(f"{self.name}: held read mask {mask:08x} beyond 24 bits")
+        self.op(S_RING_HELD, (status << 20) | (op << 16) | address, data, (mask << 8) | cycles)
+        self.duration_ns += RING_FRAME_NS
 
     def write(self, address, data):
         return self.command(regs.OP_WRITE, address, data)
@@ -402,6 +435,14 @@ class Case:
         self.fork_write = (address, data)
         # Copy k takes the write before its k-th sample from now
         self.fork_delay = list(range(count))
+
+    def fork_outcomes(self, count):
+        """One model copy per outcome of a command whose cycle the bench cannot set."""
+        if self.copies is not None:
+            raise RuntimeError(f"{self.name}: nested candidate windows")
+        self.group = CANCEL_GROUP
+        self.copies = [copy.deepcopy(self.engine) for _ in range(count)]
+        self.fork_dump_start = [len(engine.all_dumps) for engine in self.copies]
 
     def play_wait(self):
         count, period_ps, writes = self.background
@@ -887,8 +928,181 @@ def loads():
     case.play(2800)
     case.wait_frames()
     case.last_dumps_seen()
+    case.dumps_sent()
+    case.write(regs.ADDR_CTRL, 0)
+    cancels(case, generator, sources)
     case.finish()
     return case
+
+
+CANCEL_STEPS = 17
+
+
+def slow_shadows(generator, prn, chip):
+    """Shadows of a channel that moves one chip in about 32 samples.
+
+    In the few hundred samples of a case such a channel never reaches the
+    chip wrap, so no dump makes the candidates of a cancel differ.
+    """
+    return {
+        regs.CH_CARR_STEP:  dense(0x01000000, generator, 20),
+        regs.CH_CARR_PHASE: generator.getrandbits(32),
+        regs.CH_CODE_STEP:  dense(0x08000000, generator, 20),
+        regs.CH_CODE_PHASE: generator.getrandbits(32),
+        regs.CH_CODE_STATE: code_state(prn, chip),
+    }
+
+
+def cancels(case, generator, sources):
+    """LOAD_CANCEL against armed epoch loads, LOAD_NOW and LOAD_STEPS (change C6)."""
+    def mask(channels):
+        return sum(1 << channel for channel in channels)
+
+    def segment(count, marks=()):
+        return case.add(signal(sources, len(case.stream), count, 3.0, generator), marks=marks)
+
+    def marked_play(count=40, at=20):
+        segment(count, marks={at})
+        case.play(count)
+
+    def program(channels, chip):
+        for channel in channels:
+            case.program(channel, slow_shadows(generator, 1 + channel, chip + 37 * channel))
+
+    # The cases play fresh entries from the end of the stream on
+    case.op(S_LATENCY, 0)
+    case.played = len(case.stream)
+
+    # Register map version 2; LOAD_CANCEL reads 0
+    identity = case.read(regs.ADDR_ID) & MASK32
+    if identity != 0x534D0210:
+        raise RuntimeError(f"loads: ID {identity:08x}")
+    case.read(regs.ADDR_LOAD_CANCEL)
+
+    # Cancels before the epoch with adc_clk stopped. A mask of 0 and a
+    # channel that is not armed change nothing, and channel 9 runs on.
+    program((5, 6), 300)
+    case.write(regs.ADDR_LOAD_AT_EPOCH, mask((5, 6)))
+    case.write(regs.ADDR_LOAD_CANCEL, 0)
+    case.read(regs.ADDR_LOAD_AT_EPOCH)
+    case.write(regs.ADDR_LOAD_CANCEL, mask((5, 9)))
+    case.read(regs.ADDR_LOAD_AT_EPOCH)
+    marked_play()
+    case.read(regs.ADDR_LOAD_AT_EPOCH)
+    for channel in (5, 6, 9):
+        case.check_now(channel)
+
+    # Arm and cancel as consecutive commands disarm, cancel and arm arm;
+    # first with adc_clk stopped, then while samples flow
+    program((3, 4, 10, 11), 400)
+    case.write(regs.ADDR_LOAD_AT_EPOCH, mask((3,)))
+    case.write(regs.ADDR_LOAD_CANCEL, mask((3,)))
+    case.read(regs.ADDR_LOAD_AT_EPOCH)
+    case.write(regs.ADDR_LOAD_CANCEL, mask((4,)))
+    case.write(regs.ADDR_LOAD_AT_EPOCH, mask((4,)))
+    case.read(regs.ADDR_LOAD_AT_EPOCH)
+    count = 900
+    segment(count)
+    case.op(S_PLAY_BG, count, case.played, ADC_PERIOD_PS)
+    case.write(regs.ADDR_LOAD_AT_EPOCH, mask((10,)))
+    case.write(regs.ADDR_LOAD_CANCEL, mask((10,)))
+    case.write(regs.ADDR_LOAD_CANCEL, mask((11,)))
+    case.write(regs.ADDR_LOAD_AT_EPOCH, mask((11,)))
+    case.op(S_PLAY_WAIT)
+    for entry in case.segment_order(count):
+        case.feed(entry)
+    case.duration_ns += count * ADC_PERIOD_PS / 1000.0
+    case.read(regs.ADDR_LOAD_AT_EPOCH)
+    marked_play()
+    case.read(regs.ADDR_LOAD_AT_EPOCH)
+    for channel in (3, 4, 10, 11):
+        case.check_now(channel)
+
+    # A cancel leaves LOAD_NOW and LOAD_STEPS alone. Channel 7 is cancelled
+    # after its LOAD_NOW applied and keeps that state at the epoch. Channel 8
+    # is cancelled while its LOAD_NOW waits, which then takes the shadows
+    # written after it. Channel 13 keeps its waiting step load.
+    program((7, 8, 13), 500)
+    case.write(regs.ADDR_LOAD_AT_EPOCH, mask((7, 8, 13)))
+    case.write(regs.ADDR_LOAD_NOW, mask((7,)))
+    segment(10)
+    case.play(10)
+    program((7,), 600)
+    case.write(regs.ADDR_LOAD_NOW, mask((8,)))
+    program((8,), 700)
+    case.write(regs.ADDR_LOAD_STEPS, mask((13,)))
+    case.write(regs.ADDR_LOAD_CANCEL, mask((7, 8, 13)))
+    case.read(regs.ADDR_LOAD_AT_EPOCH)
+    marked_play()
+    for channel in (7, 8, 13):
+        case.check_now(channel)
+
+    # Cancel swept over the marked sample, one clk cycle a step. clk stops
+    # with the marked sample third in the FIFO, runs step cycles, and then
+    # the cancel is raised with clk held, so that it executes a fixed number
+    # of cycles later. Copy 0 of the model is disarmed in time, copy 1 loads.
+    sweep = (0, 1, 2, 3, 12, 13, 14, 15)
+    cancel = (regs.OP_WRITE << 44) | (regs.ADDR_LOAD_CANCEL << 32) | mask(sweep)
+    program(sweep, 200)
+    case.write(regs.ADDR_LOAD_NOW, mask(sweep))
+    segment(8)
+    case.play(8)
+    for step in range(CANCEL_STEPS):
+        case.write(regs.ADDR_LOAD_AT_EPOCH, mask(sweep))
+        segment(27, marks={25})
+        case.play(24)
+        case.wait_ns(300)
+        case.op(S_CLK_STOP_AT, 0)
+        case.op(S_PLAY, 3, case.played, ADC_PERIOD_PS)
+        order = case.segment_order(3)
+        case.fork_outcomes(2)
+        case.copies[0].command(cancel)
+        for entry in order:
+            case.feed(entry)
+        case.copies[1].command(cancel)
+        if step:
+            case.op(S_CLK_RUN, step)
+        case.op(S_RING_HELD, (regs.STATUS_DONE << 20) | (regs.OP_WRITE << 16) | regs.ADDR_LOAD_CANCEL,
+                mask(sweep), 48)
+        case.op(S_CLK_START)
+        case.duration_ns += RING_FRAME_NS + 3 * ADC_PERIOD_PS / 1000.0
+        case.read(regs.ADDR_LOAD_AT_EPOCH)
+        for channel in sweep:
+            states = {(engine.channels[channel].carr_phase, engine.channels[channel].code_phase,
+                       engine.channels[channel].code_state_now()) for engine in case.copies}
+            if len(states) != 2:
+                raise RuntimeError(f"loads: cancel step {step} leaves channel {channel} alike in both copies")
+            case.check_now(channel)
+        case.op(S_CANCEL_CHECK, step, mask(sweep), int(step == CANCEL_STEPS - 1))
+        case.write(regs.ADDR_LOAD_NOW, mask(sweep))
+        segment(6)
+        case.play(6)
+        case.join()
+
+    # During an engine reset a cancel is refused, and the reset disarms
+    # anyway. During a sample-port reset it executes and disarms.
+    case.write(regs.ADDR_LOAD_AT_EPOCH, mask((2, 13)))
+    case.op(S_CLK_STOP)
+    case.command_held(regs.OP_WRITE, regs.ADDR_SOFT_RESET, regs.SOFT_RESET_ENGINE_MASK, 12)
+    case.command_held(regs.OP_WRITE, regs.ADDR_LOAD_CANCEL, mask((2,)), 12, refused=True)
+    case.op(S_CLK_START)
+    case.wait_clear()
+    case.read(regs.ADDR_LOAD_AT_EPOCH)
+    case.preroll()
+    program((2, 13), 800)
+    case.write(regs.ADDR_LOAD_AT_EPOCH, mask((2, 13)))
+    case.op(S_CLK_STOP)
+    case.command_held(regs.OP_WRITE, regs.ADDR_SOFT_RESET, regs.SOFT_RESET_SAMPLE_MASK, 12)
+    case.command_held(regs.OP_WRITE, regs.ADDR_LOAD_CANCEL, mask((2,)), 12)
+    case.command_held(regs.OP_READ, regs.ADDR_STATUS, 0, 12, value=regs.STATUS_SAMPLE_RESET_MASK,
+                      mask=regs.STATUS_SAMPLE_RESET_MASK)
+    case.op(S_CLK_START)
+    case.read(regs.ADDR_LOAD_AT_EPOCH)
+    case.preroll()
+    marked_play()
+    case.read(regs.ADDR_LOAD_AT_EPOCH)
+    for channel in (2, 13):
+        case.check_now(channel)
 
 
 def databits():

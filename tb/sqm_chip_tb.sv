@@ -185,6 +185,7 @@ module sqm_chip_tb;
   task automatic finish_run();
     if (finished)
       return;
+    gate_finish();
     finished = 1'b1;
     print_summary();
     if (error_count == 0) begin
@@ -195,7 +196,7 @@ module sqm_chip_tb;
     $finish;
   endtask
 
-  task automatic fail(input string message);
+  task automatic note_error(input string message);
     if (finished)
       return;
     error_count++;
@@ -203,8 +204,19 @@ module sqm_chip_tb;
       first_error = message;
     if (error_count <= 30)
       $display("ERROR %0.3f us [%s] %s", $realtime / 1000.0, test_name, message);
+  endtask
+
+  // The run ends from one process, so that the end of a run is not copied
+  // into every place that reports an error
+  event too_many_errors;
+
+  always @(too_many_errors)
+    finish_run();
+
+  task automatic fail(input string message);
+    note_error(message);
     if (error_count >= 30)
-      finish_run();
+      -> too_many_errors;
   endtask
 
   task automatic abort(input string message);
@@ -1008,8 +1020,13 @@ module sqm_chip_tb;
   localparam logic [7:0] S_EPOCH        = 8'h19;
   localparam logic [7:0] S_EPOCH_WIDTH  = 8'h1A;
   localparam logic [7:0] S_NOW_FLOW     = 8'h1B;
+  localparam logic [7:0] S_CLK_STOP_AT  = 8'h1C;
+  localparam logic [7:0] S_CLK_RUN      = 8'h1D;
+  localparam logic [7:0] S_RING_HELD    = 8'h1E;
+  localparam logic [7:0] S_CANCEL_CHECK = 8'h1F;
 
   logic [95:0] script [SCRIPT_MAX];
+  int          now_match [NUM_CH];
   logic [31:0] window_samples;
   logic [31:0] window_drops;
   longint      window_edges;
@@ -1020,6 +1037,8 @@ module sqm_chip_tb;
     window_edges   = 0;
     for (int index = 0; index < SCRIPT_MAX; index++)
       script[index] = '0;
+    for (int channel = 0; channel < NUM_CH; channel++)
+      now_match[channel] = -1;
   end
 
   task automatic load_case();
@@ -1032,6 +1051,66 @@ module sqm_chip_tb;
     $readmemh({folder, "candidates.hex"}, candidate);
     if (script[0][95:88] != S_WATCHDOG)
       abort({"no script in ", folder});
+  endtask
+
+  // A command in a frame with clk held, which then runs a number of cycles.
+  // c holds the cycles in [7:0] and the mask of read data in [31:8].
+  task automatic script_ring_held(input logic [23:0] a, input logic [31:0] b, input logic [31:0] c);
+    logic [3:0]  op;
+    logic [3:0]  status;
+    logic [11:0] address;
+    logic [47:0] mask;
+    op      = a[19:16];
+    status  = a[23:20];
+    address = a[11:0];
+    mask    = {16'hFFFF, (op == OP_READ && status == STATUS_DONE) ? {8'h0, c[31:8]} : 32'hFFFF_FFFF};
+    ring_command[dut_position] = {op, address, (op == OP_WRITE) ? b : 32'h0};
+    note_command(ring_command[dut_position]);
+    expect_answer(dut_position, {status, address, (op == OP_READ && status == STATUS_DONE) ? b : 32'h0}, mask);
+    ring_frame_held(int'(c[7:0]));
+    if (op == OP_WRITE && address == ADDR_SOFT_RESET && b[SOFT_RESET_ENGINE_LSB] && status == STATUS_DONE)
+      new_generation();
+  endtask
+
+  // A cancel swept over the cycles around a marked sample. Each step loads
+  // the channels whose sample came before the cancel, so in every lane the
+  // loaded channels are the first slots, the same in all lanes, and a later
+  // cancel never loads fewer. One step apart, the cancel moves one cycle, so
+  // every partial outcome appears exactly once.
+  int cancel_outcome[$];
+
+  task automatic script_cancel_check(input logic [NUM_CH - 1:0] mask, input int step, input logic last);
+    int loaded_top;
+    int unloaded_bottom;
+    int seen[5];
+    loaded_top      = -1;
+    unloaded_bottom = 4;
+    for (int channel = 0; channel < NUM_CH; channel++) begin
+      if (!mask[channel])
+        continue;
+      if (now_match[channel] == 1 && channel % 4 > loaded_top)
+        loaded_top = channel % 4;
+      if (now_match[channel] == 0 && channel % 4 < unloaded_bottom)
+        unloaded_bottom = channel % 4;
+    end
+    if (loaded_top >= unloaded_bottom)
+      fail($sformatf("cancel step %0d: slot %0d loaded and slot %0d not", step, loaded_top, unloaded_bottom));
+    if (cancel_outcome.size() > 0 && loaded_top < cancel_outcome[cancel_outcome.size() - 1])
+      fail($sformatf("cancel step %0d loaded up to slot %0d, an earlier cancel up to slot %0d", step, loaded_top,
+                     cancel_outcome[cancel_outcome.size() - 1]));
+    cancel_outcome.push_back(loaded_top);
+    for (int channel = 0; channel < NUM_CH; channel++)
+      now_match[channel] = -1;
+    if (!last)
+      return;
+    for (int index = 0; index < 5; index++)
+      seen[index] = 0;
+    foreach (cancel_outcome[index])
+      seen[cancel_outcome[index] + 1]++;
+    $display("INFO cancel sweep: %0d steps loaded no slot, %0d slot 0, %0d slots 0-1, %0d slots 0-2, %0d all",
+             seen[0], seen[1], seen[2], seen[3], seen[4]);
+    if (seen[0] == 0 || seen[4] == 0 || seen[1] != 1 || seen[2] != 1 || seen[3] != 1)
+      fail("cancel sweep: the outcomes do not step through the four slots one cycle at a time");
   endtask
 
   task automatic script_ring(input logic [23:0] a, input logic [31:0] b, input logic [31:0] c, input int at_entry);
@@ -1084,15 +1163,36 @@ module sqm_chip_tb;
     logic [31:0] code;
     logic [31:0] state;
     int          matched;
-    chip_read_done(channel_address(channel, CH_CARR_PHASE_NOW), carrier);
-    chip_read_done(channel_address(channel, CH_CODE_PHASE_NOW), code);
-    chip_read_done(channel_address(channel, CH_CODE_STATE_NOW), state);
+    logic [31:0] value[3];
+    logic [11:0] address;
+
+    // The answer of each read comes out with the next frame
+    for (int index = 0; index < 4; index++) begin
+      ring_command[dut_position] = index < 3 ? ring_read_word(channel_address(channel, CH_CARR_PHASE_NOW + 4'(index)))
+                                             : 48'h0;
+      expect_nothing(dut_position);
+      if (index < 3)
+        ring_frame();
+      else
+        ring_shift();
+      if (index > 0) begin
+        value[index - 1] = ring_answer[dut_position][31:0];
+        address          = channel_address(channel, CH_CARR_PHASE_NOW + 4'(index - 1));
+        if (ring_answer[dut_position][47:32] != {STATUS_DONE, address})
+          fail($sformatf("running-state read of channel %0d answered %012h", channel, ring_answer[dut_position]));
+      end
+    end
+    carrier = value[0];
+    code    = value[1];
+    state   = value[2];
     matched = -1;
     for (int index = 0; index < count && matched < 0; index++)
       if (candidate[base + index] == {carrier, code, state})
         matched = index;
-    if (count > 1)
+    if (count > 1) begin
       candidate_match[group] = matched;
+      now_match[channel]     = matched;
+    end
     if (matched < 0) begin
       if (count == 1)
         fail($sformatf("channel %0d running state %08h %08h %08h, model %08h %08h %08h", channel, carrier, code,
@@ -1331,6 +1431,18 @@ module sqm_chip_tb;
         end
         S_NOW_FLOW: begin
           script_now_flow(int'(a), int'(b), int'(c));
+        end
+        S_CLK_STOP_AT: begin
+          clk_stop_aligned(int'(a));
+        end
+        S_CLK_RUN: begin
+          clk_run_cycles(int'(a));
+        end
+        S_RING_HELD: begin
+          script_ring_held(a, b, c);
+        end
+        S_CANCEL_CHECK: begin
+          script_cancel_check(b[NUM_CH - 1:0], int'(a), c[0]);
         end
         default: begin
           abort($sformatf("script line %0d: unknown operation %02h", pc - 1, op));
@@ -2087,7 +2199,8 @@ module sqm_chip_tb;
     watchdog_us = 4000.0;
     power_on();
 
-    // Reset values
+    // Reset values, and register map version 2
+    chip_check(ADDR_ID, {16'h534D, 8'h02, 8'(NUM_CH)}, 32'hFFFF_FFFF);
     chip_check(ADDR_CTRL, CTRL_RESET, 32'hFFFF_FFFF);
     chip_check(ADDR_SOFT_RESET, SOFT_RESET_RESET, 32'hFFFF_FFFF);
     chip_check(ADDR_INT_LEN, INT_LEN_RESET, 32'hFFFF_FFFF);
@@ -2136,6 +2249,12 @@ module sqm_chip_tb;
     chip_write(ADDR_LOAD_AT_EPOCH, 32'h0001_8001);
     chip_write(ADDR_LOAD_AT_EPOCH, 32'h0000_0000);
     chip_check(ADDR_LOAD_AT_EPOCH, 32'h0000_8001, 32'hFFFF_FFFF);
+    chip_write(ADDR_LOAD_CANCEL, 32'h0000_0000);
+    chip_check(ADDR_LOAD_AT_EPOCH, 32'h0000_8001, 32'hFFFF_FFFF);
+    chip_write(ADDR_LOAD_CANCEL, 32'hFFFF_0001);
+    chip_check(ADDR_LOAD_AT_EPOCH, 32'h0000_8000, 32'hFFFF_FFFF);
+    chip_write(ADDR_LOAD_CANCEL, 32'h0000_8000);
+    chip_check(ADDR_LOAD_AT_EPOCH, 32'h0000_0000, 32'hFFFF_FFFF);
 
     // Read-only writes have no effect, write-only registers read 0
     chip_write(ADDR_ID, 32'h0);
@@ -2156,9 +2275,10 @@ module sqm_chip_tb;
     chip_check(channel_address(9, CH_CODE_STATE_NOW), 32'h0, 32'hFFFF_FFFF);
     chip_check(ADDR_LOAD_NOW, 32'h0, 32'hFFFF_FFFF);
     chip_check(ADDR_LOAD_STEPS, 32'h0, 32'hFFFF_FFFF);
+    chip_check(ADDR_LOAD_CANCEL, 32'h0, 32'hFFFF_FFFF);
 
     // Addresses outside the map
-    gaps = '{12'h00C, 12'h00E, 12'h010, 12'h0FF, 12'h200, 12'hFFF, 12'h800};
+    gaps = '{12'h00D, 12'h00E, 12'h010, 12'h0FF, 12'h200, 12'hFFF, 12'h800};
     for (int index = 0; index < 7; index++)
       check_unmapped(gaps[index]);
     for (int offset = 5; offset < 16; offset++)
@@ -2197,7 +2317,8 @@ module sqm_chip_tb;
     power_on_reset();
     repeat (3)
       @(posedge ring_clk);
-    chip_command(ring_read_word(ADDR_ID), ring_response(STATUS_NOT_EXECUTED, ADDR_ID, 32'h0), {48{1'b1}});
+    chip_command(ring_write_word(ADDR_LOAD_CANCEL, 32'h0000_FFFF),
+                 ring_response(STATUS_NOT_EXECUTED, ADDR_LOAD_CANCEL, 32'h0), {48{1'b1}});
     chip_check(ADDR_SCRATCH, 32'h0, 32'hFFFF_FFFF);
     ring_flush();
     finish_run();
@@ -2290,7 +2411,7 @@ module sqm_chip_tb;
       others[index] = {OP_RAW_NOOP, 12'h00F, 32'hDEAD_BEEF};
     chain_frame(others, {OP_RAW_NOOP, ADDR_SCRATCH, 32'hDEAD_BEEF}, {STATUS_NOOP, 44'h0}, all_ones);
     chain_frame(others, {4'h7, ADDR_SCRATCH, 32'h0BAD_0BAD}, {STATUS_NOOP, 44'h0}, all_ones);
-    chain_frame(others, ring_read_word(12'h00C), ring_response(STATUS_UNMAPPED, 12'h00C, 32'h0), all_ones);
+    chain_frame(others, ring_read_word(12'h00D), ring_response(STATUS_UNMAPPED, 12'h00D, 32'h0), all_ones);
     chain_frame(others, ring_write_word(12'h0F0, 32'h1234_5678), ring_response(STATUS_UNMAPPED, 12'h0F0, 32'h0),
                 all_ones);
     chain_frame(others, ring_read_word(12'h200), ring_response(STATUS_UNMAPPED, 12'h200, 32'h0), all_ones);
@@ -2399,23 +2520,912 @@ module sqm_chip_tb;
   endtask
 
   // =========================================================================
+  // Lane clock gates
+  // =========================================================================
+
+  // Every clk edge that a lane's gate passes or holds is judged against the
+  // enable rule, GATE_LAG edges late, so that a frame header on the bus can
+  // still mark the cycles of DRAIN and READOUT before it. The last GATE_LAG
+  // edges of a run stay unjudged. Each edge is expected open, shut or free,
+  // where free means that the bench cannot know the cycle (a synchronizer,
+  // a ring command or a pipeline latency inside the windows below).
+  localparam logic [1:0] GATE_SHUT = 2'd0;
+  localparam logic [1:0] GATE_OPEN = 2'd1;
+  localparam logic [1:0] GATE_FREE = 2'd2;
+
+  localparam int  NUM_LANES         = NUM_CH / 4;
+  localparam int  GATE_LAG          = 512;
+  localparam int  GATE_RING         = 1024;
+  localparam int  WINDOW_MAX        = 96;
+  localparam int  WRITE_MAX         = 64;
+  localparam int  REQUEST_MAX       = 8;
+  localparam int  GATE_MESSAGES     = 6;
+
+  // Uncertainty of each source, in clk cycles unless named otherwise.
+  // A FIFO write closer than SYNC_NS to a clk edge may be taken by either
+  // edge of the two-flop synchronizer. A ring command executes 2 to 12
+  // cycles after the request edge (synchronizer and the wait of a NOW read),
+  // the clear pass ends up to CLEAR_SLACK cycles after its 512 cycles, and
+  // READOUT ends between READOUT_EARLY cycles before and READOUT_LATE
+  // cycles after the last word of the frame's last block. DRAIN and READOUT
+  // start at most READOUT_LEAD cycles before the first header, or before the
+  // first of the packets that lead up to it with gaps shorter than that
+  // (dumps sent ahead of the first block).
+  localparam real SYNC_NS           = 0.5;
+  localparam int  EXEC_FIRST        = 2;
+  localparam int  EXEC_LAST         = 12;
+  localparam int  RELEASE_SLACK     = 40;
+  localparam int  ENGINE_RESET_LEN  = 32;
+  localparam int  CLEAR_LEN         = 512;
+  localparam int  CLEAR_SLACK       = 16;
+  localparam int  NOW_SLACK         = 12;
+  localparam int  READOUT_LEAD      = 64;
+  localparam int  READOUT_EARLY     = 48;
+  localparam int  READOUT_LATE      = 8;
+  localparam int  FIFO_DEPTH        = 8;
+  localparam int  PORT_EDGES        = 3;
+
+  localparam longint NEVER          = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  longint     clk_edges;
+  realtime    clk_edge_time;
+  logic       gate_check;
+  logic       gate_started;
+  longint     gate_first_edge;
+  longint     gate_judged;
+
+  // The probes are bound to the kit's gate cell, which the bench of record
+  // may not do, so the check runs only in a build that adds tb/gate_probe.sv
+  // and asks for it with +gate_check
+  initial begin
+    clk_edges       = 0;
+    clk_edge_time   = 0;
+    gate_check      = $test$plusargs("gate_check");
+    gate_started    = 1'b0;
+    gate_first_edge = NEVER;
+    gate_judged     = 0;
+  end
+
+  // -------------------------------------------------------------------------
+  // Windows of the rule
+  // -------------------------------------------------------------------------
+
+  // A window covers clk edges directly (resets act at once) or slot-3
+  // cycles, whose enable holds for the four edges from two edges later.
+  logic   window_used [WINDOW_MAX];
+  logic   window_open [WINDOW_MAX];
+  logic   window_edge [WINDOW_MAX];
+  longint window_start[WINDOW_MAX];
+  longint window_end  [WINDOW_MAX];
+  int     reset_window;
+  int     readout_window;
+  int     test_window;
+  logic   gate_overflow;
+
+  initial begin
+    for (int index = 0; index < WINDOW_MAX; index++) begin
+      window_used[index]  = 1'b0;
+      window_open[index]  = 1'b0;
+      window_edge[index]  = 1'b0;
+      window_start[index] = 0;
+      window_end[index]   = 0;
+    end
+    reset_window   = -1;
+    readout_window = -1;
+    test_window    = -1;
+    gate_overflow  = 1'b0;
+  end
+
+  function automatic int add_window(input logic open, input logic on_edges, input longint first, input longint last);
+    for (int index = 0; index < WINDOW_MAX; index++) begin
+      if (!window_used[index] || window_end[index] < gate_judged - 16) begin
+        window_used[index]  = 1'b1;
+        window_open[index]  = open;
+        window_edge[index]  = on_edges;
+        window_start[index] = first;
+        window_end[index]   = last;
+        return index;
+      end
+    end
+    gate_overflow = 1'b1;
+    return -1;
+  endfunction
+
+  task automatic close_window(inout int index, input longint last);
+    if (index >= 0 && window_end[index] > last)
+      window_end[index] = last;
+    index = -1;
+  endtask
+
+  // A reset ends every open condition of the engine
+  task automatic cut_open_windows(input longint at);
+    for (int index = 0; index < WINDOW_MAX; index++)
+      if (window_used[index] && window_open[index] && !window_edge[index] && window_end[index] > at
+          && window_start[index] < at)
+        window_end[index] = at;
+    readout_window = -1;
+  endtask
+
+  // -------------------------------------------------------------------------
+  // FIFO occupancy, one model for each slot phase
+  // -------------------------------------------------------------------------
+
+  // Phase p has its slot-3 cycles at clk_edges % 4 == p. fifo_low and
+  // fifo_high bound the words that the read side sees; a write that may be
+  // dropped or cut by a reset counts in fifo_high only. A write near a clk
+  // edge reaches the read side one cycle early in timing 0 and late in
+  // timing 1, and a slot counts only where both timings agree.
+  int         fifo_low [2][4];
+  int         fifo_high[2][4];
+  realtime    write_time [WRITE_MAX];
+  logic       write_sure [WRITE_MAX];
+  longint     write_early[WRITE_MAX];
+  longint     write_late [WRITE_MAX];
+  logic       write_seen [2][WRITE_MAX];
+  logic       write_used [WRITE_MAX];
+  int         write_backlog[2];
+  longint     port_blocked_until;
+  int         port_tail;
+
+  // Slot-3 records: FIFO not empty, and a lane busy with a load request
+  logic [1:0] slot_fifo[4][GATE_RING];
+  logic [1:0] slot_busy[4][GATE_RING];
+
+  // Load requests waiting for a sample, per phase
+  logic       load_wait [4];
+  logic       load_doubt[4];
+  logic       load_sure;
+  longint     load_last;
+
+  initial begin
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int timing = 0; timing < 2; timing++) begin
+        fifo_low[timing][phase]  = 0;
+        fifo_high[timing][phase] = 0;
+      end
+      load_wait[phase]  = 1'b0;
+      load_doubt[phase] = 1'b0;
+      for (int index = 0; index < GATE_RING; index++) begin
+        slot_fifo[phase][index] = GATE_FREE;
+        slot_busy[phase][index] = GATE_FREE;
+      end
+    end
+    for (int index = 0; index < WRITE_MAX; index++) begin
+      write_time[index]    = 0;
+      write_sure[index]    = 1'b0;
+      write_early[index]   = -1;
+      write_late[index]    = -1;
+      write_seen[0][index] = 1'b0;
+      write_seen[1][index] = 1'b0;
+      write_used[index]    = 1'b0;
+    end
+    write_backlog[0]   = 0;
+    write_backlog[1]   = 0;
+    port_blocked_until = -1;
+    port_tail          = PORT_EDGES;
+    load_sure          = 1'b0;
+    load_last          = 0;
+  end
+
+  // Words written but not yet seen by the read side, and the most seen
+  function automatic int fifo_backlog();
+    int count;
+    int most;
+    count = 0;
+    most  = 0;
+    for (int index = 0; index < WRITE_MAX; index++)
+      if (write_used[index] && !write_seen[0][index])
+        count++;
+    for (int timing = 0; timing < 2; timing++)
+      for (int phase = 0; phase < 4; phase++)
+        if (fifo_high[timing][phase] > most)
+          most = fifo_high[timing][phase];
+    return most + count;
+  endfunction
+
+  // Every adc_clk edge writes the sample captured at the edge before. The
+  // write may be lost while the port leaves a reset, or dropped when the
+  // write side, which sees the read pointer two adc_clk edges late, may
+  // take the FIFO for full.
+  always @(posedge adc_clk) begin
+    logic sure;
+    logic placed;
+    if (gate_started) begin
+      sure = 1'b1;
+      if (!rst_n || clk_edges <= port_blocked_until) begin
+        sure      = 1'b0;
+        port_tail = PORT_EDGES;
+      end else if (port_tail > 0) begin
+        sure = 1'b0;
+        port_tail--;
+      end
+      if (write_backlog[1] + 1 >= FIFO_DEPTH - 1)
+        sure = 1'b0;
+
+      // Beyond a full FIFO a write that may be dropped adds nothing to the bounds
+      if (sure || write_backlog[0] < FIFO_DEPTH) begin
+        placed = 1'b0;
+        for (int index = 0; index < WRITE_MAX && !placed; index++) begin
+          if (!write_used[index]) begin
+            write_used[index]    = 1'b1;
+            write_time[index]    = $realtime;
+            write_sure[index]    = sure;
+            write_early[index]   = -1;
+            write_late[index]    = -1;
+            write_seen[0][index] = 1'b0;
+            write_seen[1][index] = 1'b0;
+            placed               = 1'b1;
+          end
+        end
+        if (!placed)
+          gate_overflow = 1'b1;
+      end
+      write_backlog[1] = write_backlog[0];
+      write_backlog[0] = fifo_backlog();
+    end
+  end
+
+  // The first clk edge after a write starts its synchronizer, and the read
+  // side sees the word one cycle after that edge
+  task automatic fifo_cycle(input longint cycle, input realtime now, input realtime previous);
+    int         phase;
+    int         high_new[2];
+    int         low_new [2];
+    logic [1:0] state   [2];
+    for (int timing = 0; timing < 2; timing++) begin
+      high_new[timing] = 0;
+      low_new[timing]  = 0;
+    end
+    for (int index = 0; index < WRITE_MAX; index++) begin
+      if (!write_used[index])
+        continue;
+      if (write_early[index] < 0) begin
+        write_early[index] = cycle + 1;
+        write_late[index]  = cycle + 1;
+        if (write_time[index] - previous < SYNC_NS)
+          write_early[index] = cycle;
+        if (now - write_time[index] < SYNC_NS)
+          write_late[index] = cycle + 2;
+      end
+      for (int timing = 0; timing < 2; timing++) begin
+        if (!write_seen[timing][index] && (timing == 0 ? write_early[index] : write_late[index]) <= cycle) begin
+          write_seen[timing][index] = 1'b1;
+          high_new[timing]++;
+          if (write_sure[index])
+            low_new[timing]++;
+        end
+      end
+      if (write_seen[0][index] && write_seen[1][index])
+        write_used[index] = 1'b0;
+    end
+    for (int timing = 0; timing < 2; timing++) begin
+      for (int model = 0; model < 4; model++) begin
+        fifo_high[timing][model] += high_new[timing];
+        fifo_low[timing][model]  += low_new[timing];
+        if (fifo_high[timing][model] > FIFO_DEPTH)
+          fifo_high[timing][model] = FIFO_DEPTH;
+        if (fifo_low[timing][model] > fifo_high[timing][model])
+          fifo_low[timing][model] = fifo_high[timing][model];
+      end
+    end
+
+    // Slot-3 cycle of one phase: pop, and the load request term
+    phase = int'(cycle % 4);
+    for (int timing = 0; timing < 2; timing++) begin
+      if (fifo_low[timing][phase] > 0)
+        state[timing] = GATE_OPEN;
+      else if (fifo_high[timing][phase] > 0)
+        state[timing] = GATE_FREE;
+      else
+        state[timing] = GATE_SHUT;
+      if (fifo_low[timing][phase] > 0)
+        fifo_low[timing][phase]--;
+      if (fifo_high[timing][phase] > 0)
+        fifo_high[timing][phase]--;
+    end
+    slot_fifo[phase][cycle % GATE_RING] = state[0] == state[1] ? state[0] : GATE_FREE;
+    if (!load_wait[phase]) begin
+      slot_busy[phase][cycle % GATE_RING] = GATE_SHUT;
+    end else begin
+      if (slot_fifo[phase][cycle % GATE_RING] == GATE_OPEN && cycle > load_last) begin
+        load_wait[phase] = 1'b0;
+      end else if (slot_fifo[phase][cycle % GATE_RING] != GATE_SHUT) begin
+        load_doubt[phase] = 1'b1;
+      end
+      if (load_wait[phase] && load_sure && !load_doubt[phase] && cycle >= load_last + 8)
+        slot_busy[phase][cycle % GATE_RING] = GATE_OPEN;
+      else if (load_wait[phase])
+        slot_busy[phase][cycle % GATE_RING] = GATE_FREE;
+      else
+        slot_busy[phase][cycle % GATE_RING] = GATE_SHUT;
+    end
+  endtask
+
+  task automatic fifo_clear(input logic high_too);
+    for (int timing = 0; timing < 2; timing++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        fifo_low[timing][phase] = 0;
+        if (high_too)
+          fifo_high[timing][phase] = 0;
+      end
+    end
+    for (int index = 0; index < WRITE_MAX; index++) begin
+      if (high_too)
+        write_used[index] = 1'b0;
+      else
+        write_sure[index] = 1'b0;
+    end
+    if (high_too) begin
+      write_backlog[0] = 0;
+      write_backlog[1] = 0;
+    end
+  endtask
+
+  task automatic loads_doubt();
+    for (int phase = 0; phase < 4; phase++)
+      load_doubt[phase] = 1'b1;
+  endtask
+
+  task automatic loads_clear();
+    for (int phase = 0; phase < 4; phase++)
+      load_wait[phase] = 1'b0;
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Slot phases
+  // -------------------------------------------------------------------------
+
+  // The slot counter restarts with every reset. Its phase is learnt from
+  // the first change of a gate after the reset, and every later change must
+  // keep it.
+  longint phase_cuts[$];
+  int     gate_phase;
+  longint phase_learnt_at;
+
+  initial begin
+    gate_phase      = -1;
+    phase_learnt_at = 0;
+  end
+
+  task automatic add_phase_cut(input longint at);
+    int position;
+    position = phase_cuts.size();
+    while (position > 0 && phase_cuts[position - 1] > at)
+      position--;
+    phase_cuts.insert(position, at);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Ring commands that act on the gates
+  // -------------------------------------------------------------------------
+
+  localparam int FIRST_PENDING = 0;
+  localparam int FIRST_DOUBT   = 1;
+  localparam int FIRST_USED    = 2;
+
+  logic [47:0] ring_mirror;
+  int          ring_mirror_bits;
+  logic        ring_load_seen;
+  int          ring_release_edges;
+  int          ring_load_falls;
+  int          first_command;
+  longint      engine_busy_until;
+
+  logic [47:0] request_command[REQUEST_MAX];
+  logic        request_used   [REQUEST_MAX];
+  logic        request_known  [REQUEST_MAX];
+  logic        request_may    [REQUEST_MAX];
+  logic        request_sure   [REQUEST_MAX];
+  logic        request_early  [REQUEST_MAX];
+  longint      request_edge   [REQUEST_MAX];
+  longint      request_last   [REQUEST_MAX];
+  int          request_falls  [REQUEST_MAX];
+
+  initial begin
+    ring_mirror        = '0;
+    ring_mirror_bits   = 0;
+    ring_load_seen     = 1'b0;
+    ring_release_edges = 0;
+    ring_load_falls    = 0;
+    first_command      = FIRST_PENDING;
+    engine_busy_until  = -1;
+    for (int index = 0; index < REQUEST_MAX; index++) begin
+      request_command[index] = '0;
+      request_used[index]    = 1'b0;
+      request_known[index]   = 1'b0;
+      request_may[index]     = 1'b0;
+      request_sure[index]    = 1'b0;
+      request_early[index]   = 1'b0;
+      request_edge[index]    = 0;
+      request_last[index]    = 0;
+      request_falls[index]   = 0;
+    end
+  end
+
+  always @(negedge ring_load)
+    ring_load_falls++;
+
+  // The stage shifts while ring_load is low, also during rst_n, and raises
+  // a request at the first edge with ring_load high once its reset is over
+  always @(posedge ring_clk) begin
+    if (!ring_load) begin
+      ring_mirror = {ring_mirror[46:0], dut_ring_din};
+      if (ring_mirror_bits < 48)
+        ring_mirror_bits++;
+      ring_load_seen = 1'b0;
+    end
+    if (!rst_n) begin
+      ring_release_edges = 0;
+      ring_load_seen     = 1'b0;
+    end else begin
+      if (ring_release_edges < 8)
+        ring_release_edges++;
+      if (ring_load && !ring_load_seen) begin
+        ring_load_seen = 1'b1;
+        if (gate_started)
+          gate_request(ring_mirror, ring_mirror_bits == 48, ring_release_edges <= 3);
+        ring_mirror_bits = 0;
+      end
+    end
+  end
+
+  function automatic logic is_now_read(input logic [47:0] command);
+    int channel;
+    if (command[47:44] != OP_READ || command[43:32] < ADDR_CH_BASE)
+      return 1'b0;
+    channel = int'(command[43:32] - ADDR_CH_BASE) / CH_STRIDE;
+    return channel < NUM_CH && (command[35:32] == CH_CARR_PHASE_NOW || command[35:32] == CH_CODE_PHASE_NOW
+                                || command[35:32] == CH_CODE_STATE_NOW);
+  endfunction
+
+  function automatic logic is_load(input logic [47:0] command);
+    return command[47:44] == OP_WRITE && (command[43:32] == ADDR_LOAD_NOW || command[43:32] == ADDR_LOAD_STEPS)
+           && command[NUM_CH - 1:0] != '0;
+  endfunction
+
+  function automatic logic is_soft_reset(input logic [47:0] command, input int lsb);
+    return command[47:44] == OP_WRITE && command[43:32] == ADDR_SOFT_RESET && command[lsb];
+  endfunction
+
+  task automatic gate_request(input logic [47:0] command, input logic known, input logic near_release);
+    logic may;
+    logic sure;
+    may  = 1'b1;
+    sure = known && !near_release;
+    if (near_release || first_command == FIRST_DOUBT) begin
+      sure = 1'b0;
+    end else if (first_command == FIRST_PENDING) begin
+      may = 1'b0;
+    end
+    if (near_release && first_command == FIRST_PENDING)
+      first_command = FIRST_DOUBT;
+    if ((is_load(command) || is_now_read(command)) && clk_edges + EXEC_FIRST <= engine_busy_until)
+      sure = 1'b0;
+    for (int index = 0; index < REQUEST_MAX; index++) begin
+      if (!request_used[index]) begin
+        request_used[index]    = 1'b1;
+        request_command[index] = command;
+        request_known[index]   = known;
+        request_may[index]     = may;
+        request_sure[index]    = sure;
+        request_early[index]   = 1'b1;
+        request_edge[index]    = clk_edges;
+        request_last[index]    = clk_edges + EXEC_LAST + (near_release ? RELEASE_SLACK : 0);
+        request_falls[index]   = ring_load_falls;
+        return;
+      end
+    end
+    gate_overflow = 1'b1;
+  endtask
+
+  // Effects that may have begun from the earliest cycle of execution
+  task automatic request_begins(input int index);
+    logic [47:0] command;
+    logic        known;
+    longint      first;
+    longint      last;
+    command = request_command[index];
+    known   = request_known[index];
+    first   = request_edge[index] + EXEC_FIRST;
+    last    = request_last[index];
+    if (!known || is_soft_reset(command, SOFT_RESET_ENGINE_LSB)
+        || is_soft_reset(command, SOFT_RESET_SAMPLE_LSB)) begin
+      fifo_clear(1'b0);
+      if (last + ENGINE_RESET_LEN + 2 > port_blocked_until)
+        port_blocked_until = last + ENGINE_RESET_LEN + 2;
+      port_tail = PORT_EDGES;
+    end
+    if (!known || is_soft_reset(command, SOFT_RESET_ENGINE_LSB)) begin
+      loads_doubt();
+      if (last + ENGINE_RESET_LEN + 2 > engine_busy_until)
+        engine_busy_until = last + ENGINE_RESET_LEN + 2;
+      add_phase_cut(first);
+    end
+    if (!known || is_load(command)) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        if (!load_wait[phase])
+          load_doubt[phase] = 1'b0;
+        load_wait[phase] = 1'b1;
+      end
+      load_sure = 1'b0;
+      load_last = last;
+    end
+  endtask
+
+  // Effects known once the request has certainly been executed or not
+  task automatic request_ends(input int index);
+    logic [47:0] command;
+    logic        known;
+    logic        sure;
+    longint      first;
+    longint      last;
+    longint      clear_end;
+    int          unused;
+    command = request_command[index];
+    known   = request_known[index];
+    sure    = request_sure[index] && request_falls[index] == ring_load_falls;
+    first   = request_edge[index] + EXEC_FIRST;
+    last    = request_last[index];
+    if (request_falls[index] == ring_load_falls)
+      first_command = FIRST_USED;
+    else if (first_command == FIRST_PENDING)
+      first_command = FIRST_DOUBT;
+    clear_end = last + ENGINE_RESET_LEN + 2 + CLEAR_LEN + CLEAR_SLACK;
+    if (!known) begin
+      unused = add_window(1'b0, 1'b1, first, clear_end);
+      unused = add_window(1'b0, 1'b0, first, clear_end);
+      return;
+    end
+    if (is_soft_reset(command, SOFT_RESET_ENGINE_LSB)) begin
+      if (sure) begin
+        fifo_clear(1'b1);
+        loads_clear();
+        cut_open_windows(last);
+        unused = add_window(1'b0, 1'b1, first, last + 1);
+        unused = add_window(1'b1, 1'b1, last + 2, first + ENGINE_RESET_LEN);
+        unused = add_window(1'b1, 1'b0, last, first + ENGINE_RESET_LEN + CLEAR_LEN);
+        unused = add_window(1'b0, 1'b0, first + ENGINE_RESET_LEN + CLEAR_LEN, clear_end);
+      end else if (request_may[index]) begin
+        unused = add_window(1'b0, 1'b1, first, clear_end);
+        unused = add_window(1'b0, 1'b0, first, clear_end);
+      end
+    end
+    if (is_soft_reset(command, SOFT_RESET_SAMPLE_LSB) && sure)
+      fifo_clear(1'b1);
+    if (is_load(command) && sure && request_may[index] && load_last == last)
+      load_sure = 1'b1;
+    if (is_now_read(command) && request_may[index])
+      unused = add_window(1'b0, 1'b0, first, last + NOW_SLACK);
+  endtask
+
+  task automatic requests_cycle(input longint cycle);
+    for (int index = 0; index < REQUEST_MAX; index++) begin
+      if (!request_used[index])
+        continue;
+      if (request_early[index] && cycle >= request_edge[index] + EXEC_FIRST) begin
+        request_early[index] = 1'b0;
+        if (request_may[index])
+          request_begins(index);
+      end
+      if (cycle >= request_last[index]) begin
+        request_ends(index);
+        request_used[index] = 1'b0;
+      end
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Resets, test mode and frames on the bus
+  // -------------------------------------------------------------------------
+
+  always @(negedge rst_n) begin
+    longint at;
+    int     unused;
+    at = clk_edges;
+    if (!gate_started && gate_check) begin
+      gate_started    = 1'b1;
+      gate_first_edge = at + 2;
+      gate_judged     = at + 1;
+    end
+    cut_open_windows(at);
+    if (test_window >= 0 && !test_mode)
+      close_window(test_window, at + 1);
+    unused = add_window(1'b0, 1'b1, at, at + 1);
+    close_window(reset_window, at);
+    reset_window = add_window(1'b1, 1'b1, at + 2, NEVER);
+    fifo_clear(1'b1);
+    loads_clear();
+    add_phase_cut(at);
+    for (int index = 0; index < REQUEST_MAX; index++)
+      request_used[index] = 1'b0;
+    first_command     = FIRST_PENDING;
+    engine_busy_until = -1;
+    port_tail         = PORT_EDGES;
+  end
+
+  always @(posedge rst_n) begin
+    longint at;
+    int     unused;
+    if (gate_started) begin
+      at = clk_edges;
+      close_window(reset_window, at + 2);
+      unused = add_window(1'b1, 1'b0, at - 8, at + CLEAR_LEN);
+      unused = add_window(1'b0, 1'b0, at + CLEAR_LEN, at + 2 + CLEAR_LEN + CLEAR_SLACK);
+      port_tail = PORT_EDGES;
+    end
+  end
+
+  // Under test_mode the sample port runs on clk, so nothing is judged until
+  // the next rst_n after it
+  always @(posedge test_mode) begin
+    if (gate_started && test_window < 0)
+      test_window = add_window(1'b0, 1'b1, clk_edges, NEVER);
+  end
+
+  int     readout_words;
+  longint bus_chain_start;
+  longint bus_last_valid;
+
+  initial begin
+    readout_words   = 0;
+    bus_chain_start = 0;
+    bus_last_valid  = -1;
+  end
+
+  always @(posedge rd_clk) begin
+    longint at;
+    longint frame_end;
+    int     unused;
+    at = clk_edges;
+    if (gate_started && rst_n) begin
+      if (rd_valid) begin
+        if (bus_last_valid < 0 || at - bus_last_valid > READOUT_LEAD)
+          bus_chain_start = at;
+        bus_last_valid = at;
+      end
+      if (readout_words > 0 && rd_valid && !rd_first) begin
+        readout_words--;
+      end else begin
+        if (readout_words > 0) begin
+          close_window(readout_window, at);
+          unused = add_window(1'b0, 1'b0, at, at + READOUT_LATE);
+          readout_words = 0;
+        end
+        if (rd_valid && rd_first) begin
+          readout_words = packet_length(rd_data) - 1;
+          if (rd_data[15:14] == KIND_HIST && rd_data[12:8] == 0) begin
+            close_window(readout_window, at);
+            unused         = add_window(1'b0, 1'b0, bus_chain_start - READOUT_LEAD, at - 1);
+            readout_window = add_window(1'b1, 1'b0, at, NEVER);
+          end
+          if (rd_data[15:14] == KIND_HIST && int'(rd_data[12:8]) == NUM_CH - 1 && readout_window >= 0) begin
+            frame_end = at + 2 * BLOCK_LENGTH;
+            close_window(readout_window, frame_end - READOUT_EARLY);
+            unused = add_window(1'b0, 1'b0, frame_end - READOUT_EARLY, frame_end + READOUT_LATE);
+          end
+        end
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Observation and judgement
+  // -------------------------------------------------------------------------
+
+  logic       gate_seen [GATE_UNITS][GATE_RING];
+  realtime    gate_time [GATE_RING];
+  int         gate_count[GATE_UNITS];
+  longint     gate_expected[3];
+  int         gate_errors;
+  logic       gate_failing[GATE_UNITS];
+
+  initial begin
+    for (int unit = 0; unit < GATE_UNITS; unit++) begin
+      gate_count[unit]   = 0;
+      gate_failing[unit] = 1'b0;
+      for (int index = 0; index < GATE_RING; index++)
+        gate_seen[unit][index] = 1'b0;
+    end
+    for (int index = 0; index < GATE_RING; index++)
+      gate_time[index] = 0;
+    for (int index = 0; index < 3; index++)
+      gate_expected[index] = 0;
+    gate_errors = 0;
+  end
+
+  always @(posedge clk) begin
+    realtime previous;
+    previous      = clk_edge_time;
+    clk_edges++;
+    clk_edge_time = $realtime;
+    if (gate_started) begin
+      requests_cycle(clk_edges);
+      fifo_cycle(clk_edges, clk_edge_time, previous);
+    end
+  end
+
+  // Gated edges are counted at the falling edge of clk that follows them
+  always @(negedge clk) begin
+    if (gate_started) begin
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        if (gate_pulses[lane] - gate_count[lane] > 1)
+          note_error($sformatf("lane %0d clock gate gave %0d edges in one clk cycle", lane,
+                         gate_pulses[lane] - gate_count[lane]));
+        gate_seen[lane][clk_edges % GATE_RING] = gate_pulses[lane] != gate_count[lane];
+        gate_count[lane] = gate_pulses[lane];
+      end
+      gate_time[clk_edges % GATE_RING] = clk_edge_time;
+      while (gate_judged < clk_edges - GATE_LAG)
+        gate_judge(++gate_judged);
+      if (error_count >= 30)
+        -> too_many_errors;
+    end
+  end
+
+  function automatic logic [1:0] gate_or(input logic [1:0] left, input logic [1:0] right);
+    if (left == GATE_OPEN || right == GATE_OPEN)
+      return GATE_OPEN;
+    if (left == GATE_FREE || right == GATE_FREE)
+      return GATE_FREE;
+    return GATE_SHUT;
+  endfunction
+
+  // Enable at an edge for one phase, from the slot-3 cycle whose register
+  // value the edge sees, and from the windows over that cycle
+  function automatic logic [1:0] gate_rule(input int phase, input longint edge_index);
+    longint     slot;
+    logic [1:0] result;
+    slot   = edge_index - 2 - ((edge_index - 2 - phase) % 4 + 4) % 4;
+    result = GATE_SHUT;
+    for (int back = 0; back < 12; back += 4) begin
+      if (slot - back < gate_first_edge)
+        result = gate_or(result, GATE_FREE);
+      else
+        result = gate_or(result, slot_fifo[phase][(slot - back) % GATE_RING]);
+    end
+    if (slot >= gate_first_edge)
+      result = gate_or(result, slot_busy[phase][slot % GATE_RING]);
+    for (int index = 0; index < WINDOW_MAX; index++)
+      if (window_used[index] && !window_edge[index] && window_start[index] <= slot && slot <= window_end[index])
+        result = gate_or(result, window_open[index] ? GATE_OPEN : GATE_FREE);
+    return result;
+  endfunction
+
+  function automatic string gate_name(input logic [1:0] value);
+    case (value)
+      GATE_OPEN: return "open";
+      GATE_SHUT: return "shut";
+      default:   return "free";
+    endcase
+  endfunction
+
+  function automatic string gate_verb(input logic [1:0] value);
+    if (value == GATE_OPEN)
+      return "held";
+    return "passed";
+  endfunction
+
+  task automatic gate_judge(input longint edge_index);
+    logic       edge_open;
+    logic       edge_free;
+    logic       before_free;
+    logic [1:0] expected;
+    logic [1:0] by_phase;
+    int         changed;
+    int         slot_phase;
+    int         index;
+
+    // A reset restarts the slot counter
+    while (phase_cuts.size() > 0 && phase_cuts[0] <= edge_index) begin
+      void'(phase_cuts.pop_front());
+      gate_phase = -1;
+    end
+
+    edge_open   = 1'b0;
+    edge_free   = edge_index < gate_first_edge;
+    before_free = edge_index - 1 < gate_first_edge;
+    for (index = 0; index < WINDOW_MAX; index++) begin
+      if (window_used[index] && window_edge[index]) begin
+        if (window_start[index] <= edge_index && edge_index <= window_end[index]) begin
+          if (window_open[index])
+            edge_open = 1'b1;
+          else
+            edge_free = 1'b1;
+        end
+        if (window_start[index] <= edge_index - 1 && edge_index - 1 <= window_end[index])
+          before_free = 1'b1;
+      end
+    end
+
+    // A change between two edges outside the resets marks a slot boundary
+    changed = -1;
+    if (!edge_open && !edge_free && !before_free)
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        if (gate_seen[lane][edge_index % GATE_RING] != gate_seen[lane][(edge_index - 1) % GATE_RING])
+          changed = lane;
+    if (changed >= 0) begin
+      slot_phase = int'((edge_index - 2) % 4);
+      if (gate_phase < 0) begin
+        gate_phase      = slot_phase;
+        phase_learnt_at = edge_index;
+      end else if (gate_phase != slot_phase && gate_errors < GATE_MESSAGES) begin
+        gate_errors++;
+        note_error($sformatf("lane %0d clock gate changed at clk edge %0d (%0.3f us), inside a rotation (boundary at %0d)",
+                       changed, edge_index, gate_time[edge_index % GATE_RING] / 1000.0, phase_learnt_at));
+      end
+    end
+
+    // Expected value, over every phase while the phase is unknown
+    if (edge_open) begin
+      expected = GATE_OPEN;
+    end else if (gate_phase >= 0) begin
+      expected = gate_rule(gate_phase, edge_index);
+    end else begin
+      expected = gate_rule(0, edge_index);
+      for (int phase = 1; phase < 4; phase++) begin
+        by_phase = gate_rule(phase, edge_index);
+        if (by_phase != expected)
+          expected = GATE_FREE;
+      end
+    end
+    if (edge_free && expected != GATE_OPEN)
+      expected = GATE_FREE;
+    gate_expected[expected]++;
+
+    if (expected == GATE_FREE)
+      return;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      if (gate_seen[lane][edge_index % GATE_RING] == (expected == GATE_OPEN)) begin
+        gate_failing[lane] = 1'b0;
+      end else if (!gate_failing[lane]) begin
+        gate_failing[lane] = 1'b1;
+        gate_errors++;
+        if (gate_errors <= GATE_MESSAGES)
+          note_error($sformatf("lane %0d clock gate %s the edge at clk edge %0d (%0.3f us), the rule has it %s", lane,
+                         gate_verb(expected), edge_index, gate_time[edge_index % GATE_RING] / 1000.0,
+                         gate_name(expected)));
+      end
+    end
+  endtask
+
+  // Every gate must carry exactly one probe
+  initial begin
+    #1;
+    if (gate_check) begin
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        if (gate_probes[lane] != 1)
+          fail($sformatf("%0d probes found on the clock gate of lane %0d", gate_probes[lane], lane));
+      if (gate_probes[GATE_READOUT] != 1)
+        fail($sformatf("%0d probes found on the clock gate of the readout", gate_probes[GATE_READOUT]));
+    end
+  end
+
+  task automatic gate_finish();
+    if (!gate_check) begin
+      $display("INFO lane gates: not judged, the run has no +gate_check");
+      return;
+    end
+    $display("INFO lane gates: %0d edges judged open, %0d shut, %0d free, %0d faults", gate_expected[GATE_OPEN],
+             gate_expected[GATE_SHUT], gate_expected[GATE_FREE], gate_errors);
+    if (gate_overflow)
+      note_error("lane clock gates: a table of the check overflowed");
+    if (gate_errors > GATE_MESSAGES)
+      note_error($sformatf("lane clock gates: %0d faults in all", gate_errors));
+    if (gate_expected[GATE_OPEN] == 0 || gate_expected[GATE_SHUT] == 0)
+      note_error("lane clock gates: the run left no edge that the rule decides both ways");
+  endtask
+
+  // =========================================================================
   // Exact cycles run
   // =========================================================================
 
-  longint clk_edges;
-
-  initial
-    clk_edges = 0;
-
-  always @(posedge clk)
-    clk_edges++;
-
-  // Held on an edge that is a multiple of four from power-on, so that the
-  // slot counter and the clk_rd divider stand in the same phase every time
-  task automatic clk_stop_aligned();
+  // Held on an edge whose count from power-on leaves a given remainder by
+  // four, so that the slot counter and the clk_rd divider stand in the same
+  // phase every time
+  task automatic clk_stop_aligned(input int residue);
     do
       @(posedge clk);
-    while (clk_edges % 4 != 0);
+    while (clk_edges % 4 != residue);
     clk_hold = 1'b1;
     #(clk_high_ns + 0.5);
   endtask
@@ -2528,7 +3538,7 @@ module sqm_chip_tb;
     frames_before = frames_complete;
     for (int index = 0; index < 5; index++)
       stream[first + index] = {3'b000, index == 3, 8'(index + 1), 8'(index + 3)};
-    clk_stop_aligned();
+    clk_stop_aligned(0);
     play(first, 5, 33333);
     epoch = 1'b0;
     clk_run_cycles(cycles);

@@ -76,6 +76,28 @@ package sqm_tb_pkg;
     return {STATUS_NOOP, 44'h0};
   endfunction
 
+  // Clock gate probes
+  // Units 0 to 4 are the lanes, unit 7 the readout transmitter. A probe
+  // counts the gated edges of its cell, and the testbench reads the counts.
+  localparam int GATE_UNITS   = 8;
+  localparam int GATE_READOUT = 7;
+
+  int gate_probes[GATE_UNITS] = '{default: 0};
+  int gate_pulses[GATE_UNITS] = '{default: 0};
+
+  function automatic int gate_unit(input string path);
+    byte digit;
+    for (int index = 0; index + 11 < path.len(); index++) begin
+      digit = path.getc(index + 6);
+      if (path.substr(index, index + 5) == "u_lane" && digit >= "0" && digit <= "9"
+          && path.substr(index + 8, index + 11) == "u_cg")
+        return digit - "0";
+      if (path.substr(index, index + 11) == "u_readout_tx")
+        return GATE_READOUT;
+    end
+    return -1;
+  endfunction
+
   // Packet headers
   localparam logic [1:0] KIND_DUMP = 2'b01;
   localparam logic [1:0] KIND_HIST = 2'b10;

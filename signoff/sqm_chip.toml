@@ -85,6 +85,21 @@ name   = ["u_pad_rd_clk/pad", "u_pad_rd_valid/pad", "u_pad_rd_first/pad",
 reason = "10 pF board load on the output pads, beyond their 2 pF Liberty limit but within their delay tables"
 
 # ---------------------------------------------------------------------------
+# Lane clock gates
+# ---------------------------------------------------------------------------
+# A gate held open or shut shows at no port, so a probe bound to every
+# clock gate cell judges each lane's gated clock against the enable rule of
+# the specification, edge by edge. A bench that binds into the design does
+# not count at a release, so this one stands beside the design's own bench.
+[[extra_bench]]
+top       = "sqm_chip_tb"
+files     = ["rtl/sqm_regs_pkg.sv", "tb/sqm_tb_pkg.sv", "tb/gate_probe.sv", "tb/ring_neighbour.sv",
+             "tb/sqm_chip_tb.sv"]
+timescale = "1ns/1ps"
+defines   = ["FUNCTIONAL"]
+plusargs  = ["+test=workload +gate_check", "+test=exact_cycles +gate_check"]
+
+# ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------
 [[crossing]]

@@ -38,7 +38,8 @@ rtl/reg_file.sv
 rtl/sqm_core.sv
 rtl/sqm_chip.sv
 
-// Testbench
+// Testbench, with a probe on every clock gate for +gate_check
 tb/sqm_tb_pkg.sv
+tb/gate_probe.sv
 tb/ring_neighbour.sv
 tb/sqm_chip_tb.sv

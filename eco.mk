@@ -107,3 +107,11 @@ eco-masks: eco-gds base-gds
 # A copy with a Metal3 shape added or moved must fail with Metal3 frozen
 eco-masks-test: eco-gds
 	python3 tests/cases/bad_gds.py $(ECO)/13_final.gds $(ECO)/tests/gds --threads 4
+
+# ---------------------------------------------------------------------------
+# Picture of the change
+# ---------------------------------------------------------------------------
+.PHONY: eco-picture
+eco-picture: eco
+	python3 flow/eco_picture.py --def $(ECO)/12_eco.def --settings flow/settings.tcl \
+	  --nets $(ECO)/nets.txt --used $(ECO)/used.txt --png $(ECO_REPORTS)/eco_nets.png

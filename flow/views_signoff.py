@@ -39,21 +39,16 @@ def read_run(args):
     if not os.path.exists(path):
         fail(f"{path} is missing: no sign-off run in {args.run}")
     report = json.load(open(path))
-    layouts = {name: digest for name, digest in report.get("inputs", {}).items() if name.endswith(".def")}
-    if not layouts:
-        fail(f"{path} names no layout among its inputs")
-    digest = sha256(args.route_def)
-    for name, recorded in layouts.items():
+    # A run of a metal-only change also reads the DEF it started from, so
+    # the layout is found by its path among the run's inputs.
+    inputs = {os.path.normpath(name): digest for name, digest in report.get("inputs", {}).items()}
+    for kind, file in (("layout", args.route_def), ("GDS", args.gds)):
+        recorded = inputs.get(os.path.normpath(file))
+        if recorded is None:
+            fail(f"{path} names no {kind} {file} among its inputs")
+        digest = sha256(file)
         if recorded != digest:
-            fail(f"the run {args.run} timed {name} with sha256 {recorded[:12]}, "
-                 f"but {args.route_def} has {digest[:12]}")
-    gds = {name: recorded for name, recorded in report.get("inputs", {}).items() if name.endswith(".gds")}
-    if gds:
-        digest = sha256(args.gds)
-        for name, recorded in gds.items():
-            if recorded != digest:
-                fail(f"the run {args.run} checked {name} with sha256 {recorded[:12]}, "
-                     f"but {args.gds} has {digest[:12]}")
+            fail(f"the run {args.run} read {file} with sha256 {recorded[:12]}, but it has {digest[:12]} now")
     print(f"views: run {args.run} ({report.get('verdict')}) is of {args.route_def}")
     return report
 

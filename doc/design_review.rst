@@ -622,7 +622,7 @@ The table below gives each fault that was shown and its disposition.
        ``adc_clk`` stopped.
      - ``+test=loads``, cancels swept across the epoch (each channel either
        loaded or did not, never a mix).
-     - pending
+     - S11 bench
    * - V33
      - An armed slot-3 channel whose marked sample was popped in ``P - 4`` is
        in S0 in ``P + 1``. A ``LOAD_AT_EPOCH`` write for it that executes in
@@ -634,9 +634,11 @@ The table below gives each fault that was shown and its disposition.
      - Specification section 2.3 and interface section 6 state that the arm
        wins over the clear by the marked sample and a cancel wins over both.
        The design already lets the set term win.
-     - none (open). No run executes an arm in the cycles between the pop of
-       a marked sample and a slot-3 channel's S0.
-     - none
+     - ``+test=loads``, a second arm swept one cycle a step across the
+       marked sample of armed channels in slots 0 to 3. Four steps bring the
+       arm to the slot-3 flags in the cycle of the clear, and every channel
+       stays armed.
+     - pending
    * - V34
      - Channel 5 is armed, and a ``LOAD_NOW`` for it waits for a sample with
        ``adc_clk`` at 100 kHz while new shadows and then ``LOAD_CANCEL`` are
@@ -649,8 +651,9 @@ The table below gives each fault that was shown and its disposition.
        and state that a pending ``LOAD_NOW`` takes the shadows as they are at
        its own sample, also a marked one.
      - ``tests/model/test_cancel.py`` (a cancel after the ``LOAD_NOW`` has
-       applied keeps its state). The pending case has no test.
-     - pending
+       applied keeps its state); ``+test=loads`` (channel 8, cancelled while
+       its ``LOAD_NOW`` waits, which then takes the shadows written after it).
+     - S11 bench
    * - V35
      - The row for a shadow write against a load copy named no cycle. A
        testbench that took the copy cycle as ``M`` expected a write that
@@ -662,8 +665,10 @@ The table below gives each fault that was shown and its disposition.
        ``M - 3`` or earlier is taken by the load at ``M`` and one in ``M - 2``
        or later is not, as the register file's write pulse and the lane's
        input stage give.
-     - none (open)
-     - none
+     - ``+test=loads``, a shadow write swept one cycle a step across the
+       epoch load of channel 2. The load takes the write up to ``M - 3`` and
+       the old value from ``M - 2``, never part of the write.
+     - pending
 
 5 Coverage
 ==========

@@ -465,6 +465,19 @@ dumps go out between histogram blocks, lowest channel first, so a dump waits
 at most one block (8.0 us). A new dump of a channel whose previous dump is
 still pending overwrites it and sets the flag.
 
+Where the integration's last counted sample is popped from the FIFO in
+cycle ``P``, DRAIN lasts the 16 cycles from ``P + 2`` to ``P + 17``, and the
+first header of the frame is launched on ``rd_data`` by the ``clk_rd`` rising
+edge that ends cycle ``P + 28``, or ``P + 29`` where ``clk_rd`` does not rise
+at the end of ``P + 28``. READOUT begins in ``P + 18``, the sequencer writes
+the header into the packet buffer in ``P + 19`` and requests the first SRAM
+word in ``P + 20``, and that word reaches the buffer in ``P + 27`` through two
+request registers, the lane's read of three cycles, the extra register of
+lane 0 as a far lane (section 8) and the gather register. The transmitter
+starts the packet at the first ``clk_rd`` rising edge after the buffer
+pointer has crossed at a falling edge, with the header and the first word in
+the buffer.
+
 4 Register ring
 ===============
 

@@ -68,6 +68,8 @@ S_CLK_STOP_AT  = 0x1C
 S_CLK_RUN      = 0x1D
 S_RING_HELD    = 0x1E
 S_CANCEL_CHECK = 0x1F
+S_ARM_CHECK    = 0x20
+S_SHADOW_CHECK = 0x21
 
 ADC_PERIOD_PS  = 33333
 RING_FRAME_NS  = 5400
@@ -936,6 +938,8 @@ def loads():
 
 
 CANCEL_STEPS = 17
+ARM_STEPS    = 12
+SHADOW_STEPS = 12
 
 
 def slow_shadows(generator, prn, chip):
@@ -1075,6 +1079,81 @@ def cancels(case, generator, sources):
             case.check_now(channel)
         case.op(S_CANCEL_CHECK, step, mask(sweep), int(step == CANCEL_STEPS - 1))
         case.write(regs.ADDR_LOAD_NOW, mask(sweep))
+        segment(6)
+        case.play(6)
+        case.join()
+
+    # A second arm swept over the marked sample of armed channels, as the
+    # cancel above. An arm that executes in the pop cycle of the marked
+    # sample or in the three cycles after it reaches the flags of the slot-3
+    # channels at the edge where that sample clears them, and the arm wins.
+    # Every later arm stays as well, every earlier one is cleared. Copy 0 of
+    # the model takes the arm before the marked sample and is disarmed by it,
+    # copy 1 stays armed.
+    # Both load, and the cancel after the check makes them alike again.
+    arm_sweep = (0, 1, 2, 3, 15)
+    arm = (regs.OP_WRITE << 44) | (regs.ADDR_LOAD_AT_EPOCH << 32) | mask(arm_sweep)
+    program(arm_sweep, 250)
+    for step in range(ARM_STEPS):
+        case.write(regs.ADDR_LOAD_AT_EPOCH, mask(arm_sweep))
+        segment(27, marks={25})
+        case.play(24)
+        case.wait_ns(300)
+        case.op(S_CLK_STOP_AT, 0)
+        case.op(S_PLAY, 3, case.played, ADC_PERIOD_PS)
+        order = case.segment_order(3)
+        case.fork_outcomes(2)
+        case.copies[0].command(arm)
+        for entry in order:
+            case.feed(entry)
+        case.copies[1].command(arm)
+        if step:
+            case.op(S_CLK_RUN, step)
+        case.op(S_RING_HELD, (regs.STATUS_DONE << 20) | (regs.OP_WRITE << 16) | regs.ADDR_LOAD_AT_EPOCH,
+                mask(arm_sweep), 48)
+        case.op(S_CLK_START)
+        case.duration_ns += RING_FRAME_NS + 3 * ADC_PERIOD_PS / 1000.0
+        case.op(S_ARM_CHECK, step, mask(arm_sweep), int(step == ARM_STEPS - 1))
+        case.duration_ns += 2 * RING_FRAME_NS
+        for channel in (0, 3, 15):
+            case.check_now(channel)
+        case.write(regs.ADDR_LOAD_CANCEL, mask(arm_sweep))
+        case.join()
+
+    # A shadow write swept over the epoch load of channel 2, whose marked
+    # sample is in S0 in cycle M. A write that executes in M - 3 or earlier
+    # is taken by the load, one in M - 2 or later is not. The new carrier
+    # phase inverts every bit of the old, so that a load that took part of
+    # the write matches neither copy. Copy 0 takes the write before the
+    # marked sample, copy 1 after it.
+    shadow_channel = 2
+    shadow_address = channel_address(shadow_channel, regs.CH_CARR_PHASE)
+    program((shadow_channel,), 150)
+    old_phase = case.engine.channels[shadow_channel].shadow[regs.CH_CARR_PHASE]
+    new_phase = old_phase ^ MASK32
+    shadow_write = (regs.OP_WRITE << 44) | (shadow_address << 32) | new_phase
+    for step in range(SHADOW_STEPS):
+        case.write(shadow_address, old_phase)
+        case.write(regs.ADDR_LOAD_AT_EPOCH, mask((shadow_channel,)))
+        segment(27, marks={25})
+        case.play(24)
+        case.wait_ns(300)
+        case.op(S_CLK_STOP_AT, 0)
+        case.op(S_PLAY, 3, case.played, ADC_PERIOD_PS)
+        order = case.segment_order(3)
+        case.fork_outcomes(2)
+        case.copies[0].command(shadow_write)
+        for entry in order:
+            case.feed(entry)
+        case.copies[1].command(shadow_write)
+        if step:
+            case.op(S_CLK_RUN, step)
+        case.op(S_RING_HELD, (regs.STATUS_DONE << 20) | (regs.OP_WRITE << 16) | shadow_address, new_phase, 48)
+        case.op(S_CLK_START)
+        case.duration_ns += RING_FRAME_NS + 3 * ADC_PERIOD_PS / 1000.0
+        case.check_now(shadow_channel)
+        case.op(S_SHADOW_CHECK, step, shadow_channel, int(step == SHADOW_STEPS - 1))
+        case.write(regs.ADDR_LOAD_NOW, mask((shadow_channel,)))
         segment(6)
         case.play(6)
         case.join()

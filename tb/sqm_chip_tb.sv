@@ -1024,6 +1024,8 @@ module sqm_chip_tb;
   localparam logic [7:0] S_CLK_RUN      = 8'h1D;
   localparam logic [7:0] S_RING_HELD    = 8'h1E;
   localparam logic [7:0] S_CANCEL_CHECK = 8'h1F;
+  localparam logic [7:0] S_ARM_CHECK    = 8'h20;
+  localparam logic [7:0] S_SHADOW_CHECK = 8'h21;
 
   logic [95:0] script [SCRIPT_MAX];
   int          now_match [NUM_CH];
@@ -1078,6 +1080,7 @@ module sqm_chip_tb;
   // cancel never loads fewer. One step apart, the cancel moves one cycle, so
   // every partial outcome appears exactly once.
   int cancel_outcome[$];
+  int cancel_first_load = -1;
 
   task automatic script_cancel_check(input logic [NUM_CH - 1:0] mask, input int step, input logic last);
     int loaded_top;
@@ -1111,6 +1114,70 @@ module sqm_chip_tb;
              seen[0], seen[1], seen[2], seen[3], seen[4]);
     if (seen[0] == 0 || seen[4] == 0 || seen[1] != 1 || seen[2] != 1 || seen[3] != 1)
       fail("cancel sweep: the outcomes do not step through the four slots one cycle at a time");
+    cancel_first_load = seen[0];
+  endtask
+
+  // A second arm swept over the marked sample of armed channels. Each step
+  // leaves every channel of the mask armed or every one disarmed, and once
+  // a step leaves them armed, every later one does. The sweeps run in the
+  // same cycles as the cancel sweep, whose first loading step executes in
+  // the slot-0 S0 cycle, two cycles after the pop cycle. The step two
+  // before it is the first armed one, and it and the three after it bring
+  // the arm to the slot-3 flags in the cycle in which the marked sample
+  // clears them.
+  int arm_outcome[$];
+
+  task automatic script_arm_check(input logic [NUM_CH - 1:0] mask, input int step, input logic last);
+    logic [31:0] armed;
+    int          armed_steps;
+    chip_read_done(ADDR_LOAD_AT_EPOCH, armed);
+    if ((armed[NUM_CH - 1:0] & mask) != mask && (armed[NUM_CH - 1:0] & mask) != '0)
+      fail($sformatf("arm step %0d: channels %04h of %04h still armed after the marked sample", step,
+                     armed[NUM_CH - 1:0] & mask, mask));
+    if (arm_outcome.size() > 0 && arm_outcome[arm_outcome.size() - 1] == 1 && (armed[NUM_CH - 1:0] & mask) != mask)
+      fail($sformatf("arm step %0d disarmed by the marked sample after an earlier step stayed armed", step));
+    arm_outcome.push_back((armed[NUM_CH - 1:0] & mask) == mask);
+    if (!last)
+      return;
+    armed_steps = 0;
+    foreach (arm_outcome[index])
+      armed_steps += arm_outcome[index];
+    $display("INFO arm sweep: %0d steps disarmed by the marked sample, %0d still armed", arm_outcome.size() - armed_steps,
+             armed_steps);
+    if (cancel_first_load < 0)
+      fail("arm sweep: no cancel sweep came before to time its steps");
+    else if (arm_outcome.size() - armed_steps != cancel_first_load - 2 || armed_steps < 4)
+      fail($sformatf("arm sweep: first armed step %0d, the pop cycle of the marked sample is at step %0d",
+                     arm_outcome.size() - armed_steps, cancel_first_load - 2));
+  endtask
+
+  // A shadow write swept over an epoch load, one cycle a step. Candidate 0
+  // took the write and candidate 1 did not. A state that took part of the
+  // write matches neither and fails in the running-state check. Taken steps
+  // must all come before the others. Timed by the cancel sweep, the last
+  // taken step executes in M - 3 for the channel's sample in S0 in cycle M.
+  int shadow_outcome[$];
+
+  task automatic script_shadow_check(input int channel, input int step, input logic last);
+    int taken_steps;
+    if (now_match[channel] >= 0 && shadow_outcome.size() > 0 && shadow_outcome[shadow_outcome.size() - 1] == 1
+        && now_match[channel] == 0)
+      fail($sformatf("shadow step %0d: the load took the write, which an earlier step's load missed", step));
+    if (now_match[channel] >= 0)
+      shadow_outcome.push_back(now_match[channel]);
+    now_match[channel] = -1;
+    if (!last)
+      return;
+    taken_steps = 0;
+    foreach (shadow_outcome[index])
+      taken_steps += shadow_outcome[index] == 0;
+    $display("INFO shadow sweep: the load took the write in %0d steps and the old value in %0d", taken_steps,
+             shadow_outcome.size() - taken_steps);
+    if (cancel_first_load < 0)
+      fail("shadow sweep: no cancel sweep came before to time its steps");
+    else if (taken_steps != cancel_first_load + channel % 4 - 2 || taken_steps == shadow_outcome.size())
+      fail($sformatf("shadow sweep: the load took writes up to step %0d, M - 3 is step %0d", taken_steps - 1,
+                     cancel_first_load + channel % 4 - 3));
   endtask
 
   task automatic script_ring(input logic [23:0] a, input logic [31:0] b, input logic [31:0] c, input int at_entry);
@@ -1443,6 +1510,12 @@ module sqm_chip_tb;
         end
         S_CANCEL_CHECK: begin
           script_cancel_check(b[NUM_CH - 1:0], int'(a), c[0]);
+        end
+        S_ARM_CHECK: begin
+          script_arm_check(b[NUM_CH - 1:0], int'(a), c[0]);
+        end
+        S_SHADOW_CHECK: begin
+          script_shadow_check(int'(b), int'(a), c[0]);
         end
         default: begin
           abort($sformatf("script line %0d: unknown operation %02h", pc - 1, op));
@@ -3595,6 +3668,128 @@ module sqm_chip_tb;
     $display("INFO FRAME_COUNT counts %0d cycles after the probe start", high);
   endtask
 
+  // First frame header against the pop of the last counted sample
+  localparam int DRAIN_START      = 2;
+  localparam int DRAIN_CYCLES     = 16;
+  localparam int READOUT_HEADER   = 10;
+  localparam int HEADER_AFTER_POP = DRAIN_START + DRAIN_CYCLES + READOUT_HEADER;
+  localparam int WORDS_AHEAD      = 4;
+
+  logic   header_wanted;
+  longint header_edge;
+  longint rd_rise_edge;
+
+  initial begin
+    header_wanted = 1'b0;
+    header_edge   = -1;
+    rd_rise_edge  = -1;
+  end
+
+  // Words on the bus were launched at the rising edge of rd_clk before
+  always @(posedge rd_clk) begin
+    if (header_wanted && rd_valid && rd_first && rd_data[15:14] == KIND_HIST) begin
+      header_edge   = rd_rise_edge;
+      header_wanted = 1'b0;
+    end
+    rd_rise_edge = clk_edges;
+  end
+
+  // Five words go into the FIFO with clk held, the last of them marked, so
+  // that an integration of one sample starts and ends at the fifth pop. The
+  // first is the sample that the play before left in the capture register.
+  task automatic header_probe(input int residue, output longint held_at, output longint header_at);
+    int first;
+    int frames_before;
+    first         = stream_sent;
+    frames_before = frames_complete;
+    for (int index = 0; index < 5; index++)
+      stream[first + index] = {3'b000, index == 3, 8'(index + 1), 8'(index + 3)};
+    clk_stop_aligned(residue);
+    held_at = clk_edges;
+    play(first, 5, 33333);
+    epoch         = 1'b0;
+    header_edge   = -1;
+    header_wanted = 1'b1;
+    clk_start();
+    wait_frames(frames_before + 1, 400.0);
+    wait_bus_idle(1000.0);
+    header_at = header_edge;
+  endtask
+
+  // The bench cannot see the slot counter, so the probe starts clk in each
+  // of the four phases. A word written while clk is held is seen in the
+  // second cycle after the restart and popped in the first slot-3 cycle
+  // from then on. One slot phase must explain all four header edges.
+  function automatic longint last_pop(input longint held_at, input int phase);
+    longint pop;
+    pop = held_at + 2;
+    while (pop % 4 != phase)
+      pop++;
+    return pop + 4 * WORDS_AHEAD;
+  endfunction
+
+  task automatic header_probes(output int launched);
+    longint held_at  [4];
+    longint header_at[4];
+    longint due;
+    logic   fits;
+    launched = -1;
+    for (int residue = 0; residue < 4; residue++)
+      header_probe(residue, held_at[residue], header_at[residue]);
+
+    // The edge that ends cycle c is edge c + 1
+    for (int phase = 0; phase < 4; phase++) begin
+      fits = 1'b1;
+      for (int residue = 0; residue < 4; residue++) begin
+        due = last_pop(held_at[residue], phase) + HEADER_AFTER_POP + 1;
+        if ((due - rd_rise_edge) % 2 != 0)
+          due++;
+        if (header_at[residue] != due)
+          fits = 1'b0;
+      end
+      if (fits && launched < 0)
+        launched = int'(header_at[0] - last_pop(held_at[0], phase) - 1);
+    end
+    if (launched >= 0)
+      $display("INFO first frame header launched %0d, %0d, %0d and %0d clk edges after clk restarts, at the end of cycle P + %0d",
+               header_at[0] - held_at[0], header_at[1] - held_at[1], header_at[2] - held_at[2],
+               header_at[3] - held_at[3], launched);
+    else
+      fail($sformatf("first frame header %0d, %0d, %0d and %0d edges after clk restarts, which no slot phase gives for a DRAIN of %0d cycles",
+                     header_at[0] - held_at[0], header_at[1] - held_at[1], header_at[2] - held_at[2],
+                     header_at[3] - held_at[3], DRAIN_CYCLES));
+  endtask
+
+  // An engine reset restarts the slot counter but not the clk_rd divider.
+  // Written from a held clock, it ends in a cycle fixed by the phase of the
+  // hold, so two resets one edge apart give the two phases of clk_rd against
+  // slot 3, and the header is due at the end of P + 28 in one and P + 29 in
+  // the other.
+  task automatic engine_reset_held(input int residue);
+    clk_stop_aligned(residue);
+    ring_command[dut_position] = ring_write_word(ADDR_SOFT_RESET, 32'h1 << SOFT_RESET_ENGINE_LSB);
+    expect_answer(dut_position, ring_response(STATUS_DONE, ADDR_SOFT_RESET, 32'h0), {48{1'b1}});
+    ring_frame_held(8);
+    new_generation();
+    clk_start();
+    wait_clear_done();
+    play_constant(8'd0, 8'd0, 8, 33333);
+    #1000;
+  endtask
+
+  task automatic drain_header_cycles();
+    int launched[2];
+    chip_write(ADDR_INT_LEN, 32'd1);
+    chip_write(ADDR_CTRL, 32'h1);
+    for (int reset = 0; reset < 2; reset++) begin
+      engine_reset_held(reset);
+      header_probes(launched[reset]);
+    end
+    if (launched[0] >= 0 && launched[1] >= 0 && launched[0] + launched[1] != 2 * HEADER_AFTER_POP + 1)
+      fail($sformatf("first frame header at the end of P + %0d and P + %0d in the two clk_rd phases, P + %0d and P + %0d expected",
+                     launched[0], launched[1], HEADER_AFTER_POP, HEADER_AFTER_POP + 1));
+  endtask
+
   task automatic run_exact_cycles();
     watchdog_us = 6000.0;
     power_on();
@@ -3604,6 +3799,7 @@ module sqm_chip_tb;
     first_command_after_drop();
     wait_clear_done();
     frame_count_cycle();
+    drain_header_cycles();
     ring_flush();
     finish_run();
   endtask

@@ -18,7 +18,9 @@ FORMAL = HERE.parent.parent / "checks" / "mutant_formal"
 ROOT = HERE.parent.parent
 # Proofs that hold, each at the level that decides it
 PROOFS = [("sample_timer_bit4", "unit"),
-          ("capture_ext_reset", "formal")]
+          ("capture_ext_reset", "formal"),
+          ("drain_count_mux_bit3", "unit"),
+          ("drain_count_mux_bit3", "formal")]
 
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 SRAM = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -163,6 +165,12 @@ def prove(label, top, golden, synth, claim, work, threads):
     return status == 0 and verdict == "EQUIVALENT"
 
 
+def formal_job(folder):
+    # Mutants of one unit can share a job, named in the file formal_job
+    named = folder / "formal_job"
+    return FORMAL / (named.read_text().strip() if named.exists() else folder.name)
+
+
 def prove_formal(label, folder, original, mutated, work):
     # The open formal tools read the original and the mutated module side by
     # side, so every mutated file also lies there with its module renamed.
@@ -174,7 +182,7 @@ def prove_formal(label, folder, original, mutated, work):
             text = re.sub(rf"^module {before.stem}\b", f"module {before.stem}_mutant",
                           after.read_text(), flags=re.M)
             (work / f"{before.stem}_mutant.sv").write_text(text)
-    for path in (FORMAL / folder.name).iterdir():
+    for path in formal_job(folder).iterdir():
         shutil.copy(path, work)
 
     passed = True
@@ -194,7 +202,7 @@ def prove_formal(label, folder, original, mutated, work):
 def prove_mutant(name, level, revision, build, threads):
     folder = HERE / name
     if level == "formal":
-        present = (FORMAL / name).is_dir()
+        present = formal_job(folder).is_dir()
     else:
         present = (folder / f"{level}.yaml").exists()
     if not (folder / "mutant.patch").exists() or not present:

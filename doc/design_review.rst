@@ -20,10 +20,12 @@ the same way.
 The table gives, for each finding, the failing case, its severity, the fix,
 the test or run that covers it, and the last run that passed that test.
 Bench runs are runs of ``tb/sqm_chip_tb.sv`` selected by plusarg, and model
-tests are pytest files in ``tests/model/``. S9 is the whole sign-off run of
-commit ``842a2c0`` (``runs/s9_release.rst``), whose ``make signoff`` also ran
-the floorplan and layout checks, scan shift and the four-state check. "CI at
-842a2c0" is the test command of the README on a clean clone of that
+tests are pytest files in ``tests/model/``. S11 is the whole sign-off run of
+release 1.2, commit ``f3bdd10`` (``runs/s11_release.rst``), whose ``make
+signoff`` also ran the layout checks on the patched layout, scan shift and
+the four-state check. S11M ran the bench, coverage and mutant checks on
+commit ``3eee5b3``, whose bench adds the cases of rows V33 and V35. "CI at
+3eee5b3" is the test command of the README on a clean clone of that
 commit. A row marked "none (open)" has no covering test yet.
 
 .. list-table::
@@ -50,7 +52,7 @@ commit. A row marked "none (open)" has no covering test yet.
      - ``tests/model/test_iso_bins.py`` (a code period fills all 40 isolated
        bins with a coherent pulse). ``+test=bins`` (isolated chips of both
        polarities, frame compared word for word with the model).
-     - S9 bench; model tests, CI at 842a2c0
+     - S11 bench; model tests, CI at 3eee5b3
    * - R2
      - No rate margin. An ``adc_clk`` of 30 MHz + 50 ppm against a ``clk`` of
        120 MHz - 50 ppm filled the 8-word FIFO in about 3 ms and then dropped
@@ -63,7 +65,7 @@ commit. A row marked "none (open)" has no covering test yet.
      - ``+test=overflow`` (``adc_clk`` faster than ``clk/4``, drop count read
        over the ring equals the bench's, NCO phases and histograms equal the
        model's). ``tests/model/test_drops.py``.
-     - S9 bench; model tests, CI at 842a2c0
+     - S11 bench; model tests, CI at 3eee5b3
    * - R3
      - The engine soft reset could not end. With its control in the engine,
        a level bit could not be cleared, because writes were refused during
@@ -77,7 +79,7 @@ commit. A row marked "none (open)" has no covering test yet.
        the first cycle after it, control registers read during it).
        ``+test=reset_min`` (each reset at its minimum length, alone and
        together, from a random state and in each cycle of a transfer).
-     - S9 bench
+     - S11 bench
    * - R4
      - A chip in ``rst_n`` broke the common ring. Its reset shift flip-flops
        drove a constant ``ring_dout``, so the chips after it executed
@@ -90,7 +92,7 @@ commit. A row marked "none (open)" has no covering test yet.
      - ``+test=ring_chain`` (the chip between modelled chips, held in ``rst_n``
        during frames and released mid-frame, the other chips' commands and
        responses intact, nothing executed that was not sent).
-     - S9 bench
+     - S11 bench
    * - R5
      - The FIFO overflow flag and count crossed from ``adc_clk`` to ``clk``
        without a scheme. A multi-bit count read while it changed could return
@@ -101,7 +103,7 @@ commit. A row marked "none (open)" has no covering test yet.
        live in ``clk``.
      - ``+test=overflow``. ``+test=resets`` with ``adc_clk`` stopped. The
        crossing check of the sign-off run.
-     - S9 bench; S9 crossings
+     - S11 bench; S11 crossings
    * - R6
      - Halos were counted at about half their area (0.25 mm2 instead of
        0.463 mm2), so the planned core held 48% to 66% utilization instead of
@@ -112,7 +114,7 @@ commit. A row marked "none (open)" has no covering test yet.
        cells. The die is about 2.5 mm.
      - ``flow/check_floorplan.py`` on the placed and routed layout. The
        die-area goal of the limits.
-     - S9 check-floorplan and goals (die area)
+     - S11 check-layout and goals (die area)
    * - R7
      - Lane 3's tile closed the east end of lane 0's band. That left no room
        beside it for lane 0's channel state and forced about 120 wires
@@ -136,7 +138,7 @@ commit. A row marked "none (open)" has no covering test yet.
        of the rising-edge ones in the scan chains.
      - Sign-off slack at the slow and fast corners in func on the routed
        layout. Scan-shift simulation through every chain.
-     - S9 slack; S9 scan-shift
+     - S11 slack; S11 scan-shift
    * - R9
      - The readout pads at 10 pF exceed their Liberty limit of about 2 pF,
        and at 10 pF a pad falls up to 0.62 ns sooner than it rises. A
@@ -148,7 +150,7 @@ commit. A row marked "none (open)" has no covering test yet.
        ``clk_rd`` tree, and data launch at least 0.7 ns after it.
      - Sign-off timing (output setup and hold on ``rd_*`` at both corners) and
        the electrical check on the routed layout.
-     - S9 slack and electrical
+     - S11 slack and electrical
    * - L1
      - The ring command rate falls with the chain length. The frame also needs
        six load cycles besides its ``48 N`` shift cycles.
@@ -156,14 +158,14 @@ commit. A row marked "none (open)" has no covering test yet.
      - The specification gives ``10,000,000 / (48 N + 6)`` frames per second,
        and the integration notes tabulate it.
      - ``+test=ring_chain`` (frames through a chain of several chips).
-     - S9 bench
+     - S11 bench
    * - L2
      - Rise and fall bins 32 to 39 get about half the updates of bins 0 to 31.
      - low
      - None needed in the design. The model and ``sw/sqm_bin_counts.h`` give the
        count per bin, so the host normalises.
      - ``+test=bins``, whose frames are compared word for word with the model.
-     - S9 bench
+     - S11 bench
    * - L3
      - The east side, with 19 outputs into 10 pF, needs more I/O supply than
        the north.
@@ -171,14 +173,14 @@ commit. A row marked "none (open)" has no covering test yet.
      - Two I/O supply pairs are on the east, and the north carries core
        supplies only.
      - Pad count per side in ``flow/check_floorplan.py``.
-     - S9 check-layout
+     - S11 check-layout
    * - L4
      - About four east signal pads face the notch.
      - low
      - Their wires run outside the core, between its edge and the pads.
      - Notch free of cells and wires in ``flow/check_floorplan.py``, on the
        placed and routed layout.
-     - S9 check-layout and routing
+     - S11 check-layout and routing
    * - L5
      - A 32-bit bin sum can reach its limit at full scale within a long
        integration.
@@ -187,28 +189,28 @@ commit. A row marked "none (open)" has no covering test yet.
        specification derives the longest safe full-scale integration.
      - ``tests/model/test_saturation.py``. ``+test=bins`` for the flag in the
        block header.
-     - S9 bench; model tests, CI at 842a2c0
+     - S11 bench; model tests, CI at 3eee5b3
    * - L6
      - An engine reset arrives in mid-packet.
      - low
      - The packet is left short and ``rd_valid`` falls on a ``clk_rd`` edge.
        The host discards a packet shorter than its kind's length.
      - ``+test=resets`` (engine reset in mid-frame).
-     - S9 bench
+     - S11 bench
    * - L7
      - Channel state written piecemeal while the NCOs run.
      - low
      - Shadow registers and a load at the channel's next sample copy the whole
        state at once.
      - ``+test=loads`` (a running channel loaded).
-     - S9 bench
+     - S11 bench
    * - L8
      - A chip whose ``clk`` is stopped returns the host's own command.
      - low
      - Every status has bit 47 set and no command has, so the host tells the
        two apart.
      - ``+test=ring_chain`` (``clk`` of the chip held).
-     - S9 bench
+     - S11 bench
    * - L9
      - The SRAM read-to-capture margin is about 0.8 ns at the slow corner,
        not 1 ns, and the DOUT wire crosses the pin-side halo.
@@ -216,7 +218,7 @@ commit. A row marked "none (open)" has no covering test yet.
      - The capture flip-flops stand as close to the pins as pin access allows.
      - Placed timing of this path in ``runs/``. Sign-off timing on the routed
        layout.
-     - S9 slack
+     - S11 slack
    * - C1
      - Every frequency update rewound the channel's phases and code. The only
        load copied all shadows, so a tracking loop that changed a step at
@@ -227,7 +229,7 @@ commit. A row marked "none (open)" has no covering test yet.
        else keeps running.
      - ``+test=loads`` (step loads on running channels, compared with the
        model). ``tests/model/test_loads.py``.
-     - S9 bench; model tests, CI at 842a2c0
+     - S11 bench; model tests, CI at 3eee5b3
    * - C2
      - Navigation data bits cancelled the histogram sums. A data bit lasts
        20 ms and can flip the signal's sign at each bit edge, so over an
@@ -237,7 +239,7 @@ commit. A row marked "none (open)" has no covering test yet.
        channel's last dumped prompt I sum. A bit change costs one code
        period of wrong sign.
      - ``+test=databits``. ``tests/model/test_databits.py``.
-     - S9 bench; model tests, CI at 842a2c0
+     - S11 bench; model tests, CI at 3eee5b3
    * - C3
      - A load took effect at an unknown sample, because ``epoch`` entered
        ``clk`` apart from the samples it referred to.
@@ -247,7 +249,7 @@ commit. A row marked "none (open)" has no covering test yet.
        marked sample.
      - ``+test=epoch_readout``. ``+test=loads``. ``tests/model/test_loads.py``
        (an armed load waits for the mark).
-     - S9 bench; model tests, CI at 842a2c0
+     - S11 bench; model tests, CI at 3eee5b3
    * - C4
      - A load did not fill the five-chip window, so the first samples after a
        load were binned with a stale window.
@@ -256,7 +258,7 @@ commit. A row marked "none (open)" has no covering test yet.
        read from stages 10 to 6 of both registers.
      - ``+test=loads``. ``tests/model/test_loads.py`` (the window is right at
        the first sample after a full load).
-     - S9 bench; model tests, CI at 842a2c0
+     - S11 bench; model tests, CI at 3eee5b3
 
 2 Review of the changed architecture
 =====================================
@@ -286,7 +288,7 @@ project keys.
        flops in shift mode.
      - ``make scan-shift`` (every chain, timer flops included, flushes a
        pseudo-random pattern unchanged).
-     - S9 scan-shift
+     - S11 scan-shift
    * - V2
      - The gap between the tiles of lanes 0 and 3 could not hold all the
        logic the plan put there.
@@ -295,7 +297,7 @@ project keys.
        region at 52% of the free area. No density target is set per region.
      - ``flow/check_floorplan.py`` (placement density per region in 100 um
        windows, limit 77.5%) on the placed and routed layout.
-     - S9 check-layout
+     - S11 check-layout
    * - V3
      - A lane clock gate that closed in the middle of a rotation left the
        rotating channel state one position off the slot counter.
@@ -306,7 +308,7 @@ project keys.
        ungated clock.
      - Every bench run has idle gaps in the sample stream and compares
        histograms, dumps and NOW registers with the model.
-     - S9 bench
+     - S11 bench
    * - V4
      - The plan counted 6,000 flops, while the register map and the pipelines
        give about 10,100, so the planned core reached 72% utilization.
@@ -315,7 +317,7 @@ project keys.
        (2.35 x 1.86 mm) and the die follows (3.09 x 2.70 mm).
      - ``runs/r01_lane_count.rst``, placement record,
        ``flow/check_floorplan.py``.
-     - S9 check-floorplan
+     - S11 check-layout
    * - V5
      - A prompt add late in the pipeline would dump a sum without the last
        sample of the period and set the wrong data sign.
@@ -324,7 +326,7 @@ project keys.
        S0, so the dump holds every sample of the period.
      - ``+test=workload`` and ``+test=databits`` (dumps compared with the
        model).
-     - S9 bench
+     - S11 bench
    * - V6
      - An engine reset cleared the readout outputs asynchronously, up to 10
        ns after a ``clk_rd`` edge, inside the board's capture window.
@@ -332,7 +334,7 @@ project keys.
      - The output registers are reset only by ``rst_n``. The engine reset
        ends a packet on a ``clk_rd`` edge.
      - ``+test=epoch_readout`` (engine reset in the middle of a packet).
-     - S9 bench
+     - S11 bench
    * - V7
      - A DRAIN state that waited for the lanes' busy flag also waited for
        pending loads, so an armed load lost an epoch or a stopped ``adc_clk``
@@ -342,7 +344,7 @@ project keys.
        independent of load requests.
      - ``+test=epochs`` (a load pending across DRAIN with ``adc_clk`` stopped,
        the DRAIN length read in ``STATUS``).
-     - S9 bench
+     - S11 bench
    * - V8
      - An ``epoch`` pulse shorter than one ``adc_clk`` period could fall
        between two edges and be missed.
@@ -350,7 +352,7 @@ project keys.
      - The interface gives the minimum ``epoch`` high and low times of two
        ``adc_clk`` periods.
      - ``+test=epochs`` (epoch pulses of two ``adc_clk`` periods high and low).
-     - S9 bench
+     - S11 bench
    * - V9
      - A chip whose ``clk`` stopped during a frame could execute a half-
        shifted word of a later frame when ``clk`` returned.
@@ -358,14 +360,14 @@ project keys.
      - The ``clk`` side executes a request only while the synchronized
        ``ring_load`` and the stage's holding flag are both high.
      - ``+test=ring_chain`` (``clk`` held during a frame).
-     - S9 bench
+     - S11 bench
    * - V10
      - An ``epoch`` level already high at the end of a sample-port reset was
        taken as a rising edge and marked a sample.
      - low
      - The epoch synchronizer and its edge detector reset to 1.
      - ``+test=epochs`` (``epoch`` high across the end of a sample-port reset).
-     - S9 bench
+     - S11 bench
    * - V11
      - A load whose marked sample was dropped applied the epoch's phases to a
        later sample, so the channel started ``t`` samples late.
@@ -374,7 +376,7 @@ project keys.
        by ``t`` steps.
      - ``tests/model/test_loads.py`` (tagged load). ``+test=epochs`` (an
        overflow drops the marked sample of an armed load).
-     - S9 bench; model tests, CI at 842a2c0
+     - S11 bench; model tests, CI at 3eee5b3
    * - V12
      - A load mask written during a sample's slots loaded some channels at
        this sample and the rest at the next.
@@ -382,7 +384,7 @@ project keys.
      - The register file hands each mask to the lanes in the pop cycle, so
        every channel of a mask loads at the same sample.
      - ``+test=loads``.
-     - S9 bench
+     - S11 bench
    * - V13
      - An equality test of the integration count could miss ``INT_LEN`` when
        a tag stepped past it.
@@ -391,14 +393,14 @@ project keys.
        ``INT_LEN``, which is taken at the first sample.
      - ``tests/model/test_readout_format.py`` (``INT_LEN`` taken at the
        start).
-     - model tests, CI at 842a2c0
+     - model tests, CI at 3eee5b3
    * - V14
      - A loaded chip index of 1023 skipped the dump of its period.
      - low
      - The chip index wraps with a dump at 1022 or above. G1 and G2 must be
        nonzero, which the interface states.
      - ``tests/model/test_loads.py`` (chip 1023 wraps with a dump).
-     - model tests, CI at 842a2c0
+     - model tests, CI at 3eee5b3
    * - V15
      - Three NOW reads of a running channel come from samples about 160
        apart, so they give no coherent snapshot.
@@ -407,7 +409,7 @@ project keys.
        whose state it knows.
      - ``doc/interface.rst`` section 5.1 states what a read returns.
        ``+test=epochs`` checks it.
-     - S9 bench
+     - S11 bench
    * - V16
      - A dump packet read from live registers could carry I and Q of
        different periods.
@@ -415,7 +417,7 @@ project keys.
      - The readout takes I, Q and the header in one cycle at the packet
        start.
      - ``+test=epoch_readout`` (a dump while a block is sent).
-     - S9 bench
+     - S11 bench
    * - V17
      - ``ring_dout`` is unknown after reset until 48 bits have shifted, by
        design.
@@ -423,14 +425,14 @@ project keys.
      - Stated in the specification. The four-state check reads ``ring_dout``
        after 48 known bits.
      - ``make fourstate``.
-     - S9 fourstate
+     - S11 fourstate
    * - V18
      - An input delay without ``-min`` checked input hold against the latest
        change only.
      - low
      - Every input has ``-min 0`` at the pin.
      - ``make early`` (constraints), sign-off hold at the fast corner.
-     - early check, CI at 842a2c0; S9 slack
+     - early check, CI at 3eee5b3; S11 slack
    * - V19
      - A sample-port reset drops up to about 18 samples that advance no NCO
        and are not counted.
@@ -438,7 +440,7 @@ project keys.
      - Stated in the interface. The host reloads its channels at the next
        epoch after a sample-port reset.
      - ``+test=resets`` (sample-port reset in mid-traffic).
-     - S9 bench
+     - S11 bench
    * - V20
      - The 0x9 refusal during a soft reset cannot be reached through the
        ring, since a reset ends before the next frame.
@@ -446,28 +448,28 @@ project keys.
      - Stated in the specification. The first access after a reset is tested
        through the sample port and the readout.
      - ``+test=resets``. Coverage exclusions come with coverage.
-     - S9 bench and coverage
+     - S11 bench and coverage
    * - V21
      - A testbench ``adc_clk`` a few ppm faster than ``clk/4`` drops samples
        and lowers the measured rate.
      - low
      - The workload run makes ``adc_clk`` exactly four ``clk`` periods.
      - ``+test=workload`` (prints ``FIGURE sustained_msps 30.0``).
-     - S9 bench (goal)
+     - S11 bench (goal)
    * - V22
      - The kit has no SRAM view at -40 C, so the fast corner mixes views.
      - low
      - The fast corner uses the SRAM's -55 C view, stated in the sign-off
        configuration.
      - Sign-off timing at the fast corner.
-     - S9 corners and slack
+     - S11 corners and slack
    * - V23
      - A full load always set the data sign to +1, so a load during a -1 data
        bit summed its first period with the wrong sign.
      - low
      - ``CODE_STATE`` bit 30 gives the data sign that a full load takes.
      - ``tests/model/test_loads.py`` (load takes the data sign).
-     - model tests, CI at 842a2c0
+     - model tests, CI at 3eee5b3
    * - V24
      - A load whose marked sample is dropped after earlier drops of the same
        burst starts early. The next stored sample carries the tag of the
@@ -483,7 +485,7 @@ project keys.
      - ``tests/model/test_mark_offset.py``; ``+test=epochs`` (a mark on the
        second drop of a burst, a mark on the first sample stored after a
        burst, an integration started at the third drop of a burst).
-     - S9 bench
+     - S11 bench
 
 3 Review of change C5
 =====================
@@ -525,7 +527,7 @@ each fault that was shown and its disposition.
      - ``+test=epochs`` (a sample-port reset while the mark of an armed load
        is pending: the load stays armed, no integration starts, and the next
        epoch applies it).
-     - S9 bench
+     - S11 bench
    * - V27
      - A second epoch whose own sample is the stored one met two rules, the
        merge and ``u = 0``.
@@ -545,7 +547,7 @@ each fault that was shown and its disposition.
        the sample which reaches or passes ``INT_LEN`` is accumulated.
      - ``tests/model/test_mark_offset.py`` (integration from a moved mark);
        ``+test=epochs`` (the same on the chip).
-     - S9 bench
+     - S11 bench
    * - V29
      - An ``epoch`` already high when a sample-port reset ends could be taken
        as an edge.
@@ -553,7 +555,7 @@ each fault that was shown and its disposition.
      - Section 2.1 states that the synchronizer and the detector's history
        reset to 1, as the design does (V10).
      - ``+test=epochs`` (``epoch`` high across a sample-port reset).
-     - S9 bench
+     - S11 bench
    * - V30
      - The claim that phase stays continuous for any ``adc_clk`` up to
        ``clk`` fails above three quarters of ``clk``, where the write side can
@@ -602,7 +604,7 @@ The table below gives each fault that was shown and its disposition.
        ``databits``, ``epoch_readout``, ``epochs``) read running state with
        ``adc_clk`` stopped, after the gate has closed and a read has opened
        it, and compare it with the model.
-     - S9 bench
+     - S11 bench
    * - V32
      - With channels 0 to 7 armed, a ``LOAD_CANCEL`` of 0x00FF that executes
        three cycles after the pop of the marked sample lets channels 0, 1,
@@ -638,7 +640,7 @@ The table below gives each fault that was shown and its disposition.
        marked sample of armed channels in slots 0 to 3. Four steps bring the
        arm to the slot-3 flags in the cycle of the clear, and every channel
        stays armed.
-     - pending
+     - S11M bench
    * - V34
      - Channel 5 is armed, and a ``LOAD_NOW`` for it waits for a sample with
        ``adc_clk`` at 100 kHz while new shadows and then ``LOAD_CANCEL`` are
@@ -668,7 +670,7 @@ The table below gives each fault that was shown and its disposition.
      - ``+test=loads``, a shadow write swept one cycle a step across the
        epoch load of channel 2. The load takes the write up to ``M - 3`` and
        the old value from ``M - 2``, never part of the write.
-     - pending
+     - S11M bench
 
 5 Coverage
 ==========
@@ -678,9 +680,9 @@ The model tests, the twelve bench runs (``workload``, ``bins``, ``resets``,
 ``databits``, ``registers``, ``epochs`` and ``exact_cycles``), the floorplan
 and layout checks and the records in ``runs/`` exist. The ``workload`` run
 measures the sustained sample rate and gives the activity for the power
-analysis. The routed checks were made in the whole sign-off run S9: timing
+analysis. The routed checks were made in the whole sign-off run S11: timing
 at every corner in both modes (R8, R9, L9), the electrical check of the
 readout pads (R9), the crossing check (R5), the routing check and the
 layout check with the notch free of wires (L4), the region density (V2) and
-the scan-shift simulation through every chain of the routed netlist (R8,
+the scan-shift simulation through every chain of the patched netlist (R8,
 V1).

@@ -31,6 +31,14 @@ S8     a10864a  whole sign-off      +0.376   0.000   +0.107  0         0      1.
 S8C    3e478fd  figures recorded    +0.728   0.000   +0.069  0         n/a    1.168       58,193
 S9     842a2c0  whole sign-off      +0.728   0.000   +0.069  0         0      1.168       58,193
 S9R    842a2c0  release bars        +0.728   0.000   +0.069  0         0      1.168       58,193
+S10A   bebcbb6  sign-off groups     +0.682   0.000   +0.077  n/a       n/a    1.168       58,193
+S10B   192224d  slack group         +0.728   0.000   +0.073  n/a       n/a    n/a         n/a
+S10C   21a9087  figures recorded    +0.728   0.000   +0.073  n/a       n/a    1.168       58,193
+S10D   b9f60e5  whole sign-off      +0.728   0.000   +0.073  n/a       0      1.168       58,193
+S10    adf8b16  stopped in drc      +0.728   0.000   +0.073  n/a       n/a    1.168       58,193
+S10M   b28902f  mutants, coverage   n/a      n/a     n/a     n/a       n/a    n/a         n/a
+S11    f3bdd10  whole sign-off      +0.728   0.000   +0.073  n/a       0      1.168       58,193
+S11M   3eee5b3  mutants, coverage   n/a      n/a     n/a     n/a       n/a    n/a         n/a
 =====  =======  ==================  =======  ======  ======  ========  =====  ==========  ======
 
 R01 counts logic cells of the synthesized netlist; R02 and R03 count placed
@@ -61,3 +69,22 @@ wrote ``signoff.csv``. S9 is the release run of release 1.1, SIGNOFF PASS
 (``s9_release.rst``), with its timing and IR excerpts in ``s9_timing_ir.txt``.
 S9R is the command's release bars on the same checkout, SIGNOFF PASS,
 recorded with S9.
+S10A to S11 are runs of release 1.2, the metal-only change C6 on the rebuilt
+layout of release 1.1, whose routed layout it starts from, so no global
+route is run and its overflow is n/a. S10A ran the layout and timing groups
+of the sign-off command on the working tree's first patch; its setup missed
+the +0.70 ns margin on the cancel strobe into lane 1. S10B ran the slack
+group on the patch that reuses the start's decodes. S10C is the record option
+on the patched layout, which wrote ``signoff.csv``. S10D is ``make signoff``
+on a checkout of ``b9f60e5`` as a rehearsal: DRC (0 markers), LVS, IR, power
+and the layout checks passed, the bench of that commit still took address
+0x00C as unmapped, and the views took release 1.1's DEF, which the
+``[frozen]`` check also reads, for the layout. S10 was stopped in its DRC
+once that was found, since its views would have failed the same way. S10M
+ran the mutant and coverage checks with the extra bench of the lane clock
+gates. S11 is the release run of release 1.2, SIGNOFF PASS
+(``s11_release.rst``), with its timing and IR excerpts in
+``s11_timing_ir.txt``. S11M ran the same groups as S10M on commit
+``3eee5b3``, whose bench adds the checks of review rows V33 and V35 and of
+the DRAIN length; all passed, with the same mutant figures as S11.
+

@@ -10,87 +10,107 @@ the channels over a daisy-chained register ring and reads prompt
 correlations and histogram frames from a 16-bit bus with a forwarded 60 MHz
 clock. The core runs at 120 MHz.
 
-**Release 1.1, signed off.** Release 1.1 is commit `842a2c0`. One `make
-signoff` from a clean checkout of that commit (run S9) gave **SIGNOFF
-PASS**, with every own check of the project passed on the routed layout.
-The release bars of the command, `signoff run --release` on the same
-checkout right after (run S9R), also gave **SIGNOFF PASS** (30 checks; in
-that mode the kit's extra DRC rules are left out for a design of this size,
-and S9 ran them with 0 markers).
-Release 1.1 adds change C5 to release 1.0 (commit `33a0b2b`):
-an epoch mark that moves past dropped samples keeps its offset from the
-epoch's own sample, so loads and integrations at the epoch are exact across
-drops. CI (`.ci/run`) passed on a clean clone of that commit in about 15
-minutes. Later commits change only documents and run records.
+**Release 1.2, signed off.** Release 1.2 is commit `f3bdd10`, a
+metal-only change of release 1.1. One `make signoff` from a clean checkout
+of that commit (run S11, 87 minutes) rebuilt release 1.1 from its commit `842a2c0`,
+found its routed DEF equal to the one that release 1.1 signed off, put
+change C6 onto 47 of the spare cells placed in release 1.1, routed the 141
+nets it touches again, and gave **SIGNOFF PASS** (31 checks) with the `[frozen]` check
+holding the base layers, cells, clock tree, ports, pins, outline and top
+metals of release 1.1. Eight masks change: Metal2 to Metal5 and Via1 to
+Via4 ([runs/s11_release.rst](runs/s11_release.rst)). Every own check and
+every hand-off view passed in the same run. Later commits add bench checks
+(run S11M), mutant proofs, documents and run records; CI (`.ci/run`) passed
+on a clean clone of `3eee5b3` in 14 minutes.
+
+Change C6 adds `LOAD_CANCEL` (write-only, 0x00C): each set bit of the mask
+disarms that channel's armed epoch load, and `ID.VERSION` reads 0x02.
+
+Release 1.1 (commit `842a2c0`, run S9) is still built by `make signoff` in
+a checkout of that commit; `make base` here rebuilds its routed layout as
+the start of release 1.2.
 
 ![Routed layout](runs/routed.png)
+
+![Nets of change C6 and the spare cells they use](runs/eco_nets.png)
 
 ## Targets and results
 
 Each row gives a target of the specification against the figure measured
-in S9 ([runs/s9_release.rst](runs/s9_release.rst)), one `make signoff` from a
-clean checkout of commit `842a2c0`, the commit of release 1.1, unless the
-row names another run.
+in S11 ([runs/s11_release.rst](runs/s11_release.rst)), one `make signoff` from a
+clean checkout of commit `f3bdd10`, the commit of release 1.2, unless the
+row names another run. Release 1.1's figures (S9) are in
+[runs/s9_release.rst](runs/s9_release.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` | 120 MHz (8.333 ns), setup at slow 1.08 V 125 C with 5% OCV | +0.728 ns worst setup, every mode and corner | S9 slack |
-| Readout clock `rd_clk` (`clk_rd`) | 60 MHz (16.667 ns) | met, worst `clk_rd` setup +2.062 ns | S9 slack |
-| Sample clock `adc_clk` | 30 MHz (33.333 ns) | met, worst +15.034 ns | S9 slack |
-| Ring clock `ring_clk` | 10 MHz (100 ns) | met, worst +42.620 ns | S9 slack |
-| Hold at fast 1.32 V -40 C | slack >= 0 | +0.104 ns (func), +0.069 ns (shift) | S9 slack |
-| Port budgets | `adc_i`/`adc_q` 14 ns, ring 50 ns, `rd_*` 7.5 ns into 10 pF | met at every corner; `rd_data` output setup +4.679 ns | S9 slack, electrical |
-| Modes | func and scan shift (20 MHz) | both timed at all three corners | S9 slack, corners |
-| Scan chains | 8, balanced within 10% | 8 chains of 1,448 to 1,449 flops, flushed through the routed netlist | S9 `make scan-shift`, check-layout |
-| Clock gates | one per lane and one on the readout | 5 gates (`u_lane0` to `u_lane3`, `u_readout_tx`); every gated register takes a clock of the SDC, clock slew at most 117.3 ps | RTL; S9 crossings, clocks |
-| Epoch and reset | synchronized | `epoch` through one synchronizer into `adc_clk`, `rst_n` through reset synchronizers (6 crossings), no unlisted crossing | S9 crossings |
-| Die outline | at most 8,370,000 um2 (3.10 x 2.70 mm) | 8,370,000 um2 | S9 goals |
-| Notch | north-east sixth of the core, empty | 16.6% of the core, no cells, rows, grid or wires | S9 check-layout |
-| Utilization | 52% of the free area | 52.2% placed; 54.7% routed (55.7% with spares) | S9 check-floorplan, check-layout |
-| Pads | signals by side; 12 core and 8 I/O supply pads | 65 pads on their sides (22 W, 25 E, 14 S, 4 N) | S9 check-layout, [doc/pins.rst](doc/pins.rst) |
-| Routing layers | signals Metal2 to Metal5, supplies to TopMetal2 | 0 nets above Metal5 | S9 routing, check-layout |
-| Static IR drop | at most 1.6% at the workload's power | 0.376% VDD, 0.333% VSS, fed at the bond pins | S9 ir |
-| Decap | at least 4% of cell area, every region | 4.52%, in all 83 logic bins of 200 um | S9 check-layout |
-| Spare cells | about 2%, a group within 200 um of every flop, inputs tied | 1.93%, farthest flop 179.5 um, 2,146 of 2,146 inputs tied | S9 check-layout |
-| Antennas | none | none | S9 antenna |
-| Metal density | 35 to 60% global, 25 to 75% in 800 um windows | every layer and window within the rules | S9 drc |
-| DRC with pads, seal ring and fill | clean | 0 markers, density within rules on every layer | S9 drc |
-| LVS with pads, seal ring and fill | clean | clean | S9 lvs |
-| Throughput | 30 Msps sustained | 30.0 Msps | S9 bench |
-| Size | about 30,000 cells (ceiling 60,000) | 45,091 synthesized, 58,193 placed | S9 size, placement |
-| Power at the workload | no limit | 71.7 mW | S9 power |
-| Mutants | 85% of 30, 70% of 20 control | 93.3%, 85.0% | S9 mutants |
-| Coverage | 90% lines and branches | 99.2% lines, 97.7% branches | S9 coverage |
+| Core clock `clk` | 120 MHz (8.333 ns), setup at slow 1.08 V 125 C with 5% OCV | +0.728 ns worst setup, every mode and corner | S11 slack |
+| Readout clock `rd_clk` (`clk_rd`) | 60 MHz (16.667 ns) | met, worst `clk_rd` setup +2.062 ns | S11 slack |
+| Sample clock `adc_clk` | 30 MHz (33.333 ns) | met, worst +15.036 ns | S11 slack |
+| Ring clock `ring_clk` | 10 MHz (100 ns) | met, worst +42.617 ns | S11 slack |
+| Hold at fast 1.32 V -40 C | slack >= 0 | +0.107 ns (func), +0.073 ns (shift) | S11 slack |
+| Port budgets | `adc_i`/`adc_q` 14 ns, ring 50 ns, `rd_*` 7.5 ns into 10 pF | met at every corner; `rd_data` output setup +4.679 ns | S11 slack, electrical |
+| Modes | func and scan shift (20 MHz) | both timed at all three corners | S11 slack, corners |
+| Scan chains | 8, balanced within 10% | 8 chains of 1,448 to 1,449 flops, flushed through the patched netlist | S11 `make scan-shift`, check-layout |
+| Clock gates | one per lane and one on the readout | 5 gates (`u_lane0` to `u_lane3`, `u_readout_tx`); every gated register takes a clock of the SDC, clock slew at most 117.3 ps; each lane gate judged edge by edge in an extra bench | RTL; S11 crossings, clocks, mutants |
+| Epoch and reset | synchronized | `epoch` through one synchronizer into `adc_clk`, `rst_n` through reset synchronizers (6 crossings), no unlisted crossing | S11 crossings |
+| Die outline | at most 8,370,000 um2 (3.10 x 2.70 mm) | 8,370,000 um2 | S11 goals |
+| Notch | north-east sixth of the core, empty | 16.6% of the core, no cells, rows, grid or wires | S11 check-layout |
+| Utilization | 52% of the free area | 52.2% placed (release 1.1); 54.7% routed (55.7% with spares) | S9 check-floorplan, S11 check-layout |
+| Pads | signals by side; 12 core and 8 I/O supply pads | 65 pads on their sides (22 W, 25 E, 14 S, 4 N), pin table unchanged | S11 check-layout, pins-check, [doc/pins.rst](doc/pins.rst) |
+| Routing layers | signals Metal2 to Metal5, supplies to TopMetal2 | 0 nets above Metal5 | S11 routing, check-layout |
+| Metal-only change | base layers, cells, clock tree, pins and top metals of release 1.1 | 0 cells added, moved, removed or resized; 141 nets routed again; masks Metal2 to Metal5, Via1 to Via4 | S11 frozen, eco-masks |
+| Static IR drop | at most 1.6% at the workload's power | 0.383% VDD, 0.339% VSS, fed at the bond pins | S11 ir |
+| Decap | at least 4% of cell area, every region | 4.52%, in all 83 logic bins of 200 um | S11 check-layout |
+| Spare cells | about 2%, a group within 200 um of every flop, inputs tied | 1.93%, farthest flop 179.5 um; 47 used by change C6 (103 inputs on logic), the other 2,043 inputs tied; farthest flop from an unused group 376.8 um | S11 check-layout |
+| Antennas | none | none | S11 antenna |
+| Metal density | 35 to 60% global, 25 to 75% in 800 um windows | every layer and window within the rules | S11 drc |
+| DRC with pads, seal ring and fill | clean | 0 markers, density within rules on every layer | S11 drc |
+| LVS with pads, seal ring and fill | clean | clean | S11 lvs |
+| Throughput | 30 Msps sustained | 30.0 Msps | S11 bench |
+| Size | about 30,000 cells (ceiling 60,000) | 45,035 synthesized, 58,193 placed | S11 size, placement |
+| Power at the workload | no limit | 73.2 mW (estimate) | S11 power |
+| Mutants | 85% of 30, 70% of 20 control | 96.7%, 90.0% (93.3%, 85.0% by the own bench alone) | S11 mutants |
+| Coverage | 90% lines and branches | 99.2% lines, 97.7% branches | S11 coverage |
 
 ## State
 
 Closed: the specification, interface and register map (generated into
 RTL, model, C header and register tables from one source), the bit-exact
 reference model, the full RTL at four lanes (**RTL freeze** at commit
-`0f16820`, with change C5 since), the self-checking testbench with twelve
-runs, the flow from synthesis to a GDS with pads, seal ring and fill, every
-check of the sign-off command, and every own check on the placed and
-routed layout, all in S9. `signoff/pending` is empty. The runs leading
-there are in [runs/runs.rst](runs/runs.rst): S6 failed on one TopMetal1
-space marker between a pad feed and a stripe of the same net and on the
-figure record, S7 stopped in the placement stage on a congestion report
-that the router had not written, and S8 missed the figure record, its setup
-at +0.376 ns on a long net that the flow had estimated 0.37 ns faster.
+`0f16820`, with changes C5 and C6 since), the self-checking testbench with
+twelve runs and an extra bench that judges the lane clock gates, the flow
+from synthesis to a GDS with pads, seal ring and fill, the metal-only
+change stage on the rebuilt release 1.1, every check of the sign-off command
+and every own check on the patched layout, all in S11. `signoff/pending` is
+empty. The design review of change C6 gave rows V31 to V35
+([doc/design_review.rst](doc/design_review.rst)). The runs leading there are
+in [runs/runs.rst](runs/runs.rst): the first patch read +0.682 ns of setup
+at sign-off (S10A) before the patch took the start's own decodes, and S10
+was stopped once its rehearsal S10D showed the views taking release 1.1's
+DEF, which the `[frozen]` check also reads, for the layout.
 
 Open, none of which the sign-off command judges:
 
-- Setup at the slow corner is +0.728 ns and hold at the fast corner +0.069
-  ns, against +0.729 ns and +0.101 ns in the partial run S2. Setup is
-  lowest on lane 0's SRAM read, and hold on scan-shift paths into lane 1's
-  channel state ([runs/s9_release.rst](runs/s9_release.rst)).
-- Mutants 2, 5, 95, 97 and 102 survive. Mutant 2 (a capture flag of lane 1
-  without reset) is argued equivalent at the ports by reading: the flag is
-  cleared one clock into any reset of the specified length. Mutants 5 and
-  102 hold a lane clock gate open and change power only; mutants 95 and 97
-  change a timer and a counter that reach their ends after the same number
-  of cycles. No run shows any of them.
-- Power (71.7 mW) and IR drop are typical-corner figures with the kit's
+- The spare groups still reach every flop within 200 um, but change C6
+  used 16 of the 74 groups, all in the middle of the core, so the flop
+  farthest from a group that no change has used lies 376.8 um away. The
+  change needs one a21oi for each of the 16 channels, and a group holds one.
+- Setup at the slow corner is +0.728 ns and hold at the fast corner
+  +0.073 ns in shift mode, against +0.729 ns and +0.101 ns in the partial
+  run S2; both are release 1.1's own paths.
+- The bench checks of review rows V33 and V35 and of the DRAIN length came
+  in commit `3eee5b3`, after the release commit, and ran in S11M, not in
+  S11. The extra bench of the lane clock gates counts for the mutant check
+  but not at a release, because it binds a probe into the design.
+- Mutants 2, 95 and 97 survive the release draw. Each is proved equivalent
+  at its unit's outputs from reset ([tools/mutant_proofs/README.rst](tools/mutant_proofs/README.rst)):
+  95 and 97 by the equivalence checker, 2 with the open formal tools after
+  the checker left it undecided. Whole-chip proofs did not finish.
+- Power (73.2 mW) and IR drop are typical-corner figures with the kit's
   SRAM power model and no glitch power, so they are estimates.
+- The flow from RTL, which CI runs on the current RTL, routes at 54.8% of
+  the free area against the 55% ceiling.
 
 ## Hand-off
 
@@ -126,7 +146,9 @@ scan-shift and four-state checks with their failure demonstrations.
 | `make equiv`, `make early` | equivalence with the RTL, sign-off constraints check on the placed DEF |
 | `make scan-shift`, `make fourstate` | scan flush through every chain, four-state reset check |
 | `make views`, `make pins` | hand-off views with read-back checks, pin table |
-| `make signoff` | the whole chip to GDS, every own check, the sign-off command and the views |
+| `make base`, `make eco`, `make eco-gds` | release 1.1 rebuilt from its commit, change C6 on its spare cells, the patched GDS |
+| `make eco-masks`, `make eco-picture` | GDS layers of release 1.2 against 1.1, picture of the change |
+| `make signoff` | release 1.2: the base, the change, the GDS, every own check, the sign-off command and the views |
 
 build/ is a link to a folder under /var/cache made by hand; CI makes its own.
 

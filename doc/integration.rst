@@ -22,10 +22,12 @@ board and the host need beyond them.
 Every sequence given here is one that a run of the top-level testbench
 performs (``+test=NAME``), or that ``make scan-shift`` performs for the scan
 test, and the run is named with it. The chip is signed off (section 14).
-Figures of the layout come from S9, the whole sign-off run of release 1.1,
-which built commit ``842a2c0`` from a clean checkout and ran the sign-off
-command and the project's own checks on it. Figures that rest on a
-typical-only or abstract model are marked as estimates.
+Figures of the layout come from S11, the whole sign-off run of release 1.2,
+which built commit ``f3bdd10`` from a clean checkout and ran the sign-off
+command and the project's own checks on it. Release 1.2 is the layout of
+release 1.1 with change C6 made on its spare cells and metal layers.
+Figures that rest on a typical-only or abstract model are marked as
+estimates.
 
 The main figures are listed below.
 
@@ -40,9 +42,9 @@ Channels, SRAMs            16, eight of 512 x 32 bits              specification
 Supplies                   1.2 V core, 3.3 V I/O                   pin table
 Pads                       65 (45 signal, 20 supply)               pin table
 Die                        3.10 x 2.70 mm                          pin table
-Power at the workload      71.7 mW (estimate)                      S9
-Setup and hold slack       +0.728 ns and +0.069 ns                 S9
-Static drop                0.376% VDD, 0.333% VSS (estimate)       S9
+Power at the workload      73.2 mW (estimate)                      S11
+Setup and hold slack       +0.728 ns and +0.073 ns                 S11
+Static drop                0.383% VDD, 0.339% VSS (estimate)       S11
 =========================  ======================================  ======================
 
 2 Clocks
@@ -58,7 +60,7 @@ ADC. ``adc_clk`` is then exactly ``clk/4``. The FIFO level stays constant and
 absorbs up to seven sample periods (233 ns) of phase wander between the two
 clocks without a drop. The ``+test=workload`` run plays samples at exactly
 four ``clk`` periods and counts no drop. It measured a sustained rate of
-30.0 Msps in S9.
+30.0 Msps in S11.
 
 With independent oscillators the FIFO fills whenever ``adc_clk`` runs faster
 than ``clk/4``. The table below gives the drop rate for some tolerances at a
@@ -206,7 +208,7 @@ all 16 channels in each 1 ms code period takes 33 frames (section 5.3), so a
 chain of up to six chips carries it.
 
 The ring's input and output budgets of the pin table are 50 ns each in the
-100 ns period. In S9 ``ring_dout`` changed at most 7.1 ns after
+100 ns period. In S11 ``ring_dout`` changed at most 7.1 ns after
 ``ring_clk`` rose at the pins (slow corner, into 10 pF), and its hold slack
 at the fast corner was 2.26 ns. ``ring_din`` needed no hold beyond the
 rising edge, with a hold slack of +0.29 ns at the fast corner for an input
@@ -395,7 +397,7 @@ samples, so these figures follow from the rules above and are not simulated.
 The readout bus is source-synchronous. ``rd_data``, ``rd_valid`` and
 ``rd_first`` change with the rising edge of ``rd_clk`` and the board captures
 them at the next rising edge, as the testbench's monitor does in every run.
-The budget at the pins is that of the pin table. In S9 the outputs changed
+The budget at the pins is that of the pin table. In S11 the outputs changed
 0.51 ns (fast corner) to 4.5 ns (slow corner) after ``rd_clk`` rose at the
 pins, into 10 pF, so a receiver has about 12 ns of setup and 0.51 ns of hold
 before trace skew. ``rd_clk`` should be routed with the bus and matched to it.
@@ -497,7 +499,7 @@ host reloads the channels at the next epoch.
 Under ``test_mode`` every domain runs on ``clk``, the reset synchronizers pass
 ``rst_n`` straight through and the soft resets are blocked. Eight chains run
 from ``adc_i[k]`` to ``rd_data[k]`` and hold 1,448 to 1,449 flip-flops (own
-checks of S9 on the routed layout). ``make scan-shift`` traces
+checks of S11 on the routed layout). ``make scan-shift`` traces
 every chain in the netlist and shifts it with the conditions below, from
 flip-flops at unknown values.
 
@@ -522,7 +524,7 @@ output strobe at 10 ns stands for any time after the outputs settle. On a
 tester the timing follows the shift-mode constraints, in which a scan input
 may change up to 20 ns after the rising edge and a scan output is valid in
 the last 20 ns before the next one. The flush passed on the routed netlist
-of S9. The check covers shifting only. Capture cycles and test patterns are
+of S11. The check covers shifting only. Capture cycles and test patterns are
 not simulated, and shift timing is left to static timing.
 
 11 Board load and pads
@@ -538,7 +540,7 @@ check holds it to the range of its tables in place of the limit. The delays
 at 10 pF are read within the characterized range, not extrapolated, and the
 output budgets hold with them at every corner. The readout's setup slack was
 +4.68 ns at the slow corner and its hold slack +0.51 ns at the fast corner
-(S9), and the electrical check passed in S9. The pad's
+(S11), and the electrical check passed in S11. The pad's
 tables give rise and fall times of about 3.5 to 3.8 ns at 10 pF at the slow
 corner, which the receivers on the board must accept.
 
@@ -553,7 +555,7 @@ keeps the board's hold (specification, section 6).
 12.1 Power
 ----------
 
-Power was computed in S9 on the routed netlist with extracted parasitics and
+Power was computed in S11 on the routed netlist with extracted parasitics and
 the activity of ``+test=workload``, at the typical corner (1.2 V, 25 C). It is
 an estimate, for three reasons. The analysis uses the typical corner only.
 The SRAM power comes from the kit's scalar energies per access, and the
@@ -563,15 +565,15 @@ out. The split is listed below.
 =========================  =========
 Group                      Power
 =========================  =========
-Sequential cells           42.6 mW
-Clock network              13.5 mW
-Pads                       12.0 mW
-Combinational cells        2.9 mW
-SRAMs                      0.7 mW
-Total                      71.7 mW
+Sequential cells           43.5 mW
+Clock network              13.7 mW
+Pads                       12.2 mW
+Combinational cells        3.0 mW
+SRAMs                      0.8 mW
+Total                      73.2 mW
 =========================  =========
 
-The figure is the mean over the whole run of 651.9 us, which includes the
+The figure is the mean over the whole run of 623.1 us, which includes the
 ring programming and the frame readout. Samples flow for about 174 us of it,
 and the 16 channels accumulate for 3,000 samples (100 us). The power while
 all channels accumulate is not reported on its own.
@@ -581,26 +583,26 @@ all channels accumulate is not reported on its own.
 
 The limit is 2% of the supply at 1.25 times the workload's power, which is
 1.6% at the workload's own power. The design is one flat level and takes the
-whole limit. S9 fed VDD and VSS at the bond pins of their six supply pads
+whole limit. S11 fed VDD and VSS at the bond pins of their six supply pads
 each, where the bond wires land, and found the drops below at the
 workload's power of section 12.1.
 
 ======  ==============  =======  =====
 Net     Drop            Limit    Run
 ======  ==============  =======  =====
-VDD     0.376%, 4.5 mV  1.6%     S9
-VSS     0.333%, 4.0 mV  1.6%     S9
+VDD     0.383%, 4.6 mV  1.6%     S11
+VSS     0.339%, 4.1 mV  1.6%     S11
 ======  ==============  =======  =====
 
 The drop is static and rests on the estimated power. It scales with the
-current, so it stays within the limit up to 4.2 times that power. The pads'
+current, so it stays within the limit up to 4.1 times that power. The pads'
 own current is left out, and IOVDD and IOVSS feed no logic cell or SRAM, so
 no drop is computed for them.
 
 12.3 Decap and spare cells
 --------------------------
 
-``make check-layout`` on the routed layout of S9 gives the figures below.
+``make check-layout`` on the routed layout of S11 gives the figures below.
 
 =================================  ==================================  ===============================
 Item                               Measured                            Target
@@ -610,7 +612,11 @@ Decap in 200 um bins with logic    in all 83 bins, least 1.0% of the   present i
                                    bin's logic                         logic
 Spare cells                        1.93% of cell area in 74 groups     about 2%
 Farthest flip-flop from a group    179.5 um                            at most 200 um
-Spare inputs tied                  2,146 of 2,146                      all
+Spare inputs tied                  2,043 of 2,043 of the unused        all
+                                   spares, 103 of 103 of the 47 used
+                                   ones on logic
+Reach of the unused groups         farthest flip-flop 376.8 um, 58 of  none (section 14.4)
+                                   74 groups unused
 =================================  ==================================  ===============================
 
 12.4 Corners
@@ -620,8 +626,8 @@ Timing is checked at slow (1.08 V, 125 C) for setup and at fast (1.32 V,
 -40 C) for hold, and the typical corner is run as well. The kit gives the SRAM's
 fast view only at -55 C, so the fast corner uses that view for the SRAMs.
 Hold at the SRAM pins at the fast corner therefore rests on a view 15 C
-colder than the rest of the corner. The worst hold path of S9 at the fast
-corner (+0.069 ns) touches no SRAM, and the least hold slack of a path that
+colder than the rest of the corner. The worst hold path of S11 at the fast
+corner (+0.073 ns) touches no SRAM, and the least hold slack of a path that
 starts or ends at an SRAM pin was +2.11 ns.
 
 13 Reserved notch
@@ -629,7 +635,7 @@ starts or ends at an SRAM pin was +2.11 ns.
 
 The core is an L. Its north-east corner, 0.954 x 0.764 mm or 16.6% of the
 core rectangle, holds no cells, rows, power grid or routing and is
-obstructed from Metal1 to TopMetal2 (own checks of S9 on the routed
+obstructed from Metal1 to TopMetal2 (own checks of S11 on the routed
 layout). It is kept for the on-die ADC of the next revision, so
 that the pinout and the board carry over (specification, section 8). About
 four east signal pads face the notch, and their wires run outside the core.
@@ -679,18 +685,30 @@ The following are needed by the board or the host, and no run performs them:
 - a bin that saturates, with the flag in its block header
 - scan capture cycles and test patterns
 
-14.3 Sign-off run S9
---------------------
+14.3 Sign-off run S11
+---------------------
 
-The chip is signed off. S9 is one ``make signoff`` from a clean checkout
-of commit ``842a2c0``, release 1.1. It ran the flow from synthesis to the
-final GDS, the project's own checks on the placed and routed layout, the
-scan shift and four-state checks on the routed netlist, the sign-off
-command and the hand-off views. The command ended in SIGNOFF PASS with
-30 checks passed. Four checks do not apply to this configuration
-(``frozen``, ``rebuilt``, ``levels`` and ``faults``). Every own check passed.
+The chip is signed off. S11 is one ``make signoff`` from a clean checkout
+of commit ``f3bdd10``, release 1.2. It rebuilt release 1.1 from commit
+``842a2c0`` with that commit's own flow and found its routed layout with
+the sha256 that S9 had read (``a35a5985c9d1``). Change C6 was then made on
+that layout with 47 spare cells of 16 groups, and the 141 nets that the
+change touches were routed again. The run streamed the GDS with seal ring
+and fill and ran the project's own checks on the patched layout, the scan
+shift and four-state checks on its netlist, the sign-off command and the
+hand-off views. It took 87 minutes. The command ended in SIGNOFF PASS with
+31 checks passed, ``frozen`` included. Three checks do not apply to this
+configuration (``rebuilt``, ``levels`` and ``faults``). Every own check
+passed.
 
-The results of S9 are listed below.
+The ``frozen`` check holds the patched layout to release 1.1. It found no
+change in the base layers, ports, pins, outline, clock tree, TopMetal1,
+TopMetal2, TopVia1 and TopVia2, and no cell added, removed, moved or
+resized. Compared layer by layer with the GDS of release 1.1, the masks of
+Metal2 to Metal5 with their fill and of Via1 to Via4 changed, and every
+other layer is identical.
+
+The results of S11 are listed below.
 
 ===================================  ======  ===================================================
 Check                                Result  Figure
@@ -699,17 +717,23 @@ Testbench on the RTL                 passed  12 runs, 30.0 Msps sustained
 Gate-level runs                      passed  12 runs on the synthesized and the final netlist,
                                              each from four start states
 Coverage                             passed  lines 99.2%, branches 97.7%
-Mutants                              passed  93.3% of all, 85.0% of control
+Mutants                              passed  96.7% of all, 90.0% of control, and 93.3% and 85.0%
+                                             without the extra bench of the lane clock gates
 Equivalence to synthesis and RTL     passed  20 outputs and 11,590 registers, functional mode
 Clock-domain crossings               passed  293 crossings, each listed
-Setup and hold, both modes           passed  +0.728 ns (slow corner), +0.069 ns (fast corner)
+Frozen layout of release 1.1         passed  9 of 9 items unchanged, 0 cells added, removed,
+                                             moved or resized, 141 nets routed again
+Setup and hold, both modes           passed  +0.728 ns (slow corner), +0.073 ns (fast corner)
 Clock trees and port skew            passed  clock slew at most 117.3 ps, limit 150 ps
 Slew, capacitance and fanout         passed  no pin over its limit
 Placement, routing and antennas      passed  0 router violations, 0 antenna violations
-Power grid and static IR drop        passed  0.376% VDD, 0.333% VSS (estimate)
-Power                                passed  71.7 mW (estimate)
+Power grid and static IR drop        passed  0.383% VDD, 0.339% VSS (estimate)
+Power                                passed  73.2 mW (estimate)
 LVS                                  passed  155,681 instances, 58,769 nets, 49 ports
 DRC with pads, seal ring and fill    passed  0 markers, density within rules on every layer
+Masks against release 1.1            passed  Metal2 to Metal5 and Via1 to Via4 changed, the 27
+                                             fixed layers identical, also shown failing on a
+                                             broken copy
 Figure record                        passed  16 of 16 items against ``runs/signoff.csv``
 Floorplan, decap and spare checks    passed  sections 12.3 and 13, each also shown failing on a
                                              broken copy
@@ -717,27 +741,35 @@ Scan shift and four-state check      passed  8 chains, outputs known from 300 ns
 Hand-off views                       passed  LEF, Liberty and SPEF of every corner read back
 ===================================  ======  ===================================================
 
-S9 follows the failed whole runs S6 (one TopMetal1 space marker between a
-pad feed and a stripe of the same net, and the figure record), S7 (stopped
-in the placement stage) and S8 (the figure record, with setup at +0.376 ns
-on a long net that the flow had estimated 0.37 ns faster). The records are
+S11 starts from the layout that S9 signed off for release 1.1. The first
+patch of change C6 had +0.682 ns of setup at sign-off (run S10A) until it
+reused the start's own decodes. The whole run S10 was stopped in its DRC
+once the rehearsal S10D had shown the views taking the layout of release
+1.1 for the patched one, which commit ``f3bdd10`` corrects. The records are
 in ``runs/``.
 
 14.4 Open items
 ---------------
 
-The items below are open after S9.
+The items below are open after S11.
 
 ======================================  ==============  ================================================
 Item                                    State           Reason
 ======================================  ==============  ================================================
-Mutant 2 of the all draw                argued          It leaves one capture flag of lane 1
-                                        equivalent      (``capture_ext``) without reset, which is 0 one
-                                                        clock into any reset of the specified length.
-Mutants 5 and 102                       not seen at     They hold a lane clock gate open, which changes
-                                        the ports       power only.
-Mutants 95 and 97                       not seen at     They change a timer and a counter that still
-                                        the ports       reach their end after the same number of cycles.
+Mutants 2, 95 and 97                    proved          They survive the release bars. Each is proved
+                                        equivalent      equivalent at its unit's outputs
+                                                        (``tools/mutant_proofs``), and no whole-chip
+                                                        proof finished.
+Mutants 5 and 102                       caught by the   They hold a lane clock gate open. The extra
+                                        extra bench     bench of the lane clock gates catches them in
+                                                        S11, but it does not count at a release.
+Bench of review rows V33 and V35        run in S11M     These checks and that of the DRAIN length
+                                                        came in commit ``3eee5b3``, after the release
+                                                        commit, and ran in S11M (bench, coverage and
+                                                        mutants on that commit), not in S11.
+Unused spare groups                     over 200 um     The groups that no change has used are no
+                                                        longer within 200 um of every flip-flop. The
+                                                        farthest flip-flop lies 376.8 um from one.
 Sequences that no run performs          no run          Listed in section 14.2.
 Power and IR drop                       estimate        Typical corner only, scalar SRAM energies,
                                                         activity without cell delays (section 12.1).

@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// channel_state.sv : rotating NCO and code state of four channels
+// channel_state.sv : NCO and code state of four channels
 // ---------------------------------------------------------------------------
 module channel_state
   import sqm_cfg_pkg::*;
@@ -9,6 +9,7 @@ module channel_state
   input  logic             gated_clk,
   input  logic             rst_n,
   input  logic             cfg_rst_n,
+  input  logic             scan_en,
 
   input  logic [1:0]       slot,
   input  logic [1:0]       next_slot,
@@ -121,14 +122,102 @@ module channel_state
     end
   end
 
-  always_ff @(posedge clk or negedge cfg_rst_n) begin
-    if (!cfg_rst_n) begin
-      for (int c = 0; c < SLOTS; c++) begin
-        shadow[c] <= '0;
-      end
-    end else begin
-      shadow <= shadow_next;
+  // Each field of each channel has its own gate, opened only by a write to
+  // it, so the flops take the write data with no hold multiplexer.
+  for (genvar c = 0; c < SLOTS; c++) begin : g_shadow
+    logic        write_carr_step;
+    logic        write_carr_phase;
+    logic        write_code_step;
+    logic        write_code_phase;
+    logic        write_code_state;
+    logic        clk_carr_step;
+    logic        clk_carr_phase;
+    logic        clk_code_step;
+    logic        clk_code_phase;
+    logic        clk_code_state;
+    logic [31:0] carr_step;
+    logic [31:0] carr_phase;
+    logic [29:0] code_step;
+    logic [31:0] code_phase;
+    logic [30:0] code_state;
+
+    assign write_carr_step  = sh_we && sh_ch == 2'(c) && {1'b0, sh_sel} == CH_CARR_STEP;
+    assign write_carr_phase = sh_we && sh_ch == 2'(c) && {1'b0, sh_sel} == CH_CARR_PHASE;
+    assign write_code_step  = sh_we && sh_ch == 2'(c) && {1'b0, sh_sel} == CH_CODE_STEP;
+    assign write_code_phase = sh_we && sh_ch == 2'(c) && {1'b0, sh_sel} == CH_CODE_PHASE;
+    assign write_code_state = sh_we && sh_ch == 2'(c) && {1'b0, sh_sel} == CH_CODE_STATE;
+
+    clock_gate u_cg_carr_step (
+      .clk_in      (clk),
+      .enable      (write_carr_step),
+      .test_enable (scan_en),
+      .clk_out     (clk_carr_step)
+    );
+
+    clock_gate u_cg_carr_phase (
+      .clk_in      (clk),
+      .enable      (write_carr_phase),
+      .test_enable (scan_en),
+      .clk_out     (clk_carr_phase)
+    );
+
+    clock_gate u_cg_code_step (
+      .clk_in      (clk),
+      .enable      (write_code_step),
+      .test_enable (scan_en),
+      .clk_out     (clk_code_step)
+    );
+
+    clock_gate u_cg_code_phase (
+      .clk_in      (clk),
+      .enable      (write_code_phase),
+      .test_enable (scan_en),
+      .clk_out     (clk_code_phase)
+    );
+
+    clock_gate u_cg_code_state (
+      .clk_in      (clk),
+      .enable      (write_code_state),
+      .test_enable (scan_en),
+      .clk_out     (clk_code_state)
+    );
+
+    always_ff @(posedge clk_carr_step or negedge cfg_rst_n) begin
+      if (!cfg_rst_n) carr_step <= '0;
+      else            carr_step <= sh_wdata;
     end
+
+    always_ff @(posedge clk_carr_phase or negedge cfg_rst_n) begin
+      if (!cfg_rst_n) carr_phase <= '0;
+      else            carr_phase <= sh_wdata;
+    end
+
+    always_ff @(posedge clk_code_step or negedge cfg_rst_n) begin
+      if (!cfg_rst_n) code_step <= '0;
+      else            code_step <= sh_wdata[CODE_STEP_STEP_LSB +: CODE_STEP_STEP_WIDTH];
+    end
+
+    always_ff @(posedge clk_code_phase or negedge cfg_rst_n) begin
+      if (!cfg_rst_n) code_phase <= '0;
+      else            code_phase <= sh_wdata;
+    end
+
+    always_ff @(posedge clk_code_state or negedge cfg_rst_n) begin
+      if (!cfg_rst_n) code_state <= '0;
+      else            code_state <= {sh_wdata[CODE_STATE_DATA_SIGN_BIT],
+                                     sh_wdata[CODE_STATE_CHIP_LSB +: CODE_STATE_CHIP_WIDTH],
+                                     sh_wdata[CODE_STATE_G2_LSB   +: CODE_STATE_G2_WIDTH],
+                                     sh_wdata[CODE_STATE_G1_LSB   +: CODE_STATE_G1_WIDTH]};
+    end
+
+    assign shadow[c] = '{carr_step:  carr_step,
+                         carr_phase: carr_phase,
+                         code_step:  code_step,
+                         code_phase: code_phase,
+                         data_sign:  code_state[30],
+                         chip:       code_state[29:20],
+                         g2:         code_state[19:10],
+                         g1:         code_state[9:0]};
   end
 
   // Shadow read-back
@@ -200,19 +289,23 @@ module channel_state
   // S0 load selection and advance
   // ---------------------------------------------------------------------------
 
-  channel_t position [SLOTS];
+  // Each channel's state stays in its own entry, which is clocked only at the
+  // end of that channel's S0 with a sample. The S0 channel is the one of the
+  // lane's slot and the next one that of the engine's slot counter.
+  channel_t entry [SLOTS];
   channel_t current;
+  channel_t upcoming;
   channel_t next;
 
-  assign current = position[0];
+  assign current  = entry[slot];
+  assign upcoming = entry[next_slot];
 
-  // Adder operands of the next S0 are chosen a cycle ahead, from the channel
-  // at position 1 or from its shadow, to keep the slot select and the load
-  // decision off the adder path. The lane clock gate closes only for whole
-  // idle rotations, so the channel at position 1 is always the next one that
-  // takes a sample. A load at a marked sample adds the mark offset to the
-  // shadow phases, so that the loaded state refers to the epoch's own sample,
-  // and a load elsewhere adds the tag. An advance adds 1 + tag.
+  // Adder operands of the next S0 are chosen a cycle ahead, from the next
+  // channel's entry or from its shadow, to keep the slot select and the load
+  // decision off the adder path. A load at a marked sample adds the mark
+  // offset to the shadow phases, so that the loaded state refers to the
+  // epoch's own sample, and a load elsewhere adds the tag. An advance adds
+  // 1 + tag.
   logic        load_ahead;
   logic        step_load_ahead;
   logic [2:0]  step_count_ahead;
@@ -238,10 +331,10 @@ module channel_state
       code_step_used  <= '0;
     end else begin
       step_count      <= step_count_ahead;
-      carr_phase_used <= load_ahead ? shadow_next[next_slot].carr_phase : position[1].carr_phase;
-      code_phase_used <= load_ahead ? shadow_next[next_slot].code_phase : position[1].code_phase;
-      carr_step_used  <= (load_ahead || step_load_ahead) ? shadow_next[next_slot].carr_step : position[1].carr_step;
-      code_step_used  <= (load_ahead || step_load_ahead) ? shadow_next[next_slot].code_step : position[1].code_step;
+      carr_phase_used <= load_ahead ? shadow_next[next_slot].carr_phase : upcoming.carr_phase;
+      code_phase_used <= load_ahead ? shadow_next[next_slot].code_phase : upcoming.code_phase;
+      carr_step_used  <= (load_ahead || step_load_ahead) ? shadow_next[next_slot].carr_step : upcoming.carr_step;
+      code_step_used  <= (load_ahead || step_load_ahead) ? shadow_next[next_slot].code_step : upcoming.code_step;
     end
   end
 
@@ -284,53 +377,87 @@ module channel_state
   assign dump    = epoch_wrap & ~full_load;
   assign restart = dump | full_load;
 
+  // Without a sample the entry's gate stays closed, so only the data sign
+  // needs a hold term.
   always_comb begin
-    next = current;
-    if (sample_valid) begin
-      next.carr_phase = carr_sum;
-      next.carr_step  = carr_step_used;
-      next.code_phase = code_sum[31:0];
-      next.code_step  = code_step_used;
-      next.chip       = chip_next;
-      next.g2         = g2_next;
-      next.g1         = g1_next;
-      if (full_load) begin
-        next.data_sign = shadow[slot].data_sign;
-      end else if (dump) begin
-        next.data_sign = prompt_negative;
-      end
+    next.carr_phase = carr_sum;
+    next.carr_step  = carr_step_used;
+    next.code_phase = code_sum[31:0];
+    next.code_step  = code_step_used;
+    next.chip       = chip_next;
+    next.g2         = g2_next;
+    next.g1         = g1_next;
+    if (full_load) begin
+      next.data_sign = shadow[slot].data_sign;
+    end else if (dump) begin
+      next.data_sign = prompt_negative;
+    end else begin
+      next.data_sign = current.data_sign;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Rotation
+  // Channel entries
   // ---------------------------------------------------------------------------
 
-  // Position 0 holds the channel in S0. Its new state enters the last
-  // position and is back at position 0 four edges later.
+  for (genvar c = 0; c < SLOTS; c++) begin : g_entry
+    logic     write_entry;
+    logic     clk_entry;
+    channel_t value;
+
+    assign write_entry = sample_valid && slot == 2'(c);
+
+    clock_gate u_cg_entry (
+      .clk_in      (clk),
+      .enable      (write_entry),
+      .test_enable (scan_en),
+      .clk_out     (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry or negedge rst_n) begin
+      if (!rst_n) value <= '0;
+      else        value <= next;
+    end
+
+    assign entry[c] = value;
+  end
+
+  // S1 view of the channel that left S0 at the last lane clock edge, as a
+  // small register so that no slot select lies ahead of the wipe-off and the
+  // binning. A cycle without a sample shows the channel unchanged.
+  logic [3:0] view_carrier;
+  logic [3:0] view_fraction;
+  logic [4:0] view_window;
+  logic       view_sign;
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int p = 0; p < SLOTS; p++) begin
-        position[p] <= '0;
-      end
+      view_carrier  <= '0;
+      view_fraction <= '0;
+      view_window   <= '0;
+      view_sign     <= 1'b0;
+    end else if (sample_valid) begin
+      view_carrier  <= next.carr_phase[31:28];
+      view_fraction <= next.code_phase[31:28];
+      view_window   <= next.g1[9:5] ^ next.g2[9:5];
+      view_sign     <= next.data_sign;
     end else begin
-      for (int p = 0; p < SLOTS-1; p++) begin
-        position[p] <= position[p+1];
-      end
-      position[SLOTS-1] <= next;
+      view_carrier  <= current.carr_phase[31:28];
+      view_fraction <= current.code_phase[31:28];
+      view_window   <= current.g1[9:5] ^ current.g2[9:5];
+      view_sign     <= current.data_sign;
     end
   end
 
-  // NOW read values. Behind the input stage the channel of the slot counter
-  // is the one at position 1, complete up to its last sample.
-  assign now_carr_phase = position[1].carr_phase;
-  assign now_code_phase = position[1].code_phase;
-  assign now_code_state = {1'b0, position[1].data_sign, position[1].chip, position[1].g2, position[1].g1};
+  // NOW read values of the channel of the engine's slot counter, complete up
+  // to its last sample
+  assign now_carr_phase = upcoming.carr_phase;
+  assign now_code_phase = upcoming.code_phase;
+  assign now_code_state = {1'b0, upcoming.data_sign, upcoming.chip, upcoming.g2, upcoming.g1};
 
-  // S1 view of the channel just updated
-  assign carrier_index  = position[SLOTS-1].carr_phase[31:28];
-  assign code_fraction  = position[SLOTS-1].code_phase[31:28];
-  assign chip_window    = position[SLOTS-1].g1[9:5] ^ position[SLOTS-1].g2[9:5];
-  assign data_sign      = position[SLOTS-1].data_sign;
+  assign carrier_index = view_carrier;
+  assign code_fraction = view_fraction;
+  assign chip_window   = view_window;
+  assign data_sign     = view_sign;
 
 endmodule

@@ -168,6 +168,7 @@ module lane
     .gated_clk       (lane_clk),
     .rst_n           (rst_n),
     .cfg_rst_n       (cfg_rst_n),
+    .scan_en         (scan_en),
     .slot            (in_slot),
     .next_slot       (slot),
     .sample_valid    (sample_valid),
@@ -333,7 +334,10 @@ module lane
   // ---------------------------------------------------------------------------
 
   prompt_corr u_prompt (
-    .clk             (lane_clk),
+    .clk             (clk),
+    .gated_clk       (lane_clk),
+    .clk_en          (lane_clk_en),
+    .scan_en         (scan_en),
     .rst_n           (rst_n),
     .slot            (in_slot),
     .dump            (dump),

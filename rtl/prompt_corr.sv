@@ -5,6 +5,9 @@ module prompt_corr
   import sqm_cfg_pkg::*;
 (
   input  logic               clk,
+  input  logic               gated_clk,
+  input  logic               clk_en,
+  input  logic               scan_en,
   input  logic               rst_n,
 
   input  logic [1:0]         slot,
@@ -32,7 +35,7 @@ module prompt_corr
   logic       restart_s1;
   logic       restart_s2;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       dump_late  <= 1'b0;
       dump_slot  <= '0;
@@ -47,43 +50,62 @@ module prompt_corr
   end
 
   // ---------------------------------------------------------------------------
-  // Rotating sums
+  // Prompt sums
   // ---------------------------------------------------------------------------
 
-  // The sums rotate in step with the channel state. S1 finds the channel at
-  // position 3 with the sums before this sample, and S2 restarts or adds on
-  // the way from position 2 to position 1, before the channel returns to S0.
+  // Each channel's sums stay in place and are clocked only in its S2 cycle,
+  // two slots behind the lane's S0 slot. S1 reads the sums before the sample
+  // and S2 restarts or adds, before the channel returns to S0.
   logic [31:0] sum_i [SLOTS];
   logic [31:0] sum_q [SLOTS];
+  logic [1:0]  add_slot;
   logic [31:0] base_i;
   logic [31:0] base_q;
-  assign base_i = restart_s2 ? '0 : sum_i[2];
-  assign base_q = restart_s2 ? '0 : sum_q[2];
+  logic [31:0] total_i;
+  logic [31:0] total_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int p = 0; p < SLOTS; p++) begin
-        sum_i[p] <= '0;
-        sum_q[p] <= '0;
+  assign add_slot = slot + 2'd2;
+  assign base_i   = restart_s2 ? '0 : sum_i[add_slot];
+  assign base_q   = restart_s2 ? '0 : sum_q[add_slot];
+  assign total_i  = base_i + 32'(contribution_i);
+  assign total_q  = base_q + 32'(contribution_q);
+
+  for (genvar c = 0; c < SLOTS; c++) begin : g_sum
+    logic        write_sum;
+    logic        clk_sum;
+    logic [31:0] value_i;
+    logic [31:0] value_q;
+
+    assign write_sum = clk_en && add_slot == 2'(c);
+
+    clock_gate u_cg_sum (
+      .clk_in      (clk),
+      .enable      (write_sum),
+      .test_enable (scan_en),
+      .clk_out     (clk_sum)
+    );
+
+    always_ff @(posedge clk_sum or negedge rst_n) begin
+      if (!rst_n) begin
+        value_i <= '0;
+        value_q <= '0;
+      end else begin
+        value_i <= total_i;
+        value_q <= total_q;
       end
-    end else begin
-      sum_i[0] <= sum_i[1];
-      sum_q[0] <= sum_q[1];
-      sum_i[1] <= base_i + 32'(contribution_i);
-      sum_q[1] <= base_q + 32'(contribution_q);
-      sum_i[2] <= sum_i[3];
-      sum_q[2] <= sum_q[3];
-      sum_i[3] <= sum_i[0];
-      sum_q[3] <= sum_q[0];
     end
+
+    assign sum_i[c] = value_i;
+    assign sum_q[c] = value_q;
   end
 
-  assign prompt_negative = sum_i[0][31];
+  assign prompt_negative = sum_i[slot][31];
 
   // ---------------------------------------------------------------------------
   // Dump registers
   // ---------------------------------------------------------------------------
 
+  // The S1 slot is the dump slot, so a dump copies that channel's own sums.
   logic [31:0]      held_i [SLOTS];
   logic [31:0]      held_q [SLOTS];
   logic [SLOTS-1:0] dump_select;
@@ -93,22 +115,41 @@ module prompt_corr
     dump_select[dump_slot] = dump_late;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       dump_pulse <= '0;
-      for (int c = 0; c < SLOTS; c++) begin
-        held_i[c] <= '0;
-        held_q[c] <= '0;
-      end
     end else begin
       dump_pulse <= dump_select;
-      for (int c = 0; c < SLOTS; c++) begin
-        if (dump_select[c]) begin
-          held_i[c] <= sum_i[SLOTS-1];
-          held_q[c] <= sum_q[SLOTS-1];
-        end
+    end
+  end
+
+  for (genvar c = 0; c < SLOTS; c++) begin : g_held
+    logic        write_held;
+    logic        clk_held;
+    logic [31:0] value_i;
+    logic [31:0] value_q;
+
+    assign write_held = clk_en && dump_select[c];
+
+    clock_gate u_cg_held (
+      .clk_in      (clk),
+      .enable      (write_held),
+      .test_enable (scan_en),
+      .clk_out     (clk_held)
+    );
+
+    always_ff @(posedge clk_held or negedge rst_n) begin
+      if (!rst_n) begin
+        value_i <= '0;
+        value_q <= '0;
+      end else begin
+        value_i <= sum_i[c];
+        value_q <= sum_q[c];
       end
     end
+
+    assign held_i[c] = value_i;
+    assign held_q[c] = value_q;
   end
 
   assign dump_i = held_i[dump_sel];

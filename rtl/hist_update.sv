@@ -8,6 +8,7 @@ module hist_update
   input  logic                     gated_clk,
   input  logic                     rst_n,
   input  logic                     ram_rst_n,
+  input  logic                     scan_en,
 
   input  logic                     update,
   input  logic [HIST_ADDR_W-1:0]   update_addr,
@@ -157,14 +158,31 @@ module hist_update
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_update <= 1'b0;
-      sum_addr   <= '0;
-      sum_i      <= '0;
-      sum_q      <= '0;
     end else begin
       sum_update <= capture_update;
-      sum_addr   <= capture_addr;
-      sum_i      <= bounded_i;
-      sum_q      <= bounded_q;
+    end
+  end
+
+  // The write word is taken only for an update, since the SRAM ignores it
+  // otherwise.
+  logic sum_clk;
+
+  clock_gate u_cg_sum (
+    .clk_in      (gated_clk),
+    .enable      (capture_update),
+    .test_enable (scan_en),
+    .clk_out     (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_addr <= '0;
+      sum_i    <= '0;
+      sum_q    <= '0;
+    end else begin
+      sum_addr <= capture_addr;
+      sum_i    <= bounded_i;
+      sum_q    <= bounded_q;
     end
   end
 
@@ -213,14 +231,27 @@ module hist_update
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       gather_valid <= 1'b0;
-      gather_i     <= '0;
-      gather_q     <= '0;
     end else begin
       gather_valid <= capture_ext;
-      if (capture_ext) begin
-        gather_i <= capture_i;
-        gather_q <= capture_q;
-      end
+    end
+  end
+
+  logic gather_clk;
+
+  clock_gate u_cg_gather (
+    .clk_in      (gated_clk),
+    .enable      (capture_ext),
+    .test_enable (scan_en),
+    .clk_out     (gather_clk)
+  );
+
+  always_ff @(posedge gather_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gather_i <= '0;
+      gather_q <= '0;
+    end else begin
+      gather_i <= capture_i;
+      gather_q <= capture_q;
     end
   end
 

@@ -135,12 +135,29 @@ module lane
       in_sh_we          <= 1'b0;
       in_sh_ch          <= '0;
       in_sh_sel         <= '0;
-      in_sh_wdata       <= '0;
     end else begin
       in_sh_we          <= sh_we;
       in_sh_ch          <= sh_ch;
       in_sh_sel         <= sh_sel;
-      in_sh_wdata       <= sh_wdata;
+    end
+  end
+
+  // The write data is read only with in_sh_we, so it is taken only then.
+  // The channel and field also select the read-back and run every cycle.
+  logic wdata_clk;
+
+  clock_gate u_gate_wdata (
+    .clk_in      (clk),
+    .enable      (sh_we),
+    .test_enable (scan_en),
+    .clk_out     (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      in_sh_wdata <= '0;
+    end else begin
+      in_sh_wdata <= sh_wdata;
     end
   end
 
@@ -370,6 +387,7 @@ module lane
     .gated_clk     (lane_clk),
     .rst_n         (rst_n),
     .ram_rst_n     (ram_rst_n),
+    .scan_en       (scan_en),
     .update        (s2_update),
     .update_addr   (s2_addr),
     .update_slot   (s2_slot),

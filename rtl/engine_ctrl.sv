@@ -7,6 +7,7 @@ module engine_ctrl
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // Sample FIFO
   input  logic [FIFO_WORD_W-1:0] fifo_sample,
@@ -86,6 +87,19 @@ module engine_ctrl
   logic                   busy_any;
   logic                   gate_on;
 
+  // Gated banks
+  logic                   frame_end;
+  logic                   ext_take;
+  logic                   clk_sample;
+  logic                   clk_count_low;
+  logic                   clk_count;
+  logic                   clk_frame_low;
+  logic                   clk_frame_count;
+  logic                   clk_length_low;
+  logic                   clk_length;
+  logic                   clk_clear;
+  logic                   clk_ext_addr;
+
   // -------------------------------------------------------------------------
   // Slot counter and sample issue
   // -------------------------------------------------------------------------
@@ -111,14 +125,21 @@ module engine_ctrl
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_cg_sample (
+    .clk_in      (clk),
+    .enable      (fifo_pop),
+    .test_enable (scan_en),
+    .clk_out     (clk_sample)
+  );
+
+  always_ff @(posedge clk_sample or negedge rst_n) begin
     if (!rst_n) begin
-      smp_i    <= '0;
-      smp_q    <= '0;
+      smp_i      <= '0;
+      smp_q      <= '0;
       smp_tag    <= '0;
       smp_mark   <= 1'b0;
       smp_offset <= '0;
-    end else if (fifo_pop) begin
+    end else begin
       smp_i      <= fifo_sample[7:0];
       smp_q      <= fifo_sample[15:8];
       smp_tag    <= fifo_sample[17:16];
@@ -137,41 +158,83 @@ module engine_ctrl
   // overlap, and a read sees a counter either before or after its update.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count_step   <= 1'b0;
-      sample_low   <= '0;
-      drop_low     <= '0;
+      count_step <= 1'b0;
+      frame_step <= 1'b0;
+    end else begin
+      count_step <= issued;
+      frame_step <= frame_end;
+    end
+  end
+
+  // Sample and drop counts
+  clock_gate u_cg_count_low (
+    .clk_in      (clk),
+    .enable      (issued),
+    .test_enable (scan_en),
+    .clk_out     (clk_count_low)
+  );
+
+  always_ff @(posedge clk_count_low or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_low <= '0;
+      drop_low   <= '0;
+    end else begin
+      sample_low <= {1'b0, sample_count[15:0]} + 17'd1;
+      drop_low   <= {1'b0, drop_count[15:0]} + 17'(smp_tag);
+    end
+  end
+
+  clock_gate u_cg_count (
+    .clk_in      (clk),
+    .enable      (count_step),
+    .test_enable (scan_en),
+    .clk_out     (clk_count)
+  );
+
+  always_ff @(posedge clk_count or negedge rst_n) begin
+    if (!rst_n) begin
       sample_count <= '0;
       drop_count   <= '0;
     end else begin
-      count_step <= issued;
-      if (issued) begin
-        sample_low <= {1'b0, sample_count[15:0]} + 17'd1;
-        drop_low   <= {1'b0, drop_count[15:0]} + 17'(smp_tag);
-      end
-      if (count_step) begin
-        sample_count <= {sample_count[31:16] + 16'(sample_low[16]), sample_low[15:0]};
-        if (drop_low[16] && (&drop_count[31:16])) begin
-          drop_count <= '1;
-        end else begin
-          drop_count <= {drop_count[31:16] + 16'(drop_low[16]), drop_low[15:0]};
-        end
+      sample_count <= {sample_count[31:16] + 16'(sample_low[16]), sample_low[15:0]};
+      if (drop_low[16] && (&drop_count[31:16])) begin
+        drop_count <= '1;
+      end else begin
+        drop_count <= {drop_count[31:16] + 16'(drop_low[16]), drop_low[15:0]};
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Frame count
+  assign frame_end = (state == STATUS_STATE_READOUT) && frame_done;
+
+  clock_gate u_cg_frame_low (
+    .clk_in      (clk),
+    .enable      (frame_end),
+    .test_enable (scan_en),
+    .clk_out     (clk_frame_low)
+  );
+
+  always_ff @(posedge clk_frame_low or negedge rst_n) begin
     if (!rst_n) begin
-      frame_step  <= 1'b0;
-      frame_low   <= '0;
+      frame_low <= '0;
+    end else begin
+      frame_low <= {1'b0, frame_count[15:0]} + 17'd1;
+    end
+  end
+
+  clock_gate u_cg_frame_count (
+    .clk_in      (clk),
+    .enable      (frame_step),
+    .test_enable (scan_en),
+    .clk_out     (clk_frame_count)
+  );
+
+  always_ff @(posedge clk_frame_count or negedge rst_n) begin
+    if (!rst_n) begin
       frame_count <= '0;
     end else begin
-      frame_step <= (state == STATUS_STATE_READOUT) && frame_done;
-      if ((state == STATUS_STATE_READOUT) && frame_done) begin
-        frame_low <= {1'b0, frame_count[15:0]} + 17'd1;
-      end
-      if (frame_step) begin
-        frame_count <= {frame_count[31:16] + 16'(frame_low[16]), frame_low[15:0]};
-      end
+      frame_count <= {frame_count[31:16] + 16'(frame_low[16]), frame_low[15:0]};
     end
   end
 
@@ -189,22 +252,44 @@ module engine_ctrl
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      length_step    <= 1'b0;
-      remaining_low  <= '0;
-      remaining_high <= '0;
-      remaining      <= '0;
+      length_step <= 1'b0;
     end else begin
       length_step <= start || (issued && (state == STATUS_STATE_INTEGRATE));
-      if (start) begin
-        remaining_low  <= {1'b0, int_len[15:0]} - 17'(first_weight);
-        remaining_high <= int_len[31:16];
-      end else if (issued) begin
-        remaining_low  <= {1'b0, remaining[15:0]} - 17'(weight);
-        remaining_high <= remaining[31:16];
-      end
-      if (length_step) begin
-        remaining <= {remaining_high - 16'(remaining_low[16]), remaining_low[15:0]};
-      end
+    end
+  end
+
+  clock_gate u_cg_length_low (
+    .clk_in      (clk),
+    .enable      (issued),
+    .test_enable (scan_en),
+    .clk_out     (clk_length_low)
+  );
+
+  always_ff @(posedge clk_length_low or negedge rst_n) begin
+    if (!rst_n) begin
+      remaining_low  <= '0;
+      remaining_high <= '0;
+    end else if (start) begin
+      remaining_low  <= {1'b0, int_len[15:0]} - 17'(first_weight);
+      remaining_high <= int_len[31:16];
+    end else begin
+      remaining_low  <= {1'b0, remaining[15:0]} - 17'(weight);
+      remaining_high <= remaining[31:16];
+    end
+  end
+
+  clock_gate u_cg_length (
+    .clk_in      (clk),
+    .enable      (length_step),
+    .test_enable (scan_en),
+    .clk_out     (clk_length)
+  );
+
+  always_ff @(posedge clk_length or negedge rst_n) begin
+    if (!rst_n) begin
+      remaining <= '0;
+    end else begin
+      remaining <= {remaining_high - 16'(remaining_low[16]), remaining_low[15:0]};
     end
   end
 
@@ -214,14 +299,12 @@ module engine_ctrl
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= STATUS_STATE_CLEAR;
-      clear_count <= '0;
       drain_count <= '0;
       frame_start <= 1'b0;
     end else begin
       frame_start <= 1'b0;
       unique case (state)
         STATUS_STATE_CLEAR: begin
-          clear_count <= clear_count + 1'b1;
           if (clear_count == HIST_ADDR_W'(CLEAR_LEN-1)) begin
             state <= STATUS_STATE_IDLE;
           end
@@ -261,6 +344,22 @@ module engine_ctrl
 
   assign clear_done = (state != STATUS_STATE_CLEAR);
 
+  // Clear address
+  clock_gate u_cg_clear (
+    .clk_in      (clk),
+    .enable      (state == STATUS_STATE_CLEAR),
+    .test_enable (scan_en),
+    .clk_out     (clk_clear)
+  );
+
+  always_ff @(posedge clk_clear or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_count <= '0;
+    end else begin
+      clear_count <= clear_count + 1'b1;
+    end
+  end
+
   // -------------------------------------------------------------------------
   // Lane clock enable
   // -------------------------------------------------------------------------
@@ -298,24 +397,42 @@ module engine_ctrl
   // -------------------------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ext_en      <= 1'b0;
-      ext_rd_en   <= '0;
-      ext_rd_addr <= '0;
-      ext_wr_en   <= '0;
-      ext_wr_addr <= '0;
+      ext_en    <= 1'b0;
+      ext_rd_en <= '0;
+      ext_wr_en <= '0;
     end else if (state == STATUS_STATE_CLEAR) begin
-      ext_en      <= 1'b1;
-      ext_rd_en   <= '0;
-      ext_wr_en   <= '1;
-      ext_wr_addr <= clear_count;
+      ext_en    <= 1'b1;
+      ext_rd_en <= '0;
+      ext_wr_en <= '1;
     end else begin
-      ext_en      <= (state == STATUS_STATE_READOUT);
-      ext_rd_addr <= readout_rd_addr;
-      ext_wr_addr <= readout_wr_addr;
+      ext_en <= (state == STATUS_STATE_READOUT);
       for (int lane = 0; lane < NUM_LANES; lane++) begin
         ext_rd_en[lane] <= readout_rd_en && (readout_rd_lane == LANE_W'(lane));
         ext_wr_en[lane] <= readout_wr_en && (readout_wr_lane == LANE_W'(lane));
       end
+    end
+  end
+
+  // Memory addresses
+  // The readout moves its addresses only in READOUT, and ext_en adds the
+  // cycle after CLEAR and after READOUT. In CLEAR the read address loads the
+  // readout's reset value of 0, which it already holds.
+  assign ext_take = (state == STATUS_STATE_CLEAR) || (state == STATUS_STATE_READOUT) || ext_en;
+
+  clock_gate u_cg_ext_addr (
+    .clk_in      (clk),
+    .enable      (ext_take),
+    .test_enable (scan_en),
+    .clk_out     (clk_ext_addr)
+  );
+
+  always_ff @(posedge clk_ext_addr or negedge rst_n) begin
+    if (!rst_n) begin
+      ext_rd_addr <= '0;
+      ext_wr_addr <= '0;
+    end else begin
+      ext_rd_addr <= readout_rd_addr;
+      ext_wr_addr <= (state == STATUS_STATE_CLEAR) ? clear_count : readout_wr_addr;
     end
   end
 

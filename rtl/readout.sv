@@ -7,6 +7,7 @@ module readout
   input  logic                               clk,
   input  logic                               rst_n,
   input  logic                               phase_rst_n,
+  input  logic                               scan_en,
 
   // Frame control
   input  logic                               frame_start,
@@ -50,8 +51,9 @@ module readout
 
   step_t                      step;
 
-  // Packet buffer
-  logic [TX_ENTRY_W-1:0]      entries [TX_DEPTH];
+  // Packet buffer, low and high halves of each entry
+  logic [15:0]                entry_low [TX_DEPTH];
+  logic [TX_ENTRY_W-17:0]     entry_high [TX_DEPTH];
   logic                       rd_phase;
   logic [TX_PTR_W-1:0]        write_count;
   logic [TX_PTR_W-1:0]        write_next;
@@ -77,7 +79,7 @@ module readout
   // Dumps
   logic [NUM_CH-1:0]          overwrite;
   logic [NUM_CH-1:0]          sticky;
-  logic [7:0]                 dump_seq [NUM_CH];
+  logic [NUM_CH-1:0][7:0]     dump_seq;
   logic [CH_W-1:0]            lowest_pending;
   logic [CH_W-1:0]            dump_ch;
   logic                       dump_wait;
@@ -93,6 +95,13 @@ module readout
   logic [63:0]                gather_word;
   logic                       gather_word_valid;
   logic                       gather_word_last;
+  logic                       gather_take;
+
+  // Gated banks
+  logic                       header_window;
+  logic                       clk_entry_low;
+  logic                       clk_gather;
+  logic                       clk_ext_addr;
 
   // -------------------------------------------------------------------------
   // Buffer space
@@ -223,16 +232,32 @@ module readout
     if (!rst_n) begin
       ext_rd_en   <= 1'b0;
       ext_rd_lane <= '0;
-      ext_rd_addr <= '0;
       ext_wr_en   <= 1'b0;
       ext_wr_lane <= '0;
-      ext_wr_addr <= '0;
     end else begin
       ext_rd_en   <= read_issue;
       ext_rd_lane <= LANE_W'(block_ch[CH_W-1:2]);
-      ext_rd_addr <= read_addr;
       ext_wr_en   <= ext_rd_en;
       ext_wr_lane <= ext_rd_lane;
+    end
+  end
+
+  // read_addr moves only into and inside BLOCK_READ, and a block stays in
+  // BLOCK_END while its last read is in flight. The two address registers
+  // have then caught up with read_addr before the step returns to IDLE.
+  clock_gate u_cg_ext_addr (
+    .clk_in      (clk),
+    .enable      ((step == STEP_BLOCK_READ) || (step == STEP_BLOCK_END)),
+    .test_enable (scan_en),
+    .clk_out     (clk_ext_addr)
+  );
+
+  always_ff @(posedge clk_ext_addr or negedge rst_n) begin
+    if (!rst_n) begin
+      ext_rd_addr <= '0;
+      ext_wr_addr <= '0;
+    end else begin
+      ext_rd_addr <= read_addr;
       ext_wr_addr <= ext_rd_addr;
     end
   end
@@ -245,9 +270,6 @@ module readout
       dump_pending <= '0;
       overwrite    <= '0;
       sticky       <= '0;
-      for (int ch = 0; ch < NUM_CH; ch++) begin
-        dump_seq[ch] <= 8'hFF;
-      end
     end else begin
       for (int ch = 0; ch < NUM_CH; ch++) begin
         if (dump_capture && (dump_ch == CH_W'(ch))) begin
@@ -256,9 +278,6 @@ module readout
         end else if (dump_pulse[ch] && dump_en) begin
           dump_pending[ch] <= 1'b1;
           overwrite[ch]    <= overwrite[ch] || dump_pending[ch];
-        end
-        if (dump_pulse[ch]) begin
-          dump_seq[ch] <= dump_seq[ch] + 1'b1;
         end
         if (sat_pulse[ch]) begin
           sticky[ch] <= 1'b1;
@@ -269,21 +288,58 @@ module readout
     end
   end
 
+  // Dump sequence numbers, a gate per channel
+  for (genvar ch = 0; ch < NUM_CH; ch++) begin : g_dump_seq
+    logic       clk_seq;
+    logic [7:0] count;
+
+    clock_gate u_cg_dump_seq (
+      .clk_in      (clk),
+      .enable      (dump_pulse[ch]),
+      .test_enable (scan_en),
+      .clk_out     (clk_seq)
+    );
+
+    always_ff @(posedge clk_seq or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= 8'hFF;
+      end else begin
+        count <= count + 1'b1;
+      end
+    end
+
+    assign dump_seq[ch] = count;
+  end
+
   // -------------------------------------------------------------------------
   // Gather, one more register for the far lanes
   // -------------------------------------------------------------------------
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_gather
     if (FAR_LANES[lane]) begin : g_far
+      logic        clk_hold;
       logic        hold_valid;
       logic [63:0] hold_word;
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           hold_valid <= 1'b0;
-          hold_word  <= '0;
         end else begin
           hold_valid <= gather_valid[lane];
-          hold_word  <= {gather_i[lane], gather_q[lane]};
+        end
+      end
+
+      clock_gate u_cg_hold (
+        .clk_in      (clk),
+        .enable      (gather_valid[lane]),
+        .test_enable (scan_en),
+        .clk_out     (clk_hold)
+      );
+
+      always_ff @(posedge clk_hold or negedge rst_n) begin
+        if (!rst_n) begin
+          hold_word <= '0;
+        end else begin
+          hold_word <= {gather_i[lane], gather_q[lane]};
         end
       end
 
@@ -304,15 +360,31 @@ module readout
     end
   end
 
+  assign gather_take = (|lane_valid) || dump_capture;
+
+  // Gather word, read only with gather_word_valid
+  clock_gate u_cg_gather (
+    .clk_in      (clk),
+    .enable      (gather_take),
+    .test_enable (scan_en),
+    .clk_out     (clk_gather)
+  );
+
+  always_ff @(posedge clk_gather or negedge rst_n) begin
+    if (!rst_n) begin
+      gather_word <= '0;
+    end else begin
+      gather_word <= gather_next;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gather_word       <= '0;
       gather_word_valid <= 1'b0;
       gather_word_last  <= 1'b0;
       gather_count      <= '0;
     end else begin
-      gather_word       <= gather_next;
-      gather_word_valid <= (|lane_valid) || dump_capture;
+      gather_word_valid <= gather_take;
       gather_word_last  <= dump_capture || (gather_count == WORD_COUNT_W'(WORDS_PER_CH-1));
       if (header_write) begin
         gather_count <= '0;
@@ -337,16 +409,59 @@ module readout
     if (!rst_n) begin
       write_count <= '0;
       in_flight   <= '0;
-      for (int entry = 0; entry < TX_DEPTH; entry++) begin
-        entries[entry] <= '0;
-      end
     end else begin
-      if (entry_write) begin
-        entries[write_count[TX_PTR_W-2:0]] <= entry_data;
-      end
       write_count <= write_next;
       in_flight   <= in_flight + TX_PTR_W'(read_issue || dump_capture) - TX_PTR_W'(gather_word_valid);
     end
+  end
+
+  // Low halves
+  // A frame header waits for buffer space, measured against the
+  // transmitter's read pointer on clk_rd, and that test may not drive a gate.
+  // The low halves therefore open in every IDLE cycle of a frame with nothing
+  // in flight, and keep their hold path for those cycles.
+  assign header_window = (step == STEP_IDLE) && frame_active && (in_flight == '0);
+
+  clock_gate u_cg_entry_low (
+    .clk_in      (clk),
+    .enable      (gather_word_valid || dump_capture || header_window),
+    .test_enable (scan_en),
+    .clk_out     (clk_entry_low)
+  );
+
+  always_ff @(posedge clk_entry_low or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int entry = 0; entry < TX_DEPTH; entry++) begin
+        entry_low[entry] <= '0;
+      end
+    end else if (entry_write) begin
+      entry_low[write_count[TX_PTR_W-2:0]] <= entry_data[15:0];
+    end
+  end
+
+  // High halves
+  // Only gathered words write them. A header entry keeps the high half of an
+  // earlier word, which the transmitter never reads.
+  for (genvar entry = 0; entry < TX_DEPTH; entry++) begin : g_entry
+    logic                   clk_entry;
+    logic [TX_ENTRY_W-17:0] high;
+
+    clock_gate u_cg_entry (
+      .clk_in      (clk),
+      .enable      (gather_word_valid && (write_count[TX_PTR_W-2:0] == (TX_PTR_W-1)'(entry))),
+      .test_enable (scan_en),
+      .clk_out     (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry or negedge rst_n) begin
+      if (!rst_n) begin
+        high <= '0;
+      end else begin
+        high <= {gather_word_last, gather_word[63:16]};
+      end
+    end
+
+    assign entry_high[entry] = high;
   end
 
   // rd_phase copies the clk_rd divider. The pointer seen by clk_rd moves only
@@ -369,6 +484,6 @@ module readout
     end
   end
 
-  assign tx_entry = entries[tx_read_ptr[TX_PTR_W-2:0]];
+  assign tx_entry = {entry_high[tx_read_ptr[TX_PTR_W-2:0]], entry_low[tx_read_ptr[TX_PTR_W-2:0]]};
 
 endmodule

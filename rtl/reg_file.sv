@@ -8,6 +8,7 @@ module reg_file
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       engine_rst_n,
+  input  logic                       scan_en,
 
   // Ring handshake
   input  logic [RING_FRAME_BITS-1:0] ring_command,
@@ -119,14 +120,42 @@ module reg_file
   logic [1:0]                 shadow_wait;
   logic [31:0]                shadow_value;
 
+  // Response
+  logic                       response_take;
+  logic [RING_FRAME_BITS-1:0] response_next;
+
+  // Register writes
+  logic                       global_write;
+  logic                       int_len_write;
+  logic                       scratch_write;
+  logic                       shadow_write;
+
   // Load masks
   logic                       deliver;
+  logic                       mask_write;
+  logic                       held_any;
+  logic                       load_any;
+  logic                       held_take;
+  logic                       load_take;
   logic [NUM_CH-1:0]          write_now;
   logic [NUM_CH-1:0]          write_steps;
   logic [NUM_CH-1:0]          write_arm;
   logic [NUM_CH-1:0]          held_now;
   logic [NUM_CH-1:0]          held_steps;
   logic [NUM_CH-1:0]          held_arm;
+
+  // Gated banks
+  logic                       command_take;
+  logic                       decode_take;
+  logic                       clk_command;
+  logic                       clk_decode;
+  logic                       clk_response;
+  logic                       clk_shadow_value;
+  logic                       clk_int_len;
+  logic                       clk_scratch;
+  logic                       clk_shadow_data;
+  logic                       clk_held;
+  logic                       clk_load;
 
   // -------------------------------------------------------------------------
   // Request detect
@@ -285,18 +314,8 @@ module reg_file
       request_seen     <= 1'b0;
       command_seen     <= 1'b0;
       first_command    <= 1'b0;
-      command          <= '0;
-      decoded_status   <= '0;
-      decoded_write    <= 1'b0;
-      decoded_now      <= 1'b0;
-      decoded_shadow   <= 1'b0;
-      decoded_global   <= 1'b0;
-      decoded_index    <= '0;
-      decoded_channel  <= '0;
-      decoded_value    <= '0;
       shadow_wait      <= '0;
       lane_request     <= 1'b0;
-      ring_response    <= '0;
       ring_acknowledge <= 1'b0;
     end else begin
       unique case (step)
@@ -305,24 +324,14 @@ module reg_file
             step          <= STEP_DECODE;
             request_seen  <= request_sync;
             first_command <= !command_seen;
-            command       <= ring_command;
           end
         end
         STEP_DECODE: begin
-          step            <= STEP_EXECUTE;
-          decoded_status  <= verdict;
-          decoded_write   <= (verdict == STATUS_DONE) && (command_op == OP_WRITE);
-          decoded_now     <= (verdict == STATUS_DONE) && (command_op == OP_READ) && is_channel && index[3];
-          decoded_shadow  <= (verdict == STATUS_DONE) && (command_op == OP_READ) && is_channel && !index[3];
-          decoded_global  <= is_global;
-          decoded_index   <= index;
-          decoded_channel <= channel;
-          decoded_value   <= is_global ? global_value : '0;
+          step <= STEP_EXECUTE;
         end
         STEP_EXECUTE: begin
           if (!request_live) begin
-            step          <= STEP_ANSWER;
-            ring_response <= command;
+            step <= STEP_ANSWER;
           end else if (decoded_now) begin
             step         <= STEP_NOW_WAIT;
             command_seen <= 1'b1;
@@ -333,28 +342,19 @@ module reg_file
             shadow_wait  <= 2'd2;
           end else begin
             command_seen <= 1'b1;
-            step <= STEP_ANSWER;
-            if (decoded_status == STATUS_NOOP) begin
-              ring_response <= {STATUS_NOOP, 44'd0};
-            end else if ((decoded_status == STATUS_DONE) && (command_op == OP_READ)) begin
-              ring_response <= {STATUS_DONE, command_addr, decoded_value};
-            end else begin
-              ring_response <= {decoded_status, command_addr, 32'd0};
-            end
+            step         <= STEP_ANSWER;
           end
         end
         STEP_NOW_WAIT: begin
           if (now_ready) begin
-            step          <= STEP_ANSWER;
-            lane_request  <= 1'b0;
-            ring_response <= {STATUS_DONE, command_addr, now_value};
+            step         <= STEP_ANSWER;
+            lane_request <= 1'b0;
           end
         end
         STEP_SHADOW_WAIT: begin
           shadow_wait <= shadow_wait - 1'b1;
           if (shadow_wait == '0) begin
-            step          <= STEP_ANSWER;
-            ring_response <= {STATUS_DONE, command_addr, shadow_value};
+            step <= STEP_ANSWER;
           end
         end
         default: begin
@@ -362,6 +362,103 @@ module reg_file
           ring_acknowledge <= !ring_acknowledge;
         end
       endcase
+    end
+  end
+
+  // Command word
+  assign command_take = (step == STEP_IDLE) && (request_sync != request_seen);
+
+  clock_gate u_cg_command (
+    .clk_in      (clk),
+    .enable      (command_take),
+    .test_enable (scan_en),
+    .clk_out     (clk_command)
+  );
+
+  always_ff @(posedge clk_command or negedge rst_n) begin
+    if (!rst_n) begin
+      command <= '0;
+    end else begin
+      command <= ring_command;
+    end
+  end
+
+  // Decoded command and shadow select
+  assign decode_take = (step == STEP_DECODE);
+
+  clock_gate u_cg_decode (
+    .clk_in      (clk),
+    .enable      (decode_take),
+    .test_enable (scan_en),
+    .clk_out     (clk_decode)
+  );
+
+  always_ff @(posedge clk_decode or negedge rst_n) begin
+    if (!rst_n) begin
+      decoded_status  <= '0;
+      decoded_write   <= 1'b0;
+      decoded_now     <= 1'b0;
+      decoded_shadow  <= 1'b0;
+      decoded_global  <= 1'b0;
+      decoded_index   <= '0;
+      decoded_channel <= '0;
+      decoded_value   <= '0;
+      sh_ch           <= '0;
+      sh_sel          <= '0;
+    end else begin
+      decoded_status  <= verdict;
+      decoded_write   <= (verdict == STATUS_DONE) && (command_op == OP_WRITE);
+      decoded_now     <= (verdict == STATUS_DONE) && (command_op == OP_READ) && is_channel && index[3];
+      decoded_shadow  <= (verdict == STATUS_DONE) && (command_op == OP_READ) && is_channel && !index[3];
+      decoded_global  <= is_global;
+      decoded_index   <= index;
+      decoded_channel <= channel;
+      decoded_value   <= is_global ? global_value : '0;
+      sh_ch           <= channel[1:0];
+      sh_sel          <= index[2:0];
+    end
+  end
+
+  // Response word
+  always_comb begin
+    response_take = 1'b0;
+    response_next = {decoded_status, command_addr, 32'd0};
+    unique case (step)
+      STEP_EXECUTE: begin
+        response_take = !request_live || !(decoded_now || decoded_shadow);
+        if (!request_live) begin
+          response_next = command;
+        end else if (decoded_status == STATUS_NOOP) begin
+          response_next = {STATUS_NOOP, 44'd0};
+        end else if ((decoded_status == STATUS_DONE) && (command_op == OP_READ)) begin
+          response_next = {STATUS_DONE, command_addr, decoded_value};
+        end
+      end
+      STEP_NOW_WAIT: begin
+        response_take = now_ready;
+        response_next = {STATUS_DONE, command_addr, now_value};
+      end
+      STEP_SHADOW_WAIT: begin
+        response_take = (shadow_wait == '0);
+        response_next = {STATUS_DONE, command_addr, shadow_value};
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  clock_gate u_cg_response (
+    .clk_in      (clk),
+    .enable      (response_take),
+    .test_enable (scan_en),
+    .clk_out     (clk_response)
+  );
+
+  always_ff @(posedge clk_response or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_response <= '0;
+    end else begin
+      ring_response <= response_next;
     end
   end
 
@@ -391,8 +488,15 @@ module reg_file
 
   // sh_ch and sh_sel are set in STEP_DECODE. The lanes register the shadow
   // they pick, and the lane word is registered here, so it is ready three
-  // cycles after STEP_EXECUTE.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // cycles after STEP_EXECUTE. Only the wait steps need the register.
+  clock_gate u_cg_shadow_value (
+    .clk_in      (clk),
+    .enable      (step == STEP_SHADOW_WAIT),
+    .test_enable (scan_en),
+    .clk_out     (clk_shadow_value)
+  );
+
+  always_ff @(posedge clk_shadow_value or negedge rst_n) begin
     if (!rst_n) begin
       shadow_value <= '0;
     end else begin
@@ -409,49 +513,76 @@ module reg_file
                      || (decoded_write && decoded_global && (decoded_index == ADDR_SOFT_RESET[3:0])
                          && command_data[SOFT_RESET_SAMPLE_BIT]);
 
+  assign global_write  = execute && decoded_write && decoded_global;
+  assign int_len_write = global_write && (decoded_index == ADDR_INT_LEN[3:0]);
+  assign scratch_write = global_write && (decoded_index == ADDR_SCRATCH[3:0]);
+  assign shadow_write  = execute && decoded_write && !decoded_global && !decoded_index[3];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run     <= CTRL_RESET[CTRL_RUN_BIT];
       dump_en <= CTRL_RESET[CTRL_DUMP_EN_BIT];
-      int_len <= INT_LEN_RESET;
-      scratch <= SCRATCH_RESET;
-    end else if (execute && decoded_write && decoded_global) begin
-      unique case (decoded_index)
-        ADDR_CTRL[3:0]: begin
-          run     <= command_data[CTRL_RUN_BIT];
-          dump_en <= command_data[CTRL_DUMP_EN_BIT];
-        end
-        ADDR_INT_LEN[3:0]: begin
-          int_len <= command_data;
-        end
-        ADDR_SCRATCH[3:0]: begin
-          scratch <= command_data;
-        end
-        default: begin
-        end
-      endcase
+    end else if (global_write && (decoded_index == ADDR_CTRL[3:0])) begin
+      run     <= command_data[CTRL_RUN_BIT];
+      dump_en <= command_data[CTRL_DUMP_EN_BIT];
     end
   end
 
-  // Shadow select and write pulse
+  // INT_LEN
+  clock_gate u_cg_int_len (
+    .clk_in      (clk),
+    .enable      (int_len_write),
+    .test_enable (scan_en),
+    .clk_out     (clk_int_len)
+  );
+
+  always_ff @(posedge clk_int_len or negedge rst_n) begin
+    if (!rst_n) begin
+      int_len <= INT_LEN_RESET;
+    end else begin
+      int_len <= command_data;
+    end
+  end
+
+  // SCRATCH
+  clock_gate u_cg_scratch (
+    .clk_in      (clk),
+    .enable      (scratch_write),
+    .test_enable (scan_en),
+    .clk_out     (clk_scratch)
+  );
+
+  always_ff @(posedge clk_scratch or negedge rst_n) begin
+    if (!rst_n) begin
+      scratch <= SCRATCH_RESET;
+    end else begin
+      scratch <= command_data;
+    end
+  end
+
+  // Shadow write pulse and data
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sh_we    <= '0;
-      sh_ch    <= '0;
-      sh_sel   <= '0;
+      sh_we <= '0;
+    end else begin
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        sh_we[lane] <= shadow_write && (decoded_channel[CH_W-1:2] == (CH_W-2)'(lane));
+      end
+    end
+  end
+
+  clock_gate u_cg_shadow_data (
+    .clk_in      (clk),
+    .enable      (shadow_write),
+    .test_enable (scan_en),
+    .clk_out     (clk_shadow_data)
+  );
+
+  always_ff @(posedge clk_shadow_data or negedge rst_n) begin
+    if (!rst_n) begin
       sh_wdata <= '0;
     end else begin
-      sh_we <= '0;
-      if (step == STEP_DECODE) begin
-        sh_ch  <= channel[1:0];
-        sh_sel <= index[2:0];
-      end
-      if (execute && decoded_write && !decoded_global && !decoded_index[3]) begin
-        for (int lane = 0; lane < NUM_LANES; lane++) begin
-          sh_we[lane] <= (decoded_channel[CH_W-1:2] == (CH_W-2)'(lane));
-        end
-        sh_wdata <= command_data;
-      end
+      sh_wdata <= command_data;
     end
   end
 
@@ -464,38 +595,84 @@ module reg_file
   // acts at the same sample, the first one popped after the cycle in which
   // the write executes. A write in a pop cycle acts at the sample after.
   assign deliver     = (slot == 2'd2);
-  assign write_now   = (execute && decoded_write && decoded_global && (decoded_index == ADDR_LOAD_NOW[3:0]))
+  assign write_now   = (global_write && (decoded_index == ADDR_LOAD_NOW[3:0]))
                      ? command_data[NUM_CH-1:0] : '0;
-  assign write_steps = (execute && decoded_write && decoded_global && (decoded_index == ADDR_LOAD_STEPS[3:0]))
+  assign write_steps = (global_write && (decoded_index == ADDR_LOAD_STEPS[3:0]))
                      ? command_data[NUM_CH-1:0] : '0;
-  assign write_arm   = (execute && decoded_write && decoded_global && (decoded_index == ADDR_LOAD_AT_EPOCH[3:0]))
+  assign write_arm   = (global_write && (decoded_index == ADDR_LOAD_AT_EPOCH[3:0]))
                      ? command_data[NUM_CH-1:0] : '0;
 
   // A cancel is not held for the slot-3 cycle. It reaches the request flags
   // of the lanes in the cycle in which the write executes. Its address comes
   // from the command register, which holds it from the decode step on.
-  assign load_cancel = (execute && decoded_write && decoded_global && (index == ADDR_LOAD_CANCEL[3:0]))
+  assign load_cancel = (global_write && (index == ADDR_LOAD_CANCEL[3:0]))
                      ? command_data[NUM_CH-1:0] : '0;
+
+  // held_any and load_any are 1 while a mask may hold a set bit, so the two
+  // banks are clocked only in the cycles that change them
+  assign mask_write = global_write
+                   && ((decoded_index == ADDR_LOAD_NOW[3:0])
+                       || (decoded_index == ADDR_LOAD_STEPS[3:0])
+                       || (decoded_index == ADDR_LOAD_AT_EPOCH[3:0]));
+  assign held_take  = mask_write || (deliver && held_any);
+  assign load_take  = (deliver && (held_any || mask_write)) || load_any;
 
   always_ff @(posedge clk or negedge engine_rst_n) begin
     if (!engine_rst_n) begin
-      held_now       <= '0;
-      held_steps     <= '0;
-      held_arm       <= '0;
+      held_any <= 1'b0;
+      load_any <= 1'b0;
+    end else begin
+      load_any <= deliver && (held_any || mask_write);
+      if (deliver) begin
+        held_any <= 1'b0;
+      end else if (mask_write) begin
+        held_any <= 1'b1;
+      end
+    end
+  end
+
+  // Held masks
+  clock_gate u_cg_held (
+    .clk_in      (clk),
+    .enable      (held_take),
+    .test_enable (scan_en),
+    .clk_out     (clk_held)
+  );
+
+  always_ff @(posedge clk_held or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
+      held_now   <= '0;
+      held_steps <= '0;
+      held_arm   <= '0;
+    end else if (deliver) begin
+      held_now   <= '0;
+      held_steps <= '0;
+      held_arm   <= '0;
+    end else begin
+      held_now   <= held_now   | write_now;
+      held_steps <= held_steps | write_steps;
+      held_arm   <= held_arm   | write_arm;
+    end
+  end
+
+  // Mask pulses to the lanes
+  clock_gate u_cg_load (
+    .clk_in      (clk),
+    .enable      (load_take),
+    .test_enable (scan_en),
+    .clk_out     (clk_load)
+  );
+
+  always_ff @(posedge clk_load or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
       load_now       <= '0;
       load_steps     <= '0;
       load_epoch_arm <= '0;
     end else if (deliver) begin
-      held_now       <= '0;
-      held_steps     <= '0;
-      held_arm       <= '0;
       load_now       <= held_now   | write_now;
       load_steps     <= held_steps | write_steps;
       load_epoch_arm <= held_arm   | write_arm;
     end else begin
-      held_now       <= held_now   | write_now;
-      held_steps     <= held_steps | write_steps;
-      held_arm       <= held_arm   | write_arm;
       load_now       <= '0;
       load_steps     <= '0;
       load_epoch_arm <= '0;

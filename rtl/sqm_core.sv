@@ -238,6 +238,7 @@ module sqm_core
   engine_ctrl u_engine_ctrl (
     .clk             (clk),
     .rst_n           (rst_engine_n),
+    .scan_en         (scan_en),
     .fifo_sample     (fifo_sample),
     .fifo_empty      (fifo_empty),
     .fifo_pop        (fifo_pop),
@@ -468,6 +469,7 @@ module sqm_core
     .clk          (clk),
     .rst_n        (rst_engine_n),
     .phase_rst_n  (rst_clk_n),
+    .scan_en      (scan_en),
     .frame_start  (frame_start),
     .frame_done   (frame_done),
     .frame_seq    (frame_count[7:0]),
@@ -525,6 +527,7 @@ module sqm_core
     .clk              (clk),
     .rst_n            (rst_clk_n),
     .engine_rst_n     (rst_engine_n),
+    .scan_en          (scan_en),
     .ring_command     (ring_command),
     .ring_request     (ring_request),
     .ring_load        (ring_load),

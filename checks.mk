@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# checks.mk : own checks on the routed layout
+# checks.mk : own checks on the routed layout and the clock gates
 # ---------------------------------------------------------------------------
 ROUTED_DB    ?= $(FLOW)/10_route.odb
 ROUTED_DEF   ?= $(FLOW)/10_route.def
@@ -22,3 +22,33 @@ check-layout: $(ROUTED_DB)
 # Each broken copy of the routed DEF must fail its own item and no other
 check-layout-test: $(ROUTED_DB)
 	python3 tests/cases/bad_layout.py $(ROUTED_DEF) $(dir $(ROUTED_DB))tests/layout $(SPARES_USED)
+
+# ---------------------------------------------------------------------------
+# Clock gates held shut
+# ---------------------------------------------------------------------------
+GATE_SHUT_BUILD := build/gate_shut
+GATE_SHUT_JOBS  ?= 6
+GATE_SHUT_CASE  := tests/cases/gate_shut/idle_gate.sv
+GATE_SHUT        = python3 checks/gate_shut/run.py -j $(GATE_SHUT_JOBS)
+
+.PHONY: gate-shut gate-shut-test
+
+# Every clock gate of the design, held shut, must fail a testbench run
+gate-shut:
+	$(GATE_SHUT) --work $(GATE_SHUT_BUILD) $(CELL_MODELS)
+
+# A clock gate that drives nothing is bound into the core. The check must
+# fail on that gate alone, as a miss.
+gate-shut-test:
+	@mkdir -p $(GATE_SHUT_BUILD)
+	@work=$(GATE_SHUT_BUILD)/idle_gate; log=$$work.log; \
+	if $(GATE_SHUT) --work $$work --extra $(GATE_SHUT_CASE) $(CELL_MODELS) > $$log 2>&1; then \
+	  echo "idle_gate: the check passed a design with an idle gate, see $$log"; exit 1; \
+	fi; \
+	if ! grep -q '^u_core\.u_idle_gate\.u_cg,missed,' $$work/gate_shut.csv 2>/dev/null; then \
+	  echo "idle_gate: the check failed without a miss of u_core.u_idle_gate.u_cg, see $$log"; exit 1; \
+	fi; \
+	if [ $$(grep -c ',missed,\|,error,' $$work/gate_shut.csv) -ne 1 ]; then \
+	  echo "idle_gate: the check reported more than the idle gate, see $$log"; exit 1; \
+	fi; \
+	echo "idle_gate: failed as it must, $$(grep -m1 '^gate_shut: .* missed' $$log)"

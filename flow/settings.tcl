@@ -26,10 +26,13 @@ set row_height    3.78
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
-# Utilization of the free area (core less SRAMs, halos and notch), counted
-# after placement, whose repairs add about 5% to the synthesized cell area
+# Utilization of the free area (core less SRAMs, halos and notch). The
+# core is sized for the cell area after routing, which the placement
+# repairs, the gated clock trees and the hold buffers of release 1.3 take
+# to about 1.09 times the synthesized area (1.08 routed at 55.0%, against
+# the ceiling of 55%).
 set target_util   0.52
-set place_growth  1.05
+set place_growth  1.09
 
 # Pad ring: outer pad edge to die edge holds the bond pads and the seal ring
 set bond_pad      70.0
@@ -218,16 +221,21 @@ set clock_leaf_buffer   sg13g2_buf_4
 # Setup is repaired to 0.75 ns in hand at the tree and at global route, and
 # hold repair keeps that much: with 0.05 ns, sign-off found the slowest path
 # 0.38 ns from its end, a gather word from lane 1 across to the readout.
+# The gated branches of release 1.3 left a scan link from a lane's stage
+# to a dump hold at +0.056 ns in shift mode with 0.10, so hold takes 0.12.
 set setup_margin  0.75
-set hold_margin   0.10
+set hold_margin   0.12
 
 # ---------------------------------------------------------------------------
 # Spare cells
 # ---------------------------------------------------------------------------
 # Groups are dropped on flops until every flop has one within spare_radius,
 # which leaves 20 um for legalization under the 200 um rule. Each group
-# holds two flops, eight gates and two buffers (about 300 um2).
+# holds two flops, nine gates and two buffers (about 310 um2). Two a21oi a
+# group let a change that needs one for each of the 16 channels, as change C6
+# did, take eight groups instead of sixteen.
 set spare_radius   180.0
+set spare_shift    15.0
 set spare_limit    200.0
 set spare_group {
   sg13g2_sdfrbpq_1 2
@@ -235,7 +243,7 @@ set spare_group {
   sg13g2_nor2_2    2
   sg13g2_inv_4     1
   sg13g2_mux2_2    1
-  sg13g2_a21oi_2   1
+  sg13g2_a21oi_2   2
   sg13g2_xor2_1    1
   sg13g2_buf_4     1
   sg13g2_buf_8     1
@@ -263,10 +271,13 @@ set decap_bin      200.0
 # in lane 3's channel state, and 0.55 left one gcell over once the clock
 # tree stopped copying the test clock muxes, so the cut is 0.50. Lane 2's
 # channel state then came out one vertical track short in two gcells, and
-# Metal4, the other vertical layer, gives up fewer of its tracks.
+# Metal4, the other vertical layer, gives up fewer of its tracks. Release
+# 1.3's wider core, at 0.50, left one Metal3 gcell over at the pin-row end of
+# lane 1's I memory or one Metal2 gcell over lane 0's Q memory, so both
+# give up 0.45.
 set layer_adjustments {
-  Metal2 0.50
-  Metal3 0.50
+  Metal2 0.45
+  Metal3 0.45
   Metal4 0.10
   Metal5 0.15
 }

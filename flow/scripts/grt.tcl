@@ -51,6 +51,31 @@ foreach flop [lsort -real -index 1 [lsort -real -index 0 $flops]] {
   if {!$covered} { lappend groups $flop }
 }
 
+# A group dropped on the first flop of a cluster sits at its edge, often in
+# the narrow strip beside an SRAM halo. Each group moves up to spare_shift
+# towards the centre of the flops it covers, which the margin under the
+# 200 um rule allows.
+set shifted {}
+foreach group $groups {
+  lassign $group gx gy
+  set sx 0.0
+  set sy 0.0
+  set members 0
+  foreach flop $flops {
+    lassign $flop x y
+    if {hypot($gx - $x, $gy - $y) <= $spare_radius} {
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      incr members
+    }
+  }
+  set dx [expr {$sx / $members - $gx}]
+  set dy [expr {$sy / $members - $gy}]
+  set step [expr {min(1.0, $spare_shift / max(hypot($dx, $dy), 1e-6))}]
+  lappend shifted [list [expr {$gx + $step * $dx}] [expr {$gy + $step * $dy}]]
+}
+set groups $shifted
+
 # Ties for a list of input pins, at most tie_fanout pins a tie cell
 proc tie_pins {prefix master pins x y} {
   global tie_fanout

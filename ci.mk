@@ -30,26 +30,19 @@ function:
 # ---------------------------------------------------------------------------
 # Whole sign-off
 # ---------------------------------------------------------------------------
-# Release 1.2: release 1.1 rebuilt from its commit, change C6 on its spare
-# cells, the GDS, the project's own checks on the changed layout and
-# netlist, the sign-off command and the hand-off views. Every step runs
-# before the target fails on any of them. Release 1.1 itself is built by
-# 'make signoff' in a checkout of its own commit.
-ECO_LAYOUT = ROUTED_DB=$(ECO)/12_eco.odb ROUTED_DEF=$(ECO)/12_eco.def SPARES_USED=$(ECO)/used.txt
-ECO_NETLIST = $(ECO)/12_eco.v
-
+# The flow from synthesis to the GDS, the project's own checks on the
+# routed layout and netlist, the sign-off command and the hand-off views.
+# Every step runs before the target fails on any of them. Releases 1.1 and
+# 1.2 are built by 'make signoff' in a checkout of their own commits.
 .PHONY: signoff
-signoff: synth
-	$(MAKE) -j2 eco-gds base-gds
+signoff: gds
 	@status=0; \
-	  $(MAKE) check-layout $(ECO_LAYOUT) || status=1; \
-	  $(MAKE) check-layout-test $(ECO_LAYOUT) || status=1; \
-	  $(MAKE) scan-shift NETLIST_FINAL=$(ECO_NETLIST) SCAN_REPORT=$(BASE_FLOW)/reports/scan_chains.txt \
-	    || status=1; \
-	  $(MAKE) fourstate NETLIST_FINAL=$(ECO_NETLIST) || status=1; \
-	  $(MAKE) pins-check PINS_DEF=$(ECO)/12_eco.def || status=1; \
-	  $(MAKE) eco-masks || status=1; \
-	  $(MAKE) eco-masks-test || status=1; \
+	  $(MAKE) check-floorplan || status=1; \
+	  $(MAKE) check-layout || status=1; \
+	  $(MAKE) check-layout-test || status=1; \
+	  $(MAKE) scan-shift NETLIST_FINAL=$(FLOW)/10_route.v || status=1; \
+	  $(MAKE) fourstate NETLIST_FINAL=$(FLOW)/10_route.v || status=1; \
+	  $(MAKE) pins-check PINS_DEF=$(FLOW)/10_route.def || status=1; \
 	  $(SIGNOFF) || status=1; \
-	  $(MAKE) views FLOW=$(ECO) VIEWS_STAGE=12_eco VIEWS_GDS=$(ECO)/13_final.gds || status=1; \
+	  $(MAKE) views || status=1; \
 	  exit $$status

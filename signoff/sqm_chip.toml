@@ -8,25 +8,12 @@ patience = 3
 # ---------------------------------------------------------------------------
 # Files
 # ---------------------------------------------------------------------------
-# Release 1.2: the routed layout of release 1.1 with change C6 on its spare
-# cells, and its GDS with seal ring and fill. The netlist synthesized from
-# the changed RTL is the reference of the equivalence check, register by
-# register.
+# The routed layout, with fill cells and metal fill, and its GDS with seal
+# ring and fill
 [files]
 synth = "build/flow/1_synth.v"
-def   = "build/eco/12_eco.def"
-gds   = "build/eco/13_final.gds"
-
-# ---------------------------------------------------------------------------
-# Metal-only change
-# ---------------------------------------------------------------------------
-# The start is the routed DEF of release 1.1, rebuilt from its commit by its
-# own flow and checked against the sha256 that its sign-off run read.
-[frozen]
-start  = "build/base/src/build/flow/10_route.def"
-keep   = ["base_layers", "ports", "pins", "outline", "clock_tree"]
-layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
-reason = "release 1.2 changes the metal layers below TopMetal1 only, on spare cells placed in release 1.1"
+def   = "build/flow/10_route.def"
+gds   = "build/flow/11_final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -175,3 +162,12 @@ reason = "scan flops and chains are added by the flow after synthesis; functiona
 # drop is taken from them, where the bond wires land. Feed points at the
 # ring nearest to each pad read the same drop (0.381% against 0.377% on
 # VDD, runs/r04_supply_feed.rst), so no [power] sources are listed.
+
+# ---------------------------------------------------------------------------
+# Goals
+# ---------------------------------------------------------------------------
+# Release 1.3 does the work of release 1.2 (73.2 mW at the workload, run S11)
+# for at least 30% less power
+[[goal]]
+figure = "power_mw"
+max    = 51.2

@@ -166,7 +166,10 @@ set via_rc {
 # Sign-off extracts nominal RC and takes 1.12 times its capacitance at the
 # slow corner and 0.88 times at the fast one. The flow's estimates do the
 # same, or long nets with small drivers look 0.3 ns faster than signed off.
-set corner_cap_scale {slow 1.12 fast 0.88}
+# The scan shift scenes are scaled like their corners. Unscaled, hold repair
+# saw chain links between clock branches up to 0.03 ns better at the fast
+# corner than sign-off does, and left them without delay.
+set corner_cap_scale {slow 1.12 fast 0.88 shift_slow 1.12 shift_fast 0.88}
 set signal_rc     {2.07259e-03 1.73072e-04}
 set clock_rc      {2.48603e-03 1.44812e-04}
 
@@ -221,17 +224,15 @@ set clock_leaf_buffer   sg13g2_buf_4
 # Setup is repaired to 0.75 ns in hand at the tree and at global route, and
 # hold repair keeps that much: with 0.05 ns, sign-off found the slowest path
 # 0.38 ns from its end, a gather word from lane 1 across to the readout.
-# The gated branches of release 1.3 left a scan link from a lane's stage
-# to a dump hold at +0.056 ns in shift mode with 0.10, so hold takes 0.12.
 set setup_margin  0.75
-set hold_margin   0.12
+set hold_margin   0.10
 
 # ---------------------------------------------------------------------------
 # Spare cells
 # ---------------------------------------------------------------------------
 # Groups are dropped on flops until every flop has one within spare_radius,
 # which leaves 20 um for legalization under the 200 um rule. Each group
-# holds two flops, nine gates and two buffers (about 310 um2). Two a21oi a
+# holds two flops, nine gates and two buffers (about 320 um2). Two a21oi a
 # group let a change that needs one for each of the 16 channels, as change C6
 # did, take eight groups instead of sixteen.
 set spare_radius   180.0

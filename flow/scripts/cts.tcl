@@ -185,8 +185,10 @@ puts [format "cts: readout registers %.3f ns behind rd_clk at the fast corner, %
 # ---------------------------------------------------------------------------
 # Port delays follow the tree once this is set, so the SDC is read again.
 # Scan shift is timed beside the functional mode, so that hold along the
-# chains is repaired too.
+# chains is repaired too. The shift scenes are new here and take the slow
+# scene's wire values until their own are set.
 read_modes
+set_wire_parasitics
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------

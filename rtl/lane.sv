@@ -84,8 +84,8 @@ module lane
   // Every control input is registered at the lane border, so the lane runs one
   // cycle behind the slot counter. The NCO adders then start from local flops
   // instead of wires from the controller. Only the operand registers of the
-  // channel state take slot, smp_tag, smp_mark and smp_offset directly, a
-  // cycle ahead.
+  // channel state take smp_tag, smp_mark and smp_offset directly, and the
+  // lane's copy of the slot counter, a cycle ahead.
   // The stage runs on clk because shadow writes and load requests must never
   // be lost to a closed gate. The cancel mask bypasses the stage and reaches
   // the request flags, which also run on clk, in its own cycle.
@@ -161,6 +161,19 @@ module lane
     end
   end
 
+  // The lane's own copy of the slot counter, on the same reset, selects the
+  // next channel's entry and shadow, so the engine's counter drives no wide
+  // multiplexers across the core.
+  logic [1:0] ahead_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead_slot <= '0;
+    end else begin
+      ahead_slot <= ahead_slot + 1'b1;
+    end
+  end
+
   // A sample is taken only on a cycle whose closing edge passes the gate, so
   // the request flags on clk stay in step with the rotation.
   logic sample_valid;
@@ -187,7 +200,7 @@ module lane
     .cfg_rst_n       (cfg_rst_n),
     .scan_en         (scan_en),
     .slot            (in_slot),
-    .next_slot       (slot),
+    .next_slot       (ahead_slot),
     .sample_valid    (sample_valid),
     .sample_mark     (in_mark),
     .next_tag        (smp_tag),

@@ -43,6 +43,8 @@ signoff: gds
 	  $(MAKE) scan-shift NETLIST_FINAL=$(FLOW)/10_route.v || status=1; \
 	  $(MAKE) fourstate NETLIST_FINAL=$(FLOW)/10_route.v || status=1; \
 	  $(MAKE) pins-check PINS_DEF=$(FLOW)/10_route.def || status=1; \
+	  $(MAKE) gate-shut || status=1; \
+	  $(MAKE) gate-shut-test || status=1; \
 	  $(SIGNOFF) || status=1; \
 	  $(MAKE) views || status=1; \
 	  exit $$status

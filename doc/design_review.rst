@@ -672,7 +672,161 @@ The table below gives each fault that was shown and its disposition.
        the old value from ``M - 2``, never part of the write.
      - S11M bench
 
-5 Coverage
+5 Review of change C7
+=====================
+
+Change C7 puts a clock gate on every register bank that keeps its value in
+most cycles, keeps the channel state and the prompt sums in place instead of
+rotating them, and removes the hold multiplexers (specification sections 2.4
+and 6.1), for release 1.3. The requirements, the changed specification and a
+description of the change were checked again by working cases through them,
+without the RTL. The table below gives each fault that was shown, its
+disposition once the RTL was read against it, and the test that covers it.
+Where the case does not arise in the RTL, the fix is to the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Last passed
+   * - V36
+     - A load mask written in a slot-2 cycle would be delivered twice if the
+       held masks took the write data directly behind their gate: once with
+       the pulses of that cycle and again four cycles later.
+     - high
+     - Not a fault of the RTL, whose held masks keep their logic behind the
+       gate and clear in a slot-2 cycle ahead of the OR with a write.
+       Section 6.1 now states that a write in a slot-2 cycle goes to the
+       pulses only.
+     - ``+test=loads`` and ``+test=registers`` compare loads and read-back
+       with the model. No run was checked to place a mask write in a slot-2
+       cycle, so the case itself is none (open).
+     - S12 bench
+   * - V37
+     - The write word and the gather word of ``u_hist`` were given as loaded
+       by "an update in S3", which reads as the edge that ends S3 and would
+       write the previous channel's sum after a cycle without an update.
+     - high
+     - Not a fault of the RTL: both gates take the S3 registers
+       (``capture_update``, ``capture_ext``), which hold during S4, so the
+       banks load at the end of S4 from the add result and the DOUT
+       capture. The table now names that edge.
+     - Every run with accumulation compares each histogram frame word by
+       word with the model; ``make gate-shut`` fails a run with each of the
+       eight ``u_hist`` gates held shut.
+     - S12 bench, S12 gate-shut
+   * - V38
+     - A dump from an idle bus could start one ``clk_rd`` cycle late if the
+       transmitter enable saw the buffered entries only after the start
+       edge.
+     - medium
+     - No change of C7: the transmitter, its gate and its enable are those
+       of release 1.2. The case was not run.
+     - none (open)
+     - \-
+   * - V39
+     - The source of a NOW read was not stated. Taken from the S0 operand
+       registers it would return a shadow while a load is pending with
+       ``adc_clk`` stopped.
+     - medium
+     - NOW reads take the entry of the engine's slot through the lane's own
+       slot copy, never the operand registers. Section 6.1 now says so.
+     - The NOW checks of ``+test=workload``, ``bins``, ``overflow`` and
+       ``loads`` compare with the model. A NOW read with a load pending and
+       ``adc_clk`` stopped was not checked to be among them.
+     - S12 bench
+   * - V40
+     - ``lane_clk_en`` has no term for a readout or clear access in flight.
+       With ``adc_clk`` stopped during the last block of a frame, the last
+       read and its zero write could miss their lane edges.
+     - medium
+     - No change of C7: the enable and its terms are those of release 1.2.
+       The case was not run.
+     - none (open)
+     - \-
+   * - V41
+     - "A gate held open changes power only" is false once the hold
+       multiplexers are gone: a shadow field gate held open takes every
+       shadow write of the lane.
+     - medium
+     - Section 6.1 now says that a gate held open is a functional fault for
+       every bank without a hold path, and power-only only where the bank's
+       logic still keeps its value.
+     - none (text); held-open gates are not run
+     - \-
+   * - V42
+     - The prompt sums open in every S2 cycle while the lane runs, also
+       without a sample, and would add a stale contribution twice in the
+       tail periods.
+     - low
+     - Not a fault of the RTL: the contribution is zero without a sample in
+       S1, so the sums add zero, as the rotation of release 1.2 did.
+       Section 6.1 now says so.
+     - The seven script runs compare every prompt dump with the model. A
+       burst with gaps of several slot periods was not checked to be among
+       them.
+     - S12 bench
+   * - V43
+     - The enable of the low halves of the packet buffer entries would hold
+       a path from the ``clk_rd`` read pointer through the space test.
+     - low
+     - Not a fault of the RTL: the enable is ``gather_word_valid``, the dump
+       capture (``step`` and the register ``dump_wait``) and a window of
+       registers on ``clk``. The space test stays in the write decode
+       behind the gate.
+     - RTL read; no timing report of gate enables was written
+     - \-
+   * - V44
+     - The meaning of bit 64 of the packet buffer entries was not stated. A
+       header keeps the high half of an earlier word, and a last-word flag
+       there would end the packet early.
+     - low
+     - Bit 64 is the last-word flag, and the transmitter reads it only for
+       gathered words. Section 6.1 now says so.
+     - Every run with packets compares them with the model.
+     - S12 bench
+   * - V45
+     - The clock and the load cycle of the lane's shadow write data stage
+       were not stated.
+     - low
+     - Section 6.1 states that the stage is on ``clk`` and loads with
+       ``in_sh_we``, from the register file's ``sh_we``.
+     - ``+test=loads`` sweeps a shadow write across a load and compares
+       with the model (row V35).
+     - S12 bench
+   * - V46
+     - "Lane slot plus 2" for the channel in S2 reads wrongly against the
+       engine's slot counter, which runs a cycle ahead.
+     - low
+     - Section 6.1 defines the lane slot as the channel in S0 and gives the
+       channel in S2 as the lane slot minus 2.
+     - none (text)
+     - \-
+   * - V47
+     - The cycle at which ``SAMPLE_COUNT``, ``DROP_COUNT`` and
+       ``FRAME_COUNT`` take a pop or a frame was not stated after the
+       counters were split behind gates.
+     - low
+     - The counters keep the two steps that release 1.2 already had, now
+       behind gates, so a count takes a pop in the same cycle. Section 6.1
+       says so.
+     - ``+test=registers`` and ``+test=exact_cycles`` read the counts.
+     - S12 bench
+   * - V48
+     - Section 8.3 counted 156 shadow bits per channel, and section 10 sized
+       the chains for 6,000 flip-flops.
+     - low
+     - Section 8.3 gives 157 bits. Section 10 derives the chains from the
+       flip-flops of release 1.3.
+     - ``make scan-shift`` flushes every chain of the routed netlist.
+     - S12 scan-shift
+
+6 Coverage
 ==========
 
 The model tests, the twelve bench runs (``workload``, ``bins``, ``resets``,

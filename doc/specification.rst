@@ -301,13 +301,17 @@ S5     SRAM write on port A from falling-edge registers                        E
 The same channel's next read is at ``E+4``, one cycle after its write, so the
 memory needs no bypass. The SRAM inputs need up to 1.2 ns of hold at the slow
 corner and 0.46 ns at the fast corner, which the falling-edge launch meets with
-half a period. The channel state lives in a four-deep rotating register per
-lane whose position 0 holds the channel in S0. Each lane registers the
+half a period. Each channel's state lives in an entry of its own, which is
+clocked only at the end of that channel's S0 with a sample (section 6.1), and
+S0 reads the entry of its slot. Each lane registers the
 sample, the slot and the load masks in an input stage, so the channel of
 slot ``s`` is in S0 in the cycle after the slot counter shows ``s``. Only the
 mask of ``LOAD_CANCEL`` bypasses the input stage (section 2.3). An S0 cycle
-without a sample writes its channel back to the rotation unchanged, whatever
-the operand registers hold.
+without a sample leaves its channel's entry unchanged, whatever the operand
+registers hold. The S0 operand registers take the next channel's entry, or its
+shadow for a load, a cycle ahead, and a 14-bit register on the lane clock
+gives S1 the carrier index, code fraction, chip window and data sign of the
+channel that has just left S0, so no slot select lies ahead of the wipe-off.
 
 Wipe-off uses the top four bits ``p`` of the carrier phase after the load or
 advance, with the tables ``C[p] = round(8 cos(2 pi p / 16))`` and
@@ -632,27 +636,115 @@ crosses as a request toggle with held data and an acknowledge toggle.
 6.1 Clock gates
 ---------------
 
-Each lane has a ``clock_gate`` (``u_cg``), and the readout transmitter has
-one. Every gate is enabled from a register on its own clock and takes
-``scan_en`` as its test enable. A gate passes the rising edge that ends a
-cycle exactly when its enable is 1 in that cycle.
+Every register bank that keeps its value in most cycles is clocked through a
+gate of its own. Every gate is a ``clock_gate``, the kit's latch-based gate
+with a test enable, whose enable is a register, or a decode of registers, on
+the gate's own clock, and whose test enable is ``scan_en``. A gate passes the
+rising edge that ends a cycle exactly when its enable is 1 in that cycle. The
+gates of the lanes and the readout transmitter are listed below. ``c`` is a
+channel of the lane, 0 to 3, and the lane slot is the slot of the channel in
+S0, one cycle behind the engine's slot counter. Every lane gate and its
+enable run on ``clk``, the lane's own gate included.
 
-A lane's gate clocks the rotation of its channel state, the stages S1 to S4,
-the prompt correlators and the two SRAMs. The input stage, the shadows, the
+=================================  =====  ====================================  ===================================================
+Gate                               Count  Registers                             Enable
+=================================  =====  ====================================  ===================================================
+lane ``u_cg``                      4      S1 to S4 stages, S1 view, SRAMs,      ``lane_clk_en``
+                                          dump flags
+``u_readout_tx`` gate              1      readout transmitter                   transmitter enable on ``clk_rd``
+``u_state.g_shadow[c]``, one per   80     one shadow field of channel ``c``     a write of that field to channel ``c``
+field (``u_cg_carr_step`` to              (30 to 32 flip-flops)                 (``in_sh_we``, ``in_sh_ch``, ``in_sh_sel``)
+``u_cg_code_state``)
+``u_state.g_entry[c].u_cg_entry``  16     state entry of channel ``c`` (157)    a sample in S0 (``in_valid`` and ``lane_clk_en``)
+                                                                                with the lane slot equal to ``c``
+``u_prompt.g_sum[c].u_cg_sum``     16     prompt sums of channel ``c`` (64)     ``lane_clk_en`` with the lane slot minus 2 equal to
+                                                                                ``c`` (the channel in S2)
+``u_prompt.g_held[c].u_cg_held``   16     dump holds of channel ``c`` (64)      ``lane_clk_en`` with a dump of channel ``c`` in S1
+``u_hist.u_cg_sum``                4      S4 add result and address (73),       an update in S4, that is ``capture_update``
+                                          loaded at the end of S4               (behind the lane gate)
+``u_hist.u_cg_gather``             4      gather word (64), loaded from the     a readout read in S4, that is ``capture_ext``
+                                          DOUT capture at the end of S4         (behind the lane gate)
+lane ``u_gate_wdata``              4      shadow write data of the input        the lane's ``sh_we`` from the register file, so
+                                          stage (32), on ``clk``                the data stage loads with ``in_sh_we``
+=================================  =====  ====================================  ===================================================
+
+The register file, the engine control and the readout gate every bank of
+eight or more flip-flops that keeps its value in most cycles. Each gate is a
+``clock_gate`` on ``clk`` with ``scan_en`` as its test enable, and its enable is
+a register or a decode of a few registers on ``clk``. The gated flip-flops take
+the write data directly and keep their asynchronous resets. The 43 gates below
+clock 1,231 flip-flops, and each name is relative to its unit in ``u_core``.
+
+================================  =================  ================================================  ========================================================
+Gate                              Unit               Registers (flip-flops)                            Enable, in the cycle before the edge
+================================  =================  ================================================  ========================================================
+``u_cg_command``                  ``u_reg_file``     ``command`` (48)                                  a new ring request is seen in the idle step
+``u_cg_decode``                   ``u_reg_file``     decoded command, ``sh_ch``, ``sh_sel`` (53)       the decode step
+``u_cg_response``                 ``u_reg_file``     ``ring_response`` (48)                            the execute step unless a NOW or shadow read goes on to
+                                                                                                       wait, the NOW wait in the cycle in which the lane shows
+                                                                                                       the channel, or the last shadow wait cycle
+``u_cg_shadow_value``             ``u_reg_file``     ``shadow_value`` (32)                             the shadow wait steps
+``u_cg_int_len``                  ``u_reg_file``     ``INT_LEN`` (32)                                  the execute step of a write to ``INT_LEN``
+``u_cg_scratch``                  ``u_reg_file``     ``SCRATCH`` (32)                                  the execute step of a write to ``SCRATCH``
+``u_cg_shadow_data``              ``u_reg_file``     ``sh_wdata`` (32)                                 the execute step of a shadow write
+``u_cg_held``                     ``u_reg_file``     held ``LOAD_NOW``, ``LOAD_STEPS`` and             the execute step of a write to one of the three, or the
+                                                     ``LOAD_AT_EPOCH`` masks (48)                      slot-2 cycle while a mask is held
+``u_cg_load``                     ``u_reg_file``     mask pulses to the lanes (48)                     the slot-2 cycle while a mask is held or written, and
+                                                                                                       the cycle after a delivery
+``u_cg_sample``                   ``u_engine_ctrl``  ``smp_i``, ``smp_q``, ``smp_tag``, ``smp_mark``,  a sample is popped (slot 3 with the FIFO not empty)
+                                                     ``smp_offset`` (21)
+``u_cg_count_low``                ``u_engine_ctrl``  low steps of ``SAMPLE_COUNT`` and ``DROP_COUNT``  the cycle after a pop
+                                                     (34)
+``u_cg_count``                    ``u_engine_ctrl``  ``SAMPLE_COUNT`` and ``DROP_COUNT`` (64)          the second cycle after a pop
+``u_cg_length_low``               ``u_engine_ctrl``  low step and high half of the remaining length    the cycle after a pop
+                                                     (33)
+``u_cg_length``                   ``u_engine_ctrl``  remaining length (32)                             the second cycle after a pop whose sample starts or
+                                                                                                       continues an integration
+``u_cg_frame_low``                ``u_engine_ctrl``  low step of ``FRAME_COUNT`` (17)                  ``frame_done`` in state READOUT
+``u_cg_frame_count``              ``u_engine_ctrl``  ``FRAME_COUNT`` (32)                              the cycle after that
+``u_cg_clear``                    ``u_engine_ctrl``  clear address (9)                                 state CLEAR
+``u_cg_ext_addr``                 ``u_engine_ctrl``  SRAM read and write addresses to the lanes (18)   state CLEAR or READOUT, or ``ext_en`` set
+``g_entry[k].u_cg_entry``         ``u_readout``      bits 64 to 16 of packet buffer entry k (4 x 49)   a gathered word is written to entry k
+``u_cg_entry_low``                ``u_readout``      bits 15 to 0 of the four entries (64)             a gathered word or a dump header is written, or a frame
+                                                                                                       is in the IDLE step with nothing in flight
+``g_dump_seq[c].u_cg_dump_seq``   ``u_readout``      dump sequence number of channel c (16 x 8)        the channel's dump pulse
+``g_gather[k].g_far.u_cg_hold``   ``u_readout``      gather word of far lane k, 0 and 2 (2 x 64)       the lane's ``gather_valid``
+``u_cg_gather``                   ``u_readout``      gather word (64)                                  a lane word arrives or a dump is captured
+``u_cg_ext_addr``                 ``u_readout``      SRAM read and write addresses (18)                the steps BLOCK_READ and BLOCK_END
+================================  =================  ================================================  ========================================================
+
+A frame header waits for space in the packet buffer, which is measured against
+the transmitter's read pointer on ``clk_rd``. That test cannot drive a gate, so
+the low halves of the entries open in every IDLE cycle of a frame with nothing
+in flight and keep their hold path in those cycles. The high halves are written
+by gathered words only. A header entry therefore keeps the high bits of an
+earlier word, which the transmitter never reads, because it takes only bits 15
+to 0 of a header, and reads bit 64, the last-word flag, only of gathered
+words.
+
+The held load masks keep their own logic behind their gate. A slot-2 cycle
+clears them, also when a mask write executes in it, and that write then goes
+to the pulses only, so each write is delivered once. The counters of the
+engine control keep the two steps that they had without gates, so a count
+takes a pop in the same cycle as before.
+
+A lane's own gate clocks the stages S1 to S4, the S1 view, the dump and
+restart flags of the prompt correlators and the two SRAMs, and the gates of
+the S4 write word and the gather word stand behind it. The input stage, the
 load request and armed flags, the S0 operand registers and the falling-edge
-SRAM input registers run on ``clk``, so a shadow write, a load request or a
-cancel is never lost to a closed gate. The four lanes share one enable,
-``lane_clk_en``, a register in ``engine_ctrl``. It is 1 after ``rst_n`` and
-after every engine reset, and it changes only at the edge that ends a slot-3
-cycle, so a lane gets or misses the four edges of a whole rotation. At that
-edge the enable becomes 1 if any of the conditions below holds in the slot-3
-cycle, and 0 otherwise.
+SRAM input registers run on ``clk``, and the shadows open on ``clk`` for
+their writes, so a shadow write, a load request or a cancel is never lost to
+a closed gate. The four lanes share one enable, ``lane_clk_en``, a register
+in ``engine_ctrl``. It is 1 after ``rst_n`` and after every engine reset, and
+it changes only at the edge that ends a slot-3 cycle, so a lane gets or misses
+the four edges of a whole slot period. At that edge the enable becomes 1 if
+any of the conditions below holds in the slot-3 cycle, and 0 otherwise.
 
 ===============================================  ===============================================================
 Condition in the slot-3 cycle                    Meaning
 ===============================================  ===============================================================
 FIFO not empty                                   a sample is popped in this cycle
-a sample popped in one of the two previous       a tail of two rotations after the last sample
+a sample popped in one of the two previous       a tail of two slot periods after the last sample
 slot-3 cycles
 a lane busy in the previous cycle                the registered OR of the four lanes' ``busy`` outputs
 a NOW read waiting                               from the cycle after the read executes to the cycle in which
@@ -666,22 +758,18 @@ its input stage or in S1, and while a histogram update is in S2 to S4 and
 not yet written. Armed epoch loads and cancels do not make a lane busy,
 because the armed flags run on ``clk``.
 
-The lanes run one cycle behind the slot counter, so the four edges of one
-enable period end the S0 cycles of slots 3, 0, 1 and 2, in that order. A
-closed gate therefore stops the rotation with the slot-3 channel at position
-0 and the slot-0 channel at position 1, where it stands in every cycle in
-which the slot counter shows 0, and the rotation is in step with the counter
-when the gate opens again. The S0 operand registers run on ``clk`` and take
-position 1, or a shadow for a load, in every cycle, so in the last closed
-cycle they take the slot-0 channel for the slot-3 S0 that follows. That S0 never has a sample. Its
-sample would have been popped in the slot-3 cycle that closed the gate, and
-a pop in that cycle opens it. The S0 without a sample writes the slot-3
-channel back unchanged (section 2.4). The first S0 with a sample is that of
-slot 0, in the second cycle of the period that the pop opens, and its
-operands are taken in the first cycle from position 1, which holds the
-slot-0 channel. A
-stopped rotation therefore leaves every channel as it was, however long the
-gate stays closed and whatever opens it again.
+The state entries and the prompt sums are chosen by the slot, not by a
+position in a rotation, so a closed lane gate moves nothing out of step.
+NOW reads take the entry of the engine's slot, which is the channel that S0
+takes next, through the lane's own copy of the slot counter. A prompt sum
+opens in every S2 cycle of its channel while the lane runs, and adds a
+contribution of zero when S2 holds no sample, as the rotation of release 1.2
+did. An
+entry opens only for a sample, and a sample needs ``lane_clk_en``. The prompt
+sums and dump holds take ``lane_clk_en`` into their enables, so they stand
+still exactly when the lane's own registers do. The S0 operand registers take
+the next channel's entry in every cycle, so the first S0 with a sample after
+the gate opens finds its operands ready.
 
 The transmitter's enable is a register on ``clk_rd``, which is 1 after
 ``rst_n``. At every ``clk_rd`` edge it becomes 1 if, before the edge, the
@@ -689,6 +777,14 @@ packet buffer holds an entry that the transmitter has not released, a packet
 is being sent or ``rd_valid`` is 1, and 0 otherwise. The engine reset does not
 reset the enable, so a packet that the reset cuts still gets the edge at
 which ``rd_valid`` returns to 0.
+
+Each gate held shut makes a run of the testbench fail (``make gate-shut``).
+Most gated banks take their data with no hold path, so a gate held open
+there lets the bank take data in cycles where it must hold, which is a
+functional fault. It is a power-only change only where the bank's own logic
+still keeps its value, as for the held load masks and the low halves of the
+packet buffer entries. Hold between gated
+and ungated branches of ``clk`` is met at the fast corner in both modes.
 
 7 Resets
 ========
@@ -850,7 +946,7 @@ power ring.
 
 The plan's figures above rest on an estimate of 6,000 flip-flops. The RTL
 at freeze has 11,566 flip-flops, because every channel keeps 157 running
-bits, 156 shadow bits and 128 prompt and dump bits, and the lane pipelines
+bits, 157 shadow bits and 128 prompt and dump bits, and the lane pipelines
 add about 1,900. The outline was therefore drawn again from the synthesized
 and placed area, as the table below derives. Halos are counted as drawn,
 smaller where a macro is flush with the core edge.
@@ -874,7 +970,30 @@ The core height stays 1.86 mm, set by the three tiles of the west column,
 and the width grows to 2.346 mm. The die is therefore 3.10 x 2.70 mm in
 place of the plan's 2.5 mm.
 
-8.4 Placement of the units
+8.4 Outline of release 1.3
+--------------------------
+
+The clock gates of release 1.3 remove most hold multiplexers, so the cell
+area falls, while the gated clock trees and the hold buffers between gated
+branches add more after placement than before. The floorplan therefore
+sizes the free area for 1.09 times the synthesized cell area at 52%, which
+leaves the routed logic under the ceiling of 55%. The table below gives
+the outline of the release run.
+
+======================  ===============  ===================================================
+Figure                  Value            Derivation
+======================  ===============  ===================================================
+Cell area, synthesized  0.983 mm2        scan flops counted at their scan size
+Free area at 52%        2.060 mm2        0.983 x 1.09 / 0.52
+Free area drawn         2.043 mm2        rectangle less notch, SRAMs and halos
+Core rectangle          4.317 mm2        2.321 x 1.860 mm
+Notch                   0.718 mm2        0.941 x 0.764 mm, 16.6% of the rectangle
+Utilization, placed     50.9%            1.040 mm2 placed / 2.043
+Utilization, routed     54.7%            1.118 mm2 of logic cells / 2.043
+Die                     3.07 x 2.70 mm   8,289,000 um2
+======================  ===============  ===================================================
+
+8.5 Placement of the units
 --------------------------
 
 Each lane has a tile of two SRAMs that face each other across a datapath band.
@@ -930,21 +1049,37 @@ one flat level, so this level takes the whole limit. The targets for decap and
 spare cells are listed below.
 
 ===========  =================================================  ================================================
-Item         Target                                             Size at 0.70 mm2 of cells
+Item         Target                                             Size at 1.14 mm2 of routed cells (release 1.3)
 ===========  =================================================  ================================================
-Decap        at least 4% of standard-cell area, in every        at least 0.028 mm2
+Decap        at least 4% of standard-cell area, in every        at least 0.046 mm2
              region of logic, placed before detailed routing
-Spare cells  groups of flip-flops, gates and buffers with tied  about 0.014 mm2 in about 40 groups on a pitch of
-             inputs, about 2% of cell area, one group within    at most 283 um (200 um x sqrt 2)
-             200 um of every flip-flop
+Spare cells  groups of flip-flops, gates and buffers with tied  about 0.023 mm2 in about 73 groups, one dropped
+             inputs, about 2% of cell area, one group within    wherever a flip-flop lies more than 180 um from
+             200 um of every flip-flop                          every group so far, which leaves 20 um for
+                                                                legalization
 ===========  =================================================  ================================================
+
+The sizes follow the routed cell area of release 1.3, 1.14 mm2 with the
+clock trees, repair and hold buffers, about 1.09 times the synthesized
+area. A spare group holds two scan flip-flops, two each of nand2, nor2 and
+a21oi, one each of inv, mux2 and xor2, and a buf_4 and a buf_8 (about
+320 um2). The second a21oi lets a change that needs one such gate for each
+of the 16 channels, as change C6 did, use eight groups instead of sixteen,
+so that most groups stay unused near every flip-flop.
+
+At the workload, release 1.3 takes at most 51.2 mW, 30% below release 1.2's
+73.2 mW, by the clock gates of section 6.1. The pads driving the readout bus
+into 10 pF take about 12.2 mW of it, which no change of the core can lower.
 
 10 Test
 =======
 
 Every flip-flop is a scan flip-flop in one of eight chains whose lengths
-differ by at most 10%. With about 6,000 flip-flops a chain holds about 750, and
-one load takes 37.5 us at the 20 MHz shift clock. Chains are stitched by
+differ by at most 10%. Release 1.3 has 11,652 scan flip-flops besides the
+spare flip-flops, so a chain holds 1,456 to 1,458, and one load takes
+72.9 us at the 20 MHz shift clock. The flow stitches each chain link within
+one clock branch where it can, and the clock gates are open in shift mode
+through ``scan_en``. Chains are stitched by
 location after a first global placement, and no chain ends on a synchronizer's
 first stage. Under ``test_mode``, ``adc_i[7:0]`` are scan inputs 0 to 7 and
 ``rd_data[7:0]`` are scan outputs 0 to 7 through the ``test_mux`` cells. The

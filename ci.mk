@@ -8,8 +8,8 @@ SIGNOFF := signoff run signoff/sqm_chip.toml -j $(JOBS)
 .PHONY: ci generated model-tests function
 
 # Continuous integration, from an empty build folder
-ci: check-tools generated model-tests function all pins-check check-floorplan-test \
-    equiv early scan-shift scan-shift-test fourstate fourstate-test \
+ci: check-tools generated model-tests function gate-shut gate-shut-test all pins-check \
+    check-floorplan-test equiv early scan-shift scan-shift-test fourstate fourstate-test \
     route check-layout check-layout-test
 
 # Generated files equal what their generators write

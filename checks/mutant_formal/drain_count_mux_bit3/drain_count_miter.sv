@@ -5,8 +5,13 @@ module drain_count_miter
   import sqm_cfg_pkg::*;
   import sqm_regs_pkg::*;
 (
+  // Solver step, the global clock of the formal model
+  (* gclk *)
+  input  logic                   step,
+
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic [FIFO_WORD_W-1:0] fifo_sample,
   input  logic                   fifo_empty,
@@ -58,6 +63,7 @@ module drain_count_miter
   engine_ctrl u_original (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .fifo_sample     (fifo_sample),
     .fifo_empty      (fifo_empty),
     .fifo_pop        (original.fifo_pop),
@@ -97,6 +103,7 @@ module drain_count_miter
   engine_ctrl_mutant u_mutant (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .fifo_sample     (fifo_sample),
     .fifo_empty      (fifo_empty),
     .fifo_pop        (mutant.fifo_pop),
@@ -184,12 +191,12 @@ module drain_count_miter
   // Power-up reset and the claim
   // ---------------------------------------------------------------------------
 
-  // Every register starts at any value, and rst_n is low in the first cycle
-  // only. The outputs are compared in every cycle, the reset cycle included,
-  // and the invariant from the first cycle after it.
+  // Every register and clock gate latch starts at any value, and rst_n is
+  // low in the first step only. The outputs are compared in every step, the
+  // reset step included, and the invariant from the first step after it.
   logic started = 1'b0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step) begin
     started <= 1'b1;
   end
 

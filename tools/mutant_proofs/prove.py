@@ -19,7 +19,6 @@ ROOT = HERE.parent.parent
 # Proofs that hold, each at the level that decides it
 PROOFS = [("sample_timer_bit4", "unit"),
           ("capture_ext_reset", "formal"),
-          ("drain_count_mux_bit3", "unit"),
           ("drain_count_mux_bit3", "formal")]
 
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
@@ -184,6 +183,7 @@ def prove_formal(label, folder, original, mutated, work):
             (work / f"{before.stem}_mutant.sv").write_text(text)
     for path in formal_job(folder).iterdir():
         shutil.copy(path, work)
+    shutil.copy(FORMAL / "kit_cells.sv", work)
 
     passed = True
     for job in sorted(work.glob("*.sby")):

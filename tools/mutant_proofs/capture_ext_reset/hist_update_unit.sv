@@ -81,6 +81,7 @@ module hist_update_unit
     .gated_clk     (lane_clk),
     .rst_n         (rst_engine_n),
     .ram_rst_n     (rst_ram_n),
+    .scan_en       (1'b0),
     .update        (update),
     .update_addr   (update_addr),
     .update_slot   (update_slot),

@@ -26,7 +26,10 @@ signoff`` also ran the layout checks on the patched layout, scan shift and
 the four-state check. S11M ran the bench, coverage and mutant checks on
 commit ``3eee5b3``, whose bench adds the cases of rows V33 and V35. "CI at
 3eee5b3" is the test command of the README on a clean clone of that
-commit. A row marked "none (open)" has no covering test yet.
+commit. S12 is the whole sign-off run of release 1.3, commit ``e1f1a68``
+(``runs/s12_release.rst``), whose ``make signoff`` also held every clock
+gate shut in a testbench run (``make gate-shut``) and flushed the scan
+chains. A row marked "none (open)" has no covering test yet.
 
 .. list-table::
    :header-rows: 1

@@ -1,76 +1,96 @@
 .. ---------------------------------------------------------------------------
-.. release_notes.rst : release 1.2 of sqm_chip
+.. release_notes.rst : release 1.3 of sqm_chip
 .. ---------------------------------------------------------------------------
 
 =========================
-sqm_chip release 1.2
+sqm_chip release 1.3
 =========================
 
 1 Contents
 ==========
 
-Release 1.2 is commit ``f3bdd10`` of the repository, a metal-only change of
-release 1.1 (commit ``842a2c0``). Every cell, its place and orientation, the
-clock tree, the pads, the seal ring, the front-end fill and the top metals
-with their fill are those of release 1.1. Change C6 is wired onto 47 spare
-cells of 16 of the 74 spare groups that release 1.1 placed, and the 141
-nets that it touches are routed again on Metal2 to Metal5.
+Release 1.3 is commit ``e1f1a68`` of the repository, built from RTL through
+the whole flow. It does the work of release 1.2 for 42.0 mW at the workload,
+against 73.2 mW, with the same behaviour at every port, the same register
+map (``ID.VERSION`` 0x02) and the same pads on the same sides in the same
+order. One ``make signoff`` from a clean checkout of that commit, run S12
+(``runs/s12_release.rst``), gave SIGNOFF PASS (30 checks), with the power goal of at most
+51.2 mW among the goals and the lock on the unchanged testbench.
 
-One ``make signoff`` from a clean checkout of that commit, run S11
-(``runs/s11_release.rst``), gave SIGNOFF PASS: 31 checks of the sign-off
-command passed, the ``[frozen]`` check among them, and every own check of the
-project passed on the patched layout and netlist.
-
-2 Change C6
+2 Change C7
 ===========
 
-``LOAD_CANCEL`` is a new write-only register at address 0x00C, a 16-bit
-channel mask. Each set bit disarms that channel's armed epoch load (its bit
-of ``LOAD_AT_EPOCH`` then reads 0), and a written 0 leaves a channel as it
-is. ``ID.VERSION`` reads 0x02 (``ID`` reads 0x534D0210). A cancel acts in
-the clock cycle in which it executes. A cancel that executes before the
-cycle of the channel's marked sample stops the load, and one in that cycle
-comes too late (interface section 6 gives every case, and section 5.2 the
-host's rule). The integration notes give the host sequence "cancel an armed
-load", which the ``loads`` run of the testbench performs.
+Every register bank that keeps its value in most cycles has a clock gate of
+its own, the kit's latch-based gate behind ``clock_gate``, with an enable
+that is a register or a decode of registers on its own clock and
+``scan_en`` as its test enable (specification section 6.1). The banks take
+their data directly, without the hold multiplexers of release 1.2. The
+channel state and the prompt sums stay in place, each channel's entry
+clocked only in its own slot, instead of rotating every cycle. The table
+below gives the power by class in S11 (release 1.2) and S12.
 
-3 Masks that change
-===================
+====================  ========  ========
+Class                 S11 mW    S12 mW
+====================  ========  ========
+Flip-flops            43.46     16.07
+Clock gates           0.02      0.37
+Clock tree buffers    13.59     6.10
+Pads                  12.22     12.23
+SRAMs                 0.81      0.79
+Other logic           3.11      6.44
+Total                 73.21     42.00
+====================  ========  ========
 
-The masks that differ from release 1.1 are listed below, from a layer by
-layer comparison of the two GDS files. Every other layer is identical.
+The synthesized cell count falls from 45,035 to 35,974, and the die from
+3.10 x 2.70 mm to 3.07 x 2.70 mm.
 
-========  ======================================================
-Mask      Change
-========  ======================================================
-Metal2    wires and vias of the touched nets, metal fill around them
-Via1      vias of the touched nets
-Metal3    wires of the touched nets, metal fill around them
-Via2      vias of the touched nets
-Metal4    wires of the touched nets, metal fill around them
-Via3      vias of the touched nets
-Metal5    wires of the touched nets, metal fill around them
-Via4      vias of the touched nets
-========  ======================================================
+3 Pads for the board
+====================
+
+The pads keep their sides and order, and the west pads their positions.
+The die is 30 um narrower, so every east pad moves 30 um west, and the south
+and north pads, spread evenly along the shorter sides, move as listed below
+(bond pin centres, ``doc/pins.rst``). The y coordinates do not change.
+
+=====  =====  ================  ==========  ==========
+No.    Side   Pad               x, 1.2 um   x, 1.3 um
+=====  =====  ================  ==========  ==========
+23     south  ``VSS``           449.0       447.0
+24     south  ``IOVDD``         618.0       614.0
+25     south  ``test_mode``     788.0       782.0
+26     south  ``scan_en``       957.0       949.0
+27     south  ``ring_load``     1126.0      1116.0
+28     south  ``ring_din``      1295.0      1283.0
+29     south  ``ring_clk``      1465.0      1451.0
+30     south  ``VDD``           1634.0      1618.0
+31     south  ``clk``           1803.0      1785.0
+32     south  ``rst_n``         1973.0      1953.0
+33     south  ``epoch``         2142.0      2120.0
+34     south  ``ring_dout``     2312.0      2288.0
+35     south  ``IOVSS``         2481.0      2455.0
+36     south  ``VSS``           2650.0      2622.0
+62     north  ``VSS``           2312.0      2288.0
+63     north  ``VDD``           1804.0      1786.0
+64     north  ``VSS``           1296.0      1284.0
+65     north  ``VDD``           788.0       782.0
+=====  =====  ================  ==========  ==========
 
 4 Rebuilding
 ============
 
-Release 1.2 is rebuilt from a clean checkout of its commit, with ``build``
+Release 1.3 is rebuilt from a clean checkout of its commit, with ``build``
 linked to an empty folder, by one command:
 
 .. code-block:: text
 
    make signoff
 
-It rebuilds release 1.1 from commit ``842a2c0`` into ``build/base`` with that
-commit's own Makefile and stops unless the routed DEF has the sha256 that
-release 1.1's sign-off read. It then applies the change (``make eco``),
-streams the GDS, runs the own checks, compares the masks, runs the sign-off
-command into ``build/signoff/sqm_chip`` and writes the hand-off views of the
-patched layout into ``build/views``. The run took 87 minutes on 8
-cores. Release 1.1 itself is rebuilt by ``make signoff`` in a checkout of
-commit ``842a2c0``.
+It runs the flow from synthesis to the GDS with seal ring and fill, the own
+checks on the routed layout and netlist, the testbench with each clock gate
+held shut, the sign-off command into ``build/signoff/sqm_chip`` and the
+hand-off views into ``build/views``. The run took 121 minutes on 8
+cores. Releases 1.2 (commit ``f3bdd10``) and 1.1 (commit ``842a2c0``) are
+rebuilt by ``make signoff`` in a checkout of their own commits.
 
 5 Hand-off
 ==========
@@ -82,8 +102,8 @@ Item                           Where
 =============================  ================================================
 GDS, LEF, Liberty (3 corners)  ``build/views`` (``make views``), with manifest
 Netlists, SPEF, SDC per mode   ``build/views``
-Timing and IR excerpts         ``runs/s11_timing_ir.txt``
-Pin table and board timing     ``doc/pins.rst`` (unchanged from release 1.1)
+Timing and IR excerpts         ``runs/s12_timing_ir.txt``
+Pin table and board timing     ``doc/pins.rst``
 Register map and C header      ``doc/registers.rst``, ``sw/sqm_regs.h``
 Host sequences, integration    ``doc/interface.rst``, ``doc/integration.rst``
 =============================  ================================================
@@ -91,20 +111,21 @@ Host sequences, integration    ``doc/interface.rst``, ``doc/integration.rst``
 6 Open items
 ============
 
-The items below stay open. The sign-off command judges none of them, and
-``signoff/pending`` is empty.
+The items below stay open. The sign-off command judges none of them in S12.
 
-- The spare groups that change C6 left unused no longer reach every flop
-  within 200 um: the farthest flop lies 376.8 um from one. The 16 groups
-  it used all lie in the middle of the core.
-- Setup at the slow corner is +0.728 ns and hold at the fast corner
-  +0.073 ns in shift mode, release 1.1's own paths, below the margins of
-  the partial run S2 (+0.729 ns and +0.101 ns).
-- The bench checks of review rows V33 and V35 and of the DRAIN length came
-  after the release commit (``3eee5b3``) and ran in S11M, not in S11.
-- Mutants 2, 95 and 97 survive the release draw and are proved equivalent
-  at their units' outputs (``tools/mutant_proofs``); no whole-chip proof
-  finished.
-- Power (73.2 mW at the workload) and the static IR drop (0.383% on VDD)
-  are typical-corner figures with the kit's SRAM power model and no glitch
-  power, and are therefore estimates.
+- At the release bars, where only the design's own testbench counts, the
+  mutant check catches 25 of the 30 mutants of the whole draw, one short of
+  26. The testbench is locked, so no test was added to it. Survivors 1, 98
+  and 102 are proved equivalent at their units (``tools/mutant_proofs``).
+  Survivors 29 and 31 change the readout at the ports: a dump header's
+  sequence number when an odd channel dumps in the cycle in which its even
+  neighbour's dump is captured, and the header of a block whose sum
+  saturates in channel 9. No run of the locked testbench makes either case.
+- Review rows V36, V38, V39 and V40 have no covering test of their own
+  case. V38 and V40 are behaviour of release 1.2 that change C7 leaves as
+  it was.
+- The routed utilization (54.2%) and the placement density above lane 1's
+  I memory (77.0% against 77.5%) stand close to their ceilings.
+- Power (42.0 mW at the workload) and the static IR drop are typical-corner
+  figures with the kit's SRAM power model and no glitch power, and are
+  therefore estimates.

@@ -39,6 +39,13 @@ S10    adf8b16  stopped in drc      +0.728   0.000   +0.073  n/a       n/a    1.
 S10M   b28902f  mutants, coverage   n/a      n/a     n/a     n/a       n/a    n/a         n/a
 S11    f3bdd10  whole sign-off      +0.728   0.000   +0.073  n/a       0      1.168       58,193
 S11M   3eee5b3  mutants, coverage   n/a      n/a     n/a     n/a       n/a    n/a         n/a
+S12A   f571adc  power group         n/a      n/a     n/a     0         n/a    n/a         n/a
+S12B   dcd306a  power group         n/a      n/a     n/a     0         n/a    n/a         n/a
+S12C   1fc377c  slack, power        +0.968   0.000   +0.056  0         n/a    n/a         n/a
+S12D   1aeccc8  slack group         +0.806   0.000   +0.086  0         n/a    n/a         n/a
+S12E   1591fd8  slack group         +0.890   0.000   +0.094  0         n/a    n/a         n/a
+S12P   5c87185  sign-off groups     +0.890   0.000   +0.094  0         n/a    1.131       51,335
+S12    e1f1a68  whole sign-off      +0.890   0.000   +0.094  0         0      1.131       51,335
 =====  =======  ==================  =======  ======  ======  ========  =====  ==========  ======
 
 R01 counts logic cells of the synthesized netlist; R02 and R03 count placed
@@ -87,4 +94,19 @@ gates. S11 is the release run of release 1.2, SIGNOFF PASS
 ``s11_timing_ir.txt``. S11M ran the same groups as S10M on commit
 ``3eee5b3``, whose bench adds the checks of review rows V33 and V35 and of
 the DRAIN length; all passed, with the same mutant figures as S11.
+S12A to S12 are runs of release 1.3, change C7 built from RTL. S12A to S12E
+ran on the working tree at the named commit, which for S12B to S12E also
+held the lane's slot copy that commit ``5c87185`` later took in, and for
+S12C the flow settings that ``1aeccc8`` took in. S12A (lane gates) gave
+50.6 mW at the workload and S12B (S4, gather and write-data gates) 49.6 mW.
+S12C added the gates of the register file, engine control and readout
+(41.7 mW); its shift hold was +0.056 ns on a scan link into a dump hold and
+its routed utilization 55.0%. S12D sized the core for 1.09 times the
+synthesized area and repaired hold to 0.12 ns. S12E mended the shift
+scenes' wire scaling in the flow's hold repair and went back to a margin of
+0.10 ns. S12P ran the layout, timing, equivalence, gate-level simulation
+and IR groups on the layout of S12E, and then the record option, which
+wrote ``signoff.csv`` (commit ``64f52d9``; 42.0 mW). S12 is the release run
+of release 1.3 (``s12_release.rst``), with its timing and IR excerpts in
+``s12_timing_ir.txt``.
 

@@ -989,7 +989,7 @@ Free area drawn         2.043 mm2        rectangle less notch, SRAMs and halos
 Core rectangle          4.317 mm2        2.321 x 1.860 mm
 Notch                   0.718 mm2        0.941 x 0.764 mm, 16.6% of the rectangle
 Utilization, placed     50.9%            1.040 mm2 placed / 2.043
-Utilization, routed     54.7%            1.118 mm2 of logic cells / 2.043
+Utilization, routed     54.2%            1.108 mm2 of logic cells / 2.043
 Die                     3.07 x 2.70 mm   8,289,000 um2
 ======================  ===============  ===================================================
 
@@ -1049,17 +1049,17 @@ one flat level, so this level takes the whole limit. The targets for decap and
 spare cells are listed below.
 
 ===========  =================================================  ================================================
-Item         Target                                             Size at 1.14 mm2 of routed cells (release 1.3)
+Item         Target                                             Size at 1.13 mm2 of routed cells (release 1.3)
 ===========  =================================================  ================================================
-Decap        at least 4% of standard-cell area, in every        at least 0.046 mm2
+Decap        at least 4% of standard-cell area, in every        at least 0.045 mm2
              region of logic, placed before detailed routing
-Spare cells  groups of flip-flops, gates and buffers with tied  about 0.023 mm2 in about 73 groups, one dropped
+Spare cells  groups of flip-flops, gates and buffers with tied  about 0.023 mm2 in 72 groups, one dropped
              inputs, about 2% of cell area, one group within    wherever a flip-flop lies more than 180 um from
-             200 um of every flip-flop                          every group so far, which leaves 20 um for
-                                                                legalization
+             200 um of every flip-flop                          every group so far, then moved up to 15 um
+                                                                towards the flip-flops it covers
 ===========  =================================================  ================================================
 
-The sizes follow the routed cell area of release 1.3, 1.14 mm2 with the
+The sizes follow the routed cell area of release 1.3, 1.13 mm2 with the
 clock trees, repair and hold buffers, about 1.09 times the synthesized
 area. A spare group holds two scan flip-flops, two each of nand2, nor2 and
 a21oi, one each of inv, mux2 and xor2, and a buf_4 and a buf_8 (about

@@ -231,7 +231,8 @@ set hold_margin   0.10
 # Spare cells
 # ---------------------------------------------------------------------------
 # Groups are dropped on flops until every flop has one within spare_radius,
-# which leaves 20 um for legalization under the 200 um rule. Each group
+# and then move up to spare_shift, which leaves 5 um for legalization under
+# the 200 um rule that the global-route stage checks. Each group
 # holds two flops, nine gates and two buffers (about 320 um2). Two a21oi a
 # group let a change that needs one for each of the 16 channels, as change C6
 # did, take eight groups instead of sixteen.

@@ -53,8 +53,8 @@ foreach flop [lsort -real -index 1 [lsort -real -index 0 $flops]] {
 
 # A group dropped on the first flop of a cluster sits at its edge, often in
 # the narrow strip beside an SRAM halo. Each group moves up to spare_shift
-# towards the centre of the flops it covers, which the margin under the
-# 200 um rule allows.
+# towards the centre of the flops it covers, within the margin under the
+# 200 um rule, which is checked below on the legalized groups.
 set shifted {}
 foreach group $groups {
   lassign $group gx gy

@@ -22,12 +22,16 @@ board and the host need beyond them.
 Every sequence given here is one that a run of the top-level testbench
 performs (``+test=NAME``), or that ``make scan-shift`` performs for the scan
 test, and the run is named with it. The chip is signed off (section 14).
-Figures of the layout come from S11, the whole sign-off run of release 1.2,
-which built commit ``f3bdd10`` from a clean checkout and ran the sign-off
-command and the project's own checks on it. Release 1.2 is the layout of
-release 1.1 with change C6 made on its spare cells and metal layers.
-Figures that rest on a typical-only or abstract model are marked as
-estimates.
+Figures of the layout come from S12, the whole sign-off run of release 1.3,
+which built commit ``e1f1a68`` from a clean checkout, from the RTL to the
+GDS, and ran the sign-off command and the project's own checks on it.
+Release 1.3 behaves at its ports and registers as release 1.2 does. It
+gates the clock of every register bank that keeps its value in most cycles
+(specification, section 6.1), which cuts the power at the workload from
+73.2 mW to 42.0 mW. The die is 30 um narrower, so the east pads move 30 um
+west and the south and north pads up to 28 um, each on its own side and in
+its own order (release notes, section 3). Figures that rest on a
+typical-only or abstract model are marked as estimates.
 
 The main figures are listed below.
 
@@ -41,10 +45,10 @@ Readout                    16 bits at 60 MHz (``clk/2``)           specification
 Channels, SRAMs            16, eight of 512 x 32 bits              specification
 Supplies                   1.2 V core, 3.3 V I/O                   pin table
 Pads                       65 (45 signal, 20 supply)               pin table
-Die                        3.10 x 2.70 mm                          pin table
-Power at the workload      73.2 mW (estimate)                      S11
-Setup and hold slack       +0.728 ns and +0.073 ns                 S11
-Static drop                0.383% VDD, 0.339% VSS (estimate)       S11
+Die                        3.07 x 2.70 mm                          pin table
+Power at the workload      42.0 mW (estimate)                      S12
+Setup and hold slack       +0.890 ns and +0.094 ns                 S12
+Static drop                0.189% VDD, 0.171% VSS (estimate)       S12
 =========================  ======================================  ======================
 
 2 Clocks
@@ -60,7 +64,7 @@ ADC. ``adc_clk`` is then exactly ``clk/4``. The FIFO level stays constant and
 absorbs up to seven sample periods (233 ns) of phase wander between the two
 clocks without a drop. The ``+test=workload`` run plays samples at exactly
 four ``clk`` periods and counts no drop. It measured a sustained rate of
-30.0 Msps in S11.
+30.0 Msps in S12.
 
 With independent oscillators the FIFO fills whenever ``adc_clk`` runs faster
 than ``clk/4``. The table below gives the drop rate for some tolerances at a
@@ -208,10 +212,10 @@ all 16 channels in each 1 ms code period takes 33 frames (section 5.3), so a
 chain of up to six chips carries it.
 
 The ring's input and output budgets of the pin table are 50 ns each in the
-100 ns period. In S11 ``ring_dout`` changed at most 7.1 ns after
+100 ns period. In S12 ``ring_dout`` changed at most 7.2 ns after
 ``ring_clk`` rose at the pins (slow corner, into 10 pF), and its hold slack
 at the fast corner was 2.26 ns. ``ring_din`` needed no hold beyond the
-rising edge, with a hold slack of +0.29 ns at the fast corner for an input
+rising edge, with a hold slack of +0.32 ns at the fast corner for an input
 that changes at the edge. Between neighbouring chips the hold is therefore
 the limit. The board must deliver ``ring_clk`` to a chip less than 2.2 ns,
 plus the delay of the ``ring_dout`` trace that feeds it, after it reaches the
@@ -397,8 +401,8 @@ samples, so these figures follow from the rules above and are not simulated.
 The readout bus is source-synchronous. ``rd_data``, ``rd_valid`` and
 ``rd_first`` change with the rising edge of ``rd_clk`` and the board captures
 them at the next rising edge, as the testbench's monitor does in every run.
-The budget at the pins is that of the pin table. In S11 the outputs changed
-0.51 ns (fast corner) to 4.5 ns (slow corner) after ``rd_clk`` rose at the
+The budget at the pins is that of the pin table. In S12 the outputs changed
+0.51 ns (fast corner) to 4.7 ns (slow corner) after ``rd_clk`` rose at the
 pins, into 10 pF, so a receiver has about 12 ns of setup and 0.51 ns of hold
 before trace skew. ``rd_clk`` should be routed with the bus and matched to it.
 
@@ -497,11 +501,13 @@ host reloads the channels at the next epoch.
 ============
 
 Under ``test_mode`` every domain runs on ``clk``, the reset synchronizers pass
-``rst_n`` straight through and the soft resets are blocked. Eight chains run
-from ``adc_i[k]`` to ``rd_data[k]`` and hold 1,448 to 1,449 flip-flops (own
-checks of S11 on the routed layout). ``make scan-shift`` traces
-every chain in the netlist and shifts it with the conditions below, from
-flip-flops at unknown values.
+``rst_n`` straight through and the soft resets are blocked. The clock gates
+take ``scan_en`` as their test enable, so every gate passes every edge while
+the chains shift. Eight chains run from ``adc_i[k]`` to ``rd_data[k]`` and
+hold 1,456 to 1,458 flip-flops (own checks of S12 on the routed layout). The
+144 flip-flops of the spare groups have tied inputs and stand in no chain.
+``make scan-shift`` traces every chain in the netlist and shifts it with the
+conditions below, from flip-flops at unknown values.
 
 ===================================  =========================================================
 Signal                               Condition
@@ -515,16 +521,16 @@ Signal                               Condition
 inputs
 ===================================  =========================================================
 
-Each chain is fed three times the longest chain's length (4,347 cycles), and
+Each chain is fed three times the longest chain's length (4,374 cycles), and
 a chain of ``L`` flip-flops must give out every bit exactly ``L`` cycles after
-it went in. One load of the longest chain takes 72.45 us. The first flip-flop
+it went in. One load of the longest chain takes 72.9 us. The first flip-flop
 of each chain is clocked on the falling edge, so a scan input must be stable
 across the falling edge of ``clk``. The simulation has no cell delays, and its
 output strobe at 10 ns stands for any time after the outputs settle. On a
 tester the timing follows the shift-mode constraints, in which a scan input
 may change up to 20 ns after the rising edge and a scan output is valid in
 the last 20 ns before the next one. The flush passed on the routed netlist
-of S11. The check covers shifting only. Capture cycles and test patterns are
+of S12. The check covers shifting only. Capture cycles and test patterns are
 not simulated, and shift timing is left to static timing.
 
 11 Board load and pads
@@ -539,8 +545,8 @@ output pad as a board load (``[[timing.macro_pin]]``), and the electrical
 check holds it to the range of its tables in place of the limit. The delays
 at 10 pF are read within the characterized range, not extrapolated, and the
 output budgets hold with them at every corner. The readout's setup slack was
-+4.68 ns at the slow corner and its hold slack +0.51 ns at the fast corner
-(S11), and the electrical check passed in S11. The pad's
++4.50 ns at the slow corner and its hold slack +0.51 ns at the fast corner
+(S12), and the electrical check passed in S12. The pad's
 tables give rise and fall times of about 3.5 to 3.8 ns at 10 pF at the slow
 corner, which the receivers on the board must accept.
 
@@ -555,23 +561,44 @@ keeps the board's hold (specification, section 6).
 12.1 Power
 ----------
 
-Power was computed in S11 on the routed netlist with extracted parasitics and
+Power was computed in S12 on the routed netlist with extracted parasitics and
 the activity of ``+test=workload``, at the typical corner (1.2 V, 25 C). It is
 an estimate, for three reasons. The analysis uses the typical corner only.
 The SRAM power comes from the kit's scalar energies per access, and the
 activity comes from a simulation without cell delays, so glitches are left
-out. The split is listed below.
+out. The split below sums the sign-off command's power of each instance by
+cell class (``flow/power_table.py``).
 
-=========================  =========
-Group                      Power
-=========================  =========
-Sequential cells           43.5 mW
-Clock network              13.7 mW
-Pads                       12.2 mW
-Combinational cells        3.0 mW
-SRAMs                      0.8 mW
-Total                      73.2 mW
-=========================  =========
+==================  ========  ========  ===================================================
+Class               Cells     Power     Contents
+==================  ========  ========  ===================================================
+Flip-flops          11,796    16.07 mW  the 11,652 scan flip-flops of the chains and the
+                                        144 of the spare groups
+Clock gates         188       0.37 mW   the gates of the specification, section 6.1
+Clock tree buffers  2,447     6.10 mW   the buffers that the clock tree builder adds
+Pads                65        12.23 mW  signal and supply pads, mostly the 20 outputs
+                                        driving 10 pF
+SRAMs               8         0.79 mW   the histogram memories
+Other logic         129,134   6.44 mW   logic gates, placement, repair and hold buffers,
+                                        the spare groups' gates, and the tie, filler,
+                                        decap, antenna and pad filler cells
+Total                         42.00 mW
+==================  ========  ========  ===================================================
+
+Of the other logic, 94,648 cells are tie, filler, decap, antenna and pad
+filler or corner cells, which draw 3 uW together. The few buffers that the
+flow places on clock paths under names of its own (at the divider, the
+readout clock and the SRAM clock pins) and the clock multiplexers also
+count as other logic, with 0.1 mW together.
+
+Release 1.2 took 73.2 mW in S11, and release 1.3 stays within its goal of
+at most 51.2 mW (specification, section 9). Its clock gates stop a bank and
+its part of the clock tree in every cycle in which the bank keeps its
+value. The channel state and the prompt sums now stay in place instead of
+rotating, and each channel's entry is clocked only in its own slot. The
+selects that read the entries in place are most of the rise of the other
+logic, from 3.11 mW in S11 to 6.44 mW. The pads take the same 12.2 mW as
+before, now 29% of the total.
 
 The figure is the mean over the whole run of 623.1 us, which includes the
 ring programming and the frame readout. Samples flow for about 174 us of it,
@@ -583,40 +610,42 @@ all channels accumulate is not reported on its own.
 
 The limit is 2% of the supply at 1.25 times the workload's power, which is
 1.6% at the workload's own power. The design is one flat level and takes the
-whole limit. S11 fed VDD and VSS at the bond pins of their six supply pads
+whole limit. S12 fed VDD and VSS at the bond pins of their six supply pads
 each, where the bond wires land, and found the drops below at the
 workload's power of section 12.1.
 
 ======  ==============  =======  =====
 Net     Drop            Limit    Run
 ======  ==============  =======  =====
-VDD     0.383%, 4.6 mV  1.6%     S11
-VSS     0.339%, 4.1 mV  1.6%     S11
+VDD     0.189%, 2.3 mV  1.6%     S12
+VSS     0.171%, 2.1 mV  1.6%     S12
 ======  ==============  =======  =====
 
 The drop is static and rests on the estimated power. It scales with the
-current, so it stays within the limit up to 4.1 times that power. The pads'
+current, so it stays within the limit up to 8.4 times that power. The pads'
 own current is left out, and IOVDD and IOVSS feed no logic cell or SRAM, so
 no drop is computed for them.
 
 12.3 Decap and spare cells
 --------------------------
 
-``make check-layout`` on the routed layout of S11 gives the figures below.
+``make check-layout`` on the routed layout of S12 gives the figures below.
+Each of the 72 spare groups holds two a21oi, so that a change needing one
+such gate per channel uses eight groups instead of sixteen. No change has
+used a spare yet.
 
 =================================  ==================================  ===============================
 Item                               Measured                            Target
 =================================  ==================================  ===============================
-Decap share of cell area           4.52%                               at least 4%
-Decap in 200 um bins with logic    in all 83 bins, least 1.0% of the   present in every region of
+Decap share of cell area           4.46%                               at least 4%
+Decap in 200 um bins with logic    in all 80 bins, least 0.3% of the   present in every region of
                                    bin's logic                         logic
-Spare cells                        1.93% of cell area in 74 groups     about 2%
-Farthest flip-flop from a group    179.5 um                            at most 200 um
-Spare inputs tied                  2,043 of 2,043 of the unused        all
-                                   spares, 103 of 103 of the 47 used
-                                   ones on logic
-Reach of the unused groups         farthest flip-flop 376.8 um, 58 of  none (section 14.4)
-                                   74 groups unused
+Spare cells                        2.03% of cell area, 1,296 cells in  about 2%
+                                   72 groups
+Farthest flip-flop from a group    186.5 um                            at most 200 um
+Spare inputs tied                  2,304 of 2,304                      all
+Reach of the unused groups         farthest flip-flop 186.5 um, 72 of  at most 200 um
+                                   72 groups unused
 =================================  ==================================  ===============================
 
 12.4 Corners
@@ -626,19 +655,22 @@ Timing is checked at slow (1.08 V, 125 C) for setup and at fast (1.32 V,
 -40 C) for hold, and the typical corner is run as well. The kit gives the SRAM's
 fast view only at -55 C, so the fast corner uses that view for the SRAMs.
 Hold at the SRAM pins at the fast corner therefore rests on a view 15 C
-colder than the rest of the corner. The worst hold path of S11 at the fast
-corner (+0.073 ns) touches no SRAM, and the least hold slack of a path that
-starts or ends at an SRAM pin was +2.11 ns.
+colder than the rest of the corner. The worst hold path of S12 at the fast
+corner (+0.094 ns), from the S3 capture to the S4 address register of lane
+1, runs between two gated branches of the clock tree and touches no SRAM.
+The least hold slack of a path that starts or ends at an SRAM pin was
++2.07 ns.
 
 13 Reserved notch
 =================
 
-The core is an L. Its north-east corner, 0.954 x 0.764 mm or 16.6% of the
+The core is an L. Its north-east corner, 0.941 x 0.764 mm or 16.6% of the
 core rectangle, holds no cells, rows, power grid or routing and is
-obstructed from Metal1 to TopMetal2 (own checks of S11 on the routed
+obstructed from Metal1 to TopMetal2 (own checks of S12 on the routed
 layout). It is kept for the on-die ADC of the next revision, so
-that the pinout and the board carry over (specification, section 8). About
-four east signal pads face the notch, and their wires run outside the core.
+that the pinout and the board carry over (specification, section 8). Five
+east signal pads (``rd_data[11]`` to ``rd_data[15]``) face the notch, and
+their wires run outside the core.
 
 14 Verification status
 ======================
@@ -685,30 +717,21 @@ The following are needed by the board or the host, and no run performs them:
 - a bin that saturates, with the flag in its block header
 - scan capture cycles and test patterns
 
-14.3 Sign-off run S11
+14.3 Sign-off run S12
 ---------------------
 
-The chip is signed off. S11 is one ``make signoff`` from a clean checkout
-of commit ``f3bdd10``, release 1.2. It rebuilt release 1.1 from commit
-``842a2c0`` with that commit's own flow and found its routed layout with
-the sha256 that S9 had read (``a35a5985c9d1``). Change C6 was then made on
-that layout with 47 spare cells of 16 groups, and the 141 nets that the
-change touches were routed again. The run streamed the GDS with seal ring
-and fill and ran the project's own checks on the patched layout, the scan
-shift and four-state checks on its netlist, the sign-off command and the
-hand-off views. It took 87 minutes. The command ended in SIGNOFF PASS with
-31 checks passed, ``frozen`` included. Three checks do not apply to this
-configuration (``rebuilt``, ``levels`` and ``faults``). Every own check
-passed.
+The chip is signed off. S12 is one ``make signoff`` from a clean checkout
+of commit ``e1f1a68``, release 1.3, with an empty build folder. It
+synthesized the RTL, took it through the flow to a routed layout and a GDS
+with seal ring and fill, and ran the project's own checks on the routed
+layout, the scan shift and four-state checks on its netlist, the testbench
+with each clock gate held shut, the sign-off command and the hand-off views.
+It took 121 minutes. The command ended in SIGNOFF PASS with 30 checks
+passed, ``goals`` with the power goal of at most 51.2 mW among them. Four
+checks do not apply to this configuration (``frozen``, ``rebuilt``,
+``levels`` and ``faults``). Every own check passed.
 
-The ``frozen`` check holds the patched layout to release 1.1. It found no
-change in the base layers, ports, pins, outline, clock tree, TopMetal1,
-TopMetal2, TopVia1 and TopVia2, and no cell added, removed, moved or
-resized. Compared layer by layer with the GDS of release 1.1, the masks of
-Metal2 to Metal5 with their fill and of Via1 to Via4 changed, and every
-other layer is identical.
-
-The results of S11 are listed below.
+The results of S12 are listed below.
 
 ===================================  ======  ===================================================
 Check                                Result  Figure
@@ -716,60 +739,65 @@ Check                                Result  Figure
 Testbench on the RTL                 passed  12 runs, 30.0 Msps sustained
 Gate-level runs                      passed  12 runs on the synthesized and the final netlist,
                                              each from four start states
-Coverage                             passed  lines 99.2%, branches 97.7%
-Mutants                              passed  96.7% of all, 90.0% of control, and 93.3% and 85.0%
+Coverage                             passed  lines 99.3%, branches 98.0%
+Mutants                              passed  90.0% of all, 90.0% of control, and 83.3% and 85.0%
                                              without the extra bench of the lane clock gates
-Equivalence to synthesis and RTL     passed  20 outputs and 11,590 registers, functional mode
+Equivalence to synthesis and RTL     passed  20 outputs and 11,656 registers, functional mode
 Clock-domain crossings               passed  293 crossings, each listed
-Frozen layout of release 1.1         passed  9 of 9 items unchanged, 0 cells added, removed,
-                                             moved or resized, 141 nets routed again
-Setup and hold, both modes           passed  +0.728 ns (slow corner), +0.073 ns (fast corner)
-Clock trees and port skew            passed  clock slew at most 117.3 ps, limit 150 ps
+Clock gates held shut                passed  each of the 188 gates fails a testbench run, and an
+                                             idle gate added to a copy is reported as missed
+Setup and hold, both modes           passed  +0.890 ns (slow corner), +0.094 ns (fast corner)
+Clock trees and port skew            passed  clock slew at most 121.6 ps, limit 150 ps
 Slew, capacitance and fanout         passed  no pin over its limit
 Placement, routing and antennas      passed  0 router violations, 0 antenna violations
-Power grid and static IR drop        passed  0.383% VDD, 0.339% VSS (estimate)
-Power                                passed  73.2 mW (estimate)
-LVS                                  passed  155,681 instances, 58,769 nets, 49 ports
+Power grid and static IR drop        passed  0.189% VDD, 0.171% VSS (estimate)
+Power and goals                      passed  42.0 mW (estimate), goal at most 51.2 mW
+LVS                                  passed  143,638 instances, 51,913 nets, 49 ports
 DRC with pads, seal ring and fill    passed  0 markers, density within rules on every layer
-Masks against release 1.1            passed  Metal2 to Metal5 and Via1 to Via4 changed, the 27
-                                             fixed layers identical, also shown failing on a
-                                             broken copy
 Figure record                        passed  16 of 16 items against ``runs/signoff.csv``
-Floorplan, decap and spare checks    passed  sections 12.3 and 13, each also shown failing on a
-                                             broken copy
+Floorplan, decap and spare checks    passed  sections 12.3 and 13, and seven broken copies of
+                                             the layout each fail their own check
 Scan shift and four-state check      passed  8 chains, outputs known from 300 ns
 Hand-off views                       passed  LEF, Liberty and SPEF of every corner read back
 ===================================  ======  ===================================================
 
-S11 starts from the layout that S9 signed off for release 1.1. The first
-patch of change C6 had +0.682 ns of setup at sign-off (run S10A) until it
-reused the start's own decodes. The whole run S10 was stopped in its DRC
-once the rehearsal S10D had shown the views taking the layout of release
-1.1 for the patched one, which commit ``f3bdd10`` corrects. The records are
-in ``runs/``.
+Runs S12A to S12E measured the power and slack of the clock gates, part by
+part, on the working tree before the release commit. S12 rebuilt the routed
+layout of S12E with the same sha256 (``2c66124bc91f``). The records are in
+``runs/``.
 
 14.4 Open items
 ---------------
 
-The items below are open after S11.
+The items below are open after S12.
 
 ======================================  ==============  ================================================
 Item                                    State           Reason
 ======================================  ==============  ================================================
-Mutants 2, 95 and 97                    proved          They survive the release bars. Each is proved
-                                        equivalent      equivalent at its unit's outputs
-                                                        (``tools/mutant_proofs``), and no whole-chip
+Mutant bar of a release                 one short       By the design's own testbench alone, which
+                                                        binds at a release, 25 of the 30 mutants of the
+                                                        whole draw are caught (83.3%), one short of the
+                                                        85% bar. The 17 of 20 control mutants (85.0%)
+                                                        meet their bar of 70%. The testbench is locked,
+                                                        so no test was added to it.
+Mutants 1, 98 and 102                   proved          Each is proved equivalent at its unit's outputs
+                                        equivalent      (``tools/mutant_proofs``), and no whole-chip
                                                         proof finished.
-Mutants 5 and 102                       caught by the   They hold a lane clock gate open. The extra
+Mutants 29 and 31                       survive         They change a port only under inputs that no
+                                                        run applies, and ``tools/mutant_proofs`` gives
+                                                        a sequence for each. Mutant 31 drops the
+                                                        saturation flag of channel 9, and no run
+                                                        saturates a bin (section 14.2).
+Mutants 5, 11 and 105                   caught by the   They hold a lane clock gate open. The extra
                                         extra bench     bench of the lane clock gates catches them in
-                                                        S11, but it does not count at a release.
-Bench of review rows V33 and V35        run in S11M     These checks and that of the DRAIN length
-                                                        came in commit ``3eee5b3``, after the release
-                                                        commit, and ran in S11M (bench, coverage and
-                                                        mutants on that commit), not in S11.
-Unused spare groups                     over 200 um     The groups that no change has used are no
-                                                        longer within 200 um of every flip-flop. The
-                                                        farthest flip-flop lies 376.8 um from one.
+                                                        S12, but it does not count at a release.
+Review rows V36, V38, V39 and V40       no run of the   No run was checked to perform the case of each
+                                        case            row (design review table). V38 and V40 are
+                                                        behaviour of release 1.2 that release 1.3
+                                                        leaves as it was.
+Routing margin                          close to the    The routed utilization is 54.2% against 55%,
+                                        ceiling         and the placement density above lane 1's I
+                                                        memory 77.0% against 77.5%.
 Sequences that no run performs          no run          Listed in section 14.2.
 Power and IR drop                       estimate        Typical corner only, scalar SRAM energies,
                                                         activity without cell delays (section 12.1).

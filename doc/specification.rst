@@ -1103,8 +1103,8 @@ The lesser points of the design review are answered as follows.
   the reference model and ``sw/sqm_bin_counts.h`` give the exact counts.
 - The east side needs more I/O supply than the north, so two I/O supply pairs
   are on the east and the north carries core supplies only.
-- About four east signal pads face the notch, and their wires run outside the
-  core between its edge and the pads.
+- Five east signal pads (``rd_data[11]`` to ``rd_data[15]``) face the notch,
+  and their wires run outside the core between its edge and the pads.
 - A 32-bit bin sum can reach its limit at full scale well within a default
   integration, so sums saturate with a sticky flag and section 5.1 gives the
   longest safe integration.

@@ -113,7 +113,8 @@ Host sequences, integration    ``doc/interface.rst``, ``doc/integration.rst``
 
 The items below stay open. The sign-off command judges none of them in S12.
 
-- At the release bars, where only the design's own testbench counts, the
+- By the design's own testbench alone, which is what binds at the release
+  bars (``signoff run --release``, not run for release 1.3), the
   mutant check catches 25 of the 30 mutants of the whole draw, one short of
   26. The testbench is locked, so no test was added to it. Survivors 1, 98
   and 102 are proved equivalent at their units (``tools/mutant_proofs``).

@@ -195,7 +195,8 @@ release 1.2 (0.50), and routes with none at 0.45 on both layers.
 5 Not checked or open
 ---------------------
 
-- At the release bars, where only the design's own testbench counts, the
+- By the design's own testbench alone, which is what binds at the release
+  bars (``signoff run --release``, not run for release 1.3), the
   mutant check catches 25 of 30 mutants of the whole draw, one short of 26.
   The extra bench of the lane gates catches two more, so the check passes
   in this run (27 of 30 and 2 proved equivalent; control 18 of 20).

@@ -86,7 +86,8 @@ there are in [runs/runs.rst](runs/runs.rst).
 
 Open, none of which the sign-off command judges in S12:
 
-- At the release bars, where only the design's own testbench counts, the
+- By the design's own testbench alone, which is what binds at the release
+  bars (`signoff run --release`, not run for release 1.3), the
   mutant check catches 25 of the 30 mutants of the whole draw, one short of
   26; the testbench is locked, so no test was added to it. Of the
   survivors, 1, 98 and 102 are proved equivalent at their units, and 29 and

@@ -22,9 +22,9 @@ register map (version 0x02) and the pin order are those of release 1.2. One
 with the power goal of 51.2 mW, the lock on the unchanged testbench, every
 own check, every gate held shut and every hand-off view. Later commits add
 the mutant proofs of this draw and the documents of the release; CI
-(`.ci/run`) passed on a clean clone of `a05747c`, whose code equals the
-release commit's with the gate-shut check added to the test command, in
-29 minutes.
+(`.ci/run`) passed on clean clones of `a05747c`, whose code equals the
+release commit's with the gate-shut check added to the test command (29
+minutes), and of `35be891`, the release documents included (27 minutes).
 
 Releases 1.2 (commit `f3bdd10`, run S11) and 1.1 (commit `842a2c0`, run
 S9) are built by `make signoff` in a checkout of their own commits; release

@@ -52,3 +52,13 @@ gate-shut-test:
 	  echo "idle_gate: the check reported more than the idle gate, see $$log"; exit 1; \
 	fi; \
 	echo "idle_gate: failed as it must, $$(grep -m1 '^gate_shut: .* missed' $$log)"
+
+# ---------------------------------------------------------------------------
+# Load masks delivered once
+# ---------------------------------------------------------------------------
+.PHONY: mask-delivery
+
+# The proof passes on the RTL and fails on a copy that keeps a mask written
+# in a slot-2 cycle
+mask-delivery:
+	python3 checks/mask_delivery/run.py --work build/mask_delivery -j 3

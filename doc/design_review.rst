@@ -706,10 +706,13 @@ Where the case does not arise in the RTL, the fix is to the text.
        gate and clear in a slot-2 cycle ahead of the OR with a write.
        Section 6.1 now states that a write in a slot-2 cycle goes to the
        pulses only.
-     - ``+test=loads`` and ``+test=registers`` compare loads and read-back
-       with the model. No run was checked to place a mask write in a slot-2
-       cycle, so the case itself is none (open).
-     - S12 bench
+     - ``make mask-delivery`` proves on the register file, from reset and
+       for every mask bit, that each executed write is delivered in exactly
+       one pulse, in the slot-3 cycle after the first slot-2 cycle at or
+       after the write, and that no pulse comes without a write (unbounded
+       proof, and a bounded check of four slot periods). A copy that keeps a
+       mask written in a slot-2 cycle fails it.
+     - mask-delivery at ``59a319a``
    * - V37
      - The write word and the gather word of ``u_hist`` were given as loaded
        by "an update in S3", which reads as the edge that ends S3 and would

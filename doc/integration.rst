@@ -791,10 +791,12 @@ Mutants 29 and 31                       survive         They change a port only 
 Mutants 5, 11 and 105                   caught by the   They hold a lane clock gate open. The extra
                                         extra bench     bench of the lane clock gates catches them in
                                                         S12, but it does not count at a release.
-Review rows V36, V38, V39 and V40       no run of the   No run was checked to perform the case of each
+Review rows V38, V39 and V40            no run of the   No run was checked to perform the case of each
                                         case            row (design review table). V38 and V40 are
                                                         behaviour of release 1.2 that release 1.3
-                                                        leaves as it was.
+                                                        leaves as it was. Row V36 is covered by the
+                                                        proof of ``make mask-delivery``, made after
+                                                        S12.
 Routing margin                          close to the    The routed utilization is 54.2% against 55%,
                                         ceiling         and the placement density above lane 1's I
                                                         memory 77.0% against 77.5%.

@@ -122,9 +122,10 @@ The items below stay open. The sign-off command judges none of them in S12.
   sequence number when an odd channel dumps in the cycle in which its even
   neighbour's dump is captured, and the header of a block whose sum
   saturates in channel 9. No run of the locked testbench makes either case.
-- Review rows V36, V38, V39 and V40 have no covering test of their own
-  case. V38 and V40 are behaviour of release 1.2 that change C7 leaves as
-  it was.
+- Review rows V38, V39 and V40 have no covering test of their own case.
+  V38 and V40 are behaviour of release 1.2 that change C7 leaves as it was.
+  Row V36 is covered by a proof on the register file (``make
+  mask-delivery``), made after S12.
 - The routed utilization (54.2%) and the placement density above lane 1's
   I memory (77.0% against 77.5%) stand close to their ceilings.
 - Power (42.0 mW at the workload) and the static IR drop are typical-corner

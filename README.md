@@ -95,9 +95,10 @@ Open, none of which the sign-off command judges in S12:
   odd channel dumps in the cycle its even neighbour's dump is captured, and
   the header of a block whose sum saturates in channel 9, cases that no run
   of the locked testbench makes ([tools/mutant_proofs/README.rst](tools/mutant_proofs/README.rst)).
-- Review rows V36, V38, V39 and V40 have no covering test of their own
-  case (none (open) in the review table); V38 and V40 are behaviour of
-  release 1.2 that change C7 leaves as it was.
+- Review rows V38, V39 and V40 have no covering test of their own case
+  (none (open) in the review table); V38 and V40 are behaviour of release
+  1.2 that change C7 leaves as it was. Row V36 is covered by a proof on the
+  register file (`make mask-delivery`), made after S12.
 - The routed utilization (54.2%) and the placement density of the band
   above lane 1's I memory (77.0% against 77.5%) stand close to their
   ceilings.
@@ -139,6 +140,7 @@ the scan-shift and four-state checks with their failure demonstrations.
 | `make equiv`, `make early` | equivalence with the RTL, sign-off constraints check on the placed DEF |
 | `make scan-shift`, `make fourstate` | scan flush through every chain, four-state reset check |
 | `make gate-shut`, `make gate-shut-test` | a testbench run with each clock gate held shut, and its failure demonstration |
+| `make mask-delivery` | proof that each load-mask write is delivered once, and its failure on a bad copy |
 | `make views`, `make pins` | hand-off views with read-back checks, pin table |
 | `make signoff` | release 1.3: the flow to the GDS, every own check, the gates held shut, the sign-off command and the views |
 | `make base`, `make eco`, `make eco-gds`, `make eco-masks` | the stages of release 1.2's metal-only change on a rebuilt release 1.1, kept for its record |
@@ -173,7 +175,7 @@ single definition).
 | tests/ | model tests, generated test cases and bad inputs of the checks |
 | constraints/ | SDC by mode |
 | flow/ | one Tcl script per stage, settings, fill, views and layout checks |
-| checks/ | scan-shift and four-state checks |
+| checks/ | scan-shift, four-state, clock-gate-shut and load-mask checks, formal mutant proofs |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 | signoff/ | locked limits, sign-off configuration, pending items |
 | doc/ | specification, interface, registers, pins, integration notes, design review |

@@ -712,7 +712,7 @@ Where the case does not arise in the RTL, the fix is to the text.
        after the write, and that no pulse comes without a write (unbounded
        proof, and a bounded check of four slot periods). A copy that keeps a
        mask written in a slot-2 cycle fails it.
-     - mask-delivery at ``59a319a``
+     - mask-delivery at ``263fb3a``
    * - V37
      - The write word and the gather word of ``u_hist`` were given as loaded
        by "an update in S3", which reads as the edge that ends S3 and would

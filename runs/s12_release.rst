@@ -209,6 +209,6 @@ release 1.2 (0.50), and routes with none at 0.45 on both layers.
 - The release run does not judge the design review rows that are none
   (open) in ``doc/design_review.rst`` (V38, V39, V40 in part). Row V36 was
   covered after S12 by the proof of ``make mask-delivery`` (commit
-  ``59a319a`` and later), which the release run did not include.
+  ``263fb3a``), which the release run did not include.
 - Power and IR drop are typical-corner figures without glitch power, so
   they are estimates.

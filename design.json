@@ -73,9 +73,9 @@
       "+test=resets",
       "+test=reset_min",
       "+test=ring_chain",
-      "+test=overflow",
-      "+test=epoch_readout",
-      "+test=loads",
+      "+test=overflow +then=sample_gaps",
+      "+test=epoch_readout +then=readout_stop",
+      "+test=loads +then=now_pending",
       "+test=databits",
       "+test=registers",
       "+test=epochs",

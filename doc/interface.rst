@@ -80,6 +80,12 @@ specification, section 3.2. The rules that the board sees are these:
 - When idle, ``rd_valid``, ``rd_first`` and ``rd_data`` are 0.
 - A frame is 16 blocks, channels 0 to 15 in order. Dumps go out between
   blocks, lowest channel first, and never inside a block.
+- A dump that finds the bus idle is launched by the ``clk_rd`` rising edge
+  that ends cycle ``M + 8``, or ``M + 9`` where ``clk_rd`` does not rise at
+  the end of ``M + 8``. ``M`` is the channel's S0 cycle with the sample at
+  which its prompt chip wraps (specification section 2.4), which is the
+  cycle in which that sample is popped from the FIFO, plus 2, plus the
+  channel's slot. The time since the last packet does not change it.
 
 4 Register ring
 ===============

@@ -2,7 +2,10 @@
 # ---------------------------------------------------------------------------
 # gen_cases.py : stimulus and expected data of the testbench runs
 # ---------------------------------------------------------------------------
-"""Writes tests/cases/<run>/ for the script-driven runs of sqm_chip_tb.
+"""Writes tests/cases/<case>/ for the script-driven cases of sqm_chip_tb.
+
+A case is played by the run of its name (+test=NAME) or after the case of
+another run (+then=NAME), from a pin reset in both.
 
 The reference model is driven through the same operations as the bench's
 script, in the same order, so that expected frames, dumps and register
@@ -1564,6 +1567,397 @@ def epochs():
     return case
 
 
+# ---------------------------------------------------------------------------
+# Cases with adc_clk stopped and sample gaps
+# ---------------------------------------------------------------------------
+
+# One slot period of four clk cycles
+SLOT_PS = 4 * 8333
+
+
+def channel_mask(channels):
+    return sum(1 << channel for channel in channels)
+
+
+def now_pending():
+    """Running-state reads while loads wait, with adc_clk stopped and after it restarts."""
+    case = Case("now_pending")
+    generator = random.Random(11)
+    case.wait_clear()
+    case.preroll()
+
+    # One channel in every slot and every lane
+    channels = (0, 5, 10, 15)
+    start = case.played
+    satellites = []
+    for index, channel in enumerate(channels):
+        satellite = Satellite(prn=4 + 6 * index, amplitude=8.0,
+                              code_step=dense(0x3E800000 - 0x00400000 * index, generator),
+                              carrier_step=dense(0x00900000 * (index + 1), generator, 20))
+        satellite.align(start, chip=(180 + 250 * index) % CODE_LENGTH, fraction=0x30000000)
+        satellites.append(satellite)
+        case.program(channel, satellite.shadows(start - 1))
+    case.add(signal(satellites, start, 1300, 3.0, generator))
+    case.write(regs.ADDR_LOAD_NOW, channel_mask(channels))
+    case.play(200)
+
+    # New shadows and every kind of load waiting, with adc_clk stopped. The
+    # step load of channel 15 meets its full load, which consumes it.
+    for index, channel in enumerate(channels):
+        shadows = slow_shadows(generator, 20 + index, 300 + 150 * index)
+        case.program(channel, {offset: shadows[offset]
+                               for offset in (regs.CH_CARR_PHASE, regs.CH_CODE_PHASE, regs.CH_CODE_STATE)})
+    case.write(regs.ADDR_LOAD_NOW, channel_mask(channels))
+    case.write(regs.ADDR_LOAD_AT_EPOCH, channel_mask((5, 10)))
+    case.write(regs.ADDR_LOAD_STEPS, 1 << 15)
+    case.read(regs.ADDR_LOAD_AT_EPOCH)
+    for channel in channels:
+        case.check_now(channel)
+
+    # When adc_clk restarts, LOAD_NOW applies at the first sample, and the
+    # epoch loads of channels 5 and 10 stay armed with new shadows behind them
+    case.play(60)
+    case.read(regs.ADDR_LOAD_AT_EPOCH)
+    for channel in channels:
+        case.check_now(channel)
+    for channel, prn in ((5, 25), (10, 27)):
+        shadows = slow_shadows(generator, prn, 600)
+        case.program(channel, {offset: shadows[offset]
+                               for offset in (regs.CH_CARR_PHASE, regs.CH_CODE_PHASE, regs.CH_CODE_STATE)})
+    case.check_now(5)
+    case.check_now(10)
+
+    # Reads while samples flow and the epoch load still waits
+    case.play_background(700)
+    index = case.now_flow(10)
+    case.play_wait()
+    case.now_flow_end(index)
+
+    # The marked sample applies the armed loads
+    mark = case.played + 20
+    case.stream[mark][2] = True
+    case.play(120)
+    case.expect_mark(mark, 0, 0)
+    case.read(regs.ADDR_LOAD_AT_EPOCH)
+    for channel in (5, 10, 15):
+        case.check_now(channel)
+    case.finish()
+    return case
+
+
+# Samples from the last counted one to the middle of block 14 of its frame,
+# with the first header 28 clk cycles after the pop and blocks of 482 clk_rd cycles
+READOUT_STOP_SAMPLES = round((28 * 8333 + 14.5 * 482 * 2 * 8333) / SLOT_PS)
+
+
+def readout_stop():
+    """adc_clk stopped in the last block of a frame and in the clear pass of an engine reset."""
+    case = Case("readout_stop")
+    generator = random.Random(12)
+    case.wait_clear()
+    case.preroll()
+
+    # The last slot of every lane, whose words are read last in the lane.
+    # Channel 15 starts where an isolated chip fills bin 39 of its type,
+    # the last word of the frame.
+    channels = (3, 7, 11, 15)
+    int_len = 500
+    mark = case.played + 20
+    satellites = []
+    for index, channel in enumerate(channels):
+        satellite = Satellite(prn=3 + 8 * index, amplitude=10.0,
+                              code_step=dense((1 << 32) // (13 + 2 * index), generator, 12),
+                              carrier_step=dense(0x00300000 * (index + 1), generator, 20))
+        chip = 100 + 200 * index
+        satellite.align(mark, chip=chip)
+        while channel == 15 and all(bin_of(satellite, entry) != (2, 39) for entry in range(mark, mark + int_len)):
+            chip += 1
+            satellite.align(mark, chip=chip)
+        satellites.append(satellite)
+        case.program(channel, satellite.shadows(mark))
+    mask = channel_mask(channels)
+    arm_and_run(case, mask, regs.CTRL_RUN_MASK, int_len)
+
+    # Samples go on into the readout of frame 0 and stop in block 14
+    count = mark - case.played + int_len + READOUT_STOP_SAMPLES
+    case.add(signal(satellites, case.played, count, 2.0, generator), marks={mark - case.played})
+    case.play(count, period_ps=0)
+    case.wait_frames()
+
+    # Frame 1 shows every word of frame 0 that was not cleared
+    first = case.played
+    case.add(signal(satellites, first, int_len + 40, 2.0, generator), marks={20})
+    case.play(int_len + 40, period_ps=0)
+    case.wait_frames()
+    case.read(regs.ADDR_FRAME_COUNT)
+
+    # An engine reset halfway into the next integration, whose clear pass
+    # runs with adc_clk stopped, then frame 2
+    first = case.played
+    case.add(signal(satellites, first, int_len // 2, 2.0, generator), marks={20})
+    case.play(int_len // 2, period_ps=0)
+    case.write(regs.ADDR_SOFT_RESET, regs.SOFT_RESET_ENGINE_MASK)
+    case.wait_clear()
+    case.read(regs.ADDR_FRAME_COUNT)
+    case.preroll()
+    case.write(regs.ADDR_LOAD_AT_EPOCH, mask)
+    first = case.played
+    case.add(signal(satellites, first, int_len + 40, 2.0, generator), marks={20})
+    case.play(int_len + 40, period_ps=0)
+    case.wait_frames()
+    case.finish()
+
+    # The last word of frame 0 must hold a sum, so that a missed clear shows
+    last_word = case.engine.frames[0][NUM_CH - 1][-4:]
+    if last_word == [0, 0, 0, 0]:
+        raise RuntimeError("readout_stop: the last word of frame 0 is zero")
+    return case
+
+
+def sample_gaps():
+    """Gaps of one, two and more slot periods between samples, and adc_clk stopped mid-integration."""
+    case = Case("sample_gaps")
+    generator = random.Random(13)
+    case.wait_clear()
+    case.preroll()
+
+    # Each channel wraps its code at another point of the integration, so
+    # that its dump sums the samples and gaps from the marked sample on
+    channels = (0, 5, 10, 15)
+    mark = case.played + 30
+    satellites = []
+    for index, channel in enumerate(channels):
+        satellite = Satellite(prn=7 + 5 * index, amplitude=12.0,
+                              code_step=dense(0x3F000000 - 0x00200000 * index, generator),
+                              carrier_step=dense(0x00500000 * (index + 1), generator, 20))
+        satellite.align(mark, chip=CODE_LENGTH - 45 - 55 * index)
+        satellites.append(satellite)
+        case.program(channel, satellite.shadows(mark))
+    arm_and_run(case, channel_mask(channels), regs.CTRL_RUN_MASK | regs.CTRL_DUMP_EN_MASK, 950)
+
+    # Short segments at periods of one, two, three, five and nine slot
+    # periods and at two periods that are no multiple of it, with adc_clk
+    # stopped for a few microseconds between some of them
+    periods = (0, 2 * SLOT_PS, 3 * SLOT_PS, 5 * SLOT_PS, 9 * SLOT_PS, 47000, 58000)
+    schedule = [(0, 60)]
+    while sum(count for period, count in schedule if period is not None) < 1000:
+        group = [(period, generator.randint(1, 12)) for period in periods]
+        group.append((None, generator.randint(1500, 4000)))
+        generator.shuffle(group)
+        schedule += group
+    first = case.played
+    total = sum(count for period, count in schedule if period is not None)
+    case.add(signal(satellites, first, total, 3.0, generator), marks={mark - first})
+    for period, count in schedule:
+        if period is None:
+            case.wait_ns(count)
+        else:
+            case.play(count, period)
+    case.wait_frames()
+    case.last_dumps_seen()
+    case.finish()
+
+    # Every channel dumps inside the integration
+    for channel in channels:
+        if not any(dump["channel"] == channel and dump["entry"] < mark + 950 for dump in case.dumps):
+            raise RuntimeError(f"sample_gaps: channel {channel} made no dump in the integration")
+    return case
+
+
+# ---------------------------------------------------------------------------
+# Saturation run
+# ---------------------------------------------------------------------------
+
+# Channel, carrier phase, code phase, code state (chip, G2, G1) and watched
+# word. Both channels sit on an isolated chip with the code standing still.
+SATURATION_CHANNELS = (
+    (9,  0x20000000, 0x40000000, (100 << 20) | (0x001 << 10) | 0x2AA, 92),
+    (14, 0xE0000000, 0xC0000000, (300 << 20) | (0x001 << 10) | 0x155, 100),
+)
+SATURATION_SAMPLE       = 0x80
+SATURATION_LENGTH       = 1_400_000
+SATURATION_SHORT_LENGTH = 64
+
+# Samples before the first epoch and after the long integration, which move
+# nothing while both steps are 0
+SATURATION_IDLE_SAMPLES = 8
+
+
+def saturation():
+    """Bin words driven to both limits of their sum, then a short frame.
+
+    The bench plays a constant stream for this run, so the model is fed the
+    same samples directly and no stream is written. With both steps 0 the
+    channels do not depend on how many samples pass before the epoch.
+    """
+    case = Case("saturation")
+    engine = case.engine
+    case.wait_clear()
+
+    mask = 0
+    for channel, carrier_phase, code_phase, code_state, _ in SATURATION_CHANNELS:
+        case.write(channel_address(channel, regs.CH_CARR_STEP), 0)
+        case.write(channel_address(channel, regs.CH_CARR_PHASE), carrier_phase)
+        case.write(channel_address(channel, regs.CH_CODE_STEP), 0)
+        case.write(channel_address(channel, regs.CH_CODE_PHASE), code_phase)
+        case.write(channel_address(channel, regs.CH_CODE_STATE), code_state)
+        mask |= 1 << channel
+    case.write(regs.ADDR_LOAD_NOW, mask)
+    case.write(regs.ADDR_INT_LEN, SATURATION_LENGTH)
+    case.write(regs.ADDR_CTRL, regs.CTRL_RUN_MASK)
+    for _ in range(SATURATION_IDLE_SAMPLES):
+        engine.sample(SATURATION_SAMPLE, SATURATION_SAMPLE)
+    for channel, carrier_phase, code_phase, code_state, _ in SATURATION_CHANNELS:
+        state = engine.channels[channel]
+        if (state.carr_phase, state.code_phase, state.code_state_now()) != (carrier_phase, code_phase, code_state):
+            raise RuntimeError(f"saturation: channel {channel} not loaded")
+
+    # Long integration, with the sample at which each channel's flag rises
+    engine.sample(SATURATION_SAMPLE, SATURATION_SAMPLE, mark=True)
+    case.write(regs.ADDR_INT_LEN, SATURATION_SHORT_LENGTH)
+    flagged = {}
+    count = 1
+    while not engine.frames:
+        for channel, *_ in SATURATION_CHANNELS:
+            if channel not in flagged and engine.channels[channel].sticky:
+                flagged[channel] = count
+        engine.sample(SATURATION_SAMPLE, SATURATION_SAMPLE)
+        count += 1
+    for _ in range(SATURATION_IDLE_SAMPLES):
+        engine.sample(SATURATION_SAMPLE, SATURATION_SAMPLE)
+    case.wait_frames()
+
+    # Short integration
+    engine.sample(SATURATION_SAMPLE, SATURATION_SAMPLE, mark=True)
+    while len(engine.frames) < 2:
+        engine.sample(SATURATION_SAMPLE, SATURATION_SAMPLE)
+    case.wait_frames()
+    case.finish()
+
+    for channel, _, _, _, word in SATURATION_CHANNELS:
+        for index, frame in enumerate(engine.frames):
+            block = frame[channel]
+            value = (block[1 + 4 * word] << 48) | (block[2 + 4 * word] << 32) | (block[3 + 4 * word] << 16) \
+                | block[4 + 4 * word]
+            print(f"saturation: frame {index} channel {channel} header {block[0]:04x} word {word} "
+                  f"I {value >> 32:08x} Q {value & MASK32:08x}")
+        print(f"saturation: channel {channel} flag set by sample {flagged.get(channel)} of {count}")
+    return case
+
+
+# ---------------------------------------------------------------------------
+# Dump sequence collision
+# ---------------------------------------------------------------------------
+
+COLLISION_STEP  = 0x10000000
+COLLISION_STATE = (1022 << 20) | (0x155 << 10) | 0x2AA
+COLLISION_WRAP  = 0xF8000000
+COLLISION_SHIFT = (0, 9, 17, 25)
+
+ROLE_OTHER = 0
+ROLE_EVEN  = 1
+ROLE_ODD   = 2
+ROLE_BUSY  = 0x10
+
+
+class CollisionCase(Case):
+    """A case that also lists every expected dump header with its trial."""
+
+    def __init__(self, name):
+        super().__init__(name)
+        self.rows = []
+        self.trials = 0
+
+    def trial(self, mask, even, odd, busy, generator, count, wait_ns=0):
+        """Loads the mask at the sample in the capture register and plays count samples at clk/4."""
+        first_dump = len(self.engine.all_dumps)
+        self.write(regs.ADDR_LOAD_NOW, mask)
+        if wait_ns:
+            self.wait_ns(wait_ns)
+        self.add([(generator.randrange(-128, 128), generator.randrange(-128, 128)) for _ in range(count)])
+        self.play(count, period_ps=0)
+        self.wait_ns(3000)
+        channels = set()
+        for index in range(first_dump, len(self.engine.all_dumps)):
+            header = self.engine.all_dumps[index][0]
+            sample_index, channel, overwrite = self.engine.dump_log[index]
+            role = ROLE_EVEN if channel == even else ROLE_ODD if channel == odd else ROLE_OTHER
+            self.rows.append((self.trials, role | (ROLE_BUSY if busy else 0), header | (overwrite << 13),
+                              self.fed[sample_index]))
+            channels.add(channel)
+        if even not in channels or odd not in channels:
+            raise RuntimeError(f"{self.name}: trial {self.trials} without the dumps of {even} and {odd}")
+        self.dumps_sent()
+        self.trials += 1
+
+    def write_files(self, folder):
+        super().write_files(folder)
+        with open(folder / "trials.hex", "w") as out:
+            out.write(HEADER_LINE + "\n")
+            for trial, role, header, entry in self.rows:
+                out.write(f"{trial:04x}{role:02x}{header:04x}{entry:06x}\n")
+
+
+def collision_phase(case, channel, samples_late):
+    case.write(channel_address(channel, regs.CH_CODE_PHASE), COLLISION_WRAP - samples_late * COLLISION_STEP)
+
+
+def dump_collision():
+    """Odd channels dumping in the capture cycle of their even neighbour's dump, bus idle and busy."""
+    case = CollisionCase("dump_collision")
+    generator = random.Random(14)
+    case.wait_clear()
+    case.preroll()
+    case.write(regs.ADDR_CTRL, regs.CTRL_DUMP_EN_MASK)
+
+    # Idle bus: channels 4k and 4k+2 wrap at the first sample after the
+    # load, and 4k+3 one sample later in the capture cycle of 4k+2. The
+    # neighbouring lags are controls, and the shifts move the samples
+    # against the slot.
+    for lane in range(NUM_LANES):
+        helper, even, odd = 4 * lane, 4 * lane + 2, 4 * lane + 3
+        for channel in (helper, even, odd):
+            case.write(channel_address(channel, regs.CH_CODE_STEP), COLLISION_STEP)
+            case.write(channel_address(channel, regs.CH_CODE_STATE), COLLISION_STATE)
+        collision_phase(case, helper, 0)
+        collision_phase(case, even, 0)
+        mask = (1 << helper) | (1 << even) | (1 << odd)
+        for late, shifts in ((0, COLLISION_SHIFT[:1]), (1, COLLISION_SHIFT), (2, COLLISION_SHIFT[:1])):
+            collision_phase(case, odd, late)
+            for shift in shifts:
+                case.trial(mask, even, odd, False, generator, late + 4, shift)
+
+    # Busy bus: channel 4m+2 of the three other lanes wraps first and the
+    # even channel one sample later, so that its capture comes behind their
+    # dumps. The middle lag meets the capture, and the lags on either side
+    # are controls. An engine reset restarts the slot counter but not the
+    # clk_rd divider, so two resets from a held clock one edge apart give
+    # both phases of clk_rd against the slots, and the lags of lanes 2 and 3
+    # meet the capture in one of them.
+    for residue in (1, 0):
+        case.op(S_CLK_STOP_AT, residue)
+        case.command_held(regs.OP_WRITE, regs.ADDR_SOFT_RESET, regs.SOFT_RESET_ENGINE_MASK, 8)
+        case.op(S_CLK_START)
+        case.wait_clear()
+        case.preroll()
+        for lane, pair, lag in ((0, 0, 1), (1, 0, 1), (2, 2, 3), (3, 2, 6)):
+            even = 4 * lane + pair
+            odd = even + 1
+            blockers = sum(1 << (4 * other + 2) for other in range(NUM_LANES) if other != lane)
+            for channel in (even, odd):
+                case.write(channel_address(channel, regs.CH_CODE_STEP), COLLISION_STEP)
+                case.write(channel_address(channel, regs.CH_CODE_STATE), COLLISION_STATE)
+            collision_phase(case, even, 1)
+            for late in (lag - 1, lag, lag + 1):
+                collision_phase(case, odd, late + 1)
+                case.trial(blockers | (1 << even) | (1 << odd), even, odd, True, generator, late + 6)
+            collision_phase(case, even, 0)
+
+    case.last_dumps_seen()
+    case.finish()
+    return case
+
+
 RUNS = {
     "workload":      workload,
     "bins":          bins,
@@ -1572,16 +1966,26 @@ RUNS = {
     "databits":      databits,
     "epoch_readout": epoch_readout,
     "epochs":        epochs,
+    "dump_collision": dump_collision,
+    "now_pending":   now_pending,
+    "readout_stop":  readout_stop,
+    "sample_gaps":   sample_gaps,
+}
+
+# Runs whose model takes too long for every check of the committed cases.
+# They are written only when named, into a build folder.
+LONG_RUNS = {
+    "saturation": saturation,
 }
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"), help="folder of the case folders")
-    parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
+    parser.add_argument("runs", nargs="*", help="cases to write (default: all but the long runs)")
     arguments = parser.parse_args()
     for name in arguments.runs or RUNS:
-        case = RUNS[name]()
+        case = {**RUNS, **LONG_RUNS}[name]()
         case.write_files(Path(arguments.out) / name)
         print(f"{name}: {len(case.ops)} operations, {len(case.stream)} samples, {len(case.engine.frames)} frames, "
               f"{len(case.dumps)} dumps, about {case.duration_ns / 1000.0:.0f} us")

@@ -100,14 +100,17 @@ module sqm_chip_tb;
   logic [3:0] neighbour_answering;
   logic       neighbour_restart;
 
-  initial begin
+  task automatic chain_setup();
     chain_mode          = 1'b0;
     chain_length        = 1;
     dut_position        = 0;
     host_din            = 1'b0;
     neighbour_answering = 4'hF;
     neighbour_restart   = 1'b0;
-  end
+  endtask
+
+  initial
+    chain_setup();
 
   sqm_chip dut (
     .clk       (clk),
@@ -224,13 +227,15 @@ module sqm_chip_tb;
     finish_run();
   endtask
 
-  // Watchdog, set per run
+  // Watchdog, set per case and counted from the start of the case
   real watchdog_us;
+  real watchdog_base_us;
 
   initial begin
-    watchdog_us = 3000.0;
+    watchdog_us      = 3000.0;
+    watchdog_base_us = 0.0;
     #1;
-    while ($realtime < watchdog_us * 1000.0)
+    while ($realtime < (watchdog_base_us + watchdog_us) * 1000.0)
       #1000;
     abort($sformatf("watchdog expired after %0.0f us", watchdog_us));
   end
@@ -256,7 +261,7 @@ module sqm_chip_tb;
   logic        answer_was_alt [CHAIN_MAX];
   int          load_cycles;
 
-  initial begin
+  task automatic ring_host_setup();
     load_cycles    = LOAD_CYCLES;
     for (int chip = 0; chip < CHAIN_MAX; chip++) begin
       ring_command[chip]        = '0;
@@ -273,7 +278,10 @@ module sqm_chip_tb;
       expect_next_check[chip]   = 1'b0;
       answer_was_alt[chip]      = 1'b0;
     end
-  end
+  endtask
+
+  initial
+    ring_host_setup();
 
   // Expectation for the command now in ring_command[chip]
   task automatic expect_answer(input int chip, input logic [47:0] value, input logic [47:0] mask);
@@ -407,7 +415,7 @@ module sqm_chip_tb;
   int          epoch_width;
   logic        epoch_forced;
 
-  initial begin
+  task automatic stream_setup();
     player_period_ps = 33333;
     stream_sent  = 0;
     edges_sent   = 0;
@@ -419,7 +427,10 @@ module sqm_chip_tb;
       stream[index]    = '0;
       sent_time[index] = 0;
     end
-  end
+  endtask
+
+  initial
+    stream_setup();
 
   // The epoch rises between the third and the second edge before the marked
   // sample's edge, so that its synchronizer output rises at the edge before.
@@ -487,10 +498,13 @@ module sqm_chip_tb;
   logic constant_stream_on;
   int   constant_period_ps;
 
-  initial begin
+  task automatic constant_stream_setup();
     constant_stream_on = 1'b0;
     constant_period_ps = 33333;
-  end
+  endtask
+
+  initial
+    constant_stream_setup();
 
   task automatic constant_stream_start(input int period_ps);
     constant_period_ps = period_ps;
@@ -549,7 +563,7 @@ module sqm_chip_tb;
   logic         dumps_enabled;
   logic         dump_latency_check;
 
-  initial begin
+  task automatic monitor_setup();
     monitor_on         = 1'b0;
     compare_frames     = 1'b0;
     cut_allowed        = 1'b0;
@@ -596,7 +610,10 @@ module sqm_chip_tb;
       last_generation[channel] = -1;
       gap_allowed[channel]     = 1'b1;
     end
-  end
+  endtask
+
+  initial
+    monitor_setup();
 
   // Engine resets start a new generation of sequence numbers. A packet that
   // ends within a microsecond of the reset's load may belong to either side.
@@ -1033,7 +1050,7 @@ module sqm_chip_tb;
   logic [31:0] window_drops;
   longint      window_edges;
 
-  initial begin
+  task automatic script_setup();
     window_samples = '0;
     window_drops   = '0;
     window_edges   = 0;
@@ -1041,7 +1058,10 @@ module sqm_chip_tb;
       script[index] = '0;
     for (int channel = 0; channel < NUM_CH; channel++)
       now_match[channel] = -1;
-  end
+  endtask
+
+  initial
+    script_setup();
 
   task automatic load_case();
     string folder;
@@ -1413,7 +1433,7 @@ module sqm_chip_tb;
           if (frames_complete + frames_cut != frames_expected)
             fail($sformatf("%0d frames seen (%0d cut), model has %0d", frames_complete + frames_cut, frames_cut,
                            frames_expected));
-          finish_run();
+          return;
         end
         S_WAIT_NS: begin
           #(real'(b));
@@ -2048,7 +2068,6 @@ module sqm_chip_tb;
     for (int kind = 0; kind < 3; kind++)
       reset_with_adc_stopped(kind);
     ring_flush();
-    finish_run();
   endtask
 
   // =========================================================================
@@ -2197,7 +2216,6 @@ module sqm_chip_tb;
 
     constant_stream_stop();
     ring_flush();
-    finish_run();
   endtask
 
   // =========================================================================
@@ -2394,7 +2412,6 @@ module sqm_chip_tb;
                  ring_response(STATUS_NOT_EXECUTED, ADDR_LOAD_CANCEL, 32'h0), {48{1'b1}});
     chip_check(ADDR_SCRATCH, 32'h0, 32'hFFFF_FFFF);
     ring_flush();
-    finish_run();
   endtask
 
   // =========================================================================
@@ -2405,12 +2422,15 @@ module sqm_chip_tb;
   logic [31:0] neighbour_scratch[4];
   logic        neighbour_first  [4];
 
-  initial begin
+  task automatic neighbour_setup();
     for (int index = 0; index < 4; index++) begin
       neighbour_scratch[index] = '0;
       neighbour_first[index]   = 1'b1;
     end
-  end
+  endtask
+
+  initial
+    neighbour_setup();
 
   function automatic int neighbour_of(input int chip);
     return chip < 2 ? chip : chip - 1;
@@ -2589,7 +2609,6 @@ module sqm_chip_tb;
     chain_frame(others, ring_read_word(ADDR_INT_LEN), ring_response(STATUS_DONE, ADDR_INT_LEN, INT_LEN_RESET),
                 all_ones);
     ring_flush();
-    finish_run();
   endtask
 
   // =========================================================================
@@ -3675,14 +3694,23 @@ module sqm_chip_tb;
   localparam int HEADER_AFTER_POP = DRAIN_START + DRAIN_CYCLES + READOUT_HEADER;
   localparam int WORDS_AHEAD      = 4;
 
+  // A dump from an idle bus is launched at the end of M + 8, or M + 9 where
+  // clk_rd does not rise there, M being the channel's S0 cycle with the
+  // sample at which its chip wraps
+  localparam int DUMP_HEADER_AFTER = 8;
+
   logic   header_wanted;
   longint header_edge;
   longint rd_rise_edge;
 
-  initial begin
+  task automatic header_probe_setup();
     header_wanted = 1'b0;
     header_edge   = -1;
-    rd_rise_edge  = -1;
+  endtask
+
+  initial begin
+    header_probe_setup();
+    rd_rise_edge = -1;
   end
 
   // Words on the bus were launched at the rising edge of rd_clk before
@@ -3801,6 +3829,628 @@ module sqm_chip_tb;
     frame_count_cycle();
     drain_header_cycles();
     ring_flush();
+    readout_cases();
+  endtask
+
+  // =========================================================================
+  // Cases with adc_clk stopped
+  // =========================================================================
+
+  realtime adc_last_edge;
+
+  initial
+    adc_last_edge = 0;
+
+  always @(posedge adc_clk)
+    adc_last_edge = $realtime;
+
+  // The script stops adc_clk in block 13 or 14 of the first frame, so that
+  // lane 3 reads and clears the words of block 15 with no sample in flight.
+  // Its engine reset must then run the clear pass with adc_clk stopped too.
+  // Both timings come from the script, so they are checked here.
+  localparam real STOP_MARGIN_NS = 1000.0;
+  localparam real CLEAR_PASS_NS  = 5000.0;
+
+  logic readout_stop_watched;
+
+  initial
+    readout_stop_watched = 1'b0;
+
+  task automatic readout_stop_watch();
+    realtime stopped_at;
+    int      generation_before;
+    wait (block_headers >= NUM_CH);
+    stopped_at = adc_last_edge;
+    if (stopped_at < block_time[NUM_CH - 3] || stopped_at > block_time[NUM_CH - 1] - STOP_MARGIN_NS)
+      fail($sformatf("adc_clk last rose at %0.3f us, not in blocks %0d to %0d of the first frame (%0.3f to %0.3f us)",
+                     stopped_at / 1000.0, NUM_CH - 3, NUM_CH - 2, block_time[NUM_CH - 3] / 1000.0,
+                     (block_time[NUM_CH - 1] - STOP_MARGIN_NS) / 1000.0));
+    wait (frames_complete + frames_cut >= 1);
+    if (adc_last_edge != stopped_at)
+      fail("adc_clk ran again before the last block of the first frame had ended");
+    $display("INFO adc_clk stopped %0.3f us before the last block of the first frame",
+             (block_time[NUM_CH - 1] - stopped_at) / 1000.0);
+
+    generation_before = generation;
+    wait (generation != generation_before);
+    stopped_at = adc_last_edge;
+    #(CLEAR_PASS_NS);
+    if (adc_last_edge != stopped_at)
+      fail("adc_clk ran during the clear pass of the engine reset");
+    else
+      $display("INFO adc_clk stopped from %0.3f us before the engine reset through its clear pass",
+               (generation_time - stopped_at) / 1000.0);
+    readout_stop_watched = 1'b1;
+  endtask
+
+  // The watch must be over when the script ends, or it would judge the
+  // next case of the run
+  task automatic run_readout_stop();
+    readout_stop_watched = 1'b0;
+    fork
+      readout_stop_watch();
+    join_none
+    run_script();
+    if (!readout_stop_watched)
+      fail("the script ended before the adc_clk stops of the case were judged");
+  endtask
+
+  // =========================================================================
+  // Saturation run
+  // =========================================================================
+
+  // Two channels sit on an isolated chip with the code standing still, so
+  // every sample of -128 adds the same 1536 to one bin word. Channel 9 adds
+  // +1536 to its I sum (ISO bin 12, word 92) and channel 14 adds -1536 to
+  // its Q sum (ISO bin 20, word 100).
+  localparam int          SATURATION_CHANNELS      = 2;
+  localparam int          SATURATION_CHANNEL[2]    = '{9, 14};
+  localparam logic [31:0] SATURATION_CARR_PHASE[2] = '{32'h2000_0000, 32'hE000_0000};
+  localparam logic [31:0] SATURATION_CODE_PHASE[2] = '{32'h4000_0000, 32'hC000_0000};
+  localparam logic [31:0] SATURATION_CODE_STATE[2] = '{{2'b00, 10'd100, 10'h001, 10'h2AA},
+                                                       {2'b00, 10'd300, 10'h001, 10'h155}};
+  localparam int          SATURATION_WORD[2]       = '{92, 100};
+  localparam logic [63:0] SATURATION_LIMIT[2]      = '{{32'h7FFF_FFFF, 32'h0}, {32'h0, 32'h8000_0000}};
+  localparam logic [63:0] SATURATION_UPDATE[2]     = '{{32'sd1536, 32'sd0}, {32'sd0, -32'sd1536}};
+  localparam logic [7:0]  SATURATION_SAMPLE        = 8'h80;
+  localparam int          SATURATION_LENGTH        = 1_400_000;
+  localparam int          SATURATION_SHORT_LENGTH  = 64;
+  localparam int          SATURATION_FRAMES        = 2;
+
+  string       saturation_cases;
+  logic        saturation_stream_on;
+  logic        saturation_watch;
+  int          saturation_position;
+  int          saturation_block;
+  logic [15:0] saturation_header;
+  logic [63:0] saturation_word;
+  int          saturation_blocks[SATURATION_CHANNELS];
+  logic [15:0] saturation_seen_header[SATURATION_FRAMES][SATURATION_CHANNELS];
+  logic [63:0] saturation_seen_word  [SATURATION_FRAMES][SATURATION_CHANNELS];
+
+  initial begin
+    saturation_cases     = "build/saturation/cases";
+    saturation_stream_on = 1'b0;
+    saturation_watch     = 1'b0;
+    saturation_position  = 0;
+    saturation_block     = -1;
+    saturation_header    = '0;
+    saturation_word      = '0;
+    void'($value$plusargs("cases=%s", saturation_cases));
+    for (int index = 0; index < SATURATION_CHANNELS; index++) begin
+      saturation_blocks[index] = 0;
+      for (int frame = 0; frame < SATURATION_FRAMES; frame++) begin
+        saturation_seen_header[frame][index] = '0;
+        saturation_seen_word[frame][index]   = '0;
+      end
+    end
+  end
+
+  function automatic int saturation_index(input logic [15:0] header);
+    for (int index = 0; index < SATURATION_CHANNELS; index++)
+      if (header[15:14] == KIND_HIST && int'(header[12:8]) == SATURATION_CHANNEL[index])
+        return index;
+    return -1;
+  endfunction
+
+  // Header and watched word of the two channels' blocks, taken from the bus
+  // apart from the model comparison
+  always @(posedge rd_clk) begin
+    if (saturation_watch && rd_valid) begin
+      if (rd_first) begin
+        saturation_header   = rd_data;
+        saturation_word     = '0;
+        saturation_position = 1;
+      end else if (saturation_position > 0) begin
+        saturation_block = saturation_index(saturation_header);
+        if (saturation_block >= 0 && (saturation_position - 1) / 4 == SATURATION_WORD[saturation_block])
+          saturation_word = {saturation_word[47:0], rd_data};
+        saturation_position++;
+        if (saturation_position == BLOCK_LENGTH && saturation_block >= 0) begin
+          if (saturation_blocks[saturation_block] < SATURATION_FRAMES) begin
+            saturation_seen_header[saturation_blocks[saturation_block]][saturation_block] = saturation_header;
+            saturation_seen_word[saturation_blocks[saturation_block]][saturation_block]   = saturation_word;
+          end
+          saturation_blocks[saturation_block]++;
+        end
+        if (saturation_position == BLOCK_LENGTH)
+          saturation_position = 0;
+      end
+    end else if (!rd_valid) begin
+      saturation_position = 0;
+    end
+  end
+
+  // Expected frames and dumps come from the model, written at build time
+  task automatic saturation_load_model();
+    string path;
+    int    file;
+    path = {saturation_cases, "/saturation/frames.hex"};
+    file = $fopen(path, "r");
+    if (file == 0)
+      abort({"no expected frames at ", path});
+    $fclose(file);
+    $readmemh(path, expected_frame);
+    path = {saturation_cases, "/saturation/dumps.hex"};
+    file = $fopen(path, "r");
+    if (file == 0)
+      abort({"no expected dumps at ", path});
+    $fclose(file);
+    $readmemh(path, expected_dump);
+    frames_expected = 0;
+    while (frames_expected < FRAME_MAX && expected_frame[frames_expected * FRAME_STRIDE + HEADER_SLOT] != '0)
+      frames_expected++;
+    dumps_expected = 0;
+    while (dumps_expected < DUMP_MAX && expected_dump[dumps_expected] != '0)
+      dumps_expected++;
+    if (frames_expected != SATURATION_FRAMES || dumps_expected != 0)
+      abort($sformatf("the model file holds %0d frames and %0d dumps, the run needs %0d and none",
+                      frames_expected, dumps_expected, SATURATION_FRAMES));
+    compare_frames = 1'b1;
+  endtask
+
+  task automatic saturation_stream_start();
+    int period_ps;
+    period_ps            = 4 * int'(clk_period_ns * 1000.0 + 0.5);
+    saturation_stream_on = 1'b1;
+    fork
+      while (saturation_stream_on)
+        play_constant(SATURATION_SAMPLE, SATURATION_SAMPLE, 1, period_ps);
+    join_none
+  endtask
+
+  task automatic saturation_program();
+    logic [15:0] mask;
+    mask = '0;
+    for (int index = 0; index < SATURATION_CHANNELS; index++) begin
+      chip_write(channel_address(SATURATION_CHANNEL[index], CH_CARR_STEP), 32'h0);
+      chip_write(channel_address(SATURATION_CHANNEL[index], CH_CARR_PHASE), SATURATION_CARR_PHASE[index]);
+      chip_write(channel_address(SATURATION_CHANNEL[index], CH_CODE_STEP), 32'h0);
+      chip_write(channel_address(SATURATION_CHANNEL[index], CH_CODE_PHASE), SATURATION_CODE_PHASE[index]);
+      chip_write(channel_address(SATURATION_CHANNEL[index], CH_CODE_STATE), SATURATION_CODE_STATE[index]);
+      mask[SATURATION_CHANNEL[index]] = 1'b1;
+    end
+    chip_write(ADDR_LOAD_NOW, 32'(mask));
+  endtask
+
+  // With both steps 0 the running state stays at the loaded shadows
+  task automatic saturation_check_loaded();
+    for (int index = 0; index < SATURATION_CHANNELS; index++) begin
+      chip_check(channel_address(SATURATION_CHANNEL[index], CH_CARR_PHASE_NOW), SATURATION_CARR_PHASE[index],
+                 32'hFFFF_FFFF);
+      chip_check(channel_address(SATURATION_CHANNEL[index], CH_CODE_PHASE_NOW), SATURATION_CODE_PHASE[index],
+                 32'hFFFF_FFFF);
+      chip_check(channel_address(SATURATION_CHANNEL[index], CH_CODE_STATE_NOW), SATURATION_CODE_STATE[index],
+                 32'hFFFF_FFFF);
+    end
+  endtask
+
+  // Figures that follow from the specification alone: the word held at its
+  // limit and the flag set in the frame after the long integration, then
+  // the short integration's sum and the flag clear in the next frame
+  task automatic saturation_judge();
+    logic [15:0] header;
+    logic [63:0] word;
+    for (int index = 0; index < SATURATION_CHANNELS; index++) begin
+      if (saturation_blocks[index] != SATURATION_FRAMES) begin
+        fail($sformatf("saturation: %0d blocks of channel %0d seen, %0d expected", saturation_blocks[index],
+                       SATURATION_CHANNEL[index], SATURATION_FRAMES));
+        continue;
+      end
+      for (int frame = 0; frame < SATURATION_FRAMES; frame++) begin
+        header = {KIND_HIST, frame == 0, 5'(SATURATION_CHANNEL[index]), 8'(frame)};
+        word   = frame == 0 ? SATURATION_LIMIT[index]
+                            : {32'(SATURATION_SHORT_LENGTH * $signed(SATURATION_UPDATE[index][63:32])),
+                               32'(SATURATION_SHORT_LENGTH * $signed(SATURATION_UPDATE[index][31:0]))};
+        if (saturation_seen_header[frame][index] != header)
+          fail($sformatf("saturation: frame %0d channel %0d header %04h, expected %04h (flag %0d)", frame,
+                         SATURATION_CHANNEL[index], saturation_seen_header[frame][index], header, header[13]));
+        if (saturation_seen_word[frame][index] != word)
+          fail($sformatf("saturation: frame %0d channel %0d word %0d I %08h Q %08h, expected I %08h Q %08h",
+                         frame, SATURATION_CHANNEL[index], SATURATION_WORD[index],
+                         saturation_seen_word[frame][index][63:32], saturation_seen_word[frame][index][31:0],
+                         word[63:32], word[31:0]));
+      end
+    end
+  endtask
+
+  task automatic run_saturation();
+    realtime     integration_start;
+    longint      edges_before;
+    logic [31:0] samples_before;
+    logic [31:0] samples_after;
+    logic [31:0] drops;
+    watchdog_us = 52000.0;
+    saturation_load_model();
+    power_on();
+    saturation_watch = 1'b1;
+    wait_clear_done();
+
+    // Channels loaded and the long integration armed
+    saturation_program();
+    chip_write(ADDR_INT_LEN, 32'(SATURATION_LENGTH));
+    chip_write(ADDR_CTRL, 32'(1) << CTRL_RUN_LSB);
+    chip_read_done(ADDR_SAMPLE_COUNT, samples_before);
+    edges_before = edges_sent;
+    saturation_stream_start();
+    saturation_check_loaded();
+
+    // The next length is written once the long integration has taken its own
+    epoch_pulse();
+    integration_start = $realtime;
+    chip_check(ADDR_STATUS, (32'(STATUS_STATE_INTEGRATE) << STATUS_STATE_LSB) | (32'(1) << STATUS_INTEGRATING_LSB),
+               (32'h7 << STATUS_STATE_LSB) | (32'(1) << STATUS_INTEGRATING_LSB));
+    chip_write(ADDR_INT_LEN, 32'(SATURATION_SHORT_LENGTH));
+    wait_frames(1, 50000.0);
+    $display("INFO saturation: first frame %0.0f us after the epoch", ($realtime - integration_start) / 1000.0);
+    chip_check(ADDR_FRAME_COUNT, 32'd1, 32'hFFFF_FFFF);
+
+    // Short integration, whose frame must carry the flags cleared
+    epoch_pulse();
+    wait_frames(2, 1000.0);
+    chip_check(ADDR_FRAME_COUNT, 32'd2, 32'hFFFF_FFFF);
+    saturation_stream_on = 1'b0;
+    ring_flush();
+    wait_bus_idle(2000.0);
+    check_dumps();
+
+    // Counts past 65,536, where the high halves take their carries. The
+    // last samples before adc_clk stops wait in the capture register and
+    // the write side of the FIFO, so up to four are not yet counted.
+    chip_read_done(ADDR_SAMPLE_COUNT, samples_after);
+    chip_read_done(ADDR_DROP_COUNT, drops);
+    if (samples_after - samples_before > 32'(edges_sent - edges_before)
+        || samples_after - samples_before + 4 < 32'(edges_sent - edges_before))
+      fail($sformatf("SAMPLE_COUNT rose by %0d over %0d samples", samples_after - samples_before,
+                     edges_sent - edges_before));
+    if (drops != 0)
+      fail($sformatf("DROP_COUNT %0d at 30 Msps", drops));
+    $display("INFO saturation: SAMPLE_COUNT rose by %0d", samples_after - samples_before);
+    if (frames_complete != frames_expected || frames_cut != 0)
+      fail($sformatf("%0d frames seen (%0d cut), model has %0d", frames_complete, frames_cut, frames_expected));
+    saturation_judge();
+    $display("INFO saturation: %0.0f clk cycles, %0.1f us simulated", $realtime / clk_period_ns,
+             $realtime / 1000.0);
+    finish_run();
+  endtask
+
+  // =========================================================================
+  // Readout cases: dump sequence collision and packet start from an idle bus
+  // =========================================================================
+
+  // Line of trials.hex: [63:48] trial, [47:40] role (bit 4 busy bus),
+  // [39:24] header from the model, [23:0] stream entry of the dumping sample
+  localparam int TRIAL_ROWS  = 1024;
+  localparam int ROLE_EVEN   = 1;
+  localparam int ROLE_ODD    = 2;
+
+  logic [63:0] trial_row [TRIAL_ROWS];
+  int          trial_queue [NUM_CH][$];
+  longint      entry_edge [int];
+  logic        collision_on;
+  longint      dump_rise_edge;
+  logic        idle_dump_wanted;
+  longint      idle_dump_edge;
+
+  initial begin
+    collision_on     = 1'b0;
+    dump_rise_edge   = -1;
+    idle_dump_wanted = 1'b0;
+    idle_dump_edge   = -1;
+    for (int row = 0; row < TRIAL_ROWS; row++)
+      trial_row[row] = '1;
+  end
+
+  // clk edge at which each stream entry is captured
+  always @(posedge adc_clk) begin
+    longint edge_now;
+    if (collision_on) begin
+      edge_now = clk_edges;
+      #1;
+      entry_edge[stream_sent - 1] = edge_now;
+    end
+  end
+
+  // Dump headers on the bus were launched at the rising edge of rd_clk before
+  always @(posedge rd_clk) begin
+    if (monitor_on && rd_valid && rd_first && rd_data[15:14] == KIND_DUMP) begin
+      if (collision_on)
+        collision_header(rd_data, dump_rise_edge);
+      if (idle_dump_wanted) begin
+        idle_dump_edge   = dump_rise_edge;
+        idle_dump_wanted = 1'b0;
+      end
+    end
+    dump_rise_edge = clk_edges;
+  end
+
+  // Every dump header against the model's, in the order of each channel's
+  // dumps. Once the odd channel of a trial has sent its dump, the capture
+  // edge of the sample on which it dumped is printed beside the launch edge
+  // of the even channel's header.
+  longint even_launch [int];
+  logic [15:0] even_header [int];
+
+  task automatic collision_header(input logic [15:0] header, input longint launched);
+    int          channel;
+    int          trial;
+    int          entry;
+    logic [63:0] item;
+    longint      odd_edge;
+    channel = header[12:8];
+    if (channel >= NUM_CH)
+      return;
+    if (trial_queue[channel].size() == 0) begin
+      fail($sformatf("dump header %04h of channel %0d beyond the dumps of the model", header, channel));
+      return;
+    end
+    item  = trial_row[trial_queue[channel].pop_front()];
+    trial = int'(item[63:48]);
+    entry = int'(item[23:0]);
+    if (header != item[39:24])
+      fail($sformatf("trial %0d: dump header %04h of channel %0d, model %04h", trial, header, channel, item[39:24]));
+    if (item[43:40] == ROLE_EVEN) begin
+      even_launch[trial] = launched;
+      even_header[trial] = header;
+    end
+    if (item[43:40] != ROLE_ODD || !even_launch.exists(trial))
+      return;
+    odd_edge = entry_edge.exists(entry) ? entry_edge[entry] : -1;
+    $display("INFO trial %0d %s: channel %0d dumps on the sample captured at clk edge %0d, channel %0d header %04h launched at edge %0d (%0d later)",
+             trial, item[44] ? "busy" : "idle", channel, odd_edge, even_header[trial][12:8], even_header[trial],
+             even_launch[trial], even_launch[trial] - odd_edge);
+  endtask
+
+  // The case runs from a pin reset, as the model does, through the script
+  // operations that it uses, and leaves the run going when its dumps are
+  // checked
+  localparam string COLLISION_CASE = "tests/cases/dump_collision/";
+
+  task automatic dump_collision_cases();
+    logic [95:0] line;
+    logic [7:0]  op;
+    int          rows;
+    int          frames_before;
+    realtime     start;
+    for (int index = 0; index < SCRIPT_MAX; index++)
+      script[index] = '0;
+    $readmemh({COLLISION_CASE, "trials.hex"}, trial_row);
+    $readmemh({COLLISION_CASE, "script.hex"}, script);
+    $readmemh({COLLISION_CASE, "stream.hex"}, stream);
+    $readmemh({COLLISION_CASE, "dumps.hex"}, expected_dump);
+    rows = 0;
+    while (rows < TRIAL_ROWS && trial_row[rows][63:48] != 16'hFFFF) begin
+      trial_queue[trial_row[rows][36:32]].push_back(rows);
+      rows++;
+    end
+    if (rows == 0 || script[0][95:88] != S_WATCHDOG)
+      abort({"no dump collision case in ", COLLISION_CASE});
+
+    // The model counts generations from this reset on
+    new_generation();
+    generation     = 0;
+    dumps_enabled  = 1'b0;
+    for (int channel = 0; channel < NUM_CH; channel++) begin
+      last_sequence[channel]   = -1;
+      last_generation[channel] = -1;
+      gap_allowed[channel]     = 1'b1;
+    end
+    dumps_logged   = 0;
+    dumps_expected = 0;
+    stream_sent    = 0;
+    frames_before  = frames_complete + frames_cut;
+    collision_on   = 1'b1;
+    power_on();
+
+    for (int pc = 0; pc < SCRIPT_MAX; pc++) begin
+      line = script[pc];
+      op   = line[95:88];
+      case (op)
+        S_WATCHDOG:    watchdog_us = $realtime / 1000.0 + real'(line[63:32]);
+        S_FRAMES:      dumps_expected = int'(line[63:32]);
+        S_RING:        script_ring(line[87:64], line[63:32], line[31:0], -1);
+        S_POLL:        script_poll(line[75:64], line[63:32], line[31:0]);
+        S_PLAY:        play(int'(line[63:32]), int'(line[87:64]), int'(line[31:0]));
+        S_WAIT_NS:     #(real'(line[63:32]));
+        S_CLK_STOP_AT: clk_stop_aligned(int'(line[87:64]));
+        S_RING_HELD:   script_ring_held(line[87:64], line[63:32], line[31:0]);
+        S_CLK_START:   clk_start();
+        S_DUMP_SEEN: begin
+          start = $realtime;
+          while (!dump_seen(line[71:64], int'(line[63:32]), line[79:72])) begin
+            #1000;
+            if ($realtime - start > 300000.0)
+              abort($sformatf("dump of channel %0d sequence %0d never arrived", line[71:64], line[63:32]));
+          end
+        end
+        S_END: begin
+          ring_flush();
+          wait_bus_idle(20000.0);
+          check_dumps();
+          if (frames_complete + frames_cut != frames_before)
+            fail("histogram frame in the dump collision case");
+          break;
+        end
+        default: abort($sformatf("dump collision script line %0d: operation %02h", pc, op));
+      endcase
+    end
+    collision_on = 1'b0;
+    $display("INFO dump collision: %0d trials, %0d dumps checked", trial_row[rows - 1][63:48] + 1, dumps_logged);
+  endtask
+
+  // A frame header and a dump from a bus idle for a long time. The frame
+  // header is due at the end of P + 28 or P + 29 as in the exact cycles run.
+  // The dump header's cycle is not given, so it must not depend on the idle
+  // time and must come within one block.
+  localparam real IDLE_LONG_NS    = 20000.0;
+  localparam int  IDLE_CHANNEL    = 6;
+  localparam real BLOCK_NS        = 8000.0;
+
+  task automatic idle_frame_probes(output int launched, output int phase);
+    longint held_at  [4];
+    longint header_at[4];
+    longint due;
+    logic   fits;
+    launched = -1;
+    phase    = -1;
+    for (int residue = 0; residue < 4; residue++) begin
+      #(IDLE_LONG_NS);
+      header_probe(residue, held_at[residue], header_at[residue]);
+    end
+    for (int candidate = 0; candidate < 4; candidate++) begin
+      fits = 1'b1;
+      for (int residue = 0; residue < 4; residue++) begin
+        due = last_pop(held_at[residue], candidate) + HEADER_AFTER_POP + 1;
+        if ((due - rd_rise_edge) % 2 != 0)
+          due++;
+        if (header_at[residue] != due)
+          fits = 1'b0;
+      end
+      if (fits && launched < 0) begin
+        launched = int'(header_at[0] - last_pop(held_at[0], candidate) - 1);
+        phase    = candidate;
+      end
+    end
+    if (launched >= 0)
+      $display("INFO frame header after %0.0f us idle launched %0d, %0d, %0d and %0d clk edges after clk restarts, at the end of cycle P + %0d",
+               IDLE_LONG_NS / 1000.0, header_at[0] - held_at[0], header_at[1] - held_at[1],
+               header_at[2] - held_at[2], header_at[3] - held_at[3], launched);
+    else
+      fail($sformatf("frame header after %0.0f us idle %0d, %0d, %0d and %0d edges after clk restarts, which no slot phase gives at P + %0d or P + %0d",
+                     IDLE_LONG_NS / 1000.0, header_at[0] - held_at[0], header_at[1] - held_at[1],
+                     header_at[2] - held_at[2], header_at[3] - held_at[3], HEADER_AFTER_POP, HEADER_AFTER_POP + 1));
+  endtask
+
+  // The channel loads at the sample left in the capture register, which is
+  // popped first, and wraps at the second pop
+  task automatic idle_dump_probe(input int residue, input real idle_ns, output longint held_at,
+                                 output longint header_at);
+    int      first;
+    realtime start;
+    chip_write(ADDR_LOAD_NOW, 32'h1 << IDLE_CHANNEL);
+    #(idle_ns);
+    first = stream_sent;
+    for (int index = 0; index < 3; index++)
+      stream[first + index] = {4'h0, 8'(index + 2), 8'(index + 7)};
+    clk_stop_aligned(residue);
+    held_at = clk_edges;
+    play(first, 3, 33333);
+    idle_dump_edge   = -1;
+    idle_dump_wanted = 1'b1;
+    clk_start();
+    start = $realtime;
+    while (idle_dump_edge < 0 && $realtime - start < 2 * BLOCK_NS)
+      #100;
+    header_at = idle_dump_edge;
+    idle_dump_wanted = 1'b0;
+    wait_bus_idle(1000.0);
+  endtask
+
+  task automatic idle_dump_probes(input int phase);
+    longint held_at;
+    longint header_at;
+    int     cycles[2][4];
+    int     lowest;
+    int     highest;
+    for (int idle = 0; idle < 2; idle++) begin
+      for (int residue = 0; residue < 4; residue++) begin
+        idle_dump_probe(residue, idle == 0 ? 0.0 : IDLE_LONG_NS, held_at, header_at);
+        if (header_at < 0) begin
+          fail($sformatf("dump of channel %0d from an idle bus not sent within %0.0f us", IDLE_CHANNEL,
+                         2 * BLOCK_NS / 1000.0));
+          cycles[idle][residue] = -1;
+          continue;
+        end
+
+        // Launched at the end of cycle M + latency, M = second pop + 2 + slot
+        cycles[idle][residue] = int'(header_at - 1 - (last_pop(held_at, phase) - 4 * WORDS_AHEAD + 4 + 2
+                                                      + IDLE_CHANNEL % 4));
+      end
+    end
+    $display("INFO dump header from an idle bus at the end of M + %0d, %0d, %0d, %0d, and after %0.0f us more idle M + %0d, %0d, %0d, %0d",
+             cycles[0][0], cycles[0][1], cycles[0][2], cycles[0][3], IDLE_LONG_NS / 1000.0, cycles[1][0],
+             cycles[1][1], cycles[1][2], cycles[1][3]);
+    lowest  = cycles[0][0];
+    highest = cycles[0][0];
+    for (int residue = 0; residue < 4; residue++) begin
+      if (cycles[1][residue] != cycles[0][residue])
+        fail($sformatf("dump header at M + %0d after %0.0f us idle, M + %0d after a short idle", cycles[1][residue],
+                       IDLE_LONG_NS / 1000.0, cycles[0][residue]));
+      if (cycles[0][residue] < lowest)
+        lowest = cycles[0][residue];
+      if (cycles[0][residue] > highest)
+        highest = cycles[0][residue];
+    end
+    if (lowest < 0 || highest - lowest > 1)
+      fail($sformatf("dump header from M + %0d to M + %0d over the slot phases, one clk_rd cycle apart at most",
+                     lowest, highest));
+    if (highest * clk_period_ns > BLOCK_NS)
+      fail($sformatf("dump header %0d cycles after the dump, more than one block", highest));
+    for (int idle = 0; idle < 2; idle++)
+      for (int residue = 0; residue < 4; residue++)
+        if (cycles[idle][residue] != DUMP_HEADER_AFTER && cycles[idle][residue] != DUMP_HEADER_AFTER + 1)
+          fail($sformatf("dump header from an idle bus at the end of M + %0d, M + %0d or M + %0d expected",
+                         cycles[idle][residue], DUMP_HEADER_AFTER, DUMP_HEADER_AFTER + 1));
+  endtask
+
+  task automatic idle_start_cases();
+    int launched[2];
+    int phase[2];
+    watchdog_us = $realtime / 1000.0 + 3000.0;
+    wait_clear_done();
+    chip_write(ADDR_INT_LEN, 32'd1);
+    chip_write(ADDR_CTRL, 32'h3);
+    chip_write(channel_address(IDLE_CHANNEL, CH_CODE_STEP), 32'h1000_0000);
+    chip_write(channel_address(IDLE_CHANNEL, CH_CODE_STATE), {2'b00, 10'd1022, 10'h155, 10'h2AA});
+    chip_write(channel_address(IDLE_CHANNEL, CH_CODE_PHASE), 32'hF800_0000);
+    for (int reset = 0; reset < 2; reset++) begin
+      engine_reset_held(reset);
+      idle_frame_probes(launched[reset], phase[reset]);
+      if (phase[reset] >= 0)
+        idle_dump_probes(phase[reset]);
+    end
+    if (launched[0] >= 0 && launched[1] >= 0 && launched[0] + launched[1] != 2 * HEADER_AFTER_POP + 1)
+      fail($sformatf("frame header after a long idle at the end of P + %0d and P + %0d in the two clk_rd phases",
+                     launched[0], launched[1]));
+    chip_write(ADDR_CTRL, 32'h0);
+    ring_flush();
+  endtask
+
+  // Both cases after the exact cycles run, which shares the twelve runs of
+  // the bench with them, or each alone
+  task automatic readout_cases();
+    idle_start_cases();
+    dump_collision_cases();
+  endtask
+
+  task automatic run_idle_start();
+    power_on();
+    idle_start_cases();
+    finish_run();
+  endtask
+
+  task automatic run_dump_collision();
+    dump_collision_cases();
     finish_run();
   endtask
 
@@ -3808,8 +4458,7 @@ module sqm_chip_tb;
   // Run selection
   // =========================================================================
 
-  initial begin
-    #2;
+  task automatic run_case();
     case (test_name)
       "workload", "bins", "overflow", "loads", "databits", "epoch_readout", "epochs":
         run_script();
@@ -3823,9 +4472,95 @@ module sqm_chip_tb;
         run_registers();
       "exact_cycles":
         run_exact_cycles();
+      "now_pending":  run_script();
+      "readout_stop": run_readout_stop();
+      "sample_gaps":  run_script();
+      "saturation": run_saturation();
+      "dump_collision": run_dump_collision();
+      "idle_start": run_idle_start();
       default:
         abort($sformatf("unknown test %s", test_name));
     endcase
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Further cases of a run
+  // -------------------------------------------------------------------------
+
+  // +then=NAME[,NAME] plays more cases after the run's own in the same
+  // simulation, each from a pin reset, and the run ends with one verdict
+  string further_cases[$];
+
+  task automatic read_further_cases();
+    string list;
+    int    start;
+    list = "";
+    void'($value$plusargs("then=%s", list));
+    start = 0;
+    for (int index = 0; index <= list.len(); index++) begin
+      if (index == list.len() || list.getc(index) == ",") begin
+        if (index > start)
+          further_cases.push_back(list.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
+  endtask
+
+  // The bench returns to its state at power-on. The case tables are
+  // cleared as well, because $readmemh leaves every word that a shorter
+  // file does not name, and a stale mark, frame word or script line would
+  // act in the next case. The watchdog restarts with the allowance of a
+  // new run until the case's script sets its own.
+  task automatic next_case(input string name);
+    wait_player();
+    if (constant_stream_on)
+      constant_stream_stop();
+    clk_start();
+
+    // Inputs idle
+    epoch        = 1'b0;
+    adc_i        = '0;
+    adc_q        = '0;
+    ring_load    = 1'b0;
+    test_mode    = 1'b0;
+    scan_en      = 1'b0;
+    ring_skew_ns = 0.0;
+
+    // Bench state
+    chain_setup();
+    ring_host_setup();
+    stream_setup();
+    constant_stream_setup();
+    monitor_setup();
+    script_setup();
+    neighbour_setup();
+    header_probe_setup();
+    dumps_expected    = 0;
+    cancel_first_load = -1;
+    cancel_outcome.delete();
+    arm_outcome.delete();
+    shadow_outcome.delete();
+    neighbour_restart = 1'b1;
+    #10;
+    neighbour_restart = 1'b0;
+
+    test_name        = name;
+    watchdog_base_us = $realtime / 1000.0;
+    watchdog_us      = 3000.0;
+    $display("INFO case %s from %0.3f us", name, $realtime / 1000.0);
+  endtask
+
+  // A run with errors ends after its failing case
+  initial begin
+    #2;
+    read_further_cases();
+    run_case();
+    for (int index = 0; index < further_cases.size() && error_count == 0; index++) begin
+      print_summary();
+      next_case(further_cases[index]);
+      run_case();
+    end
+    finish_run();
   end
 
 endmodule

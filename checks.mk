@@ -62,3 +62,132 @@ gate-shut-test:
 # in a slot-2 cycle
 mask-delivery:
 	python3 checks/mask_delivery/run.py --work build/mask_delivery -j 3
+
+# ---------------------------------------------------------------------------
+# Saturated histogram words
+# ---------------------------------------------------------------------------
+SATURATION_BUILD   := build/saturation
+SATURATION_FAULT   := build/saturation_fault
+SATURATION_PATCH   := tests/cases/faults/saturation_flag_lost.patch
+SATURATION_MODEL   := $(SATURATION_BUILD)/cases/saturation/frames.hex
+SATURATION_JOBS    ?= 3
+SATURATION_SECONDS ?= 900
+BENCH_SOURCES       = $(shell python3 -c "import json; design = json.load(open('design.json')); \
+                        print(' '.join(design['files'] + design['bench']['files']))")
+BENCH_VERILATOR     = verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+                      -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --cc --main --exe \
+                      --prefix Vbench --top-module sqm_chip_tb -o bench --x-initial unique --x-assign unique \
+                      --output-split-cfuncs 1000 -Irtl -Itb
+
+# Bench of the checkout in folder $(1), built into $(2)/obj. The build
+# takes no job server from a make above it.
+saturation_build = cd $(1) && $(BENCH_VERILATOR) --Mdir $(2)/obj $(CELL_MODELS) $(BENCH_SOURCES) > $(2)/build.log 2>&1 && \
+                   MAKEFLAGS= make -s -C $(2)/obj -f Vbench.mk -j $(SATURATION_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 \
+                   >> $(2)/build.log 2>&1
+
+# The run $(1) with its log in $(2): a crash or a time-out leaves no verdict
+saturation_run = start=$$(date +%s); \
+                 timeout $(SATURATION_SECONDS) $(1) +verilator+seed+1 +test=saturation +period_ns=8.333 \
+                   +cases=$(SATURATION_BUILD)/cases > $(2) 2>&1; \
+                 status=$$?; echo "exit $$status after $$(( $$(date +%s) - start )) s" >> $(2)
+
+.PHONY: saturation saturation-test
+
+# The bench and the expected values are made again when their sources'
+# content changes
+$(SATURATION_BUILD)/model.hash: tb/gen_cases.py $(wildcard model/*.py) FORCE
+	@mkdir -p $(SATURATION_BUILD)
+	$(stamp)
+
+$(SATURATION_BUILD)/bench.hash: design.json $(BENCH_SOURCES) FORCE
+	@mkdir -p $(SATURATION_BUILD)
+	$(stamp)
+
+$(SATURATION_MODEL): $(SATURATION_BUILD)/model.hash
+	python3 tb/gen_cases.py --out $(SATURATION_BUILD)/cases saturation
+
+$(SATURATION_BUILD)/obj/bench: $(SATURATION_BUILD)/bench.hash
+	@rm -rf $(SATURATION_BUILD)/obj
+	$(call saturation_build,.,$(CURDIR)/$(SATURATION_BUILD)) || { tail -20 $(SATURATION_BUILD)/build.log; exit 1; }
+
+# A bin word of two channels is driven to each limit of its sum, and the
+# run must end with BENCH PASS
+saturation: $(SATURATION_BUILD)/obj/bench $(SATURATION_MODEL)
+	@log=$(SATURATION_BUILD)/saturation.log; \
+	$(call saturation_run,$(SATURATION_BUILD)/obj/bench,$$log); \
+	if [ $$status -ne 0 ] || grep -q '%Error' $$log || [ "$$(grep '^BENCH ' $$log | tail -1)" != "BENCH PASS" ]; then \
+	  echo "saturation: no pass, $$(tail -1 $$log), see $$log"; grep -m10 '^ERROR\|^BENCH\|%Error' $$log; exit 1; \
+	fi; \
+	grep '^INFO saturation' $$log; echo "saturation: BENCH PASS, $$(tail -1 $$log)"
+
+# A copy whose lane loses the saturation flag of slot 1 must fail the run
+# on the header of channel 9
+saturation-test: $(SATURATION_MODEL)
+	rm -rf $(SATURATION_FAULT)
+	mkdir -p $(SATURATION_FAULT)
+	cp -a rtl tb design.json $(SATURATION_FAULT)/
+	patch -s -p1 -d $(SATURATION_FAULT) < $(SATURATION_PATCH)
+	$(call saturation_build,$(SATURATION_FAULT),$(CURDIR)/$(SATURATION_FAULT)) || \
+	  { tail -20 $(SATURATION_FAULT)/build.log; exit 1; }
+	@log=$(SATURATION_FAULT)/saturation.log; \
+	$(call saturation_run,$(SATURATION_FAULT)/obj/bench,$$log); \
+	if ! grep -q '^BENCH FAIL' $$log; then \
+	  echo "saturation_flag_lost: the run did not fail, $$(tail -1 $$log), see $$log"; exit 1; \
+	fi; \
+	if ! grep -q 'saturation: frame 0 channel 9 header' $$log; then \
+	  echo "saturation_flag_lost: the run failed without the header of channel 9, see $$log"; exit 1; \
+	fi; \
+	echo "saturation_flag_lost: failed as it must, $$(grep -m1 'saturation: frame 0 channel 9 header' $$log)"
+
+# ---------------------------------------------------------------------------
+# Clock gates held open
+# ---------------------------------------------------------------------------
+GATE_OPEN_BUILD := build/gate_open
+GATE_OPEN_JOBS  ?= 6
+GATE_OPEN_CASE  := tests/cases/gate_open/no_entry_low.rst
+GATE_OPEN_GATE  := u_core.u_readout.u_cg_entry_low
+GATE_OPEN        = python3 checks/gate_open/run.py -j $(GATE_OPEN_JOBS) --long-cases $(SATURATION_BUILD)/cases
+
+.PHONY: gate-open gate-open-test
+
+# Every clock gate held open must fail a testbench run, except the gates of
+# the power-only table of the specification, which must pass every run, and
+# the long-count gates, judged by the saturation run or listed as not judged
+gate-open: $(SATURATION_MODEL)
+	$(GATE_OPEN) --work $(GATE_OPEN_BUILD) $(CELL_MODELS)
+
+# The power-only table without the packet buffer's low halves. Only that gate
+# is run, and the check must fail on it as a miss.
+gate-open-test: $(SATURATION_MODEL)
+	@mkdir -p $(GATE_OPEN_BUILD)
+	@work=$(GATE_OPEN_BUILD)/no_entry_low; log=$$work.log; \
+	if $(GATE_OPEN) --work $$work --power-only $(GATE_OPEN_CASE) --gate $(GATE_OPEN_GATE) \
+	  $(CELL_MODELS) > $$log 2>&1; then \
+	  echo "no_entry_low: the check passed a list without $(GATE_OPEN_GATE), see $$log"; exit 1; \
+	fi; \
+	if ! grep -q '^$(subst .,\.,$(GATE_OPEN_GATE)),functional,missed,' $$work/gate_open.csv 2>/dev/null; then \
+	  echo "no_entry_low: the check failed without a miss of $(GATE_OPEN_GATE), see $$log"; exit 1; \
+	fi; \
+	echo "no_entry_low: failed as it must, $$(grep -m1 '^gate_open: .* missed' $$log)"
+
+# ---------------------------------------------------------------------------
+# Clock-gate enable timing
+# ---------------------------------------------------------------------------
+GATE_ENABLE_RUN     ?= build/signoff/sqm_chip
+GATE_ENABLE_BUILD   := build/gate_enable
+GATE_ENABLE_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+.PHONY: gate-enable gate-enable-test
+
+# Worst setup and hold at the enable of every gate cell, each mode and
+# corner, read from the sign-off run's timing tables
+gate-enable:
+	@mkdir -p $(GATE_ENABLE_BUILD)
+	@python3 checks/gate_enable/report.py --timing $(GATE_ENABLE_RUN)/timing --modes "func shift" \
+	  --corners "$(GATE_ENABLE_CORNERS)" --out $(GATE_ENABLE_BUILD)/gate_enable.csv \
+	  | tee $(GATE_ENABLE_BUILD)/gate_enable.txt; exit $${PIPESTATUS[0]}
+
+# A table with a gate left out, cut short, with an unknown row or with a
+# failing enable must stop the report
+gate-enable-test:
+	python3 tests/cases/bad_gate_enable.py --timing $(GATE_ENABLE_RUN)/timing --out $(GATE_ENABLE_BUILD)/bad

@@ -466,7 +466,9 @@ SRAM word is read on port B and zero is written to it on port A one cycle
 later, so the frame leaves the memories cleared. An SRAM word gives four bus
 words, so the sequencer reads one word every eight ``clk`` cycles. Pending
 dumps go out between histogram blocks, lowest channel first, so a dump waits
-at most one block (8.0 us). A new dump of a channel whose previous dump is
+at most one block (8.0 us). A dump from an idle bus is launched by the
+``clk_rd`` rising edge that ends cycle ``M + 8``, or ``M + 9``, where ``M`` is
+the channel's S0 cycle with the sample at which it wraps (doc/interface.rst). A new dump of a channel whose previous dump is
 still pending overwrites it and sets the flag.
 
 Where the integration's last counted sample is popped from the FIFO in
@@ -781,10 +783,73 @@ which ``rd_valid`` returns to 0.
 Each gate held shut makes a run of the testbench fail (``make gate-shut``).
 Most gated banks take their data with no hold path, so a gate held open
 there lets the bank take data in cycles where it must hold, which is a
-functional fault. It is a power-only change only where the bank's own logic
-still keeps its value, as for the held load masks and the low halves of the
-packet buffer entries. Hold between gated
-and ungated branches of ``clk`` is met at the fast corner in both modes.
+functional fault. A gate held open is a power-only change where every
+flip-flop of its bank still takes its own value in every cycle in which the
+enable is 0, or where the extra values it takes are never read: the readers
+of such a bank use it only in the cycle after a wanted load, or only
+together with a valid flag that is 0 in the extra cycles. ``make gate-open``
+reads the two tables below and holds each gate open in turn. A gate in the
+power-only table must pass every testbench run, and every other gate must
+make a run fail. ``u_lane*`` stands for the four lanes.
+
+================================  ==================  ============================================================
+Power-only gate                   Unit                Bank while the enable is 0
+================================  ==================  ============================================================
+``u_cg_held``                     ``u_reg_file``      kept by the OR with the written masks, which are 0 without a
+                                                      mask write. The slot-2 clear finds the masks already 0.
+``u_cg_load``                     ``u_reg_file``      0 in every cycle but the one after a delivery, which the
+                                                      enable passes. With the enable at 0 the bank loads 0, also
+                                                      in a slot-2 cycle with no mask held.
+``u_cg_entry_low``                ``u_readout``       kept, because every buffer write, header or gathered word,
+                                                      comes with the enable at 1
+``u_cg``                          ``u_lane*``         loads the valid flags of S1 to S4, the dump and restart flags
+                                                      as 0, since the enable is 0 only with no sample in S0 to S4
+                                                      and no SRAM access in flight. The SRAMs see their enables
+                                                      at 0.
+``u_hist.u_cg_sum``               ``u_lane*``         read by the falling-edge write registers only half a cycle
+                                                      after an update's load
+``u_hist.u_cg_gather``            ``u_lane*``         read only in the cycle after a readout read's load, with
+                                                      its valid flag
+``u_gate_wdata``                  ``u_lane*``         read only with the write pulse, from a source held from the
+                                                      write until then
+``g_gather[0].g_far.u_cg_hold``   ``u_readout``       read only with the far lane's valid flag
+``g_gather[2].g_far.u_cg_hold``   ``u_readout``       read only with the far lane's valid flag
+``u_cg_gather``                   ``u_readout``       read only in the cycle after its load
+``u_cg_ext_addr``                 ``u_readout``       used by the lanes only while ``ext_en`` is set
+``u_cg_ext_addr``                 ``u_engine_ctrl``   used by the lanes only while ``ext_en`` is set
+``u_cg_count_low``                ``u_engine_ctrl``   takes again the value of its unchanged inputs before it is
+                                                      read
+``u_cg_frame_low``                ``u_engine_ctrl``   takes again the value of its unchanged inputs before it is
+                                                      read
+``u_cg_length_low``               ``u_engine_ctrl``   takes again the value of its unchanged inputs before it is
+                                                      read
+``u_cg_length``                   ``u_engine_ctrl``   takes again the value of the low step and high half, which
+                                                      change only at a pop
+``u_cg_clear``                    ``u_engine_ctrl``   read only in CLEAR, and set to 0 by every reset before it
+``u_cg_shadow_data``              ``u_reg_file``      read only with the write pulse, from a command held until then
+``u_cg_decode``                   ``u_reg_file``      takes again the decode of the command, which is held
+``u_cg_shadow_value``             ``u_reg_file``      read at the same edge as with the gate, from a held source
+``u_cg_command``                  ``u_reg_file``      follows the ring stage, which holds the command until the
+                                                      response is loaded or ``ring_load`` falls, both after the
+                                                      command's last read at the specified clock ratio
+================================  ==================  ============================================================
+
+Two counters split into a low and a high step show a gate held open only
+after a count past 65,536, when the high step takes a carry more than once.
+The bench's runs are far shorter, so these gates are judged by the
+saturation run (``make saturation``, 1,400,000 samples of one integration),
+or not at all where no run reaches the count.
+
+=====================  ==================  ================  ===============================================
+Long-count gate        Unit                Run               Reason
+=====================  ==================  ================  ===============================================
+``u_cg_count``         ``u_engine_ctrl``   ``saturation``    ``SAMPLE_COUNT`` passes 65,536
+``u_cg_frame_count``   ``u_engine_ctrl``   none              ``FRAME_COUNT`` passes 65,536 only after 65,536
+                                                             frames, about 8.4 s of simulated time
+=====================  ==================  ================  ===============================================
+
+Hold between gated and ungated branches of ``clk`` is met at the fast corner
+in both modes.
 
 7 Resets
 ========

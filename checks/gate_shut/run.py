@@ -37,8 +37,6 @@ LIST_SECONDS = 120
 SHUT_FLOOR = 60
 SHUT_FACTOR = 20
 
-GATE_LINE = re.compile(r"^GATE_SHUT gate (\S+)$", re.M)
-CELL_LINE = re.compile(r"^GATE_SHUT cell (\S+)$", re.M)
 HELD_LINE = re.compile(r"^GATE_SHUT held (\S+)$", re.M)
 EDGES_LINE = re.compile(r"^GATE_SHUT edges (\S+) (\d+)$", re.M)
 ASSERTION = re.compile(r"^.*%Error: .*Assertion failed.*$", re.M)
@@ -169,7 +167,7 @@ def set_long_processes_aside(obj):
     return slow
 
 
-def build(design, root, work, models, extra, jobs):
+def build(design, root, work, models, extra, jobs, bench=SHUT_BENCH):
     obj = work / "obj"
     shutil.rmtree(obj, ignore_errors=True)
     log_path = work / "build.log"
@@ -179,7 +177,7 @@ def build(design, root, work, models, extra, jobs):
                "--output-groups", str(jobs), "--Mdir", str(obj),
                *(f"-D{define}" for define in design["defines"]),
                *(f"-I{folder}" for folder in dict.fromkeys(folders)),
-               *models, *design["files"], str(SHUT_BENCH), *extra]
+               *models, *design["files"], str(bench), *extra]
     if call(command, log_path, root, BUILD_SECONDS) != 0:
         raise CheckError(f"the bench does not build: {first_error(log_path)}")
     slow = set_long_processes_aside(obj)
@@ -220,8 +218,22 @@ def simulate(program, arguments, log_path, root, timeout):
     return status, log_path.read_text(errors="replace"), time.monotonic() - start
 
 
-def judge(status, text, timeout, gate=None):
+def bench_verdict(status, text):
     """The bench's own report decides. Anything it did not report is an error."""
+    lines = text.splitlines()
+    verdicts = [line for line in lines if line.startswith("BENCH ")]
+    errors = [line.strip() for line in lines if line.startswith("ERROR ")]
+    assertion = ASSERTION.search(text)
+    if any(line.startswith("BENCH FAIL") for line in verdicts):
+        return "failed", (errors or [line for line in verdicts if line.startswith("BENCH FAIL")])[0]
+    if assertion:
+        return "failed", assertion.group(0).strip()
+    if status == 0 and verdicts and verdicts[-1] == "BENCH PASS" and "%Error" not in text:
+        return "passed", "BENCH PASS"
+    return "error", f"no verdict from the bench (exit {status})"
+
+
+def judge(status, text, timeout, gate=None):
     if status is None:
         return "error", f"no verdict after {timeout:.0f} s"
     if status < 0:
@@ -232,28 +244,19 @@ def judge(status, text, timeout, gate=None):
     edges = {path: int(count) for path, count in EDGES_LINE.findall(text)}
     if gate and edges.get(gate, 0):
         return "error", f"the gate gave {edges[gate]} edges while held shut"
-    lines = text.splitlines()
-    verdicts = [line for line in lines if line.startswith("BENCH ")]
-    errors = [line.strip() for line in lines if line.startswith("ERROR ")]
-    assertion = ASSERTION.search(text)
-    if any(line.startswith("BENCH FAIL") for line in verdicts):
-        return "failed", (errors or [line for line in verdicts if line.startswith("BENCH FAIL")])[0]
-    if assertion:
-        return "failed", assertion.group(0).strip()
-    if status == 0 and verdicts and verdicts[-1] == "BENCH PASS" and "%Error" not in text:
-        if gate and gate not in edges:
-            return "error", "passed without the count of held edges"
-        return "passed", "BENCH PASS"
-    return "error", f"no verdict from the bench (exit {status})"
+    result, message = bench_verdict(status, text)
+    if result == "passed" and gate and gate not in edges:
+        return "error", "passed without the count of held edges"
+    return result, message
 
 
-def list_gates(program, work, root):
+def list_gates(program, work, root, probe="GATE_SHUT"):
     log_path = work / "gate_list.log"
     status, text, _ = simulate(program, ["+gate_list"], log_path, root, LIST_SECONDS)
     if status != 0:
         raise CheckError(f"the gate list run failed (exit {status}), see {log_path}")
-    gates = sorted(set(GATE_LINE.findall(text)), key=natural)
-    cells = sorted(set(CELL_LINE.findall(text)), key=natural)
+    gates = sorted(set(re.findall(rf"^{probe} gate (\S+)$", text, re.M)), key=natural)
+    cells = sorted(set(re.findall(rf"^{probe} cell (\S+)$", text, re.M)), key=natural)
     if not gates:
         raise CheckError(f"the elaborated design holds no clock_gate, see {log_path}")
     outside = [cell for cell in cells if cell.rsplit(".", 1)[0] not in gates]

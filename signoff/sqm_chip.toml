@@ -171,3 +171,42 @@ reason = "scan flops and chains are added by the flow after synthesis; functiona
 [[goal]]
 figure = "power_mw"
 max    = 51.2
+
+# ---------------------------------------------------------------------------
+# Planted faults
+# ---------------------------------------------------------------------------
+# Each case that the design review or a mutant survivor named has a run of
+# the design's own testbench that fails on its fault
+[[fault]]
+patch = "tests/cases/faults/dump_sequence_neighbour.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/idle_start_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/now_from_operands.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/lane_enable_no_readout.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/prompt_stale_add.patch"
+fails = "bench"
+
+# A saturating word needs 1,398,102 samples of one integration, so its run
+# stands beside the bench
+[[fault]]
+name    = "saturation_flag_lost"
+build   = "patch -p1 -i tests/cases/faults/saturation_flag_lost.patch"
+command = "make saturation"
+says    = "channel 9: header 8900, model a900"
+
+[[fault]]
+name    = "saturation_wraps"
+build   = "patch -p1 -i tests/cases/faults/saturation_wraps.patch"
+command = "make saturation"
+says    = "word 92: I 802c8000"

@@ -731,10 +731,18 @@ Where the case does not arise in the RTL, the fix is to the text.
        transmitter enable saw the buffered entries only after the start
        edge.
      - medium
-     - No change of C7: the transmitter, its gate and its enable are those
-       of release 1.2. The case was not run.
-     - none (open)
-     - \-
+     - No change of the RTL. The interface did not give the start cycle of
+       a dump. doc/interface.rst and section 3.2 now state it: the
+       ``clk_rd`` edge that ends cycle ``M + 8``, or ``M + 9``, with ``M``
+       the channel's S0 cycle with the wrapping sample, as release 1.2 and
+       1.3 behave.
+     - ``+test=exact_cycles`` goes on with a frame header after 20 us of
+       idle, at ``P + 28`` or ``P + 29`` in every slot phase and both
+       ``clk_rd`` phases, and a dump from an idle bus at ``M + 8`` or
+       ``M + 9`` after a short and a 20 us idle. The fault
+       ``idle_start_late`` fails it, and so does the transmitter gate held
+       open (``make gate-open``).
+     - S15 bench
    * - V39
      - The source of a NOW read was not stated. Taken from the S0 operand
        registers it would return a shadow while a load is pending with
@@ -742,29 +750,41 @@ Where the case does not arise in the RTL, the fix is to the text.
      - medium
      - NOW reads take the entry of the engine's slot through the lane's own
        slot copy, never the operand registers. Section 6.1 now says so.
-     - The NOW checks of ``+test=workload``, ``bins``, ``overflow`` and
-       ``loads`` compare with the model. A NOW read with a load pending and
-       ``adc_clk`` stopped was not checked to be among them.
-     - S12 bench
+     - ``+test=loads`` goes on with the case ``now_pending``: NOW reads of
+       one channel in every slot and lane with ``LOAD_NOW``,
+       ``LOAD_AT_EPOCH`` and ``LOAD_STEPS`` pending and ``adc_clk`` stopped,
+       again after the restart and at the marked sample, each compared with
+       the model. The fault ``now_from_operands`` fails it.
+     - S15 bench
    * - V40
      - ``lane_clk_en`` has no term for a readout or clear access in flight.
        With ``adc_clk`` stopped during the last block of a frame, the last
        read and its zero write could miss their lane edges.
      - medium
-     - No change of C7: the enable and its terms are those of release 1.2.
-       The case was not run.
-     - none (open)
-     - \-
+     - No change of the RTL: the CLEAR, DRAIN and READOUT terms of the
+       enable hold the lanes open until the last access is written, which
+       the run shows.
+     - ``+test=epoch_readout`` goes on with the case ``readout_stop``:
+       ``adc_clk`` stops in block 14 of a frame until after its last block,
+       and stops again through the clear pass of an engine reset; every
+       word of that frame and the next two is compared with the model. The
+       fault ``lane_enable_no_readout`` fails it.
+     - S15 bench
    * - V41
      - "A gate held open changes power only" is false once the hold
        multiplexers are gone: a shadow field gate held open takes every
        shadow write of the lane.
      - medium
-     - Section 6.1 now says that a gate held open is a functional fault for
-       every bank without a hold path, and power-only only where the bank's
-       logic still keeps its value.
-     - none (text); held-open gates are not run
-     - \-
+     - Section 6.1 lists the gates held open that change power only: three
+       whose banks keep their value and 30 whose extra loads are never
+       read or repeat the value they hold, each with its reason, and two
+       long-count gates, of which ``u_cg_frame_count`` is judged by no run
+       (65,536 frames), so that case stays open.
+     - ``make gate-open`` holds each gate open: every other gate fails a
+       run, the listed ones pass every run, ``u_cg_count`` fails the
+       saturation run on ``SAMPLE_COUNT``. A copy of the list without one
+       power-only gate fails the check (``make gate-open-test``).
+     - S15 gate-open
    * - V42
      - The prompt sums open in every S2 cycle while the lane runs, also
        without a sample, and would add a stale contribution twice in the
@@ -773,10 +793,12 @@ Where the case does not arise in the RTL, the fix is to the text.
      - Not a fault of the RTL: the contribution is zero without a sample in
        S1, so the sums add zero, as the rotation of release 1.2 did.
        Section 6.1 now says so.
-     - The seven script runs compare every prompt dump with the model. A
-       burst with gaps of several slot periods was not checked to be among
-       them.
-     - S12 bench
+     - ``+test=overflow`` goes on with the case ``sample_gaps``: samples
+       with gaps of 1, 2, 3, 5 and 9 slot periods and of periods that fit
+       no slot pattern, and ``adc_clk`` stopped and restarted several times
+       inside the integration; every dump and the frame are compared with
+       the model. The fault ``prompt_stale_add`` fails it.
+     - S15 bench
    * - V43
      - The enable of the low halves of the packet buffer entries would hold
        a path from the ``clk_rd`` read pointer through the space test.
@@ -785,8 +807,11 @@ Where the case does not arise in the RTL, the fix is to the text.
        capture (``step`` and the register ``dump_wait``) and a window of
        registers on ``clk``. The space test stays in the write decode
        behind the gate.
-     - RTL read; no timing report of gate enables was written
-     - \-
+     - ``make gate-enable`` reads the worst setup and hold at the enable of
+       all 188 gate cells from the sign-off timing of each mode and corner
+       and fails on a negative one; broken tables fail it
+       (``make gate-enable-test``). The figures are in the run record.
+     - S15 gate-enable
    * - V44
      - The meaning of bit 64 of the packet buffer entries was not stated. A
        header keeps the high half of an earlier word, and a last-word flag

@@ -74,16 +74,10 @@ SATURATION_JOBS    ?= 3
 SATURATION_SECONDS ?= 900
 BENCH_SOURCES       = $(shell python3 -c "import json; design = json.load(open('design.json')); \
                         print(' '.join(design['files'] + design['bench']['files']))")
-BENCH_VERILATOR     = verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-                      -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --cc --main --exe \
-                      --prefix Vbench --top-module sqm_chip_tb -o bench --x-initial unique --x-assign unique \
-                      --output-split-cfuncs 1000 -Irtl -Itb
 
-# Bench of the checkout in folder $(1), built into $(2)/obj. The build
-# takes no job server from a make above it.
-saturation_build = cd $(1) && $(BENCH_VERILATOR) --Mdir $(2)/obj $(CELL_MODELS) $(BENCH_SOURCES) > $(2)/build.log 2>&1 && \
-                   MAKEFLAGS= make -s -C $(2)/obj -f Vbench.mk -j $(SATURATION_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 \
-                   >> $(2)/build.log 2>&1
+# Bench of the checkout in folder $(1), built into $(2)/obj
+saturation_build = python3 checks/saturation/build.py --root $(1) --work $(2) -j $(SATURATION_JOBS) $(CELL_MODELS) \
+                   > $(2)/build_step.log 2>&1 || { tail -5 $(2)/build_step.log; false; }
 
 # The run $(1) with its log in $(2): a crash or a time-out leaves no verdict
 saturation_run = start=$$(date +%s); \
@@ -107,8 +101,7 @@ $(SATURATION_MODEL): $(SATURATION_BUILD)/model.hash
 	python3 tb/gen_cases.py --out $(SATURATION_BUILD)/cases saturation
 
 $(SATURATION_BUILD)/obj/bench: $(SATURATION_BUILD)/bench.hash
-	@rm -rf $(SATURATION_BUILD)/obj
-	$(call saturation_build,.,$(CURDIR)/$(SATURATION_BUILD)) || { tail -20 $(SATURATION_BUILD)/build.log; exit 1; }
+	$(call saturation_build,.,$(SATURATION_BUILD))
 
 # A bin word of two channels is driven to each limit of its sum, and the
 # run must end with BENCH PASS
@@ -127,8 +120,7 @@ saturation-test: $(SATURATION_MODEL)
 	mkdir -p $(SATURATION_FAULT)
 	cp -a rtl tb design.json $(SATURATION_FAULT)/
 	patch -s -p1 -d $(SATURATION_FAULT) < $(SATURATION_PATCH)
-	$(call saturation_build,$(SATURATION_FAULT),$(CURDIR)/$(SATURATION_FAULT)) || \
-	  { tail -20 $(SATURATION_FAULT)/build.log; exit 1; }
+	$(call saturation_build,$(SATURATION_FAULT),$(SATURATION_FAULT))
 	@log=$(SATURATION_FAULT)/saturation.log; \
 	$(call saturation_run,$(SATURATION_FAULT)/obj/bench,$$log); \
 	if ! grep -q '^BENCH FAIL' $$log; then \

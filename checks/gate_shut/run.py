@@ -177,7 +177,7 @@ def build(design, root, work, models, extra, jobs, bench=SHUT_BENCH):
                "--output-groups", str(jobs), "--Mdir", str(obj),
                *(f"-D{define}" for define in design["defines"]),
                *(f"-I{folder}" for folder in dict.fromkeys(folders)),
-               *models, *design["files"], str(bench), *extra]
+               *models, *design["files"], *([str(bench)] if bench else []), *extra]
     if call(command, log_path, root, BUILD_SECONDS) != 0:
         raise CheckError(f"the bench does not build: {first_error(log_path)}")
     slow = set_long_processes_aside(obj)

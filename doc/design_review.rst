@@ -712,7 +712,7 @@ Where the case does not arise in the RTL, the fix is to the text.
        after the write, and that no pulse comes without a write (unbounded
        proof, and a bounded check of four slot periods). A copy that keeps a
        mask written in a slot-2 cycle fails it.
-     - mask-delivery at ``263fb3a``
+     - S15 mask-delivery
    * - V37
      - The write word and the gather word of ``u_hist`` were given as loaded
        by "an update in S3", which reads as the edge that ends S3 and would
@@ -862,8 +862,10 @@ Where the case does not arise in the RTL, the fix is to the text.
 
 The model tests, the twelve bench runs (``workload``, ``bins``, ``resets``,
 ``reset_min``, ``ring_chain``, ``overflow``, ``epoch_readout``, ``loads``,
-``databits``, ``registers``, ``epochs`` and ``exact_cycles``), the floorplan
-and layout checks and the records in ``runs/`` exist. The ``workload`` run
+``databits``, ``registers``, ``epochs`` and ``exact_cycles``, of which four
+go on with further cases since release 1.3.1), the saturation run beside
+them, the planted faults, the floorplan and layout checks and the records
+in ``runs/`` exist. The ``workload`` run
 measures the sustained sample rate and gives the activity for the power
 analysis. The routed checks were made in the whole sign-off run S11: timing
 at every corner in both modes (R8, R9, L9), the electrical check of the

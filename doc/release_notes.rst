@@ -1,24 +1,69 @@
 .. ---------------------------------------------------------------------------
-.. release_notes.rst : release 1.3 of sqm_chip
+.. release_notes.rst : release 1.3.1 of sqm_chip
 .. ---------------------------------------------------------------------------
 
-=========================
-sqm_chip release 1.3
-=========================
+===========================
+sqm_chip release 1.3.1
+===========================
 
 1 Contents
 ==========
 
-Release 1.3 is commit ``e1f1a68`` of the repository, built from RTL through
-the whole flow. It does the work of release 1.2 for 42.0 mW at the workload,
+Release 1.3.1 is the layout of release 1.3 signed off under the release
+bars. Its commit is ``044dfe1``, whose RTL, constraints, flow and pin table
+equal those of release 1.3 (``e1f1a68``), so the routed layout is the same
+(the routed DEF has S12's sha256, ``2c66124bc91f``). The design's own testbench has new cases for the open review rows
+and the two mutant survivors that changed a port, and new own checks hold
+every clock gate open, run the saturation case and read the clock-gate
+enable timing. One ``make signoff`` from a clean checkout of that commit,
+run S15 (``runs/s15_release.rst``), passed every own check and view, and
+its sign-off command failed only the ``faults`` check, whose copies filled
+the disk. The whole sign-off command with ``--release``, run again on S15's
+build (S16), gave SIGNOFF PASS with 31 checks passed.
+
+Release 1.3 does the work of release 1.2 for 42.0 mW at the workload,
 against 73.2 mW, with the same behaviour at every port, the same register
 map (``ID.VERSION`` 0x02) and the same pads on the same sides in the same
-order. One ``make signoff`` from a clean checkout of that commit, run S12
-(``runs/s12_release.rst``), gave SIGNOFF PASS (30 checks), with the power goal of at most
-51.2 mW among the goals and the lock on the unchanged testbench.
+order. Software sees no change in release 1.3.1, so ``ID.VERSION`` stays
+0x02.
 
-2 Change C7
-===========
+2 Verification closure
+======================
+
+The bench keeps its twelve runs. A run can go on with further cases in the
+same simulation, each from a pin reset, so ``loads``, ``epoch_readout`` and
+``overflow`` go on with the cases ``now_pending`` (review row V39),
+``readout_stop`` (V40) and ``sample_gaps`` (V42), and ``exact_cycles``
+goes on with the start of a frame and of a dump from an idle bus (V38) and
+with the dump collision that mutant 29 needs, in every lane with the bus
+idle and busy. The saturation run (mutant 31) drives two bin words to both
+limits of their sums over 1,400,000 samples; it is too long for the bench
+and runs beside it in ``make saturation``. Each case has a planted fault
+(``tests/cases/faults``) that the sign-off command plants in a copy and
+that must fail its run.
+
+The interface now states the start cycle of a dump from an idle bus: the
+``clk_rd`` edge that ends cycle ``M + 8``, or ``M + 9``, where ``M`` is the
+channel's S0 cycle with the sample at which it wraps. This is the behaviour
+of releases 1.2 and 1.3.
+
+``make gate-open`` holds every clock gate open in turn (review row V41).
+Section 6.1 of the specification lists the 33 gates for which that changes
+power only, each with its reason, and the long-count gates; every other gate
+makes a run fail. ``make gate-enable`` gives the worst setup and hold at the
+enable of every gate cell in each mode and corner (V43). The table below
+compares the own bench at the release bars before and after.
+
+=====================================  ==============  ==============
+Figure                                 Release 1.3     Release 1.3.1
+=====================================  ==============  ==============
+Mutants of the whole draw caught       25 of 30        26 of 30
+Control mutants caught                 17 of 20        17 of 20
+Lines and branches covered             99.3%, 98.0%    99.3%, 98.0%
+=====================================  ==============  ==============
+
+3 Change C7 (release 1.3)
+=========================
 
 Every register bank that keeps its value in most cycles has a clock gate of
 its own, the kit's latch-based gate behind ``clock_gate``, with an enable
@@ -44,10 +89,11 @@ Total                 73.21     42.00
 The synthesized cell count falls from 45,035 to 35,974, and the die from
 3.10 x 2.70 mm to 3.07 x 2.70 mm.
 
-3 Pads for the board
+4 Pads for the board
 ====================
 
-The pads keep their sides and order, and the west pads their positions.
+Release 1.3.1 moves no pad. Against release 1.2, the pads keep their sides
+and order, and the west pads their positions.
 The die is 30 um narrower, so every east pad moves 30 um west, and the south
 and north pads, spread evenly along the shorter sides, move as listed below
 (bond pin centres, ``doc/pins.rst``). The y coordinates do not change.
@@ -75,24 +121,30 @@ No.    Side   Pad               x, 1.2 um   x, 1.3 um
 65     north  ``VDD``           788.0       782.0
 =====  =====  ================  ==========  ==========
 
-4 Rebuilding
+5 Rebuilding
 ============
 
-Release 1.3 is rebuilt from a clean checkout of its commit, with ``build``
+Release 1.3.1 is rebuilt from a clean checkout of its commit, with ``build``
 linked to an empty folder, by one command:
 
 .. code-block:: text
 
    make signoff
 
-It runs the flow from synthesis to the GDS with seal ring and fill, the own
-checks on the routed layout and netlist, the testbench with each clock gate
-held shut, the sign-off command into ``build/signoff/sqm_chip`` and the
-hand-off views into ``build/views``. The run took 121 minutes on 8
-cores. Releases 1.2 (commit ``f3bdd10``) and 1.1 (commit ``842a2c0``) are
-rebuilt by ``make signoff`` in a checkout of their own commits.
+It runs the flow from synthesis to the GDS with seal ring and fill, and
+beside the GDS the own checks on the routed layout and netlist, the
+saturation run, the gates held shut and held open and the load-mask proof,
+each with its failure demonstration; then the sign-off command with
+``--release`` into ``build/signoff/sqm_chip``, its planted faults included,
+the gate-enable timing and the hand-off views into ``build/views``. S15
+took 96 minutes. Releases 1.3 (commit ``e1f1a68``), 1.2 (``f3bdd10``)
+and 1.1 (``842a2c0``) are built by ``make signoff`` in a checkout of their
+own commits, as in their release runs S12, S11 and S9; release 1.3's command
+runs the sign-off command without ``--release``, and release 1.2's rebuilds
+release 1.1 first and applies its metal-only change. Those runs were not
+repeated for release 1.3.1.
 
-5 Hand-off
+6 Hand-off
 ==========
 
 The hand-off is listed below. Nothing in ``build`` is committed.
@@ -102,30 +154,27 @@ Item                           Where
 =============================  ================================================
 GDS, LEF, Liberty (3 corners)  ``build/views`` (``make views``), with manifest
 Netlists, SPEF, SDC per mode   ``build/views``
-Timing and IR excerpts         ``runs/s12_timing_ir.txt``
+Timing and IR excerpts         ``runs/s15_timing_ir.txt``
 Pin table and board timing     ``doc/pins.rst``
 Register map and C header      ``doc/registers.rst``, ``sw/sqm_regs.h``
 Host sequences, integration    ``doc/interface.rst``, ``doc/integration.rst``
 =============================  ================================================
 
-6 Open items
+7 Open items
 ============
 
-The items below stay open. The sign-off command judges none of them in S12.
+The items below stay open. The sign-off command judges none of them.
 
-- By the design's own testbench alone, which is what binds at the release
-  bars (``signoff run --release``, not run for release 1.3), the
-  mutant check catches 25 of the 30 mutants of the whole draw, one short of
-  26. The testbench is locked, so no test was added to it. Survivors 1, 98
-  and 102 are proved equivalent at their units (``tools/mutant_proofs``).
-  Survivors 29 and 31 change the readout at the ports: a dump header's
-  sequence number when an odd channel dumps in the cycle in which its even
-  neighbour's dump is captured, and the header of a block whose sum
-  saturates in channel 9. No run of the locked testbench makes either case.
-- Review rows V38, V39 and V40 have no covering test of their own case.
-  V38 and V40 are behaviour of release 1.2 that change C7 leaves as it was.
-  Row V36 is covered by a proof on the register file (``make
-  mask-delivery``), made after S12.
+- Mutant 31 (the saturation flag of channel 9) is caught only by the
+  saturation run beside the bench, which is too long for the bench, so the
+  sign-off command counts it as a survivor. Survivors 5, 11 and 105 hold the
+  lane gates open, which the specification lists as power-only and
+  ``make gate-open`` passes; no proof of them was run.
+- ``u_cg_frame_count`` held open shows only after 65,536 frames, which no
+  run reaches, so ``make gate-open`` lists it as not judged.
+- The start cycle of a dump from an idle bus (``M + 8`` or ``M + 9``) was
+  stated from the behaviour of the design, which the run measured, and not
+  derived from the sequencer's stages.
 - The routed utilization (54.2%) and the placement density above lane 1's
   I memory (77.0% against 77.5%) stand close to their ceilings.
 - Power (42.0 mW at the workload) and the static IR drop are typical-corner

@@ -46,6 +46,13 @@ S12D   1aeccc8  slack group         +0.806   0.000   +0.086  0         n/a    n/
 S12E   1591fd8  slack group         +0.890   0.000   +0.094  0         n/a    n/a         n/a
 S12P   5c87185  sign-off groups     +0.890   0.000   +0.094  0         n/a    1.131       51,335
 S12    e1f1a68  whole sign-off      +0.890   0.000   +0.094  0         0      1.131       51,335
+S13A   e26a5f6  own bench, release  n/a      n/a     n/a     n/a       n/a    n/a         n/a
+S13B   a480d43  own bench, release  n/a      n/a     n/a     n/a       n/a    n/a         n/a
+S14G   e26a5f6  gates held open     n/a      n/a     n/a     n/a       n/a    n/a         n/a
+S14H   a559fa3  gates held open     n/a      n/a     n/a     n/a       n/a    n/a         n/a
+S14    044dfe1  CI                  n/a      n/a     n/a     n/a       n/a    n/a         n/a
+S15    044dfe1  whole sign-off      +0.890   0.000   +0.094  0         0      1.131       51,335
+S16    044dfe1  release bars        +0.890   0.000   +0.094  0         0      1.131       51,335
 =====  =======  ==================  =======  ======  ======  ========  =====  ==========  ======
 
 R01 counts logic cells of the synthesized netlist; R02 and R03 count placed
@@ -109,4 +116,20 @@ and IR groups on the layout of S12E, and then the record option, which
 wrote ``signoff.csv`` (commit ``64f52d9``; 42.0 mW). S12 is the release run
 of release 1.3 (``s12_release.rst``), with its timing and IR excerpts in
 ``s12_timing_ir.txt``.
+
+S13A to S15 are runs of release 1.3.1, the layout of release 1.3 under the
+release bars. S13A and S13B ran the sign-off command's bench, coverage and
+mutant checks with the extra bench taken out of the configuration, so that
+only the design's own testbench counted: release 1.3's testbench caught 25
+of 30 and 17 of 20 mutants, the extended one 26 and 17, with coverage
+unchanged (``s15_release.rst``, section 2). S14G held every clock gate open
+on release 1.3's bench (152 caught, 3 listed power-only gates passing, 33
+misses), and S14H on the extended bench with the power-only and long-count
+tables of section 6.1 (154 caught, 33 passing, one not judged). S14 is CI on
+a clean clone (21.0 minutes beside S15). S15 is the ``make signoff`` of
+release 1.3.1, whose sign-off command failed only ``faults`` for want of
+disk space, and S16 the whole sign-off command with ``--release`` again on
+its build (``s15_release.rst``); the timing and IR excerpts are in
+``s15_timing_ir.txt``. A first start of S15 was stopped after 25 minutes in
+a slow bench build of the saturation run.
 

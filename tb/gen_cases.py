@@ -2,10 +2,11 @@
 # ---------------------------------------------------------------------------
 # gen_cases.py : stimulus and expected data of the testbench runs
 # ---------------------------------------------------------------------------
-"""Writes tests/cases/<case>/ for the script-driven cases of sqm_chip_tb.
+"""Writes tests/cases/clk_<period>ps/<case>/ for the script-driven cases of sqm_chip_tb.
 
 A case is played by the run of its name (+test=NAME) or after the case of
-another run (+then=NAME), from a pin reset in both.
+another run (+then=NAME), from a pin reset in both. Each clk period has its
+own case set, which states that period in period_ns.txt.
 
 The reference model is driven through the same operations as the bench's
 script, in the same order, so that expected frames, dumps and register
@@ -73,10 +74,31 @@ S_RING_HELD    = 0x1E
 S_CANCEL_CHECK = 0x1F
 S_ARM_CHECK    = 0x20
 S_SHADOW_CHECK = 0x21
+S_WAIT_SLOTS   = 0x22
 
-ADC_PERIOD_PS  = 33333
-RING_FRAME_NS  = 5400
-PREROLL        = 8
+# Sample periods and waits that follow clk are counted in slots of four clk
+# cycles and written in millionths of a slot. A period of 0 is one slot
+# exactly, in phase with clk.
+SLOT_PARTS = 1_000_000
+
+
+def slots(count):
+    return round(count * SLOT_PARTS)
+
+
+# Sample periods that are no whole number of slots carry five places, which
+# keeps the sample edges of the 8.333 ns grade to the picosecond. The rated
+# sample clock runs 30 ppm slower than one slot, so its edges drift against clk.
+RATED_PERIOD = slots(1.00003)
+
+# ring_clk time of one command frame
+RING_FRAME_NS = 5400
+
+# Readout of one frame with margin, for the watchdog only
+FRAME_READOUT_CYCLES = 15600
+
+PREROLL           = 8
+DEFAULT_PERIOD_NS = 8.333
 
 # A load requested at stream entry k lands at entry k + LAG_MIN .. k + LAG_MAX.
 # The request crosses the ring and the FIFO holds a few samples, so the
@@ -182,6 +204,8 @@ CANCEL_GROUP = 7
 class Case:
     """A bench script and the model driven in step with it."""
 
+    clk_period_ns = DEFAULT_PERIOD_NS
+
     def __init__(self, name):
         self.name = name
         self.engine = Engine(NUM_LANES)
@@ -218,6 +242,10 @@ class Case:
 
     def engines(self):
         return self.copies if self.copies is not None else [self.engine]
+
+    def sample_ns(self, period):
+        """Length of one sample period, 0 being one slot."""
+        return 4 * self.clk_period_ns * (period or SLOT_PARTS) / SLOT_PARTS
 
     def op(self, code_value, a=0, b=0, c=0):
         self.ops.append((code_value, a & 0xFFFFFF, b & MASK32, c & MASK32))
@@ -318,10 +346,10 @@ class Case:
                 if channel.carr_step or channel.code_step:
                     raise RuntimeError(f"{self.name}: preroll with running channels")
         first = self.add([(0, 0)] * PREROLL)
-        self.op(S_PLAY, PREROLL, first, ADC_PERIOD_PS)
+        self.op(S_PLAY, PREROLL, first, RATED_PERIOD)
         self.played = first + PREROLL
         self.leftover = first + PREROLL - 1
-        self.duration_ns += PREROLL * ADC_PERIOD_PS / 1000.0
+        self.duration_ns += PREROLL * self.sample_ns(RATED_PERIOD)
 
     def feed(self, entry, tag=0, offset=None):
         """Issues one entry. offset is that of a mark moved onto it, else None."""
@@ -349,13 +377,13 @@ class Case:
         self.leftover = first + count - 1
         return order
 
-    def play(self, count, period_ps=ADC_PERIOD_PS, earliest=3):
+    def play(self, count, period=RATED_PERIOD, earliest=3):
         if self.played + count > len(self.stream):
             raise RuntimeError(f"{self.name}: segment beyond the stream")
         for entry in range(self.played, self.played + count):
             if self.stream[entry][2]:
                 self.mark_index(entry, earliest)
-        self.op(S_PLAY, count, self.played, period_ps)
+        self.op(S_PLAY, count, self.played, period)
         order = self.segment_order(count)
         if self.drop_carry is not None:
             drops, offset = self.drop_carry
@@ -368,7 +396,7 @@ class Case:
             self.feed(order.pop(0), min(3, drops + 1), offset)
         for entry in order:
             self.feed(entry)
-        self.duration_ns += count * (period_ps or ADC_PERIOD_PS) / 1000.0
+        self.duration_ns += count * self.sample_ns(period)
 
     def held_burst(self, count):
         """A burst with clk held that overfills the FIFO.
@@ -385,7 +413,7 @@ class Case:
             if self.stream[entry][2]:
                 self.mark_index(entry)
         self.op(S_CLK_STOP)
-        self.op(S_PLAY, count, first, ADC_PERIOD_PS)
+        self.op(S_PLAY, count, first, RATED_PERIOD)
         self.op(S_CLK_START)
         for entry in [self.leftover] + list(range(first, first + FIFO_WORDS - 1)):
             self.feed(entry)
@@ -394,8 +422,8 @@ class Case:
         self.drop_carry = (len(dropped), first + count - marked[0] if marked else None)
         self.played = first + count
         self.leftover = None
-        self.wait_ns(1000)
-        self.duration_ns += count * ADC_PERIOD_PS / 1000.0
+        self.wait_slots(30)
+        self.duration_ns += count * self.sample_ns(RATED_PERIOD)
 
     def held_integration_end(self, count, window, drain_reads):
         """A segment played with clk held, then STATUS read every window cycles."""
@@ -411,11 +439,11 @@ class Case:
     def epoch_width(self, edges):
         self.op(S_EPOCH_WIDTH, edges)
 
-    def play_background(self, count, period_ps=ADC_PERIOD_PS):
+    def play_background(self, count, period=RATED_PERIOD):
         if self.background is not None:
             raise RuntimeError(f"{self.name}: two background segments")
-        self.op(S_PLAY_BG, count, self.played, period_ps)
-        self.background = (count, period_ps, [])
+        self.op(S_PLAY_BG, count, self.played, period)
+        self.background = (count, period, [])
 
     def command_at(self, entry, address, data):
         """A write whose load rises about when entry is captured.
@@ -450,10 +478,10 @@ class Case:
         self.fork_dump_start = [len(engine.all_dumps) for engine in self.copies]
 
     def play_wait(self):
-        count, period_ps, writes = self.background
+        count, period, writes = self.background
         self.background = None
         self.op(S_PLAY_WAIT)
-        self.duration_ns += count * period_ps / 1000.0 + 2 * RING_FRAME_NS * len(writes)
+        self.duration_ns += count * self.sample_ns(period) + 2 * RING_FRAME_NS * len(writes)
         pending = sorted(writes, key=lambda write: write[0])
         for entry in self.segment_order(count):
             while pending and pending[0][0] <= entry:
@@ -581,7 +609,7 @@ class Case:
         for engine in self.engines():
             if engine.state == STATE_READOUT:
                 engine.frame_done()
-        self.duration_ns += (frames - self.frames_done) * 130000.0
+        self.duration_ns += (frames - self.frames_done) * FRAME_READOUT_CYCLES * self.clk_period_ns
         self.frames_done = frames
 
     def window_start(self):
@@ -607,8 +635,13 @@ class Case:
                 engine.dump_sent(channel)
 
     def wait_ns(self, nanoseconds):
+        """A wait of the sample source or the ring, which clk does not set."""
         self.op(S_WAIT_NS, 0, nanoseconds)
         self.duration_ns += nanoseconds
+
+    def wait_slots(self, count):
+        self.op(S_WAIT_SLOTS, 0, slots(count))
+        self.duration_ns += count * 4 * self.clk_period_ns
 
     # -----------------------------------------------------------------------
     # Files
@@ -708,7 +741,7 @@ def workload():
     case.add(signal([s for s in satellites if s.amplitude], case.played, count, 5.0, generator),
              marks={mark - case.played})
     case.window_start()
-    case.play(count, period_ps=0)
+    case.play(count, period=0)
     case.window_end(figure=True, no_drops=True)
     for channel in (0, 7, 15):
         case.check_now(channel)
@@ -793,7 +826,7 @@ def overflow():
     A dropped sample is only lost for its own contribution: every NCO moves
     on by the drop tag. The bench cannot know which samples the FIFO drops,
     so every sample that can be dropped is zero and adds nothing to any sum,
-    while the data regions run at 25 Msps after a drain of zeros, where no
+    while the data regions run at 1.2 slots after a drain of zeros, where no
     sample is dropped. The model then takes every sample with tag 0, and its
     sums and phases equal the chip's whichever samples were dropped, as long
     as no more than three are dropped in a row.
@@ -817,10 +850,11 @@ def overflow():
     mask = sum(1 << channel for channel in channels)
     arm_and_run(case, mask, regs.CTRL_RUN_MASK | regs.CTRL_DUMP_EN_MASK, 2400)
 
-    slow = 40000
-    schedule = [(slow, 120, True), (24000, 150, False), (slow, 60, False), (slow, 300, True),
-            (31000, 300, False), (slow, 60, False), (slow, 300, True), (10000, 60, False),
-            (slow, 60, False), (slow, 300, True), (20000, 200, False), (slow, 60, False), (slow, 900, True)]
+    slow = slots(1.20005)
+    schedule = [(slow, 120, True), (slots(0.72003), 150, False), (slow, 60, False), (slow, 300, True),
+            (slots(0.93004), 300, False), (slow, 60, False), (slow, 300, True), (slots(0.3), 60, False),
+            (slow, 60, False), (slow, 300, True), (slots(0.60002), 200, False), (slow, 60, False),
+            (slow, 900, True)]
     segments = []
     for period, count, data in schedule:
         first = case.played + sum(count for _, count, _ in segments)
@@ -1010,7 +1044,7 @@ def cancels(case, generator, sources):
     case.read(regs.ADDR_LOAD_AT_EPOCH)
     count = 900
     segment(count)
-    case.op(S_PLAY_BG, count, case.played, ADC_PERIOD_PS)
+    case.op(S_PLAY_BG, count, case.played, RATED_PERIOD)
     case.write(regs.ADDR_LOAD_AT_EPOCH, mask((10,)))
     case.write(regs.ADDR_LOAD_CANCEL, mask((10,)))
     case.write(regs.ADDR_LOAD_CANCEL, mask((11,)))
@@ -1018,7 +1052,7 @@ def cancels(case, generator, sources):
     case.op(S_PLAY_WAIT)
     for entry in case.segment_order(count):
         case.feed(entry)
-    case.duration_ns += count * ADC_PERIOD_PS / 1000.0
+    case.duration_ns += count * case.sample_ns(RATED_PERIOD)
     case.read(regs.ADDR_LOAD_AT_EPOCH)
     marked_play()
     case.read(regs.ADDR_LOAD_AT_EPOCH)
@@ -1058,9 +1092,9 @@ def cancels(case, generator, sources):
         case.write(regs.ADDR_LOAD_AT_EPOCH, mask(sweep))
         segment(27, marks={25})
         case.play(24)
-        case.wait_ns(300)
+        case.wait_slots(9)
         case.op(S_CLK_STOP_AT, 0)
-        case.op(S_PLAY, 3, case.played, ADC_PERIOD_PS)
+        case.op(S_PLAY, 3, case.played, RATED_PERIOD)
         order = case.segment_order(3)
         case.fork_outcomes(2)
         case.copies[0].command(cancel)
@@ -1072,7 +1106,7 @@ def cancels(case, generator, sources):
         case.op(S_RING_HELD, (regs.STATUS_DONE << 20) | (regs.OP_WRITE << 16) | regs.ADDR_LOAD_CANCEL,
                 mask(sweep), 48)
         case.op(S_CLK_START)
-        case.duration_ns += RING_FRAME_NS + 3 * ADC_PERIOD_PS / 1000.0
+        case.duration_ns += RING_FRAME_NS + 3 * case.sample_ns(RATED_PERIOD)
         case.read(regs.ADDR_LOAD_AT_EPOCH)
         for channel in sweep:
             states = {(engine.channels[channel].carr_phase, engine.channels[channel].code_phase,
@@ -1101,9 +1135,9 @@ def cancels(case, generator, sources):
         case.write(regs.ADDR_LOAD_AT_EPOCH, mask(arm_sweep))
         segment(27, marks={25})
         case.play(24)
-        case.wait_ns(300)
+        case.wait_slots(9)
         case.op(S_CLK_STOP_AT, 0)
-        case.op(S_PLAY, 3, case.played, ADC_PERIOD_PS)
+        case.op(S_PLAY, 3, case.played, RATED_PERIOD)
         order = case.segment_order(3)
         case.fork_outcomes(2)
         case.copies[0].command(arm)
@@ -1115,7 +1149,7 @@ def cancels(case, generator, sources):
         case.op(S_RING_HELD, (regs.STATUS_DONE << 20) | (regs.OP_WRITE << 16) | regs.ADDR_LOAD_AT_EPOCH,
                 mask(arm_sweep), 48)
         case.op(S_CLK_START)
-        case.duration_ns += RING_FRAME_NS + 3 * ADC_PERIOD_PS / 1000.0
+        case.duration_ns += RING_FRAME_NS + 3 * case.sample_ns(RATED_PERIOD)
         case.op(S_ARM_CHECK, step, mask(arm_sweep), int(step == ARM_STEPS - 1))
         case.duration_ns += 2 * RING_FRAME_NS
         for channel in (0, 3, 15):
@@ -1140,9 +1174,9 @@ def cancels(case, generator, sources):
         case.write(regs.ADDR_LOAD_AT_EPOCH, mask((shadow_channel,)))
         segment(27, marks={25})
         case.play(24)
-        case.wait_ns(300)
+        case.wait_slots(9)
         case.op(S_CLK_STOP_AT, 0)
-        case.op(S_PLAY, 3, case.played, ADC_PERIOD_PS)
+        case.op(S_PLAY, 3, case.played, RATED_PERIOD)
         order = case.segment_order(3)
         case.fork_outcomes(2)
         case.copies[0].command(shadow_write)
@@ -1153,7 +1187,7 @@ def cancels(case, generator, sources):
             case.op(S_CLK_RUN, step)
         case.op(S_RING_HELD, (regs.STATUS_DONE << 20) | (regs.OP_WRITE << 16) | shadow_address, new_phase, 48)
         case.op(S_CLK_START)
-        case.duration_ns += RING_FRAME_NS + 3 * ADC_PERIOD_PS / 1000.0
+        case.duration_ns += RING_FRAME_NS + 3 * case.sample_ns(RATED_PERIOD)
         case.check_now(shadow_channel)
         case.op(S_SHADOW_CHECK, step, shadow_channel, int(step == SHADOW_STEPS - 1))
         case.write(regs.ADDR_LOAD_NOW, mask((shadow_channel,)))
@@ -1219,7 +1253,7 @@ def databits():
              marks={mark - case.played, mark - case.played + 9300})
     case.op(S_LATENCY, 1)
     case.play(3000)
-    case.wait_ns(10000)
+    case.wait_slots(300)
     case.dumps_sent()
 
     # RUN cleared during the integration: it runs to its end, and a later
@@ -1234,7 +1268,7 @@ def databits():
         case.check_now(channel)
     case.wait_frames()
     case.write(regs.ADDR_CTRL, regs.CTRL_DUMP_EN_MASK)
-    case.wait_ns(10000)
+    case.wait_slots(300)
     case.dumps_sent()
     case.read(regs.ADDR_DUMP_PENDING)
     case.last_dumps_seen()
@@ -1300,10 +1334,10 @@ def epoch_readout():
     case.play(200)
     case.write(regs.ADDR_INT_LEN, 300)
     case.play(300)
-    case.wait_ns(20000)
+    case.wait_slots(600)
     case.op(S_CUT_ALLOW, 1)
     case.write(regs.ADDR_SOFT_RESET, regs.SOFT_RESET_ENGINE_MASK)
-    case.wait_ns(3000)
+    case.wait_slots(90)
     case.op(S_CUT_ALLOW, 0)
     case.op(S_CUTS, 1)
     case.wait_clear()
@@ -1571,10 +1605,6 @@ def epochs():
 # Cases with adc_clk stopped and sample gaps
 # ---------------------------------------------------------------------------
 
-# One slot period of four clk cycles
-SLOT_PS = 4 * 8333
-
-
 def channel_mask(channels):
     return sum(1 << channel for channel in channels)
 
@@ -1647,7 +1677,7 @@ def now_pending():
 
 # Samples from the last counted one to the middle of block 14 of its frame,
 # with the first header 28 clk cycles after the pop and blocks of 482 clk_rd cycles
-READOUT_STOP_SAMPLES = round((28 * 8333 + 14.5 * 482 * 2 * 8333) / SLOT_PS)
+READOUT_STOP_SAMPLES = round((28 + 14.5 * 482 * 2) / 4)
 
 
 def readout_stop():
@@ -1681,13 +1711,13 @@ def readout_stop():
     # Samples go on into the readout of frame 0 and stop in block 14
     count = mark - case.played + int_len + READOUT_STOP_SAMPLES
     case.add(signal(satellites, case.played, count, 2.0, generator), marks={mark - case.played})
-    case.play(count, period_ps=0)
+    case.play(count, period=0)
     case.wait_frames()
 
     # Frame 1 shows every word of frame 0 that was not cleared
     first = case.played
     case.add(signal(satellites, first, int_len + 40, 2.0, generator), marks={20})
-    case.play(int_len + 40, period_ps=0)
+    case.play(int_len + 40, period=0)
     case.wait_frames()
     case.read(regs.ADDR_FRAME_COUNT)
 
@@ -1695,7 +1725,7 @@ def readout_stop():
     # runs with adc_clk stopped, then frame 2
     first = case.played
     case.add(signal(satellites, first, int_len // 2, 2.0, generator), marks={20})
-    case.play(int_len // 2, period_ps=0)
+    case.play(int_len // 2, period=0)
     case.write(regs.ADDR_SOFT_RESET, regs.SOFT_RESET_ENGINE_MASK)
     case.wait_clear()
     case.read(regs.ADDR_FRAME_COUNT)
@@ -1703,7 +1733,7 @@ def readout_stop():
     case.write(regs.ADDR_LOAD_AT_EPOCH, mask)
     first = case.played
     case.add(signal(satellites, first, int_len + 40, 2.0, generator), marks={20})
-    case.play(int_len + 40, period_ps=0)
+    case.play(int_len + 40, period=0)
     case.wait_frames()
     case.finish()
 
@@ -1737,8 +1767,8 @@ def sample_gaps():
 
     # Short segments at periods of one, two, three, five and nine slot
     # periods and at two periods that are no multiple of it, with adc_clk
-    # stopped for a few microseconds between some of them
-    periods = (0, 2 * SLOT_PS, 3 * SLOT_PS, 5 * SLOT_PS, 9 * SLOT_PS, 47000, 58000)
+    # stopped for a few microseconds of the sample source between some of them
+    periods = (0, slots(2), slots(3), slots(5), slots(9), slots(1.41006), slots(1.74007))
     schedule = [(0, 60)]
     while sum(count for period, count in schedule if period is not None) < 1000:
         group = [(period, generator.randint(1, 12)) for period in periods]
@@ -1852,7 +1882,7 @@ def saturation():
 COLLISION_STEP  = 0x10000000
 COLLISION_STATE = (1022 << 20) | (0x155 << 10) | 0x2AA
 COLLISION_WRAP  = 0xF8000000
-COLLISION_SHIFT = (0, 9, 17, 25)
+COLLISION_SHIFT = (0, 0.27, 0.51002, 0.75003)
 
 ROLE_OTHER = 0
 ROLE_EVEN  = 1
@@ -1868,15 +1898,15 @@ class CollisionCase(Case):
         self.rows = []
         self.trials = 0
 
-    def trial(self, mask, even, odd, busy, generator, count, wait_ns=0):
+    def trial(self, mask, even, odd, busy, generator, count, shift=0):
         """Loads the mask at the sample in the capture register and plays count samples at clk/4."""
         first_dump = len(self.engine.all_dumps)
         self.write(regs.ADDR_LOAD_NOW, mask)
-        if wait_ns:
-            self.wait_ns(wait_ns)
+        if shift:
+            self.wait_slots(shift)
         self.add([(generator.randrange(-128, 128), generator.randrange(-128, 128)) for _ in range(count)])
-        self.play(count, period_ps=0)
-        self.wait_ns(3000)
+        self.play(count, period=0)
+        self.wait_slots(90)
         channels = set()
         for index in range(first_dump, len(self.engine.all_dumps)):
             header = self.engine.all_dumps[index][0]
@@ -1979,16 +2009,30 @@ LONG_RUNS = {
 }
 
 
+def case_set_name(period_ns):
+    return f"clk_{round(period_ns * 1000)}ps"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--out", default=str(ROOT / "tests" / "cases"), help="folder of the case folders")
+    parser.add_argument("--out", default=str(ROOT / "tests" / "cases"), help="folder of the case sets")
+    parser.add_argument("--period-ns", type=float, action="append",
+                        help=f"clk period of a case set, once per set (default: {DEFAULT_PERIOD_NS})")
     parser.add_argument("runs", nargs="*", help="cases to write (default: all but the long runs)")
     arguments = parser.parse_args()
-    for name in arguments.runs or RUNS:
-        case = {**RUNS, **LONG_RUNS}[name]()
-        case.write_files(Path(arguments.out) / name)
-        print(f"{name}: {len(case.ops)} operations, {len(case.stream)} samples, {len(case.engine.frames)} frames, "
-              f"{len(case.dumps)} dumps, about {case.duration_ns / 1000.0:.0f} us")
+    for period_ns in arguments.period_ns or [DEFAULT_PERIOD_NS]:
+        if period_ns <= 0.0:
+            parser.error(f"clk period {period_ns} ns")
+        Case.clk_period_ns = period_ns
+        folder = Path(arguments.out) / case_set_name(period_ns)
+        folder.mkdir(parents=True, exist_ok=True)
+        (folder / "period_ns.txt").write_text(f"{period_ns:g}\n")
+        for name in arguments.runs or RUNS:
+            case = {**RUNS, **LONG_RUNS}[name]()
+            case.write_files(folder / name)
+            print(f"{folder.name}/{name}: {len(case.ops)} operations, {len(case.stream)} samples, "
+                  f"{len(case.engine.frames)} frames, {len(case.dumps)} dumps, "
+                  f"about {case.duration_ns / 1000.0:.0f} us")
 
 
 if __name__ == "__main__":

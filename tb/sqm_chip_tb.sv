@@ -32,6 +32,10 @@ module sqm_chip_tb;
   string       test_name;
   logic        verbose;
   real         clk_period_ns;
+  int          clk_period_ps;
+  int          slot_ps;
+  real         full_rate_msps;
+  real         rd_period_ns;
   real         clk_high_ns;
   real         clk_low_ns;
   logic        clk_hold;
@@ -55,14 +59,41 @@ module sqm_chip_tb;
     verbose       = $test$plusargs("verbose");
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", clk_period_ns));
-    clk_high_ns = half_period_ns(int'(clk_period_ns * 1000.0 + 0.5));
-    clk_low_ns  = clk_period_ns - clk_high_ns;
+    clk_period_ps  = $rtoi(clk_period_ns * 1000.0 + 0.5);
+    slot_ps        = 4 * clk_period_ps;
+    full_rate_msps = 1.0e6 / slot_ps;
+    rd_period_ns   = 2 * clk_period_ps / 1000.0;
+    clk_high_ns    = half_period_ns(clk_period_ps);
+    clk_low_ns     = clk_period_ns - clk_high_ns;
   end
 
   // Half periods in whole picoseconds, so that two halves make the period
   function automatic real half_period_ns(input int period_ps);
     return (period_ps / 2) / 1000.0;
   endfunction
+
+  // Times that follow clk
+  function automatic real cycles_ns(input real cycles);
+    return cycles * clk_period_ps / 1000.0;
+  endfunction
+
+  // A slot is four clk cycles, and parts are millionths of a slot
+  function automatic int slot_parts_ps(input int parts);
+    return int'((longint'(slot_ps) * parts + 500_000) / 1_000_000);
+  endfunction
+
+  // A sample period of 0 is one slot exactly, the rate of the engine
+  function automatic int sample_period_ps(input int parts);
+    return parts == 0 ? slot_ps : slot_parts_ps(parts);
+  endfunction
+
+  // The rated sample clock runs 30 ppm slower than one slot, so that its
+  // edges drift slowly against clk. A burst at 0.3 slots overfills the FIFO.
+  localparam int RATED_PERIOD = 1_000_030;
+  localparam int BURST_PERIOD = 300_000;
+
+  // ring_clk runs at 10 MHz whatever the clk period
+  localparam int RING_PERIOD_PS = 100_000;
 
   // Core clock, stopped low while clk_hold is set
   initial begin
@@ -78,8 +109,8 @@ module sqm_chip_tb;
   // Ring clock, 10 MHz with an optional one-time phase shift
   initial begin
     forever begin
-      #50 ring_clk = 1'b1;
-      #50 ring_clk = 1'b0;
+      #(RING_PERIOD_PS / 2000.0) ring_clk = 1'b1;
+      #(RING_PERIOD_PS / 2000.0) ring_clk = 1'b0;
       if (ring_skew_ns > 0.0) begin
         #(ring_skew_ns);
         ring_skew_ns = 0.0;
@@ -225,6 +256,41 @@ module sqm_chip_tb;
   task automatic abort(input string message);
     fail(message);
     finish_run();
+  endtask
+
+  // =========================================================================
+  // Case sets
+  // =========================================================================
+
+  // Every clk period has its own case set, clk_<period>ps in the cases
+  // folder, whose period_ns.txt states the period that it was written for.
+  // $readmemh only warns about a missing file, so the set is checked first.
+  string cases_root;
+  string case_set;
+
+  task automatic select_case_set();
+    string path;
+    int    file;
+    int    fields;
+    real   stated_ns;
+    cases_root = test_name == "saturation" ? "build/saturation/cases" : "tests/cases";
+    void'($value$plusargs("cases=%s", cases_root));
+    case_set = $sformatf("%s/clk_%0dps", cases_root, clk_period_ps);
+    path     = {case_set, "/period_ns.txt"};
+    file     = $fopen(path, "r");
+    if (file == 0) begin
+      abort($sformatf("no case set for a clk period of %0.3f ns, %s is missing", clk_period_ns, path));
+      return;
+    end
+    fields = $fscanf(file, "%f", stated_ns);
+    $fclose(file);
+    if (fields != 1) begin
+      abort($sformatf("%s states no clk period", path));
+      return;
+    end
+    if ($rtoi(stated_ns * 1000.0 + 0.5) != clk_period_ps)
+      abort($sformatf("case set %s was written for a clk period of %0.3f ns, the bench runs at %0.3f ns",
+                      case_set, stated_ns, clk_period_ns));
   endtask
 
   // Watchdog, set per case and counted from the start of the case
@@ -416,7 +482,7 @@ module sqm_chip_tb;
   logic        epoch_forced;
 
   task automatic stream_setup();
-    player_period_ps = 33333;
+    player_period_ps = sample_period_ps(RATED_PERIOD);
     stream_sent  = 0;
     edges_sent   = 0;
     player_busy  = 1'b0;
@@ -434,13 +500,13 @@ module sqm_chip_tb;
 
   // The epoch rises between the third and the second edge before the marked
   // sample's edge, so that its synchronizer output rises at the edge before.
-  // It stays high for epoch_width edges. A period of 0 is four clk periods
-  // exactly, the rate of the engine.
+  // It stays high for epoch_width edges. The period is given in parts of a
+  // slot.
   task automatic play(input int first, input int count, input int period);
     real high_ns;
     real low_ns;
     int  period_ps;
-    period_ps   = period > 0 ? period : 4 * int'(clk_period_ns * 1000.0 + 0.5);
+    period_ps   = sample_period_ps(period);
     high_ns     = half_period_ns(period_ps);
     low_ns      = period_ps / 1000.0 - high_ns;
     player_busy      = 1'b1;
@@ -467,10 +533,10 @@ module sqm_chip_tb;
     player_busy = 1'b0;
   endtask
 
-  task automatic play_background(input int first, input int count, input int period_ps);
+  task automatic play_background(input int first, input int count, input int period);
     player_busy = 1'b1;
     fork
-      play(first, count, period_ps);
+      play(first, count, period);
     join_none
   endtask
 
@@ -481,11 +547,11 @@ module sqm_chip_tb;
 
   // Constant samples at a given rate, for runs without a stream file
   task automatic play_constant(input logic [7:0] value_i, input logic [7:0] value_q, input int count,
-                               input int period_ps);
+                               input int period);
     real high_ns;
     real low_ns;
-    high_ns = half_period_ns(period_ps);
-    low_ns  = period_ps / 1000.0 - high_ns;
+    high_ns = half_period_ns(sample_period_ps(period));
+    low_ns  = sample_period_ps(period) / 1000.0 - high_ns;
     adc_i   = value_i;
     adc_q   = value_q;
     repeat (count) begin
@@ -496,28 +562,28 @@ module sqm_chip_tb;
   endtask
 
   logic constant_stream_on;
-  int   constant_period_ps;
+  int   constant_period;
 
   task automatic constant_stream_setup();
     constant_stream_on = 1'b0;
-    constant_period_ps = 33333;
+    constant_period    = RATED_PERIOD;
   endtask
 
   initial
     constant_stream_setup();
 
-  task automatic constant_stream_start(input int period_ps);
-    constant_period_ps = period_ps;
+  task automatic constant_stream_start(input int period);
+    constant_period    = period;
     constant_stream_on = 1'b1;
     fork
       while (constant_stream_on)
-        play_constant(8'd5, 8'd3, 1, constant_period_ps);
+        play_constant(8'd5, 8'd3, 1, constant_period);
     join_none
   endtask
 
   task automatic constant_stream_stop();
     constant_stream_on = 1'b0;
-    #(constant_period_ps / 1000.0 * 2);
+    #(sample_period_ps(constant_period) / 1000.0 * 2);
   endtask
 
   // =========================================================================
@@ -616,14 +682,14 @@ module sqm_chip_tb;
     monitor_setup();
 
   // Engine resets start a new generation of sequence numbers. A packet that
-  // ends within a microsecond of the reset's load may belong to either side.
+  // ends within 120 clk cycles of the reset's load may belong to either side.
   task automatic new_generation();
     generation++;
     generation_time = $realtime;
   endtask
 
   function automatic logic generation_loose();
-    return $realtime - generation_time < 1000.0;
+    return $realtime - generation_time < cycles_ns(120);
   endfunction
 
   task automatic check_block();
@@ -903,7 +969,7 @@ module sqm_chip_tb;
 
       // A dump waits at most one block: no block may start between its sample's write and the dump
       if (dump_latency_check && item[87:64] + 1 < stream_sent) begin
-        made           = sent_time[item[87:64] + 1] + 300.0;
+        made           = sent_time[item[87:64] + 1] + cycles_ns(36);
         blocks_between = 0;
         for (int block = 0; block < block_headers; block++)
           if (block_time[block] > made && block_time[block] < log_time[log_index])
@@ -957,7 +1023,7 @@ module sqm_chip_tb;
     rst_n = 1'b0;
     #(RST_MIN_NS * 2);
     rst_n = 1'b1;
-    play_constant(8'd0, 8'd0, 6, 33333);
+    play_constant(8'd0, 8'd0, 6, RATED_PERIOD);
     #(RST_MIN_NS * 2);
     rst_n = 1'b0;
     #(RST_MIN_NS);
@@ -997,10 +1063,10 @@ module sqm_chip_tb;
     end
   endtask
 
-  task automatic wait_bus_idle(input real quiet_ns);
+  task automatic wait_bus_idle(input int quiet_cycles);
     realtime quiet_since;
     quiet_since = $realtime;
-    while ($realtime - quiet_since < quiet_ns) begin
+    while ($realtime - quiet_since < cycles_ns(quiet_cycles)) begin
       #100;
       if (rd_valid || packet_words > 0)
         quiet_since = $realtime;
@@ -1043,17 +1109,20 @@ module sqm_chip_tb;
   localparam logic [7:0] S_CANCEL_CHECK = 8'h1F;
   localparam logic [7:0] S_ARM_CHECK    = 8'h20;
   localparam logic [7:0] S_SHADOW_CHECK = 8'h21;
+  localparam logic [7:0] S_WAIT_SLOTS   = 8'h22;
 
   logic [95:0] script [SCRIPT_MAX];
   int          now_match [NUM_CH];
   logic [31:0] window_samples;
   logic [31:0] window_drops;
   longint      window_edges;
+  int          window_first_entry;
 
   task automatic script_setup();
     window_samples = '0;
     window_drops   = '0;
     window_edges   = 0;
+    window_first_entry = 0;
     for (int index = 0; index < SCRIPT_MAX; index++)
       script[index] = '0;
     for (int channel = 0; channel < NUM_CH; channel++)
@@ -1065,7 +1134,7 @@ module sqm_chip_tb;
 
   task automatic load_case();
     string folder;
-    folder = {"tests/cases/", test_name, "/"};
+    folder = {case_set, "/", test_name, "/"};
     $readmemh({folder, "script.hex"}, script);
     $readmemh({folder, "stream.hex"}, stream);
     $readmemh({folder, "frames.hex"}, expected_frame);
@@ -1221,7 +1290,7 @@ module sqm_chip_tb;
     // The stage shifts while ring_load is low, so the frame is started one
     // frame time ahead of the entry at which its load is due.
     if (at_entry >= 0) begin
-      ahead = 48 * 100000 / player_period_ps + 1;
+      ahead = 48 * RING_PERIOD_PS / player_period_ps + 1;
       if (stream_sent > at_entry - ahead)
         fail($sformatf("script: entry %0d already sent when its command was due", at_entry - ahead));
       while (stream_sent < at_entry - ahead)
@@ -1312,8 +1381,16 @@ module sqm_chip_tb;
     if (mode[2] && dropped == 0)
       fail("window: no drops although adc_clk ran faster than clk/4");
     if (mode[0]) begin
-      figure = 30.0 * issued / edges;
-      $display("FIGURE sustained_msps %0.3f", figure);
+      // The window's time runs from its first adc_clk edge to its last, which
+      // spans one sample fewer than it holds, so the first issued sample is not counted
+      if (stream_sent - window_first_entry < 2)
+        fail("window: fewer than two samples played, so no rate can be measured");
+      else begin
+        figure = (issued - 1) * 1000.0 / (sent_time[stream_sent - 1] - sent_time[window_first_entry]);
+        $display("FIGURE sustained_msps %0.3f", figure);
+        if (mode[1] && figure < full_rate_msps * 0.9999)
+          fail($sformatf("window: %0.3f Msps sustained, full rate is %0.3f Msps", figure, full_rate_msps));
+      end
     end
   endtask
 
@@ -1391,7 +1468,7 @@ module sqm_chip_tb;
                        field, value[field]));
     end
     if (earliest_sample[0] >= 0 && earliest_sample[1] >= 0 && earliest_sample[2] >= 0) begin
-      frame_samples = (48 * chain_length + 1 + load_cycles) * 100000 / player_period_ps;
+      frame_samples = (48 * chain_length + 1 + load_cycles) * RING_PERIOD_PS / player_period_ps;
       $display("INFO channel %0d running state read after samples %0d, %0d, %0d to %0d (frame of %0d samples)",
                channel, earliest_sample[0], earliest_sample[1], earliest_sample[2], latest_sample[2], frame_samples);
       gap = earliest_sample[1] - latest_sample[0];
@@ -1428,7 +1505,7 @@ module sqm_chip_tb;
       case (op)
         S_END: begin
           ring_flush();
-          wait_bus_idle(20000.0);
+          wait_bus_idle(2400);
           check_dumps();
           if (frames_complete + frames_cut != frames_expected)
             fail($sformatf("%0d frames seen (%0d cut), model has %0d", frames_complete + frames_cut, frames_cut,
@@ -1437,6 +1514,9 @@ module sqm_chip_tb;
         end
         S_WAIT_NS: begin
           #(real'(b));
+        end
+        S_WAIT_SLOTS: begin
+          #(slot_parts_ps(int'(b)) / 1000.0);
         end
         S_RING: begin
           script_ring(a, b, c, -1);
@@ -1473,7 +1553,8 @@ module sqm_chip_tb;
         S_WINDOW_START: begin
           chip_read_done(ADDR_SAMPLE_COUNT, window_samples);
           chip_read_done(ADDR_DROP_COUNT, window_drops);
-          window_edges = edges_sent;
+          window_edges       = edges_sent;
+          window_first_entry = stream_sent;
         end
         S_WINDOW_END: begin
           script_window_end(a);
@@ -1592,7 +1673,7 @@ module sqm_chip_tb;
 
   task automatic stop_and_drain();
     constant_stream_stop();
-    #2000;
+    #(cycles_ns(240));
   endtask
 
   // =========================================================================
@@ -1612,7 +1693,7 @@ module sqm_chip_tb;
     chip_write(ADDR_CTRL, 32'h3);
     chip_write(ADDR_LOAD_NOW, 32'h000F);
     if (!constant_stream_on)
-      constant_stream_start(33333);
+      constant_stream_start(RATED_PERIOD);
     if (with_frame) begin
       wait_clear_done();
       epoch_pulse();
@@ -1650,7 +1731,7 @@ module sqm_chip_tb;
     logic [31:0] second_count;
     logic [31:0] drops;
     chip_read_done(ADDR_SAMPLE_COUNT, first_count);
-    #3000;
+    #(cycles_ns(360));
     chip_read_done(ADDR_SAMPLE_COUNT, second_count);
     chip_read_done(ADDR_DROP_COUNT, drops);
     if (second_count == first_count)
@@ -1659,7 +1740,7 @@ module sqm_chip_tb;
       fail($sformatf("%0d samples issued but only %0d sent since the reset", first_count,
                      edges_sent - edges_before));
     if (drops != 0)
-      fail($sformatf("DROP_COUNT %0d after a reset at 30 Msps", drops));
+      fail($sformatf("DROP_COUNT %0d after a reset at the rated sample rate", drops));
   endtask
 
   // The frame whose load meets rst_n is not answered, answered before the
@@ -1686,6 +1767,7 @@ module sqm_chip_tb;
         ring_load_pulse(load_cycles);
       end
       begin
+        // ring_clk time from the frame start to its first load edge
         #(4900.0 + release_offset - RST_MIN_NS);
         pin_reset(RST_MIN_NS);
       end
@@ -1731,7 +1813,7 @@ module sqm_chip_tb;
     check_samples_flow(edges_at_release);
     wait_clear_done();
     chip_check(ADDR_STATUS, 32'h0000_0101, 32'h0000_073F);
-    wait_bus_idle(2000.0);
+    wait_bus_idle(240);
   endtask
 
   // Loads from 400 ns before to 300 ns after the release of rst_n
@@ -1764,7 +1846,7 @@ module sqm_chip_tb;
     edges_at_write = edges_sent;
     chip_write(ADDR_SOFT_RESET, 32'h1);
     new_generation();
-    #2000;
+    #(cycles_ns(240));
     cut_allowed = 1'b0;
     if (cuts_seen != cuts_before + 1)
       fail($sformatf("engine reset in a block cut %0d packets", cuts_seen - cuts_before));
@@ -1784,7 +1866,7 @@ module sqm_chip_tb;
       fail($sformatf("SAMPLE_COUNT %0d after the engine reset, %0d samples sent since", count,
                      edges_sent - edges_at_write));
     wait_clear_done();
-    wait_bus_idle(10000.0);
+    wait_bus_idle(1200);
   endtask
 
   // Register file answers during the engine reset, engine addresses are refused
@@ -1953,10 +2035,10 @@ module sqm_chip_tb;
     chip_read_done(channel_address(2, CH_CARR_PHASE_NOW), phase_before);
     chip_read_done(ADDR_DROP_COUNT, drops_before);
     edges_start = edges_sent;
-    constant_stream_start(33333);
-    #3000;
+    constant_stream_start(RATED_PERIOD);
+    #(cycles_ns(360));
     chip_write(ADDR_SOFT_RESET, 32'h2);
-    #3000;
+    #(cycles_ns(360));
     stop_and_drain();
     chip_read_done(ADDR_SAMPLE_COUNT, count_after);
     chip_read_done(channel_address(2, CH_CARR_PHASE_NOW), phase_after);
@@ -2004,14 +2086,14 @@ module sqm_chip_tb;
     logic [31:0] drops_after;
     longint      edges_start;
     chip_write(ADDR_LOAD_AT_EPOCH, 32'h0000_0200);
-    play_constant(8'd9, 8'd7, 40, 10000);
+    play_constant(8'd9, 8'd7, 40, BURST_PERIOD);
     epoch = 1'b1;
-    play_constant(8'd9, 8'd7, 1, 10000);
-    #2000;
+    play_constant(8'd9, 8'd7, 1, BURST_PERIOD);
+    #(cycles_ns(240));
     chip_read_done(ADDR_DROP_COUNT, drops_before);
     chip_read_done(ADDR_SAMPLE_COUNT, count_before);
     if (drops_before == 0)
-      fail("no drops in a burst at 100 MHz");
+      fail("no drops in a burst at 0.3 slots");
     case (kind)
       0: chip_write(ADDR_SOFT_RESET, 32'h2);
       1: begin
@@ -2029,7 +2111,7 @@ module sqm_chip_tb;
       count_before = 0;
       drops_before = 0;
     end
-    #1000;
+    #(cycles_ns(120));
     chip_check(ADDR_STATUS, 32'h0, 32'h0000_0018);
     chip_check(ADDR_SOFT_RESET, 32'h0, 32'hFFFF_FFFF);
     if (kind == 1)
@@ -2037,9 +2119,9 @@ module sqm_chip_tb;
 
     // epoch stays high across the restart: a level that is high from reset on is no edge
     edges_start = edges_sent;
-    play_constant(8'd2, 8'd1, 20, 33333);
+    play_constant(8'd2, 8'd1, 20, RATED_PERIOD);
     epoch = 1'b0;
-    #2000;
+    #(cycles_ns(240));
     chip_read_done(ADDR_SAMPLE_COUNT, count_after);
     chip_read_done(ADDR_DROP_COUNT, drops_after);
     chip_check(ADDR_LOAD_AT_EPOCH, 32'h0000_0200, 32'hFFFF_FFFF);
@@ -2136,7 +2218,7 @@ module sqm_chip_tb;
     chip_write(ADDR_SOFT_RESET, bits);
     if (bits[0])
       new_generation();
-    #1000;
+    #(cycles_ns(120));
     cut_allowed = 1'b0;
     if (!bits[0] && cuts_seen != cuts_before)
       fail("a sample-port reset cut a packet");
@@ -2152,11 +2234,13 @@ module sqm_chip_tb;
     power_on();
     wait_clear_done();
     chip_write(ADDR_SCRATCH, 32'h600D_0000);
-    constant_stream_start(33333);
+    constant_stream_start(RATED_PERIOD);
 
     // rst_n across a ring command: densely over its clk side, sparsely over its ring side
-    for (int step = 0; step < 14; step++)
-      pin_reset_at(40.0 + 8.7 * step, $sformatf("ring command, rst_n %0.1f ns after the load", 40.0 + 8.7 * step));
+    for (int step = 0; step < 14; step++) begin
+      offset = cycles_ns(4.8 + 1.044 * step);
+      pin_reset_at(offset, $sformatf("ring command, rst_n %0.1f ns after the load", offset));
+    end
     for (int step = 0; step < 10; step++) begin
       offset = -150.0 + 61.0 * step;
       pin_reset_at(offset, $sformatf("ring command, rst_n %0.1f ns after the load", offset));
@@ -2166,24 +2250,24 @@ module sqm_chip_tb;
     ring_flush();
     for (int step = 0; step < 8; step++) begin
       @(posedge adc_clk);
-      pin_reset_alone(0.5 + 4.17 * step, "FIFO transfer");
+      pin_reset_alone(0.5 + slot_ps / 8000.0 * step, "FIFO transfer");
     end
 
     // rst_n across readout words, over two clk_rd cycles
     for (int step = 0; step < 6; step++) begin
       frame_on_bus();
       @(posedge rd_clk);
-      pin_reset_alone(0.3 + clk_period_ns / 2.0 * step, "readout word");
+      pin_reset_alone(0.3 + rd_period_ns / 4.0 * step, "readout word");
     end
 
     // Engine resets in readout words and sample-port resets in FIFO transfers
     chip_write(ADDR_SCRATCH, 32'h600D_0001);
     for (int step = 0; step < 6; step++) begin
       frame_on_bus();
-      soft_reset_at(32'h1, 3.1 * step, 32'h600D_0001);
+      soft_reset_at(32'h1, cycles_ns(0.372 * step), 32'h600D_0001);
     end
     for (int step = 0; step < 6; step++)
-      soft_reset_at(32'h2, 2.3 * step, 32'h600D_0001);
+      soft_reset_at(32'h2, cycles_ns(0.276 * step), 32'h600D_0001);
 
     // Resets together: both soft resets in one write, during a frame
     frame_on_bus();
@@ -2206,7 +2290,8 @@ module sqm_chip_tb;
     // rst_n falling inside a soft reset
     for (int step = 0; step < 4; step++) begin
       chip_write(ADDR_SCRATCH, 32'h600D_0000);
-      frame_across_reset(ring_write_word(ADDR_SOFT_RESET, step % 2 ? 32'h2 : 32'h1), 100.0 + 50.0 * step + RST_MIN_NS);
+      frame_across_reset(ring_write_word(ADDR_SOFT_RESET, step % 2 ? 32'h2 : 32'h1),
+                         cycles_ns(12 + 6 * step) + RST_MIN_NS);
       command_after_reset(ring_write_word(ADDR_SOFT_RESET, step % 2 ? 32'h2 : 32'h1),
                           ring_response(STATUS_DONE, ADDR_SOFT_RESET, 32'h0), 1'b1, "rst_n inside a soft reset");
       cut_allowed = 1'b0;
@@ -2381,13 +2466,13 @@ module sqm_chip_tb;
     chip_write(channel_address(9, CH_CODE_STATE), {2'b01, 10'd500, 20'h1_2345});
     chip_write(channel_address(9, CH_CODE_STEP), 32'h0);
     chip_write(ADDR_LOAD_NOW, 32'h0000_0200);
-    play_constant(8'd1, 8'd1, 10, 33333);
-    #1000;
+    play_constant(8'd1, 8'd1, 10, RATED_PERIOD);
+    #(cycles_ns(120));
     chip_check(channel_address(9, CH_CODE_STATE_NOW), {2'b01, 10'd500, 20'h1_2345}, 32'hFFFF_FFFF);
     chip_write(channel_address(9, CH_CODE_STATE), {2'b00, 10'd501, 20'h5_4321});
     chip_write(ADDR_LOAD_NOW, 32'h0000_0200);
-    play_constant(8'd1, 8'd1, 2, 33333);
-    #1000;
+    play_constant(8'd1, 8'd1, 2, RATED_PERIOD);
+    #(cycles_ns(120));
     chip_check(channel_address(9, CH_CODE_STATE_NOW), {2'b00, 10'd501, 20'h5_4321}, 32'hFFFF_FFFF);
 
     // The armed mask and the shadows after an engine reset
@@ -3631,7 +3716,7 @@ module sqm_chip_tb;
     for (int index = 0; index < 5; index++)
       stream[first + index] = {3'b000, index == 3, 8'(index + 1), 8'(index + 3)};
     clk_stop_aligned(0);
-    play(first, 5, 33333);
+    play(first, 5, RATED_PERIOD);
     epoch = 1'b0;
     clk_run_cycles(cycles);
     ring_command[dut_position] = ring_read_word(address);
@@ -3641,7 +3726,7 @@ module sqm_chip_tb;
     ring_flush();
     value = ring_answer[dut_position][31:0];
     wait_frames(frames_before + 1, 400.0);
-    wait_bus_idle(1000.0);
+    wait_bus_idle(120);
   endtask
 
   // FRAME_COUNT is up to date from the cycle after STATUS leaves READOUT
@@ -3654,7 +3739,7 @@ module sqm_chip_tb;
     chip_write(ADDR_INT_LEN, 32'd1);
     chip_write(ADDR_CTRL, 32'h1);
     wait_clear_done();
-    play_constant(8'd0, 8'd0, 8, 33333);
+    play_constant(8'd0, 8'd0, 8, RATED_PERIOD);
     chip_read_done(ADDR_FRAME_COUNT, count_before);
     low  = 2000;
     high = 24000;
@@ -3734,13 +3819,13 @@ module sqm_chip_tb;
       stream[first + index] = {3'b000, index == 3, 8'(index + 1), 8'(index + 3)};
     clk_stop_aligned(residue);
     held_at = clk_edges;
-    play(first, 5, 33333);
+    play(first, 5, RATED_PERIOD);
     epoch         = 1'b0;
     header_edge   = -1;
     header_wanted = 1'b1;
     clk_start();
     wait_frames(frames_before + 1, 400.0);
-    wait_bus_idle(1000.0);
+    wait_bus_idle(120);
     header_at = header_edge;
   endtask
 
@@ -3801,8 +3886,8 @@ module sqm_chip_tb;
     new_generation();
     clk_start();
     wait_clear_done();
-    play_constant(8'd0, 8'd0, 8, 33333);
-    #1000;
+    play_constant(8'd0, 8'd0, 8, RATED_PERIOD);
+    #(cycles_ns(120));
   endtask
 
   task automatic drain_header_cycles();
@@ -3847,9 +3932,11 @@ module sqm_chip_tb;
   // The script stops adc_clk in block 13 or 14 of the first frame, so that
   // lane 3 reads and clears the words of block 15 with no sample in flight.
   // Its engine reset must then run the clear pass with adc_clk stopped too.
-  // Both timings come from the script, so they are checked here.
-  localparam real STOP_MARGIN_NS = 1000.0;
-  localparam real CLEAR_PASS_NS  = 5000.0;
+  // Both timings come from the script, so they are checked here. The stop
+  // must come over 120 cycles before the last block, and the clear pass with
+  // its reset and slack ends within 601 cycles.
+  localparam int STOP_MARGIN_CYCLES = 121;
+  localparam int CLEAR_PASS_CYCLES  = 601;
 
   logic readout_stop_watched;
 
@@ -3861,10 +3948,10 @@ module sqm_chip_tb;
     int      generation_before;
     wait (block_headers >= NUM_CH);
     stopped_at = adc_last_edge;
-    if (stopped_at < block_time[NUM_CH - 3] || stopped_at > block_time[NUM_CH - 1] - STOP_MARGIN_NS)
+    if (stopped_at < block_time[NUM_CH - 3] || stopped_at > block_time[NUM_CH - 1] - cycles_ns(STOP_MARGIN_CYCLES))
       fail($sformatf("adc_clk last rose at %0.3f us, not in blocks %0d to %0d of the first frame (%0.3f to %0.3f us)",
                      stopped_at / 1000.0, NUM_CH - 3, NUM_CH - 2, block_time[NUM_CH - 3] / 1000.0,
-                     (block_time[NUM_CH - 1] - STOP_MARGIN_NS) / 1000.0));
+                     (block_time[NUM_CH - 1] - cycles_ns(STOP_MARGIN_CYCLES)) / 1000.0));
     wait (frames_complete + frames_cut >= 1);
     if (adc_last_edge != stopped_at)
       fail("adc_clk ran again before the last block of the first frame had ended");
@@ -3874,7 +3961,7 @@ module sqm_chip_tb;
     generation_before = generation;
     wait (generation != generation_before);
     stopped_at = adc_last_edge;
-    #(CLEAR_PASS_NS);
+    #(cycles_ns(CLEAR_PASS_CYCLES));
     if (adc_last_edge != stopped_at)
       fail("adc_clk ran during the clear pass of the engine reset");
     else
@@ -3917,7 +4004,10 @@ module sqm_chip_tb;
   localparam int          SATURATION_SHORT_LENGTH  = 64;
   localparam int          SATURATION_FRAMES        = 2;
 
-  string       saturation_cases;
+  // Time-outs of the long integration and of the run, in samples at full rate
+  localparam int          SATURATION_FRAME_SAMPLES = 1_500_000;
+  localparam int          SATURATION_RUN_SAMPLES   = 1_560_000;
+
   logic        saturation_stream_on;
   logic        saturation_watch;
   int          saturation_position;
@@ -3929,14 +4019,12 @@ module sqm_chip_tb;
   logic [63:0] saturation_seen_word  [SATURATION_FRAMES][SATURATION_CHANNELS];
 
   initial begin
-    saturation_cases     = "build/saturation/cases";
     saturation_stream_on = 1'b0;
     saturation_watch     = 1'b0;
     saturation_position  = 0;
     saturation_block     = -1;
     saturation_header    = '0;
     saturation_word      = '0;
-    void'($value$plusargs("cases=%s", saturation_cases));
     for (int index = 0; index < SATURATION_CHANNELS; index++) begin
       saturation_blocks[index] = 0;
       for (int frame = 0; frame < SATURATION_FRAMES; frame++) begin
@@ -3985,13 +4073,13 @@ module sqm_chip_tb;
   task automatic saturation_load_model();
     string path;
     int    file;
-    path = {saturation_cases, "/saturation/frames.hex"};
+    path = {case_set, "/saturation/frames.hex"};
     file = $fopen(path, "r");
     if (file == 0)
       abort({"no expected frames at ", path});
     $fclose(file);
     $readmemh(path, expected_frame);
-    path = {saturation_cases, "/saturation/dumps.hex"};
+    path = {case_set, "/saturation/dumps.hex"};
     file = $fopen(path, "r");
     if (file == 0)
       abort({"no expected dumps at ", path});
@@ -4010,12 +4098,10 @@ module sqm_chip_tb;
   endtask
 
   task automatic saturation_stream_start();
-    int period_ps;
-    period_ps            = 4 * int'(clk_period_ns * 1000.0 + 0.5);
     saturation_stream_on = 1'b1;
     fork
       while (saturation_stream_on)
-        play_constant(SATURATION_SAMPLE, SATURATION_SAMPLE, 1, period_ps);
+        play_constant(SATURATION_SAMPLE, SATURATION_SAMPLE, 1, 0);
     join_none
   endtask
 
@@ -4080,7 +4166,7 @@ module sqm_chip_tb;
     logic [31:0] samples_before;
     logic [31:0] samples_after;
     logic [31:0] drops;
-    watchdog_us = 52000.0;
+    watchdog_us = SATURATION_RUN_SAMPLES * (slot_ps / 1.0e6);
     saturation_load_model();
     power_on();
     saturation_watch = 1'b1;
@@ -4101,7 +4187,7 @@ module sqm_chip_tb;
     chip_check(ADDR_STATUS, (32'(STATUS_STATE_INTEGRATE) << STATUS_STATE_LSB) | (32'(1) << STATUS_INTEGRATING_LSB),
                (32'h7 << STATUS_STATE_LSB) | (32'(1) << STATUS_INTEGRATING_LSB));
     chip_write(ADDR_INT_LEN, 32'(SATURATION_SHORT_LENGTH));
-    wait_frames(1, 50000.0);
+    wait_frames(1, SATURATION_FRAME_SAMPLES * (slot_ps / 1.0e6));
     $display("INFO saturation: first frame %0.0f us after the epoch", ($realtime - integration_start) / 1000.0);
     chip_check(ADDR_FRAME_COUNT, 32'd1, 32'hFFFF_FFFF);
 
@@ -4111,7 +4197,7 @@ module sqm_chip_tb;
     chip_check(ADDR_FRAME_COUNT, 32'd2, 32'hFFFF_FFFF);
     saturation_stream_on = 1'b0;
     ring_flush();
-    wait_bus_idle(2000.0);
+    wait_bus_idle(240);
     check_dumps();
 
     // Counts past 65,536, where the high halves take their carries. The
@@ -4124,7 +4210,7 @@ module sqm_chip_tb;
       fail($sformatf("SAMPLE_COUNT rose by %0d over %0d samples", samples_after - samples_before,
                      edges_sent - edges_before));
     if (drops != 0)
-      fail($sformatf("DROP_COUNT %0d at 30 Msps", drops));
+      fail($sformatf("DROP_COUNT %0d at %0.3f Msps", drops, full_rate_msps));
     $display("INFO saturation: SAMPLE_COUNT rose by %0d", samples_after - samples_before);
     if (frames_complete != frames_expected || frames_cut != 0)
       fail($sformatf("%0d frames seen (%0d cut), model has %0d", frames_complete, frames_cut, frames_expected));
@@ -4224,8 +4310,6 @@ module sqm_chip_tb;
   // The case runs from a pin reset, as the model does, through the script
   // operations that it uses, and leaves the run going when its dumps are
   // checked
-  localparam string COLLISION_CASE = "tests/cases/dump_collision/";
-
   task automatic dump_collision_cases();
     logic [95:0] line;
     logic [7:0]  op;
@@ -4234,17 +4318,17 @@ module sqm_chip_tb;
     realtime     start;
     for (int index = 0; index < SCRIPT_MAX; index++)
       script[index] = '0;
-    $readmemh({COLLISION_CASE, "trials.hex"}, trial_row);
-    $readmemh({COLLISION_CASE, "script.hex"}, script);
-    $readmemh({COLLISION_CASE, "stream.hex"}, stream);
-    $readmemh({COLLISION_CASE, "dumps.hex"}, expected_dump);
+    $readmemh({case_set, "/dump_collision/trials.hex"}, trial_row);
+    $readmemh({case_set, "/dump_collision/script.hex"}, script);
+    $readmemh({case_set, "/dump_collision/stream.hex"}, stream);
+    $readmemh({case_set, "/dump_collision/dumps.hex"}, expected_dump);
     rows = 0;
     while (rows < TRIAL_ROWS && trial_row[rows][63:48] != 16'hFFFF) begin
       trial_queue[trial_row[rows][36:32]].push_back(rows);
       rows++;
     end
     if (rows == 0 || script[0][95:88] != S_WATCHDOG)
-      abort({"no dump collision case in ", COLLISION_CASE});
+      abort({"no dump collision case in ", case_set, "/dump_collision"});
 
     // The model counts generations from this reset on
     new_generation();
@@ -4272,6 +4356,7 @@ module sqm_chip_tb;
         S_POLL:        script_poll(line[75:64], line[63:32], line[31:0]);
         S_PLAY:        play(int'(line[63:32]), int'(line[87:64]), int'(line[31:0]));
         S_WAIT_NS:     #(real'(line[63:32]));
+        S_WAIT_SLOTS:  #(slot_parts_ps(int'(line[63:32])) / 1000.0);
         S_CLK_STOP_AT: clk_stop_aligned(int'(line[87:64]));
         S_RING_HELD:   script_ring_held(line[87:64], line[63:32], line[31:0]);
         S_CLK_START:   clk_start();
@@ -4285,7 +4370,7 @@ module sqm_chip_tb;
         end
         S_END: begin
           ring_flush();
-          wait_bus_idle(20000.0);
+          wait_bus_idle(2400);
           check_dumps();
           if (frames_complete + frames_cut != frames_before)
             fail("histogram frame in the dump collision case");
@@ -4302,9 +4387,9 @@ module sqm_chip_tb;
   // header is due at the end of P + 28 or P + 29 as in the exact cycles run.
   // The dump header's cycle is not given, so it must not depend on the idle
   // time and must come within one block.
-  localparam real IDLE_LONG_NS    = 20000.0;
-  localparam int  IDLE_CHANNEL    = 6;
-  localparam real BLOCK_NS        = 8000.0;
+  localparam int  IDLE_LONG_CYCLES = 2400;
+  localparam int  IDLE_CHANNEL     = 6;
+  localparam int  BLOCK_CYCLES     = 960;
 
   task automatic idle_frame_probes(output int launched, output int phase);
     longint held_at  [4];
@@ -4314,7 +4399,7 @@ module sqm_chip_tb;
     launched = -1;
     phase    = -1;
     for (int residue = 0; residue < 4; residue++) begin
-      #(IDLE_LONG_NS);
+      #(cycles_ns(IDLE_LONG_CYCLES));
       header_probe(residue, held_at[residue], header_at[residue]);
     end
     for (int candidate = 0; candidate < 4; candidate++) begin
@@ -4333,11 +4418,11 @@ module sqm_chip_tb;
     end
     if (launched >= 0)
       $display("INFO frame header after %0.0f us idle launched %0d, %0d, %0d and %0d clk edges after clk restarts, at the end of cycle P + %0d",
-               IDLE_LONG_NS / 1000.0, header_at[0] - held_at[0], header_at[1] - held_at[1],
+               cycles_ns(IDLE_LONG_CYCLES) / 1000.0, header_at[0] - held_at[0], header_at[1] - held_at[1],
                header_at[2] - held_at[2], header_at[3] - held_at[3], launched);
     else
       fail($sformatf("frame header after %0.0f us idle %0d, %0d, %0d and %0d edges after clk restarts, which no slot phase gives at P + %0d or P + %0d",
-                     IDLE_LONG_NS / 1000.0, header_at[0] - held_at[0], header_at[1] - held_at[1],
+                     cycles_ns(IDLE_LONG_CYCLES) / 1000.0, header_at[0] - held_at[0], header_at[1] - held_at[1],
                      header_at[2] - held_at[2], header_at[3] - held_at[3], HEADER_AFTER_POP, HEADER_AFTER_POP + 1));
   endtask
 
@@ -4354,16 +4439,16 @@ module sqm_chip_tb;
       stream[first + index] = {4'h0, 8'(index + 2), 8'(index + 7)};
     clk_stop_aligned(residue);
     held_at = clk_edges;
-    play(first, 3, 33333);
+    play(first, 3, RATED_PERIOD);
     idle_dump_edge   = -1;
     idle_dump_wanted = 1'b1;
     clk_start();
     start = $realtime;
-    while (idle_dump_edge < 0 && $realtime - start < 2 * BLOCK_NS)
+    while (idle_dump_edge < 0 && $realtime - start < cycles_ns(2 * BLOCK_CYCLES))
       #100;
     header_at = idle_dump_edge;
     idle_dump_wanted = 1'b0;
-    wait_bus_idle(1000.0);
+    wait_bus_idle(120);
   endtask
 
   task automatic idle_dump_probes(input int phase);
@@ -4374,10 +4459,10 @@ module sqm_chip_tb;
     int     highest;
     for (int idle = 0; idle < 2; idle++) begin
       for (int residue = 0; residue < 4; residue++) begin
-        idle_dump_probe(residue, idle == 0 ? 0.0 : IDLE_LONG_NS, held_at, header_at);
+        idle_dump_probe(residue, idle == 0 ? 0.0 : cycles_ns(IDLE_LONG_CYCLES), held_at, header_at);
         if (header_at < 0) begin
           fail($sformatf("dump of channel %0d from an idle bus not sent within %0.0f us", IDLE_CHANNEL,
-                         2 * BLOCK_NS / 1000.0));
+                         cycles_ns(2 * BLOCK_CYCLES) / 1000.0));
           cycles[idle][residue] = -1;
           continue;
         end
@@ -4388,14 +4473,14 @@ module sqm_chip_tb;
       end
     end
     $display("INFO dump header from an idle bus at the end of M + %0d, %0d, %0d, %0d, and after %0.0f us more idle M + %0d, %0d, %0d, %0d",
-             cycles[0][0], cycles[0][1], cycles[0][2], cycles[0][3], IDLE_LONG_NS / 1000.0, cycles[1][0],
+             cycles[0][0], cycles[0][1], cycles[0][2], cycles[0][3], cycles_ns(IDLE_LONG_CYCLES) / 1000.0, cycles[1][0],
              cycles[1][1], cycles[1][2], cycles[1][3]);
     lowest  = cycles[0][0];
     highest = cycles[0][0];
     for (int residue = 0; residue < 4; residue++) begin
       if (cycles[1][residue] != cycles[0][residue])
         fail($sformatf("dump header at M + %0d after %0.0f us idle, M + %0d after a short idle", cycles[1][residue],
-                       IDLE_LONG_NS / 1000.0, cycles[0][residue]));
+                       cycles_ns(IDLE_LONG_CYCLES) / 1000.0, cycles[0][residue]));
       if (cycles[0][residue] < lowest)
         lowest = cycles[0][residue];
       if (cycles[0][residue] > highest)
@@ -4404,7 +4489,7 @@ module sqm_chip_tb;
     if (lowest < 0 || highest - lowest > 1)
       fail($sformatf("dump header from M + %0d to M + %0d over the slot phases, one clk_rd cycle apart at most",
                      lowest, highest));
-    if (highest * clk_period_ns > BLOCK_NS)
+    if (highest > BLOCK_CYCLES)
       fail($sformatf("dump header %0d cycles after the dump, more than one block", highest));
     for (int idle = 0; idle < 2; idle++)
       for (int residue = 0; residue < 4; residue++)
@@ -4553,14 +4638,17 @@ module sqm_chip_tb;
   // A run with errors ends after its failing case
   initial begin
     #2;
-    read_further_cases();
-    run_case();
-    for (int index = 0; index < further_cases.size() && error_count == 0; index++) begin
-      print_summary();
-      next_case(further_cases[index]);
+    select_case_set();
+    if (!finished) begin
+      read_further_cases();
       run_case();
+      for (int index = 0; index < further_cases.size() && error_count == 0; index++) begin
+        print_summary();
+        next_case(further_cases[index]);
+        run_case();
+      end
+      finish_run();
     end
-    finish_run();
   end
 
 endmodule

@@ -23,6 +23,7 @@ package sqm_tb_pkg;
 
   // Ring timing
   localparam int LOAD_CYCLES   = 6;
+  // rst_n minimum of the specification, two ring_clk periods
   localparam int RST_MIN_NS    = 200;
 
   // Ring commands

@@ -185,9 +185,17 @@ def prove_formal(label, folder, original, mutated, work):
         shutil.copy(path, work)
     shutil.copy(FORMAL / "kit_cells.sv", work)
 
+    # A job may read files that it shares with another check, named in the
+    # file sources, one path from the repository root a line
+    sources = formal_job(folder) / "sources"
+    if sources.exists():
+        for name in sources.read_text().split():
+            shutil.copy(ROOT / name, work)
+
     passed = True
     for job in sorted(work.glob("*.sby")):
-        status, seconds = run(["sby", "-f", job.name], work / f"{job.stem}.log", cwd=work)
+        status, seconds = run(["sby", "-f", job.name], work / f"{job.stem}.log", cwd=work,
+                              env=dict(os.environ, TMPDIR="/tmp"))
         done = re.search(r"DONE \((\w+)", (work / f"{job.stem}.log").read_text())
         verdict = done.group(1) if done else "NONE"
         print(f"{label:40s} {verdict:16s} exit {status}  {seconds:5.0f} s  {work / job.stem}")

@@ -26,6 +26,12 @@ SIM_RUN         = $(SIM) sim
 # timing, and netlists run at zero delay without timing checks.
 SIM_CHECK_RUN   = $(SIM) sim --threads 2 --build-threads 2 --timescale 1ns/1ps +define+FUNCTIONAL --top $(1)
 SIM_GATE_RUN    = $(call SIM_CHECK_RUN,$(1)) -nospecify
+# Parameter $(1) of the top set to $(2)
+SIM_PARAM       = -G$(1)=$(2)
+
+# One run of the design's testbench on a netlist, one thread each, called as
+# $(call SIM_BENCH_RUN,TOP) FILES PLUSARGS
+SIM_BENCH_RUN   = $(SIM) sim --threads 1 --build-threads 1 --timescale 1ns/1ps +define+FUNCTIONAL --top $(1) -nospecify
 
 # Equivalence
 EQCHECK        := eqcheck

@@ -232,9 +232,17 @@ FORCE:
 # ---------------------------------------------------------------------------
 # Scan shift and four-state simulation
 # ---------------------------------------------------------------------------
+# The simulation checks here and in checks.mk take the clk period in ns.
+# Results of a grade other than the first clock of design.json go to
+# folders named after the period (build/saturation_6p25 for 6.25 ns).
+PERIOD_DEFAULT  := $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+PERIOD_NS       ?= $(PERIOD_DEFAULT)
+GRADE           := $(if $(filter $(PERIOD_DEFAULT),$(PERIOD_NS)),,_$(subst .,p,$(PERIOD_NS)))
+GRADE_NOTE       = echo "$(1): clk $(PERIOD_NS) ns"
+
 NETLIST_FINAL   ?= $(FLOW)/7_dplace.v
 SCAN_BUILD      := build/scan
-FOURSTATE_BUILD := build/fourstate
+FOURSTATE_BUILD := build/fourstate$(GRADE)
 KIT_LIBS        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS     := $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                    $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -248,9 +256,17 @@ SCAN_SHIFT      = python3 checks/scan_shift/scan_shift.py --report $(SCAN_REPORT
 FOURSTATE       = python3 checks/fourstate/fourstate.py
 BAD_RTL         := $(FOURSTATE_BUILD)/cases/rd_valid_reset
 
+# adc_clk stays asynchronous to clk, a little slower than four clk periods
+FOURSTATE_ADC_NS := $(shell python3 -c "print(round(4 * $(PERIOD_NS) + 0.667, 3))")
+FOURSTATE_CLOCKS  = $(call SIM_PARAM,CLK_PERIOD_NS,$(PERIOD_NS)) $(call SIM_PARAM,ADC_PERIOD_NS,$(FOURSTATE_ADC_NS))
+FOURSTATE_RTL     = $(call SIM_CHECK_RUN,fourstate_tb) $(FOURSTATE_CLOCKS)
+FOURSTATE_GATE    = $(call SIM_GATE_RUN,fourstate_tb) $(FOURSTATE_CLOCKS)
+
 .PHONY: scan-shift scan-shift-test fourstate fourstate-test
 
+# Shift runs at its own 50 ns clock at every grade
 scan-shift:
+	@echo "scan-shift: shift clock 50 ns, the same at every grade (PERIOD_NS $(PERIOD_NS) unused)"
 	$(SCAN_SHIFT) --netlist $(NETLIST_FINAL) --work $(SCAN_BUILD)/run $(CELL_MODELS)
 
 # Each broken netlist must fail the check, and for its own fault
@@ -270,15 +286,17 @@ scan-shift-test:
 	done < $(SCAN_BUILD)/cases/cases.txt
 
 fourstate:
-	$(FOURSTATE) --simulator "$(call SIM_CHECK_RUN,fourstate_tb)" --work $(FOURSTATE_BUILD)/rtl \
+	@echo "fourstate: clk $(PERIOD_NS) ns, adc_clk $(FOURSTATE_ADC_NS) ns, ring_clk 100 ns"
+	$(FOURSTATE) --simulator "$(FOURSTATE_RTL)" --work $(FOURSTATE_BUILD)/rtl \
 	  $(CELL_MODELS) $(RTL_FILES)
-	$(FOURSTATE) --simulator "$(call SIM_GATE_RUN,fourstate_tb)" --work $(FOURSTATE_BUILD)/netlist \
+	$(FOURSTATE) --simulator "$(FOURSTATE_GATE)" --work $(FOURSTATE_BUILD)/netlist \
 	  $(CELL_MODELS) $(NETLIST_FINAL)
 
 fourstate-test:
+	@echo "fourstate-test: clk $(PERIOD_NS) ns, adc_clk $(FOURSTATE_ADC_NS) ns, ring_clk 100 ns"
 	python3 tests/cases/fourstate_bad_rtl.py $(BAD_RTL) $(RTL_FILES)
 	@log=$(BAD_RTL).log; \
-	if $(FOURSTATE) --simulator "$(call SIM_CHECK_RUN,fourstate_tb)" --work $(BAD_RTL)/run $(CELL_MODELS) \
+	if $(FOURSTATE) --simulator "$(FOURSTATE_RTL)" --work $(BAD_RTL)/run $(CELL_MODELS) \
 	     $(addprefix $(BAD_RTL)/,$(RTL_FILES)) > $$log 2>&1; then \
 	  echo "rd_valid_reset: the check passed a broken RTL, see $$log"; exit 1; \
 	fi; \
@@ -293,4 +311,6 @@ fourstate-test:
 include ci.mk
 include views.mk
 include checks.mk
+include checks/gate_proofs/gate_proofs.mk
+include checks/bench_compare/bench_compare.mk
 include eco.mk

@@ -26,20 +26,24 @@ check-layout-test: $(ROUTED_DB)
 # ---------------------------------------------------------------------------
 # Clock gates held shut
 # ---------------------------------------------------------------------------
-GATE_SHUT_BUILD := build/gate_shut
+GATE_SHUT_BUILD := build/gate_shut$(GRADE)
 GATE_SHUT_JOBS  ?= 6
 GATE_SHUT_CASE  := tests/cases/gate_shut/idle_gate.sv
-GATE_SHUT        = python3 checks/gate_shut/run.py -j $(GATE_SHUT_JOBS)
+# Gates to run alone, as reported (u_core.u_lane0.u_cg), or every gate
+GATE_SHUT_GATES ?=
+GATE_SHUT        = python3 checks/gate_shut/run.py -j $(GATE_SHUT_JOBS) --period-ns $(PERIOD_NS)
 
 .PHONY: gate-shut gate-shut-test
 
 # Every clock gate of the design, held shut, must fail a testbench run
 gate-shut:
-	$(GATE_SHUT) --work $(GATE_SHUT_BUILD) $(CELL_MODELS)
+	@$(call GRADE_NOTE,gate-shut)
+	$(GATE_SHUT) --work $(GATE_SHUT_BUILD) $(addprefix --gate ,$(GATE_SHUT_GATES)) $(CELL_MODELS)
 
 # A clock gate that drives nothing is bound into the core. The check must
 # fail on that gate alone, as a miss.
 gate-shut-test:
+	@$(call GRADE_NOTE,gate-shut-test)
 	@mkdir -p $(GATE_SHUT_BUILD)
 	@work=$(GATE_SHUT_BUILD)/idle_gate; log=$$work.log; \
 	if $(GATE_SHUT) --work $$work --extra $(GATE_SHUT_CASE) $(CELL_MODELS) > $$log 2>&1; then \
@@ -64,64 +68,82 @@ mask-delivery:
 	python3 checks/mask_delivery/run.py --work build/mask_delivery -j 3
 
 # ---------------------------------------------------------------------------
-# Saturated histogram words
+# Testbench programs
 # ---------------------------------------------------------------------------
-SATURATION_BUILD   := build/saturation
-SATURATION_FAULT   := build/saturation_fault
-SATURATION_PATCH   := tests/cases/faults/saturation_flag_lost.patch
-SATURATION_MODEL   := $(SATURATION_BUILD)/cases/saturation/frames.hex
-SATURATION_JOBS    ?= 3
-SATURATION_SECONDS ?= 900
-BENCH_SOURCES       = $(shell python3 -c "import json; design = json.load(open('design.json')); \
-                        print(' '.join(design['files'] + design['bench']['files']))")
+BENCH_BUILD_JOBS ?= 3
+BENCH_BUILD      := build/bench_build
+BENCH_PROGRAM    := $(BENCH_BUILD)/obj/bench
+BENCH_TOP         = $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
+BENCH_FILES       = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_SOURCES     = $(shell python3 -c "import json; design = json.load(open('design.json')); \
+                      print(' '.join(design['files'] + design['bench']['files']))")
 
 # Bench of the checkout in folder $(1), built into $(2)/obj
-saturation_build = python3 checks/saturation/build.py --root $(1) --work $(2) -j $(SATURATION_JOBS) $(CELL_MODELS) \
-                   > $(2)/build_step.log 2>&1 || { tail -5 $(2)/build_step.log; false; }
+bench_build = python3 checks/saturation/build.py --root $(1) --work $(2) -j $(BENCH_BUILD_JOBS) $(CELL_MODELS) \
+              > $(2)/build_step.log 2>&1 || { tail -5 $(2)/build_step.log; false; }
+
+# The bench is built again when its sources' content changes
+$(BENCH_BUILD)/bench.hash: design.json $(BENCH_SOURCES) FORCE
+	@mkdir -p $(BENCH_BUILD)
+	$(stamp)
+
+$(BENCH_PROGRAM): $(BENCH_BUILD)/bench.hash
+	$(call bench_build,.,$(BENCH_BUILD))
+
+# ---------------------------------------------------------------------------
+# Saturated histogram words
+# ---------------------------------------------------------------------------
+SATURATION_BUILD   := build/saturation$(GRADE)
+SATURATION_FAULT   := build/saturation_fault
+SATURATION_PATCH   := tests/cases/faults/saturation_flag_lost.patch
+PERIOD_PS           = $(shell python3 -c "print(round($(PERIOD_NS) * 1000))")
+SATURATION_MODEL    = $(SATURATION_BUILD)/cases/clk_$(PERIOD_PS)ps/saturation/frames.hex
+SATURATION_SECONDS ?= 900
 
 # The run $(1) with its log in $(2): a crash or a time-out leaves no verdict
 saturation_run = start=$$(date +%s); \
-                 timeout $(SATURATION_SECONDS) $(1) +verilator+seed+1 +test=saturation +period_ns=8.333 \
+                 timeout $(SATURATION_SECONDS) $(1) +verilator+seed+1 +test=saturation +period_ns=$(PERIOD_NS) \
                    +cases=$(SATURATION_BUILD)/cases > $(2) 2>&1; \
                  status=$$?; echo "exit $$status after $$(( $$(date +%s) - start )) s" >> $(2)
 
 .PHONY: saturation saturation-test
 
-# The bench and the expected values are made again when their sources'
-# content changes
+# The expected values are written again when the model's content changes
 $(SATURATION_BUILD)/model.hash: tb/gen_cases.py $(wildcard model/*.py) FORCE
 	@mkdir -p $(SATURATION_BUILD)
 	$(stamp)
 
-$(SATURATION_BUILD)/bench.hash: design.json $(BENCH_SOURCES) FORCE
-	@mkdir -p $(SATURATION_BUILD)
-	$(stamp)
-
 $(SATURATION_MODEL): $(SATURATION_BUILD)/model.hash
-	python3 tb/gen_cases.py --out $(SATURATION_BUILD)/cases saturation
-
-$(SATURATION_BUILD)/obj/bench: $(SATURATION_BUILD)/bench.hash
-	$(call saturation_build,.,$(SATURATION_BUILD))
+	python3 tb/gen_cases.py --out $(SATURATION_BUILD)/cases --period-ns $(PERIOD_NS) saturation
 
 # A bin word of two channels is driven to each limit of its sum, and the
 # run must end with BENCH PASS
-saturation: $(SATURATION_BUILD)/obj/bench $(SATURATION_MODEL)
+saturation: $(BENCH_PROGRAM) $(SATURATION_MODEL)
+	@$(call GRADE_NOTE,saturation)
 	@log=$(SATURATION_BUILD)/saturation.log; \
-	$(call saturation_run,$(SATURATION_BUILD)/obj/bench,$$log); \
+	$(call saturation_run,$(BENCH_PROGRAM),$$log); \
 	if [ $$status -ne 0 ] || grep -q '%Error' $$log || [ "$$(grep '^BENCH ' $$log | tail -1)" != "BENCH PASS" ]; then \
 	  echo "saturation: no pass, $$(tail -1 $$log), see $$log"; grep -m10 '^ERROR\|^BENCH\|%Error' $$log; exit 1; \
 	fi; \
-	grep '^INFO saturation' $$log; echo "saturation: BENCH PASS, $$(tail -1 $$log)"
+	grep '^INFO saturation' $$log; echo "saturation: BENCH PASS at clk $(PERIOD_NS) ns, $$(tail -1 $$log)"
+
+# Patched copy, built again when the patch or the sources change
+$(SATURATION_FAULT)/bench.hash: $(SATURATION_PATCH) design.json $(BENCH_SOURCES) FORCE
+	@mkdir -p $(SATURATION_FAULT)
+	$(stamp)
+
+$(SATURATION_FAULT)/obj/bench: $(SATURATION_FAULT)/bench.hash
+	rm -rf $(SATURATION_FAULT)/copy
+	mkdir -p $(SATURATION_FAULT)/copy
+	cp -a rtl tb design.json $(SATURATION_FAULT)/copy/
+	patch -s -p1 -d $(SATURATION_FAULT)/copy < $(SATURATION_PATCH)
+	$(call bench_build,$(SATURATION_FAULT)/copy,$(SATURATION_FAULT))
 
 # A copy whose lane loses the saturation flag of slot 1 must fail the run
 # on the header of channel 9
-saturation-test: $(SATURATION_MODEL)
-	rm -rf $(SATURATION_FAULT)
-	mkdir -p $(SATURATION_FAULT)
-	cp -a rtl tb design.json $(SATURATION_FAULT)/
-	patch -s -p1 -d $(SATURATION_FAULT) < $(SATURATION_PATCH)
-	$(call saturation_build,$(SATURATION_FAULT),$(SATURATION_FAULT))
-	@log=$(SATURATION_FAULT)/saturation.log; \
+saturation-test: $(SATURATION_FAULT)/obj/bench $(SATURATION_MODEL)
+	@$(call GRADE_NOTE,saturation-test)
+	@log=$(SATURATION_BUILD)/saturation_flag_lost.log; \
 	$(call saturation_run,$(SATURATION_FAULT)/obj/bench,$$log); \
 	if ! grep -q '^BENCH FAIL' $$log; then \
 	  echo "saturation_flag_lost: the run did not fail, $$(tail -1 $$log), see $$log"; exit 1; \
@@ -132,13 +154,46 @@ saturation-test: $(SATURATION_MODEL)
 	echo "saturation_flag_lost: failed as it must, $$(grep -m1 'saturation: frame 0 channel 9 header' $$log)"
 
 # ---------------------------------------------------------------------------
+# Every bench run on the RTL and on the netlist
+# ---------------------------------------------------------------------------
+BENCH_JOBS            ?= 4
+BENCH_SECONDS         ?= 900
+BENCH_WORK            := build/bench$(GRADE)
+BENCH_RUNS             = python3 checks/bench/run.py --period-ns $(PERIOD_NS) -j $(BENCH_JOBS)
+
+.PHONY: bench bench-netlist bench-grade-test
+
+# The twelve runs of design.json, each with a time-out
+bench: $(BENCH_PROGRAM)
+	$(BENCH_RUNS) --label bench --work $(BENCH_WORK) --timeout $(BENCH_SECONDS) -- \
+	  $(BENCH_PROGRAM) +verilator+seed+1
+
+# The bench told a period without a case set, or given a set written for
+# another period, must stop with BENCH FAIL
+bench-grade-test: $(BENCH_PROGRAM)
+	python3 tests/cases/bad_grade.py --bench $(BENCH_PROGRAM) --out build/bad_grade
+
+# The same runs on the flat netlist, which starts unknown, with the PDK's
+# cell and macro models at zero delay. Each run compiles the netlist anew.
+BENCH_NETLIST         ?= $(FLOW)/1_synth.v
+BENCH_NETLIST_SECONDS ?= 1800
+BENCH_NETLIST_WORK    := build/bench_netlist$(GRADE)
+
+bench-netlist: $(BENCH_NETLIST)
+	$(BENCH_RUNS) --label bench-netlist --work $(BENCH_NETLIST_WORK) --timeout $(BENCH_NETLIST_SECONDS) -- \
+	  $(call SIM_BENCH_RUN,$(BENCH_TOP)) $(CELL_MODELS) $(BENCH_NETLIST) $(BENCH_FILES)
+
+# ---------------------------------------------------------------------------
 # Clock gates held open
 # ---------------------------------------------------------------------------
-GATE_OPEN_BUILD := build/gate_open
+GATE_OPEN_BUILD := build/gate_open$(GRADE)
 GATE_OPEN_JOBS  ?= 6
 GATE_OPEN_CASE  := tests/cases/gate_open/no_entry_low.rst
 GATE_OPEN_GATE  := u_core.u_readout.u_cg_entry_low
-GATE_OPEN        = python3 checks/gate_open/run.py -j $(GATE_OPEN_JOBS) --long-cases $(SATURATION_BUILD)/cases
+# Gates to run alone, as reported (u_core.u_lane0.u_cg), or every gate
+GATE_OPEN_GATES ?=
+GATE_OPEN        = python3 checks/gate_open/run.py -j $(GATE_OPEN_JOBS) --period-ns $(PERIOD_NS) \
+                   --long-cases $(SATURATION_BUILD)/cases
 
 .PHONY: gate-open gate-open-test
 
@@ -146,11 +201,13 @@ GATE_OPEN        = python3 checks/gate_open/run.py -j $(GATE_OPEN_JOBS) --long-c
 # the power-only table of the specification, which must pass every run, and
 # the long-count gates, judged by the saturation run or listed as not judged
 gate-open: $(SATURATION_MODEL)
-	$(GATE_OPEN) --work $(GATE_OPEN_BUILD) $(CELL_MODELS)
+	@$(call GRADE_NOTE,gate-open)
+	$(GATE_OPEN) --work $(GATE_OPEN_BUILD) $(addprefix --gate ,$(GATE_OPEN_GATES)) $(CELL_MODELS)
 
 # The power-only table without the packet buffer's low halves. Only that gate
 # is run, and the check must fail on it as a miss.
 gate-open-test: $(SATURATION_MODEL)
+	@$(call GRADE_NOTE,gate-open-test)
 	@mkdir -p $(GATE_OPEN_BUILD)
 	@work=$(GATE_OPEN_BUILD)/no_entry_low; log=$$work.log; \
 	if $(GATE_OPEN) --work $$work --power-only $(GATE_OPEN_CASE) --gate $(GATE_OPEN_GATE) \
@@ -183,3 +240,26 @@ gate-enable:
 # failing enable must stop the report
 gate-enable-test:
 	python3 tests/cases/bad_gate_enable.py --timing $(GATE_ENABLE_RUN)/timing --out $(GATE_ENABLE_BUILD)/bad
+
+# ---------------------------------------------------------------------------
+# Clock gates held in the netlist
+# ---------------------------------------------------------------------------
+GATE_NETLIST_JOBS    ?= 4
+GATE_NETLIST_SECONDS ?= 900
+GATE_NETLIST          = python3 checks/gate_netlist/run.py -j $(GATE_NETLIST_JOBS) --period-ns $(PERIOD_NS) \
+                        --timeout $(GATE_NETLIST_SECONDS) --netlist $(BENCH_NETLIST) \
+                        --simulator "$(call SIM_BENCH_RUN,$(BENCH_TOP))"
+
+.PHONY: gate-shut-netlist gate-open-netlist
+
+# The gate checks on the flat netlist, with a probe written from its gate
+# cells that forces the GATE pin
+gate-shut-netlist: $(BENCH_NETLIST)
+	@$(call GRADE_NOTE,gate-shut-netlist)
+	$(GATE_NETLIST) --mode shut --work build/gate_shut_netlist$(GRADE) $(addprefix --gate ,$(GATE_SHUT_GATES)) \
+	  $(CELL_MODELS)
+
+gate-open-netlist: $(BENCH_NETLIST) $(SATURATION_MODEL)
+	@$(call GRADE_NOTE,gate-open-netlist)
+	$(GATE_NETLIST) --mode open --work build/gate_open_netlist$(GRADE) --long-cases $(SATURATION_BUILD)/cases \
+	  $(addprefix --gate ,$(GATE_OPEN_GATES)) $(CELL_MODELS)

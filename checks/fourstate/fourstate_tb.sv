@@ -3,10 +3,11 @@
 // ---------------------------------------------------------------------------
 `timescale 1ns/1ps
 
-module fourstate_tb;
+module fourstate_tb #(
+  parameter real CLK_PERIOD_NS = 8.333,
+  parameter real ADC_PERIOD_NS = 33.999
+);
 
-  localparam real CLK_PERIOD_NS  = 8.333;
-  localparam real ADC_PERIOD_NS  = 34.0;
   localparam real RING_PERIOD_NS = 100.0;
   localparam real RESET_START_NS = 100.0;
   localparam real RESET_NS       = 200.0;
@@ -153,8 +154,8 @@ module fourstate_tb;
     if (rd_clk_edges == 0)
       $error("fourstate: rd_clk never rose after rst_n");
     else if (errors == 0)
-      $display("fourstate: PASS, outputs known from %0.1f ns, ring_dout after %0d ring_clk edges, %0d rd_clk cycles to %0.1f ns",
-               RESET_START_NS + RESET_NS, RING_BITS, rd_clk_edges, $realtime);
+      $display("fourstate: PASS at clk %0.3f ns and adc_clk %0.3f ns, outputs known from %0.1f ns, ring_dout after %0d ring_clk edges, %0d rd_clk cycles to %0.1f ns",
+               CLK_PERIOD_NS, ADC_PERIOD_NS, RESET_START_NS + RESET_NS, RING_BITS, rd_clk_edges, $realtime);
     else
       $error("fourstate: FAIL, %0d unknown output values", errors);
     $finish;

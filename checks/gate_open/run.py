@@ -228,7 +228,8 @@ def write_reports(work, design, rows, clean, order, times, jobs, list_path):
 
     results = ("failed", "passed", "missed", "wrong", "error", "not judged")
     counts = {result: sum(row.result == result for row in rows) for result in results}
-    lines = [f"Clock gates held open, {len(rows)} gates, {jobs} jobs, power-only list from {list_path}", ""]
+    lines = [f"Clock gates held open, {len(rows)} gates, {jobs} jobs, clk {design['period_ns']:g} ns, "
+             f"power-only list from {list_path}", ""]
     lines.append("Clean runs, in the order tried:")
     for name, _, limit in order:
         lines.append(f"  {name:<24} {clean[name].seconds:6.1f} s   time-out {limit:.0f} s")
@@ -274,7 +275,8 @@ def check(args):
     missing = [path for path in [*models, *extra, str(OPEN_BENCH)] if not Path(path).is_file()]
     if missing:
         raise CheckError(f"no file {missing[0]}")
-    design = shut.read_design(root)
+    design = shut.set_period(shut.read_design(root), args.period_ns)
+    print(f"gate_open: clk {design['period_ns']:g} ns")
     list_path = Path(args.power_only or root / json.loads((root / "design.json").read_text())["spec"])
     listed = read_power_only(list_path)
     long_count = read_long_count(list_path)
@@ -353,6 +355,7 @@ def main():
     parser.add_argument("--extra", action="append", default=[], help="further bench file")
     parser.add_argument("-j", "--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=float, default=300, help="ceiling of one run in seconds")
+    parser.add_argument("--period-ns", type=float, help="clk period, the first clock of design.json by default")
     parser.add_argument("models", nargs="+", help="kit cell and macro models")
     args = parser.parse_args()
     try:

@@ -86,8 +86,17 @@ def read_design(root):
         "defines": bench.get("defines", []),
         "timescale": bench.get("timescale", "1ns/1ps"),
         "runs": runs,
+        "period_ns": design["clocks"][0]["period_ns"],
         "period": f"+period_ns={design['clocks'][0]['period_ns']}",
     }
+
+
+def set_period(design, period_ns):
+    """Another clk period than the first clock of design.json, for every run."""
+    if period_ns:
+        design["period_ns"] = period_ns
+        design["period"] = f"+period_ns={period_ns:g}"
+    return design
 
 
 # ---------------------------------------------------------------------------
@@ -339,7 +348,7 @@ def write_reports(work, design, rows, clean, order, times, jobs):
     counts = {result: sum(row.result == result for row in rows) for result in ("failed", "missed", "error")}
     width = max([len("gate")] + [len(short_path(row.gate, design["top"])) for row in rows])
     run_width = max([len("run")] + [len(row.run) for row in rows])
-    lines = [f"Clock gates held shut, {len(rows)} gates, {jobs} jobs", ""]
+    lines = [f"Clock gates held shut, {len(rows)} gates, {jobs} jobs, clk {design['period_ns']:g} ns", ""]
     lines.append("Clean runs, in the order tried:")
     for name, _, limit in order:
         lines.append(f"  {name:<24} {clean[name].seconds:6.1f} s   time-out {limit:.0f} s")
@@ -366,7 +375,8 @@ def check(args):
     missing = [path for path in [*models, *extra, str(SHUT_BENCH)] if not os.path.isfile(path)]
     if missing:
         raise CheckError(f"no file {missing[0]}")
-    design = read_design(root)
+    design = set_period(read_design(root), args.period_ns)
+    print(f"gate_shut: clk {design['period_ns']:g} ns")
 
     work.mkdir(parents=True, exist_ok=True)
     for name in ("clean", "runs", "gate_shut.csv", "gate_shut.txt", "gate_list.log"):
@@ -383,6 +393,12 @@ def check(args):
     # Gate list
     gates = list_gates(program, work, root)
     print(f"gate_shut: {len(gates)} gates in the elaborated design")
+    if args.gate:
+        by_name = {short_path(gate, design["top"]): gate for gate in gates}
+        absent = [name for name in args.gate if name not in by_name]
+        if absent:
+            raise CheckError(f"selected gate {absent[0]} matches no gate of the design")
+        gates = [by_name[name] for name in args.gate]
 
     # Clean runs
     start = time.monotonic()
@@ -415,8 +431,10 @@ def main():
     parser.add_argument("--work", required=True, help="build folder")
     parser.add_argument("--root", default=str(REPOSITORY), help="checkout whose design.json is built")
     parser.add_argument("--extra", action="append", default=[], help="further bench file")
+    parser.add_argument("--gate", action="append", default=[], help="run only this gate, as reported")
     parser.add_argument("-j", "--jobs", type=int, default=6)
     parser.add_argument("--timeout", type=float, default=300, help="ceiling of one run in seconds")
+    parser.add_argument("--period-ns", type=float, help="clk period, the first clock of design.json by default")
     parser.add_argument("models", nargs="+", help="kit cell and macro models")
     args = parser.parse_args()
     try:

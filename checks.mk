@@ -106,7 +106,7 @@ saturation_run = start=$$(date +%s); \
                    +cases=$(SATURATION_BUILD)/cases > $(2) 2>&1; \
                  status=$$?; echo "exit $$status after $$(( $$(date +%s) - start )) s" >> $(2)
 
-.PHONY: saturation saturation-test
+.PHONY: saturation saturation-test saturation-netlist
 
 # The expected values are written again when the model's content changes
 $(SATURATION_BUILD)/model.hash: tb/gen_cases.py $(wildcard model/*.py) FORCE
@@ -118,14 +118,22 @@ $(SATURATION_MODEL): $(SATURATION_BUILD)/model.hash
 
 # A bin word of two channels is driven to each limit of its sum, and the
 # run must end with BENCH PASS
-saturation: $(BENCH_PROGRAM) $(SATURATION_MODEL)
-	@$(call GRADE_NOTE,saturation)
-	@log=$(SATURATION_BUILD)/saturation.log; \
-	$(call saturation_run,$(BENCH_PROGRAM),$$log); \
+# The run in $(1) with its log in $(2) must end with BENCH PASS
+saturation_check = @log=$(2); \
+	$(call saturation_run,$(1),$$log); \
 	if [ $$status -ne 0 ] || grep -q '%Error' $$log || [ "$$(grep '^BENCH ' $$log | tail -1)" != "BENCH PASS" ]; then \
 	  echo "saturation: no pass, $$(tail -1 $$log), see $$log"; grep -m10 '^ERROR\|^BENCH\|%Error' $$log; exit 1; \
 	fi; \
 	grep '^INFO saturation' $$log; echo "saturation: BENCH PASS at clk $(PERIOD_NS) ns, $$(tail -1 $$log)"
+
+saturation: $(BENCH_PROGRAM) $(SATURATION_MODEL)
+	@$(call GRADE_NOTE,saturation)
+	$(call saturation_check,$(BENCH_PROGRAM),$(SATURATION_BUILD)/saturation.log)
+
+# The same run on the synthesized netlist in the four-state simulator
+saturation-netlist: $(BENCH_NETLIST) $(SATURATION_MODEL)
+	@$(call GRADE_NOTE,saturation-netlist)
+	$(call saturation_check,$(call SIM_BENCH_RUN,$(BENCH_TOP)) $(CELL_MODELS) $(BENCH_NETLIST) $(BENCH_FILES),$(SATURATION_BUILD)/saturation_netlist.log)
 
 # Patched copy, built again when the patch or the sources change
 $(SATURATION_FAULT)/bench.hash: $(SATURATION_PATCH) design.json $(BENCH_SOURCES) FORCE
@@ -253,7 +261,7 @@ GATE_NETLIST          = python3 checks/gate_netlist/run.py -j $(GATE_NETLIST_JOB
 .PHONY: gate-shut-netlist gate-open-netlist
 
 # The gate checks on the flat netlist, with a probe written from its gate
-# cells that forces the GATE pin
+# cells that forces the latch input of each
 gate-shut-netlist: $(BENCH_NETLIST)
 	@$(call GRADE_NOTE,gate-shut-netlist)
 	$(GATE_NETLIST) --mode shut --work build/gate_shut_netlist$(GRADE) $(addprefix --gate ,$(GATE_SHUT_GATES)) \

@@ -111,6 +111,7 @@ signoff-grades: route
 	  $(MAKE) -j 1 bench PERIOD_NS=6.25 || status=1; \
 	  $(MAKE) -j 1 bench-netlist PERIOD_NS=6.25 || status=1; \
 	  $(MAKE) -j 1 saturation PERIOD_NS=6.25 || status=1; \
+	  $(MAKE) -j 1 saturation-netlist PERIOD_NS=6.25 || status=1; \
 	  exit $$status
 
 signoff-command: gds

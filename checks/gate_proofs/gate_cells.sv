@@ -30,3 +30,10 @@ module sg13g2_slgcp_1 #(
 
   assign GCLK = CLK & enable_latched;
 endmodule
+
+module sg13g2_buf_4 (
+  input  logic A,
+  output logic X
+);
+  assign X = A;
+endmodule

@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 GATE_PROOFS_BUILD   := build/gate_proofs
 GATE_PROOFS_JOBS    ?= 4
-GATE_PROOFS_TIMEOUT ?= 900
+GATE_PROOFS_TIMEOUT ?= 3600
 GATE_PROOFS          = python3 checks/gate_proofs/run.py -j $(GATE_PROOFS_JOBS) --timeout $(GATE_PROOFS_TIMEOUT)
 
 .PHONY: gate-proofs gate-proofs-test

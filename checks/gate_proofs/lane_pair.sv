@@ -356,6 +356,26 @@ module lane_pair
   // loads 0 (section 6.1), and a stage's data is read only with its flag.
   // The relations below say so, and they are proved with the claim.
   if (OPEN_GATE == "u_cg") begin : g_lane_gate
+    // A memory read of the readout returns as gather_valid three lane clock
+    // edges after the cycle that brings it, so the gate must not close in
+    // the three cycles after a read. readout_proof.sby proves this on
+    // engine_ctrl and readout together, and the job assumes it here.
+    logic [2:0] recent_read;
+
+    always_ff @(posedge clk or negedge rst_engine_n) begin
+      if (!rst_engine_n) begin
+        recent_read <= '0;
+      end else begin
+        recent_read <= {recent_read[1:0], ext_en && ext_rd_en};
+      end
+    end
+
+    always_comb begin
+      if (!lane_clk_en) begin
+        assume (recent_read == '0);
+      end
+    end
+
     always_comb begin
       relations_hold = 1'b1;
       // Nothing in flight while the enable is 0. The engine closes the gate

@@ -73,6 +73,12 @@ NEIGHBOUR_JOBS = {
     "engine_proof.sby": Unit("engine_claims",
                              ["sqm_cfg_pkg.sv", "sqm_regs_pkg.sv", "clock_gate.sv", "engine_ctrl.sv"],
                              ["engine_claims.sv"]),
+    # The readout's gather path runs through each lane's gate and
+    # hist_update, which the job takes from the RTL
+    "readout_proof.sby": Unit("readout_claims",
+                              ["sqm_cfg_pkg.sv", "sqm_regs_pkg.sv", "clock_gate.sv", "clock_div2.sv", "reset_sync.sv",
+                               "engine_ctrl.sv", "readout.sv", "readout_tx.sv", "hist_update.sv"],
+                              ["readout_claims.sv"]),
 }
 
 # Gates whose proof needs a larger unit than the module that holds them
@@ -311,8 +317,8 @@ def check(args):
         if args.instance:
             jobs = [job for job in jobs if re.fullmatch(args.instance, job.instance)]
         if any(job.module == "lane" for job in jobs):
-            jobs += [Job(f"facts for the lanes ({name})", "u_engine_ctrl", "engine_ctrl", "", {}, "proved",
-                         job_file=name) for name in NEIGHBOUR_JOBS]
+            jobs += [Job(f"facts for the lanes ({name})", "u_core", unit.pair, "", {}, "proved",
+                         job_file=name) for name, unit in NEIGHBOUR_JOBS.items()]
 
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
@@ -354,7 +360,7 @@ def main():
     parser.add_argument("--gate", action="append", default=[], help="run only gates matching this expression")
     parser.add_argument("--instance", help="run only units of sqm_core whose instance name matches")
     parser.add_argument("-j", "--jobs", type=int, default=4)
-    parser.add_argument("--timeout", type=float, default=900, help="time-out of one proof in seconds")
+    parser.add_argument("--timeout", type=float, default=2400, help="time-out of one proof in seconds")
     args = parser.parse_args()
     try:
         passed = check(args)

@@ -19,7 +19,8 @@ ROOT = HERE.parent.parent
 # Proofs that hold, each at the level that decides it
 PROOFS = [("sample_timer_bit4", "unit"),
           ("capture_ext_reset", "formal"),
-          ("drain_count_mux_bit3", "formal")]
+          ("drain_count_mux_bit3", "formal"),
+          ("lane1_test_enable", "formal")]
 
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 SRAM = "RM_IHPSG13_2P_512x32_c2_bm_bist"

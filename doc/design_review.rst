@@ -712,7 +712,7 @@ Where the case does not arise in the RTL, the fix is to the text.
        after the write, and that no pulse comes without a write (unbounded
        proof, and a bounded check of four slot periods). A copy that keeps a
        mask written in a slot-2 cycle fails it.
-     - S15 mask-delivery
+     - S18 mask-delivery
    * - V37
      - The write word and the gather word of ``u_hist`` were given as loaded
        by "an update in S3", which reads as the edge that ends S3 and would
@@ -736,13 +736,14 @@ Where the case does not arise in the RTL, the fix is to the text.
        ``clk_rd`` edge that ends cycle ``M + 8``, or ``M + 9``, with ``M``
        the channel's S0 cycle with the wrapping sample, as release 1.2 and
        1.3 behave.
-     - ``+test=exact_cycles`` goes on with a frame header after 20 us of
-       idle, at ``P + 28`` or ``P + 29`` in every slot phase and both
-       ``clk_rd`` phases, and a dump from an idle bus at ``M + 8`` or
-       ``M + 9`` after a short and a 20 us idle. The fault
+     - ``+test=exact_cycles`` goes on with a frame header after 2,400
+       ``clk`` cycles of idle (20 us at 8.333 ns), at ``P + 28`` or
+       ``P + 29`` in every slot phase and both ``clk_rd`` phases, and a dump
+       from an idle bus at ``M + 8`` or ``M + 9`` after a short and a
+       2,400-cycle idle. The fault
        ``idle_start_late`` fails it, and so does the transmitter gate held
        open (``make gate-open``).
-     - S15 bench
+     - S18 bench
    * - V39
      - The source of a NOW read was not stated. Taken from the S0 operand
        registers it would return a shadow while a load is pending with
@@ -755,7 +756,7 @@ Where the case does not arise in the RTL, the fix is to the text.
        ``LOAD_AT_EPOCH`` and ``LOAD_STEPS`` pending and ``adc_clk`` stopped,
        again after the restart and at the marked sample, each compared with
        the model. The fault ``now_from_operands`` fails it.
-     - S15 bench
+     - S18 bench
    * - V40
      - ``lane_clk_en`` has no term for a readout or clear access in flight.
        With ``adc_clk`` stopped during the last block of a frame, the last
@@ -769,7 +770,7 @@ Where the case does not arise in the RTL, the fix is to the text.
        and stops again through the clear pass of an engine reset; every
        word of that frame and the next two is compared with the model. The
        fault ``lane_enable_no_readout`` fails it.
-     - S15 bench
+     - S18 bench
    * - V41
      - "A gate held open changes power only" is false once the hold
        multiplexers are gone: a shadow field gate held open takes every
@@ -784,7 +785,10 @@ Where the case does not arise in the RTL, the fix is to the text.
        run, the listed ones pass every run, ``u_cg_count`` fails the
        saturation run on ``SAMPLE_COUNT``. A copy of the list without one
        power-only gate fails the check (``make gate-open-test``).
-     - S15 gate-open
+       ``make gate-proofs`` proves 32 of the 33 listed gates formally at
+       their units; ``u_cg_command`` is undecided and listed with its
+       reason, and each unit's job fails on a gate that is not listed.
+     - S18 gate-open, gate-proofs
    * - V42
      - The prompt sums open in every S2 cycle while the lane runs, also
        without a sample, and would add a stale contribution twice in the
@@ -798,7 +802,7 @@ Where the case does not arise in the RTL, the fix is to the text.
        no slot pattern, and ``adc_clk`` stopped and restarted several times
        inside the integration; every dump and the frame are compared with
        the model. The fault ``prompt_stale_add`` fails it.
-     - S15 bench
+     - S18 bench
    * - V43
      - The enable of the low halves of the packet buffer entries would hold
        a path from the ``clk_rd`` read pointer through the space test.
@@ -811,7 +815,7 @@ Where the case does not arise in the RTL, the fix is to the text.
        all 188 gate cells from the sign-off timing of each mode and corner
        and fails on a negative one; broken tables fail it
        (``make gate-enable-test``). The figures are in the run record.
-     - S15 gate-enable
+     - S18 gate-enable
    * - V44
      - The meaning of bit 64 of the packet buffer entries was not stated. A
        header keeps the high half of an earlier word, and a last-word flag

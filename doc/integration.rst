@@ -25,8 +25,8 @@ test, and the run is named with it. The chip is signed off (section 14).
 Figures of the layout come from S12, the whole sign-off run of release 1.3,
 which built commit ``e1f1a68`` from a clean checkout, from the RTL to the
 GDS, and ran the sign-off command and the project's own checks on it.
-Release 1.3.1 (run S15) rebuilt the same layout, with the same routed DEF,
-and signed it off under the release bars.
+Releases 1.3.1 (run S15) and 1.3.2 (run S18) rebuilt the same layout, with
+the same routed DEF, and signed it off under the release bars.
 Release 1.3 behaves at its ports and registers as release 1.2 does. It
 gates the clock of every register bank that keeps its value in most cycles
 (specification, section 6.1), which cuts the power at the workload from
@@ -722,27 +722,33 @@ The following are needed by the board or the host, and no run performs them:
   apart
 - scan capture cycles and test patterns
 
-14.3 Sign-off runs S15 and S16
-------------------------------
+14.3 Sign-off run S18
+---------------------
 
-The chip is signed off under the release bars. S15 is one ``make signoff``
-from a clean checkout of commit ``044dfe1``, release 1.3.1, with an empty
-build folder. It synthesized the RTL, took it through the flow to the
-routed layout of release 1.3 (the same sha256) and a GDS with seal ring and
-fill, and ran the project's own checks, the saturation run, the testbench
-with each clock gate held shut and held open, the load-mask proof, the
-sign-off command with ``--release`` and the hand-off views, in 96 minutes.
-Every own check passed. The sign-off command failed only its ``faults``
-check, whose copies of the project filled the disk. S16 ran the whole
-sign-off command with ``--release`` again on S15's build: SIGNOFF PASS with 31 checks passed.
+The chip is signed off under the release bars. S18 is one ``make signoff``
+from a clean checkout of commit ``467a289``, release 1.3.2, with an empty
+build folder. It checked the free disk space, synthesized the RTL, took it
+through the flow to the routed layout of release 1.3 (the same sha256) and
+a GDS with seal ring and fill, and ran the project's own checks, the gate
+proofs, the testbench against release 1.3.1, the bench and saturation run
+at 6.25 ns on the RTL and the netlist, the testbench with each clock gate
+held shut and held open, the load-mask proof, the sign-off command with
+``--release`` and the hand-off views, in 184 minutes. Every own check passed, and
+the sign-off command gave SIGNOFF PASS with 30 checks passed. Its clone lay
+apart from the locked limits, so the ``lock`` check, N/A there, ran alone on
+the same clone and passed (S18L).
 
-The results of S16 and the own checks of S15 are listed below.
+The results of S18 are listed below.
 
 ===================================  ======  ===================================================
 Check                                Result  Figure
 ===================================  ======  ===================================================
 Testbench on the RTL                 passed  12 runs, four going on with further cases,
-                                             30.0 Msps sustained
+                                             30.001 Msps sustained at 8.333 ns
+Testbench at 6.25 ns                 passed  12 runs on the RTL and the synthesized netlist,
+                                             40.000 Msps; saturation run on both
+Testbench against release 1.3.1      passed  13 runs keep their verdicts, 49 of 283 lines
+                                             differ, each with its reason
 Gate-level runs                      passed  12 runs on the synthesized and the final netlist,
                                              each from four start states
 Coverage                             passed  lines 99.3%, branches 98.0%
@@ -750,18 +756,16 @@ Mutants at the release bars          passed  86.7% of all, 85.0% of control, by 
                                              own testbench
 Planted faults                       passed  7 of 7 fail their runs
 Saturation run                       passed  two bin words at both limits, flag set and cleared
-Equivalence to synthesis and RTL     passed  20 outputs and 11,656 registers, functional mode
-Clock-domain crossings               passed  293 crossings, each listed
+Equivalence to synthesis and RTL     passed  functional mode
 Clock gates held shut                passed  each of the 188 gates fails a testbench run, and an
                                              idle gate added to a copy is reported as missed
 Clock gates held open                passed  154 fail a run, 33 power-only pass, one not judged
+Power-only gates proved              passed  32 of 33 proved at their units, ``u_cg_command``
+                                             listed; each unit's job fails on another gate
 Setup and hold, both modes           passed  +0.890 ns (slow corner), +0.094 ns (fast corner)
-Clock trees and port skew            passed  clock slew at most 121.6 ps, limit 150 ps
-Slew, capacitance and fanout         passed  no pin over its limit
-Placement, routing and antennas      passed  0 router violations, 0 antenna violations
 Power grid and static IR drop        passed  0.189% VDD, 0.171% VSS (estimate)
 Power and goals                      passed  42.0 mW (estimate), goal at most 51.2 mW
-LVS                                  passed  143,638 instances, 51,913 nets, 49 ports
+LVS                                  passed  with pads, seal ring and fill
 DRC with pads, seal ring and fill    passed  0 markers, density within rules on every layer
 Figure record                        passed  16 of 16 items against ``runs/signoff.csv``
 Floorplan, decap and spare checks    passed  sections 12.3 and 13, and seven broken copies of
@@ -775,7 +779,7 @@ The records are in ``runs/``.
 14.4 Open items
 ---------------
 
-The items below are open after S15.
+The items below are open after S18.
 
 ======================================  ==============  ================================================
 Item                                    State           Reason
@@ -784,13 +788,15 @@ Mutant 31                               caught beside   It drops the saturation 
                                         the bench       ``make saturation`` catches it, but that run
                                                         is too long for the bench, so the sign-off
                                                         command counts it as a survivor.
-Mutants 5, 11 and 105                   power-only      They hold a lane clock gate open, which
-                                                        section 6.1 of the specification lists as
-                                                        power-only and ``make gate-open`` passes. No
-                                                        proof of them was run.
-Mutants 1, 98 and 102                   proved          Each is proved equivalent at its unit's outputs
-                                        equivalent      (``tools/mutant_proofs``), and no whole-chip
-                                                        proof finished.
+Mutants 5 and 105                       survivors       They hold ``lane_clk_en`` at 1, which answers a
+                                                        NOW read a few cycles sooner inside the chip;
+                                                        only the ring handshake hides it at the pins,
+                                                        and no proof of them converged.
+Mutants 1, 98, 102 and 11               proved          Each is proved equivalent at its unit's outputs
+                                        equivalent      (``tools/mutant_proofs``), 11 in functional mode
+                                                        only, and no whole-chip proof finished.
+``u_cg_command``                        no proof        Its job needs the ring stage and did not
+                                                        converge; the bench runs judge it.
 ``u_cg_frame_count`` held open          not judged      It shows only after 65,536 frames.
 Start cycle of a dump from an idle bus  measured        Stated in the interface from the design's
                                                         behaviour, which ``exact_cycles`` checks.

@@ -1,68 +1,95 @@
 .. ---------------------------------------------------------------------------
-.. release_notes.rst : release 1.3.1 of sqm_chip
+.. release_notes.rst : release 1.3.2 of sqm_chip
 .. ---------------------------------------------------------------------------
 
 ===========================
-sqm_chip release 1.3.1
+sqm_chip release 1.3.2
 ===========================
 
 1 Contents
 ==========
 
-Release 1.3.1 is the layout of release 1.3 signed off under the release
-bars. Its commit is ``044dfe1``, whose RTL, constraints, flow and pin table
-equal those of release 1.3 (``e1f1a68``), so the routed layout is the same
-(the routed DEF has S12's sha256, ``2c66124bc91f``). The design's own testbench has new cases for the open review rows
-and the two mutant survivors that changed a port, and new own checks hold
-every clock gate open, run the saturation case and read the clock-gate
-enable timing. One ``make signoff`` from a clean checkout of that commit,
-run S15 (``runs/s15_release.rst``), passed every own check and view, and
-its sign-off command failed only the ``faults`` check, whose copies filled
-the disk. The whole sign-off command with ``--release``, run again on S15's
-build (S16), gave SIGNOFF PASS with 31 checks passed.
+Release 1.3.2 is the layout of release 1.3.1 with a testbench that takes
+the clock grade as a parameter and with formal proofs of the power-only
+clock gates. Its commit is ``467a289``. The RTL, constraints, flow and pin
+table equal those of release 1.3.1 (``044dfe1``) and release 1.3
+(``e1f1a68``), so the routed layout is the same (the routed DEF has S12's
+sha256, ``2c66124bc91f``). One ``make signoff`` from a clean checkout of
+that commit, run S18 (``runs/s18_release.rst``), passed every own check
+and gave SIGNOFF PASS with 30 checks passed under ``--release``. Its clone
+lay apart from the locked limits, so the ``lock`` check, N/A there, was run
+alone on the same clone and passed (S18L).
 
-Release 1.3 does the work of release 1.2 for 42.0 mW at the workload,
-against 73.2 mW, with the same behaviour at every port, the same register
-map (``ID.VERSION`` 0x02) and the same pads on the same sides in the same
-order. Software sees no change in release 1.3.1, so ``ID.VERSION`` stays
-0x02.
+Software sees no change, so ``ID.VERSION`` stays 0x02. The chip does the
+work of release 1.2 for 42.0 mW at the workload, against 73.2 mW.
 
-2 Verification closure
+2 Testbench at any clock grade
+==============================
+
+A faster speed grade comes next, with ``clk`` at 160 MHz (6.25 ns), the
+sample port at 40 Msps and the readout clock still ``clk``/2. The testbench
+now takes the ``clk`` period from ``+period_ns`` and derives from it the slot
+of four ``clk`` cycles, the full sample rate and the readout period. Case
+scripts state sample periods and the waits that follow ``clk`` in
+millionths of a slot, so a case means the same at every grade, and only the
+ring clock (10 MHz), ``adc_clk`` pauses, reset widths and time-outs stay in
+ns. The generator writes one case set per grade (``tests/cases/clk_8333ps``
+and ``clk_6250ps``), each stating its period, and the bench stops with BENCH
+FAIL when it has no set for its period or the set states another.
+``FIGURE sustained_msps`` is now measured as the issued samples over the
+time between the first and last ``adc_clk`` edge of the window: 30.001 Msps
+at 8.333 ns and 40.000 Msps at 6.25 ns. The checks beside the bench take the
+grade through ``PERIOD_NS``.
+
+At 8.333 ns every run gives the verdict of release 1.3.1, and ``make
+bench-compare`` lists each of the 49 INFO and FIGURE lines of 283 that
+differ with its reason (``runs/s17_grades.rst``). The full-rate stream now
+runs at exactly four ``clk`` periods (33.332 ns), where release 1.3.1
+rounded it to 33.336 ns, and the waits of 3 us and 20 us became whole
+numbers of slots, which moves absolute times and clk edge numbers without
+changing a checked value. At 6.25 ns every bench run, the saturation run and
+the gates held shut and open pass on the RTL, and the bench runs and the
+saturation run on the synthesized netlist (S17). The timing of that grade is
+not part of this release.
+
+3 Power-only gates proved
+=========================
+
+``make gate-proofs`` proves 32 of the 33 power-only gates of
+specification section 6.1 formally, from reset and without a bound: the
+gate's unit has the same outputs in every cycle with the gate held open.
+Each unit's job fails on a gate of that unit that is not power-only
+(``make gate-proofs-test``). The lane gate's proof assumes that
+``lane_clk_en`` stays 1 for three cycles after a readout read reaches a
+lane, which a second job proves on the engine control, readout and
+transmitter with the lanes' gather path. ``u_cg_command`` needs the ring
+stage and the ``ring_load`` time, and its job did not converge in 26
+minutes, so it is judged by the bench runs alone. The same lane job proves
+mutant 11 (lane 1's gate held open in functional mode) equivalent.
+
+4 Verification figures
 ======================
 
-The bench keeps its twelve runs. A run can go on with further cases in the
-same simulation, each from a pin reset, so ``loads``, ``epoch_readout`` and
-``overflow`` go on with the cases ``now_pending`` (review row V39),
-``readout_stop`` (V40) and ``sample_gaps`` (V42), and ``exact_cycles``
-goes on with the start of a frame and of a dump from an idle bus (V38) and
-with the dump collision that mutant 29 needs, in every lane with the bus
-idle and busy. The saturation run (mutant 31) drives two bin words to both
-limits of their sums over 1,400,000 samples; it is too long for the bench
-and runs beside it in ``make saturation``. Each case has a planted fault
-(``tests/cases/faults``) that the sign-off command plants in a copy and
-that must fail its run.
-
-The interface now states the start cycle of a dump from an idle bus: the
-``clk_rd`` edge that ends cycle ``M + 8``, or ``M + 9``, where ``M`` is the
-channel's S0 cycle with the sample at which it wraps. This is the behaviour
-of releases 1.2 and 1.3.
-
-``make gate-open`` holds every clock gate open in turn (review row V41).
-Section 6.1 of the specification lists the 33 gates for which that changes
-power only, each with its reason, and the long-count gates; every other gate
-makes a run fail. ``make gate-enable`` gives the worst setup and hold at the
-enable of every gate cell in each mode and corner (V43). The table below
-compares the own bench at the release bars before and after.
+The table below compares the own bench at the release bars in release
+1.3.1 (S16) and release 1.3.2 (S18).
 
 =====================================  ==============  ==============
-Figure                                 Release 1.3     Release 1.3.1
+Figure                                 Release 1.3.1   Release 1.3.2
 =====================================  ==============  ==============
-Mutants of the whole draw caught       25 of 30        26 of 30
+Mutants of the whole draw caught       26 of 30        26 of 30
 Control mutants caught                 17 of 20        17 of 20
 Lines and branches covered             99.3%, 98.0%    99.3%, 98.0%
+Planted faults caught                  7 of 7          7 of 7
+``FIGURE sustained_msps``              30.000          30.001
 =====================================  ==============  ==============
 
-3 Change C7 (release 1.3)
+Release 1.3.1 added cases for the design review's open rows and for the
+mutant survivors that changed a port: a run can go on with further cases
+(``+then=``), ``exact_cycles`` makes the dump collision of mutant 29 in every
+lane, and ``make saturation`` drives two bin words to both limits (mutant
+31). Each case has a planted fault in ``tests/cases/faults``.
+
+5 Change C7 (release 1.3)
 =========================
 
 Every register bank that keeps its value in most cycles has a clock gate of
@@ -89,7 +116,7 @@ Total                 73.21     42.00
 The synthesized cell count falls from 45,035 to 35,974, and the die from
 3.10 x 2.70 mm to 3.07 x 2.70 mm.
 
-4 Pads for the board
+6 Pads for the board
 ====================
 
 Release 1.3.1 moves no pad. Against release 1.2, the pads keep their sides
@@ -121,30 +148,33 @@ No.    Side   Pad               x, 1.2 um   x, 1.3 um
 65     north  ``VDD``           788.0       782.0
 =====  =====  ================  ==========  ==========
 
-5 Rebuilding
+7 Rebuilding
 ============
 
-Release 1.3.1 is rebuilt from a clean checkout of its commit, with ``build``
+Release 1.3.2 is rebuilt from a clean checkout of its commit, with ``build``
 linked to an empty folder, by one command:
 
 .. code-block:: text
 
    make signoff
 
-It runs the flow from synthesis to the GDS with seal ring and fill, and
-beside the GDS the own checks on the routed layout and netlist, the
-saturation run, the gates held shut and held open and the load-mask proof,
-each with its failure demonstration; then the sign-off command with
-``--release`` into ``build/signoff/sqm_chip``, its planted faults included,
-the gate-enable timing and the hand-off views into ``build/views``. S15
-took 96 minutes. Releases 1.3 (commit ``e1f1a68``), 1.2 (``f3bdd10``)
-and 1.1 (``842a2c0``) are built by ``make signoff`` in a checkout of their
-own commits, as in their release runs S12, S11 and S9; release 1.3's command
-runs the sign-off command without ``--release``, and release 1.2's rebuilds
-release 1.1 first and applies its metal-only change. Those runs were not
-repeated for release 1.3.1.
+It first checks that the file system holds 60 GB free (15 GB for ``build``
+and 45 GB for the copies of the planted faults in ``/var/tmp``) and stops
+with the figure otherwise. It then runs the flow from synthesis to the GDS
+with seal ring and fill, and in three slots the own checks on the routed
+layout and netlist with their failure demonstrations, the gate proofs, the
+log comparison with release 1.3.1 and the runs at 6.25 ns, and the sign-off
+command with ``--release`` into ``build/signoff/sqm_chip``, its planted
+faults included; then the hand-off views into ``build/views``. S18 took
+184 minutes. Releases 1.3.1 (commit ``044dfe1``), 1.3 (``e1f1a68``),
+1.2 (``f3bdd10``) and 1.1 (``842a2c0``) are built by ``make signoff`` in a
+checkout of their own commits, as in their release runs S15, S12, S11 and
+S9. Release 1.3.1's command runs the sign-off command with ``--release``,
+release 1.3's without it, and release 1.2's rebuilds release 1.1 first and
+applies its metal-only change. Those runs were not repeated for release
+1.3.2.
 
-6 Hand-off
+8 Hand-off
 ==========
 
 The hand-off is listed below. Nothing in ``build`` is committed.
@@ -154,27 +184,33 @@ Item                           Where
 =============================  ================================================
 GDS, LEF, Liberty (3 corners)  ``build/views`` (``make views``), with manifest
 Netlists, SPEF, SDC per mode   ``build/views``
-Timing and IR excerpts         ``runs/s15_timing_ir.txt``
+Timing and IR excerpts         ``runs/s18_timing_ir.txt``
 Pin table and board timing     ``doc/pins.rst``
 Register map and C header      ``doc/registers.rst``, ``sw/sqm_regs.h``
 Host sequences, integration    ``doc/interface.rst``, ``doc/integration.rst``
 =============================  ================================================
 
-7 Open items
+9 Open items
 ============
 
 The items below stay open. The sign-off command judges none of them.
 
-- Mutant 31 (the saturation flag of channel 9) is caught only by the
-  saturation run beside the bench, which is too long for the bench, so the
-  sign-off command counts it as a survivor. Survivors 5, 11 and 105 hold the
-  lane gates open, which the specification lists as power-only and
-  ``make gate-open`` passes; no proof of them was run.
+- Mutant 31 is caught only by the saturation run beside the bench, and
+  mutants 5 and 105, which hold ``lane_clk_en`` at 1 and answer a NOW read
+  a few cycles sooner inside the chip, have no proof, so the sign-off
+  command counts them as survivors, with 1, 98, 102 and 11, whose proofs
+  it does not read.
+- ``u_cg_command`` has no proof, and the readout fact under the lane gate's
+  proof was not seen to fail on a planted fault, because its
+  counterexamples lie deeper than the time given to them.
 - ``u_cg_frame_count`` held open shows only after 65,536 frames, which no
-  run reaches, so ``make gate-open`` lists it as not judged.
+  run reaches and no proof was set up for.
+- On the netlist at 6.25 ns, the gate-open check ran the 33 power-only
+  gates (all passing) and 42 others (all failing a run, as they must) before
+  it was stopped; 113 gates were held open at 6.25 ns on the RTL only.
+- The timing of the 6.25 ns grade is not part of this release.
 - The start cycle of a dump from an idle bus (``M + 8`` or ``M + 9``) was
-  stated from the behaviour of the design, which the run measured, and not
-  derived from the sequencer's stages.
+  stated from the behaviour of the design, which the run measured.
 - The routed utilization (54.2%) and the placement density above lane 1's
   I memory (77.0% against 77.5%) stand close to their ceilings.
 - Power (42.0 mW at the workload) and the static IR drop are typical-corner

@@ -834,6 +834,13 @@ Power-only gate                   Unit                Bank while the enable is 0
                                                       command's last read at the specified clock ratio
 ================================  ==================  ============================================================
 
+Every gate of this table but ``u_cg_command`` is proved power-only at its
+unit, from reset and without a bound (``make gate-proofs``). The proof of
+the lane gate ``u_cg`` rests on a second proof, that ``lane_clk_en`` stays
+1 for the three cycles after a readout read reaches a lane. The proof of
+``u_cg_command`` needs the ring stage and the ``ring_load`` time of section
+4.2 and has not converged, so that gate is judged by the bench runs alone.
+
 Two counters split into a low and a high step show a gate held open only
 after a count past 65,536, when the high step takes a carry more than once.
 The bench's runs are far shorter, so these gates are judged by the

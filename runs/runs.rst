@@ -53,6 +53,10 @@ S14H   a559fa3  gates held open     n/a      n/a     n/a     n/a       n/a    n/
 S14    044dfe1  CI                  n/a      n/a     n/a     n/a       n/a    n/a         n/a
 S15    044dfe1  whole sign-off      +0.890   0.000   +0.094  0         0      1.131       51,335
 S16    044dfe1  release bars        +0.890   0.000   +0.094  0         0      1.131       51,335
+S17    9ff5c2a  grades, proofs      n/a      n/a     n/a     n/a       n/a    n/a         n/a
+S18    467a289  whole sign-off      +0.890   0.000   +0.094  0         0      1.131       51,335
+S18L   467a289  lock                n/a      n/a     n/a     n/a       n/a    n/a         n/a
+S19    467a289  CI                  n/a      n/a     n/a     n/a       n/a    n/a         n/a
 =====  =======  ==================  =======  ======  ======  ========  =====  ==========  ======
 
 R01 counts logic cells of the synthesized netlist; R02 and R03 count placed
@@ -133,3 +137,13 @@ its build (``s15_release.rst``); the timing and IR excerpts are in
 ``s15_timing_ir.txt``. A first start of S15 was stopped after 25 minutes in
 a slow bench build of the saturation run.
 
+
+S17 to S19 are runs of release 1.3.2, the layout of release 1.3.1 with a
+testbench that takes the clock grade as a parameter and with proofs of the
+power-only clock gates. S17 ran the bench and the checks beside it at
+8.333 ns and 6.25 ns on the RTL and the synthesized netlist, the comparison
+of the bench with release 1.3.1, the grade check and the gate proofs, on
+the commits named in ``s17_grades.rst``. S18 is the ``make signoff`` of
+release 1.3.2 from a clean checkout (``s18_release.rst``), with its timing
+and IR excerpts in ``s18_timing_ir.txt``, and S19 is CI on a clean clone of
+the same commit, run beside S18.

@@ -209,6 +209,9 @@ The items below stay open. The sign-off command judges none of them.
   gates (all passing) and 42 others (all failing a run, as they must) before
   it was stopped; 113 gates were held open at 6.25 ns on the RTL only.
 - The timing of the 6.25 ns grade is not part of this release.
+- CI took 43.7 minutes on a quiet machine (S19), against 21.0
+  minutes for release 1.3.1, because the sign-off command's own builds of
+  the testbench now take about 24 minutes each.
 - The start cycle of a dump from an idle bus (``M + 8`` or ``M + 9``) was
   stated from the behaviour of the design, which the run measured.
 - The routed utilization (54.2%) and the placement density above lane 1's

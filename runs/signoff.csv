@@ -1,5 +1,5 @@
 name,figure,value
-sqm_chip,bench_sustained_msps,30
+sqm_chip,bench_sustained_msps,30.001
 sqm_chip,cell_area_um2,1.13128e+06
 sqm_chip,core_area_um2,4.31702e+06
 sqm_chip,die_area_um2,8.289e+06

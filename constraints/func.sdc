@@ -15,6 +15,10 @@ set_case_analysis 0 [get_ports scan_en]
 # ---------------------------------------------------------------------------
 create_clock -name clk -period 8.333 [get_ports clk]
 
+# The bounds of the crossings below that count in clk cycles take the period
+# from the clock, so they follow it when it changes.
+set clk_period [get_property [get_clocks clk] period]
+
 # ---------------------------------------------------------------------------
 # clk_rd and rd_clk
 # ---------------------------------------------------------------------------
@@ -86,7 +90,7 @@ set_output_delay -clock clk_rd 0.0 [get_ports rd_clk]
 # synchronizer per domain. Its wire is bounded to one clk period, so the
 # release reaches each first stage in time. Hold stays checked.
 set_input_delay -clock clk 0.0 [get_ports rst_n]
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 
 # epoch enters a two-flop synchronizer on adc_clk. Hold stays checked.
 set_input_delay -clock adc_clk 0.0 [get_ports epoch]
@@ -95,21 +99,35 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_ports epoch]
 # ---------------------------------------------------------------------------
 # Crossings between adc_clk and clk
 # ---------------------------------------------------------------------------
-# Gray-coded FIFO pointers: every bit must reach its synchronizer within one
-# clk period, so no two bits of a pointer are caught in different cycles.
+# Gray-coded FIFO pointers change one bit a step, and a pointer steps at
+# most once a slot of four clk cycles (a pop) or once an adc_clk cycle (a
+# write, at a sample rate of at most clk/4). Bounding every bit to one clk
+# period keeps the spread between the bits, clock skew included, below the
+# time between two steps, so a synchronizer catches the old or the new
+# pointer and never a mix of two steps.
 set write_pointer_sync [get_pins {u_core.u_sample_port.u_fifo.g_write_sync*.u_sync.sync_first*/D}]
-set_max_delay 8.0 -ignore_clock_latency -to $write_pointer_sync
+set_max_delay $clk_period -ignore_clock_latency -to $write_pointer_sync
 set_false_path -hold -to $write_pointer_sync
 
 # The read pointer crosses back into adc_clk under the same rule.
 set read_pointer_sync [get_pins {u_core.u_sample_port.u_fifo.g_read_sync*.u_sync.sync_first*/D}]
-set_max_delay 8.0 -ignore_clock_latency -to $read_pointer_sync
+set_max_delay $clk_period -ignore_clock_latency -to $read_pointer_sync
 set_false_path -hold -to $read_pointer_sync
 
-# FIFO words are written a full adc_clk cycle before the pointer that
-# releases them, which then takes two clk cycles to cross.
+# A FIFO word and the write pointer that releases it leave on one adc_clk
+# edge. The first synchronizer stage can take the pointer at the next clk
+# edge, the second stage one clk period later, and empty then falls. Where
+# that cycle ends a slot, the pop at its end loads the word into the sample
+# registers, two clk periods after the first stage took the pointer. The
+# word must be there by then, less the setup of those registers and less
+# the clock skew between storage and write pointer and between the first
+# stage and the sample registers, which -ignore_clock_latency leaves out.
+# The bound of one clk period, to which the check adds the setup, leaves the
+# other period for that skew.
+# Hold is not checked: the write side rewrites a word only after the pop
+# that took it has crossed back through the read pointer's synchronizers.
 set fifo_words [get_cells {u_core.u_sample_port.u_fifo.storage*}]
-set_max_delay 16.0 -ignore_clock_latency -from $fifo_words -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from $fifo_words -to [get_clocks clk]
 set_false_path -hold -from $fifo_words -to [get_clocks clk]
 
 # The sample-port soft reset from the register file asserts the adc_clk
@@ -131,13 +149,20 @@ set acknowledge_sync [get_pins {u_core.u_ring_stage.u_sync_acknowledge.sync_firs
 set_max_delay 8.0 -ignore_clock_latency -to $acknowledge_sync
 set_false_path -hold -to $acknowledge_sync
 
-# The command stage and the response are held while the toggle that
-# qualifies them crosses, two cycles of the receiving clock.
+# The command stage stops shifting at the ring_clk edge before the one that
+# toggles the request, and holds while ring_load is high until it loads the
+# response. The register file takes the command two clk edges after the
+# first synchronizer stage caught the toggle, so the stage has one ring_clk
+# period (100 ns) plus two clk periods. The bound of 16 ns leaves the
+# ring_clk period for setup and skew.
 set ring_command [get_cells {u_core.u_ring_stage.stage*}]
 set_max_delay 16.0 -ignore_clock_latency -from $ring_command -to [get_clocks clk]
 set_false_path -hold -from $ring_command -to [get_clocks clk]
 
-# The response waits in the register file for the acknowledge to cross.
+# The response is written one clk cycle before the acknowledge toggles and
+# holds until the next command. The stage loads it at the second ring_clk
+# edge after the first synchronizer stage caught the toggle, 200 ns, of
+# which the bound of 16 ns leaves over 180 ns for setup and skew.
 set ring_response [get_cells {u_core.u_reg_file.ring_response*}]
 set_max_delay 16.0 -ignore_clock_latency -from $ring_response -to [get_clocks ring_clk]
 set_false_path -hold -from $ring_response -to [get_clocks ring_clk]
@@ -151,5 +176,5 @@ set_false_path -hold -to $holding_sync
 
 # ring_load into its clk synchronizer, bounded from the pin
 set ring_load_sync [get_pins {u_core.u_reg_file.u_sync_load.sync_first*/D}]
-set_max_delay 58.0 -ignore_clock_latency -from [get_ports ring_load] -to $ring_load_sync
+set_max_delay [expr {50.0 + $clk_period}] -ignore_clock_latency -from [get_ports ring_load] -to $ring_load_sync
 set_false_path -hold -to $ring_load_sync

@@ -37,7 +37,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Groups go onto flops, west to east, until every flop is covered
+# Groups go onto flops until every flop is covered, taking the flops south
+# to north, and west to east among flops at one height: a sort by x, then a
+# stable sort by y.
 set groups {}
 foreach flop [lsort -real -index 1 [lsort -real -index 0 $flops]] {
   lassign $flop x y

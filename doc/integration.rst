@@ -63,8 +63,12 @@ cycles, so it is as fast as a 30 Msps ADC and has no spare rate. At
 30 Msps the board should derive ``clk`` and ``adc_clk`` from one reference,
 for example a 10 MHz reference multiplied by 12 for ``clk`` and by 3 for the
 ADC. ``adc_clk`` is then exactly ``clk/4``. The FIFO level stays constant and
-absorbs up to seven sample periods (233 ns) of phase wander between the two
-clocks without a drop. The ``+test=workload`` run plays samples at exactly
+absorbs up to five sample periods (167 ns) of phase wander between the two
+clocks without a drop. The write side stores while its copy of the read
+pointer, two ``adc_clk`` edges late, shows at most seven words, so at a steady
+level about three of the eight words already look used (the word waiting
+for its pop and the two pops still crossing back), and 8 - 3 = 5 sample
+periods (5 x 33.3 ns = 167 ns) remain. The ``+test=workload`` run plays samples at exactly
 four ``clk`` periods and counts no drop. It measured a sustained rate of
 30.0 Msps in S12.
 
@@ -94,7 +98,7 @@ Relation                    Requirement and reason                            Ru
 ==========================  ================================================  ==================
 ``clk`` against the ring    ``clk`` must run for a chip to answer. The        ``ring_chain``
                             six-cycle ``ring_load`` minimum holds for a
-                            ``clk`` of 60 MHz or more (12 cycles in 200 ns)
+                            ``clk`` of 70 MHz or more (14 cycles in 200 ns)
 ``clk_rd`` and ``rd_clk``   ``clk/2``, so the readout rates of section 7      ``workload``
                             scale with ``clk``
 ``epoch``                   high and low for at least two ``adc_clk``         ``epochs``
@@ -425,10 +429,14 @@ carry the frame count since the engine reset, modulo 256, as their sequence
 number, and ``+test=bins`` fills every bin of every type. The readout clears
 the memories as it reads them, so each frame holds one integration only.
 
-Prompt dumps are sent while ``CTRL.DUMP_EN`` is 1. ``+test=workload`` streams
-the dumps of all 16 channels during an integration and checks that no dump
-waits longer than one histogram block (8.0 us). Dumps go out between blocks,
-lowest channel first. Each channel numbers its dumps from 0 after an engine
+Prompt dumps are sent while ``CTRL.DUMP_EN`` is 1. Dumps go out between
+blocks, lowest channel first, and a dump waits at most 9.8 us: the rest of
+the block being sent, the next block where the dump comes in the last 27
+cycles of a block, and the dumps of lower channels ahead of it
+(specification, section 3.2). ``+test=workload`` streams the dumps of all 16
+channels during an integration and checks that no block starts between
+36 cycles after the sample that follows a dump's sample is played and the
+dump's packet. Each channel numbers its dumps from 0 after an engine
 reset. A dump that overwrote an older one still pending carries the flag,
 and the host then sees a gap in the sequence. A dump made while ``DUMP_EN``
 is 0 is not sent but still counts in the sequence, which

@@ -17,7 +17,10 @@ specification, section 8.1.
 =================  ===  =====  ============  ====================================================================
 Port               Dir  Side   Clock         Timing
 =================  ===  =====  ============  ====================================================================
-``clk``            in   south  own           120 MHz (8.333 ns) in func, 20 MHz (50 ns) in shift
+``clk``            in   south  own           120 MHz (8.333 ns) or slower, or stopped, in func; 20 MHz (50 ns)
+                                             in shift. Rules in ``clk`` cycles hold at any rate. The sample rate
+                                             must stay at or below ``clk/4`` for no drop, and ``ring_load`` must
+                                             outlast the ``clk`` side of specification section 4.2
 ``rst_n``          in   south  asynchronous  low for at least 200 ns, synchronized on entry
 ``epoch``          in   south  asynchronous  high and low for at least two ``adc_clk`` periods each, synchronized
                                              into ``adc_clk``
@@ -159,7 +162,10 @@ ring, is given below.
        during an engine reset.
    * - ``STATUS``
      - live state of the clear pass, integration, readout, each reset and
-       dropped samples, and the engine state
+       dropped samples, and the engine state. During an engine reset
+       ``STATE`` reads CLEAR and ``CLEAR_DONE`` 0. The clear pass takes the
+       512 cycles after the engine leaves reset (``rst_n`` or an engine
+       reset), in which ``STATE`` reads CLEAR.
    * - ``INT_LEN``
      - integration length in sample periods. The value is taken at the first
        sample of an integration, so a write during an integration applies to
@@ -171,6 +177,13 @@ ring, is given below.
    * - ``FRAME_COUNT``
      - adds 1 when a frame's readout ends (READOUT to WAIT_EPOCH). Frame ``k``
        after an engine reset carries sequence ``k`` modulo 256 in its headers.
+       With ``L`` the ``clk_rd`` edge that launches the frame's last word,
+       READOUT ends at the edge ``L - 23`` and ``FRAME_COUNT`` adds 1 at
+       ``L - 22``, while the frame's last 12 words are still to be sent:
+       channel 15's last SRAM word is buffered at the end of cycle
+       ``L - 26``, the block ends in ``L - 25``, the engine sees the frame
+       done in ``L - 24``, and the count passes through its low-half stage
+       into ``FRAME_COUNT`` at the next two edges.
    * - ``LOAD_NOW``
      - each set bit requests a full load at that channel's next sample
    * - ``LOAD_AT_EPOCH``
@@ -181,8 +194,13 @@ ring, is given below.
    * - ``LOAD_STEPS``
      - each set bit requests a step load at that channel's next sample
    * - ``DUMP_PENDING``
-     - a bit is set when its channel dumps and cleared when the readout takes
-       that dump into a packet
+     - a bit is set when its channel dumps and cleared when the dump's header
+       enters the packet buffer, up to 17 cycles before the packet starts on
+       the bus. A header enters once two of the four buffer entries are free.
+       Behind a block whose last word is launched at the ``clk_rd`` edge
+       ``L``, that is in cycle ``L - 14`` (the entry ahead of the last two
+       leaves at ``L - 16``, then one cycle in which the dump waits), so the
+       bit reads 0 from ``L - 13``, and the packet starts at ``L + 4``.
    * - ``LOAD_CANCEL``
      - each set bit disarms that channel's armed epoch load, so that its bit
        of ``LOAD_AT_EPOCH`` reads 0. A written 0 leaves a channel as it is.
@@ -360,8 +378,17 @@ a channel's sample is the cycle in which the sample is in S0 for that channel.
    * - A marked sample during the clear pass
      - Armed epoch loads apply. No integration starts before IDLE.
    * - A dump while a histogram block is being sent
-     - The dump waits until the block ends and is sent before the next block,
-       so it waits at most one block.
+     - A dump whose cycle ``M`` is at least 27 cycles before the ``clk_rd``
+       edge ``L`` that launches the block's last word (26 for a block from
+       lane 0 or 2, channels 0 to 3 and 8 to 11) is sent right after that
+       block, before the next. A later one is sent after the next block,
+       whose header is then already buffered. The block's last SRAM word is
+       requested in cycle ``L - 32``, as the entry ahead of the last four
+       leaves the buffer, and is buffered 6 cycles later (7 from lane 0 or
+       2). The sequencer is back in IDLE in ``L - 24`` (``L - 23``), after
+       the fourth-last entry has left at ``L - 24``, and writes the next
+       header there unless a dump is pending, which it is from ``M + 3``. So
+       the dump goes first if ``M + 3 <= L - 24`` (``L - 23``).
    * - Dumps of several channels pending at once
      - They are sent lowest channel first, between blocks.
    * - A new dump of a channel whose dump is still pending
@@ -375,6 +402,17 @@ a channel's sample is the cycle in which the sample is in S0 for that channel.
    * - ``DUMP_EN`` cleared while dumps are pending or a dump packet is sent
      - The packet completes and the pending dumps are sent. Dumps after the
        write are not sent.
+   * - ``DUMP_EN`` written near a dump whose S0 cycle is ``M``
+     - The write decides that dump if it executes in ``M + 1`` or earlier.
+       The dump reaches the readout in ``M + 2``, where ``DUMP_EN`` is read.
+   * - ``CTRL`` written near a marked sample popped in cycle ``P``
+     - ``RUN`` applies to that sample if the write executes in ``P - 1`` or
+       earlier. The pop cycle reads ``RUN`` to decide whether the sample
+       starts an integration.
+   * - ``INT_LEN`` written near the first sample of an integration, popped in
+       cycle ``P``
+     - The new length is taken if the write executes in ``P`` or earlier. The
+       integration's first sample reads ``INT_LEN`` in ``P + 1``.
    * - An engine reset during a packet
      - The packet is cut, and ``rd_valid`` falls on a ``clk_rd`` edge. Nothing is
        sent until the reset ends. Sequence numbers restart at 0.

@@ -358,8 +358,9 @@ within their window, so the isolated type fills all 40 bins. Rules b and c need
 The number of updates that each bin receives per code period follows from the
 code sequence alone. The reference model computes it, and the host header
 ``sw/sqm_bin_counts.h`` lists it per PRN, so that the host can normalise. Rise
-and fall bins 32 to 39 receive about half the updates of bins 0 to 31,
-because they need three equal chips after the transition.
+and fall bins 32 to 39 receive about half the updates of bins 24 to 31,
+because they need three equal chips after the transition, where bins 24 to
+31 need two.
 
 2.6 Histogram accumulation
 --------------------------
@@ -379,7 +380,8 @@ sign for one code period, because the sign comes from the period before. With
 coherent sum keeps at least 90% of its value. After a reset the data sign is
 +1, and a full load takes it from ``CODE_STATE`` bit 30, which the host sets
 from its own tracking. The isolated chip's own value is multiplied in as
-well, so pulses of both polarities add up.
+well, so pulses of both polarities add up. The sample at which a channel
+wraps accumulates with the data sign taken at that sample.
 
 Each sum is 32-bit signed and saturates at the limits. A saturating add sets
 the channel's sticky flag, which is reported in the header of its next
@@ -406,7 +408,7 @@ INTEGRATE   samples accumulate (``a = 1``)                            DRAIN afte
 DRAIN       writes in flight land (16 cycles)                         READOUT
 READOUT     frame read and cleared                                    WAIT_EPOCH
 WAIT_EPOCH  as IDLE                                                   INTEGRATE at a marked sample if RUN = 1,
-                                                                      IDLE if RUN = 0
+                                                                      IDLE in any cycle with RUN = 0
 ==========  ========================================================  ========================================
 
 An integration starts at the first marked sample issued in IDLE or WAIT_EPOCH
@@ -466,7 +468,17 @@ SRAM word is read on port B and zero is written to it on port A one cycle
 later, so the frame leaves the memories cleared. An SRAM word gives four bus
 words, so the sequencer reads one word every eight ``clk`` cycles. Pending
 dumps go out between histogram blocks, lowest channel first, so a dump waits
-at most one block (8.0 us). A dump from an idle bus is launched by the
+at most 9.8 us: the rest of the block being sent, the next block where the
+dump comes in the last 27 cycles of a block, and the dumps of lower channels
+ahead of it. The sequencer writes the next block's header into the packet
+buffer as soon as one of its four entries is free, while the block's last 12
+words are still to be sent, and a dump that becomes pending after that
+cycle follows the next block (doc/interface.rst, section 6). The longest
+wait is channel 15's when all 16 channels dump at one sample just after
+that cycle: 23 cycles to the block's last word, 4 to the next header, 960 to
+that block's last word, 4 to the first dump header and 15 dumps of 12 cycles
+ahead of channel 15's, 23 + 4 + 960 + 4 + 180 = 1,171 cycles (9.76 us at
+120 MHz). A dump from an idle bus is launched by the
 ``clk_rd`` rising edge that ends cycle ``M + 8``, or ``M + 9``, where ``M`` is
 the channel's S0 cycle with the sample at which it wraps (doc/interface.rst). A new dump of a channel whose previous dump is
 still pending overwrites it and sets the flag.
@@ -512,8 +524,12 @@ toggles a request, holding its 48 bits. In ``clk`` a two-flop synchronizer
 takes the request, the register file executes it, holds the response and
 toggles an acknowledge. A two-flop synchronizer in ``ring_clk`` takes the
 acknowledge, and on the edge at which it is seen, with ``ring_load`` still 1,
-the response is loaded into the stage. The steps and their worst-case times
-are listed below.
+the response is loaded into the stage. The stage's holding flag is set by a
+frame that raises a request and falls with ``ring_load``, or at the edge at
+which the acknowledge is seen and the response loaded. A frame that raises
+none, because the previous request is not yet acknowledged, is neither
+executed nor answered, also where ``clk`` returns during it. The steps and
+their worst-case times are listed below.
 
 ==============================================================  ========  =================
 Step                                                            Domain    Worst case
@@ -521,9 +537,11 @@ Step                                                            Domain    Worst 
 request toggled (edge 0)                                        ring_clk  edge 0
 request reaches the first synchronizer flip-flop                clk       1 cycle
 two-flop synchronizer                                           clk       2 cycles
-execute (a read of running state waits for the channel's slot)  clk       8 cycles
-response held, acknowledge toggled                              clk       1 cycle
-clk side in total                                               clk       12 cycles, 100 ns
+decode (``STEP_DECODE``)                                        clk       1 cycle
+execute (``STEP_EXECUTE``)                                      clk       1 cycle
+a read of running state waits for the channel's slot            clk       8 cycles
+response held, acknowledge toggled (``STEP_ANSWER``)            clk       1 cycle
+clk side in total                                               clk       14 cycles, 117 ns
 acknowledge taken by the first synchronizer flip-flop           ring_clk  edge 2
 second synchronizer flip-flop                                   ring_clk  edge 3
 response loaded                                                 ring_clk  edge 4
@@ -532,9 +550,10 @@ response loaded                                                 ring_clk  edge 4
 The load needs ``ring_load`` high at edges 0 to 4, five ``ring_clk`` cycles. The
 minimum ``ring_load`` high time is six ``ring_clk`` cycles (600 ns). The sixth
 cycle is a margin of one ``ring_clk`` period, enough for a ``clk`` side of up to
-200 ns. A frame of a chain of ``N`` chips takes ``48 N`` shift cycles and six
-load cycles, so the command rate is ``10,000,000 / (48 N + 6)`` frames per
-second at 10 MHz, one command per chip and frame. A response is shifted out
+200 ns, which its 14 cycles meet at a ``clk`` of 70 MHz or more. A frame of
+a chain of ``N`` chips takes ``48 N`` shift cycles and six load cycles, so the
+command rate is ``10,000,000 / (48 N + 6)`` frames per second at 10 MHz, one
+command per chip and frame. A response is shifted out
 with the next frame.
 
 5 Sizes and rates
@@ -874,12 +893,18 @@ Reset              Started by                     Clears                        
 ``rst_n``          pad, low                       every flip-flop in every domain, including the  the 48 ring shift flip-flops and
                                                   register file, shadows and soft-reset timers    ``ring_dout``
 Engine reset       write of 1 to                  all ``clk`` and ``clk_rd`` logic outside the    register file (shadows, ``CTRL``,
-                   ``SOFT_RESET.ENGINE``          register file, and the sample port (it applies  ``INT_LEN``, ``SCRATCH``, timers) and the
-                                                  the sample-port reset)                          ring handshake
-Sample-port reset  write of 1 to                  both FIFO sides, the ``adc_clk`` logic          everything else
-                   ``SOFT_RESET.SAMPLE``, or the  (capture, tag, pending mark, epoch
-                   engine reset                   synchronizer) and the ``clk``-side FIFO read
-                                                  logic
+                   ``SOFT_RESET.ENGINE``          register file, except the ``clk_rd`` divider    ``INT_LEN``, ``SCRATCH``, timers) and the
+                                                  with the readout's copy of its phase and the    ring handshake
+                                                  readout transmitter's enable and output
+                                                  registers, which ``rst_n`` alone resets; and
+                                                  the sample port (it applies the sample-port
+                                                  reset)
+Sample-port reset  write of 1 to                  the FIFO's write side and read pointer, the     everything else
+                   ``SOFT_RESET.SAMPLE``, or the  ``adc_clk`` logic (capture, tag, pending mark,
+                   engine reset                   epoch synchronizer) and the ``clk``-side FIFO
+                                                  read logic. The write-pointer synchronizer
+                                                  settles to 0 within two ``clk`` cycles while
+                                                  the read side reads empty
 =================  =============================  ==============================================  =========================================
 
 The soft-reset bits and their timers live in the register file, which only
@@ -940,7 +965,12 @@ Engine reset       ``clk_rd``, two edges                                4 ``clk`
 Engine reset       lane pipeline, S0 to the SRAM write at S5            6 ``clk`` cycles
 Engine reset       ``adc_clk`` at 30 MHz, two edges (sample port)       8 ``clk`` cycles
 Sample-port reset  ``adc_clk`` at 30 MHz, two edges                     8 ``clk`` cycles
-Sample-port reset  FIFO pointer synchronizers, two flip-flops each way  cleared on both sides at once
+Sample-port reset  FIFO pointer synchronizers, two flip-flops each way  write side and read pointer
+                                                                        cleared; the write-pointer
+                                                                        synchronizer settles to 0
+                                                                        within two ``clk`` cycles
+                                                                        while the read side reads
+                                                                        empty
 =================  ===================================================  =============================
 
 The specified lengths cover the largest need of each reset, as the next table
@@ -1171,8 +1201,10 @@ The lesser points of the design review are answered as follows.
 
 - The ring command rate falls with the chain length, and section 4.2 gives it
   as ``10,000,000 / (48 N + 6)`` frames per second.
-- Rise and fall bins 32 to 39 get about half the updates of bins 0 to 31, and
-  the reference model and ``sw/sqm_bin_counts.h`` give the exact counts.
+- Rise and fall bins 32 to 39 get about half the updates of bins 24 to 31,
+  because they need three equal chips after the transition, where bins 24 to
+  31 need two. The reference model and ``sw/sqm_bin_counts.h`` give the exact
+  counts.
 - The east side needs more I/O supply than the north, so two I/O supply pairs
   are on the east and the north carries core supplies only.
 - Five east signal pads (``rd_data[11]`` to ``rd_data[15]``) face the notch,

@@ -273,7 +273,7 @@ GLOBAL_REGISTERS = (
         )),
     Register('STATUS', 0x003, 'ro', None, False, 'engine status', (
             Field('CLEAR_DONE', 0, 1, 'clear pass of the histogram memories finished', ()),
-            Field('INTEGRATING', 1, 1, 'an integration is in progress', ()),
+            Field('INTEGRATING', 1, 1, 'the engine state is INTEGRATE (so 0 in DRAIN)', ()),
             Field('READOUT', 2, 1, 'a histogram frame is being read out', ()),
             Field('ENGINE_RESET', 3, 1, 'engine reset active', ()),
             Field('SAMPLE_RESET', 4, 1, 'sample-port reset active', ()),

@@ -967,7 +967,7 @@ module sqm_chip_tb;
                        log_channel[log_index], log_sequence[log_index], log_i[log_index], log_q[log_index],
                        item[63:32], item[31:0]));
 
-      // A dump waits at most one block: no block may start between its sample's write and the dump
+      // No block may start between 36 cycles after the sample that follows the dump's sample and the dump
       if (dump_latency_check && item[87:64] + 1 < stream_sent) begin
         made           = sent_time[item[87:64] + 1] + cycles_ns(36);
         blocks_between = 0;

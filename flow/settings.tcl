@@ -239,6 +239,14 @@ set hold_margin   0.10
 set spare_radius   180.0
 set spare_shift    15.0
 set spare_limit    200.0
+# Each group then moves, in steps of spare_step up to spare_reach and as far
+# as the flops that only it covers allow, to the spot whose density window
+# (spare_window, as the layout check's) ends least full. spare_footprint is
+# half the side of the square that a legalized group covers.
+set spare_window    100.0
+set spare_reach     50.0
+set spare_step      5.0
+set spare_footprint 12.0
 set spare_group {
   sg13g2_sdfrbpq_1 2
   sg13g2_nand2_2   2

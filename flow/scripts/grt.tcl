@@ -78,6 +78,192 @@ foreach group $groups {
 }
 set groups $shifted
 
+# A group drops where the flops are, in the lane bands, whose 100 um windows
+# are the densest of the placement (the density check of the routed layout
+# holds each window to (1 + place_density) / 2). Each group therefore moves,
+# as far as the flops that only it covers allow, to the spot whose window
+# ends least full with the group in it. Windows are those of that check:
+# 100 um from the core's lower left corner, rows less hard blockages as
+# their free area, logic cells as their load. The densest groups choose
+# first, and each choice adds the group's area to its window.
+proc box_overlap {a b} {
+  set w [expr {min([lindex $a 2], [lindex $b 2]) - max([lindex $a 0], [lindex $b 0])}]
+  set h [expr {min([lindex $a 3], [lindex $b 3]) - max([lindex $a 1], [lindex $b 1])}]
+  return [expr {($w > 0 && $h > 0) ? $w * $h : 0.0}]
+}
+
+proc add_to_windows {table box} {
+  global window_x window_y spare_window
+  upvar $table area
+  set i0 [expr {int(floor(([lindex $box 0] - $window_x) / $spare_window))}]
+  set i1 [expr {int(floor(([lindex $box 2] - $window_x) / $spare_window))}]
+  set j0 [expr {int(floor(([lindex $box 1] - $window_y) / $spare_window))}]
+  set j1 [expr {int(floor(([lindex $box 3] - $window_y) / $spare_window))}]
+  for {set i $i0} {$i <= $i1} {incr i} {
+    for {set j $j0} {$j <= $j1} {incr j} {
+      set x [expr {$window_x + $i * $spare_window}]
+      set y [expr {$window_y + $j * $spare_window}]
+      set part [box_overlap $box [list $x $y [expr {$x + $spare_window}] [expr {$y + $spare_window}]]]
+      if {$part > 0} {
+        set area($i,$j) [expr {([info exists area($i,$j)] ? $area($i,$j) : 0.0) + $part}]
+      }
+    }
+  }
+}
+
+proc um_box {box} {
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+set core_box     [$block getCoreArea]
+set window_x     [um [$core_box xMin]]
+set window_y     [um [$core_box yMin]]
+set hard_blocks  {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} { lappend hard_blocks [um_box [$blockage getBBox]] }
+}
+set free_pieces {}
+foreach row [$block getRows] {
+  set pieces [list [um_box [$row getBBox]]]
+  foreach cut $hard_blocks {
+    set kept {}
+    foreach piece $pieces {
+      if {[box_overlap $piece $cut] == 0} {
+        lappend kept $piece
+        continue
+      }
+      lassign $piece x0 y0 x1 y1
+      if {$x0 < [lindex $cut 0]} { lappend kept [list $x0 $y0 [lindex $cut 0] $y1] }
+      if {[lindex $cut 2] < $x1} { lappend kept [list [lindex $cut 2] $y0 $x1 $y1] }
+    }
+    set pieces $kept
+  }
+  lappend free_pieces {*}$pieces
+}
+array set window_free {}
+array set window_pieces {}
+foreach piece $free_pieces {
+  add_to_windows window_free $piece
+  set i [expr {int(floor(([lindex $piece 0] - $window_x) / $spare_window))}]
+  set i1 [expr {int(floor(([lindex $piece 2] - $window_x) / $spare_window))}]
+  set j [expr {int(floor(([lindex $piece 1] - $window_y) / $spare_window))}]
+  for {} {$i <= $i1} {incr i} { lappend window_pieces($i,$j) $piece }
+}
+array set window_used {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [regexp {^sg13g2_(fill|decap|antenna|tap)} [$master getName]]} continue
+  add_to_windows window_used [um_box [$inst getBBox]]
+}
+
+# A group's area, its tie cells included
+set group_area 0.0
+set low_pins   0
+set high_pins  0
+foreach {master count} $spare_group {
+  set cell [$db findMaster $master]
+  set group_area [expr {$group_area + $count * [um [$cell getWidth]] * [um [$cell getHeight]]}]
+  foreach term [$cell getMTerms] {
+    if {[$term getIoType] ne "INPUT" || [$term getSigType] ne "SIGNAL"} continue
+    if {[$term getName] eq "RESET_B"} { incr high_pins $count } else { incr low_pins $count }
+  }
+}
+foreach {tie pins} [list $tie_low $low_pins $tie_high $high_pins] {
+  set cell [$db findMaster $tie]
+  set ties [expr {($pins + $tie_fanout - 1) / $tie_fanout}]
+  set group_area [expr {$group_area + $ties * [um [$cell getWidth]] * [um [$cell getHeight]]}]
+}
+
+# Fullness of the windows under a group's footprint, with the group in the
+# window of its centre
+proc spot_fullness {x y} {
+  global window_x window_y spare_window spare_footprint window_free window_used group_area
+  set i [expr {int(floor(($x - $window_x) / $spare_window))}]
+  set j [expr {int(floor(($y - $window_y) / $spare_window))}]
+  if {![info exists window_free($i,$j)] || $window_free($i,$j) < 0.25 * $spare_window * $spare_window} {
+    return 1e9
+  }
+  set worst 0.0
+  foreach dx [list -$spare_footprint $spare_footprint] {
+    foreach dy [list -$spare_footprint $spare_footprint] {
+      set a [expr {int(floor(($x + $dx - $window_x) / $spare_window))}]
+      set b [expr {int(floor(($y + $dy - $window_y) / $spare_window))}]
+      if {![info exists window_free($a,$b)] || $window_free($a,$b) <= 0} continue
+      set used [expr {[info exists window_used($a,$b)] ? $window_used($a,$b) : 0.0}]
+      if {$a == $i && $b == $j} { set used [expr {$used + $group_area}] }
+      set worst [expr {max($worst, $used / $window_free($a,$b))}]
+    }
+  }
+  return $worst
+}
+
+proc on_free_row {x y} {
+  global window_pieces window_x window_y spare_window spare_footprint
+  set i [expr {int(floor(($x - $window_x) / $spare_window))}]
+  set j [expr {int(floor(($y - $window_y) / $spare_window))}]
+  if {![info exists window_pieces($i,$j)]} { return 0 }
+  foreach piece $window_pieces($i,$j) {
+    lassign $piece x0 y0 x1 y1
+    if {$x - $spare_footprint >= $x0 && $x + $spare_footprint <= $x1 && $y >= $y0 && $y < $y1} { return 1 }
+  }
+  return 0
+}
+
+set reach [expr {$spare_limit - 5.0}]
+set order {}
+set index 0
+foreach group $groups {
+  lappend order [list $index [spot_fullness {*}$group]]
+  incr index
+}
+set moved 0
+foreach entry [lsort -real -decreasing -index 1 $order] {
+  set g [lindex $entry 0]
+  lassign [lindex $groups $g] gx gy
+  # Flops that no other group covers bind this one
+  set bound {}
+  foreach flop $flops {
+    lassign $flop x y
+    if {hypot($x - $gx, $y - $gy) > $reach} continue
+    set alone 1
+    set h 0
+    foreach other $groups {
+      if {$h != $g && hypot($x - [lindex $other 0], $y - [lindex $other 1]) <= $reach} {
+        set alone 0
+        break
+      }
+      incr h
+    }
+    if {$alone && hypot($x - $gx, $y - $gy) > $reach - $spare_reach} { lappend bound $flop }
+  }
+  set best      [list $gx $gy]
+  set best_full [spot_fullness $gx $gy]
+  for {set dx -$spare_reach} {$dx <= $spare_reach} {set dx [expr {$dx + $spare_step}]} {
+    for {set dy -$spare_reach} {$dy <= $spare_reach} {set dy [expr {$dy + $spare_step}]} {
+      if {hypot($dx, $dy) > $spare_reach} continue
+      set x [expr {$gx + $dx}]
+      set y [expr {$gy + $dy}]
+      set full [spot_fullness $x $y]
+      if {$full >= $best_full - 0.005} continue
+      set fits 1
+      foreach flop $bound {
+        if {hypot([lindex $flop 0] - $x, [lindex $flop 1] - $y) > $reach} { set fits 0; break }
+      }
+      if {$fits && [on_free_row $x $y]} {
+        set best      [list $x $y]
+        set best_full $full
+      }
+    }
+  }
+  if {$best ne [list $gx $gy]} { incr moved }
+  lset groups $g $best
+  lassign $best bx by
+  set i [expr {int(floor(($bx - $window_x) / $spare_window))}]
+  set j [expr {int(floor(($by - $window_y) / $spare_window))}]
+  set window_used($i,$j) [expr {([info exists window_used($i,$j)] ? $window_used($i,$j) : 0.0) + $group_area}]
+}
+puts [format "grt: %d of %d spare groups moved to emptier windows" $moved [llength $groups]]
+
 # Ties for a list of input pins, at most tie_fanout pins a tie cell
 proc tie_pins {prefix master pins x y} {
   global tie_fanout

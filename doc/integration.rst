@@ -22,17 +22,19 @@ board and the host need beyond them.
 Every sequence given here is one that a run of the top-level testbench
 performs (``+test=NAME``), or that ``make scan-shift`` performs for the scan
 test, and the run is named with it. The chip is signed off (section 14).
-Figures of the layout come from S12, the whole sign-off run of release 1.3,
-which built commit ``e1f1a68`` from a clean checkout, from the RTL to the
-GDS, and ran the sign-off command and the project's own checks on it.
-Releases 1.3.1 (run S15) and 1.3.2 (run S18) rebuilt the same layout, with
-the same routed DEF, and signed it off under the release bars.
+Figures of the layout come from S20, the whole sign-off run of release
+1.3.3, which built commit ``987a9b2`` from a clean checkout, from the RTL
+to the GDS, and ran the sign-off command and the project's own checks on
+it. Release 1.3.3 corrects the timing constraints of releases 1.3 to 1.3.2,
+so its netlist and layout differ from theirs (run S12), with the same
+floorplan and pads. A figure still marked S12 is release 1.3's and was not
+read again for release 1.3.3.
 Release 1.3 behaves at its ports and registers as release 1.2 does. It
 gates the clock of every register bank that keeps its value in most cycles
 (specification, section 6.1), which cuts the power at the workload from
-73.2 mW to 42.0 mW. The die is 30 um narrower, so the east pads move 30 um
+73.2 mW to 42.4 mW. The die is 30 um narrower, so the east pads move 30 um
 west and the south and north pads up to 28 um, each on its own side and in
-its own order (release notes, section 3). Figures that rest on a
+its own order (release notes, section 8). Figures that rest on a
 typical-only or abstract model are marked as estimates.
 
 The main figures are listed below.
@@ -48,9 +50,9 @@ Channels, SRAMs            16, eight of 512 x 32 bits              specification
 Supplies                   1.2 V core, 3.3 V I/O                   pin table
 Pads                       65 (45 signal, 20 supply)               pin table
 Die                        3.07 x 2.70 mm                          pin table
-Power at the workload      42.0 mW (estimate)                      S12
-Setup and hold slack       +0.890 ns and +0.094 ns                 S12
-Static drop                0.189% VDD, 0.171% VSS (estimate)       S12
+Power at the workload      42.4 mW (estimate)                      S20
+Setup and hold slack       +0.900 ns and +0.084 ns                 S20
+Static drop                0.190% VDD, 0.171% VSS (estimate)       S20
 =========================  ======================================  ======================
 
 2 Clocks
@@ -70,7 +72,7 @@ level about three of the eight words already look used (the word waiting
 for its pop and the two pops still crossing back), and 8 - 3 = 5 sample
 periods (5 x 33.3 ns = 167 ns) remain. The ``+test=workload`` run plays samples at exactly
 four ``clk`` periods and counts no drop. It measured a sustained rate of
-30.0 Msps in S12.
+30.001 Msps in S20.
 
 With independent oscillators the FIFO fills whenever ``adc_clk`` runs faster
 than ``clk/4``. The table below gives the drop rate for some tolerances at a
@@ -218,11 +220,12 @@ all 16 channels in each 1 ms code period takes 33 frames (section 5.3), so a
 chain of up to six chips carries it.
 
 The ring's input and output budgets of the pin table are 50 ns each in the
-100 ns period. In S12 ``ring_dout`` changed at most 7.2 ns after
-``ring_clk`` rose at the pins (slow corner, into 10 pF), and its hold slack
-at the fast corner was 2.26 ns. ``ring_din`` needed no hold beyond the
-rising edge, with a hold slack of +0.32 ns at the fast corner for an input
-that changes at the edge. Between neighbouring chips the hold is therefore
+100 ns period. In S20 ``ring_dout`` changed at most 8.2 ns after
+``ring_clk`` rose at the pins (slow corner, into 10 pF). In S12 its hold
+slack at the fast corner was 2.26 ns, and ``ring_din`` needed no hold beyond
+the rising edge, with a hold slack of +0.32 ns at the fast corner for an
+input that changes at the edge; S20 passed hold on every path, but these
+two slacks were not read from it. Between neighbouring chips the hold is therefore
 the limit. The board must deliver ``ring_clk`` to a chip less than 2.2 ns,
 plus the delay of the ``ring_dout`` trace that feeds it, after it reaches the
 chip upstream. A ``ring_clk`` matched to every chip, or routed against the
@@ -407,9 +410,9 @@ samples, so these figures follow from the rules above and are not simulated.
 The readout bus is source-synchronous. ``rd_data``, ``rd_valid`` and
 ``rd_first`` change with the rising edge of ``rd_clk`` and the board captures
 them at the next rising edge, as the testbench's monitor does in every run.
-The budget at the pins is that of the pin table. In S12 the outputs changed
-0.51 ns (fast corner) to 4.7 ns (slow corner) after ``rd_clk`` rose at the
-pins, into 10 pF, so a receiver has about 12 ns of setup and 0.51 ns of hold
+The budget at the pins is that of the pin table. In S20 the outputs changed
+0.50 ns (fast corner) to 4.8 ns (slow corner) after ``rd_clk`` rose at the
+pins, into 10 pF, so a receiver has about 12 ns of setup and 0.50 ns of hold
 before trace skew. ``rd_clk`` should be routed with the bus and matched to it.
 
 7.2 Packets
@@ -514,8 +517,8 @@ Under ``test_mode`` every domain runs on ``clk``, the reset synchronizers pass
 ``rst_n`` straight through and the soft resets are blocked. The clock gates
 take ``scan_en`` as their test enable, so every gate passes every edge while
 the chains shift. Eight chains run from ``adc_i[k]`` to ``rd_data[k]`` and
-hold 1,456 to 1,458 flip-flops (own checks of S12 on the routed layout). The
-144 flip-flops of the spare groups have tied inputs and stand in no chain.
+hold 1,456 to 1,458 flip-flops (own checks of S20 on the routed layout). The
+154 flip-flops of the spare groups have tied inputs and stand in no chain.
 ``make scan-shift`` traces every chain in the netlist and shifts it with the
 conditions below, from flip-flops at unknown values.
 
@@ -540,7 +543,7 @@ output strobe at 10 ns stands for any time after the outputs settle. On a
 tester the timing follows the shift-mode constraints, in which a scan input
 may change up to 20 ns after the rising edge and a scan output is valid in
 the last 20 ns before the next one. The flush passed on the routed netlist
-of S12. The check covers shifting only. Capture cycles and test patterns are
+of S20. The check covers shifting only. Capture cycles and test patterns are
 not simulated, and shift timing is left to static timing.
 
 11 Board load and pads
@@ -555,8 +558,8 @@ output pad as a board load (``[[timing.macro_pin]]``), and the electrical
 check holds it to the range of its tables in place of the limit. The delays
 at 10 pF are read within the characterized range, not extrapolated, and the
 output budgets hold with them at every corner. The readout's setup slack was
-+4.50 ns at the slow corner and its hold slack +0.51 ns at the fast corner
-(S12), and the electrical check passed in S12. The pad's
++4.35 ns at the slow corner and its hold slack +0.50 ns at the fast corner
+(S20), and the electrical check passed in S20. The pad's
 tables give rise and fall times of about 3.5 to 3.8 ns at 10 pF at the slow
 corner, which the receivers on the board must accept.
 
@@ -571,7 +574,7 @@ keeps the board's hold (specification, section 6).
 12.1 Power
 ----------
 
-Power was computed in S12 on the routed netlist with extracted parasitics and
+Power was computed in S20 on the routed netlist with extracted parasitics and
 the activity of ``+test=workload``, at the typical corner (1.2 V, 25 C). It is
 an estimate, for three reasons. The analysis uses the typical corner only.
 The SRAM power comes from the kit's scalar energies per access, and the
@@ -582,32 +585,32 @@ cell class (``flow/power_table.py``).
 ==================  ========  ========  ===================================================
 Class               Cells     Power     Contents
 ==================  ========  ========  ===================================================
-Flip-flops          11,796    16.07 mW  the 11,652 scan flip-flops of the chains and the
-                                        144 of the spare groups
+Flip-flops          11,806    16.08 mW  the 11,652 scan flip-flops of the chains and the
+                                        154 of the spare groups
 Clock gates         188       0.37 mW   the gates of the specification, section 6.1
-Clock tree buffers  2,447     6.10 mW   the buffers that the clock tree builder adds
+Clock tree buffers  2,533     6.66 mW   the buffers that the clock tree builder adds
 Pads                65        12.23 mW  signal and supply pads, mostly the 20 outputs
                                         driving 10 pF
 SRAMs               8         0.79 mW   the histogram memories
-Other logic         129,134   6.44 mW   logic gates, placement, repair and hold buffers,
+Other logic         129,638   6.30 mW   logic gates, placement, repair and hold buffers,
                                         the spare groups' gates, and the tie, filler,
                                         decap, antenna and pad filler cells
-Total                         42.00 mW
+Total                         42.42 mW
 ==================  ========  ========  ===================================================
 
-Of the other logic, 94,648 cells are tie, filler, decap, antenna and pad
+Of the other logic, 94,449 cells are tie, filler, decap, antenna and pad
 filler or corner cells, which draw 3 uW together. The few buffers that the
 flow places on clock paths under names of its own (at the divider, the
 readout clock and the SRAM clock pins) and the clock multiplexers also
 count as other logic, with 0.1 mW together.
 
-Release 1.2 took 73.2 mW in S11, and release 1.3 stays within its goal of
+Release 1.2 took 73.2 mW in S11, and release 1.3.3 stays within its goal of
 at most 51.2 mW (specification, section 9). Its clock gates stop a bank and
 its part of the clock tree in every cycle in which the bank keeps its
 value. The channel state and the prompt sums now stay in place instead of
 rotating, and each channel's entry is clocked only in its own slot. The
 selects that read the entries in place are most of the rise of the other
-logic, from 3.11 mW in S11 to 6.44 mW. The pads take the same 12.2 mW as
+logic, from 3.11 mW in S11 to 6.30 mW in S20. The pads take the same 12.2 mW as
 before, now 29% of the total.
 
 The figure is the mean over the whole run of 623.1 us, which includes the
@@ -620,15 +623,15 @@ all channels accumulate is not reported on its own.
 
 The limit is 2% of the supply at 1.25 times the workload's power, which is
 1.6% at the workload's own power. The design is one flat level and takes the
-whole limit. S12 fed VDD and VSS at the bond pins of their six supply pads
+whole limit. S20 fed VDD and VSS at the bond pins of their six supply pads
 each, where the bond wires land, and found the drops below at the
 workload's power of section 12.1.
 
 ======  ==============  =======  =====
 Net     Drop            Limit    Run
 ======  ==============  =======  =====
-VDD     0.189%, 2.3 mV  1.6%     S12
-VSS     0.171%, 2.1 mV  1.6%     S12
+VDD     0.190%, 2.3 mV  1.6%     S20
+VSS     0.171%, 2.1 mV  1.6%     S20
 ======  ==============  =======  =====
 
 The drop is static and rests on the estimated power. It scales with the
@@ -639,23 +642,25 @@ no drop is computed for them.
 12.3 Decap and spare cells
 --------------------------
 
-``make check-layout`` on the routed layout of S12 gives the figures below.
-Each of the 72 spare groups holds two a21oi, so that a change needing one
-such gate per channel uses eight groups instead of sixteen. No change has
-used a spare yet.
+``make check-layout`` on the routed layout of S20 gives the figures below.
+Each of the 77 spare groups holds two a21oi, so that a change needing one
+such gate per channel uses eight groups instead of sixteen. The global-route
+stage moves each group, as far as the flops that only it covers allow, to
+the emptiest 100 um window of the density check. No change has used a
+spare yet.
 
 =================================  ==================================  ===============================
 Item                               Measured                            Target
 =================================  ==================================  ===============================
-Decap share of cell area           4.46%                               at least 4%
-Decap in 200 um bins with logic    in all 80 bins, least 0.3% of the   present in every region of
+Decap share of cell area           4.44%                               at least 4%
+Decap in 200 um bins with logic    in all 83 bins, least 0.3% of the   present in every region of
                                    bin's logic                         logic
-Spare cells                        2.03% of cell area, 1,296 cells in  about 2%
-                                   72 groups
-Farthest flip-flop from a group    186.5 um                            at most 200 um
-Spare inputs tied                  2,304 of 2,304                      all
-Reach of the unused groups         farthest flip-flop 186.5 um, 72 of  at most 200 um
-                                   72 groups unused
+Spare cells                        2.16% of cell area, 1,386 cells in  about 2%
+                                   77 groups
+Farthest flip-flop from a group    181.2 um                            at most 200 um
+Spare inputs tied                  2,464 of 2,464                      all
+Reach of the unused groups         farthest flip-flop 181.2 um, 77 of  at most 200 um
+                                   77 groups unused
 =================================  ==================================  ===============================
 
 12.4 Corners
@@ -665,18 +670,18 @@ Timing is checked at slow (1.08 V, 125 C) for setup and at fast (1.32 V,
 -40 C) for hold, and the typical corner is run as well. The kit gives the SRAM's
 fast view only at -55 C, so the fast corner uses that view for the SRAMs.
 Hold at the SRAM pins at the fast corner therefore rests on a view 15 C
-colder than the rest of the corner. The worst hold path of S12 at the fast
-corner (+0.094 ns), from the S3 capture to the S4 address register of lane
-1, runs between two gated branches of the clock tree and touches no SRAM.
-The least hold slack of a path that starts or ends at an SRAM pin was
-+2.07 ns.
+colder than the rest of the corner. The worst hold path of S20 at the fast
+corner (+0.084 ns), from lane 3's input register ``in_q`` to its S1
+register ``s1_q``, touches no SRAM. In S12 the least hold slack of a path
+that starts or ends at an SRAM pin was +2.07 ns; it was not read again for
+S20, whose sign-off passed hold on every path.
 
 13 Reserved notch
 =================
 
 The core is an L. Its north-east corner, 0.941 x 0.764 mm or 16.6% of the
 core rectangle, holds no cells, rows, power grid or routing and is
-obstructed from Metal1 to TopMetal2 (own checks of S12 on the routed
+obstructed from Metal1 to TopMetal2 (own checks of S20 on the routed
 layout). It is kept for the on-die ADC of the next revision, so
 that the pinout and the board carry over (specification, section 8). Five
 east signal pads (``rd_data[11]`` to ``rd_data[15]``) face the notch, and
@@ -730,23 +735,22 @@ The following are needed by the board or the host, and no run performs them:
   apart
 - scan capture cycles and test patterns
 
-14.3 Sign-off run S18
+14.3 Sign-off run S20
 ---------------------
 
-The chip is signed off under the release bars. S18 is one ``make signoff``
-from a clean checkout of commit ``467a289``, release 1.3.2, with an empty
+The chip is signed off under the release bars. S20 is one ``make signoff``
+from a clean clone of commit ``987a9b2``, release 1.3.3, with an empty
 build folder. It checked the free disk space, synthesized the RTL, took it
-through the flow to the routed layout of release 1.3 (the same sha256) and
-a GDS with seal ring and fill, and ran the project's own checks, the gate
+through the flow to the routed layout (DEF sha256 ``04556e947a79``) and a
+GDS with seal ring and fill, and ran the project's own checks, the gate
 proofs, the testbench against release 1.3.1, the bench and saturation run
 at 6.25 ns on the RTL and the netlist, the testbench with each clock gate
 held shut and held open, the load-mask proof, the sign-off command with
-``--release`` and the hand-off views, in 184 minutes. Every own check passed, and
-the sign-off command gave SIGNOFF PASS with 30 checks passed. Its clone lay
-apart from the locked limits, so the ``lock`` check, N/A there, ran alone on
-the same clone and passed (S18L).
+``--release`` and the hand-off views, in 105 minutes. Every own check
+passed, and the sign-off command gave SIGNOFF PASS with 31 checks passed,
+the lock check among them.
 
-The results of S18 are listed below.
+The results of S20 are listed below.
 
 ===================================  ======  ===================================================
 Check                                Result  Figure
@@ -770,9 +774,9 @@ Clock gates held shut                passed  each of the 188 gates fails a testb
 Clock gates held open                passed  154 fail a run, 33 power-only pass, one not judged
 Power-only gates proved              passed  32 of 33 proved at their units, ``u_cg_command``
                                              listed; each unit's job fails on another gate
-Setup and hold, both modes           passed  +0.890 ns (slow corner), +0.094 ns (fast corner)
-Power grid and static IR drop        passed  0.189% VDD, 0.171% VSS (estimate)
-Power and goals                      passed  42.0 mW (estimate), goal at most 51.2 mW
+Setup and hold, both modes           passed  +0.900 ns (slow corner), +0.084 ns (fast corner)
+Power grid and static IR drop        passed  0.190% VDD, 0.171% VSS (estimate)
+Power and goals                      passed  42.4 mW (estimate), goal at most 51.2 mW
 LVS                                  passed  with pads, seal ring and fill
 DRC with pads, seal ring and fill    passed  0 markers, density within rules on every layer
 Figure record                        passed  16 of 16 items against ``runs/signoff.csv``
@@ -787,7 +791,7 @@ The records are in ``runs/``.
 14.4 Open items
 ---------------
 
-The items below are open after S18.
+The items below are open after S20.
 
 ======================================  ==============  ================================================
 Item                                    State           Reason
@@ -807,10 +811,12 @@ Mutants 1, 98, 102 and 11               proved          Each is proved equivalen
                                                         converge; the bench runs judge it.
 ``u_cg_frame_count`` held open          not judged      It shows only after 65,536 frames.
 Start cycle of a dump from an idle bus  measured        Stated in the interface from the design's
-                                                        behaviour, which ``exact_cycles`` checks.
-Routing margin                          close to the    The routed utilization is 54.2% against 55%,
-                                        ceiling         and the placement density above lane 1's I
-                                                        memory 77.0% against 77.5%.
+                                                        behaviour, which ``exact_cycles`` checks. The
+                                                        RTL, read as for the dump's wait behind
+                                                        blocks, gives one cycle less; not resolved.
+Routing margin                          close to the    The routed utilization is 54.4% against 55%,
+                                        ceiling         and the densest placement window 76.2%
+                                                        against 77.5%.
 Sequences that no run performs          no run          Listed in section 14.2.
 Power and IR drop                       estimate        Typical corner only, scalar SRAM energies,
                                                         activity without cell delays (section 12.1).

@@ -1,30 +1,73 @@
 .. ---------------------------------------------------------------------------
-.. release_notes.rst : release 1.3.2 of sqm_chip
+.. release_notes.rst : release 1.3.3 of sqm_chip
 .. ---------------------------------------------------------------------------
 
-===========================
-sqm_chip release 1.3.2
-===========================
+============================
+sqm_chip release 1.3.3
+============================
 
 1 Contents
 ==========
 
-Release 1.3.2 is the layout of release 1.3.1 with a testbench that takes
-the clock grade as a parameter and with formal proofs of the power-only
-clock gates. Its commit is ``467a289``. The RTL, constraints, flow and pin
-table equal those of release 1.3.1 (``044dfe1``) and release 1.3
-(``e1f1a68``), so the routed layout is the same (the routed DEF has S12's
-sha256, ``2c66124bc91f``). One ``make signoff`` from a clean checkout of
-that commit, run S18 (``runs/s18_release.rst``), passed every own check
-and gave SIGNOFF PASS with 30 checks passed under ``--release``. Its clone
-lay apart from the locked limits, so the ``lock`` check, N/A there, was run
-alone on the same clone and passed (S18L).
+Release 1.3.3 is release 1.3.2 (RTL and testbench unchanged) with corrected
+timing constraints, the layout that the flow builds from them, and
+corrected documents. Its commit is ``987a9b2``. One ``make signoff`` from a
+clean clone of that commit, run S20 (``runs/s20_release.rst``), passed
+every own check and gave SIGNOFF PASS with 31 checks passed under
+``--release``, the lock check among them, in 105 minutes. The routed DEF's
+sha256 is ``04556e947a79``.
 
-Software sees no change, so ``ID.VERSION`` stays 0x02. The chip does the
-work of release 1.2 for 42.0 mW at the workload, against 73.2 mW.
+Software sees no change, so ``ID.VERSION`` stays 0x02, and the pads keep
+their positions. The chip does the work of release 1.2 for 42.4 mW at the
+workload, against 73.2 mW.
 
-2 Testbench at any clock grade
-==============================
+2 Constraints
+=============
+
+The exception on the sample FIFO words said that a word is written a full
+``adc_clk`` cycle before the pointer that releases it. ``sample_fifo.sv``
+writes both at the same edge, so the word must reach the sample registers
+within two ``clk`` periods of that edge, less their setup and the clock
+skew between storage and pointer and between the first synchronizer stage
+and the sample registers. The old bound of 16.0 ns left 0.3 to 0.6 ns of
+the 16.67 ns for those, and at 6.25 ns it would exceed two periods. The
+bound is now one ``clk`` period, read from the clock in the SDC, so the
+check adds the setup and the other period covers the skew at any period.
+The Gray pointer, ``rst_n`` and ``ring_load`` bounds, which counted in
+``clk`` periods with fixed figures, also take the period from the clock,
+and the reasons of the ring command and response bounds now state their
+real leads. In S20C the worst FIFO word path arrives 2.628 ns after its
+``adc_clk`` edge, with 0.336 ns of setup, against 8.333 ns. The clock
+reaches storage and write pointer 1.58 to 1.81 ns after its edge at the
+pin (early and late), and the first synchronizer stage and the sample
+registers 2.37 to 2.71 ns after it, so the two skew terms add up to about
+0.5 ns (an own timing report on S20C's parasitics at the slow corner,
+not a check of the sign-off command).
+
+Synthesis reads these bounds, so the netlist changed (35,963 cells by the
+sign-off command's count, against 35,974) and the layout with it. In the
+new layout a spare group sat in each of the two densest 100 um windows of
+the lane bands, which then held 78.0% of their free area against the own
+check's limit of 77.5%. The global-route stage now moves each spare group,
+up to 50 um and as far as the flops that only it covers allow, to the spot
+whose window ends least full; the densest window then holds 76.2%.
+
+3 Documents
+===========
+
+The documents were compared with the RTL at the ports, and the following
+statements were corrected, each derived from the RTL where it gives a
+figure: the wait of a prompt dump behind histogram blocks (at most 9.8 us,
+not one block), the phase wander that the FIFO absorbs (five sample
+periods, not seven), the updates of bins 32 to 39, the ``clk`` side of a
+ring command (14 cycles, so a ``clk`` of 70 MHz or more), the reset tables,
+and unstated cycles: when ``RUN``, ``INT_LEN`` and ``DUMP_EN`` writes
+still count, when READOUT ends and ``FRAME_COUNT`` counts, how long before
+its packet ``DUMP_PENDING`` clears, the holding flag of the ring stage, the
+allowed ``clk`` rates, ``STATUS.INTEGRATING`` and ``STATE`` during resets.
+
+4 Testbench at any clock grade (release 1.3.2)
+==============================================
 
 A faster speed grade comes next, with ``clk`` at 160 MHz (6.25 ns), the
 sample port at 40 Msps and the readout clock still ``clk``/2. The testbench
@@ -52,8 +95,8 @@ the gates held shut and open pass on the RTL, and the bench runs and the
 saturation run on the synthesized netlist (S17). The timing of that grade is
 not part of this release.
 
-3 Power-only gates proved
-=========================
+5 Power-only gates proved (release 1.3.2)
+=========================================
 
 ``make gate-proofs`` proves 32 of the 33 power-only gates of
 specification section 6.1 formally, from reset and without a bound: the
@@ -67,20 +110,23 @@ stage and the ``ring_load`` time, and its job did not converge in 26
 minutes, so it is judged by the bench runs alone. The same lane job proves
 mutant 11 (lane 1's gate held open in functional mode) equivalent.
 
-4 Verification figures
+6 Verification figures
 ======================
 
 The table below compares the own bench at the release bars in release
-1.3.1 (S16) and release 1.3.2 (S18).
+1.3.2 (S18) and release 1.3.3 (S20). The RTL and testbench are the same.
 
 =====================================  ==============  ==============
-Figure                                 Release 1.3.1   Release 1.3.2
+Figure                                 Release 1.3.2   Release 1.3.3
 =====================================  ==============  ==============
 Mutants of the whole draw caught       26 of 30        26 of 30
 Control mutants caught                 17 of 20        17 of 20
 Lines and branches covered             99.3%, 98.0%    99.3%, 98.0%
 Planted faults caught                  7 of 7          7 of 7
-``FIGURE sustained_msps``              30.000          30.001
+``FIGURE sustained_msps``              30.001          30.001
+Worst setup, worst hold                +0.890, +0.094  +0.900, +0.084
+                                       ns              ns
+Power at the workload                  42.0 mW         42.4 mW
 =====================================  ==============  ==============
 
 Release 1.3.1 added cases for the design review's open rows and for the
@@ -89,7 +135,7 @@ mutant survivors that changed a port: a run can go on with further cases
 lane, and ``make saturation`` drives two bin words to both limits (mutant
 31). Each case has a planted fault in ``tests/cases/faults``.
 
-5 Change C7 (release 1.3)
+7 Change C7 (release 1.3)
 =========================
 
 Every register bank that keeps its value in most cycles has a clock gate of
@@ -116,7 +162,7 @@ Total                 73.21     42.00
 The synthesized cell count falls from 45,035 to 35,974, and the die from
 3.10 x 2.70 mm to 3.07 x 2.70 mm.
 
-6 Pads for the board
+8 Pads for the board
 ====================
 
 Release 1.3.1 moves no pad. Against release 1.2, the pads keep their sides
@@ -148,10 +194,10 @@ No.    Side   Pad               x, 1.2 um   x, 1.3 um
 65     north  ``VDD``           788.0       782.0
 =====  =====  ================  ==========  ==========
 
-7 Rebuilding
+9 Rebuilding
 ============
 
-Release 1.3.2 is rebuilt from a clean checkout of its commit, with ``build``
+Release 1.3.3 is rebuilt from a clean checkout of its commit, with ``build``
 linked to an empty folder, by one command:
 
 .. code-block:: text
@@ -165,17 +211,19 @@ with seal ring and fill, and in three slots the own checks on the routed
 layout and netlist with their failure demonstrations, the gate proofs, the
 log comparison with release 1.3.1 and the runs at 6.25 ns, and the sign-off
 command with ``--release`` into ``build/signoff/sqm_chip``, its planted
-faults included; then the hand-off views into ``build/views``. S18 took
-184 minutes. Releases 1.3.1 (commit ``044dfe1``), 1.3 (``e1f1a68``),
-1.2 (``f3bdd10``) and 1.1 (``842a2c0``) are built by ``make signoff`` in a
-checkout of their own commits, as in their release runs S15, S12, S11 and
-S9. Release 1.3.1's command runs the sign-off command with ``--release``,
-release 1.3's without it, and release 1.2's rebuilds release 1.1 first and
-applies its metal-only change. Those runs were not repeated for release
-1.3.2.
+faults included; then the hand-off views into ``build/views``. S20 took
+105 minutes. The checkout should lie where the sign-off command finds the
+locked limits, or its lock check has nothing to compare and reports N/A. Releases 1.3.2 (commit ``467a289``),
+1.3.1 (``044dfe1``), 1.3 (``e1f1a68``), 1.2 (``f3bdd10``) and 1.1
+(``842a2c0``) are built by ``make signoff`` in a checkout of their own
+commits, as in their release runs S18, S15, S12, S11 and S9. Releases 1.3.2
+and 1.3.1 run the sign-off command with ``--release``, release 1.3 without
+it, and release 1.2 rebuilds release 1.1 first and applies its metal-only
+change (the targets of ``eco.mk``, which neither CI nor release 1.3.3's
+``make signoff`` calls). Those runs were not repeated for release 1.3.3.
 
-8 Hand-off
-==========
+10 Hand-off
+===========
 
 The hand-off is listed below. Nothing in ``build`` is committed.
 
@@ -184,14 +232,14 @@ Item                           Where
 =============================  ================================================
 GDS, LEF, Liberty (3 corners)  ``build/views`` (``make views``), with manifest
 Netlists, SPEF, SDC per mode   ``build/views``
-Timing and IR excerpts         ``runs/s18_timing_ir.txt``
+Timing and IR excerpts         ``runs/s20_timing_ir.txt``
 Pin table and board timing     ``doc/pins.rst``
 Register map and C header      ``doc/registers.rst``, ``sw/sqm_regs.h``
 Host sequences, integration    ``doc/interface.rst``, ``doc/integration.rst``
 =============================  ================================================
 
-9 Open items
-============
+11 Open items
+=============
 
 The items below stay open. The sign-off command judges none of them.
 
@@ -205,17 +253,23 @@ The items below stay open. The sign-off command judges none of them.
   counterexamples lie deeper than the time given to them.
 - ``u_cg_frame_count`` held open shows only after 65,536 frames, which no
   run reaches and no proof was set up for.
-- On the netlist at 6.25 ns, the gate-open check ran the 33 power-only
-  gates (all passing) and 42 others (all failing a run, as they must) before
-  it was stopped; 113 gates were held open at 6.25 ns on the RTL only.
-- The timing of the 6.25 ns grade is not part of this release.
-- CI took 43.7 minutes on a quiet machine (S19), against 21.0
-  minutes for release 1.3.1, because the sign-off command's own builds of
-  the testbench now take about 24 minutes each.
+- On release 1.3.2's netlist at 6.25 ns (S17), the gate-open check ran the
+  33 power-only gates (all passing) and 42 others (all failing a run, as
+  they must) before it was stopped; 113 gates were held open at 6.25 ns on
+  the RTL only. Neither gate check ran at 6.25 ns on release 1.3.3's
+  netlist.
+- The timing of the 6.25 ns grade is not part of this release, though the
+  crossing bounds of the constraints now follow the ``clk`` period.
+- CI took 30.4 minutes beside S20 (S21), 43.7 minutes on a quiet machine
+  for release 1.3.2 (S19) and 21.0 minutes for release 1.3.1. In S19 the
+  sign-off command's own builds of the testbench took about 24 minutes; in
+  S21 its bench check ended after 9. The cause of the spread was not found.
 - The start cycle of a dump from an idle bus (``M + 8`` or ``M + 9``) was
-  stated from the behaviour of the design, which the run measured.
-- The routed utilization (54.2%) and the placement density above lane 1's
-  I memory (77.0% against 77.5%) stand close to their ceilings.
-- Power (42.0 mW at the workload) and the static IR drop are typical-corner
+  stated from the behaviour of the design, which the run measured. The RTL,
+  read as for the dump's wait behind blocks, gives ``M + 7`` or ``M + 8``;
+  the difference of one cycle was not resolved.
+- The routed utilization (54.4% of 55%) and the densest placement window
+  (76.2% of 77.5%) stand close to their ceilings.
+- Power (42.4 mW at the workload) and the static IR drop are typical-corner
   figures with the kit's SRAM power model and no glitch power, and are
   therefore estimates.

@@ -57,6 +57,11 @@ S17    9ff5c2a  grades, proofs      n/a      n/a     n/a     n/a       n/a    n/
 S18    467a289  whole sign-off      +0.890   0.000   +0.094  0         0      1.131       51,335
 S18L   467a289  lock                n/a      n/a     n/a     n/a       n/a    n/a         n/a
 S19    467a289  CI                  n/a      n/a     n/a     n/a       n/a    n/a         n/a
+S20A   24356f1  slack, exceptions   +0.888   0.000   +0.073  0         n/a    n/a         n/a
+S20B   24356f1  own layout checks   n/a      n/a     n/a     0         n/a    n/a         n/a
+S20C   d414f60  figures recorded    +0.900   0.000   +0.084  0         n/a    1.136       52,155
+S20    987a9b2  whole sign-off      +0.900   0.000   +0.084  0         0      1.136       52,155
+S21    987a9b2  CI                  n/a      n/a     n/a     n/a       n/a    n/a         n/a
 =====  =======  ==================  =======  ======  ======  ========  =====  ==========  ======
 
 R01 counts logic cells of the synthesized netlist; R02 and R03 count placed
@@ -146,4 +151,16 @@ of the bench with release 1.3.1, the grade check and the gate proofs, on
 the commits named in ``s17_grades.rst``. S18 is the ``make signoff`` of
 release 1.3.2 from a clean checkout (``s18_release.rst``), with its timing
 and IR excerpts in ``s18_timing_ir.txt``, and S19 is CI on a clean clone of
-the same commit, run beside S18.
+the same commit, started once S18 had ended.
+
+S20A to S21 are runs of release 1.3.3, release 1.3.2 with corrected timing
+constraints and the layout built from them. S20A ran the flow on the
+corrected bounds and the slack and exceptions groups, and S20B the own
+layout checks on that layout, which failed the placement density of two
+windows with a spare group in each. S20C is the record option on the
+layout of ``d414f60``, whose spare groups move to emptier windows; it wrote
+``signoff.csv`` (commit ``987a9b2``). S20 is the ``make signoff`` of release
+1.3.3 from a clean clone beside the locked limits (``s20_release.rst``),
+with its timing and IR excerpts in ``s20_timing_ir.txt`` and its layout in
+``s20_routed.png``, and S21 is CI on a clean clone of the same commit,
+beside S20.

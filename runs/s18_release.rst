@@ -22,11 +22,11 @@ that check alone on the same clone, with the locked limits in place beside
 it: ``PASS lock 2 of 2 items passed``. Together the two runs judge
 every check of the configuration.
 
-The group lines of S18::
+The group lines of S18, the lock line with its reason in other words::
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no locked limits beside the clone, so nothing was compared)
     PASS  design       14 of 14 items passed, 9 s
     PASS  size         2 of 2 items passed, 60 s
     PASS  placement    3 of 3 items passed, 219 s

@@ -10,87 +10,100 @@ the channels over a daisy-chained register ring and reads prompt
 correlations and histogram frames from a 16-bit bus with a forwarded 60 MHz
 clock. The core runs at 120 MHz.
 
-**Release 1.3.2, signed off under the release bars.** Release 1.3.2 is
-commit `467a289`: the RTL, constraints, flow and pin table of releases
-1.3.1 (`044dfe1`) and 1.3 (`e1f1a68`), with a testbench that takes the
-clock grade as a parameter and formal proofs of the power-only clock gates.
-The bench derives the slot of four `clk` cycles, the sample rate and the
-readout period from `+period_ns`, states every clk-bound time of its cases
-in slots, picks the case set written for its period and measures the
-sustained rate: 30.001 Msps at 8.333 ns and 40.000 Msps at 6.25 ns, the
-`clk` of the next speed grade. At 6.25 ns every bench run, the saturation
-run and the gates held shut and open pass on the RTL, and the bench runs,
-the saturation run, every gate held shut and the 33 power-only gates held
-open pass on the synthesized netlist (runs S17 and S18). At 8.333 ns every
-run keeps the verdict of release 1.3.1, and each of the 49 INFO and FIGURE
-lines that changed has its reason. 32 of the 33 power-only clock gates are
-proved formally at their units; `u_cg_command` stays undecided.
+**Release 1.3.3, signed off under the release bars.** Release 1.3.3 is
+commit `987a9b2`: the RTL and testbench of release 1.3.2 (`467a289`) with
+corrected timing constraints, the layout that the flow builds from them,
+and corrected documents. The exception on the sample FIFO words claimed a
+lead of one `adc_clk` cycle that the RTL does not have: word and write
+pointer leave on one edge. Its bound is now one `clk` period, read from
+the clock, so the check adds the setup and the other period covers the
+clock skew at any period, and the other crossing bounds that count in
+`clk` periods follow the clock as well. Synthesis reads these bounds, so
+the netlist and the layout are new; spare groups now move out of the
+densest windows of the lane bands, which the new layout had pushed past the
+own density limit. Where the RTL behaves otherwise than the documents said
+(the wait of a dump behind histogram blocks, the FIFO's phase wander, the
+ring command's `clk` side, the reset tables and several cycles that were
+not stated), the documents were corrected
+([doc/release_notes.rst](doc/release_notes.rst), sections 2 and 3).
 
-One `make signoff` from a clean clone of that commit (run S18, 184 minutes)
-rebuilt the routed layout of release 1.3 with the same sha256, passed every
-own check and gave **SIGNOFF PASS (30 checks)**
-([runs/s18_release.rst](runs/s18_release.rst)). The clone lay apart from
-the locked limits, so the lock check, N/A there, ran alone on the same
-clone and passed (S18L). The chip does the work of release 1.2 at
-**42.0 mW** at the workload, 42.6% below release 1.2's 73.2 mW. The ports,
-the register map (version 0x02) and the pin order are those of release
-1.2. CI (`.ci/run`) passed on a clean clone of `467a289` in 43.7
-minutes (run S19).
+Release 1.3.2 brought the testbench that takes the clock grade as a
+parameter and the formal proofs of the power-only clock gates, both
+unchanged here. The bench derives the slot of four `clk` cycles, the sample
+rate and the readout period from `+period_ns`, states every clk-bound time
+of its cases in slots, picks the case set written for its period and
+measures the sustained rate: 30.001 Msps at 8.333 ns and 40.000 Msps at
+6.25 ns, the `clk` of the next speed grade. At 6.25 ns every bench run, the
+saturation run and the gates held shut and open pass on the RTL (S17), and
+the bench runs and the saturation run pass on this release's synthesized
+netlist (S20); every gate held shut and the 33 power-only gates held open
+passed on release 1.3.2's netlist (S17). 32 of the 33 power-only clock
+gates are proved formally at their units; `u_cg_command` stays undecided.
 
-Releases 1.3.1 (commit `044dfe1`, run S15 with S16), 1.3 (`e1f1a68`, S12),
-1.2 (`f3bdd10`, S11) and 1.1 (`842a2c0`, S9) are built by `make signoff` in
-a checkout of their own commits. Release 1.3.1's command runs the sign-off
-command with `--release`, release 1.3's without it, and release 1.2's
-rebuilds release 1.1 first and applies its metal-only change. A whole run
-needs 60 GB of free disk (15 GB in `build/`, 45 GB in `/var/tmp` for the
-copies of the planted faults); release 1.3.2's `make signoff` checks that
-first and stops with the figure when the disk is short.
+One `make signoff` from a clean clone of that commit (run S20, 105
+minutes) built the new layout (routed DEF sha256 `04556e947a79`), passed
+every own check and gave **SIGNOFF PASS (31 checks)**, the lock check
+among them ([runs/s20_release.rst](runs/s20_release.rst)). The chip does
+the work of release 1.2 at **42.4 mW** at the workload, 42.1% below release
+1.2's 73.2 mW. The ports, the register map (version 0x02) and the pin
+order and positions are those of release 1.3. CI (`.ci/run`) passed on a
+clean clone of `987a9b2` in 30.4 minutes (run S21), beside S20. The
+commits after `987a9b2` change only documents and run records.
 
-![Routed layout](runs/routed.png)
+Releases 1.3.2 (commit `467a289`, run S18), 1.3.1 (`044dfe1`, S15 with
+S16), 1.3 (`e1f1a68`, S12), 1.2 (`f3bdd10`, S11) and 1.1 (`842a2c0`, S9)
+are built by `make signoff` in a checkout of their own commits. Releases
+1.3.2 and 1.3.1 run the sign-off command with `--release`, release 1.3
+without it, and release 1.2 rebuilds release 1.1 first and applies its
+metal-only change. A whole run needs 60 GB of free disk (15 GB in
+`build/`, 45 GB in `/var/tmp` for the copies of the planted faults); `make
+signoff` checks that first and stops with the figure when the disk is
+short.
+
+![Routed layout of release 1.3.3, run S20](runs/s20_routed.png)
 
 ## Targets and results
 
 Each row gives a target of the specification against the figure measured
-in the release run of release 1.3.2, S18 ([runs/s18_release.rst](runs/s18_release.rst)),
-one `make signoff` from a clean checkout of commit `467a289`, which ran the
-sign-off command with `--release` and every own check. S18 rebuilt the
-routed layout of release 1.3 (run S12, [runs/s12_release.rst](runs/s12_release.rst))
-with the same sha256, so the layout figures are also S12's. The runs at
-6.25 ns and on the netlist beside the release run are S17
-([runs/s17_grades.rst](runs/s17_grades.rst)). Release 1.2's figures (S11)
-are in [runs/s11_release.rst](runs/s11_release.rst).
+in the release run of release 1.3.3, S20 ([runs/s20_release.rst](runs/s20_release.rst)),
+one `make signoff` from a clean clone of commit `987a9b2`, which ran the
+sign-off command with `--release` and every own check. The gate checks at
+6.25 ns on release 1.3.2's RTL and netlist are S17
+([runs/s17_grades.rst](runs/s17_grades.rst)). Release 1.3.2's figures (S18)
+are in [runs/s18_release.rst](runs/s18_release.rst) and release 1.2's (S11)
+in [runs/s11_release.rst](runs/s11_release.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` | 120 MHz (8.333 ns), setup at slow 1.08 V 125 C with 5% OCV, at least +0.60 ns | +0.890 ns worst setup, every mode and corner | S18 slack |
-| Readout clock `rd_clk` (`clk_rd`) | 60 MHz (16.667 ns) | met, worst `clk_rd` setup +1.964 ns | S18 slack |
-| Sample clock `adc_clk` | 30 MHz (33.333 ns) | met, worst +16.069 ns | S18 slack |
-| Ring clock `ring_clk` | 10 MHz (100 ns) | met, worst +42.474 ns | S18 slack |
-| Hold at fast 1.32 V -40 C | at least +0.06 ns in both modes | +0.094 ns (func), +0.094 ns (shift) | S18 slack |
-| Port budgets | `adc_i`/`adc_q` 14 ns, ring 50 ns, `rd_*` 7.5 ns into 10 pF | met at every corner; `rd_data` output setup +4.495 ns | S18 slack, electrical |
-| Modes | func and scan shift (20 MHz) | both timed at all three corners | S18 slack, corners |
-| Scan chains | 8, balanced within 10% | 8 chains of 1,456 to 1,458 flops, flushed through the routed netlist | S18 `make scan-shift`, check-layout |
-| Clock gates | one per lane and one on the readout, and one on each bank written seldom | 188 gates, each held shut fails a testbench run; held open, 154 fail a run, the 33 power-only gates of section 6.1 pass, `u_cg_frame_count` not judged; 32 of the 33 power-only gates proved at their units, `u_cg_command` undecided; every gated register takes a clock of the SDC | S18 `make gate-shut`, `make gate-open`, `make gate-proofs`; S18 crossings, clocks |
-| Clock-gate enables | timed in every mode and corner | worst setup +3.694 ns (slow), worst hold +0.236 ns (fast), at the enables of all 188 gate cells | S18 `make gate-enable` |
-| Epoch and reset | synchronized | `epoch` through one synchronizer into `adc_clk`, `rst_n` through reset synchronizers, no unlisted crossing | S18 crossings |
-| Die outline | at most 8,370,000 um2 (3.10 x 2.70 mm) | 8,289,000 um2 (3.07 x 2.70 mm) | S18 goals |
-| Notch | north-east sixth of the core, empty | 16.6% of the core, no cells, rows, grid or wires | S18 check-layout |
-| Utilization | 52% of the free area | 50.9% placed, 54.2% routed (55.4% with spares), ceiling 55% | S18 check-floorplan, check-layout |
-| Pads | signals by side; 12 core and 8 I/O supply pads | 65 pads on their sides (22 W, 25 E, 14 S, 4 N) in release 1.2's order, pin table generated again | S18 check-layout, pins-check, [doc/pins.rst](doc/pins.rst) |
-| Routing layers | signals Metal2 to Metal5, supplies to TopMetal2 | 0 nets above Metal5 | S18 routing, S18 check-layout |
-| Static IR drop | at most 1.6% at the workload's power | 0.189% VDD, 0.171% VSS, fed at the bond pins | S18 ir |
-| Decap | at least 4% of cell area, every region | 4.46%, in all 80 logic bins of 200 um | S18 check-layout |
-| Spare cells | about 2%, a group within 200 um of every flop, inputs tied | 2.03% in 72 groups of two a21oi each, farthest flop 186.5 um, every input tied | S18 check-layout |
-| Antennas | none | none | S18 antenna |
-| Metal density | 35 to 60% global, 25 to 75% in 800 um windows | every layer and window within the rules | S18 drc |
-| DRC with pads, seal ring and fill | clean | 0 markers, density within rules on every layer | S18 drc |
-| LVS with pads, seal ring and fill | clean | clean | S18 lvs |
-| Throughput | 30 Msps sustained | 30.001 Msps measured at 8.333 ns; 40.000 Msps at 6.25 ns, the next grade, on the RTL and the netlist | S18 bench, `make bench`, `make bench-netlist` |
-| Size | about 30,000 cells (ceiling 60,000) | 35,974 synthesized (45,035 in release 1.2), 51,335 placed | S18 size, placement |
-| Power at the workload | at most 51.2 mW (30% below release 1.2) | 42.0 mW (estimate) | S18 power, goals |
-| Mutants | at the release bars, by the own testbench: 85% of 30, 70% of 20 control | 86.7% (26 of 30), 85.0% (17 of 20), as in release 1.3.1; mutant 31 caught by the saturation run, 11 proved equivalent in functional mode | S18 mutants, `make saturation`, tools/mutant_proofs |
-| Planted faults | each case of the review and each port-changing survivor fails its run | 7 of 7 | S18 faults |
-| Coverage | 90% lines and branches | 99.3% lines, 98.0% branches | S18 coverage |
+| Core clock `clk` | 120 MHz (8.333 ns), setup at slow 1.08 V 125 C with 5% OCV, at least +0.60 ns | +0.900 ns worst setup, every mode and corner | S20 slack |
+| Readout clock `rd_clk` (`clk_rd`) | 60 MHz (16.667 ns) | met, worst `clk_rd` setup +1.869 ns | S20 slack |
+| Sample clock `adc_clk` | 30 MHz (33.333 ns) | met, worst +15.454 ns | S20 slack |
+| Ring clock `ring_clk` | 10 MHz (100 ns) | met, worst +41.517 ns | S20 slack |
+| Hold at fast 1.32 V -40 C | at least +0.06 ns in both modes | +0.084 ns (func), +0.084 ns (shift) | S20 slack |
+| Port budgets | `adc_i`/`adc_q` 14 ns, ring 50 ns, `rd_*` 7.5 ns into 10 pF | met at every corner; `rd_data` output setup +4.354 ns | S20 slack, electrical |
+| Modes | func and scan shift (20 MHz) | both timed at all three corners | S20 slack, corners |
+| Scan chains | 8, balanced within 10% | 8 chains of 1,456 to 1,458 flops, flushed through the routed netlist | S20 `make scan-shift`, check-layout |
+| Clock gates | one per lane and one on the readout, and one on each bank written seldom | 188 gates, each held shut fails a testbench run; held open, 154 fail a run, the 33 power-only gates of section 6.1 pass, `u_cg_frame_count` not judged; 32 of the 33 power-only gates proved at their units, `u_cg_command` undecided; every gated register takes a clock of the SDC | S20 `make gate-shut`, `make gate-open`, `make gate-proofs`; S20 crossings, clocks |
+| Clock-gate enables | timed in every mode and corner | worst setup +3.114 ns (slow), worst hold +0.205 ns (fast), at the enables of all 188 gate cells | S20 `make gate-enable` |
+| Epoch and reset | synchronized | `epoch` through one synchronizer into `adc_clk`, `rst_n` through reset synchronizers, no unlisted crossing | S20 crossings |
+| Die outline | at most 8,370,000 um2 (3.10 x 2.70 mm) | 8,289,000 um2 (3.07 x 2.70 mm) | S20 goals |
+| Notch | north-east sixth of the core, empty | 16.6% of the core, no cells, rows, grid or wires | S20 check-layout |
+| Utilization | 52% of the free area | 50.9% placed, 54.4% routed (55.7% with spares), ceiling 55%; densest 100 um window 76.2%, limit 77.5% | S20 check-floorplan, check-layout |
+| Pads | signals by side; 12 core and 8 I/O supply pads | 65 pads on their sides (22 W, 25 E, 14 S, 4 N) in release 1.2's order, pin table generated again | S20 check-layout, pins-check, [doc/pins.rst](doc/pins.rst) |
+| Routing layers | signals Metal2 to Metal5, supplies to TopMetal2 | 0 nets above Metal5 | S20 routing, S20 check-layout |
+| Static IR drop | at most 1.6% at the workload's power | 0.190% VDD, 0.171% VSS, fed at the bond pins | S20 ir |
+| Decap | at least 4% of cell area, every region | 4.44%, in all 83 logic bins of 200 um | S20 check-layout |
+| Spare cells | about 2%, a group within 200 um of every flop, inputs tied | 2.16% in 77 groups with two a21oi each, each moved to the emptiest density window its flops allow, farthest flop 181.2 um, every input tied | S20 check-layout |
+| Antennas | none | none | S20 antenna |
+| Metal density | 35 to 60% global, 25 to 75% in 800 um windows | every layer and window within the rules | S20 drc |
+| DRC with pads, seal ring and fill | clean | 0 markers, density within rules on every layer | S20 drc |
+| LVS with pads, seal ring and fill | clean | clean | S20 lvs |
+| Throughput | 30 Msps sustained | 30.001 Msps measured at 8.333 ns; 40.000 Msps at 6.25 ns, the next grade, on the RTL and the netlist | S20 bench, `make bench`, `make bench-netlist` |
+| Size | about 30,000 cells (ceiling 60,000) | 35,963 synthesized (45,035 in release 1.2), 52,155 placed | S20 size, placement |
+| Power at the workload | at most 51.2 mW (30% below release 1.2) | 42.4 mW (estimate) | S20 power, goals |
+| Mutants | at the release bars, by the own testbench: 85% of 30, 70% of 20 control | 86.7% (26 of 30), 85.0% (17 of 20), as in releases 1.3.1 and 1.3.2; mutant 31 caught by the saturation run, 11 proved equivalent in functional mode | S20 mutants, `make saturation`, tools/mutant_proofs |
+| Planted faults | each case of the review and each port-changing survivor fails its run | 7 of 7 | S20 faults |
+| Coverage | 90% lines and branches | 99.3% lines, 98.0% branches | S20 coverage |
 
 ## State
 
@@ -101,10 +114,11 @@ self-checking testbench with twelve runs that go on with further cases, at
 any `clk` period with a case set for 8.333 ns and 6.25 ns, the saturation
 run beside it, the checks that hold each clock gate shut and open on the
 RTL and shut on the netlist, the formal proofs of the power-only gates, the
-gate-enable timing report, the flow from synthesis to a GDS with pads, seal
-ring and fill, every check of the sign-off command under the release bars
-with its planted faults, and every own check, all in S18. There is no
-pending list. The design review rows V36 to V48
+gate-enable timing report, the timing constraints with a written reason
+for every exception and bounds that follow the `clk` period, the flow from
+synthesis to a GDS with pads, seal ring and fill, every check of the
+sign-off command under the release bars with its planted faults, and every
+own check, all in S20. There is no pending list. The design review rows V36 to V48
 ([doc/design_review.rst](doc/design_review.rst)) each name their run; V41
 leaves one gate unproved and one unjudged, as below. The runs leading there
 are in [runs/runs.rst](runs/runs.rst).
@@ -128,27 +142,36 @@ Open, none of which the sign-off command judges:
   any counterexample lies deeper than the 600 s that were given to it.
 - `u_cg_frame_count` held open shows only after 65,536 frames, which no run
   reaches and no proof was set up for, so it is not judged.
-- On the netlist at 6.25 ns the gate-open check was stopped once the 33
-  power-only gates had passed every run: 42 further gates failed a run as on
-  the RTL and 113 were not run there (run S17).
-- CI took 43.7 minutes on a quiet machine (S19), against 21.0 for
-  release 1.3.1, because the sign-off command's own builds of the testbench
-  now take about 24 minutes; the build of the own checks takes 5.
-- The start cycle of a dump from an idle bus, now stated in the interface,
-  was taken from the design's behaviour, which the run measures.
-- The routed utilization (54.2%) and the placement density of the band
-  above lane 1's I memory (77.0% against 77.5%) stand close to their
-  ceilings.
-- Power (42.0 mW) and IR drop are typical-corner figures with the kit's
+- On release 1.3.2's synthesized netlist at 6.25 ns (S17) the gate-open
+  check was stopped once the 33 power-only gates had passed every run: 42
+  further gates failed a run as on the RTL and 113 were not run there.
+  Neither gate check ran at 6.25 ns on this release's netlist.
+- CI took 30.4 minutes beside S20 (S21) and 43.7 minutes on a quiet
+  machine for release 1.3.2 (S19), against 21.0 for release 1.3.1; in S19
+  the sign-off command's own builds of the testbench took about 24 minutes,
+  in S21 its bench check ended after 9. The cause of the spread was not
+  found.
+- The start cycle of a dump from an idle bus (`M + 8` or `M + 9`) was
+  taken from the design's behaviour, which the run measures. Read from the
+  RTL as for specification section 3.2 (the dump pending from `M + 3`, its
+  header and word written into the buffer at the ends of `M + 5` and
+  `M + 6`, the packet started at the first `clk_rd` rising edge after the
+  buffer pointer has crossed at a falling edge), it would be `M + 7` or
+  `M + 8`; the difference of one cycle, between the RTL reading and the
+  run's count of `M`, was not resolved.
+- The routed utilization (54.4% of 55%) stands close to its ceiling, and
+  the densest placement window (76.2% of 77.5%) near its limit.
+- Power (42.4 mW) and IR drop are typical-corner figures with the kit's
   SRAM power model and no glitch power, so they are estimates. The timing
-  of the 6.25 ns grade is not part of this release.
+  of the 6.25 ns grade is not part of this release, though the constraints'
+  crossing bounds now follow the `clk` period.
 
 ## Hand-off
 
 - `make views` writes the GDS, LEF abstract, Liberty models at three
   corners, netlists, SPEF, the SDC of each mode and timing and IR excerpts
   into build/views/, with a manifest, and reads each view back.
-- [doc/release_notes.rst](doc/release_notes.rst): what release 1.3.1 holds,
+- [doc/release_notes.rst](doc/release_notes.rst): what release 1.3.3 holds,
   how it is rebuilt, the pad positions moved in release 1.3, and what is open.
 - [doc/pins.rst](doc/pins.rst): the 65 pads and the board timing.
 - [doc/registers.rst](doc/registers.rst) and `sw/sqm_regs.h`: the register
@@ -209,7 +232,7 @@ each check and which of the two commands runs it.
 | `make function` | the sign-off command's function checks | ci |
 | `make views`, `make pins` | hand-off views with read-back checks, pin table | signoff (views) |
 | `make signoff` | the release: all of the above and the sign-off command with `--release` | |
-| `make base`, `make eco`, `make eco-gds`, `make eco-masks` | the stages of release 1.2's metal-only change on a rebuilt release 1.1, kept for its record | |
+| `make base`, `make eco`, `make eco-gds`, `make eco-masks` | the stages of release 1.2's metal-only change on a rebuilt release 1.1, kept for its record; they run in a checkout of release 1.2's commit `f3bdd10`, and neither `make ci` nor `make signoff` calls them | |
 
 build/ is a link to a folder under /var/cache made by hand; CI makes its own.
 

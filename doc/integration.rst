@@ -810,10 +810,12 @@ Mutants 1, 98, 102 and 11               proved          Each is proved equivalen
 ``u_cg_command``                        no proof        Its job needs the ring stage and did not
                                                         converge; the bench runs judge it.
 ``u_cg_frame_count`` held open          not judged      It shows only after 65,536 frames.
-Start cycle of a dump from an idle bus  measured        Stated in the interface from the design's
-                                                        behaviour, which ``exact_cycles`` checks. The
-                                                        RTL, read as for the dump's wait behind
-                                                        blocks, gives one cycle less; not resolved.
+Start cycle of a dump from an idle bus  not pinned by   ``M + 7`` or ``M + 8``, as the probe of run
+                                        the bench       S22 measured. ``exact_cycles`` counts ``M`` from
+                                                        the pop times and accepts ``M + 8`` or
+                                                        ``M + 9`` of its own count, which S22 found
+                                                        two cycles early in one series and exact in
+                                                        the other, so it does not pin the cycle.
 Routing margin                          close to the    The routed utilization is 54.4% against 55%,
                                         ceiling         and the densest placement window 76.2%
                                                         against 77.5%.

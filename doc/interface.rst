@@ -84,8 +84,11 @@ specification, section 3.2. The rules that the board sees are these:
 - A frame is 16 blocks, channels 0 to 15 in order. Dumps go out between
   blocks, lowest channel first, and never inside a block.
 - A dump that finds the bus idle is launched by the ``clk_rd`` rising edge
-  that ends cycle ``M + 8``, or ``M + 9`` where ``clk_rd`` does not rise at
-  the end of ``M + 8``. ``M`` is the channel's S0 cycle with the sample at
+  that ends cycle ``M + 7``, or ``M + 8`` where ``clk_rd`` does not rise at
+  the end of ``M + 7``: it is pending from ``M + 3``, its header and word
+  enter the packet buffer at the ends of ``M + 5`` and ``M + 6``, and the
+  packet starts at the first ``clk_rd`` rising edge after the buffer pointer
+  has crossed at a falling edge. ``M`` is the channel's S0 cycle with the sample at
   which its prompt chip wraps (specification section 2.4), which is the
   cycle in which that sample is popped from the FIFO, plus 2, plus the
   channel's slot. The time since the last packet does not change it.

@@ -264,10 +264,12 @@ The items below stay open. The sign-off command judges none of them.
   for release 1.3.2 (S19) and 21.0 minutes for release 1.3.1. In S19 the
   sign-off command's own builds of the testbench took about 24 minutes; in
   S21 its bench check ended after 9. The cause of the spread was not found.
-- The start cycle of a dump from an idle bus (``M + 8`` or ``M + 9``) was
-  stated from the behaviour of the design, which the run measured. The RTL,
-  read as for the dump's wait behind blocks, gives ``M + 7`` or ``M + 8``;
-  the difference of one cycle was not resolved.
+- A dump from an idle bus starts at the end of ``M + 7`` or ``M + 8``, as
+  the RTL reads and the probe of run S22 measured (release 1.3.2 said
+  ``M + 8`` or ``M + 9``). The ``exact_cycles`` run counts ``M`` from the
+  pop times and accepts ``M + 8`` or ``M + 9`` of its own count, which S22
+  found two cycles early in one series and exact in the other, so it does
+  not pin the start cycle.
 - The routed utilization (54.4% of 55%) and the densest placement window
   (76.2% of 77.5%) stand close to their ceilings.
 - Power (42.4 mW at the workload) and the static IR drop are typical-corner

@@ -479,7 +479,7 @@ that cycle: 23 cycles to the block's last word, 4 to the next header, 960 to
 that block's last word, 4 to the first dump header and 15 dumps of 12 cycles
 ahead of channel 15's, 23 + 4 + 960 + 4 + 180 = 1,171 cycles (9.76 us at
 120 MHz). A dump from an idle bus is launched by the
-``clk_rd`` rising edge that ends cycle ``M + 8``, or ``M + 9``, where ``M`` is
+``clk_rd`` rising edge that ends cycle ``M + 7``, or ``M + 8``, where ``M`` is
 the channel's S0 cycle with the sample at which it wraps (doc/interface.rst). A new dump of a channel whose previous dump is
 still pending overwrites it and sets the flag.
 

@@ -62,6 +62,7 @@ S20B   24356f1  own layout checks   n/a      n/a     n/a     0         n/a    n/
 S20C   d414f60  figures recorded    +0.900   0.000   +0.084  0         n/a    1.136       52,155
 S20    987a9b2  whole sign-off      +0.900   0.000   +0.084  0         0      1.136       52,155
 S21    987a9b2  CI                  n/a      n/a     n/a     n/a       n/a    n/a         n/a
+S22    f5590dd  readout probe       n/a      n/a     n/a     n/a       n/a    n/a         n/a
 =====  =======  ==================  =======  ======  ======  ========  =====  ==========  ======
 
 R01 counts logic cells of the synthesized netlist; R02 and R03 count placed
@@ -163,4 +164,5 @@ layout of ``d414f60``, whose spare groups move to emptier windows; it wrote
 1.3.3 from a clean clone beside the locked limits (``s20_release.rst``),
 with its timing and IR excerpts in ``s20_timing_ir.txt`` and its layout in
 ``s20_routed.png``, and S21 is CI on a clean clone of the same commit,
-beside S20.
+beside S20. S22 measured the readout's dump and block cycles on the RTL
+with the probe of ``tests/cases/probe`` (``s22_readout_probe.rst``).

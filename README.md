@@ -151,14 +151,12 @@ Open, none of which the sign-off command judges:
   the sign-off command's own builds of the testbench took about 24 minutes,
   in S21 its bench check ended after 9. The cause of the spread was not
   found.
-- The start cycle of a dump from an idle bus (`M + 8` or `M + 9`) was
-  taken from the design's behaviour, which the run measures. Read from the
-  RTL as for specification section 3.2 (the dump pending from `M + 3`, its
-  header and word written into the buffer at the ends of `M + 5` and
-  `M + 6`, the packet started at the first `clk_rd` rising edge after the
-  buffer pointer has crossed at a falling edge), it would be `M + 7` or
-  `M + 8`; the difference of one cycle, between the RTL reading and the
-  run's count of `M`, was not resolved.
+- A dump from an idle bus starts at the end of `M + 7` or `M + 8`, as the
+  RTL reads and the probe of run S22 measured; release 1.3.2's documents
+  said `M + 8` or `M + 9`. The `exact_cycles` run counts `M` from the pop
+  times and accepts `M + 8` or `M + 9` of its own count, which S22 found
+  two cycles early in one series and exact in the other, so the run does
+  not pin the start cycle. The testbench was not changed in this release.
 - The routed utilization (54.4% of 55%) stands close to its ceiling, and
   the densest placement window (76.2% of 77.5%) near its limit.
 - Power (42.4 mW) and IR drop are typical-corner figures with the kit's

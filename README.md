@@ -48,7 +48,8 @@ the work of release 1.2 at **42.4 mW** at the workload, 42.1% below release
 1.2's 73.2 mW. The ports, the register map (version 0x02) and the pin
 order and positions are those of release 1.3. CI (`.ci/run`) passed on a
 clean clone of `987a9b2` in 30.4 minutes (run S21), beside S20. The
-commits after `987a9b2` change only documents and run records.
+commits after `987a9b2` change only documents and run records and add the
+readout probe of `tests/cases/probe` (run S22), which changes no build.
 
 Releases 1.3.2 (commit `467a289`, run S18), 1.3.1 (`044dfe1`, S15 with
 S16), 1.3 (`e1f1a68`, S12), 1.2 (`f3bdd10`, S11) and 1.1 (`842a2c0`, S9)

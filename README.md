@@ -121,7 +121,8 @@ synthesis to a GDS with pads, seal ring and fill, every check of the
 sign-off command under the release bars with its planted faults, and every
 own check, all in S20. There is no pending list. The design review rows V36 to V48
 ([doc/design_review.rst](doc/design_review.rst)) each name their run; V41
-leaves one gate unproved and one unjudged, as below. The runs leading there
+leaves one gate unproved and one unjudged, and V38 a dump's start cycle
+that the bench does not pin, as below. The runs leading there
 are in [runs/runs.rst](runs/runs.rst).
 
 Open, none of which the sign-off command judges:

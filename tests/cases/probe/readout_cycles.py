@@ -6,13 +6,15 @@
 # the RTL, in a copy of the committed checkout (git archive HEAD) under
 # --work, runs +test=exact_cycles and
 # +test=workload at 8.333 ns, and prints, in clk cycles:
-#   - for each dump from an idle bus, the clk_rd edge that launches its
-#     header, counted from the end of its S0 cycle M;
+#   - for each dump from an idle bus, the clk_rd edge that the transmitter's
+#     clock gate passes and that launches its header, counted from the end of
+#     its S0 cycle M, and beside them the testbench's own count of the same
+#     dumps (its INFO lines);
 #   - for each block header written with no dump near, how many clk edges
 #     before the launch of the previous block's last word it entered the
 #     buffer, by the lane of that block;
 #   - the most clk edges from a dump's header entering the buffer (its
-#     DUMP_PENDING bit reads 0 from then) to the launch of the next header.
+#     DUMP_PENDING bit reads 0 from then) to the launch of that header.
 # It is a measurement for the documents and judges nothing.
 #
 #   python3 tests/cases/probe/readout_cycles.py --work build/probe
@@ -45,22 +47,45 @@ def edges(later, earlier):
     return round((later - earlier) / PERIOD_PS)
 
 
+def own_launches(found):
+    """Launch of each header that enters the packet buffer, by its index in found.
+
+    The buffer is sent in order, so the n-th header written (a dump's or a
+    block's) is launched by the n-th LAUNCH_HDR. A launch with no header
+    written before it, or a header left unlaunched, fails the pairing.
+    """
+    waiting, result = [], {}
+    for index, (kind, time, _) in enumerate(found):
+        if kind in ("CAPTURE_END", "BLKHDR_END"):
+            waiting.append(index)
+        elif kind == "LAUNCH_HDR":
+            if not waiting:
+                raise ValueError(f"header launched at {time} with none buffered")
+            result[waiting.pop(0)] = time
+    if waiting:
+        raise ValueError(f"{len(waiting)} buffered headers never launched")
+    return result
+
+
 def idle_dumps(found, channel):
-    """Header launch of each dump of a channel from an idle bus, after the end of M."""
+    """Header launch of each dump of a channel from an idle bus, after the end of M.
+
+    A dump finds the bus idle when no packet is launched from 200 edges
+    before M up to its own launch.
+    """
     lane, slot = divmod(channel, 4)
     result = Counter()
-    last_m, last_launch = None, None
+    launched = own_launches(found)
+    launches = [time for kind, time, _ in found if kind == "LAUNCH_HDR"]
+    last_m = None
     for index, (kind, time, rest) in enumerate(found):
-        if kind == "LAUNCH_HDR":
-            last_launch = time
-        elif kind == "M_END" and f"u_lane{lane}." in rest and rest.endswith(f"slot {slot}"):
+        if kind == "M_END" and f"u_lane{lane}." in rest and rest.endswith(f"slot {slot}"):
             last_m = time
         elif kind == "CAPTURE_END" and rest == f"ch {channel}" and last_m is not None:
-            if last_launch is not None and edges(last_m, last_launch) < 200:
+            launch = launched[index]
+            if any(last_m - 200 * PERIOD_PS <= other < launch for other in launches):
                 continue
-            launch = next((t for k, t, _ in found[index + 1:] if k == "LAUNCH_HDR"), None)
-            if launch is not None:
-                result[edges(launch, last_m)] += 1
+            result[edges(launch, last_m)] += 1
     return result
 
 
@@ -82,11 +107,10 @@ def block_headers(found):
 
 def capture_to_launch(found):
     result = Counter()
+    launched = own_launches(found)
     for index, (kind, time, _) in enumerate(found):
         if kind == "CAPTURE_END":
-            launch = next((t for k, t, _ in found[index + 1:] if k == "LAUNCH_HDR"), None)
-            if launch is not None:
-                result[edges(launch, time)] += 1
+            result[edges(launched[index], time)] += 1
     return result
 
 
@@ -126,18 +150,26 @@ def main():
             print(f"readout_cycles: run {test} did not pass, see {log}")
             return 1
         logs[test] = events(log)
-    idle = idle_dumps(logs["exact_cycles"], 6)
-    blocks = block_headers(logs["workload"])
-    captures = capture_to_launch(logs["workload"])
-    if not idle or not blocks or not captures:
+        if test == "exact_cycles":
+            bench_counts = [line.strip() for line in text.splitlines() if "dump header from an idle bus" in line]
+    try:
+        idle = idle_dumps(logs["exact_cycles"], 6)
+        blocks = block_headers(logs["workload"])
+        captures = capture_to_launch(logs["workload"])
+    except ValueError as error:
+        print(f"readout_cycles: {error}")
+        return 1
+    if not idle or not blocks or not captures or not bench_counts:
         print("readout_cycles: a measurement found no event")
         return 1
     for offset, count in sorted(idle.items()):
         print(f"idle-bus dump of channel 6: header launched by the edge that ends cycle M + {offset}, {count} dumps")
+    for line in bench_counts:
+        print(f"testbench: {line}")
     for (lane, offset), count in sorted(blocks.items()):
         print(f"block of lane {lane}: next header into the buffer at the edge {offset} before its last word's launch "
               f"(cycle L - {offset + 1}), {count} blocks")
-    print(f"dump header into the buffer to the next header launch: at most {max(captures)} clk edges "
+    print(f"dump header into the buffer to its launch: at most {max(captures)} clk edges "
           f"({sum(captures.values())} dumps)")
     return 0
 

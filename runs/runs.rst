@@ -63,6 +63,7 @@ S20C   d414f60  figures recorded    +0.900   0.000   +0.084  0         n/a    1.
 S20    987a9b2  whole sign-off      +0.900   0.000   +0.084  0         0      1.136       52,155
 S21    987a9b2  CI                  n/a      n/a     n/a     n/a       n/a    n/a         n/a
 S22    f5590dd  readout probe       n/a      n/a     n/a     n/a       n/a    n/a         n/a
+S23    1bb0019  readout probe       n/a      n/a     n/a     n/a       n/a    n/a         n/a
 =====  =======  ==================  =======  ======  ======  ========  =====  ==========  ======
 
 R01 counts logic cells of the synthesized netlist; R02 and R03 count placed
@@ -165,4 +166,7 @@ layout of ``d414f60``, whose spare groups move to emptier windows; it wrote
 with its timing and IR excerpts in ``s20_timing_ir.txt`` and its layout in
 ``s20_routed.png``, and S21 is CI on a clean clone of the same commit,
 beside S20. S22 measured the readout's dump and block cycles on the RTL
-with the probe of ``tests/cases/probe`` (``s22_readout_probe.rst``).
+with the probe of ``tests/cases/probe`` (``s22_readout_probe.rst``); its
+idle-bus launch readings were wrong in one ``clk_rd`` phase, and S23
+repeated it with the launch taken at the transmitter's gated clock
+(``s23_readout_probe.rst``).

@@ -46,3 +46,23 @@ What this gives the documents:
 Not measured: the 9.8 us worst wait with all 16 channels dumping just after
 a block header entered the buffer, which no run makes; it is derived in
 specification section 3.2 from the cycles above.
+
+Correction (run S23)
+--------------------
+
+The launch readings of S22 from an idle bus are wrong in one ``clk_rd``
+phase, and the first conclusion above does not hold. The probe printed a
+launch at the first ``clk_rd`` rising edge at which the transmitter's
+``start`` was high. While the bus is idle the transmitter's clock gate is
+shut; its enable, registered on ``clk_rd``, rises at the first rising edge
+at which the buffer holds an entry, and the gate passes edges only from the
+next one. Where the dump's header and word cross to the ``clk_rd`` side at
+one falling edge, ``start`` is high one ``clk_rd`` period before the gate
+passes an edge, so the probe read ``M + 7`` for a launch at ``M + 9``. The
+script also read the next launch after a dump's header entered the buffer
+as that dump's own, which is wrong where another header was buffered ahead
+of it, as the first S23 log showed for dumps of channel 6 behind another
+channel's dump; whether S22's 22 dumps included such dumps was not
+checked, since its log was not kept. S23 repeated the
+measurement with both faults corrected: ``M + 8`` or ``M + 9``, as release
+1.3.2 stated, and the testbench's count of ``M`` exact in both series.

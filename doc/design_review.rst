@@ -733,18 +733,22 @@ Where the case does not arise in the RTL, the fix is to the text.
      - medium
      - No change of the RTL. The interface did not give the start cycle of
        a dump. doc/interface.rst and section 3.2 now state it: the
-       ``clk_rd`` edge that ends cycle ``M + 7``, or ``M + 8``, with ``M``
-       the channel's S0 cycle with the wrapping sample, as the probe of
-       run S22 measured on the RTL.
+       ``clk_rd`` edge that ends cycle ``M + 8``, or ``M + 9``, with ``M``
+       the channel's S0 cycle with the wrapping sample, the transmitter's
+       clock gate passing rising edges from one ``clk_rd`` period after the
+       first rising edge at which the buffer holds an entry. The probe of
+       run S23 measured it on the RTL.
      - ``+test=exact_cycles`` goes on with a frame header after 2,400
        ``clk`` cycles of idle (20 us at 8.333 ns), at ``P + 28`` or
        ``P + 29`` in every slot phase and both ``clk_rd`` phases, and a dump
        from an idle bus at ``M + 8`` or ``M + 9`` of its own count of ``M``
        after a short and a 2,400-cycle idle. The fault
        ``idle_start_late`` fails it, and so does the transmitter gate held
-       open (``make gate-open``). Its count of ``M`` was two cycles early in
-       one series of S22, so the dump's start cycle is not pinned (open).
-     - S18 bench, S22 probe
+       open (``make gate-open``). Only one of ``M + 8`` and ``M + 9`` ends
+       with a ``clk_rd`` rising edge in each ``clk_rd`` phase, and S23
+       found its count of ``M`` exact in both of its series (``M + 9`` and
+       ``M + 8``), so the check pins the start cycle.
+     - S18 bench, S23 probe
    * - V39
      - The source of a NOW read was not stated. Taken from the S0 operand
        registers it would return a shadow while a load is pending with

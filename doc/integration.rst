@@ -65,12 +65,17 @@ cycles, so it is as fast as a 30 Msps ADC and has no spare rate. At
 30 Msps the board should derive ``clk`` and ``adc_clk`` from one reference,
 for example a 10 MHz reference multiplied by 12 for ``clk`` and by 3 for the
 ADC. ``adc_clk`` is then exactly ``clk/4``. The FIFO level stays constant and
-absorbs up to five sample periods (167 ns) of phase wander between the two
-clocks without a drop. The write side stores while its copy of the read
-pointer, two ``adc_clk`` edges late, shows at most seven words, so at a steady
-level about three of the eight words already look used (the word waiting
-for its pop and the two pops still crossing back), and 8 - 3 = 5 sample
-periods (5 x 33.3 ns = 167 ns) remain. The ``+test=workload`` run plays samples at exactly
+absorbs at least four and a half sample periods (150 ns) of phase wander
+between the two clocks without a drop, and up to five and a half at the
+most favourable phase between them. A word is popped half a sample period
+to one and a half after its write: two ``clk`` edges in the write-pointer
+synchronizer, then the next slot-3 cycle. The write side sees the pop at
+the second ``adc_clk`` edge after the first one that follows it. A sample
+is dropped when the word written eight sample periods before it is not yet
+seen popped, which happens once the pop lags its write by more than six
+sample periods. So 6 - 1.5 = 4.5 sample periods (150 ns) of wander are
+absorbed at any phase, and up to 6 - 0.5 = 5.5 (183 ns) at the most
+favourable one. The ``+test=workload`` run plays samples at exactly
 four ``clk`` periods and counts no drop. It measured a sustained rate of
 30.001 Msps in S20.
 
@@ -810,12 +815,6 @@ Mutants 1, 98, 102 and 11               proved          Each is proved equivalen
 ``u_cg_command``                        no proof        Its job needs the ring stage and did not
                                                         converge; the bench runs judge it.
 ``u_cg_frame_count`` held open          not judged      It shows only after 65,536 frames.
-Start cycle of a dump from an idle bus  not pinned by   ``M + 7`` or ``M + 8``, as the probe of run
-                                        the bench       S22 measured. ``exact_cycles`` counts ``M`` from
-                                                        the pop times and accepts ``M + 8`` or
-                                                        ``M + 9`` of its own count, which S22 found
-                                                        two cycles early in one series and exact in
-                                                        the other, so it does not pin the cycle.
 Routing margin                          close to the    The routed utilization is 54.4% against 55%,
                                         ceiling         and the densest placement window 76.2%
                                                         against 77.5%.

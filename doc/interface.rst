@@ -84,11 +84,13 @@ specification, section 3.2. The rules that the board sees are these:
 - A frame is 16 blocks, channels 0 to 15 in order. Dumps go out between
   blocks, lowest channel first, and never inside a block.
 - A dump that finds the bus idle is launched by the ``clk_rd`` rising edge
-  that ends cycle ``M + 7``, or ``M + 8`` where ``clk_rd`` does not rise at
-  the end of ``M + 7``: it is pending from ``M + 3``, its header and word
-  enter the packet buffer at the ends of ``M + 5`` and ``M + 6``, and the
-  packet starts at the first ``clk_rd`` rising edge after the buffer pointer
-  has crossed at a falling edge. ``M`` is the channel's S0 cycle with the sample at
+  that ends cycle ``M + 8``, or ``M + 9`` where ``clk_rd`` does not rise at
+  the end of ``M + 8``: it is pending from ``M + 3``, and its header and
+  word enter the packet buffer at the ends of ``M + 5`` and ``M + 6``. The
+  transmitter's clock gate, shut while the bus is idle, passes rising edges
+  from one ``clk_rd`` period after the first rising edge at which the buffer
+  holds an entry, and the packet starts at the first edge that it passes.
+  ``M`` is the channel's S0 cycle with the sample at
   which its prompt chip wraps (specification section 2.4), which is the
   cycle in which that sample is popped from the FIFO, plus 2, plus the
   channel's slot. The time since the last packet does not change it.
@@ -385,7 +387,10 @@ a channel's sample is the cycle in which the sample is in S0 for that channel.
        edge ``L`` that launches the block's last word (26 for a block from
        lane 0 or 2, channels 0 to 3 and 8 to 11) is sent right after that
        block, before the next. A later one is sent after the next block,
-       whose header is then already buffered. The block's last SRAM word is
+       whose header is then already buffered, unless a dump was already
+       pending in that cycle. The header then waits until no dump is
+       pending, and the pending dumps go first, lowest channel first. The
+       block's last SRAM word is
        requested in cycle ``L - 32``, as the entry ahead of the last four
        leaves the buffer, and is buffered 6 cycles later (7 from lane 0 or
        2). The sequencer is back in IDLE in ``L - 24`` (``L - 23``), after

@@ -58,8 +58,9 @@ whose window ends least full; the densest window then holds 76.2%.
 The documents were compared with the RTL at the ports, and the following
 statements were corrected, each derived from the RTL where it gives a
 figure: the wait of a prompt dump behind histogram blocks (at most 9.8 us,
-not one block), the phase wander that the FIFO absorbs (five sample
-periods, not seven), the updates of bins 32 to 39, the ``clk`` side of a
+not one block), the phase wander that the FIFO absorbs (at least four and
+a half sample periods, 150 ns, and up to five and a half at the most
+favourable phase, not seven), the updates of bins 32 to 39, the ``clk`` side of a
 ring command (14 cycles, so a ``clk`` of 70 MHz or more), the reset tables,
 and unstated cycles: when ``RUN``, ``INT_LEN`` and ``DUMP_EN`` writes
 still count, when READOUT ends and ``FRAME_COUNT`` counts, how long before
@@ -264,12 +265,6 @@ The items below stay open. The sign-off command judges none of them.
   for release 1.3.2 (S19) and 21.0 minutes for release 1.3.1. In S19 the
   sign-off command's own builds of the testbench took about 24 minutes; in
   S21 its bench check ended after 9. The cause of the spread was not found.
-- A dump from an idle bus starts at the end of ``M + 7`` or ``M + 8``, as
-  the RTL reads and the probe of run S22 measured (release 1.3.2 said
-  ``M + 8`` or ``M + 9``). The ``exact_cycles`` run counts ``M`` from the
-  pop times and accepts ``M + 8`` or ``M + 9`` of its own count, which S22
-  found two cycles early in one series and exact in the other, so it does
-  not pin the start cycle.
 - The routed utilization (54.4% of 55%) and the densest placement window
   (76.2% of 77.5%) stand close to their ceilings.
 - Power (42.4 mW at the workload) and the static IR drop are typical-corner

@@ -471,15 +471,18 @@ dumps go out between histogram blocks, lowest channel first, so a dump waits
 at most 9.8 us: the rest of the block being sent, the next block where the
 dump comes in the last 27 cycles of a block, and the dumps of lower channels
 ahead of it. The sequencer writes the next block's header into the packet
-buffer as soon as one of its four entries is free, while the block's last 12
-words are still to be sent, and a dump that becomes pending after that
-cycle follows the next block (doc/interface.rst, section 6). The longest
-wait is channel 15's when all 16 channels dump at one sample just after
-that cycle: 23 cycles to the block's last word, 4 to the next header, 960 to
-that block's last word, 4 to the first dump header and 15 dumps of 12 cycles
-ahead of channel 15's, 23 + 4 + 960 + 4 + 180 = 1,171 cycles (9.76 us at
+buffer as soon as one of its four entries is free and no dump is pending,
+while the block's last 12 words are still to be sent, and a dump that
+becomes pending after that cycle follows the next block (doc/interface.rst,
+section 6). The longest wait is channel 15's when it dumps alone in cycle
+``L - 26`` of a block of lane 1 or 3, ``L`` being the ``clk_rd`` edge that
+launches the block's last word, so that it becomes pending just after the
+next header was written, and the 15 lower channels dump during the next
+block: 26 cycles to the block's last word, 4 to the next header, 960 to that
+block's last word, 4 to the first dump header and 15 dumps of 12 cycles
+ahead of channel 15's, 26 + 4 + 960 + 4 + 180 = 1,174 cycles (9.78 us at
 120 MHz). A dump from an idle bus is launched by the
-``clk_rd`` rising edge that ends cycle ``M + 7``, or ``M + 8``, where ``M`` is
+``clk_rd`` rising edge that ends cycle ``M + 8``, or ``M + 9``, where ``M`` is
 the channel's S0 cycle with the sample at which it wraps (doc/interface.rst). A new dump of a channel whose previous dump is
 still pending overwrites it and sets the flag.
 

@@ -49,7 +49,8 @@ the work of release 1.2 at **42.4 mW** at the workload, 42.1% below release
 order and positions are those of release 1.3. CI (`.ci/run`) passed on a
 clean clone of `987a9b2` in 30.4 minutes (run S21), beside S20. The
 commits after `987a9b2` change only documents and run records and add the
-readout probe of `tests/cases/probe` (run S22), which changes no build.
+readout probe of `tests/cases/probe` (runs S22 and S23), which changes no
+build.
 
 Releases 1.3.2 (commit `467a289`, run S18), 1.3.1 (`044dfe1`, S15 with
 S16), 1.3 (`e1f1a68`, S12), 1.2 (`f3bdd10`, S11) and 1.1 (`842a2c0`, S9)
@@ -121,8 +122,7 @@ synthesis to a GDS with pads, seal ring and fill, every check of the
 sign-off command under the release bars with its planted faults, and every
 own check, all in S20. There is no pending list. The design review rows V36 to V48
 ([doc/design_review.rst](doc/design_review.rst)) each name their run; V41
-leaves one gate unproved and one unjudged, and V38 a dump's start cycle
-that the bench does not pin, as below. The runs leading there
+leaves one gate unproved and one unjudged, as below. The runs leading there
 are in [runs/runs.rst](runs/runs.rst).
 
 Open, none of which the sign-off command judges:
@@ -153,12 +153,6 @@ Open, none of which the sign-off command judges:
   the sign-off command's own builds of the testbench took about 24 minutes,
   in S21 its bench check ended after 9. The cause of the spread was not
   found.
-- A dump from an idle bus starts at the end of `M + 7` or `M + 8`, as the
-  RTL reads and the probe of run S22 measured; release 1.3.2's documents
-  said `M + 8` or `M + 9`. The `exact_cycles` run counts `M` from the pop
-  times and accepts `M + 8` or `M + 9` of its own count, which S22 found
-  two cycles early in one series and exact in the other, so the run does
-  not pin the start cycle. The testbench was not changed in this release.
 - The routed utilization (54.4% of 55%) stands close to its ceiling, and
   the densest placement window (76.2% of 77.5%) near its limit.
 - Power (42.4 mW) and IR drop are typical-corner figures with the kit's

@@ -178,6 +178,73 @@ add_pdn_connect -grid pad_feeds -layers {TopMetal1 TopMetal2}
 pdngen
 
 # ---------------------------------------------------------------------------
+# Vias between a pad's own pin shapes
+# ---------------------------------------------------------------------------
+# A supply pad draws its pin on TopMetal1 and TopMetal2 and joins the two
+# layers with TopVia2 arrays of its own. Where pdngen sees both layers of
+# the net overlap inside the pad, it adds a via array of its own pitch,
+# whose cuts merge with and crowd the pad's cuts (TopVia2 width and space,
+# TV2.a and TV2.b). A via whose box lies under the pad's pin shapes of its
+# net on both layers joins nothing that the pin does not already join:
+# any grid wire on either layer there overlaps the pin itself. Such vias
+# are removed.
+proc via_of {box} {
+  set via [$box getTechVia]
+  if {$via eq "NULL"} { set via [$box getBlockVia] }
+  return $via
+}
+
+proc via_layers {box} {
+  set via [via_of $box]
+  return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+
+proc covered_by_pin {box net inst layer_name} {
+  # One shape of the instance's pin on the net, on the layer, covers the box
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne $net} continue
+    foreach pair [$iterm getGeometries] {
+      lassign $pair layer rect
+      if {[$layer getName] ne $layer_name} continue
+      if {[$rect xMin] <= [$box xMin] && [$box xMax] <= [$rect xMax]
+          && [$rect yMin] <= [$box yMin] && [$box yMax] <= [$rect yMax]} { return 1 }
+    }
+  }
+  return 0
+}
+
+set supply_pads {}
+foreach inst [$block getInsts] {
+  if {[string match "PAD*" [[$inst getMaster] getType]]} { lappend supply_pads $inst }
+}
+set removed 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set doomed {}
+  foreach wire [$net getSWires] {
+    foreach shape [$wire getWires] {
+      if {![$shape isVia] || [via_layers $shape] ne {TopMetal1 TopMetal2}} continue
+      foreach inst $supply_pads {
+        set pad [$inst getBBox]
+        if {[$shape xMax] <= [$pad xMin] || [$pad xMax] <= [$shape xMin]
+            || [$shape yMax] <= [$pad yMin] || [$pad yMax] <= [$shape yMin]} continue
+        if {[covered_by_pin $shape $net $inst TopMetal1] && [covered_by_pin $shape $net $inst TopMetal2]} {
+          lappend doomed [list $shape [$inst getName]]
+        }
+        break
+      }
+    }
+  }
+  foreach pair $doomed {
+    lassign $pair shape inst_name
+    puts "pdn: $net_name via [[via_of $shape] getName] at ([um [$shape xMin]] [um [$shape yMin]]) lies under both pin layers of $inst_name, removed"
+    odb::dbSBox_destroy $shape
+    incr removed
+  }
+}
+puts "pdn: $removed vias under a pad's own joined pin shapes removed"
+
+# ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
 check_supply_pins pdn

@@ -24,6 +24,31 @@ check-layout-test: $(ROUTED_DB)
 	python3 tests/cases/bad_layout.py $(ROUTED_DEF) $(dir $(ROUTED_DB))tests/layout $(SPARES_USED)
 
 # ---------------------------------------------------------------------------
+# Pad-ring DRC
+# ---------------------------------------------------------------------------
+# The kit's DRC decks, main and maximal rule sets, on each side of the pad
+# ring cut out of the final GDS (checks/ring_drc/run.py). RING_DRC_JOBS sides
+# run side by side, each deck run with RING_DRC_MP processes; a side takes
+# up to 8 GB, and eight runs at once ran out of memory.
+RING_DRC_GDS   ?= $(FLOW)/11_final.gds
+RING_DRC_DEF   ?= $(FLOW)/10_route.def
+RING_DRC_BUILD ?= $(dir $(RING_DRC_GDS))ring_drc
+RING_DRC_MP    ?= 2
+RING_DRC_JOBS  ?= 2
+
+.PHONY: ring-drc ring-drc-test
+
+ring-drc: $(RING_DRC_GDS)
+	@mkdir -p $(RING_DRC_BUILD)
+	@python3 checks/ring_drc/run.py --gds $(RING_DRC_GDS) --def $(RING_DRC_DEF) --out $(RING_DRC_BUILD)/sides \
+	  --mp $(RING_DRC_MP) --jobs $(RING_DRC_JOBS) | tee $(RING_DRC_BUILD)/ring_drc.txt; exit $${PIPESTATUS[0]}
+
+# A copy with a via array laid across a supply pad's own TopVia2 cuts must
+# fail on TV2.a and TV2.b
+ring-drc-test: $(RING_DRC_GDS)
+	python3 tests/cases/bad_ring_drc.py $(RING_DRC_GDS) $(RING_DRC_DEF) $(RING_DRC_BUILD)/test
+
+# ---------------------------------------------------------------------------
 # Clock gates held shut
 # ---------------------------------------------------------------------------
 GATE_SHUT_BUILD := build/gate_shut$(GRADE)

@@ -117,6 +117,8 @@ signoff-grades: route
 signoff-command: gds
 	@status=0; \
 	  $(SIGNOFF) --release || status=1; \
+	  $(MAKE) -j 1 ring-drc || status=1; \
+	  $(MAKE) -j 1 ring-drc-test || status=1; \
 	  $(MAKE) -j 1 gate-enable || status=1; \
 	  $(MAKE) -j 1 gate-enable-test || status=1; \
 	  exit $$status

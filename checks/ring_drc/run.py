@@ -1,0 +1,236 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# run.py : the kit's DRC decks, main and maximal rule sets, on the pad ring
+# ---------------------------------------------------------------------------
+# The sign-off command's DRC of this die leaves the kit's maximal rule set
+# out, and it judges the kit's pads as black boxes, so it does not see how
+# the layout's own shapes meet the shapes inside a pad. This check cuts each
+# side of the pad ring out of the final GDS, with the seal ring, the corner
+# cells, the core ring and the feeds, and runs the kit's run_drc.py on it
+# with both rule sets (density left out: it is a rule of the whole die).
+#
+# A cut keeps whole every shape and instance that touches its keep box, the
+# checked band widened by a halo towards the core, so no shape is cut into
+# slivers. What lies beyond the keep box is missing, and rules that look for
+# a neighbour can mark shapes at the keep box's inner edge; those markers lie
+# in the halo and are counted apart as edge markers. Every marker whose box
+# touches the checked band fails the check.
+import argparse
+import concurrent.futures
+import os
+import re
+import subprocess
+import sys
+import time
+
+import klayout.db as db
+import klayout.rdb as rdb
+
+DECK = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
+                    "ihp-sg13g2", "libs.tech", "klayout", "tech", "drc", "run_drc.py")
+# Every table of the main rule set writes this line, and the maximal rule
+# set its own; a run that lacks one of them did not finish
+MAIN_DONE = re.compile(r"KLayout DRC run for tables '([a-z0-9_]+)' completed")
+MAXIMAL_DONE = re.compile(r"KLayout DRC run for maximum ruleSet completed")
+PAD_CELLS = re.compile(r"^sg13g2_(IOPad|Filler\d|Corner)")
+
+
+def fail(message):
+    print(f"ring-drc: FAIL: {message}")
+    sys.exit(1)
+
+
+def ring_edges(def_path):
+    """Die box and the inner edge of the core ring on each side, in um"""
+    units, die, rings = None, None, []
+    with open(def_path) as handle:
+        for line in handle:
+            if units is None and line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif die is None and line.startswith("DIEAREA"):
+                numbers = [float(value) for value in re.findall(r"-?\d+", line)]
+                die = numbers[:4]
+            elif "SHAPE RING" in line and line.count("(") == 2:
+                # a wire of the ring; a via on it has one point
+                match = re.search(r"(\S+) (\d+) \+ SHAPE RING \( (\d+) (\d+) \) \( (\S+) (\S+) \)", line)
+                if not match:
+                    fail(f"unparsed ring line: {line.strip()}")
+                width = float(match.group(2))
+                x0, y0 = float(match.group(3)), float(match.group(4))
+                x1 = x0 if match.group(5) == "*" else float(match.group(5))
+                y1 = y0 if match.group(6) == "*" else float(match.group(6))
+                half = width / 2
+                rings.append((min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half))
+    if units is None or die is None:
+        fail(f"{def_path} has no UNITS or DIEAREA line")
+    if not rings:
+        fail(f"{def_path} has no core ring wire")
+    die = [value / units for value in die]
+    rings = [[value / units for value in ring] for ring in rings]
+    width, height = die[2] - die[0], die[3] - die[1]
+    # A ring wire runs along a side: the longer ones of each side bound it
+    west = max(ring[2] for ring in rings if ring[2] < die[0] + width / 4 and ring[3] - ring[1] > height / 2)
+    east = min(ring[0] for ring in rings if ring[0] > die[2] - width / 4 and ring[3] - ring[1] > height / 2)
+    south = max(ring[3] for ring in rings if ring[3] < die[1] + height / 4 and ring[2] - ring[0] > width / 2)
+    north = min(ring[1] for ring in rings if ring[1] > die[3] - height / 4 and ring[2] - ring[0] > width / 2)
+    return die, {"west": west, "east": east, "south": south, "north": north}
+
+
+def bands(die, edges, margin):
+    """Checked band of each side, from the die edge to the ring's inner edge
+    and the margin beyond it"""
+    x0, y0, x1, y1 = die
+    return {
+        "west":  (x0, y0, edges["west"] + margin, y1),
+        "east":  (edges["east"] - margin, y0, x1, y1),
+        "south": (x0, y0, x1, edges["south"] + margin),
+        "north": (x0, edges["north"] - margin, x1, y1),
+    }
+
+
+def grow(box, die, halo):
+    """The box widened by the halo, inside the die"""
+    return (max(die[0], box[0] - halo), max(die[1], box[1] - halo),
+            min(die[2], box[2] + halo), min(die[3], box[3] + halo))
+
+
+def cut(gds, keep, out_path):
+    """Write the top cell with only the shapes and instances that touch the
+    keep box, each kept whole; returns what was kept"""
+    layout = db.Layout()
+    layout.read(gds)
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        fail(f"{gds} has {len(tops)} top cells")
+    top = tops[0]
+    box = db.DBox(*keep).to_itype(layout.dbu)
+    doomed = [inst for inst in top.each_inst() if not inst.bbox().overlaps(box)]
+    kept_insts = top.child_instances() - len(doomed)
+    for inst in doomed:
+        inst.delete()
+    kept_shapes = 0
+    for layer in layout.layer_indexes():
+        shapes = top.shapes(layer)
+        if shapes.is_empty():
+            continue
+        kept = db.Shapes()
+        for shape in shapes.each_overlapping(box):
+            kept.insert(shape)
+        shapes.clear()
+        shapes.insert(kept)
+        kept_shapes += kept.size()
+    pad_cells = sorted({inst.cell.name for inst in top.each_inst() if PAD_CELLS.match(inst.cell.name)})
+    options = db.SaveLayoutOptions()
+    options.select_cell(top.cell_index())
+    layout.write(out_path, options)
+    return top.name, kept_insts, kept_shapes, pad_cells
+
+
+def marker_boxes(value):
+    for kind in ("box", "polygon", "edge_pair", "edge", "path"):
+        if getattr(value, "is_" + kind)():
+            return getattr(value, kind)().bbox()
+    return None
+
+
+def run_side(name, gds, checked, keep, out_dir, mp):
+    start = time.time()
+    os.makedirs(out_dir, exist_ok=True)
+    cut_path = os.path.join(out_dir, f"{name}.gds")
+    top, insts, shapes, pad_cells = cut(gds, keep, cut_path)
+    run_dir = os.path.join(out_dir, "run")
+    log_path = os.path.join(out_dir, "drc.log")
+    command = [os.environ.get("PYTHON_EXE", sys.executable), DECK, f"--path={cut_path}", f"--topcell={top}",
+               f"--run_dir={run_dir}", f"--mp={mp}", "--no_density", "--run_mode=flat"]
+    with open(log_path, "w") as log:
+        status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
+    text = open(log_path, errors="replace").read()
+    result = {"name": name, "checked": checked, "keep": keep, "insts": insts, "shapes": shapes,
+              "pad_cells": pad_cells, "status": status, "log": log_path, "errors": []}
+    tables = set(MAIN_DONE.findall(text))
+    if not tables:
+        result["errors"].append("the main rule set finished no table")
+    if not MAXIMAL_DONE.search(text):
+        result["errors"].append("the maximal rule set did not finish")
+    report = os.path.join(run_dir, f"{name}_{top}_full.lyrdb")
+    if not os.path.exists(report):
+        result["errors"].append(f"no merged report {report}")
+        return result
+    if status not in (0, 1):
+        result["errors"].append(f"run_drc.py exited {status}")
+    database = rdb.ReportDatabase("")
+    database.load(report)
+    band = db.DBox(*checked)
+    inside, edge = {}, {}
+    for item in database.each_item():
+        rule = database.category_by_id(item.category_id()).name()
+        for value in item.each_value():
+            box = marker_boxes(value)
+            if box is None:
+                result["errors"].append(f"marker of {rule} with no shape")
+                continue
+            target = inside if box.overlaps(band) or band.contains(box.center()) else edge
+            target.setdefault(rule, []).append(box.center())
+    result.update(tables=len(tables), inside=inside, edge=edge, minutes=(time.time() - start) / 60)
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--margin", type=float, default=10.0, help="um checked beyond the core ring's inner edge")
+    parser.add_argument("--halo", type=float, default=20.0, help="um kept beyond the checked band")
+    parser.add_argument("--mp", type=int, default=2, help="processes of each deck run")
+    parser.add_argument("--jobs", type=int, default=2, help="sides checked at once (a side's run takes up to 8 GB)")
+    parser.add_argument("--window", help="x0,y0,x1,y1 in um: check this box alone")
+    args = parser.parse_args()
+    for path in (args.gds, args.def_path, DECK):
+        if not os.path.exists(path):
+            fail(f"missing {path}")
+
+    die, edges = ring_edges(args.def_path)
+    if args.window:
+        window = tuple(float(value) for value in args.window.split(","))
+        if len(window) != 4:
+            fail(f"--window needs four numbers, got {args.window}")
+        sides = {"window": window}
+    else:
+        sides = bands(die, edges, args.margin)
+    print(f"ring-drc: die {die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um, core ring inner edges "
+          + ", ".join(f"{side} {value:.2f}" for side, value in edges.items()))
+    os.makedirs(args.out, exist_ok=True)
+    with concurrent.futures.ProcessPoolExecutor(max_workers=max(1, min(args.jobs, len(sides)))) as pool:
+        futures = {side: pool.submit(run_side, side, args.gds, box, grow(box, die, args.halo),
+                                     os.path.join(args.out, side), args.mp) for side, box in sides.items()}
+        results = [futures[side].result() for side in sides]
+
+    failed = False
+    for result in results:
+        checked = ", ".join(f"{value:.2f}" for value in result["checked"])
+        print(f"ring-drc: {result['name']}: checked ({checked}) um, {result['insts']} instances and "
+              f"{result['shapes']} top-level shapes kept, pad-ring cells {' '.join(result['pad_cells']) or 'none'}")
+        for error in result["errors"]:
+            print(f"ring-drc: {result['name']}: cannot judge: {error} (log {result['log']})")
+            failed = True
+        if "inside" not in result:
+            continue
+        print(f"ring-drc: {result['name']}: the main rule set ({result['tables']} table runs) and the maximal rule set ran "
+              f"in {result['minutes']:.1f} min")
+        for rule, places in sorted(result["inside"].items()):
+            shown = "; ".join(f"({point.x:.3f}, {point.y:.3f})" for point in places[:5])
+            print(f"ring-drc: {result['name']}: rule/{rule}: {len(places)} markers, at {shown}")
+            failed = True
+        if not result["inside"]:
+            print(f"ring-drc: {result['name']}: no marker in the checked band")
+        edge_total = sum(len(places) for places in result["edge"].values())
+        if edge_total:
+            rules = ", ".join(f"{rule} {len(places)}" for rule, places in sorted(result["edge"].items()))
+            print(f"ring-drc: {result['name']}: {edge_total} edge markers in the halo, not judged: {rules}")
+    print(f"ring-drc: {'FAIL' if failed else 'PASS'}")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()

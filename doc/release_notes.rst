@@ -244,6 +244,15 @@ Host sequences, integration    ``doc/interface.rst``, ``doc/integration.rst``
 
 The items below stay open. The sign-off command judges none of them.
 
+- The GDS of this release breaks the kit's TopVia2 rules ``TV2.a`` (cut
+  width) and ``TV2.b`` (cut space) in all 12 supply pads, where the power
+  grid laid via arrays of its own pitch across each pad's own TopVia2 cuts
+  (run S24A, ``runs/s24_ring_drc.rst``). The sign-off command takes the
+  pads as black boxes and leaves the kit's maximal rule set out on this
+  die, so its DRC showed no marker. Commit ``79d3a13`` leaves those 18
+  vias out and commit ``4c9e039`` adds the pad-ring DRC that found them;
+  no release carries that layout yet.
+
 - Mutant 31 is caught only by the saturation run beside the bench, and
   mutants 5 and 105, which hold ``lane_clk_en`` at 1 and answer a NOW read
   a few cycles sooner inside the chip, have no proof, so the sign-off

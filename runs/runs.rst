@@ -64,6 +64,7 @@ S20    987a9b2  whole sign-off      +0.900   0.000   +0.084  0         0      1.
 S21    987a9b2  CI                  n/a      n/a     n/a     n/a       n/a    n/a         n/a
 S22    f5590dd  readout probe       n/a      n/a     n/a     n/a       n/a    n/a         n/a
 S23    1bb0019  readout probe       n/a      n/a     n/a     n/a       n/a    n/a         n/a
+S24    79d3a13  pad-ring DRC        n/a      n/a     n/a     n/a       n/a    n/a         n/a
 =====  =======  ==================  =======  ======  ======  ========  =====  ==========  ======
 
 R01 counts logic cells of the synthesized netlist; R02 and R03 count placed
@@ -170,3 +171,9 @@ with the probe of ``tests/cases/probe`` (``s22_readout_probe.rst``); its
 idle-bus launch readings were wrong in one ``clk_rd`` phase, and S23
 repeated it with the launch taken at the transmitter's gated clock
 (``s23_readout_probe.rst``).
+S24 ran the kit's main and maximal DRC rule sets on the four sides of the
+pad ring (``checks/ring_drc``): on the layout of release 1.3.3 it found
+TopVia2 width and space faults (``TV2.a``, ``TV2.b``) in the 12 supply pads,
+and on the layout of ``79d3a13``, which leaves out the grid's vias there,
+none; it also ran the sign-off command's ``drc`` and ``lvs`` groups on that
+layout (``s24_ring_drc.rst``).

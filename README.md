@@ -48,9 +48,26 @@ the work of release 1.2 at **42.4 mW** at the workload, 42.1% below release
 1.2's 73.2 mW. The ports, the register map (version 0x02) and the pin
 order and positions are those of release 1.3. CI (`.ci/run`) passed on a
 clean clone of `987a9b2` in 30.4 minutes (run S21), beside S20. The
-commits after `987a9b2` change only documents and run records and add the
-readout probe of `tests/cases/probe` (runs S22 and S23), which changes no
-build.
+commits after `987a9b2` up to `0b94bcb` change only documents and run
+records and add the readout probe of `tests/cases/probe` (runs S22 and
+S23), which changes no build.
+
+**Release 1.3.3's GDS breaks the kit's TopVia2 rules in all 12 supply
+pads** (`TV2.a` width and `TV2.b` space, run S24A,
+[runs/s24_ring_drc.rst](runs/s24_ring_drc.rst)), which the sign-off
+command, taking the pads as black boxes and leaving the maximal rule set
+out on this die, did not show. The power grid had laid via arrays of its
+own pitch across each supply pad's own TopVia2 cuts. Commit `79d3a13`
+leaves those 18 vias out (routed DEF sha256 `0f19af091d61`, components and
+signal nets unchanged), and commit `4c9e039` adds the pad-ring DRC
+(`make ring-drc`), which runs the kit's main and maximal rule sets on each
+side of the pad ring and which `make signoff` now runs. On the layout of
+`79d3a13` the east, south and north sides showed no marker (S24B); the west side's
+run alone (S24C) had not finished when this was written, so that side is
+not judged on it. The sign-off command's `lvs` group passed on that layout
+(23 of 23 items, S24E); its `drc` group had not finished when this was
+written. No whole `make signoff` has run on that layout, so it is not
+signed off; the figures below are release 1.3.3's, from S20.
 
 Releases 1.3.2 (commit `467a289`, run S18), 1.3.1 (`044dfe1`, S15 with
 S16), 1.3 (`e1f1a68`, S12), 1.2 (`f3bdd10`, S11) and 1.1 (`842a2c0`, S9)
@@ -98,7 +115,7 @@ in [runs/s11_release.rst](runs/s11_release.rst).
 | Spare cells | about 2%, a group within 200 um of every flop, inputs tied | 2.16% in 77 groups with two a21oi each, each moved to the emptiest density window its flops allow, farthest flop 181.2 um, every input tied | S20 check-layout |
 | Antennas | none | none | S20 antenna |
 | Metal density | 35 to 60% global, 25 to 75% in 800 um windows | every layer and window within the rules | S20 drc |
-| DRC with pads, seal ring and fill | clean | 0 markers, density within rules on every layer | S20 drc |
+| DRC with pads, seal ring and fill | clean | 0 markers from the sign-off command (main rule set, pads as black boxes), density within rules on every layer; **not met**: the kit's maximal rule set on the pad ring finds `TV2.a` and `TV2.b` in the 12 supply pads (898 and 1,160 markers on the north side alone, whose band holds the corners' pads too), the west side not judged in that run; none on the east, south and north sides of the layout of `79d3a13` | S20 drc; S24A, S24B `make ring-drc` |
 | LVS with pads, seal ring and fill | clean | clean | S20 lvs |
 | Throughput | 30 Msps sustained | 30.001 Msps measured at 8.333 ns; 40.000 Msps at 6.25 ns, the next grade, on the RTL and the netlist | S20 bench, `make bench`, `make bench-netlist` |
 | Size | about 30,000 cells (ceiling 60,000) | 35,963 synthesized (45,035 in release 1.2), 52,155 placed | S20 size, placement |
@@ -126,6 +143,15 @@ leaves one gate unproved and one unjudged, as below. The runs leading there
 are in [runs/runs.rst](runs/runs.rst).
 
 Open, none of which the sign-off command judges:
+
+- Release 1.3.3's GDS breaks `TV2.a` and `TV2.b` in the 12 supply pads
+  (S24A). The layout of `79d3a13` has no such via; it passed the pad-ring
+  DRC on three sides (S24B), the west side and the sign-off command's
+  `drc` group on it had not finished when this was written (S24C, S24E),
+  and it has had no whole `make
+  signoff`, so no release carries it yet. The core inside the pad ring has
+  had the sign-off command's main rule set only; no run of this project
+  has run the kit's maximal rule set there.
 
 - Mutant 31 (the saturation flag of channel 9) is caught only by the
   saturation run, which takes 1,398,102 samples of one integration, too
@@ -196,7 +222,8 @@ load-mask proof, the power-only gate proofs, the saturation run, the
 comparison of the bench with release 1.3.1, the bench and saturation run at
 6.25 ns on the RTL and the netlist and the gate-enable timing, each with its
 failure demonstration, the sign-off command with `--release` (its planted
-faults included), and the hand-off views. The runs of the other grade take
+faults included), the pad-ring DRC with its failure demonstration, and the
+hand-off views. The runs of the other grade take
 `PERIOD_NS`, for example `make bench PERIOD_NS=6.25`, and write to folders
 named after the period (`build/bench_6p25`). The table gives the target of
 each check and which of the two commands runs it.
@@ -222,6 +249,7 @@ each check and which of the two commands runs it.
 | `make gate-proofs`, `make gate-proofs-test` | formal proof of each power-only gate at its unit, and each unit's job failing on a gate that is not | signoff |
 | `make mask-delivery` | proof that each load-mask write is delivered once, and its failure on a bad copy | signoff |
 | `make gate-enable`, `make gate-enable-test` | worst setup and hold at every gate enable from the sign-off timing | signoff |
+| `make ring-drc`, `make ring-drc-test` | the kit's main and maximal DRC rule sets on each side of the pad ring, and the check's failure on a via array laid across a supply pad's own cuts | signoff |
 | `make space-check`, `make space-check-test` | free disk space before the run, and its failure on a need that no disk holds | signoff |
 | `make function` | the sign-off command's function checks | ci |
 | `make views`, `make pins` | hand-off views with read-back checks, pin table | signoff (views) |

@@ -24,29 +24,58 @@ check-layout-test: $(ROUTED_DB)
 	python3 tests/cases/bad_layout.py $(ROUTED_DEF) $(dir $(ROUTED_DB))tests/layout $(SPARES_USED)
 
 # ---------------------------------------------------------------------------
-# Pad-ring DRC
+# The kit's DRC on the whole die
 # ---------------------------------------------------------------------------
-# The kit's DRC decks, main and maximal rule sets, on each side of the pad
-# ring cut out of the final GDS (checks/ring_drc/run.py). RING_DRC_JOBS sides
-# run side by side, each deck run with RING_DRC_MP processes; a side takes
-# up to 8 GB, and eight runs at once ran out of memory.
-RING_DRC_GDS   ?= $(FLOW)/11_final.gds
-RING_DRC_DEF   ?= $(FLOW)/10_route.def
-RING_DRC_BUILD ?= $(dir $(RING_DRC_GDS))ring_drc
-RING_DRC_MP    ?= 2
-RING_DRC_JOBS  ?= 2
+# The kit's DRC decks, main and maximal rule sets, on parts of the final GDS
+# (checks/kit_drc/run.py): each side of the pad ring, flat, and the die
+# inside the four sides in KIT_DRC_TILES tiles, in the kit's deep mode.
+# KIT_DRC_JOBS parts run side by side, each deck run with KIT_DRC_MP
+# processes of KIT_DRC_THREADS threads. A side of the ring takes up to 8 GB
+# flat, and eight sides at once ran out of memory; a tile of the core takes
+# about 1 GB.
+KIT_DRC_GDS     ?= $(FLOW)/11_final.gds
+KIT_DRC_DEF     ?= $(FLOW)/10_route.def
+KIT_DRC_BUILD   ?= $(dir $(KIT_DRC_GDS))kit_drc
+KIT_DRC_MP      ?= 2
+KIT_DRC_THREADS ?= 1
+KIT_DRC_JOBS    ?= 2
+KIT_DRC_TILES   ?= 6x4
+KIT_DRC_CORE_JOBS ?= 6
+KIT_DRC          = python3 checks/kit_drc/run.py --gds $(KIT_DRC_GDS) --def $(KIT_DRC_DEF) \
+                   --mp $(KIT_DRC_MP) --threads $(KIT_DRC_THREADS)
 
-.PHONY: ring-drc ring-drc-test
+.PHONY: kit-drc ring-drc ring-drc-test core-drc core-drc-test
 
-ring-drc: $(RING_DRC_GDS)
-	@mkdir -p $(RING_DRC_BUILD)
-	@python3 checks/ring_drc/run.py --gds $(RING_DRC_GDS) --def $(RING_DRC_DEF) --out $(RING_DRC_BUILD)/sides \
-	  --mp $(RING_DRC_MP) --jobs $(RING_DRC_JOBS) | tee $(RING_DRC_BUILD)/ring_drc.txt; exit $${PIPESTATUS[0]}
+# Both parts and both failure demonstrations; every step runs before the
+# target fails on any of them
+kit-drc:
+	@status=0; \
+	  $(MAKE) -j 1 ring-drc || status=1; \
+	  $(MAKE) -j 1 ring-drc-test || status=1; \
+	  $(MAKE) -j 1 core-drc || status=1; \
+	  $(MAKE) -j 1 core-drc-test || status=1; \
+	  exit $$status
+
+ring-drc: $(KIT_DRC_GDS)
+	@mkdir -p $(KIT_DRC_BUILD)
+	@$(KIT_DRC) --part ring --jobs $(KIT_DRC_JOBS) --out $(KIT_DRC_BUILD)/sides \
+	  | tee $(KIT_DRC_BUILD)/ring_drc.txt; exit $${PIPESTATUS[0]}
 
 # A copy with a via array laid across a supply pad's own TopVia2 cuts must
 # fail on TV2.a and TV2.b
-ring-drc-test: $(RING_DRC_GDS)
-	python3 tests/cases/bad_ring_drc.py $(RING_DRC_GDS) $(RING_DRC_DEF) $(RING_DRC_BUILD)/test
+ring-drc-test: $(KIT_DRC_GDS)
+	python3 tests/cases/bad_ring_drc.py $(KIT_DRC_GDS) $(KIT_DRC_DEF) $(KIT_DRC_BUILD)/ring_test
+
+core-drc: $(KIT_DRC_GDS)
+	@mkdir -p $(KIT_DRC_BUILD)
+	@$(KIT_DRC) --part core --tiles $(KIT_DRC_TILES) --jobs $(KIT_DRC_CORE_JOBS) --out $(KIT_DRC_BUILD)/core \
+	  | tee $(KIT_DRC_BUILD)/core_drc.txt; exit $${PIPESTATUS[0]}
+
+# A copy with a Metal3 square under the minimum area (a rule of the maximal
+# set) and two Metal3 bars too close (a rule of the main set) in the middle
+# of the core must fail on M3.d and M3.b
+core-drc-test: $(KIT_DRC_GDS)
+	python3 tests/cases/bad_core_drc.py $(KIT_DRC_GDS) $(KIT_DRC_DEF) $(KIT_DRC_BUILD)/core_test
 
 # ---------------------------------------------------------------------------
 # Clock gates held shut

@@ -51,7 +51,7 @@ function:
 # while the command starts. Every step runs before the target fails on any
 # of them. Releases 1.1 and 1.2 are built by 'make signoff' in a checkout
 # of their own commits.
-.PHONY: signoff signoff-own signoff-grades signoff-command space-check space-check-test
+.PHONY: signoff signoff-own signoff-grades signoff-command signoff-kit-drc space-check space-check-test
 
 # The whole run writes about 10 GB into build/, and the sign-off command's
 # planted faults copy the project with its build folder, up to seven at a
@@ -78,7 +78,7 @@ signoff:
 	@$(MAKE) -s space-check
 	@$(MAKE) route $(BENCH_PROGRAM)
 	@status=0; \
-	  $(MAKE) -j 3 --output-sync=target signoff-own signoff-grades signoff-command || status=1; \
+	  $(MAKE) -j 4 --output-sync=target signoff-own signoff-grades signoff-command signoff-kit-drc || status=1; \
 	  $(MAKE) views || status=1; \
 	  exit $$status
 
@@ -114,11 +114,14 @@ signoff-grades: route
 	  $(MAKE) -j 1 saturation-netlist PERIOD_NS=6.25 || status=1; \
 	  exit $$status
 
+# The kit's main and maximal DRC rule sets on the whole die, beside the
+# sign-off command
+signoff-kit-drc: gds
+	@$(MAKE) -j 1 kit-drc
+
 signoff-command: gds
 	@status=0; \
 	  $(SIGNOFF) --release || status=1; \
-	  $(MAKE) -j 1 ring-drc || status=1; \
-	  $(MAKE) -j 1 ring-drc-test || status=1; \
 	  $(MAKE) -j 1 gate-enable || status=1; \
 	  $(MAKE) -j 1 gate-enable-test || status=1; \
 	  exit $$status

@@ -9,31 +9,20 @@
 # cuts of another width (TV2.a) and stand too close to them (TV2.b). The
 # pad-ring check, run on a window around the array, must fail and name both
 # rules inside the window.
-import argparse
 import os
 import re
-import subprocess
 import sys
 
 import klayout.db as db
 
-CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "checks", "ring_drc", "run.py")
+from kit_drc_case import arguments, judge, write
+
 TOPVIA2 = (133, 0)
 CUT, PITCH, COUNT = 0.9, 1.96, 6
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("gds")
-    parser.add_argument("def_path")
-    parser.add_argument("out")
-    parser.add_argument("--mp", type=int, default=4)
-    args = parser.parse_args()
-    os.makedirs(args.out, exist_ok=True)
-
-    layout = db.Layout()
-    layout.read(args.gds)
-    top = layout.top_cell()
+    args, layout, top = arguments()
     die = top.dbbox()
     pads = sorted((inst.dbbox() for inst in top.each_inst()
                    if re.match(r"sg13g2_IOPadV(dd|ss)$", inst.cell.name)
@@ -55,25 +44,13 @@ def main():
             x, y = x0 + column * PITCH, y0 + row * PITCH
             top.shapes(layer).insert(db.DBox(x, y, x + CUT, y + CUT))
     bad = os.path.join(args.out, "bad_ring.gds")
-    options = db.SaveLayoutOptions()
-    options.write_context_info = False
-    layout.write(bad, options)
+    write(layout, bad)
     span = COUNT * PITCH
     window = f"{x0 - 5:.3f},{y0 - 5:.3f},{x0 + span + 5:.3f},{y0 + span + 5:.3f}"
     print(f"bad_ring_drc: {COUNT} x {COUNT} TopVia2 cuts at ({x0:.3f}, {y0:.3f}) over the pad at "
           f"({pad.left:.2f}, {pad.bottom:.2f}); checking the window {window}")
 
-    result = subprocess.run([sys.executable, CHECK, "--gds", bad, "--def", args.def_path,
-                             "--out", os.path.join(args.out, "check"), "--window", window, "--mp", str(args.mp)],
-                            capture_output=True, text=True)
-    print(result.stdout, end="")
-    missing = [rule for rule in ("TV2.a", "TV2.b") if not re.search(rf"rule/{re.escape(rule)}: \d+ markers", result.stdout)]
-    if result.returncode != 1 or missing or "ring-drc: FAIL" not in result.stdout:
-        print(f"bad_ring_drc: the check exited {result.returncode} and did not name {' '.join(missing) or 'a failure'}")
-        print(result.stderr, end="")
-        return 1
-    print("bad_ring_drc: the pad-ring check failed on TV2.a and TV2.b, as it must")
-    return 0
+    return judge("bad_ring_drc", args, "ring", bad, window, ("TV2.a", "TV2.b"))
 
 
 if __name__ == "__main__":

@@ -1,20 +1,27 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# run.py : the kit's DRC decks, main and maximal rule sets, on the pad ring
+# run.py : the kit's DRC decks, main and maximal rule sets, on the whole die
 # ---------------------------------------------------------------------------
 # The sign-off command's DRC of this die leaves the kit's maximal rule set
 # out, and it judges the kit's pads as black boxes, so it does not see how
-# the layout's own shapes meet the shapes inside a pad. This check cuts each
-# side of the pad ring out of the final GDS, with the seal ring, the corner
-# cells, the core ring and the feeds, and runs the kit's run_drc.py on it
-# with both rule sets (density left out: it is a rule of the whole die).
+# the layout's own shapes meet the shapes inside a pad. This check runs the
+# kit's run_drc.py with both rule sets (density left out: the sign-off
+# command checks it on the whole die) on parts of the final GDS:
+#  --part ring  each side of the pad ring, with the seal ring, the corner
+#               cells, the core ring and the feeds, flat;
+#  --part core  the die inside the four sides, in tiles, in the kit's deep
+#               (hierarchical) mode, which keeps the cells and the fill as
+#               cells and so fits a tile of the core into memory.
+# The four sides and the core tiles together cover the whole die.
 #
 # A cut keeps whole every shape and instance that touches its keep box, the
-# checked band widened by a halo towards the core, so no shape is cut into
-# slivers. What lies beyond the keep box is missing, and rules that look for
-# a neighbour can mark shapes at the keep box's inner edge; those markers lie
-# in the halo and are counted apart as edge markers. Every marker whose box
-# touches the checked band fails the check.
+# checked box widened by a halo (30 um, the longest distance that a rule of
+# the decks measures on a layer of this die), so no shape is cut into
+# slivers. Rules that look for a neighbour can mark shapes at the keep box's
+# edge; those markers lie in the halo, are counted apart as edge markers,
+# and lie inside the checked box of a neighbouring part. Every marker whose
+# box touches the checked box fails the check, and so does a part that
+# cannot be judged.
 import argparse
 import concurrent.futures
 import os
@@ -33,11 +40,31 @@ DECK = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
 MAIN_DONE = re.compile(r"KLayout DRC run for tables '([a-z0-9_]+)' completed")
 MAXIMAL_DONE = re.compile(r"KLayout DRC run for maximum ruleSet completed")
 PAD_CELLS = re.compile(r"^sg13g2_(IOPad|Filler\d|Corner)")
+# The main rule set's tables: the kit's runner runs one per deck file of
+# these folders, named after the file without its section number
+TABLE_FOLDERS = ("feol", "beol", "forbidden", "geometry", "pin")
+TAG = "ring-drc"
 
 
 def fail(message):
-    print(f"ring-drc: FAIL: {message}")
+    print(f"{TAG}: FAIL: {message}")
     sys.exit(1)
+
+
+def expected_tables():
+    folder = os.path.join(os.path.dirname(DECK), "rule_decks")
+    tables = set()
+    for sub in TABLE_FOLDERS:
+        path = os.path.join(folder, sub)
+        if not os.path.isdir(path):
+            fail(f"the kit has no rule folder {path}")
+        for name in os.listdir(path):
+            if name.endswith(".drc"):
+                parts = name[:-4].split("_")
+                tables.add("_".join(parts[2:]) if len(parts) >= 3 else name[:-4])
+    if not tables:
+        fail(f"no table in {folder}")
+    return tables
 
 
 def ring_edges(def_path):
@@ -126,6 +153,20 @@ def cut(gds, keep, out_path):
     return top.name, kept_insts, kept_shapes, pad_cells
 
 
+def core_tiles(die, edges, margin, columns, rows):
+    """The die inside the four checked sides, in columns x rows tiles"""
+    x0, y0 = edges["west"] + margin, edges["south"] + margin
+    x1, y1 = edges["east"] - margin, edges["north"] - margin
+    width, height = (x1 - x0) / columns, (y1 - y0) / rows
+    tiles = {}
+    for row in range(rows):
+        for column in range(columns):
+            tiles[f"core_{column}_{row}"] = (x0 + column * width, y0 + row * height,
+                                            x1 if column == columns - 1 else x0 + (column + 1) * width,
+                                            y1 if row == rows - 1 else y0 + (row + 1) * height)
+    return tiles
+
+
 def marker_boxes(value):
     for kind in ("box", "polygon", "edge_pair", "edge", "path"):
         if getattr(value, "is_" + kind)():
@@ -133,7 +174,24 @@ def marker_boxes(value):
     return None
 
 
-def run_side(name, gds, checked, keep, out_dir, mp):
+def to_top(database, cell_id, top, depth=0):
+    """Every transformation from a report cell into the top cell: a deep run
+    reports a marker in the cell where it lies, with the cell's references"""
+    cell = database.cell_by_id(cell_id)
+    if cell.name() == top:
+        return [db.DCplxTrans()]
+    if depth > 32:
+        fail(f"report cell {cell.name()} has no path to {top}")
+    found = []
+    for reference in cell.each_reference():
+        for outer in to_top(database, reference.parent_cell_id(), top, depth + 1):
+            found.append(outer * reference.trans())
+    if not found:
+        fail(f"report cell {cell.name()} has no reference and is not {top}")
+    return found
+
+
+def run_side(name, gds, checked, keep, out_dir, mp, threads, mode):
     start = time.time()
     os.makedirs(out_dir, exist_ok=True)
     cut_path = os.path.join(out_dir, f"{name}.gds")
@@ -141,15 +199,17 @@ def run_side(name, gds, checked, keep, out_dir, mp):
     run_dir = os.path.join(out_dir, "run")
     log_path = os.path.join(out_dir, "drc.log")
     command = [os.environ.get("PYTHON_EXE", sys.executable), DECK, f"--path={cut_path}", f"--topcell={top}",
-               f"--run_dir={run_dir}", f"--mp={mp}", "--no_density", "--run_mode=flat"]
+               f"--run_dir={run_dir}", f"--mp={mp}", f"--density_thr={threads}", "--no_density",
+               f"--run_mode={mode}"]
     with open(log_path, "w") as log:
         status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
     text = open(log_path, errors="replace").read()
     result = {"name": name, "checked": checked, "keep": keep, "insts": insts, "shapes": shapes,
               "pad_cells": pad_cells, "status": status, "log": log_path, "errors": []}
     tables = set(MAIN_DONE.findall(text))
-    if not tables:
-        result["errors"].append("the main rule set finished no table")
+    unfinished = sorted(expected_tables() - tables)
+    if unfinished:
+        result["errors"].append(f"the main rule set did not finish the tables {' '.join(unfinished)}")
     if not MAXIMAL_DONE.search(text):
         result["errors"].append("the maximal rule set did not finish")
     report = os.path.join(run_dir, f"{name}_{top}_full.lyrdb")
@@ -162,15 +222,20 @@ def run_side(name, gds, checked, keep, out_dir, mp):
     database.load(report)
     band = db.DBox(*checked)
     inside, edge = {}, {}
+    paths = {}
     for item in database.each_item():
         rule = database.category_by_id(item.category_id()).name()
+        if item.cell_id() not in paths:
+            paths[item.cell_id()] = to_top(database, item.cell_id(), top)
         for value in item.each_value():
-            box = marker_boxes(value)
-            if box is None:
+            local = marker_boxes(value)
+            if local is None:
                 result["errors"].append(f"marker of {rule} with no shape")
                 continue
-            target = inside if box.overlaps(band) or band.contains(box.center()) else edge
-            target.setdefault(rule, []).append(box.center())
+            for trans in paths[item.cell_id()]:
+                box = trans * local
+                target = inside if box.overlaps(band) or band.contains(box.center()) else edge
+                target.setdefault(rule, []).append(box.center())
     result.update(tables=len(tables), inside=inside, edge=edge, minutes=(time.time() - start) / 60)
     return result
 
@@ -181,11 +246,17 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--margin", type=float, default=10.0, help="um checked beyond the core ring's inner edge")
-    parser.add_argument("--halo", type=float, default=20.0, help="um kept beyond the checked band")
+    parser.add_argument("--halo", type=float, default=30.0, help="um kept beyond the checked band")
+    parser.add_argument("--part", choices=("ring", "core"), default="ring",
+                        help="the four sides of the pad ring (flat), or the die inside them in tiles (deep)")
+    parser.add_argument("--tiles", default="3x2", help="columns x rows of the core's tiles")
     parser.add_argument("--mp", type=int, default=2, help="processes of each deck run")
-    parser.add_argument("--jobs", type=int, default=2, help="sides checked at once (a side's run takes up to 8 GB)")
-    parser.add_argument("--window", help="x0,y0,x1,y1 in um: check this box alone")
+    parser.add_argument("--threads", type=int, default=2, help="threads of each deck process")
+    parser.add_argument("--jobs", type=int, default=2, help="parts checked at once (a side's run takes up to 8 GB)")
+    parser.add_argument("--window", help="x0,y0,x1,y1 in um: check this box alone, in the part's mode")
     args = parser.parse_args()
+    global TAG
+    TAG = f"{args.part}-drc"
     for path in (args.gds, args.def_path, DECK):
         if not os.path.exists(path):
             fail(f"missing {path}")
@@ -196,39 +267,46 @@ def main():
         if len(window) != 4:
             fail(f"--window needs four numbers, got {args.window}")
         sides = {"window": window}
-    else:
+    elif args.part == "ring":
         sides = bands(die, edges, args.margin)
-    print(f"ring-drc: die {die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um, core ring inner edges "
+    else:
+        match = re.fullmatch(r"(\d+)x(\d+)", args.tiles)
+        if not match or int(match.group(1)) < 1 or int(match.group(2)) < 1:
+            fail(f"--tiles needs COLUMNSxROWS, got {args.tiles}")
+        sides = core_tiles(die, edges, args.margin, int(match.group(1)), int(match.group(2)))
+    mode = "flat" if args.part == "ring" else "deep"
+    print(f"{TAG}: die {die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um, core ring inner edges "
           + ", ".join(f"{side} {value:.2f}" for side, value in edges.items()))
     os.makedirs(args.out, exist_ok=True)
     with concurrent.futures.ProcessPoolExecutor(max_workers=max(1, min(args.jobs, len(sides)))) as pool:
         futures = {side: pool.submit(run_side, side, args.gds, box, grow(box, die, args.halo),
-                                     os.path.join(args.out, side), args.mp) for side, box in sides.items()}
+                                     os.path.join(args.out, side), args.mp, args.threads, mode)
+                   for side, box in sides.items()}
         results = [futures[side].result() for side in sides]
 
     failed = False
     for result in results:
         checked = ", ".join(f"{value:.2f}" for value in result["checked"])
-        print(f"ring-drc: {result['name']}: checked ({checked}) um, {result['insts']} instances and "
+        print(f"{TAG}: {result['name']}: checked ({checked}) um, {result['insts']} instances and "
               f"{result['shapes']} top-level shapes kept, pad-ring cells {' '.join(result['pad_cells']) or 'none'}")
         for error in result["errors"]:
-            print(f"ring-drc: {result['name']}: cannot judge: {error} (log {result['log']})")
+            print(f"{TAG}: {result['name']}: cannot judge: {error} (log {result['log']})")
             failed = True
         if "inside" not in result:
             continue
-        print(f"ring-drc: {result['name']}: the main rule set ({result['tables']} table runs) and the maximal rule set ran "
-              f"in {result['minutes']:.1f} min")
+        print(f"{TAG}: {result['name']}: the main rule set ({result['tables']} table runs) and the maximal rule set ran "
+              f"{mode} in {result['minutes']:.1f} min")
         for rule, places in sorted(result["inside"].items()):
             shown = "; ".join(f"({point.x:.3f}, {point.y:.3f})" for point in places[:5])
-            print(f"ring-drc: {result['name']}: rule/{rule}: {len(places)} markers, at {shown}")
+            print(f"{TAG}: {result['name']}: rule/{rule}: {len(places)} markers, at {shown}")
             failed = True
         if not result["inside"]:
-            print(f"ring-drc: {result['name']}: no marker in the checked band")
+            print(f"{TAG}: {result['name']}: no marker in the checked box")
         edge_total = sum(len(places) for places in result["edge"].values())
         if edge_total:
             rules = ", ".join(f"{rule} {len(places)}" for rule, places in sorted(result["edge"].items()))
-            print(f"ring-drc: {result['name']}: {edge_total} edge markers in the halo, not judged: {rules}")
-    print(f"ring-drc: {'FAIL' if failed else 'PASS'}")
+            print(f"{TAG}: {result['name']}: {edge_total} edge markers in the halo, not judged: {rules}")
+    print(f"{TAG}: {'FAIL' if failed else 'PASS'}")
     sys.exit(1 if failed else 0)
 
 

@@ -27,18 +27,16 @@ check-layout-test: $(ROUTED_DB)
 # The kit's DRC on the whole die
 # ---------------------------------------------------------------------------
 # The kit's DRC decks, main and maximal rule sets, on parts of the final GDS
-# (checks/kit_drc/run.py): each side of the pad ring, flat, and the die
-# inside the four sides in KIT_DRC_TILES tiles, in the kit's deep mode.
-# KIT_DRC_JOBS parts run side by side, each deck run with KIT_DRC_MP
-# processes of KIT_DRC_THREADS threads. A side of the ring takes up to 8 GB
-# flat, and eight sides at once ran out of memory; a tile of the core takes
-# about 1 GB.
+# (checks/kit_drc/run.py): each side of the pad ring, and the die inside the
+# four sides in KIT_DRC_TILES tiles, each in the kit's deep mode (about 1 GB
+# a part). KIT_DRC_JOBS sides or KIT_DRC_CORE_JOBS tiles run side by side,
+# each deck run with KIT_DRC_MP processes of KIT_DRC_THREADS threads.
 KIT_DRC_GDS     ?= $(FLOW)/11_final.gds
 KIT_DRC_DEF     ?= $(FLOW)/10_route.def
 KIT_DRC_BUILD   ?= $(dir $(KIT_DRC_GDS))kit_drc
 KIT_DRC_MP      ?= 2
 KIT_DRC_THREADS ?= 1
-KIT_DRC_JOBS    ?= 2
+KIT_DRC_JOBS    ?= 4
 KIT_DRC_TILES   ?= 6x4
 KIT_DRC_CORE_JOBS ?= 6
 KIT_DRC          = python3 checks/kit_drc/run.py --gds $(KIT_DRC_GDS) --def $(KIT_DRC_DEF) \

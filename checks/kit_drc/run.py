@@ -8,11 +8,12 @@
 # kit's run_drc.py with both rule sets (density left out: the sign-off
 # command checks it on the whole die) on parts of the final GDS:
 #  --part ring  each side of the pad ring, with the seal ring, the corner
-#               cells, the core ring and the feeds, flat;
-#  --part core  the die inside the four sides, in tiles, in the kit's deep
-#               (hierarchical) mode, which keeps the cells and the fill as
-#               cells and so fits a tile of the core into memory.
-# The four sides and the core tiles together cover the whole die.
+#               cells, the core ring and the feeds;
+#  --part core  the die inside the four sides, in tiles.
+# The four sides and the core tiles together cover the whole die. The decks
+# run in the kit's deep (hierarchical) mode, which keeps the pads, the
+# cells and the fill as cells; flat, a side of the ring took up to 8 GB and
+# over an hour.
 #
 # A cut keeps whole every shape and instance that touches its keep box, the
 # checked box widened by a halo (30 um, the longest distance that a rule of
@@ -181,13 +182,13 @@ def to_top(database, cell_id, top, depth=0):
     if cell.name() == top:
         return [db.DCplxTrans()]
     if depth > 32:
-        fail(f"report cell {cell.name()} has no path to {top}")
+        raise ValueError(f"report cell {cell.name()} has no path to {top}")
     found = []
     for reference in cell.each_reference():
-        for outer in to_top(database, reference.parent_cell_id(), top, depth + 1):
-            found.append(outer * reference.trans())
+        for outer in to_top(database, reference.parent_cell_id, top, depth + 1):
+            found.append(outer * reference.trans)
     if not found:
-        fail(f"report cell {cell.name()} has no reference and is not {top}")
+        raise ValueError(f"report cell {cell.name()} has no reference and is not {top}")
     return found
 
 
@@ -226,7 +227,11 @@ def run_side(name, gds, checked, keep, out_dir, mp, threads, mode):
     for item in database.each_item():
         rule = database.category_by_id(item.category_id()).name()
         if item.cell_id() not in paths:
-            paths[item.cell_id()] = to_top(database, item.cell_id(), top)
+            try:
+                paths[item.cell_id()] = to_top(database, item.cell_id(), top)
+            except ValueError as error:
+                result["errors"].append(str(error))
+                paths[item.cell_id()] = []
         for value in item.each_value():
             local = marker_boxes(value)
             if local is None:
@@ -248,11 +253,12 @@ def main():
     parser.add_argument("--margin", type=float, default=10.0, help="um checked beyond the core ring's inner edge")
     parser.add_argument("--halo", type=float, default=30.0, help="um kept beyond the checked band")
     parser.add_argument("--part", choices=("ring", "core"), default="ring",
-                        help="the four sides of the pad ring (flat), or the die inside them in tiles (deep)")
+                        help="the four sides of the pad ring, or the die inside them in tiles")
+    parser.add_argument("--mode", choices=("deep", "flat"), default="deep", help="the kit's run mode")
     parser.add_argument("--tiles", default="3x2", help="columns x rows of the core's tiles")
     parser.add_argument("--mp", type=int, default=2, help="processes of each deck run")
     parser.add_argument("--threads", type=int, default=2, help="threads of each deck process")
-    parser.add_argument("--jobs", type=int, default=2, help="parts checked at once (a side's run takes up to 8 GB)")
+    parser.add_argument("--jobs", type=int, default=2, help="parts checked at once")
     parser.add_argument("--window", help="x0,y0,x1,y1 in um: check this box alone, in the part's mode")
     args = parser.parse_args()
     global TAG
@@ -274,7 +280,7 @@ def main():
         if not match or int(match.group(1)) < 1 or int(match.group(2)) < 1:
             fail(f"--tiles needs COLUMNSxROWS, got {args.tiles}")
         sides = core_tiles(die, edges, args.margin, int(match.group(1)), int(match.group(2)))
-    mode = "flat" if args.part == "ring" else "deep"
+    mode = args.mode
     print(f"{TAG}: die {die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um, core ring inner edges "
           + ", ".join(f"{side} {value:.2f}" for side, value in edges.items()))
     os.makedirs(args.out, exist_ok=True)

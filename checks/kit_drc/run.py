@@ -13,7 +13,10 @@
 # The four sides and the core tiles together cover the whole die. The decks
 # run in the kit's deep (hierarchical) mode, which keeps the pads, the
 # cells and the fill as cells; flat, a side of the ring took up to 8 GB and
-# over an hour.
+# over an hour. A marker that a deep run reports inside a cell of the kit's
+# libraries counts when a flat run of a small window around it, clipped to
+# the window and its halo, makes a marker of the same rule there; every
+# other marker counts as it stands.
 #
 # A cut keeps whole every shape and instance that touches its keep box, the
 # checked box widened by a halo (30 um, the longest distance that a rule of
@@ -45,6 +48,24 @@ PAD_CELLS = re.compile(r"^sg13g2_(IOPad|Filler\d|Corner)")
 # these folders, named after the file without its section number
 TABLE_FOLDERS = ("feol", "beol", "forbidden", "geometry", "pin")
 TAG = "ring-drc"
+DBU = 0.001
+# The kit's libraries whose cells the die places with their own layout
+KIT_LIBRARIES = ("sg13g2_stdcell", "sg13g2_io", "sg13g2_sram")
+
+
+def kit_cells():
+    """Names of the cells that the kit's libraries lay out"""
+    names = set()
+    for library in KIT_LIBRARIES:
+        folder = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", library, "gds")
+        files = sorted(name for name in os.listdir(folder) if name.endswith(".gds")) if os.path.isdir(folder) else []
+        if not files:
+            fail(f"no GDS of the kit's library {library} in {folder}")
+        for name in files:
+            layout = db.Layout()
+            layout.read(os.path.join(folder, name))
+            names.update(cell.name for cell in layout.each_cell())
+    return names
 
 
 def fail(message):
@@ -122,16 +143,20 @@ def grow(box, die, halo):
             min(die[2], box[2] + halo), min(die[3], box[3] + halo))
 
 
-def cut(gds, keep, out_path):
-    """Write the top cell with only the shapes and instances that touch the
-    keep box, each kept whole; returns what was kept"""
+def read_top(gds, keep):
+    """The layout, its one top cell and the keep box in database units"""
     layout = db.Layout()
     layout.read(gds)
     tops = layout.top_cells()
     if len(tops) != 1:
         fail(f"{gds} has {len(tops)} top cells")
-    top = tops[0]
-    box = db.DBox(*keep).to_itype(layout.dbu)
+    return layout, tops[0], db.DBox(*keep).to_itype(layout.dbu)
+
+
+def cut(gds, keep, out_path):
+    """Write the top cell with only the shapes and instances that touch the
+    keep box, each kept whole; returns what was kept"""
+    layout, top, box = read_top(gds, keep)
     doomed = [inst for inst in top.each_inst() if not inst.bbox().overlaps(box)]
     kept_insts = top.child_instances() - len(doomed)
     for inst in doomed:
@@ -168,6 +193,24 @@ def core_tiles(die, edges, margin, columns, rows):
     return tiles
 
 
+def clip(gds, keep, out_path):
+    """Write the shapes of every layer inside the keep box, flattened and
+    clipped to it, for a flat run of a small window"""
+    source, top, box = read_top(gds, keep)
+    target = db.Layout()
+    target.dbu = source.dbu
+    cell = target.create_cell(top.name)
+    shapes = 0
+    for layer in source.layer_indexes():
+        region = db.Region(top.begin_shapes_rec_touching(layer, box)) & db.Region(box)
+        if region.is_empty():
+            continue
+        cell.shapes(target.layer(source.get_info(layer))).insert(region)
+        shapes += region.count()
+    target.write(out_path)
+    return top.name, 0, shapes, []
+
+
 def marker_boxes(value):
     for kind in ("box", "polygon", "edge_pair", "edge", "path"):
         if getattr(value, "is_" + kind)():
@@ -192,38 +235,66 @@ def to_top(database, cell_id, top, depth=0):
     return found
 
 
-def run_side(name, gds, checked, keep, out_dir, mp, threads, mode):
-    start = time.time()
-    os.makedirs(out_dir, exist_ok=True)
-    cut_path = os.path.join(out_dir, f"{name}.gds")
-    top, insts, shapes, pad_cells = cut(gds, keep, cut_path)
+def run_deck(path, top, out_dir, mp, threads, mode):
+    """The kit's runner on one GDS: its report, or None, and what keeps the
+    run from being judged"""
     run_dir = os.path.join(out_dir, "run")
     log_path = os.path.join(out_dir, "drc.log")
-    command = [os.environ.get("PYTHON_EXE", sys.executable), DECK, f"--path={cut_path}", f"--topcell={top}",
+    command = [os.environ.get("PYTHON_EXE", sys.executable), DECK, f"--path={path}", f"--topcell={top}",
                f"--run_dir={run_dir}", f"--mp={mp}", f"--density_thr={threads}", "--no_density",
                f"--run_mode={mode}"]
     with open(log_path, "w") as log:
         status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
     text = open(log_path, errors="replace").read()
-    result = {"name": name, "checked": checked, "keep": keep, "insts": insts, "shapes": shapes,
-              "pad_cells": pad_cells, "status": status, "log": log_path, "errors": []}
+    errors = []
     tables = set(MAIN_DONE.findall(text))
     unfinished = sorted(expected_tables() - tables)
     if unfinished:
-        result["errors"].append(f"the main rule set did not finish the tables {' '.join(unfinished)}")
+        errors.append(f"the main rule set did not finish the tables {' '.join(unfinished)}")
     if not MAXIMAL_DONE.search(text):
-        result["errors"].append("the maximal rule set did not finish")
-    report = os.path.join(run_dir, f"{name}_{top}_full.lyrdb")
-    if not os.path.exists(report):
-        result["errors"].append(f"no merged report {report}")
-        return result
+        errors.append("the maximal rule set did not finish")
     if status not in (0, 1):
-        result["errors"].append(f"run_drc.py exited {status}")
+        errors.append(f"run_drc.py exited {status}")
+    report = os.path.join(run_dir, f"{os.path.splitext(os.path.basename(path))[0]}_{top}_full.lyrdb")
+    if not os.path.exists(report):
+        errors.append(f"no merged report {report}")
+        return None, errors, log_path
     database = rdb.ReportDatabase("")
     database.load(report)
+    return database, errors, log_path
+
+
+def outer_kit_cell(layout, top, box, cell, own_layout, called):
+    """The cell of the kit placed in the top cell, over the marker's box,
+    that holds the report cell (or is it)"""
+    for inst in layout.cell(top).each_overlapping_inst(box.to_itype(layout.dbu)):
+        name = inst.cell.name
+        if name not in own_layout:
+            continue
+        if name not in called:
+            called[name] = {layout.cell(index).name for index in inst.cell.called_cells()}
+        if name == cell or cell in called[name]:
+            return name
+    return None
+
+
+def run_side(name, gds, checked, keep, out_dir, mp, threads, mode, clipped=False):
+    start = time.time()
+    os.makedirs(out_dir, exist_ok=True)
+    cut_path = os.path.join(out_dir, f"{name}.gds")
+    top, insts, shapes, pad_cells = (clip if clipped else cut)(gds, keep, cut_path)
+    database, errors, log_path = run_deck(cut_path, top, out_dir, mp, threads, mode)
+    result = {"name": name, "checked": checked, "keep": keep, "insts": insts, "shapes": shapes,
+              "pad_cells": pad_cells, "log": log_path, "errors": errors}
+    if database is None:
+        return result
     band = db.DBox(*checked)
-    inside, edge = {}, {}
-    paths = {}
+    inside, edge, kit = {}, {}, []
+    own_layout = kit_cells()
+    paths, called = {}, {}
+    cut_layout = db.Layout()
+    cut_layout.read(cut_path)
+    top_index = cut_layout.cell_by_name(top)
     for item in database.each_item():
         rule = database.category_by_id(item.category_id()).name()
         if item.cell_id() not in paths:
@@ -232,6 +303,7 @@ def run_side(name, gds, checked, keep, out_dir, mp, threads, mode):
             except ValueError as error:
                 result["errors"].append(str(error))
                 paths[item.cell_id()] = []
+        cell = database.cell_by_id(item.cell_id()).name()
         for value in item.each_value():
             local = marker_boxes(value)
             if local is None:
@@ -239,9 +311,19 @@ def run_side(name, gds, checked, keep, out_dir, mp, threads, mode):
                 continue
             for trans in paths[item.cell_id()]:
                 box = trans * local
-                target = inside if box.overlaps(band) or band.contains(box.center()) else edge
-                target.setdefault(rule, []).append(box.center())
-    result.update(tables=len(tables), inside=inside, edge=edge, minutes=(time.time() - start) / 60)
+                if not (box.overlaps(band) or band.contains(box.center())):
+                    edge.setdefault(rule, []).append(box.center())
+                elif cell in own_layout and mode == "deep":
+                    # Inside a cell of the kit: judged by a flat run of a
+                    # window around the kit's cell placed here
+                    outer = outer_kit_cell(cut_layout, top_index, box, cell, own_layout, called)
+                    if outer is None:
+                        inside.setdefault(rule, []).append(box.center())
+                        continue
+                    kit.append({"rule": rule, "cell": cell, "outer": outer, "box": box})
+                else:
+                    inside.setdefault(rule, []).append(box.center())
+    result.update(inside=inside, edge=edge, kit=kit, minutes=(time.time() - start) / 60)
     return result
 
 
@@ -290,6 +372,25 @@ def main():
                    for side, box in sides.items()}
         results = [futures[side].result() for side in sides]
 
+    # Markers that a deep run leaves inside a cell of the kit: each counts
+    # when a flat run of a window around it makes a marker of the same rule
+    # there. Markers of the die's own layout count as they stand.
+    windows = {}
+    for result in results:
+        region = db.Region()
+        for marker in result.get("kit", []):
+            region.insert(marker["box"].enlarged(1.0, 1.0).to_itype(DBU))
+        for index, box in enumerate(region.merged().each()):
+            windows[f"{result['name']}_flat_{index}"] = (result["name"], box.bbox().to_dtype(DBU))
+    confirmed = {}
+    if windows:
+        with concurrent.futures.ProcessPoolExecutor(max_workers=max(1, min(args.jobs, len(windows)))) as pool:
+            futures = {name: pool.submit(run_side, name, args.gds, (box.left, box.bottom, box.right, box.top),
+                                         grow((box.left, box.bottom, box.right, box.top), die, args.halo),
+                                         os.path.join(args.out, "flat", name), args.mp, args.threads, "flat", True)
+                       for name, (_, box) in windows.items()}
+            confirmed = {name: futures[name].result() for name in windows}
+
     failed = False
     for result in results:
         checked = ", ".join(f"{value:.2f}" for value in result["checked"])
@@ -300,14 +401,43 @@ def main():
             failed = True
         if "inside" not in result:
             continue
-        print(f"{TAG}: {result['name']}: the main rule set ({result['tables']} table runs) and the maximal rule set ran "
+        print(f"{TAG}: {result['name']}: the main rule set and the maximal rule set ran "
               f"{mode} in {result['minutes']:.1f} min")
         for rule, places in sorted(result["inside"].items()):
             shown = "; ".join(f"({point.x:.3f}, {point.y:.3f})" for point in places[:5])
             print(f"{TAG}: {result['name']}: rule/{rule}: {len(places)} markers, at {shown}")
             failed = True
+        for name, (part, box) in windows.items():
+            if part != result["name"]:
+                continue
+            flat = confirmed[name]
+            markers = [marker for marker in result["kit"] if box.contains(marker["box"].center())]
+            kinds = sorted({(marker["rule"], marker["cell"], marker["outer"]) for marker in markers})
+            for rule, cell, outer in kinds:
+                places = [marker["box"].center() for marker in markers
+                          if (marker["rule"], marker["cell"], marker["outer"]) == (rule, cell, outer)]
+                shown = "; ".join(f"({point.x:.3f}, {point.y:.3f})" for point in places[:5])
+                head = (f"{TAG}: {result['name']}: rule/{rule}: {len(places)} markers of the deep run inside the "
+                        f"kit's cell {cell} (in {outer}), at {shown}")
+                if flat["errors"] or "inside" not in flat:
+                    print(f"{head}; the flat run of the window {name} cannot be judged: "
+                          f"{'; '.join(flat['errors'])} (log {flat['log']})")
+                    failed = True
+                elif rule in flat["inside"]:
+                    print(f"{head}; the flat run of the window {name} makes them too")
+                    failed = True
+                else:
+                    others = ", ".join(sorted(flat["inside"])) or "none"
+                    print(f"{head}; the flat run of the window {name} makes none (its markers: {others}), "
+                          f"so they are not counted")
+            for rule, places in sorted(flat.get("inside", {}).items()):
+                if not any(kind[0] == rule for kind in kinds):
+                    shown = "; ".join(f"({point.x:.3f}, {point.y:.3f})" for point in places[:5])
+                    print(f"{TAG}: {result['name']}: rule/{rule}: {len(places)} markers of the flat run of the "
+                          f"window {name}, at {shown}")
+                    failed = True
         if not result["inside"]:
-            print(f"{TAG}: {result['name']}: no marker in the checked box")
+            print(f"{TAG}: {result['name']}: no marker of the die's own layout in the checked box")
         edge_total = sum(len(places) for places in result["edge"].values())
         if edge_total:
             rules = ", ".join(f"{rule} {len(places)}" for rule, places in sorted(result["edge"].items()))

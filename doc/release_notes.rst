@@ -1,28 +1,66 @@
 .. ---------------------------------------------------------------------------
-.. release_notes.rst : release 1.3.3 of sqm_chip
+.. release_notes.rst : release 1.3.4 of sqm_chip
 .. ---------------------------------------------------------------------------
 
 ============================
-sqm_chip release 1.3.3
+sqm_chip release 1.3.4
 ============================
 
 1 Contents
 ==========
 
-Release 1.3.3 is release 1.3.2 (RTL and testbench unchanged) with corrected
-timing constraints, the layout that the flow builds from them, and
-corrected documents. Its commit is ``987a9b2``. One ``make signoff`` from a
-clean clone of that commit, run S20 (``runs/s20_release.rst``), passed
-every own check and gave SIGNOFF PASS with 31 checks passed under
-``--release``, the lock check among them, in 105 minutes. The routed DEF's
-sha256 is ``04556e947a79``.
+Release 1.3.4 is release 1.3.3 (commit ``987a9b2``) with a power grid that
+lays no TopVia2 via under a supply pad's own joined pin shapes, and with the
+kit's main and maximal DRC rule sets run over the whole die by ``make
+signoff``. Its commit is ``f7e67d7``. RTL, testbench, constraints, netlist,
+placement and signal routing are those of release 1.3.3. One ``make
+signoff`` from a clean clone of that commit, run S25
+(``runs/s25_release.rst``), passed every own check, the kit's DRC on the
+whole die among them, and gave SIGNOFF PASS with 31 checks passed under
+``--release``, the lock check among them, in 148 minutes. The routed DEF's
+sha256 is ``0f19af091d61``.
 
 Software sees no change, so ``ID.VERSION`` stays 0x02, and the pads keep
 their positions. The chip does the work of release 1.2 for 42.4 mW at the
 workload, against 73.2 mW.
 
-2 Constraints
-=============
+2 Power grid at the supply pads
+===============================
+
+A supply pad of the kit draws its pin on TopMetal1 and TopMetal2 and joins
+the two with TopVia2 arrays of its own. Where the pin's two layers overlap
+inside the pad, the power stage of release 1.3.3 laid a via array of the
+grid's 1.96 um pitch across those cuts; the cuts merged and crowded each
+other, which breaks the kit's ``TV2.a`` (TopVia2 width) and ``TV2.b``
+(TopVia2 space) in all 12 supply pads of release 1.3.3's GDS (run S24A).
+The power stage now removes every TopVia2 via that lies under the pad's pin
+shapes of its own net on both layers, since the pin joins them by itself:
+18 vias. The routed DEF's components and signal nets are unchanged; its
+special nets lose those 18 vias (sha256 ``0f19af091d61``, against
+``04556e947a79``). Release 1.3.3's GDS should not be used.
+
+3 The kit's DRC on the whole die
+================================
+
+The sign-off command runs the kit's main rule set on this die, leaves the
+maximal rule set out above 10,000 cells, and takes the pads and macros as
+black boxes. ``make kit-drc``, which ``make signoff`` runs beside it, runs
+the kit's ``run_drc.py`` with both rule sets on the whole final GDS: each
+side of the pad ring and 24 tiles of the core, each cut with a 30 um halo
+and run in the kit's deep mode with the pads', macros' and cells' own
+shapes in place. Any marker fails it, and so does a part whose 37 main
+tables and maximal rule set did not all finish. The deep runs report
+``M2.c1`` (Metal2 end-cap enclosure of Via1) at two Via1 cuts in each row
+decoder of four of the eight SRAMs, where flat runs and runs of the kit's
+SRAM alone make none; a marker that a deep run reports inside a cell of
+the kit therefore counts when a flat run of a clipped window around it
+makes it too. Each
+part's failure demonstration plants faults in a copy of the GDS: a via
+array over a supply pad's own cuts, and Metal3 faults of both rule sets in
+the core (``checks/README.rst``, section 12).
+
+4 Constraints (release 1.3.3)
+==============================
 
 The exception on the sample FIFO words said that a word is written a full
 ``adc_clk`` cycle before the pointer that releases it. ``sample_fifo.sv``
@@ -52,8 +90,8 @@ check's limit of 77.5%. The global-route stage now moves each spare group,
 up to 50 um and as far as the flops that only it covers allow, to the spot
 whose window ends least full; the densest window then holds 76.2%.
 
-3 Documents
-===========
+5 Documents (release 1.3.3)
+===========================
 
 The documents were compared with the RTL at the ports, and the following
 statements were corrected, each derived from the RTL where it gives a
@@ -67,7 +105,7 @@ still count, when READOUT ends and ``FRAME_COUNT`` counts, how long before
 its packet ``DUMP_PENDING`` clears, the holding flag of the ring stage, the
 allowed ``clk`` rates, ``STATUS.INTEGRATING`` and ``STATE`` during resets.
 
-4 Testbench at any clock grade (release 1.3.2)
+6 Testbench at any clock grade (release 1.3.2)
 ==============================================
 
 A faster speed grade comes next, with ``clk`` at 160 MHz (6.25 ns), the
@@ -96,7 +134,7 @@ the gates held shut and open pass on the RTL, and the bench runs and the
 saturation run on the synthesized netlist (S17). The timing of that grade is
 not part of this release.
 
-5 Power-only gates proved (release 1.3.2)
+7 Power-only gates proved (release 1.3.2)
 =========================================
 
 ``make gate-proofs`` proves 32 of the 33 power-only gates of
@@ -111,23 +149,25 @@ stage and the ``ring_load`` time, and its job did not converge in 26
 minutes, so it is judged by the bench runs alone. The same lane job proves
 mutant 11 (lane 1's gate held open in functional mode) equivalent.
 
-6 Verification figures
+8 Verification figures
 ======================
 
 The table below compares the own bench at the release bars in release
-1.3.2 (S18) and release 1.3.3 (S20). The RTL and testbench are the same.
+1.3.3 (S20) and release 1.3.4 (S25). The RTL, testbench and netlist are the
+same.
 
 =====================================  ==============  ==============
-Figure                                 Release 1.3.2   Release 1.3.3
+Figure                                 Release 1.3.3   Release 1.3.4
 =====================================  ==============  ==============
 Mutants of the whole draw caught       26 of 30        26 of 30
 Control mutants caught                 17 of 20        17 of 20
 Lines and branches covered             99.3%, 98.0%    99.3%, 98.0%
 Planted faults caught                  7 of 7          7 of 7
 ``FIGURE sustained_msps``              30.001          30.001
-Worst setup, worst hold                +0.890, +0.094  +0.900, +0.084
+Worst setup, worst hold                +0.900, +0.084  +0.900, +0.084
                                        ns              ns
-Power at the workload                  42.0 mW         42.4 mW
+Power at the workload                  42.4 mW         42.4 mW
+Static IR drop, VDD                    0.1898%         0.1895%
 =====================================  ==============  ==============
 
 Release 1.3.1 added cases for the design review's open rows and for the
@@ -136,7 +176,7 @@ mutant survivors that changed a port: a run can go on with further cases
 lane, and ``make saturation`` drives two bin words to both limits (mutant
 31). Each case has a planted fault in ``tests/cases/faults``.
 
-7 Change C7 (release 1.3)
+9 Change C7 (release 1.3)
 =========================
 
 Every register bank that keeps its value in most cycles has a clock gate of
@@ -163,8 +203,8 @@ Total                 73.21     42.00
 The synthesized cell count falls from 45,035 to 35,974, and the die from
 3.10 x 2.70 mm to 3.07 x 2.70 mm.
 
-8 Pads for the board
-====================
+10 Pads for the board
+=====================
 
 Release 1.3.1 moves no pad. Against release 1.2, the pads keep their sides
 and order, and the west pads their positions.
@@ -195,10 +235,10 @@ No.    Side   Pad               x, 1.2 um   x, 1.3 um
 65     north  ``VDD``           788.0       782.0
 =====  =====  ================  ==========  ==========
 
-9 Rebuilding
-============
+11 Rebuilding
+=============
 
-Release 1.3.3 is rebuilt from a clean checkout of its commit, with ``build``
+Release 1.3.4 is rebuilt from a clean checkout of its commit, with ``build``
 linked to an empty folder, by one command:
 
 .. code-block:: text
@@ -208,22 +248,25 @@ linked to an empty folder, by one command:
 It first checks that the file system holds 60 GB free (15 GB for ``build``
 and 45 GB for the copies of the planted faults in ``/var/tmp``) and stops
 with the figure otherwise. It then runs the flow from synthesis to the GDS
-with seal ring and fill, and in three slots the own checks on the routed
+with seal ring and fill, and in four slots the own checks on the routed
 layout and netlist with their failure demonstrations, the gate proofs, the
-log comparison with release 1.3.1 and the runs at 6.25 ns, and the sign-off
+log comparison with release 1.3.1 and the runs at 6.25 ns, the sign-off
 command with ``--release`` into ``build/signoff/sqm_chip``, its planted
-faults included; then the hand-off views into ``build/views``. S20 took
-105 minutes. The checkout should lie where the sign-off command finds the
-locked limits, or its lock check has nothing to compare and reports N/A. Releases 1.3.2 (commit ``467a289``),
-1.3.1 (``044dfe1``), 1.3 (``e1f1a68``), 1.2 (``f3bdd10``) and 1.1
-(``842a2c0``) are built by ``make signoff`` in a checkout of their own
-commits, as in their release runs S18, S15, S12, S11 and S9. Releases 1.3.2
-and 1.3.1 run the sign-off command with ``--release``, release 1.3 without
-it, and release 1.2 rebuilds release 1.1 first and applies its metal-only
-change (the targets of ``eco.mk``, which neither CI nor release 1.3.3's
-``make signoff`` calls). Those runs were not repeated for release 1.3.3.
+faults included, and the kit's DRC on the whole die with its two failure
+demonstrations; then the hand-off views into ``build/views``. S25 took
+148 minutes.
+The checkout should lie where the sign-off command finds the locked
+limits, or its lock check has nothing to compare and reports N/A. Releases
+1.3.3 (commit ``987a9b2``), 1.3.2 (``467a289``), 1.3.1 (``044dfe1``), 1.3
+(``e1f1a68``), 1.2 (``f3bdd10``) and 1.1 (``842a2c0``) are built by ``make
+signoff`` in a checkout of their own commits, as in their release runs S20,
+S18, S15, S12, S11 and S9. Releases 1.3.3 to 1.3.1 run the sign-off command
+with ``--release``, release 1.3 without it, and release 1.2 rebuilds
+release 1.1 first and applies its metal-only change (the targets of
+``eco.mk``, which neither CI nor release 1.3.4's ``make signoff`` calls).
+Those runs were not repeated for release 1.3.4.
 
-10 Hand-off
+12 Hand-off
 ===========
 
 The hand-off is listed below. Nothing in ``build`` is committed.
@@ -233,26 +276,22 @@ Item                           Where
 =============================  ================================================
 GDS, LEF, Liberty (3 corners)  ``build/views`` (``make views``), with manifest
 Netlists, SPEF, SDC per mode   ``build/views``
-Timing and IR excerpts         ``runs/s20_timing_ir.txt``
+Timing and IR excerpts         ``runs/s25_timing_ir.txt``
 Pin table and board timing     ``doc/pins.rst``
 Register map and C header      ``doc/registers.rst``, ``sw/sqm_regs.h``
 Host sequences, integration    ``doc/interface.rst``, ``doc/integration.rst``
 =============================  ================================================
 
-11 Open items
+13 Open items
 =============
 
 The items below stay open. The sign-off command judges none of them.
 
-- The GDS of this release breaks the kit's TopVia2 rules ``TV2.a`` (cut
-  width) and ``TV2.b`` (cut space) in all 12 supply pads, where the power
-  grid laid via arrays of its own pitch across each pad's own TopVia2 cuts
-  (run S24A, ``runs/s24_ring_drc.rst``). The sign-off command takes the
-  pads as black boxes and leaves the kit's maximal rule set out on this
-  die, so its DRC showed no marker. Commit ``79d3a13`` leaves those 18
-  vias out and commit ``4c9e039`` adds the pad-ring DRC that found them;
-  no release carries that layout yet.
-
+- The kit's DRC runs deep and does not count the ``M2.c1`` markers that
+  its deep runs report inside the kit's SRAM row decoders, since flat runs
+  of their windows make none (runs S25A to S25C). The density rules are
+  judged by the sign-off command alone, whose DRC leaves the maximal rule
+  set out on this die and takes the pads and macros as black boxes.
 - Mutant 31 is caught only by the saturation run beside the bench, and
   mutants 5 and 105, which hold ``lane_clk_en`` at 1 and answer a NOW read
   a few cycles sooner inside the chip, have no proof, so the sign-off
@@ -266,14 +305,15 @@ The items below stay open. The sign-off command judges none of them.
 - On release 1.3.2's netlist at 6.25 ns (S17), the gate-open check ran the
   33 power-only gates (all passing) and 42 others (all failing a run, as
   they must) before it was stopped; 113 gates were held open at 6.25 ns on
-  the RTL only. Neither gate check ran at 6.25 ns on release 1.3.3's
-  netlist.
+  the RTL only. Neither gate check ran at 6.25 ns on the netlist of
+  releases 1.3.3 and 1.3.4.
 - The timing of the 6.25 ns grade is not part of this release, though the
   crossing bounds of the constraints now follow the ``clk`` period.
-- CI took 30.4 minutes beside S20 (S21), 43.7 minutes on a quiet machine
-  for release 1.3.2 (S19) and 21.0 minutes for release 1.3.1. In S19 the
-  sign-off command's own builds of the testbench took about 24 minutes; in
-  S21 its bench check ended after 9. The cause of the spread was not found.
+- CI took 33.5 minutes beside S25 (S26), 30.4 minutes beside S20 (S21),
+  43.7 minutes on a quiet machine for release 1.3.2 (S19) and 21.0
+  minutes for release 1.3.1. In S19 the sign-off command's own builds of
+  the testbench took about 24 minutes; in S21 its bench check ended after
+  9. The cause of the spread was not found.
 - The routed utilization (54.4% of 55%) and the densest placement window
   (76.2% of 77.5%) stand close to their ceilings.
 - Power (42.4 mW at the workload) and the static IR drop are typical-corner

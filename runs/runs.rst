@@ -65,6 +65,12 @@ S21    987a9b2  CI                  n/a      n/a     n/a     n/a       n/a    n/
 S22    f5590dd  readout probe       n/a      n/a     n/a     n/a       n/a    n/a         n/a
 S23    1bb0019  readout probe       n/a      n/a     n/a     n/a       n/a    n/a         n/a
 S24    79d3a13  pad-ring DRC        n/a      n/a     n/a     n/a       n/a    n/a         n/a
+S25A   84bc993  kit DRC, ring       n/a      n/a     n/a     n/a       0      n/a         n/a
+S25B   532d4bd  kit DRC, core       n/a      n/a     n/a     n/a       n/a    n/a         n/a
+S25C   f7e67d7  kit DRC windows     n/a      n/a     n/a     n/a       n/a    n/a         n/a
+S25D   f7e67d7  kit DRC faults      n/a      n/a     n/a     n/a       n/a    n/a         n/a
+S25    f7e67d7  whole sign-off      +0.900   0.000   +0.084  0         0      1.136       52,155
+S26    f7e67d7  CI                  n/a      n/a     n/a     n/a       n/a    n/a         n/a
 =====  =======  ==================  =======  ======  ======  ========  =====  ==========  ======
 
 R01 counts logic cells of the synthesized netlist; R02 and R03 count placed
@@ -177,3 +183,15 @@ TopVia2 width and space faults (``TV2.a``, ``TV2.b``) in the 12 supply pads,
 and on the layout of ``79d3a13``, which leaves out the grid's vias there,
 none; it also ran the sign-off command's ``drc`` and ``lvs`` groups on that
 layout (``s24_ring_drc.rst``).
+S25A to S26 are runs of release 1.3.4, release 1.3.3 with the grid's
+TopVia2 vias under the supply pads' own pins left out (routed DEF
+``0f19af091d61``). S25A ran the kit's main and maximal DRC rule sets in the
+kit's deep mode on the four sides of the pad ring of that layout, the west
+side among them; S25B ran them on 16 of the 24 tiles of the core before it
+was stopped; S25C judged the ``M2.c1`` markers that the deep runs reported
+inside the kit's SRAM with flat runs and runs of the SRAM alone; S25D ran
+the check's two failure demonstrations (``s25_release.rst``, section 1).
+S25 is the ``make signoff`` of release 1.3.4 from a clean clone beside the
+locked limits (``s25_release.rst``), with its timing and IR excerpts in
+``s25_timing_ir.txt``, and S26 is CI on a clean clone of the same commit,
+beside S25.

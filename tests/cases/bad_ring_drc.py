@@ -1,14 +1,14 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
 # bad_ring_drc.py : a GDS with TopVia2 faults in a supply pad must fail the
-# pad-ring DRC
+# pad-ring part of the kit's DRC
 # ---------------------------------------------------------------------------
 # The copy gets, over the pin of the lowest supply pad in the west quarter
 # of the die, a 6 x 6 array of TopVia2 cuts of the grid's pitch (1.96 um)
 # laid half a cut off the pad's own cuts: its cuts merge with the pad's into
 # cuts of another width (TV2.a) and stand too close to them (TV2.b). The
-# pad-ring check, run on a window around the array, must fail and name both
-# rules inside the window.
+# ring part of the check, run on a window around the array, must fail and
+# name both rules inside the window.
 import os
 import re
 import sys

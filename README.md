@@ -10,119 +10,116 @@ the channels over a daisy-chained register ring and reads prompt
 correlations and histogram frames from a 16-bit bus with a forwarded 60 MHz
 clock. The core runs at 120 MHz.
 
-**Release 1.3.3, signed off under the release bars.** Release 1.3.3 is
-commit `987a9b2`: the RTL and testbench of release 1.3.2 (`467a289`) with
-corrected timing constraints, the layout that the flow builds from them,
-and corrected documents. The exception on the sample FIFO words claimed a
-lead of one `adc_clk` cycle that the RTL does not have: word and write
-pointer leave on one edge. Its bound is now one `clk` period, read from
-the clock, so the check adds the setup and the other period covers the
-clock skew at any period, and the other crossing bounds that count in
-`clk` periods follow the clock as well. Synthesis reads these bounds, so
-the netlist and the layout are new; spare groups now move out of the
-densest windows of the lane bands, which the new layout had pushed past the
-own density limit. Where the RTL behaves otherwise than the documents said
-(the wait of a dump behind histogram blocks, the FIFO's phase wander, the
-ring command's `clk` side, the reset tables and several cycles that were
-not stated), the documents were corrected
-([doc/release_notes.rst](doc/release_notes.rst), sections 2 and 3).
+**Release 1.3.4, signed off under the release bars.** Release 1.3.4 is
+commit `f7e67d7`: release 1.3.3 (`987a9b2`) with a power grid that lays no
+TopVia2 via under a supply pad's own joined pin shapes, and with the kit's
+main and maximal DRC rule sets run over the whole die by `make signoff`.
+RTL, testbench, constraints, netlist, placement and signal routing are
+those of release 1.3.3; the routed DEF (sha256 `0f19af091d61`) differs from
+release 1.3.3's (`04556e947a79`) by 18 vias of the supply nets. Release
+1.3.3's GDS breaks the kit's `TV2.a` (TopVia2 width) and `TV2.b` (TopVia2
+space) in all 12 supply pads, where those vias stood across the pads' own
+cuts ([runs/s24_ring_drc.rst](runs/s24_ring_drc.rst)); release 1.3.4
+replaces it.
+
+One `make signoff` from a clean clone of that commit (run S25, 148
+minutes) built the layout, passed every own check, the kit's DRC on the
+whole die among them, and gave **SIGNOFF PASS (31 checks)**, the lock check
+among them ([runs/s25_release.rst](runs/s25_release.rst)). Its timing,
+power, size and IR figures equal release 1.3.3's within the reports'
+rounding. The chip does the work of release 1.2 at **42.4 mW** at the
+workload, 42.1% below release 1.2's 73.2 mW. The ports, the register map
+(version 0x02) and the pin order and positions are those of release 1.3.
+CI (`.ci/run`) passed on a clean clone of `f7e67d7` in 33.5 minutes (run
+S26), beside S25. The commits after `f7e67d7` change only documents, run
+records and comments.
+
+The kit's DRC (`make kit-drc`, [checks/README.rst](checks/README.rst),
+section 12) cuts the final GDS into the four sides of the pad ring and 24
+tiles of the core, each with a 30 um halo and its shapes and instances
+kept whole, and runs the kit's
+`run_drc.py` on each with the main rule set (37 tables) and the maximal
+rule set, in the kit's deep mode, with the pads', macros' and cells' own
+shapes in place. Any marker fails it, and so does a part whose rule sets
+did not all finish. A marker that the deep run reports inside a cell of the
+kit's libraries counts when a flat run of a small window around it makes
+it too: the deep runs report `M2.c1` at two Via1 cuts in each of the two
+row decoders of four of the eight SRAMs, which no flat run and no run of
+the kit's SRAM alone makes.
+The sign-off command's own DRC still runs the main rule set alone on this
+die and takes the pads as black boxes.
 
 Release 1.3.2 brought the testbench that takes the clock grade as a
-parameter and the formal proofs of the power-only clock gates, both
-unchanged here. The bench derives the slot of four `clk` cycles, the sample
-rate and the readout period from `+period_ns`, states every clk-bound time
-of its cases in slots, picks the case set written for its period and
-measures the sustained rate: 30.001 Msps at 8.333 ns and 40.000 Msps at
-6.25 ns, the `clk` of the next speed grade. At 6.25 ns every bench run, the
-saturation run and the gates held shut and open pass on the RTL (S17), and
-the bench runs and the saturation run pass on this release's synthesized
-netlist (S20); every gate held shut and the 33 power-only gates held open
-passed on release 1.3.2's netlist (S17). 32 of the 33 power-only clock
-gates are proved formally at their units; `u_cg_command` stays undecided.
+parameter and the formal proofs of the power-only clock gates, release
+1.3.3 the timing constraints whose crossing bounds follow the `clk` period
+and the documents corrected against the RTL
+([doc/release_notes.rst](doc/release_notes.rst), sections 4 to 7). The
+bench derives the slot of four `clk` cycles, the sample rate and the
+readout period from `+period_ns`, states every clk-bound time of its cases
+in slots, picks the case set written for its period and measures the
+sustained rate: 30.001 Msps at 8.333 ns and 40.000 Msps at 6.25 ns, the
+`clk` of the next speed grade. At 6.25 ns every bench run, the saturation
+run and the gates held shut and open pass on the RTL (S17), and the bench
+runs and the saturation run pass on the synthesized netlist (S25); every
+gate held shut and the 33 power-only gates held open passed on release
+1.3.2's netlist (S17). 32 of the 33 power-only clock gates are proved
+formally at their units; `u_cg_command` stays undecided.
 
-One `make signoff` from a clean clone of that commit (run S20, 105
-minutes) built the new layout (routed DEF sha256 `04556e947a79`), passed
-every own check and gave **SIGNOFF PASS (31 checks)**, the lock check
-among them ([runs/s20_release.rst](runs/s20_release.rst)). The chip does
-the work of release 1.2 at **42.4 mW** at the workload, 42.1% below release
-1.2's 73.2 mW. The ports, the register map (version 0x02) and the pin
-order and positions are those of release 1.3. CI (`.ci/run`) passed on a
-clean clone of `987a9b2` in 30.4 minutes (run S21), beside S20. The
-commits after `987a9b2` up to `0b94bcb` change only documents and run
-records and add the readout probe of `tests/cases/probe` (runs S22 and
-S23), which changes no build.
+Releases 1.3.3 (commit `987a9b2`, run S20), 1.3.2 (`467a289`, S18), 1.3.1
+(`044dfe1`, S15 with S16), 1.3 (`e1f1a68`, S12), 1.2 (`f3bdd10`, S11) and
+1.1 (`842a2c0`, S9) are built by `make signoff` in a checkout of their own
+commits. Releases 1.3.3 to 1.3.1 run the sign-off command with
+`--release`, release 1.3 without it, and release 1.2 rebuilds release 1.1
+first and applies its metal-only change (the targets of `eco.mk`, kept for
+that purpose and called by neither `make ci` nor `make signoff`). A whole
+run needs 60 GB of free disk (15 GB in `build/`, 45 GB in `/var/tmp` for
+the copies of the planted faults); `make signoff` checks that first and
+stops with the figure when the disk is short.
 
-**Release 1.3.3's GDS breaks the kit's TopVia2 rules in all 12 supply
-pads** (`TV2.a` width and `TV2.b` space, run S24A,
-[runs/s24_ring_drc.rst](runs/s24_ring_drc.rst)), which the sign-off
-command, taking the pads as black boxes and leaving the maximal rule set
-out on this die, did not show. The power grid had laid via arrays of its
-own pitch across each supply pad's own TopVia2 cuts. Commit `79d3a13`
-leaves those 18 vias out (routed DEF sha256 `0f19af091d61`, components and
-signal nets unchanged), and commit `4c9e039` adds the pad-ring DRC
-(`make ring-drc`), which runs the kit's main and maximal rule sets on each
-side of the pad ring and which `make signoff` now runs. On the layout of
-`79d3a13` the east, south and north sides showed no marker (S24B); the west side's
-run alone (S24C) had not finished when this was written, so that side is
-not judged on it. The sign-off command's `lvs` group passed on that layout
-(23 of 23 items, S24E); its `drc` group had not finished when this was
-written. No whole `make signoff` has run on that layout, so it is not
-signed off; the figures below are release 1.3.3's, from S20.
-
-Releases 1.3.2 (commit `467a289`, run S18), 1.3.1 (`044dfe1`, S15 with
-S16), 1.3 (`e1f1a68`, S12), 1.2 (`f3bdd10`, S11) and 1.1 (`842a2c0`, S9)
-are built by `make signoff` in a checkout of their own commits. Releases
-1.3.2 and 1.3.1 run the sign-off command with `--release`, release 1.3
-without it, and release 1.2 rebuilds release 1.1 first and applies its
-metal-only change. A whole run needs 60 GB of free disk (15 GB in
-`build/`, 45 GB in `/var/tmp` for the copies of the planted faults); `make
-signoff` checks that first and stops with the figure when the disk is
-short.
-
-![Routed layout of release 1.3.3, run S20](runs/s20_routed.png)
+![Routed layout of release 1.3.4, run S25; the picture that make pictures drew of it is byte for byte S20's](runs/s20_routed.png)
 
 ## Targets and results
 
 Each row gives a target of the specification against the figure measured
-in the release run of release 1.3.3, S20 ([runs/s20_release.rst](runs/s20_release.rst)),
-one `make signoff` from a clean clone of commit `987a9b2`, which ran the
-sign-off command with `--release` and every own check. The gate checks at
-6.25 ns on release 1.3.2's RTL and netlist are S17
-([runs/s17_grades.rst](runs/s17_grades.rst)). Release 1.3.2's figures (S18)
-are in [runs/s18_release.rst](runs/s18_release.rst) and release 1.2's (S11)
-in [runs/s11_release.rst](runs/s11_release.rst).
+in the release run of release 1.3.4, S25 ([runs/s25_release.rst](runs/s25_release.rst)),
+one `make signoff` from a clean clone of commit `f7e67d7`, which ran the
+sign-off command with `--release`, the kit's DRC on the whole die and every
+own check. The gate checks at 6.25 ns on release 1.3.2's RTL and netlist
+are S17 ([runs/s17_grades.rst](runs/s17_grades.rst)). Release 1.3.3's
+figures (S20) are in [runs/s20_release.rst](runs/s20_release.rst) and
+release 1.2's (S11) in [runs/s11_release.rst](runs/s11_release.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` | 120 MHz (8.333 ns), setup at slow 1.08 V 125 C with 5% OCV, at least +0.60 ns | +0.900 ns worst setup, every mode and corner | S20 slack |
-| Readout clock `rd_clk` (`clk_rd`) | 60 MHz (16.667 ns) | met, worst `clk_rd` setup +1.869 ns | S20 slack |
-| Sample clock `adc_clk` | 30 MHz (33.333 ns) | met, worst +15.454 ns | S20 slack |
-| Ring clock `ring_clk` | 10 MHz (100 ns) | met, worst +41.517 ns | S20 slack |
-| Hold at fast 1.32 V -40 C | at least +0.06 ns in both modes | +0.084 ns (func), +0.084 ns (shift) | S20 slack |
-| Port budgets | `adc_i`/`adc_q` 14 ns, ring 50 ns, `rd_*` 7.5 ns into 10 pF | met at every corner; `rd_data` output setup +4.354 ns | S20 slack, electrical |
-| Modes | func and scan shift (20 MHz) | both timed at all three corners | S20 slack, corners |
-| Scan chains | 8, balanced within 10% | 8 chains of 1,456 to 1,458 flops, flushed through the routed netlist | S20 `make scan-shift`, check-layout |
-| Clock gates | one per lane and one on the readout, and one on each bank written seldom | 188 gates, each held shut fails a testbench run; held open, 154 fail a run, the 33 power-only gates of section 6.1 pass, `u_cg_frame_count` not judged; 32 of the 33 power-only gates proved at their units, `u_cg_command` undecided; every gated register takes a clock of the SDC | S20 `make gate-shut`, `make gate-open`, `make gate-proofs`; S20 crossings, clocks |
-| Clock-gate enables | timed in every mode and corner | worst setup +3.114 ns (slow), worst hold +0.205 ns (fast), at the enables of all 188 gate cells | S20 `make gate-enable` |
-| Epoch and reset | synchronized | `epoch` through one synchronizer into `adc_clk`, `rst_n` through reset synchronizers, no unlisted crossing | S20 crossings |
-| Die outline | at most 8,370,000 um2 (3.10 x 2.70 mm) | 8,289,000 um2 (3.07 x 2.70 mm) | S20 goals |
-| Notch | north-east sixth of the core, empty | 16.6% of the core, no cells, rows, grid or wires | S20 check-layout |
-| Utilization | 52% of the free area | 50.9% placed, 54.4% routed (55.7% with spares), ceiling 55%; densest 100 um window 76.2%, limit 77.5% | S20 check-floorplan, check-layout |
-| Pads | signals by side; 12 core and 8 I/O supply pads | 65 pads on their sides (22 W, 25 E, 14 S, 4 N) in release 1.2's order, pin table generated again | S20 check-layout, pins-check, [doc/pins.rst](doc/pins.rst) |
-| Routing layers | signals Metal2 to Metal5, supplies to TopMetal2 | 0 nets above Metal5 | S20 routing, S20 check-layout |
-| Static IR drop | at most 1.6% at the workload's power | 0.190% VDD, 0.171% VSS, fed at the bond pins | S20 ir |
-| Decap | at least 4% of cell area, every region | 4.44%, in all 83 logic bins of 200 um | S20 check-layout |
-| Spare cells | about 2%, a group within 200 um of every flop, inputs tied | 2.16% in 77 groups with two a21oi each, each moved to the emptiest density window its flops allow, farthest flop 181.2 um, every input tied | S20 check-layout |
-| Antennas | none | none | S20 antenna |
-| Metal density | 35 to 60% global, 25 to 75% in 800 um windows | every layer and window within the rules | S20 drc |
-| DRC with pads, seal ring and fill | clean | 0 markers from the sign-off command (main rule set, pads as black boxes), density within rules on every layer; **not met**: the kit's maximal rule set on the pad ring finds `TV2.a` and `TV2.b` in the 12 supply pads (898 and 1,160 markers on the north side alone, whose band holds the corners' pads too), the west side not judged in that run; none on the east, south and north sides of the layout of `79d3a13` | S20 drc; S24A, S24B `make ring-drc` |
-| LVS with pads, seal ring and fill | clean | clean | S20 lvs |
-| Throughput | 30 Msps sustained | 30.001 Msps measured at 8.333 ns; 40.000 Msps at 6.25 ns, the next grade, on the RTL and the netlist | S20 bench, `make bench`, `make bench-netlist` |
-| Size | about 30,000 cells (ceiling 60,000) | 35,963 synthesized (45,035 in release 1.2), 52,155 placed | S20 size, placement |
-| Power at the workload | at most 51.2 mW (30% below release 1.2) | 42.4 mW (estimate) | S20 power, goals |
-| Mutants | at the release bars, by the own testbench: 85% of 30, 70% of 20 control | 86.7% (26 of 30), 85.0% (17 of 20), as in releases 1.3.1 and 1.3.2; mutant 31 caught by the saturation run, 11 proved equivalent in functional mode | S20 mutants, `make saturation`, tools/mutant_proofs |
-| Planted faults | each case of the review and each port-changing survivor fails its run | 7 of 7 | S20 faults |
-| Coverage | 90% lines and branches | 99.3% lines, 98.0% branches | S20 coverage |
+| Core clock `clk` | 120 MHz (8.333 ns), setup at slow 1.08 V 125 C with 5% OCV, at least +0.60 ns | +0.900 ns worst setup, every mode and corner | S25 slack |
+| Readout clock `rd_clk` (`clk_rd`) | 60 MHz (16.667 ns) | met, worst `clk_rd` setup +1.869 ns | S25 slack |
+| Sample clock `adc_clk` | 30 MHz (33.333 ns) | met, worst +15.454 ns | S25 slack |
+| Ring clock `ring_clk` | 10 MHz (100 ns) | met, worst +41.517 ns | S25 slack |
+| Hold at fast 1.32 V -40 C | at least +0.06 ns in both modes | +0.084 ns (func), +0.084 ns (shift) | S25 slack |
+| Port budgets | `adc_i`/`adc_q` 14 ns, ring 50 ns, `rd_*` 7.5 ns into 10 pF | met at every corner; `rd_data` output setup +4.354 ns | S25 slack, electrical |
+| Modes | func and scan shift (20 MHz) | both timed at all three corners | S25 slack, corners |
+| Scan chains | 8, balanced within 10% | 8 chains of 1,456 to 1,458 flops, flushed through the routed netlist | S25 `make scan-shift`, check-layout |
+| Clock gates | one per lane and one on the readout, and one on each bank written seldom | 188 gates, each held shut fails a testbench run; held open, 154 fail a run, the 33 power-only gates of section 6.1 pass, `u_cg_frame_count` not judged; 32 of the 33 power-only gates proved at their units, `u_cg_command` undecided; every gated register takes a clock of the SDC | S25 `make gate-shut`, `make gate-open`, `make gate-proofs`; S25 crossings, clocks |
+| Clock-gate enables | timed in every mode and corner | worst setup +3.114 ns (slow), worst hold +0.205 ns (fast), at the enables of all 188 gate cells | S25 `make gate-enable` |
+| Epoch and reset | synchronized | `epoch` through one synchronizer into `adc_clk`, `rst_n` through reset synchronizers, no unlisted crossing | S25 crossings |
+| Die outline | at most 8,370,000 um2 (3.10 x 2.70 mm) | 8,289,000 um2 (3.07 x 2.70 mm) | S25 goals |
+| Notch | north-east sixth of the core, empty | 16.6% of the core, no cells, rows, grid or wires | S25 check-layout |
+| Utilization | 52% of the free area | 50.9% placed, 54.4% routed (55.7% with spares), ceiling 55%; densest 100 um window 76.2%, limit 77.5% | S25 check-floorplan, check-layout |
+| Pads | signals by side; 12 core and 8 I/O supply pads | 65 pads on their sides (22 W, 25 E, 14 S, 4 N) in release 1.2's order, pin table generated again | S25 check-layout, pins-check, [doc/pins.rst](doc/pins.rst) |
+| Routing layers | signals Metal2 to Metal5, supplies to TopMetal2 | 0 nets above Metal5 | S25 routing, S25 check-layout |
+| Static IR drop | at most 1.6% at the workload's power | 0.1895% VDD, 0.171% VSS, fed at the bond pins | S25 ir |
+| Decap | at least 4% of cell area, every region | 4.44%, in all 83 logic bins of 200 um | S25 check-layout |
+| Spare cells | about 2%, a group within 200 um of every flop, inputs tied | 2.16% in 77 groups with two a21oi each, each moved to the emptiest density window its flops allow, farthest flop 181.2 um, every input tied | S25 check-layout |
+| Antennas | none | none | S25 antenna |
+| Metal density | 35 to 60% global, 25 to 75% in 800 um windows | every layer and window within the rules | S25 drc |
+| DRC with pads, seal ring and fill | clean | 0 markers from the sign-off command (main rule set, pads as black boxes), density within rules on every layer; the kit's main and maximal rule sets on the whole die: 0 markers of the die's own layout in the 4 pad-ring sides and 24 core tiles; 16 `M2.c1` markers of the deep runs inside the kit's SRAM row decoders, which the flat runs of their windows do not make, not counted | S25 drc; S25 `make kit-drc` |
+| LVS with pads, seal ring and fill | clean | clean | S25 lvs |
+| Throughput | 30 Msps sustained | 30.001 Msps measured at 8.333 ns; 40.000 Msps at 6.25 ns, the next grade, on the RTL and the netlist | S25 bench, `make bench`, `make bench-netlist` |
+| Size | about 30,000 cells (ceiling 60,000) | 35,963 synthesized (45,035 in release 1.2), 52,155 placed | S25 size, placement |
+| Power at the workload | at most 51.2 mW (30% below release 1.2) | 42.4 mW (estimate) | S25 power, goals |
+| Mutants | at the release bars, by the own testbench: 85% of 30, 70% of 20 control | 86.7% (26 of 30), 85.0% (17 of 20), as in releases 1.3.1 and 1.3.2; mutant 31 caught by the saturation run, 11 proved equivalent in functional mode | S25 mutants, `make saturation`, tools/mutant_proofs |
+| Planted faults | each case of the review and each port-changing survivor fails its run | 7 of 7 | S25 faults |
+| Coverage | 90% lines and branches | 99.3% lines, 98.0% branches | S25 coverage |
 
 ## State
 
@@ -136,22 +133,21 @@ RTL and shut on the netlist, the formal proofs of the power-only gates, the
 gate-enable timing report, the timing constraints with a written reason
 for every exception and bounds that follow the `clk` period, the flow from
 synthesis to a GDS with pads, seal ring and fill, every check of the
-sign-off command under the release bars with its planted faults, and every
-own check, all in S20. There is no pending list. The design review rows V36 to V48
+sign-off command under the release bars with its planted faults, the
+kit's main and maximal DRC rule sets on the whole die, and every own check,
+all in S25. There is no pending list. The design review rows V36 to V48
 ([doc/design_review.rst](doc/design_review.rst)) each name their run; V41
 leaves one gate unproved and one unjudged, as below. The runs leading there
 are in [runs/runs.rst](runs/runs.rst).
 
 Open, none of which the sign-off command judges:
 
-- Release 1.3.3's GDS breaks `TV2.a` and `TV2.b` in the 12 supply pads
-  (S24A). The layout of `79d3a13` has no such via; it passed the pad-ring
-  DRC on three sides (S24B), the west side and the sign-off command's
-  `drc` group on it had not finished when this was written (S24C, S24E),
-  and it has had no whole `make
-  signoff`, so no release carries it yet. The core inside the pad ring has
-  had the sign-off command's main rule set only; no run of this project
-  has run the kit's maximal rule set there.
+- The kit's DRC runs deep; the `M2.c1` markers that its deep runs report in
+  the kit's SRAM row decoders are not counted, since flat runs of their
+  windows make none (S25A to S25C). The density rules are judged by the
+  sign-off command's `drc` alone, and the sign-off command's `drc` still
+  leaves the maximal rule set out on this die and takes the pads as black
+  boxes.
 
 - Mutant 31 (the saturation flag of channel 9) is caught only by the
   saturation run, which takes 1,398,102 samples of one integration, too
@@ -174,8 +170,9 @@ Open, none of which the sign-off command judges:
   check was stopped once the 33 power-only gates had passed every run: 42
   further gates failed a run as on the RTL and 113 were not run there.
   Neither gate check ran at 6.25 ns on this release's netlist.
-- CI took 30.4 minutes beside S20 (S21) and 43.7 minutes on a quiet
-  machine for release 1.3.2 (S19), against 21.0 for release 1.3.1; in S19
+- CI took 33.5 minutes beside S25 (S26), 30.4 minutes beside S20 (S21)
+  and 43.7 minutes on a quiet machine for release 1.3.2 (S19), against
+  21.0 for release 1.3.1; in S19
   the sign-off command's own builds of the testbench took about 24 minutes,
   in S21 its bench check ended after 9. The cause of the spread was not
   found.
@@ -191,7 +188,7 @@ Open, none of which the sign-off command judges:
 - `make views` writes the GDS, LEF abstract, Liberty models at three
   corners, netlists, SPEF, the SDC of each mode and timing and IR excerpts
   into build/views/, with a manifest, and reads each view back.
-- [doc/release_notes.rst](doc/release_notes.rst): what release 1.3.3 holds,
+- [doc/release_notes.rst](doc/release_notes.rst): what release 1.3.4 holds,
   how it is rebuilt, the pad positions moved in release 1.3, and what is open.
 - [doc/pins.rst](doc/pins.rst): the 65 pads and the board timing.
 - [doc/registers.rst](doc/registers.rst) and `sw/sqm_regs.h`: the register
@@ -222,8 +219,8 @@ load-mask proof, the power-only gate proofs, the saturation run, the
 comparison of the bench with release 1.3.1, the bench and saturation run at
 6.25 ns on the RTL and the netlist and the gate-enable timing, each with its
 failure demonstration, the sign-off command with `--release` (its planted
-faults included), the pad-ring DRC with its failure demonstration, and the
-hand-off views. The runs of the other grade take
+faults included), in a fourth slot beside it the kit's DRC on the whole
+die with its two failure demonstrations, and the hand-off views. The runs of the other grade take
 `PERIOD_NS`, for example `make bench PERIOD_NS=6.25`, and write to folders
 named after the period (`build/bench_6p25`). The table gives the target of
 each check and which of the two commands runs it.
@@ -249,7 +246,9 @@ each check and which of the two commands runs it.
 | `make gate-proofs`, `make gate-proofs-test` | formal proof of each power-only gate at its unit, and each unit's job failing on a gate that is not | signoff |
 | `make mask-delivery` | proof that each load-mask write is delivered once, and its failure on a bad copy | signoff |
 | `make gate-enable`, `make gate-enable-test` | worst setup and hold at every gate enable from the sign-off timing | signoff |
+| `make kit-drc` | `ring-drc`, `ring-drc-test`, `core-drc` and `core-drc-test` | signoff |
 | `make ring-drc`, `make ring-drc-test` | the kit's main and maximal DRC rule sets on each side of the pad ring, and the check's failure on a via array laid across a supply pad's own cuts | signoff |
+| `make core-drc`, `make core-drc-test` | the same rule sets on the die inside the pad ring in 24 tiles, and the check's failure on Metal3 faults planted in the core | signoff |
 | `make space-check`, `make space-check-test` | free disk space before the run, and its failure on a need that no disk holds | signoff |
 | `make function` | the sign-off command's function checks | ci |
 | `make views`, `make pins` | hand-off views with read-back checks, pin table | signoff (views) |
@@ -286,7 +285,7 @@ single definition).
 | tests/ | model tests, generated test cases, planted faults and bad inputs of the checks |
 | constraints/ | SDC by mode |
 | flow/ | one Tcl script per stage, settings, fill, views and layout checks |
-| checks/ | scan-shift, four-state, clock gates held shut and open, gate-enable timing, load-mask proof, formal mutant proofs |
+| checks/ | scan-shift, four-state, clock gates held shut and open, gate-enable timing, load-mask proof, formal mutant proofs, the kit's DRC on the whole die |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 | signoff/ | locked limits and the sign-off configuration with its planted faults |
 | doc/ | specification, interface, registers, pins, integration notes, design review |
